@@ -1,0 +1,102 @@
+Design review
+=============
+
+Each finding below was found by working a concrete case through the Embrasure-RF architecture plan, and each
+fix is part of doc/plan.rst and doc/interface.rst. Runs are named by the testbench plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``r1 = r1 + r2`` on an idle block sets pending(r1.x) at allocation and its own source lookup sees
+       that set, so component x waits for its own result and allocation stops for every warp.
+     - High
+     - The source lookup sees the clears of the same cycle and never the set of the same cycle (hazard
+       rule 2).
+     - ``+test=hazards`` (accumulate ``r1 = r1 + r2`` over xyzw, self-swizzle ``r1.xy = r1.yx``), and the
+       hazard models
+   * - R2
+     - With ``opr_ready`` registered, dispatch does not know whether the operand shown is taken at the
+       current edge, so it either shows it again (two write-backs) or overwrites it, and the safe scheme
+       reaches only 0.5 per cycle.
+     - High
+     - ``opr_ready`` is not registered and only advances a two-entry output buffer, which dispatch fills
+       from a registered count of free entries. It has the 530 ps input budget.
+     - ``+test=random`` (random ``opr_ready`` backpressure, each component operation delivered once) and
+       ``+test=workload``
+   * - R3
+     - With ``rst_n`` registered once, ``iss_ready`` stays 1 in the first cycle of reset, and an operation
+       taken at the next edge is cleared with the issue buffer and lost, as are write-backs and operands.
+     - High
+     - ``rst_n`` clears the ready and valid flops at the first edge at which it is sampled low, the
+       registered reset clears the rest, and the readies rise one edge after the registered reset ends.
+     - ``+test=reset`` (valids and ``opr_ready`` held at 1 through reset, no handshake in reset, an access
+       in the first cycle after reset)
+   * - R4
+     - A load to r5.x of warp 2 (base 64, count 32) is in flight across a reset, and after the same
+       configuration and a new write of r5.x its result arrives in range and overwrites the new value or
+       clears the pending bit of the younger writer.
+     - High
+     - ``rst_n`` is the reset of the clock domain of the shader core, and the execution lanes return nothing
+       delivered before it. A write-back whose component is not pending is dropped and reported. The rest is
+       an obligation of the execution side (doc/interface.rst, Reset).
+     - ``+test=reset`` (stale write-backs after reset, before and after reconfiguration, each reported and
+       dropped)
+   * - R5
+     - Warp 0 (base 0, count 32) writes r40.x, which is row 40 of warp 1, so dropping the write-back leaves
+       its pending bit set and stalls every warp while accepting it corrupts warp 1. Out-of-range sources
+       read warp 1.
+     - High
+     - An out-of-range destination is delivered with ``opr_dst_en`` = 0 and sets no pending bit. An
+       out-of-range source is delivered as zero. Both are reported (DST, SRC).
+     - ``+test=errors`` with the neighbouring warp checked before and after, and ``+test=config``
+   * - R6
+     - After a reset with ``opr_valid`` = 1 and ``opr_ready`` = 0, the output register is never clocked
+       because its gate enable is its load enable, so the old operation is delivered after reset.
+     - Medium
+     - Every clock-gate enable includes the registered reset.
+     - ``+test=reset`` (reset with an operation held in the output buffer), and the four-state simulation
+       after reset
+   * - R7
+     - A (xyzw) is accepted at edge 0 and B at edge 1, the sequencer emits B.x at edge 5, and B leaves at
+       edge 10, nine cycles after acceptance with no bank conflict.
+     - Medium
+     - The issue buffer accepts only when it is empty or holds one entry with one component operation left,
+       and the bound is stated with its conditions (doc/interface.rst, Latency).
+     - The latency assertion of every run, and ``+test=peak``
+   * - R8
+     - A collector held from AL to DS and reallocated only when free is busy five cycles, so three
+       collectors give at most 0.6 without stalls and about 0.56 with the conflicts of the workload.
+     - High
+     - ``NUM_COLLECTORS`` is 4 to 6, a collector freed by dispatch can be allocated at the same edge, and
+       the count is chosen nearest 50,000 cells among those that reach 0.6.
+     - ``+test=workload`` (``FIGURE ops_per_cycle`` at the chosen count) and ``+test=peak``
+   * - R9
+     - The outline was sized from a synthesis at 4 collectors, the sizing rule then picks 6, and on the same
+       outline the start is 49 to 51% instead of 46%.
+     - Medium
+     - The collector count is fixed first, and the outline is sized from a synthesis with scan flops at
+       that count and frozen at RTL freeze.
+     - The trial floorplan run record in runs/, and the floorplan check script
+   * - R10
+     - With channels of 14 um, the narrowest that the stock tap step fills, the centre column of the north
+       edge is 27 um (about 570 M5 tracks), and the 394 north pins at two tracks each need 788. They would lie
+       over the macros, 84 um from the nearest row.
+     - Medium
+     - Channels are 8.1 um with a tap placed by script in each row. The centre column is 74 um at 4
+       collectors, and the north pins are confined to it.
+     - The trial floorplan run record in runs/, and the floorplan check script (pin sides)
+   * - R11
+     - An operation on an idle block whose first component operation reads r0.x and r4.x of a warp with
+       base 0 reads rows 0 and 4 of bank 0 at edges 4 and 5, so its operands leave at t + 7 although no
+       other traffic is present.
+     - Medium
+     - The single-operation latency bound requires that the sources of the first component operation meet no
+       bank conflict among themselves (doc/interface.rst, Latency).
+     - The latency assertion of every run

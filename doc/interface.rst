@@ -1,0 +1,702 @@
+Embrasure-RF interface
+======================
+
+``embrasure_rf`` has one clock, ``clk``, and one synchronous reset, ``rst_n``. Decoded vec4 operations and
+configuration packets enter on the issue port. The block delivers one component operation per transfer on
+the operand port, with its three 256-bit operands. Results return on the ALU write-back port and on the
+load/store write-back port. Range and protocol faults are reported on the error port. Every output comes
+from a register, and no combinational path runs from an input to an output.
+
+An edge is a rising edge of ``clk``. A signal is on a port from edge e when it holds its value in the cycle
+that follows edge e. Lane L of a 256-bit field is bits [32L+31:32L]. Components are numbered 0 to 3 for x,
+y, z and w.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 54
+
+   * - Name
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - Clock, 1,176 ps in functional mode, 10 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - Synchronous reset, active low
+   * - ``iss_valid``
+     - in
+     - 1
+     - north
+     - Issue request
+   * - ``iss_ready``
+     - out
+     - 1
+     - north
+     - Issue port can take a transfer
+   * - ``iss_cfg``
+     - in
+     - 1
+     - north
+     - 1 for a configuration packet, 0 for an operation
+   * - ``iss_warp``
+     - in
+     - 4
+     - north
+     - Warp
+   * - ``iss_dst``
+     - in
+     - 8
+     - north
+     - Destination register
+   * - ``iss_dst_en``
+     - in
+     - 1
+     - north
+     - Destination is written
+   * - ``iss_src0``, ``iss_src1``, ``iss_src2``
+     - in
+     - 8 each
+     - north
+     - Source registers 0, 1 and 2
+   * - ``iss_src_en``
+     - in
+     - 3
+     - north
+     - Bit i enables source i
+   * - ``iss_swz0``, ``iss_swz1``, ``iss_swz2``
+     - in
+     - 8 each
+     - north
+     - Swizzles of sources 0, 1 and 2
+   * - ``iss_wmask``
+     - in
+     - 4
+     - north
+     - Bit c generates component operation c
+   * - ``iss_lane_mask``
+     - in
+     - 8
+     - north
+     - Lane mask, passed to ``opr_lane_mask``
+   * - ``iss_tag``
+     - in
+     - 8
+     - north
+     - Tag, passed to ``opr_tag``
+   * - ``iss_cfg_base``
+     - in
+     - 8
+     - north
+     - Base of a configuration packet
+   * - ``iss_cfg_count``
+     - in
+     - 9
+     - north
+     - Count of a configuration packet
+   * - ``ls_wb_valid``
+     - in
+     - 1
+     - north
+     - Load/store write-back request
+   * - ``ls_wb_ready``
+     - out
+     - 1
+     - north
+     - Load/store write-back port can take a transfer
+   * - ``ls_wb_warp``
+     - in
+     - 4
+     - north
+     - Warp of the written register
+   * - ``ls_wb_reg``
+     - in
+     - 8
+     - north
+     - Written register
+   * - ``ls_wb_comp``
+     - in
+     - 2
+     - north
+     - Written component
+   * - ``ls_wb_lane_mask``
+     - in
+     - 8
+     - north
+     - Lanes written
+   * - ``ls_wb_data``
+     - in
+     - 256
+     - north
+     - Data, lane L in bits [32L+31:32L]
+   * - ``err_valid``
+     - out
+     - 1
+     - north
+     - One event reported in this cycle
+   * - ``err_code``
+     - out
+     - 3
+     - north
+     - Event code
+   * - ``err_warp``
+     - out
+     - 4
+     - north
+     - Warp of the event
+   * - ``opr_valid``
+     - out
+     - 1
+     - south
+     - A component operation is presented
+   * - ``opr_ready``
+     - in
+     - 1
+     - south
+     - The execution side takes the component operation
+   * - ``opr_a``, ``opr_b``, ``opr_c``
+     - out
+     - 256 each
+     - south
+     - Operands of sources 0, 1 and 2
+   * - ``opr_lane_mask``
+     - out
+     - 8
+     - south
+     - ``iss_lane_mask`` of the operation
+   * - ``opr_comp``
+     - out
+     - 2
+     - south
+     - Component c of the component operation
+   * - ``opr_warp``
+     - out
+     - 4
+     - south
+     - Warp
+   * - ``opr_dst``
+     - out
+     - 8
+     - south
+     - ``iss_dst`` of the operation
+   * - ``opr_dst_en``
+     - out
+     - 1
+     - south
+     - A write-back is expected for this component operation
+   * - ``opr_tag``
+     - out
+     - 8
+     - south
+     - ``iss_tag`` of the operation
+   * - ``opr_last``
+     - out
+     - 1
+     - south
+     - Last component operation of its operation
+   * - ``alu_wb_valid``
+     - in
+     - 1
+     - south
+     - ALU write-back request
+   * - ``alu_wb_ready``
+     - out
+     - 1
+     - south
+     - ALU write-back port can take a transfer
+   * - ``alu_wb_warp``
+     - in
+     - 4
+     - south
+     - Warp of the written register
+   * - ``alu_wb_reg``
+     - in
+     - 8
+     - south
+     - Written register
+   * - ``alu_wb_comp``
+     - in
+     - 2
+     - south
+     - Written component
+   * - ``alu_wb_lane_mask``
+     - in
+     - 8
+     - south
+     - Lanes written
+   * - ``alu_wb_data``
+     - in
+     - 256
+     - south
+     - Data, lane L in bits [32L+31:32L]
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - west (7:0), east (15:8)
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - west (7:0), east (15:8)
+     - Scan chain outputs
+
+Handshakes
+----------
+
+Issue port
+~~~~~~~~~~
+
+A transfer takes place at an edge at which ``iss_valid`` and ``iss_ready`` are both 1. ``iss_ready`` is a
+register output and does not depend on ``iss_valid`` in the same cycle. ``iss_valid`` may fall without a
+transfer, and the fields may change in any cycle.
+
+The issue buffer has two entries. ``iss_ready`` is 1 in a cycle only if, after the edge that starts the
+cycle, the buffer is empty or holds a single entry with one component operation left to emit. A
+configuration packet counts as an entry with one component operation. An idle block outside reset has
+``iss_ready`` at 1.
+
+Operand port
+~~~~~~~~~~~~
+
+A transfer takes place at an edge at which ``opr_valid`` and ``opr_ready`` are both 1. Each transfer delivers
+one component operation. ``opr_valid`` is a register output. Once it is 1, it stays 1 and the ``opr_*``
+outputs hold their values until the transfer. ``opr_ready`` is not registered and may change in any cycle. It
+only advances the two-entry output buffer.
+
+Write-back ports
+~~~~~~~~~~~~~~~~
+
+The ALU port (``alu_wb_*``) and the load/store port (``ls_wb_*``) behave alike. A transfer takes place at an
+edge at which the port's valid and ready are both 1. Each port has a two-entry buffer, the port register and
+a second entry behind it. The ready is a register output that is 1 when the buffer can take a transfer at the
+edge that ends the cycle. An idle block outside reset has both readies at 1.
+
+Error port
+~~~~~~~~~~
+
+The error port has no handshake. Each cycle in which ``err_valid`` is 1 reports one event with
+``err_code`` and ``err_warp``. ``err_valid`` is 1 for one cycle per event.
+
+Packets
+-------
+
+Operation
+~~~~~~~~~
+
+An operation is an issue transfer with ``iss_cfg`` = 0. ``iss_cfg_base`` and ``iss_cfg_count`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Meaning
+   * - ``iss_warp[3:0]``
+     - Warp w
+   * - ``iss_dst[7:0]``
+     - Destination register
+   * - ``iss_dst_en``
+     - 1 when the component operations write the destination
+   * - ``iss_src0[7:0]`` to ``iss_src2[7:0]``
+     - Source registers 0 to 2
+   * - ``iss_src_en[2:0]``
+     - Bit i enables source i
+   * - ``iss_swz0[7:0]`` to ``iss_swz2[7:0]``
+     - Swizzle of source i, four 2-bit selects (Swizzle and masks)
+   * - ``iss_wmask[3:0]``
+     - Bit c generates the component operation of component c, x in bit 0
+   * - ``iss_lane_mask[7:0]``
+     - Passed unchanged to ``opr_lane_mask``
+   * - ``iss_tag[7:0]``
+     - Passed unchanged to ``opr_tag``
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is an issue transfer with ``iss_cfg`` = 1. All fields other than these are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Meaning
+   * - ``iss_warp[3:0]``
+     - Warp w to configure
+   * - ``iss_cfg_base[7:0]``
+     - New base[w]
+   * - ``iss_cfg_count[8:0]``
+     - New count[w], 0 to 256 for an accepted packet
+
+Write-back
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Meaning
+   * - ``*_wb_warp[3:0]``
+     - ``opr_warp`` of the component operation whose result this is
+   * - ``*_wb_reg[7:0]``
+     - ``opr_dst`` of that component operation
+   * - ``*_wb_comp[1:0]``
+     - ``opr_comp`` of that component operation
+   * - ``*_wb_lane_mask[7:0]``
+     - Lanes to write. Zero writes nothing
+   * - ``*_wb_data[255:0]``
+     - Data of the eight lanes
+
+Component operation
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Meaning
+   * - ``opr_a``, ``opr_b``, ``opr_c``
+     - Values of sources 0, 1 and 2 (Operand values)
+   * - ``opr_lane_mask[7:0]``
+     - ``iss_lane_mask`` of the operation
+   * - ``opr_comp[1:0]``
+     - Component c
+   * - ``opr_warp[3:0]``
+     - ``iss_warp`` of the operation
+   * - ``opr_dst[7:0]``
+     - ``iss_dst`` of the operation
+   * - ``opr_dst_en``
+     - ``iss_dst_en`` and ``iss_dst`` < count[w]
+   * - ``opr_tag[7:0]``
+     - ``iss_tag`` of the operation
+   * - ``opr_last``
+     - 1 on the last component operation generated from the operation
+
+Swizzle and masks
+-----------------
+
+An operation generates one component operation for each set bit of ``iss_wmask``, in the order x, y, z, w,
+and ``opr_comp`` gives its component c. An operation with ``iss_wmask`` = 0 is consumed and produces no
+component operation and no error.
+
+Each swizzle holds four 2-bit selects. Source i of component operation c reads component
+``iss_swzI[2c+1:2c]`` of register ``iss_srcI``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Swizzle bits
+     - Select the source component read by
+   * - [1:0]
+     - Component operation x
+   * - [3:2]
+     - Component operation y
+   * - [5:4]
+     - Component operation z
+   * - [7:6]
+     - Component operation w
+
+The identity swizzle is 0xE4. A source whose bit in ``iss_src_en`` is 0 is delivered as zero, is not read and
+is not range-checked.
+
+An operand carries all eight lanes, whatever the lane mask. ``opr_lane_mask`` only tells the execution
+side which lanes are active. A write-back replaces the lanes set in its own lane mask and leaves the other
+lanes of the register component unchanged. A lane mask of zero writes nothing but completes the write-back.
+
+Configuration
+-------------
+
+The block holds a base and a count for each of the 16 warps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 18 50
+
+   * - Register
+     - Width
+     - After reset
+     - Meaning
+   * - base[w]
+     - 8
+     - Not specified
+     - First physical register of warp w
+   * - count[w]
+     - 9
+     - 0
+     - Number of registers of warp w, 0 to 256
+
+Register r of warp w is physical register p = base[w] + r and is in range when r < count[w]. A warp with
+count 0 is unconfigured, and all its accesses are out of range.
+
+A configuration packet for warp w waits at the head of the issue buffer, holding everything behind it,
+until warp w has nothing in flight. A component operation of w is in flight from the edge at which the
+sequencer emits it until it is dispatched into the output buffer, when ``opr_dst_en`` = 0, or until its
+write-back has left the port register, when ``opr_dst_en`` = 1. Operations of other warps ahead of the packet
+keep flowing. A packet whose warp is waiting for a write-back that never arrives blocks the issue port.
+
+When the packet can proceed it is checked and applied at one edge. It is rejected, and the table is left
+unchanged, when either of these holds:
+
+- ``iss_cfg_base`` + ``iss_cfg_count`` > 256.
+- ``iss_cfg_count`` > 0 and the range [base, base + count) overlaps [base[v], base[v] + count[v]) of another
+  warp v with count[v] > 0.
+
+A rejected packet is reported with code CFG. An accepted packet replaces base[w] and count[w]. A count of 0 is
+always accepted and unconfigures the warp. A new range may overlap the old range of the same warp. The
+operations behind the packet use the new table.
+
+Operand values
+--------------
+
+Physical register component (p, c) holds one 256-bit value. A source of component operation K delivers the
+value of its physical register component after the write-backs of all component operations issued before K,
+in issue order across all warps, and of none issued after K. Each write-back takes effect with its own lane
+mask. Before the first write-back to a register component, a source delivers the contents of the macro row,
+which reset does not change.
+
+A source that is enabled and out of range (its register is not below count[w]) is delivered as zero and is
+reported with code SRC. A component operation with ``iss_dst_en`` = 1 and ``iss_dst`` out of range is
+delivered with ``opr_dst_en`` = 0, expects no write-back and is reported with code DST. No out-of-range
+access reads or writes a row.
+
+The execution side returns exactly one write-back for each delivered component operation with
+``opr_dst_en`` = 1, on either port, carrying its ``opr_warp``, ``opr_dst`` and ``opr_comp``. It may return
+it at any edge after the delivery, from the next edge on, and in any order across component operations. A
+write-back whose register component is not pending is dropped and reported (Errors). A register component is
+pending from the allocation of a component operation that writes it until its write-back leaves the port
+register.
+
+Bank writes
+-----------
+
+The testbench checks the bank writes at the macros, and these rules are part of the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - Place of (p, c)
+     - Bank (p + c) mod 4, row p
+   * - Macros of bank b
+     - Inside the bank instance ``u_bank<b>`` (or ``gen_bank[b]`` where the banks are generated), the low
+       macro ``u_sram_lo.u_macro`` holds lanes 0 to 3 on data bits [127:0] and the high macro
+       ``u_sram_hi.u_macro`` holds lanes 4 to 7
+   * - One write
+     - Writes both macros of the bank at the same edge with the merged 256-bit row, whose lanes in the
+       write-back's lane mask come from the write-back and whose other lanes keep their old value
+   * - Count
+     - One bank write for each write-back that is taken (its register component was pending) with a
+       non-zero lane mask, and none for a dropped write-back or a lane mask of zero
+   * - Time
+     - Free. A later read of the row waits for the write
+   * - Macro controls
+     - From the end of the first reset, ``ce_in`` of each macro is 0 or 1, ``we_in`` and ``addr_in`` are
+       known whenever ``ce_in`` is 1, and a write carries no unknown data bit
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Code
+     - Name
+     - Event
+   * - 1
+     - CFG
+     - A configuration packet was rejected. ``err_warp`` is the packet's warp
+   * - 2
+     - SRC
+     - An enabled source of a component operation was out of range
+   * - 3
+     - DST
+     - The destination of a component operation with ``iss_dst_en`` = 1 was out of range
+   * - 4
+     - ALU_WB
+     - An ALU write-back was dropped because its register component was not pending. ``err_warp`` is
+       ``alu_wb_warp``
+   * - 5
+     - LS_WB
+     - A load/store write-back was dropped because its register component was not pending. ``err_warp`` is
+       ``ls_wb_warp``
+
+Codes 0, 6 and 7 are not used. A component operation reports at most one event, when it is allocated to a
+collector. With both an out-of-range destination and an out-of-range source it reports DST only. An
+operation with four component operations can therefore report four events.
+
+There are four event sources, each producing at most one event per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - Source
+     - Codes
+     - The event arises at
+     - In an idle block, for a transfer at edge t
+   * - Configuration
+     - 1
+     - The edge at which the packet is checked
+     - t + 1
+   * - Allocation
+     - 2, 3
+     - The edge at which the component operation is allocated
+     - t + 2 + i for the component operation generated i-th (from 0)
+   * - ALU write-back
+     - 4
+     - The transfer of the write-back
+     - t
+   * - Load/store write-back
+     - 5
+     - The transfer of the write-back
+     - t
+
+Each source has one flag that holds the code and warp of one event. At each edge, ``err_valid``,
+``err_code`` and ``err_warp`` are loaded from the set flag of highest priority and that flag is cleared. The
+priority is configuration, then allocation, then ALU write-back, then load/store write-back. ``err_valid`` is
+0 when no flag is set. A new event is stored in its source's flag when the flag is clear or is being reported
+at that edge. Otherwise the new event is lost and the older one kept.
+
+An event is on ``err_*`` at the earliest from the edge after the one at which it arises. The events of one
+source are reported in the order in which they arise, with gaps only where the loss rule drops one. In an
+otherwise idle block, an event is reported within four edges after it arises.
+
+Latency
+-------
+
+An operation transferred at edge t has its first component operation on the operand port from edge t + 6 at
+the latest when all of the following hold:
+
+- No source of that component operation is pending.
+- The sources of that component operation that read a bank (enabled and in range) lie in different banks or
+  share one row, so that it meets no bank conflict.
+- The block holds no other component operation, no configuration packet and no write-back, in a port buffer
+  or a bank write stage.
+- ``opr_ready`` is 1.
+
+In a stream of operations whose component operations each read three different banks and write nothing,
+one component operation is delivered per cycle and each operation meets t + 6.
+
+A write-back transferred at edge T into an empty port buffer fills the sources that wait for it at edge
+T + 1. If that completes a component operation that is the oldest undelivered one of its warp, and an entry
+of the output buffer is free, that component operation is on the operand port from edge T + 2. A write-back
+that arrives while the port register is occupied waits in the second entry and is forwarded once it moves
+into the port register.
+
+Ordering
+--------
+
+- The component operations of one warp are delivered in issue order, by operation and then x, y, z, w.
+- Component operations of different warps may be delivered in any order relative to each other.
+- Write-backs may arrive on either port in any order.
+- Configuration packets take effect in issue order. Operations ahead of a packet use the old table and
+  operations behind it the new table.
+- Each error source reports its events in the order in which they arise.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Both write-back ports address one bank in the same cycle
+     - They carry different register components, because one write is pending per register component. Both
+       are written, in a free order. Either ready may fall while a bank write stage is busy
+   * - A write-back that answers no delivered component operation, such as a second write-back for one
+       register component on one port or both
+     - An execution-side error. A write-back that finds its register component pending is taken as the result
+       of the component operation that made it pending, and one that finds it not pending is dropped and
+       reported. The value of that register component, and of operands read from it, is undefined until a
+       later write-back to it is taken normally. No other register component changes and all ports keep
+       working
+   * - A read and a write of one register component
+     - The read delivers the value of Operand values. A reader issued after the writer waits for the
+       write-back or for the bank write. A writer issued after a reader is held until the reader has its
+       operand
+   * - A read of a row during its read-merge-write
+     - The read waits until the merged row is written. Other writes to that bank wait, and the port ready
+       may fall
+   * - Two sources of one component operation on one register component
+     - Both deliver its value, from one bank read
+   * - Two sources on different rows of one bank
+     - Both deliver their values. The reads take separate cycles, which is a bank conflict for the latency
+       bound
+   * - A configuration packet with operations of its warp in flight
+     - The packet waits as in Configuration and holds the issue port behind it. It then takes effect before
+       the next operation
+   * - Out-of-range source, destination or write-back
+     - Source delivered as zero with SRC, destination not written with DST, write-back dropped with ALU_WB
+       or LS_WB
+   * - Write-back to a register component that is not pending
+     - Dropped and reported with the code of its port. This covers a component never delivered with
+       ``opr_dst_en`` = 1, one already written back, an out-of-range register, an unconfigured warp and a
+       write-back after a reset
+   * - A write-back at the edge after the delivery
+     - Legal. It is forwarded and written as any other
+   * - Events of several sources at one edge
+     - Reported one per cycle by priority, with the flag and loss rules of Errors
+
+Reset
+-----
+
+The block has one clock domain. ``rst_n`` is the reset of the clock domain of the shader core, which also
+resets its execution lanes. A reset of the block is therefore always a reset of its environment too. Let a be
+the first edge at which ``rst_n`` is sampled 0, and b the first edge after a at which it is sampled 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Block
+   * - a
+     - ``iss_ready``, ``alu_wb_ready``, ``ls_wb_ready``, ``opr_valid`` and ``err_valid`` become 0. No transfer
+       takes place at this edge on any port, whatever valid and ready showed in the cycle before
+   * - a + 1 to b
+     - Each of these edges clears the control state: issue buffer, configuration table (every count 0),
+       sequencer, scoreboard, collectors, arbiter, write stages, write-back buffers, output buffer and
+       error flags. Readies and valids stay 0
+   * - b + 1
+     - If ``rst_n`` is still 1, the three readies become 1. ``opr_valid`` and ``err_valid`` stay 0
+   * - b + 2
+     - The first edge at which a transfer can take place
+
+No handshake completes while ``rst_n`` or its registered copy is active. Events not yet reported at edge a
+are lost. The contents of the macros are kept. A write-back taken before edge a either reaches its bank by
+edge a + 1, writing both macros at one edge, or does not reach it. After the reset all warps are
+unconfigured and nothing is pending.
+
+The execution side must return no write-back for a component operation delivered before a reset. A stale
+write-back that arrives while its register component is not pending is dropped and reported with code 4 or 5.
+One that arrives after a new component operation has made the same register component pending again cannot
+be told apart from the new result, and it is written.
+
+Test
+----
+
+With ``scan_en`` = 1 the block shifts its 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, at a
+10 ns period. Functional operation needs ``scan_en`` = 0. In the RTL ``scan_out`` is driven 0, and the chains
+are stitched in the layout.

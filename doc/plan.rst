@@ -1,0 +1,665 @@
+Embrasure-RF
+============
+
+``embrasure_rf`` holds the vector registers of one shader core and supplies the operands of its eight
+execution lanes. Decoded vec4 operations arrive on the issue port at the north edge. The block splits each
+operation into component operations in the order x, y, z, w, reads up to three 256-bit source rows for each
+of them from four single-port banks, and presents the rows on the operand port at the south edge. Results
+return on two write-back ports, from the ALU lanes at the south edge and from load/store at the north edge.
+They are written into the banks and forwarded to the operand collectors that wait for them. The block does
+no arithmetic.
+
+The block is one flat level on ASAP7 with one clock, ``clk``, at 850 MHz (1,176 ps), and eight
+``fakeram_256x128`` macros. Its behaviour at the ports is specified in doc/interface.rst.
+
+Registers and banks
+-------------------
+
+A row holds one component of one vec4 register for the eight lanes of a warp, 32 bits a lane. This is the
+SIMT register file organization of the SIMTight core (one row per warp register in a wide memory), taken
+without its scalarization, compression, spilling and capability features.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Row
+     - 256 bits, lane L in bits [32L+31:32L]
+   * - Bank
+     - Single-port, two ``fakeram_256x128`` macros side by side, lanes 0 to 3 in the low macro and lanes 4
+       to 7 in the high macro
+   * - Banks
+     - 4
+   * - Capacity
+     - 4 banks of 256 rows of 256 bits, 256 Kbit (32 KB)
+   * - Physical registers
+     - 256 vec4 registers, p = 0 to 255, each four rows
+   * - Component c of register p
+     - Bank (p + c) mod 4, row p
+   * - Warps
+     - 16, each with a base (8 bits) and a count (0 to 256)
+   * - Register r of warp w
+     - Physical register base[w] + r, legal when r < count[w]
+
+The skew puts the four components of a register in four different banks. The component operations of one
+vec4 operation therefore read a given source register from a different bank in each cycle.
+
+Configuration packets set the base and count of a warp. They travel in order with the operations on the issue
+port and are accepted only when the new range overlaps no other configured warp. A physical register therefore
+belongs to at most one architectural register. A source out of its warp's range reads zero and a destination
+out of range is not written. The rules are given in doc/interface.rst (Configuration, Errors).
+
+The macros have no write mask. A write-back with lane mask 0xFF writes its row directly. Any other non-zero
+lane mask reads the row, merges the written lanes and writes the row in a later cycle (read-merge-write). A
+lane mask of zero writes nothing.
+
+A vec4 operation behaves as the sequence of its component operations. A component operation therefore sees
+the writes of the earlier component operations of its own operation, and ``r1.xy = r1.yx`` leaves r1.y at
+its old value.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Unit
+     - Module
+     - Contents
+   * - Issue
+     - ``rf_issue``
+     - Two-entry input buffer, configuration table and its rules, error reporting
+   * - Component sequencer
+     - ``rf_sequencer``
+     - One component operation per cycle with masked components skipped, physical rows, banks after
+       swizzle, range checks
+   * - Scoreboard
+     - ``rf_scoreboard``
+     - 1,024 pending bits, one for each physical register component
+   * - Operand collectors
+     - ``rf_collector``
+     - ``NUM_COLLECTORS`` instances, each holding one component operation in three 256-bit slots with a
+       fill state and a tag per slot lane, and the allocation logic
+   * - Bank arbiter
+     - ``rf_bank_arbiter``
+     - One access per bank per cycle, read sharing, hold of reads behind a write to the same row
+   * - Crossbar and swizzle network
+     - ``rf_crossbar``
+     - Selection of the four bank rows and the two write-back port registers into each slot
+   * - Register banks
+     - ``rf_bank``
+     - Two SRAM wrappers and the write stage that performs read-merge-write
+   * - Write-back ports
+     - ``rf_wb_port``
+     - Port register and second entry, hand-off to the bank write stages, forwarding source
+   * - Dispatch
+     - ``rf_dispatch``
+     - Choice of the next complete collector and the two-entry operand output buffer
+   * - Wrappers
+     - ``rf_sram``, ``rf_clock_gate``
+     - ``fakeram_256x128``, and the ASAP7 integrated clock gate
+
+A collector is held from allocation (AL) to dispatch (DS), four cycles at least, and a collector that dispatch
+frees at an edge can be allocated at the same edge. Four collectors sustain one component operation per cycle,
+and three cannot reach 0.6. ``NUM_COLLECTORS`` therefore lies between 4 and 6, inside the 3 to 6 that the
+Embrasure-RF requirements accept. The RTL default is 4 and the testbench does not override it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - Rule
+     - Value
+   * - ``NUM_COLLECTORS``
+     - 4 to 6. After the first synthesis, the count whose synthesized cell count lies nearest 50,000 among
+       the counts whose sustained-workload run reaches 0.6 component operations per cycle
+     - Set at RTL freeze
+
+Pipeline
+--------
+
+The stages are counted in clock edges from the acceptance of an operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - IS
+     - The operation is loaded into the issue buffer.
+   * - 1
+     - SQ
+     - The sequencer registers the first enabled component operation with its rows, banks and range checks.
+   * - 2
+     - AL
+     - Hazard checks, scoreboard update and allocation of a free collector, which posts its read requests.
+   * - 3
+     - RQ
+     - The arbiter grants each bank one access and registers its address beside the macros.
+   * - 4
+     - RD
+     - The macros are read.
+   * - 5
+     - CO
+     - The crossbar loads the read rows into the slots.
+   * - 6
+     - DS
+     - Dispatch loads a complete collector into the operand output buffer and ``opr_valid`` rises.
+
+An operation that waits in no stage has its first component operation on the operand port six edges after
+acceptance, and each further component operation follows one cycle after the one before. The acceptance rule
+of the issue port keeps an accepted operation from waiting in the sequencer behind another. The conditions
+under which the six-edge bound is guaranteed and checked are given in doc/interface.rst (Latency). The RQ
+register gives the macro address a full cycle after arbitration. It can be removed if arbitration and the
+macro setup fit in one cycle, which shortens the pipeline by one edge.
+
+A write-back stays in its port register for one cycle at least. A waiting slot compares its register component
+with the port registers of both ports and takes the written lanes at the next edge. A result registered at
+either port therefore reaches a waiting collector in the following cycle. A result that arrives while its port
+register is occupied waits in the second entry and is forwarded once it moves into the port register.
+
+Hazard rules
+~~~~~~~~~~~~
+
+The rules keep the operands equal to the result of executing the component operations one at a time in
+issue order.
+
+1. Read after write. At allocation a source whose register component is pending is marked waiting and
+   reads nothing. It takes the lanes of the matching write while that write sits in a port register. If the
+   write's lane mask is not full, the slot then reads the bank for the remaining lanes.
+2. Pending state. A component operation with a legal destination sets the pending bit of that register
+   component at allocation. The bit clears when the write leaves its port register for the bank write stage,
+   or leaves it without a bank write when its lane mask is zero.
+   The source lookup at allocation sees the clears of the same cycle but not the set of the same cycle,
+   which is the operation's own, so ``r1.x = r1.x + r2.x`` reads the old r1.x.
+3. Write after write. Allocation stalls while the destination is pending.
+4. Write after read. Allocation stalls while the destination matches a slot of another collector that is
+   not yet filled.
+5. Bank order. A read of a row waits while the write stage of its bank holds a write to that row. The write
+   stage has priority over reads, and reads are granted oldest collector first. One read serves all slots that
+   request that row in that cycle.
+6. Dispatch order. Dispatch takes the oldest complete collector whose warp has no older collector. The
+   component operations of one warp thus leave in issue order, while those of different warps may pass each
+   other. Dispatch fills the output buffer from a registered count of free entries, and ``opr_ready`` only
+   advances the buffer, so each component operation leaves once.
+
+The model checking of these rules is described in doc/hazard_models.rst.
+
+Throughput
+----------
+
+The peak is one component operation per cycle, four cycles for a full vec4 operation. At that rate three
+reads and one full write take all four bank accesses of a cycle.
+
+The sustained workload must reach 0.6 component operations per cycle. The testbench measures it in the run
+``+test=workload`` and prints it as ``FIGURE ops_per_cycle``. The workload is the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Value
+   * - Warps
+     - 8, configured with 32 registers each
+   * - Issue order
+     - Round robin over the warps whose next operation reads no register with an outstanding load, as the
+       scheduler of the shader core holds it
+   * - Sources per operation
+     - 1, 2 or 3 in 20%, 40% and 40% of operations
+   * - Write mask
+     - xyzw in 50%, otherwise random and non-empty
+   * - Swizzle
+     - Identity in 60% of sources, otherwise random
+   * - Lane mask
+     - 0xFF in 75%, otherwise random and non-zero
+   * - Dependences
+     - 35% of sources read the destination of the previous operation of the same warp
+   * - Operation kinds
+     - 15% loads, written back on the load/store port, 10% stores (``iss_dst_en`` = 0), the rest ALU
+   * - Execution side
+     - ``opr_ready`` held at 1, ALU results 4 cycles after the operand transfer, load results 20 to 40 cycles
+       after
+   * - Window
+     - 20,000 cycles after a warm-up of 2,000
+   * - Figure
+     - Component operations delivered per cycle in the window
+
+A component operation of this workload reads 2.2 sources on average (0.2 × 1 + 0.4 × 2 + 0.4 × 3). Of the
+component operations, 90% write, and a quarter of those writes are read-merge-writes that take two bank
+accesses, which gives 0.9 × (0.75 + 2 × 0.25) = 1.125 write accesses. At 0.6 component operations per cycle
+the 3.3 accesses of a component operation use 2.0 of the 4 bank accesses in a cycle.
+
+Clocks, reset and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 48
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Timing
+   * - ``func``
+     - 1,176 ps
+     - 0
+     - Setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
+   * - ``shift``
+     - 10 ns
+     - 1
+     - Scan chains from ``scan_in`` to ``scan_out``
+
+``clk`` is the only clock. Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes.
+
+``rst_n`` is synchronous and active low. It is the reset of the clock domain of the shader core, and the
+execution lanes are reset together with the block. There is no asynchronous reset because no ASAP7 scan flop
+has one. ``rst_n`` clears the flops of ``iss_ready``, ``alu_wb_ready``, ``ls_wb_ready``, ``opr_valid`` and
+``err_valid`` directly at the first edge at which it is sampled low. A registered copy, ``rst_q``, clears all
+other control state at the following edges. Data registers and the contents of the macros are not reset. The
+behaviour of the ports at each edge of a reset is given in doc/interface.rst (Reset).
+
+Every flop is a scan flop (``SDFH``, whose output QN inverts the chain). There are 16 chains of equal length,
+stitched by location after the first global placement. Chains 0 to 7 lie in the west half and chains 8 to 15
+in the east half. At 9,300 flops (4 collectors) a chain holds about 580 flops, and at 11,100 flops (6
+collectors) about 690.
+
+Each wide register group has its own ``rf_clock_gate``: a slot lane, an output buffer entry, a port register
+entry, a write stage and a scoreboard word. That makes about 230 gates at 4 collectors. The test enable of the
+gates is ``scan_en``. Each gate enable also includes ``rst_q``, so that the synchronous reset reaches gated
+flops. The macros take the ungated clock and are enabled by their chip enable.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core area is the cell area of a synthesis with scan flops at the chosen ``NUM_COLLECTORS`` plus the
+macro area, divided by the starting utilization of 46%. The core is twice as wide as it is tall, and the die
+adds a margin of 1.08 um on each side. The collector count is fixed before the outline, and the outline is
+frozen at RTL freeze and never grows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - Rule
+     - Value
+   * - Outline
+     - Core area = (cell area + 11,236 um2) / 0.46, core width = 2 × core height, die = core + 1.08 um on
+       each side
+     - Set at RTL freeze
+
+The estimates below use the area budget (Budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Estimate
+     - 4 collectors
+     - 6 collectors
+   * - Cell area
+     - 5,920 um2
+     - 7,140 um2
+   * - Core area
+     - 37,300 um2
+     - 39,900 um2
+   * - Core, width by height
+     - 273 by 137 um
+     - 283 by 141 um
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The four low macros form a west group and the four high macros an east group. Each group sits in one row
+against its side edge and against the north edge, bank 0 outermost. The macro pins lie on M4 along one long
+side. The west group is mirrored (MY) so that its pins face east, and the east group is placed R0 so that its
+pins face west. Each macro has a halo of 1.08 um.
+
+A channel of 8.1 um lies beside each pin edge. The macro width of 16.72 um plus the channel, rounded up to
+the 0.054 um site, gives a pitch of 24.84 um within a group, and a group spans 99.36 um. The channels hold
+the bank input registers, the write stages and the hold buffers of the macro inputs. Their rows are 5.96 um
+long between the halos, and the stock tap step leaves rows under 14 um without taps. The floorplan script
+therefore puts a tap at the west end of each such row.
+
+The channel width is bounded from both sides. The 394 north pins lie between the two groups, where the centre
+column is the core width less 8 × 24.84 um, 74 um at 4 collectors and 84 um at 6. At two M5 tracks a pin they
+need 37.8 um. With channels of 14 um the column would be 27 um wide at 4 collectors and the pins would not fit
+(R10 in doc/design_review.rst). The 128 read outputs and 139 inputs of each macro run along its channel, where
+M3, M5 and the block tracks of M7 give 478 vertical tracks in 8.12 um.
+
+Lane slicing
+~~~~~~~~~~~~
+
+The datapath is sliced by lane. The west half holds the low macros and lanes 0 to 3 of the slots, write
+stages, port registers and output buffer entries. The east half holds the high macros and lanes 4 to 7. The
+control units sit in the centre column below the north pins. No operand data crosses the centre because a
+swizzle selects rows and never moves data between lanes. The strip south of the macros, 51.5 um at 4
+collectors and 56.2 um at 6, holds the operand output buffer and the ALU port register near their pins. The
+collectors and the crossbar fill the space between the macro groups and that strip.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Ports
+     - Place
+     - Layer
+   * - ``clk``, ``rst_n``, ``iss_*``, ``err_*``, ``ls_wb_valid``, ``ls_wb_ready``, ``ls_wb_warp``,
+       ``ls_wb_reg``, ``ls_wb_comp``
+     - North, middle third of the centre column
+     - M5
+   * - ``ls_wb_data``, ``ls_wb_lane_mask``
+     - North, lanes 0 to 3 in the west third of the centre column, lanes 4 to 7 in the east third
+     - M5
+   * - ``opr_valid``, ``opr_ready``, ``opr_comp``, ``opr_warp``, ``opr_dst``, ``opr_dst_en``, ``opr_tag``,
+       ``opr_last``, ``alu_wb_valid``, ``alu_wb_ready``, ``alu_wb_warp``, ``alu_wb_reg``, ``alu_wb_comp``
+     - South, within 12 um of the die centre
+     - M5
+   * - ``opr_a``, ``opr_b``, ``opr_c``, ``opr_lane_mask``, ``alu_wb_data``, ``alu_wb_lane_mask``
+     - South, lanes 0 to 3 west of the centre part, lanes 4 to 7 east of it
+     - M5
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - West, south of the macros
+     - M4
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - East, south of the macros
+     - M4
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+Signals route on layers up to M7. The GPU top owns one M7 track in three over the whole block for the texture
+and L2 return buses. These are the tracks at x = 0.016 + 0.192k um from the die origin (M7 pitch 0.064 um,
+offset 0.016 um). The flow puts a routing obstruction of the track width (32 nm) on each of them, and the LEF
+abstract leaves them free. A script on the routed database checks that no block shape on M7 comes closer than
+48 nm to the centre line of a reserved track, which is the half width of 16 nm plus the spacing of 32 nm. At a
+width of 273 um the block has 4,266 M7 tracks, of which 1,422 are reserved and 2,844 remain for the block
+before the power straps. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Rails along the cell rows
+   * - M5
+     - Straps across the core and across the macros, where they meet the macro supply pins on M4
+   * - M6
+     - Straps
+   * - M7
+     - Straps of 32 nm that join M6 to M8, each centred between two reserved tracks
+   * - M8
+     - Straps
+   * - M9
+     - Straps, which are the supply pins of the block
+
+An M7 strap has the minimum width of 32 nm because a V6 cut must be exactly as wide as the M7 wire it
+lands on, and wider M7 wires need 72 nm of spacing. Centred between two reserved tracks 192 nm apart, the
+strap keeps 64 nm of space to each reserved wire and takes the two block tracks between them.
+
+Static IR drop must stay within 3% of the supply on each rail, which is 21 mV on VDD and on VSS at the
+typical 0.7 V. The load is the power of the sustained workload. With 4 mW budgeted for each macro, the
+macros draw 32 mW, 45.7 mA at 0.7 V. The cells add the power from the activity of the workload run on the
+final netlist. The 3% is the share of this block. The drop in the grid of the GPU top adds to it and is
+budgeted at the top level.
+
+Budgets
+-------
+
+Timing budget
+~~~~~~~~~~~~~
+
+The figures are at SS (0.63 V, 100 C). The flop figures are those of ``SDFHx1`` (LVT) in the kit's Liberty at
+a light load, 50 ps clock to QN and 30 ps setup. The macro view is typical only. Figures that rest on it are
+estimates and carry the 10% derate that sign-off applies to such views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - Clock period
+     - 1,176 ps, of which 35 ps setup uncertainty leaves 1,141 ps
+   * - Register to register
+     - 1,141 − 50 − 30 = 1,061 ps, or 1,010 ps of nominal delay after the 5% OCV derate
+   * - Macro read (estimate)
+     - 218 ps clock to ``rd_out`` in the typical view, 240 ps with the derate. 1,141 − 240 − 30 = 871 ps,
+       or 830 ps of nominal delay for the wire, the bank and source selection and the slot
+   * - Macro inputs (estimate)
+     - 50 ps setup, 55 ps with the derate. The bank input register beside the macro has 987 ps of nominal
+       delay
+   * - Macro input hold (estimate)
+     - 50 ps hold, 55 ps with the derate, plus 10 ps uncertainty gives 65 ps. Against 24 ps clock to QN at
+       FF with the early derate, each of the 1,104 data, address and enable inputs of the macros needs
+       about 41 ps of added delay
+   * - Forwarding
+     - Register to register, 1,010 ps, from a port register to the waiting slots. The longest wire runs
+       from the load/store port register below the north pins to the farthest slot, about 240 um
+   * - Hold
+     - 10 ps uncertainty at FF and at SS
+
+Port budgets count from the mean clock arrival at the registers. The time left inside the block is the period
+less the outside delay and the setup uncertainty. Each input except ``opr_ready`` and ``rst_n`` is registered
+in its edge region before any logic, and each output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 12 12 32
+
+   * - Ports
+     - Outside
+     - Inside
+     - Nominal
+     - Path inside the block
+   * - ``iss_*``, ``rst_n``, ``scan_en``, ``scan_in`` (inputs)
+     - 530 ps
+     - 611 ps
+     - 553 ps
+     - Input buffer and wire to the first register
+   * - ``opr_ready``
+     - 530 ps
+     - 611 ps
+     - 553 ps
+     - Fan-out to the next-value selection of about 1,600 output buffer flops
+   * - ``alu_wb_*`` (inputs)
+     - 590 ps
+     - 551 ps
+     - 496 ps
+     - Input buffer and wire to the port register
+   * - ``ls_wb_*`` (inputs)
+     - 610 ps
+     - 531 ps
+     - 477 ps
+     - Input buffer and wire to the port register
+   * - All outputs
+     - 470 ps
+     - 671 ps
+     - 591 ps
+     - Wire and output buffer from the output register
+
+The nominal column takes off the 30 ps setup of an input path or the 50 ps clock to QN of an output path
+and divides by 1.05 for OCV. ``opr_ready`` selects the next value of the output buffer through data
+multiplexers and drives no clock-gate enable, because a gate takes its clock one gate delay before the flops
+and would lose that time from this budget. In ``shift`` the ports have 3 ns outside.
+
+Area budget
+~~~~~~~~~~~
+
+The flop counts follow from the field widths. The cell counts are estimates for a synthesis at 4 collectors
+before hold buffers, repeaters and clock tree buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Unit
+     - Flops
+     - Cells
+     - Flop basis
+   * - Issue, configuration and sequencer
+     - 770
+     - 2,300
+     - Buffer 2 × 103, table 16 × 17, sequencer register 110, in-flight counters 16 × 11
+   * - Scoreboard
+     - 1,024
+     - 6,500
+     - One bit per register component, six read ports
+   * - Collectors, 4
+     - 3,600
+     - 14,000
+     - 768 slot bits, 24 lane fill bits and 108 bits of state and tags each
+   * - Bank arbiter
+     - 10
+     - 2,000
+     - Grant order
+   * - Write stages and macro input registers
+     - 1,140
+     - 2,400
+     - 4 × (256 data, 8 row, 8 lanes, 3 state), 4 × 10 address and enables
+   * - Write-back ports
+     - 1,120
+     - 2,100
+     - 2 ports × 2 entries × 278 bits
+   * - Dispatch and operand output buffer
+     - 1,600
+     - 4,300
+     - 2 entries × 800 bits
+   * - Clock gates, reset and errors
+     - 40
+     - 1,000
+     - Four error flags of 8 bits, about 230 gates
+   * - Total
+     - 9,300
+     - 34,600
+     -
+
+Each further collector adds about 900 flops and 3,700 cells with its share of the dispatch selection, which
+gives 10,200 flops and 38,300 cells at 5 collectors and 11,100 flops and 42,000 cells at 6. The cell area
+counts 0.3645 um2 for each scan flop (``SDFHx1``) and an estimated 0.10 um2 for each other cell, 5,920 um2 at
+4 collectors and 7,140 um2 at 6. The eight macros take 8 × 16.72 × 84 = 11,236 um2. The 1,104 data,
+address and enable inputs of the macros need about 41 ps of hold delay each at each corner, which adds a
+few thousand buffers after placement.
+
+Pin budget
+~~~~~~~~~~
+
+The pins on the north and south edges are on M5 (pitch 48 nm), those on the side edges on M4 (pitch 48 nm).
+The design rule is at least two tracks a pin. The regions are those of the pin table at the 4-collector
+outline, the smaller one. A pair of M5 straps every 5.4 um takes about 7% of the M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 16 14 16 16
+
+   * - Region
+     - Pins
+     - Length
+     - Tracks
+     - Tracks a pin
+     - Result
+   * - North, west third
+     - 132
+     - 24.8 um
+     - 516
+     - 3.9
+     - Fits
+   * - North, middle third
+     - 130
+     - 24.8 um
+     - 516
+     - 4.0
+     - Fits
+   * - North, east third
+     - 132
+     - 24.8 um
+     - 516
+     - 3.9
+     - Fits
+   * - South, centre
+     - 42
+     - 24 um
+     - 500
+     - 11.9
+     - Fits
+   * - South, west
+     - 520
+     - 124.6 um
+     - 2,595
+     - 5.0
+     - Fits
+   * - South, east
+     - 520
+     - 124.6 um
+     - 2,595
+     - 5.0
+     - Fits
+   * - West
+     - 17
+     - 51.5 um
+     - 1,073
+     - 63
+     - Fits
+   * - East
+     - 16
+     - 51.5 um
+     - 1,073
+     - 67
+     - Fits
+
+The north edge carries 394 pins, the south edge 1,082 and the sides 33. The 1,082 south pins over 273 um
+are 4.0 pins per um, one pin per 5.2 M5 tracks on average.
+
+Verification
+------------
+
+The reference model executes component operations in issue order on the architectural state. The self-checking
+testbench drives the ports, models the execution side, and checks each delivered operand and each bank write
+bit-exact. Bank writes are seen through its own model of ``fakeram_256x128``, which reports each write to a
+package of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Content
+   * - ``+test=hazards``
+     - Directed read-after-write, write-after-write, write-after-read, self-referencing and forwarding cases
+   * - ``+test=random``
+     - Random traffic on all ports with random ``opr_ready`` backpressure
+   * - ``+test=errors``
+     - Out-of-range sources, destinations and write-backs, write-backs that are not pending
+   * - ``+test=config``
+     - Accepted and rejected configuration packets, reconfiguration with operations in flight
+   * - ``+test=reset``
+     - Resets in mid-traffic with valid inputs held high, stale write-backs after reset, an access in the
+       first cycle after reset
+   * - ``+test=peak``
+     - Back-to-back conflict-free vec4 operations at one component operation per cycle
+   * - ``+test=workload``
+     - The sustained workload of Throughput, ``FIGURE ops_per_cycle``
+
+The latency and forwarding bounds of doc/interface.rst are asserted in all runs. A scan shift simulation runs
+through each chain, and a short four-state simulation shows that no control output is unknown after reset.
+Project scripts measure the starting utilization and aspect ratio, the share of SLVT cells (at most 25%), scan
+chain count and length, macro orientation, pin sides and the reserved M7 tracks.
