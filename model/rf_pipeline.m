@@ -162,7 +162,7 @@ begin
   return v % 2 = 1;
 end;
 
--- slot and collector helpers
+-- slot and collector functions
 
 procedure clear_slot(var s: slot_t_rec);
 begin
