@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+LIB_DIR = "/opt/orfs/flow/platforms/asap7/lib/NLDM"
+MACRO_LIBS = [f"{LIB_DIR}/fakeram_256x128.lib"]
+VT_TAGS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+
+# cells without logic (taps, fill, decaps) have no Liberty view
+PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
+
+
+def libraries(flavours):
+    names = []
+    for flavour in sorted(flavours):
+        vt = VT_TAGS[flavour]
+        for entry in sorted(os.listdir(LIB_DIR)):
+            if re.match(rf"asap7sc7p5t_[A-Z]+_{vt}_SS_nldm_\d+\.lib(\.gz)?$", entry):
+                names.append(f"{LIB_DIR}/{entry}")
+    return names + MACRO_LIBS
+
+
+def top_module(text, top):
+    start = re.search(rf"^\s*module\s+{re.escape(top)}\b", text, re.M)
+    if not start:
+        sys.exit(f"equiv: module {top} not found in the netlist")
+    end = text.find("endmodule", start.start())
+    return start.start(), end
+
+
+def strip_netlist(text, top, ports):
+    """Take output ports off the top module (they become wires) and drop cells without logic."""
+    begin, end = top_module(text, top)
+    body = text[begin:end]
+    header_end = body.index(";") + 1
+    header = body[:header_end]
+    for port in ports:
+        header = re.sub(rf"\s*,\s*\\?{port}\b(\s*\[[^\]]*\])?", "", header)
+        header = re.sub(rf"\(\s*\\?{port}\b(\s*\[[^\]]*\])?\s*,", "(", header)
+    rest = body[header_end:]
+    for port in ports:
+        rest, count = re.subn(rf"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?\\?{port}\b)", r"\1wire\2", rest, flags=re.M)
+        if count == 0:
+            sys.exit(f"equiv: output {port} not declared in the netlist")
+    dropped = 0
+    lines = []
+    skipping = False
+    for line in rest.splitlines(keepends=True):
+        if not skipping:
+            match = re.match(r"^\s*(\S+)\s+\S+\s*\(", line)
+            if match and PHYSICAL_CELLS.match(match.group(1)):
+                skipping = True
+                dropped += 1
+        if skipping:
+            if ";" in line:
+                skipping = False
+            continue
+        lines.append(line)
+    return text[:begin] + header + "".join(lines) + text[end:], dropped
+
+
+def vt_flavours(text):
+    found = set(re.findall(r"^\s*\w+_ASAP7_75t_(SL|L|R)\s", text, re.M))
+    return found | {"L"}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages", help="stages folder of the synthesis run, as hints")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--param", action="append", default=[], help="NAME=VALUE of the top")
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--const", action="append", default=[], help="NAME=VALUE held during the proof")
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--ref-tool", default="gatesyn")
+    parser.add_argument("--tool", default="eqcheck")
+    parser.add_argument("rtl", nargs="+")
+    args = parser.parse_args()
+
+    # eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its working folder
+    work = os.path.realpath(args.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+
+    with open(args.netlist) as handle:
+        netlist = handle.read()
+    stripped, dropped = strip_netlist(netlist, args.top, args.remove_port)
+    with open(os.path.join(inputs, "net.v"), "w") as handle:
+        handle.write(stripped)
+    libs = libraries(vt_flavours(netlist))
+
+    # reference
+    reference = os.path.join(inputs, "ref.v")
+    command = [args.ref_tool, "ref", "--top", args.top, "-o", reference,
+               "--findings", os.path.join(work, "ref.findings"), "--threads", str(args.threads)]
+    for lib in libs:
+        command += ["--lib", lib]
+    for port in args.remove_port:
+        command += ["--remove-port", port]
+    for param in args.param:
+        command += ["-G", param]
+    command += [os.path.realpath(path) for path in args.rtl]
+    with open(os.path.join(work, "ref.log"), "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            sys.exit(f"equiv: the reference was not written, see {work}/ref.log")
+
+    # an x of the RTL may take any value only where the reference holds one
+    with open(os.path.join(work, "ref.findings")) as handle:
+        kinds = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+    loose = kinds & {"x", "undriven", "full_case", "parallel_case"}
+
+    hints = []
+    if args.stages:
+        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+        hints.append("in/stages")
+
+    clocks = ", ".join(f"'{clock}'" for clock in args.clock)
+    constants = ", ".join(f"{name}: {value}" for name, value in (c.split("=") for c in args.const))
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
+        "mode: replace",
+        f"golden_x: {'dont_care' if loose else 'free'}",
+        "coarse_cells: true",
+        f"clock: [{clocks}]",
+        f"constants: {{{constants}}}",
+        f"hints: [{', '.join(repr(hint) for hint in hints)}]",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write("\n".join(job) + "\n")
+
+    print(f"equiv: {args.netlist} against the RTL in {work}")
+    if dropped:
+        print(f"equiv: {dropped} cells without logic left out of the copy")
+    if loose:
+        print(f"equiv: golden_x dont_care, since the reference holds {', '.join(sorted(loose))}")
+    result = subprocess.run([args.tool, "--config", "job.yaml"], cwd=work)
+    if result.returncode == 0:
+        with open(os.path.join(work, "pass"), "w") as handle:
+            handle.write(os.path.basename(args.netlist) + "\n")
+    else:
+        print(f"equiv: no pass (exit {result.returncode}), see {work}/eqcheck.log")
+    return result.returncode
+
+
+if __name__ == "__main__":
+    sys.exit(main())
