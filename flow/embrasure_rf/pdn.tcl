@@ -1,0 +1,41 @@
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# cell rails, M5 and M6 straps as the kit's grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+lassign $m5_strap width pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -pitch $pitch -offset $offset
+lassign $m6_strap width pitch offset
+add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset
+
+# M7 straps sit midway between two reserved tracks, with VSS half a pitch after VDD; the offset
+# counts to the centre line of the first strap
+lassign $m7_strap width pitch
+set centre [expr {$reserved_offset + $reserved_pitch / 2}]
+set first [expr {$centre + $reserved_pitch * ceil(($core_x0 + $width - $centre) / $reserved_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -spacing [expr {$pitch / 2 - $width}] \
+  -offset [format %.3f [expr {$first - $core_x0}]] -starts_with POWER
+
+lassign $m8_strap width pitch
+add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+lassign $m9_strap width pitch
+add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# macro supply pins on M4 meet the M5 straps that cross them
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS

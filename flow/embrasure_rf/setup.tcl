@@ -1,0 +1,94 @@
+set block embrasure_rf
+
+# kit
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set lib_dir $platform_dir/lib/NLDM
+set vt_tags {L SL R}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach tag $vt_tags {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+lappend lef_files $platform_dir/lef/fakeram_256x128.lef
+
+# corners, slow first
+set liberty_files {}
+foreach corner {SS FF} {
+  set files {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+    }
+  }
+  # regular Vt only for the clock gates of the RTL and the port driver of the constraints
+  foreach group {INVBUF SEQ} {
+    lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_${corner}_nldm_2*.lib*]]
+  }
+  # the fakeram view is typical only, so both corners read it
+  lappend files $lib_dir/fakeram_256x128.lib
+  dict set liberty_files $corner $files
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQx4* DFFASRHQN*}
+# the delay cells, barred with the other xp sizes, serve hold repair
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# wires above M7 have no resistance in setRC, and clock wires estimate on M5
+set upper_layer_rc {M8 8.4e-3 1.6e-1 M9 8.9e-3 1.6e-1}
+set clock_wire_layer M5
+
+# floorplan
+set start_utilization 0.46
+set aspect_ratio 0.5
+# empty until the outline is frozen, then {0 0 width height}
+set die_area {}
+set core_margin 1.08
+set macro_master fakeram_256x128
+set macro_west_pattern *u_sram_lo*
+set macro_east_pattern *u_sram_hi*
+set macro_halo {1.08 1.08}
+set macro_channel 8.1
+set pin_hor_layers {M4}
+set pin_ver_layers {M5}
+set reserved_layer M7
+set reserved_offset 0.016
+set reserved_pitch 0.192
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 5.4 0.3}
+set m6_strap {0.288 5.4 0.513}
+set m7_strap {0.032 10.752}
+set m8_strap {1.6 21.6}
+set m9_strap {1.6 21.6}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# placement
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set place_density 0.60
+set scan_chains 16
+
+# clock tree and repair
+set macro_clock_pin clk
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cell_pattern BUF*
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# the macros' own buffer stage (about 50 ps) and 40 ps of lead
+set macro_clock_lead 90
+set macro_clock_ps_per_um 0.5
+set clock_max_skew 40
+set clock_max_slew 50
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 40
+
+# routing
+set route_threads 8
+set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,54 @@
+# the block's scripts run from the repository root
+set ::flow_results [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set ::flow_reports $::flow_results/reports
+file mkdir $::flow_reports
+
+proc read_libraries {} {
+  define_corners {*}[dict keys $::liberty_files]
+  dict for {corner files} $::liberty_files {
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
+  }
+  foreach file $::lef_files {
+    read_lef $file
+  }
+}
+
+proc set_parasitic_model {} {
+  source $::platform_dir/setRC.tcl
+  foreach {layer resistance capacitance} $::upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+proc read_constraints {} {
+  read_sdc $::env(PNR_SDC)
+  set_dont_use $::dont_use_cells
+  unset_dont_use $::hold_cells
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::flow_results/$name.odb
+  read_constraints
+  set_parasitic_model
+}
+
+proc save_stage {name} {
+  write_db $::flow_results/$name.odb
+  write_def $::flow_results/$name.def
+}
+
+# setup timing at the slow corner, hold at the fast one, area and placement figures
+proc report_stage {name} {
+  set file $::flow_reports/$name.rpt
+  lassign [dict keys $::liberty_files] slow fast
+  tee -quiet -file $file "report_checks -path_delay max -corner $slow -group_path_count 5 -fields {slew cap fanout}"
+  tee -quiet -append -file $file "report_checks -path_delay min -corner $fast -group_path_count 3"
+  foreach command {{report_worst_slack -max -digits 1} {report_tns -digits 1} {report_worst_slack -min -digits 1}
+    {report_tns -min -digits 1} report_design_area report_cell_usage} {
+    tee -quiet -append -file $file $command
+  }
+}
