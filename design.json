@@ -23,8 +23,22 @@
     "files": ["tb/rf_sram_log_pkg.sv", "tb/rf_ref_pkg.sv", "tb/fakeram_256x128.sv", "tb/embrasure_rf_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=hazards +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=errors +seed=5",
+      "+test=config +seed=6",
+      "+test=config +seed=7",
+      "+test=reset +seed=8",
+      "+test=reset +seed=9",
+      "+test=peak +seed=10",
+      "+test=workload +seed=11",
+      "+test=findings +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rf_ref_pkg.sv",

@@ -1,0 +1,2147 @@
+`timescale 1ns / 1ps
+
+module embrasure_rf_tb;
+
+  import rf_ref_pkg::*;
+
+  localparam int ALU = 0;
+  localparam int LS = 1;
+
+  localparam int KIND_ALU = 0;
+  localparam int KIND_LOAD = 1;
+  localparam int KIND_STORE = 2;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  logic iss_valid = '0;
+  logic iss_ready;
+  logic iss_cfg = '0;
+  logic [3:0] iss_warp = '0;
+  logic [7:0] iss_dst = '0;
+  logic iss_dst_en = '0;
+  logic [7:0] iss_src0 = '0;
+  logic [7:0] iss_src1 = '0;
+  logic [7:0] iss_src2 = '0;
+  logic [2:0] iss_src_en = '0;
+  logic [7:0] iss_swz0 = '0;
+  logic [7:0] iss_swz1 = '0;
+  logic [7:0] iss_swz2 = '0;
+  logic [3:0] iss_wmask = '0;
+  logic [7:0] iss_lane_mask = '0;
+  logic [7:0] iss_tag = '0;
+  logic [7:0] iss_cfg_base = '0;
+  logic [8:0] iss_cfg_count = '0;
+
+  logic wb_valid[2] = '{default: '0};
+  logic [3:0] wb_warp[2] = '{default: '0};
+  logic [7:0] wb_reg[2] = '{default: '0};
+  logic [1:0] wb_comp[2] = '{default: '0};
+  logic [7:0] wb_lane_mask[2] = '{default: '0};
+  logic [255:0] wb_data[2] = '{default: '0};
+  logic wb_ready[2];
+
+  logic ls_wb_ready;
+  logic alu_wb_ready;
+
+  logic err_valid;
+  logic [2:0] err_code;
+  logic [3:0] err_warp;
+
+  logic opr_valid;
+  logic opr_ready = '0;
+  logic [255:0] opr_a;
+  logic [255:0] opr_b;
+  logic [255:0] opr_c;
+  logic [7:0] opr_lane_mask;
+  logic [1:0] opr_comp;
+  logic [3:0] opr_warp;
+  logic [7:0] opr_dst;
+  logic opr_dst_en;
+  logic [7:0] opr_tag;
+  logic opr_last;
+
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  embrasure_rf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .iss_valid(iss_valid),
+    .iss_ready(iss_ready),
+    .iss_cfg(iss_cfg),
+    .iss_warp(iss_warp),
+    .iss_dst(iss_dst),
+    .iss_dst_en(iss_dst_en),
+    .iss_src0(iss_src0),
+    .iss_src1(iss_src1),
+    .iss_src2(iss_src2),
+    .iss_src_en(iss_src_en),
+    .iss_swz0(iss_swz0),
+    .iss_swz1(iss_swz1),
+    .iss_swz2(iss_swz2),
+    .iss_wmask(iss_wmask),
+    .iss_lane_mask(iss_lane_mask),
+    .iss_tag(iss_tag),
+    .iss_cfg_base(iss_cfg_base),
+    .iss_cfg_count(iss_cfg_count),
+    .ls_wb_valid(wb_valid[LS]),
+    .ls_wb_ready(ls_wb_ready),
+    .ls_wb_warp(wb_warp[LS]),
+    .ls_wb_reg(wb_reg[LS]),
+    .ls_wb_comp(wb_comp[LS]),
+    .ls_wb_lane_mask(wb_lane_mask[LS]),
+    .ls_wb_data(wb_data[LS]),
+    .err_valid(err_valid),
+    .err_code(err_code),
+    .err_warp(err_warp),
+    .opr_valid(opr_valid),
+    .opr_ready(opr_ready),
+    .opr_a(opr_a),
+    .opr_b(opr_b),
+    .opr_c(opr_c),
+    .opr_lane_mask(opr_lane_mask),
+    .opr_comp(opr_comp),
+    .opr_warp(opr_warp),
+    .opr_dst(opr_dst),
+    .opr_dst_en(opr_dst_en),
+    .opr_tag(opr_tag),
+    .opr_last(opr_last),
+    .alu_wb_valid(wb_valid[ALU]),
+    .alu_wb_ready(alu_wb_ready),
+    .alu_wb_warp(wb_warp[ALU]),
+    .alu_wb_reg(wb_reg[ALU]),
+    .alu_wb_comp(wb_comp[ALU]),
+    .alu_wb_lane_mask(wb_lane_mask[ALU]),
+    .alu_wb_data(wb_data[ALU]),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  assign wb_ready[ALU] = alu_wb_ready;
+  assign wb_ready[LS] = ls_wb_ready;
+
+  // clock from +period_ns
+  real period_ns = 1.176;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // random numbers of the bench's own, the same on every simulator
+  longint unsigned random_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic row_t random_row();
+    row_t value;
+    for (int i = 0; i < 8; i++)
+      value[32 * i +: 32] = random32();
+    return value;
+  endfunction
+
+  // run state
+  string test_name = "smoke";
+  bit trace = 0;
+  int seed = 1;
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  int failures = 0;
+  bit strict_errors = 0;
+  bit ever_reset = 0;
+  bit model_live = 0;
+  bit [7:0] reset_history = '0;
+  bit reconcile_pending = 0;
+  longint last_reset_edge = -1000;
+  int idle_without_issue_room = 0;
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL cycle %0d test %s seed %0d: %s", cycle, test_name, seed, reason);
+    failures++;
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  // issue agent
+  request_t issue_queue[$];
+  bit issue_holding = 0;
+  int issue_gap_percent = 0;
+  longint last_issue_edge = -1000;
+  longint last_config_edge = -1000;
+  longint accepted_requests = 0;
+
+  // execution side
+  typedef struct {
+    component_t item;
+    bit legal;
+    int error_code;
+    bit [3:0] warp;
+    bit [7:0] register;
+    bit [1:0] comp;
+    bit [7:0] lane_mask;
+    row_t data;
+    longint due;
+    int port;
+  } write_back_t;
+
+  write_back_t wb_pool[$];
+  write_back_t port_queue[2][$];
+  write_back_t stale_reserve[$];
+  write_back_t held_results[$];
+  bit port_holding[2] = '{default: '0};
+  int port_gap_percent = 0;
+  longint last_wb_edge = -1000;
+  longint wb_edges[$];
+  bit hold_results = 0;
+  int wb_delay_min = 0;
+  int wb_delay_max = 6;
+  int wb_port_policy = 2;
+  int wb_mask_policy = 0;
+  int load_outstanding[16][256] = '{default: '{default: '0}};
+
+  // outputs as seen before the coming edge
+  bit seen_iss_ready = 0;
+  bit seen_wb_ready[2] = '{default: '0};
+  bit seen_opr_valid = 0;
+  logic [255:0] seen_opr_a = '0;
+  logic [255:0] seen_opr_b = '0;
+  logic [255:0] seen_opr_c = '0;
+  logic [7:0] seen_opr_lane_mask = '0;
+  logic [1:0] seen_opr_comp = '0;
+  logic [3:0] seen_opr_warp = '0;
+  logic [7:0] seen_opr_dst = '0;
+  logic seen_opr_dst_en = '0;
+  logic [7:0] seen_opr_tag = '0;
+  logic seen_opr_last = '0;
+
+  // operand port
+  component_t expected_delivery[16][$];
+  int ready_percent = 100;
+  bit prev_opr_valid = 0;
+  bit prev_opr_ready = 0;
+  bit prev_transfer = 0;
+  logic [255:0] prev_opr_a = '0;
+  logic [255:0] prev_opr_b = '0;
+  logic [255:0] prev_opr_c = '0;
+  logic [7:0] prev_opr_lane_mask = '0;
+  logic [1:0] prev_opr_comp = '0;
+  logic [3:0] prev_opr_warp = '0;
+  logic [7:0] prev_opr_dst = '0;
+  logic prev_opr_dst_en = '0;
+  logic [7:0] prev_opr_tag = '0;
+  logic prev_opr_last = '0;
+  longint presented_edge[int];
+  longint delivered_edge[int];
+  longint delivered_count = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_count = 0;
+  longint first_delivery_edge = -1;
+  longint last_delivery_edge = -1;
+  longint last_progress_cycle = 0;
+
+  // latency of operations that meet the six-cycle conditions
+  typedef struct {
+    int first_id;
+    longint accepted;
+    bit eligible;
+  } latency_watch_t;
+
+  latency_watch_t latency_watches[$];
+  bit stream_latency = 0;
+  longint last_ready_low_edge = -1000;
+  int latency_checked = 0;
+
+  // errors by source: configuration, allocation, ALU write-back, load/store write-back
+  typedef struct {
+    int code;
+    bit [3:0] warp;
+    longint arose;
+    longint deadline;
+  } error_t;
+
+  error_t expected_errors[4][$];
+  int error_deadline = 4;
+  int skipped_errors = 0;
+  int reported_errors = 0;
+  longint last_error_edge = -1000;
+
+  function automatic int error_source(int code);
+    case (code)
+      ERROR_CFG: return 0;
+      ERROR_SRC: return 1;
+      ERROR_DST: return 1;
+      ERROR_ALU_WB: return 2;
+      ERROR_LS_WB: return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic void expect_error(int code, bit [3:0] warp, longint arose);
+    error_t entry;
+    entry.code = code;
+    entry.warp = warp;
+    entry.arose = arose;
+    entry.deadline = strict_errors ? arose + error_deadline : arose + 200;
+    expected_errors[error_source(code)].push_back(entry);
+  endfunction
+
+  function automatic int errors_owed();
+    return expected_errors[0].size() + expected_errors[1].size() + expected_errors[2].size() +
+           expected_errors[3].size();
+  endfunction
+
+  function automatic int components_owed();
+    int total = 0;
+    for (int warp = 0; warp < 16; warp++)
+      total += expected_delivery[warp].size();
+    return total;
+  endfunction
+
+  function automatic int results_owed();
+    int total = wb_pool.size() + held_results.size() + port_queue[ALU].size() + port_queue[LS].size();
+    return total;
+  endfunction
+
+  // bank writes reported by the macro models
+  function automatic void check_macro_writes();
+    while (rf_sram_log_pkg::writes.size() > 0 && rf_sram_log_pkg::writes[0].cycle < cycle) begin
+      rf_sram_log_pkg::macro_write_t first = rf_sram_log_pkg::writes.pop_front();
+      rf_sram_log_pkg::macro_write_t second;
+      int partner = -1;
+      row_t row;
+      for (int i = 0; i < rf_sram_log_pkg::writes.size(); i++) begin
+        if (rf_sram_log_pkg::writes[i].cycle == first.cycle && rf_sram_log_pkg::writes[i].bank == first.bank) begin
+          partner = i;
+          break;
+        end
+      end
+      if (partner < 0 || first.half < 0 || first.bank < 0) begin
+        fail($sformatf("macro %s wrote row %0d at edge %0d without its partner macro", first.instance_name,
+                       first.address, first.cycle));
+        return;
+      end
+      second = rf_sram_log_pkg::writes[partner];
+      rf_sram_log_pkg::writes.delete(partner);
+      if (second.half == first.half || second.address != first.address) begin
+        fail($sformatf("bank %0d macros written at one edge with rows %0d and %0d", first.bank, first.address,
+                       second.address));
+        return;
+      end
+      if (first.half == 0)
+        row = {second.data, first.data};
+      else
+        row = {first.data, second.data};
+      if (!model_live) begin
+        bank_image[first.bank][first.address] = row;
+      end else begin
+        string problem = bank_write(first.bank, first.address, row);
+        if (problem != "") begin
+          fail(problem);
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // outputs after the edge before this cycle
+  function automatic void observe();
+    bit reset_last = !reset_history[0];
+    bit reset_before = !reset_history[1];
+    bit reset_third = !reset_history[2];
+
+    seen_iss_ready = iss_ready;
+    seen_wb_ready[ALU] = alu_wb_ready;
+    seen_wb_ready[LS] = ls_wb_ready;
+    seen_opr_valid = opr_valid;
+    seen_opr_a = opr_a;
+    seen_opr_b = opr_b;
+    seen_opr_c = opr_c;
+    seen_opr_lane_mask = opr_lane_mask;
+    seen_opr_comp = opr_comp;
+    seen_opr_warp = opr_warp;
+    seen_opr_dst = opr_dst;
+    seen_opr_dst_en = opr_dst_en;
+    seen_opr_tag = opr_tag;
+    seen_opr_last = opr_last;
+
+    if (rf_sram_log_pkg::failures > 0)
+      fail(rf_sram_log_pkg::first_failure);
+    check_macro_writes();
+
+    if (ever_reset) begin
+      if ($isunknown({iss_ready, alu_wb_ready, ls_wb_ready, opr_valid, err_valid}))
+        fail($sformatf("unknown control output: iss_ready %b alu_wb_ready %b ls_wb_ready %b opr_valid %b err_valid %b",
+                       iss_ready, alu_wb_ready, ls_wb_ready, opr_valid, err_valid));
+      if (reset_last || reset_before) begin
+        if (iss_ready || alu_wb_ready || ls_wb_ready || opr_valid || err_valid)
+          fail($sformatf("in reset: iss_ready %b alu_wb_ready %b ls_wb_ready %b opr_valid %b err_valid %b", iss_ready,
+                         alu_wb_ready, ls_wb_ready, opr_valid, err_valid));
+      end else if (reset_third) begin
+        if (!iss_ready || !alu_wb_ready || !ls_wb_ready)
+          fail($sformatf("readies not raised one edge after the registered reset ends: %b %b %b", iss_ready,
+                         alu_wb_ready, ls_wb_ready));
+        if (opr_valid || err_valid)
+          fail("operand or error valid right after reset");
+      end
+    end
+
+    if (reconcile_pending && !reset_last && !reset_before) begin
+      reset_state();
+      reconcile_pending = 0;
+      model_live = 1;
+      rf_sram_log_pkg::checking = 1;
+    end
+
+    // held outputs
+    if (prev_opr_valid && !prev_opr_ready && !reset_last) begin
+      if (!opr_valid)
+        fail("opr_valid dropped while opr_ready was low");
+      else if (opr_a !== prev_opr_a || opr_b !== prev_opr_b || opr_c !== prev_opr_c ||
+               opr_lane_mask !== prev_opr_lane_mask || opr_comp !== prev_opr_comp || opr_warp !== prev_opr_warp ||
+               opr_dst !== prev_opr_dst || opr_dst_en !== prev_opr_dst_en || opr_tag !== prev_opr_tag ||
+               opr_last !== prev_opr_last)
+        fail("operand outputs changed while opr_valid was high and opr_ready low");
+    end
+
+    if (ever_reset && opr_valid) begin
+      if ($isunknown({opr_lane_mask, opr_comp, opr_warp, opr_dst, opr_dst_en, opr_tag, opr_last}))
+        fail("unknown operand control field while opr_valid is high");
+      else if (expected_delivery[opr_warp].size() == 0)
+        fail($sformatf("opr_valid for warp %0d, which has nothing to deliver", opr_warp));
+      else if (!prev_opr_valid || prev_transfer || reset_last) begin
+        int id = expected_delivery[opr_warp][0].id;
+        if (!presented_edge.exists(id))
+          presented_edge[id] = cycle - 1;
+      end
+    end
+
+    // error port
+    if (ever_reset && err_valid) begin
+      int source;
+      int found = -1;
+      if ($isunknown({err_code, err_warp}))
+        fail("unknown error code or warp while err_valid is high");
+      source = error_source(err_code);
+      if (source < 0)
+        fail($sformatf("error code %0d is not defined", err_code));
+      for (int i = 0; i < expected_errors[source].size(); i++) begin
+        if (expected_errors[source][i].code == err_code && expected_errors[source][i].warp == err_warp) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0)
+        fail($sformatf("unexpected error code %0d warp %0d (%0d events of its source owed)", err_code, err_warp,
+                       expected_errors[source].size()));
+      if (found > 0 && strict_errors)
+        fail($sformatf("error code %0d warp %0d reported before an older event of its source (code %0d warp %0d)",
+                       err_code, err_warp, expected_errors[source][0].code, expected_errors[source][0].warp));
+      if (cycle - 1 < expected_errors[source][found].arose)
+        fail($sformatf("error code %0d warp %0d reported before its cause", err_code, err_warp));
+      skipped_errors += found;
+      for (int i = 0; i <= found; i++)
+        void'(expected_errors[source].pop_front());
+      reported_errors++;
+      last_error_edge = cycle - 1;
+    end
+    for (int source = 0; source < 4; source++) begin
+      while (expected_errors[source].size() > 0 && expected_errors[source][0].deadline < cycle - 1) begin
+        if (strict_errors)
+          fail($sformatf("error code %0d warp %0d not reported by edge %0d", expected_errors[source][0].code,
+                         expected_errors[source][0].warp, expected_errors[source][0].deadline));
+        skipped_errors++;
+        void'(expected_errors[source].pop_front());
+      end
+    end
+
+    // six-cycle latency
+    while (latency_watches.size() > 0 && latency_watches[0].accepted + 7 <= cycle) begin
+      latency_watch_t watch = latency_watches.pop_front();
+      bit quiet_window = 1;
+      foreach (wb_edges[i]) begin
+        if (wb_edges[i] >= watch.accepted - 3 && wb_edges[i] <= watch.accepted + 5)
+          quiet_window = 0;
+      end
+      if (last_reset_edge >= watch.accepted - 3 || last_ready_low_edge >= watch.accepted)
+        quiet_window = 0;
+      if ((watch.eligible && quiet_window) || stream_latency) begin
+        latency_checked++;
+        if (!presented_edge.exists(watch.first_id) || presented_edge[watch.first_id] > watch.accepted + 6)
+          fail($sformatf("operation accepted at edge %0d not on the operand port by edge %0d", watch.accepted,
+                         watch.accepted + 6));
+      end
+    end
+    while (wb_edges.size() > 0 && wb_edges[0] < cycle - 64)
+      void'(wb_edges.pop_front());
+
+    // every write-back reaches its bank
+    if (model_live && owed_writes() > 0 && oldest_owed_write() < cycle - 200)
+      fail($sformatf("a write-back accepted at edge %0d has not reached its bank", oldest_owed_write()));
+
+    // an idle block has room on both write-back ports, and on the issue port at least every other cycle
+    if (model_live && ever_reset && components_owed() == 0 && results_owed() == 0 && owed_writes() == 0 &&
+        !issue_holding && !port_holding[ALU] && !port_holding[LS] && last_issue_edge < cycle - 12 &&
+        last_wb_edge < cycle - 12 && last_reset_edge < cycle - 12) begin
+      idle_without_issue_room = iss_ready ? 0 : idle_without_issue_room + 1;
+      if (idle_without_issue_room > 1 || !alu_wb_ready || !ls_wb_ready)
+        fail($sformatf("idle block without room: iss_ready %b alu_wb_ready %b ls_wb_ready %b", iss_ready,
+                       alu_wb_ready, ls_wb_ready));
+    end else begin
+      idle_without_issue_room = 0;
+    end
+
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: %0d cycles", cycle_limit));
+    if (components_owed() == 0 && results_owed() == 0)
+      last_progress_cycle = cycle;
+    if (cycle - last_progress_cycle > 4000)
+      fail("watchdog: no operand delivered for 4000 cycles");
+  endfunction
+
+  // conditions of the six-cycle bound, as far as they are known at acceptance
+  function automatic bit conditions_for_latency(request_t request, component_t first);
+    if (components_owed() != 0)
+      return 0;
+    if (last_config_edge >= cycle - 3 || last_wb_edge >= cycle - 3 || last_reset_edge >= cycle - 12)
+      return 0;
+    if (owed_writes() != 0 || port_holding[ALU] || port_holding[LS])
+      return 0;
+    for (int source = 0; source < 3; source++) begin
+      if (!source_ready(first, source))
+        return 0;
+      // two rows of one bank are a bank conflict, one row is a shared read
+      for (int other = 0; other < source; other++) begin
+        if (first.source_slot[source] >= 0 && first.source_slot[other] >= 0 &&
+            first.source_slot[source] != first.source_slot[other] &&
+            bank_of_slot(first.source_slot[source]) == bank_of_slot(first.source_slot[other]))
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void accept_request(request_t request);
+    last_issue_edge = cycle;
+    accepted_requests++;
+    if (trace)
+      $display("trace accepted at edge %0d: cfg %b warp %0d dst %0d dst_en %b src %0d %0d %0d src_en %b swz %h %h %h wmask %b lane_mask %h tag %h base %0d count %0d",
+               cycle, request.cfg, request.warp, request.dst, request.dst_en, request.src[0], request.src[1],
+               request.src[2], request.src_en, request.swz[0], request.swz[1], request.swz[2], request.wmask,
+               request.lane_mask, request.tag, request.cfg_base, request.cfg_count);
+    if (request.cfg) begin
+      last_config_edge = cycle;
+      if (!configure(request.warp, request.cfg_base, request.cfg_count))
+        expect_error(ERROR_CFG, request.warp, cycle + 1);
+    end else begin
+      component_t components[$];
+      bit eligible;
+      expand(request, components);
+      if (components.size() == 0)
+        return;
+      eligible = conditions_for_latency(request, components[0]);
+      begin
+        latency_watch_t watch;
+        watch.first_id = components[0].id;
+        watch.accepted = cycle;
+        watch.eligible = eligible;
+        latency_watches.push_back(watch);
+      end
+      foreach (components[i]) begin
+        if (components[i].error_code != 0)
+          expect_error(components[i].error_code, request.warp, cycle + 2 + i);
+        expected_delivery[request.warp].push_back(components[i]);
+        if (request.kind == KIND_LOAD && components[i].dst_en) begin
+          load_outstanding[request.warp][request.dst]++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit [7:0] result_mask(component_t item);
+    case (wb_mask_policy)
+      0: return item.lane_mask;
+      1: return chance(70) ? item.lane_mask : (chance(50) ? 8'hff : (chance(30) ? 8'h00 : 8'(random32())));
+      2: return 8'hff;
+      default: return 8'(random32());
+    endcase
+  endfunction
+
+  function automatic void deliver();
+    component_t expected;
+    if (expected_delivery[seen_opr_warp].size() == 0) begin
+      fail($sformatf("operand port delivered warp %0d, which has nothing to deliver", seen_opr_warp));
+      return;
+    end
+    expected = expected_delivery[seen_opr_warp].pop_front();
+    if (seen_opr_comp !== expected.comp || seen_opr_dst !== expected.dst || seen_opr_dst_en !== expected.dst_en ||
+        seen_opr_lane_mask !== expected.lane_mask || seen_opr_tag !== expected.tag || seen_opr_last !== expected.last)
+      fail($sformatf("warp %0d operation %0d: delivered comp %0d dst %0d dst_en %b lane_mask %h tag %h last %b, expected comp %0d dst %0d dst_en %b lane_mask %h tag %h last %b", seen_opr_warp,
+                     expected.operation, seen_opr_comp, seen_opr_dst, seen_opr_dst_en, seen_opr_lane_mask, seen_opr_tag, seen_opr_last,
+                     expected.comp, expected.dst, expected.dst_en, expected.lane_mask, expected.tag, expected.last));
+    for (int source = 0; source < 3; source++) begin
+      logic [255:0] seen = source == 0 ? seen_opr_a : (source == 1 ? seen_opr_b : seen_opr_c);
+      if (!source_ready(expected, source))
+        fail($sformatf("warp %0d operation %0d comp %0d: source %0d delivered before its producer's write-back",
+                       seen_opr_warp, expected.operation, expected.comp, source));
+      else if (seen !== source_value(expected, source))
+        fail($sformatf("warp %0d operation %0d comp %0d tag %h: source %0d is %h, expected %h", seen_opr_warp,
+                       expected.operation, expected.comp, expected.tag, source, seen, source_value(expected, source)));
+    end
+    if (!destination_free(expected))
+      fail($sformatf("warp %0d operation %0d comp %0d delivered while an older write of its destination is owed",
+                     seen_opr_warp, expected.operation, expected.comp));
+    delivered_edge[expected.id] = cycle;
+    delivered_count++;
+    last_progress_cycle = cycle;
+    if (first_delivery_edge < 0)
+      first_delivery_edge = cycle;
+    last_delivery_edge = cycle;
+    if (cycle >= window_start && cycle < window_end)
+      window_count++;
+    if (expected.dst_en) begin
+      write_back_t result;
+      result.item = expected;
+      result.legal = 1;
+      result.error_code = 0;
+      result.warp = expected.warp;
+      result.register = expected.dst;
+      result.comp = expected.comp;
+      result.lane_mask = result_mask(expected);
+      result.data = random_row();
+      if (expected.kind == KIND_LOAD) begin
+        result.port = LS;
+        result.due = cycle + random_range(20, 40);
+      end else if (expected.kind == KIND_ALU && wb_port_policy == 3) begin
+        result.port = ALU;
+        result.due = cycle + 4;
+      end else begin
+        result.port = wb_port_policy == 2 ? random_range(0, 1) : wb_port_policy;
+        result.due = cycle + random_range(wb_delay_min, wb_delay_max);
+      end
+      if (hold_results)
+        held_results.push_back(result);
+      else
+        wb_pool.push_back(result);
+    end
+  endfunction
+
+  function automatic void transfer_result(int port);
+    write_back_t result = port_queue[port].pop_front();
+    last_wb_edge = cycle;
+    wb_edges.push_back(cycle);
+    if (result.legal && model_live) begin
+      write_back(result.item, result.lane_mask, result.data, cycle);
+      if (result.item.kind == KIND_LOAD && load_outstanding[result.warp][result.register] > 0)
+        load_outstanding[result.warp][result.register]--;
+    end else begin
+      expect_error(port == ALU ? ERROR_ALU_WB : ERROR_LS_WB, result.warp, cycle);
+    end
+  endfunction
+
+  // a reset flushes everything in flight; results still owed become stale
+  function automatic void enter_reset();
+    last_reset_edge = cycle;
+    if (!reset_history[0])
+      return;
+    for (int warp = 0; warp < 16; warp++)
+      expected_delivery[warp].delete();
+    for (int source = 0; source < 4; source++)
+      expected_errors[source].delete();
+    latency_watches.delete();
+    presented_edge.delete();
+    foreach (wb_pool[i]) begin
+      wb_pool[i].legal = 0;
+      stale_reserve.push_back(wb_pool[i]);
+    end
+    wb_pool.delete();
+    foreach (held_results[i]) begin
+      held_results[i].legal = 0;
+      stale_reserve.push_back(held_results[i]);
+    end
+    held_results.delete();
+    for (int port = 0; port < 2; port++) begin
+      foreach (port_queue[port][i])
+        port_queue[port][i].legal = 0;
+    end
+    for (int warp = 0; warp < 16; warp++) begin
+      for (int register = 0; register < 256; register++)
+        load_outstanding[warp][register] = 0;
+    end
+    if (ever_reset)
+      reconcile_pending = 1;
+  endfunction
+
+  // transfers at the edge just passed, from the outputs seen before it and the inputs held since
+  function automatic void commit();
+    bit live = rst_n && reset_history[0];
+    if (!rst_n) begin
+      enter_reset();
+      if (!ever_reset)
+        reconcile_pending = 1;
+      ever_reset = 1;
+    end
+    if (live && iss_valid && seen_iss_ready) begin
+      accept_request(issue_queue.pop_front());
+      issue_holding = 0;
+    end
+    prev_transfer = live && seen_opr_valid && opr_ready;
+    if (prev_transfer)
+      deliver();
+    for (int port = 0; port < 2; port++) begin
+      if (live && wb_valid[port] && seen_wb_ready[port]) begin
+        transfer_result(port);
+        port_holding[port] = 0;
+      end
+    end
+    prev_opr_valid = seen_opr_valid;
+    prev_opr_ready = opr_ready;
+    if (!opr_ready)
+      last_ready_low_edge = cycle;
+    prev_opr_a = seen_opr_a;
+    prev_opr_b = seen_opr_b;
+    prev_opr_c = seen_opr_c;
+    prev_opr_lane_mask = seen_opr_lane_mask;
+    prev_opr_comp = seen_opr_comp;
+    prev_opr_warp = seen_opr_warp;
+    prev_opr_dst = seen_opr_dst;
+    prev_opr_dst_en = seen_opr_dst_en;
+    prev_opr_tag = seen_opr_tag;
+    prev_opr_last = seen_opr_last;
+    reset_history = {reset_history[6:0], rst_n};
+  endfunction
+
+  // inputs for the coming edge
+  function automatic void drive_request(request_t request);
+    iss_valid = 1'b1;
+    iss_cfg = request.cfg;
+    iss_warp = request.warp;
+    if (request.cfg) begin
+      iss_dst = 8'(random32());
+      iss_dst_en = 1'(random32());
+      iss_src0 = 8'(random32());
+      iss_src1 = 8'(random32());
+      iss_src2 = 8'(random32());
+      iss_src_en = 3'(random32());
+      iss_swz0 = 8'(random32());
+      iss_swz1 = 8'(random32());
+      iss_swz2 = 8'(random32());
+      iss_wmask = 4'(random32());
+      iss_lane_mask = 8'(random32());
+      iss_tag = 8'(random32());
+      iss_cfg_base = request.cfg_base;
+      iss_cfg_count = request.cfg_count;
+    end else begin
+      iss_dst = request.dst;
+      iss_dst_en = request.dst_en;
+      iss_src0 = request.src[0];
+      iss_src1 = request.src[1];
+      iss_src2 = request.src[2];
+      iss_src_en = request.src_en;
+      iss_swz0 = request.swz[0];
+      iss_swz1 = request.swz[1];
+      iss_swz2 = request.swz[2];
+      iss_wmask = request.wmask;
+      iss_lane_mask = request.lane_mask;
+      iss_tag = request.tag;
+      iss_cfg_base = 8'(random32());
+      iss_cfg_count = 9'(random32());
+    end
+  endfunction
+
+  function automatic void drive_idle_issue();
+    iss_valid = 1'b0;
+    iss_cfg = 1'(random32());
+    iss_warp = 4'(random32());
+    iss_dst = 8'(random32());
+    iss_dst_en = 1'(random32());
+    iss_src0 = 8'(random32());
+    iss_src1 = 8'(random32());
+    iss_src2 = 8'(random32());
+    iss_src_en = 3'(random32());
+    iss_swz0 = 8'(random32());
+    iss_swz1 = 8'(random32());
+    iss_swz2 = 8'(random32());
+    iss_wmask = 4'(random32());
+    iss_lane_mask = 8'(random32());
+    iss_tag = 8'(random32());
+    iss_cfg_base = 8'(random32());
+    iss_cfg_count = 9'(random32());
+  endfunction
+
+  function automatic void drive_port(int port);
+    if (port_holding[port] && port_queue[port].size() > 0) begin
+      wb_valid[port] = 1'b1;
+      wb_warp[port] = port_queue[port][0].warp;
+      wb_reg[port] = port_queue[port][0].register;
+      wb_comp[port] = port_queue[port][0].comp;
+      wb_lane_mask[port] = port_queue[port][0].lane_mask;
+      wb_data[port] = port_queue[port][0].data;
+    end else begin
+      port_holding[port] = 0;
+      wb_valid[port] = 1'b0;
+      wb_warp[port] = 4'(random32());
+      wb_reg[port] = 8'(random32());
+      wb_comp[port] = 2'(random32());
+      wb_lane_mask[port] = 8'(random32());
+      wb_data[port] = random_row();
+    end
+  endfunction
+
+  // hook for the traffic of the running test
+  int traffic_mode = 0;
+
+  function automatic void drive_agents();
+    for (int i = 0; i < wb_pool.size(); i++) begin
+      if (wb_pool[i].due <= cycle) begin
+        port_queue[wb_pool[i].port].push_back(wb_pool[i]);
+        wb_pool.delete(i);
+        i--;
+      end
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (!port_holding[port] && port_queue[port].size() > 0 && !chance(port_gap_percent))
+        port_holding[port] = 1;
+      drive_port(port);
+    end
+    generate_traffic();
+    if (!issue_holding && issue_queue.size() > 0 && !chance(issue_gap_percent))
+      issue_holding = 1;
+    if (issue_holding)
+      drive_request(issue_queue[0]);
+    else
+      drive_idle_issue();
+    opr_ready = chance(ready_percent);
+  endfunction
+
+  // one process runs every cycle, so that its checks are compiled once
+  event cycle_done;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      commit();
+      cycle++;
+      rf_sram_log_pkg::cycle = cycle;
+      observe();
+      drive_agents();
+      if (trace)
+        $display("trace %0d rst_n %b iss %b%b cfg %b warp %0d | opr %b%b warp %0d comp %0d tag %h dst %0d en %b | alu %b%b ls %b%b | err %b %0d %0d",
+                 cycle, rst_n, iss_valid, iss_ready, iss_cfg, iss_warp, opr_valid, opr_ready, opr_warp, opr_comp,
+                 opr_tag, opr_dst, opr_dst_en, wb_valid[ALU], alu_wb_ready, wb_valid[LS], ls_wb_ready, err_valid,
+                 err_code, err_warp);
+      if (wait_met())
+        ->wait_done;
+      ->cycle_done;
+    end
+  end
+
+  task automatic step();
+    @(cycle_done);
+  endtask
+
+  // waits that the cycle process decides, so that their checks are compiled once
+  localparam int WAIT_NONE = 0;
+  localparam int WAIT_STEPS = 1;
+  localparam int WAIT_QUIET = 2;
+  localparam int WAIT_HELD = 3;
+  localparam int WAIT_ACCEPTED = 4;
+  localparam int WAIT_DELIVERED = 5;
+  localparam int WAIT_TRANSFER = 6;
+
+  int wait_kind = 0;
+  longint wait_argument = 0;
+  longint wait_limit = 0;
+  longint wait_started = 0;
+  int quiet_cycles = 0;
+  event wait_done;
+
+  function automatic bit wait_met();
+    bit met = 0;
+    if (wait_kind == WAIT_NONE)
+      return 0;
+    case (wait_kind)
+      WAIT_STEPS: met = cycle - wait_started >= wait_argument;
+      WAIT_QUIET: begin
+        quiet_cycles = quiet() ? quiet_cycles + 1 : 0;
+        met = quiet_cycles >= 6;
+      end
+      WAIT_HELD: met = held_results.size() >= wait_argument;
+      WAIT_ACCEPTED: met = issue_queue.size() == 0 && !issue_holding;
+      WAIT_DELIVERED: met = delivered_edge.exists(int'(wait_argument));
+      WAIT_TRANSFER: met = last_wb_edge != wait_argument;
+      default: met = 1;
+    endcase
+    if (!met && cycle - wait_started > wait_limit) begin
+      for (int source = 0; source < 4; source++) begin
+        foreach (expected_errors[source][i])
+          $display("owed error: code %0d warp %0d arose at edge %0d", expected_errors[source][i].code,
+                   expected_errors[source][i].warp, expected_errors[source][i].arose);
+      end
+      case (wait_kind)
+        WAIT_QUIET: fail($sformatf("not quiet after %0d cycles: %0d requests, %0d operands, %0d results, %0d bank writes, %0d errors owed", wait_limit, issue_queue.size(),
+                                   components_owed(), results_owed(), owed_writes(), errors_owed()));
+        WAIT_HELD: fail($sformatf("only %0d of %0d results delivered", held_results.size(), wait_argument));
+        WAIT_ACCEPTED: fail("issue port did not take the queued requests");
+        WAIT_DELIVERED: fail($sformatf("component operation %0d not delivered", wait_argument));
+        WAIT_TRANSFER: fail("write-back port did not take the result");
+        default: fail("wait did not end");
+      endcase
+    end
+    if (met)
+      wait_kind = WAIT_NONE;
+    return met;
+  endfunction
+
+  task automatic wait_for(int kind, longint argument, longint limit);
+    if (kind == WAIT_STEPS && argument <= 0)
+      return;
+    wait_kind = kind;
+    wait_argument = argument;
+    wait_limit = limit;
+    wait_started = cycle;
+    quiet_cycles = 0;
+    @(wait_done);
+  endtask
+
+  task automatic steps(int count);
+    wait_for(WAIT_STEPS, count, count + 1);
+  endtask
+
+  task automatic wait_quiet(int limit = 3000);
+    wait_for(WAIT_QUIET, 0, limit);
+  endtask
+
+  task automatic wait_held(int count, int limit = 200);
+    wait_for(WAIT_HELD, count, limit);
+  endtask
+
+  task automatic wait_accepted(int limit = 500);
+    wait_for(WAIT_ACCEPTED, 0, limit);
+  endtask
+
+  task automatic wait_delivered(int id, int limit = 300);
+    wait_for(WAIT_DELIVERED, id, limit);
+  endtask
+
+  task automatic wait_transfer(int limit = 100);
+    wait_for(WAIT_TRANSFER, last_wb_edge, limit);
+  endtask
+
+  // requests
+
+  // tags step through every value in a scrambled order, without a random draw, so that the order in which a
+  // simulator evaluates arguments does not matter
+  int tag_count = 0;
+
+  function automatic bit [7:0] next_tag();
+    tag_count++;
+    return 8'(tag_count * 97 + seed * 13);
+  endfunction
+  function automatic request_t config_request(int warp, int base, int count);
+    request_t request;
+    request.cfg = 1;
+    request.warp = warp;
+    request.cfg_base = base;
+    request.cfg_count = count;
+    request.kind = KIND_ALU;
+    return request;
+  endfunction
+
+  function automatic request_t operation(int warp, int dst, bit dst_en, int src0, int src1, int src2,
+                                         bit [2:0] src_en, bit [7:0] swz0, bit [7:0] swz1, bit [7:0] swz2,
+                                         bit [3:0] wmask, bit [7:0] lane_mask);
+    request_t request;
+    request.cfg = 0;
+    request.warp = warp;
+    request.dst = dst;
+    request.dst_en = dst_en;
+    request.src[0] = src0;
+    request.src[1] = src1;
+    request.src[2] = src2;
+    request.src_en = src_en;
+    request.swz[0] = swz0;
+    request.swz[1] = swz1;
+    request.swz[2] = swz2;
+    request.wmask = wmask;
+    request.lane_mask = lane_mask;
+    request.tag = next_tag();
+    request.kind = KIND_ALU;
+    return request;
+  endfunction
+
+  localparam bit [7:0] IDENTITY = 8'b11_10_01_00;
+  localparam bit [7:0] REVERSE = 8'b00_01_10_11;
+
+  function automatic void send(request_t request);
+    issue_queue.push_back(request);
+  endfunction
+
+  function automatic void configure_warp(int warp, int base, int count);
+    send(config_request(warp, base, count));
+  endfunction
+
+  // reads every component of a register through all three sources
+  function automatic void read_register(int warp, int register);
+    bit [7:0] swizzle = 8'(random32());
+    bit [7:0] lane_mask = 8'(random32());
+    send(operation(warp, 0, 0, register, register, register, 3'b111, IDENTITY, REVERSE, swizzle, 4'hf, lane_mask));
+  endfunction
+
+  function automatic bit quiet();
+    return issue_queue.size() == 0 && !issue_holding && components_owed() == 0 && results_owed() == 0 &&
+           owed_writes() == 0 && errors_owed() == 0 && !port_holding[ALU] && !port_holding[LS];
+  endfunction
+
+  task automatic reset_block(int low_cycles);
+    rst_n = 1'b0;
+    steps(low_cycles);
+    rst_n = 1'b1;
+    steps(2);
+  endtask
+
+  // results held back by the test, sent when it says so
+  function automatic int find_held(int warp, int register, int comp);
+    foreach (held_results[i]) begin
+      if (held_results[i].warp == warp && held_results[i].register == register && held_results[i].comp == comp)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void release_result(int warp, int register, int comp, int port, bit [7:0] lane_mask);
+    int index;
+    write_back_t result;
+    index = find_held(warp, register, comp);
+    if (index < 0) begin
+      fail($sformatf("no held result for warp %0d r%0d.%0d", warp, register, comp));
+      return;
+    end
+    if (port != ALU && port != LS) begin
+      fail($sformatf("no write-back port %0d", port));
+      return;
+    end
+    result = held_results[index];
+    held_results.delete(index);
+    result.port = port;
+    result.lane_mask = lane_mask;
+    port_queue[port].push_back(result);
+  endfunction
+
+  function automatic void bogus_result(int port, int warp, int register, int comp, bit [7:0] lane_mask);
+    write_back_t result;
+    result.legal = 0;
+    result.warp = warp;
+    result.register = register;
+    result.comp = comp;
+    result.lane_mask = lane_mask;
+    result.data = random_row();
+    result.port = port;
+    result.due = cycle;
+    port_queue[port].push_back(result);
+  endfunction
+
+  // random traffic
+  int traffic_warps[$];
+  int traffic_registers = 8;
+  int traffic_out_of_range = 0;
+  int traffic_bogus = 0;
+  int traffic_mask_zero = 3;
+  int traffic_store = 15;
+  bit traffic_on = 0;
+
+  function automatic bit [7:0] random_swizzle(int identity_percent);
+    return chance(identity_percent) ? IDENTITY : 8'(random32());
+  endfunction
+
+  function automatic request_t random_operation(int warp);
+    request_t request;
+    int limit = count_of[warp] > 0 ? count_of[warp] : traffic_registers;
+    int pool = traffic_registers < limit ? traffic_registers : limit;
+    // one random draw a statement, so that every simulator draws in the same order
+    request.cfg = 0;
+    request.warp = warp;
+    request.kind = KIND_ALU;
+    request.dst = random_range(0, pool - 1);
+    request.dst_en = !chance(traffic_store);
+    for (int source = 0; source < 3; source++)
+      request.src[source] = random_range(0, pool - 1);
+    request.src_en = 3'(random32());
+    for (int source = 0; source < 3; source++)
+      request.swz[source] = random_swizzle(50);
+    if (chance(traffic_mask_zero))
+      request.wmask = 4'h0;
+    else
+      request.wmask = chance(50) ? 4'hf : 4'(random32());
+    request.lane_mask = chance(60) ? 8'hff : 8'(random32());
+    request.tag = next_tag();
+    if (chance(traffic_out_of_range)) begin
+      int which = random_range(0, 3);
+      if (which == 3)
+        request.dst = random_range(limit, 255);
+      else
+        request.src[which] = random_range(limit, 255);
+    end
+    return request;
+  endfunction
+
+  function automatic void generate_traffic();
+    if (!traffic_on)
+      return;
+    case (traffic_mode)
+      1: begin
+        if (issue_queue.size() < 2 && traffic_warps.size() > 0)
+          send(random_operation(traffic_warps[random_range(0, traffic_warps.size() - 1)]));
+        if (chance(traffic_bogus)) begin
+          int warp = random_range(0, 15);
+          if (count_of[warp] == 0 || count_of[warp] < 250)
+          begin
+            int port = random_range(0, 1);
+            int register = count_of[warp] == 0 ? random_range(0, 255) : random_range(count_of[warp] + 4, 255);
+            int comp = random_range(0, 3);
+            bit [7:0] lane_mask = 8'(random32());
+            bogus_result(port, warp, register, comp, lane_mask);
+          end
+        end
+      end
+      2: workload_traffic();
+      default: ;
+    endcase
+  endfunction
+
+  // sustained workload of the plan's Throughput table
+  request_t workload_next[8] = '{default: '0};
+  int workload_previous_dst[8] = '{default: '0};
+  int workload_turn = 0;
+
+  function automatic request_t workload_operation(int warp);
+    request_t request;
+    int sources = random_range(0, 99);
+    int kind = random_range(0, 99);
+    request.cfg = 0;
+    request.warp = warp;
+    request.src_en = sources < 20 ? 3'b001 : (sources < 60 ? 3'b011 : 3'b111);
+    for (int source = 0; source < 3; source++) begin
+      request.src[source] = chance(35) ? workload_previous_dst[warp] : random_range(0, 31);
+      request.swz[source] = random_swizzle(60);
+    end
+    request.wmask = chance(50) ? 4'hf : 4'(random_range(1, 15));
+    request.lane_mask = chance(75) ? 8'hff : 8'(random_range(1, 255));
+    request.dst = random_range(0, 31);
+    request.tag = next_tag();
+    request.kind = kind < 15 ? KIND_LOAD : (kind < 25 ? KIND_STORE : KIND_ALU);
+    request.dst_en = request.kind != KIND_STORE;
+    return request;
+  endfunction
+
+  function automatic bit reads_outstanding_load(request_t request);
+    for (int source = 0; source < 3; source++) begin
+      if (request.src_en[source] && load_outstanding[request.warp][request.src[source]] > 0)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void workload_traffic();
+    if (issue_holding || issue_queue.size() > 0)
+      return;
+    for (int k = 0; k < 8; k++) begin
+      int warp = (workload_turn + k) % 8;
+      if (!reads_outstanding_load(workload_next[warp])) begin
+        send(workload_next[warp]);
+        if (workload_next[warp].dst_en)
+          workload_previous_dst[warp] = workload_next[warp].dst;
+        workload_next[warp] = workload_operation(warp);
+        workload_turn = warp + 1;
+        return;
+      end
+    end
+  endfunction
+
+  // run end
+  task automatic finish_run();
+    traffic_on = 0;
+    wait_quiet(6000);
+    if (stale_reserve.size() > 0)
+      fail($sformatf("%0d stale results were never sent", stale_reserve.size()));
+    $display("summary: test %s seed %0d cycles %0d delivered %0d errors %0d skipped %0d latency checks %0d",
+             test_name, seed, cycle, delivered_count, reported_errors, skipped_errors, latency_checked);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Loops in the tests carry unroll_disable because the simulator would otherwise unroll them with every
+  // task inlined, and the bench would take many minutes to compile.
+
+  // directed helpers
+  function automatic int find_component(int warp, bit [7:0] tag, int comp);
+    foreach (expected_delivery[warp][i]) begin
+      if (expected_delivery[warp][i].tag == tag && expected_delivery[warp][i].comp == comp)
+        return expected_delivery[warp][i].id;
+    end
+    return -1;
+  endfunction
+
+  task automatic start_block();
+    strict_errors = 1;
+    issue_gap_percent = 0;
+    port_gap_percent = 0;
+    ready_percent = 100;
+    reset_block(4);
+  endtask
+
+  task automatic test_smoke();
+    start_block();
+    configure_warp(0, 0, 16);
+    wait_quiet();
+    send(operation(0, 1, 1, 2, 3, 4, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    send(operation(0, 2, 1, 1, 1, 0, 3'b011, IDENTITY, REVERSE, IDENTITY, 4'hf, 8'hff));
+    wait_quiet();
+    read_register(0, 1);
+    read_register(0, 2);
+  endtask
+
+  // next-cycle forward of one held result into a waiting operation
+  task automatic forward_one(int warp, int register, int comp, int consumer_id, int port, bit [7:0] lane_mask);
+    longint taken;
+    release_result(warp, register, comp, port, lane_mask);
+    wait_transfer();
+    taken = last_wb_edge;
+    wait_delivered(consumer_id);
+    if (lane_mask == 8'hff && presented_edge[consumer_id] > taken + 2)
+      fail($sformatf("result taken at edge %0d on port %0d reached the operand port at edge %0d, expected %0d", taken,
+                     port, presented_edge[consumer_id], taken + 2));
+  endtask
+
+  task automatic test_hazards();
+    start_block();
+    configure_warp(0, 0, 64);
+    configure_warp(1, 64, 32);
+    configure_warp(2, 200, 16);
+    wait_quiet();
+    wb_delay_min = 0;
+    wb_delay_max = 3;
+    wb_port_policy = 2;
+
+    // accumulate r1 = r1 + r2
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
+      /*verilator unroll_disable*/
+      repeat (4) send(operation(0, 1, 1, 1, 2, 0, 3'b011, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+      send(operation(0, 3, 1, 3, 3, 3, 3'b111, IDENTITY, REVERSE, IDENTITY, 4'hf, round == 1 ? 8'h3c : 8'hff));
+      wait_quiet();
+      read_register(0, 1);
+      read_register(0, 3);
+      wait_quiet();
+      wb_delay_max = 12;
+      wb_mask_policy = 1;
+    end
+    wb_mask_policy = 0;
+    wb_delay_max = 3;
+
+    // self swizzles
+    send(operation(0, 1, 1, 1, 0, 0, 3'b001, 8'b11_10_00_01, IDENTITY, IDENTITY, 4'b0011, 8'hff));
+    wait_quiet();
+    read_register(0, 1);
+    send(operation(0, 4, 1, 4, 4, 0, 3'b011, REVERSE, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    send(operation(0, 4, 1, 4, 5, 4, 3'b111, 8'b00_00_00_00, IDENTITY, 8'b01_11_00_10, 4'b1010, 8'h81));
+    send(operation(1, 7, 1, 7, 7, 7, 3'b111, 8'b10_11_00_01, 8'b01_00_11_10, REVERSE, 4'hf, 8'hff));
+    wait_quiet();
+    read_register(0, 4);
+    read_register(1, 7);
+    wait_quiet();
+
+    // forwarding: full, partial and empty lane masks on both ports
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      int consumer[4];
+      bit [7:0] tag;
+      request_t consumer_request;
+      hold_results = 1;
+      send(operation(0, 5, 1, 20, 21, 0, 3'b011, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+      wait_held(4);
+      hold_results = 0;
+      consumer_request = operation(0, 0, 0, 5, 6, 7, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff);
+      send(consumer_request);
+      wait_accepted();
+      /*verilator unroll_disable*/
+      for (int comp = 0; comp < 4; comp++)
+        consumer[comp] = find_component(0, consumer_request.tag, comp);
+      steps(10);
+      forward_one(0, 5, 0, consumer[0], round == 0 ? ALU : LS, 8'hff);
+      forward_one(0, 5, 1, consumer[1], round == 0 ? LS : ALU, 8'hff);
+      forward_one(0, 5, 2, consumer[2], round == 0 ? ALU : LS, round == 0 ? 8'h0f : 8'ha5);
+      forward_one(0, 5, 3, consumer[3], round == 0 ? LS : ALU, 8'h00);
+      wait_quiet();
+    end
+
+    // forwarding from both ports at one edge into one operation
+    begin
+      int consumer[4];
+      request_t consumer_request;
+      hold_results = 1;
+      send(operation(0, 5, 1, 22, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+      send(operation(0, 8, 1, 23, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+      wait_held(8);
+      hold_results = 0;
+      consumer_request = operation(0, 0, 0, 5, 8, 9, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff);
+      send(consumer_request);
+      wait_accepted();
+      /*verilator unroll_disable*/
+      for (int comp = 0; comp < 4; comp++)
+        consumer[comp] = find_component(0, consumer_request.tag, comp);
+      steps(10);
+      /*verilator unroll_disable*/
+      for (int comp = 0; comp < 4; comp++) begin
+        longint taken;
+        release_result(0, 5, comp, comp % 2 == 0 ? ALU : LS, 8'hff);
+        release_result(0, 8, comp, comp % 2 == 0 ? LS : ALU, comp == 3 ? 8'h99 : 8'hff);
+        wait_transfer();
+        taken = last_wb_edge;
+        wait_delivered(consumer[comp]);
+        if (comp != 3 && presented_edge[consumer[comp]] > taken + 2)
+          fail($sformatf("results taken at edge %0d on both ports reached the operand port at edge %0d", taken,
+                         presented_edge[consumer[comp]]));
+      end
+      wait_quiet();
+    end
+
+    // both ports write one bank at one edge
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      hold_results = 1;
+      send(operation(0, 10, 1, 30, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+      send(operation(0, 13, 1, 31, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+      wait_held(8);
+      hold_results = 0;
+      /*verilator unroll_disable*/
+      for (int comp = 0; comp < 4; comp++) begin
+        // r10.c and r13.(c+1) share bank (10 + c) mod 4
+        release_result(0, 10, comp, round % 2 == 0 ? ALU : LS, round < 2 ? 8'hff : 8'h5a);
+        release_result(0, 13, (comp + 1) % 4, round % 2 == 0 ? LS : ALU, round == 3 ? 8'hff : 8'hc3);
+        wait_transfer();
+      end
+      wait_quiet();
+      read_register(0, 10);
+      read_register(0, 13);
+      wait_quiet();
+    end
+
+    // a read of a row right after its write, at every offset
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset < 10; offset++) begin
+      bit [7:0] lane_mask = offset % 3 == 0 ? 8'hff : (offset % 3 == 1 ? 8'h3c : 8'h00);
+      hold_results = 1;
+      send(operation(2, 9, 1, 1, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+      wait_held(4);
+      hold_results = 0;
+      if (offset < 5) begin
+        /*verilator unroll_disable*/
+        for (int comp = 0; comp < 4; comp++)
+          release_result(2, 9, comp, comp % 2 == 0 ? ALU : LS, offset == 4 ? 8'h01 : lane_mask);
+        steps(offset);
+        send(operation(2, 0, 0, 9, 9, 2, 3'b111, IDENTITY, 8'b01_00_11_10, IDENTITY, 4'hf, 8'hff));
+      end else begin
+        send(operation(2, 0, 0, 9, 9, 2, 3'b111, IDENTITY, 8'b01_00_11_10, IDENTITY, 4'hf, 8'hff));
+        steps(offset - 5);
+        /*verilator unroll_disable*/
+        for (int comp = 0; comp < 4; comp++)
+          release_result(2, 9, comp, comp % 2 == 0 ? LS : ALU, lane_mask);
+      end
+      wait_quiet();
+    end
+
+    // write after read: three reads of one bank, then writers of the sources
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
+      wb_delay_max = 0;
+      send(operation(0, 11, 1, 4, 8, 12, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      send(operation(0, 12, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      send(operation(0, 4, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0001, round == 1 ? 8'h0f : 8'hff));
+      send(operation(0, 12, 1, 12, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      wait_quiet();
+      read_register(0, 4);
+      read_register(0, 12);
+      read_register(0, 11);
+      wait_quiet();
+    end
+    wb_delay_max = 3;
+
+    // an operation of another warp passes those that wait; short reads ahead of the waiting ones leave free
+    // collectors on either side of them
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 12; round++) begin
+      int passer;
+      int fillers = round % 3;
+      int waiting = 1 + (round / 3) % (3 - fillers);
+      request_t other;
+      hold_results = 1;
+      send(operation(0, 16, 1, 17, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      wait_held(1);
+      hold_results = 0;
+      /*verilator unroll_disable*/
+      for (int filler = 0; filler < fillers; filler++)
+        send(operation(2, 0, 0, filler, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      /*verilator unroll_disable*/
+      for (int reader = 0; reader < waiting; reader++)
+        send(operation(0, 20 + reader, 1, 16, 19, 0, 3'b011, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      wait_accepted();
+      steps(12);
+      other = operation(1 + round % 2, 3, 0, 4, 5, 6, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff);
+      send(other);
+      wait_accepted();
+      passer = find_component(1 + round % 2, other.tag, 0);
+      wait_delivered(passer, 30);
+      release_all(round % 4 < 2 ? ALU : LS, 8'hff);
+      wait_quiet();
+    end
+
+    // write after write with slow results
+    wb_delay_min = 5;
+    wb_delay_max = 20;
+    /*verilator unroll_disable*/
+    repeat (6) begin
+      bit [7:0] swizzle = random_swizzle(30);
+      bit [3:0] wmask = 4'(random32());
+      bit [7:0] lane_mask = 8'(random32());
+      send(operation(0, 14, 1, 14, 15, 0, 3'b011, swizzle, IDENTITY, IDENTITY, wmask, lane_mask));
+    end
+    wait_quiet();
+    read_register(0, 14);
+    wait_quiet();
+    wb_delay_min = 0;
+    wb_delay_max = 3;
+  endtask
+
+  task automatic configure_random_warps();
+    int cursor = random_range(0, 8);
+    traffic_warps.delete();
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 16 && cursor < 250; warp++) begin
+      int count;
+      if (chance(30) && warp != 0)
+        continue;
+      count = random_range(4, 40);
+      if (cursor + count > 256)
+        count = 256 - cursor;
+      configure_warp(warp, cursor, count);
+      traffic_warps.push_back(warp);
+      cursor = cursor + count + random_range(0, 6);
+      if (traffic_warps.size() == 8)
+        break;
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_random();
+    int ready_levels[6] = '{100, 70, 30, 5, 100, 50};
+    start_block();
+    strict_errors = 0;
+    configure_random_warps();
+    traffic_mode = 1;
+    traffic_registers = random_range(2, 12);
+    traffic_out_of_range = 2;
+    traffic_bogus = 1;
+    wb_delay_min = 0;
+    wb_delay_max = random_range(2, 30);
+    wb_port_policy = 2;
+    wb_mask_policy = 1;
+    port_gap_percent = 20;
+    issue_gap_percent = random_range(0, 40);
+    traffic_on = 1;
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 6; phase++) begin
+      ready_percent = ready_levels[(phase + seed) % 6];
+      traffic_registers = random_range(2, 16);
+      wb_delay_max = random_range(0, 30);
+      steps(1200);
+    end
+  endtask
+
+  task automatic test_peak();
+    int components = 0;
+    longint first_edge;
+    start_block();
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 4; warp++)
+      configure_warp(warp, 64 * warp, 64);
+    wait_quiet();
+    stream_latency = 1;
+    first_delivery_edge = -1;
+    /*verilator unroll_disable*/
+    for (int count = 0; count < 64; count++) begin
+      request_t request;
+      bit distinct;
+      do begin
+        request = operation(count % 4, 0, 0, 0, 0, 0, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff);
+        request.dst = random_range(0, 63);
+        for (int source = 0; source < 3; source++)
+          request.src[source] = random_range(0, 63);
+        for (int source = 0; source < 3; source++)
+          request.swz[source] = random_swizzle(50);
+        request.lane_mask = 8'(random32());
+        distinct = 1;
+        /*verilator unroll_disable*/
+        for (int comp = 0; comp < 4; comp++) begin
+          int bank[3];
+          /*verilator unroll_disable*/
+          for (int source = 0; source < 3; source++)
+            bank[source] = (request.src[source] + request.swz[source][2 * comp +: 2]) % 4;
+          if (bank[0] == bank[1] || bank[0] == bank[2] || bank[1] == bank[2])
+            distinct = 0;
+        end
+      end while (!distinct);
+      send(request);
+      components += 4;
+    end
+    wait_quiet();
+    stream_latency = 0;
+    begin
+      real rate = real'(components) / real'(last_delivery_edge - first_delivery_edge + 1);
+      $display("FIGURE peak_ops_per_cycle %0.4f", rate);
+      if (rate < 0.999)
+        fail($sformatf("peak run delivered %0d component operations in %0d cycles", components,
+                       last_delivery_edge - first_delivery_edge + 1));
+    end
+  endtask
+
+  task automatic test_workload();
+    start_block();
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 8; warp++)
+      configure_warp(warp, 32 * warp, 32);
+    wait_quiet();
+    strict_errors = 0;
+    wb_port_policy = 3;
+    wb_mask_policy = 0;
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 8; warp++) begin
+      workload_previous_dst[warp] = random_range(0, 31);
+      workload_next[warp] = workload_operation(warp);
+    end
+    window_start = cycle + 2000;
+    window_end = window_start + 20000;
+    window_count = 0;
+    traffic_mode = 2;
+    traffic_on = 1;
+    while (cycle < window_end)
+      step();
+    traffic_on = 0;
+    begin
+      real rate = real'(window_count) / 20000.0;
+      $display("FIGURE ops_per_cycle %0.4f", rate);
+      if (rate < 0.6)
+        fail($sformatf("sustained workload reached %0.4f component operations per cycle", rate));
+    end
+  endtask
+
+  task automatic test_errors();
+    start_block();
+    configure_warp(0, 0, 32);
+    configure_warp(1, 32, 32);
+    configure_warp(2, 64, 16);
+    wait_quiet();
+    wb_delay_min = 0;
+    wb_delay_max = 4;
+
+    // the neighbouring warp's registers, written and read
+    /*verilator unroll_disable*/
+    for (int register = 0; register < 8; register++)
+      send(operation(1, register, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    wait_quiet();
+    /*verilator unroll_disable*/
+    for (int register = 0; register < 32; register++)
+      read_register(1, register);
+    wait_quiet();
+
+    // out-of-range sources and destinations, one event at a time
+    send(operation(0, 0, 0, 40, 1, 2, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+    wait_quiet();
+    send(operation(0, 0, 0, 3, 200, 31, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b1000, 8'hff));
+    wait_quiet();
+    send(operation(0, 0, 0, 3, 2, 32, 3'b100, IDENTITY, IDENTITY, IDENTITY, 4'b0100, 8'hff));
+    wait_quiet();
+    send(operation(0, 33, 1, 3, 4, 5, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0010, 8'hff));
+    wait_quiet();
+    send(operation(0, 40, 1, 50, 60, 5, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+    wait_quiet();
+    send(operation(0, 255, 1, 255, 1, 5, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b1000, 8'hff));
+    wait_quiet();
+    send(operation(0, 40, 0, 99, 98, 97, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+    wait_quiet();
+    send(operation(0, 41, 1, 42, 43, 44, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    wait_quiet();
+    send(operation(5, 1, 1, 2, 3, 4, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0011, 8'hff));
+    wait_quiet();
+    send(operation(5, 1, 0, 2, 3, 4, 3'b010, IDENTITY, IDENTITY, IDENTITY, 4'b0100, 8'hff));
+    wait_quiet();
+
+    // write-backs to components that are not pending
+    bogus_result(ALU, 0, 3, 1, 8'hff);
+    wait_quiet();
+    bogus_result(LS, 0, 3, 1, 8'hff);
+    wait_quiet();
+    bogus_result(ALU, 0, 40, 0, 8'hff);
+    wait_quiet();
+    bogus_result(LS, 0, 32, 3, 8'h0f);
+    wait_quiet();
+    bogus_result(ALU, 5, 2, 2, 8'hff);
+    wait_quiet();
+    bogus_result(LS, 15, 0, 0, 8'h00);
+    wait_quiet();
+    bogus_result(ALU, 1, 8, 0, 8'hff);
+    wait_quiet();
+    bogus_result(LS, 1, 8, 2, 8'h00);
+    wait_quiet();
+
+    // a second write-back of one component
+    hold_results = 1;
+    send(operation(0, 6, 1, 7, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+    wait_held(1);
+    hold_results = 0;
+    release_result(0, 6, 0, ALU, 8'hff);
+    wait_quiet();
+    bogus_result(ALU, 0, 6, 0, 8'hff);
+    wait_quiet();
+    bogus_result(LS, 0, 6, 0, 8'hff);
+    wait_quiet();
+
+    // configuration rejects and accepts
+    configure_warp(3, 40, 8);
+    wait_quiet();
+    configure_warp(3, 250, 7);
+    wait_quiet();
+    configure_warp(3, 0, 300);
+    wait_quiet();
+    configure_warp(3, 255, 1);
+    wait_quiet();
+    configure_warp(3, 200, 0);
+    wait_quiet();
+    configure_warp(4, 79, 2);
+    wait_quiet();
+    configure_warp(4, 80, 16);
+    wait_quiet();
+    configure_warp(5, 96, 160);
+    wait_quiet();
+    configure_warp(6, 0, 1);
+    wait_quiet();
+    configure_warp(6, 63, 1);
+    wait_quiet();
+    configure_warp(6, 100, 0);
+    wait_quiet();
+    configure_warp(0, 0, 32);
+    wait_quiet();
+    configure_warp(2, 60, 8);
+    wait_quiet();
+    configure_warp(2, 64, 16);
+    wait_quiet();
+    configure_warp(3, 0, 256);
+    wait_quiet();
+    configure_warp(5, 96, 161);
+    wait_quiet();
+    configure_warp(5, 0, 0);
+    wait_quiet();
+    send(operation(4, 15, 1, 15, 16, 0, 3'b011, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    wait_quiet();
+    read_register(4, 15);
+    wait_quiet();
+
+    // every source at once
+    error_deadline = 10;
+    configure_warp(7, 250, 10);
+    send(operation(0, 50, 1, 1, 2, 3, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+    bogus_result(ALU, 0, 9, 1, 8'hff);
+    bogus_result(LS, 9, 9, 1, 8'hff);
+    wait_quiet();
+    error_deadline = 4;
+
+    // the base of an unconfigured warp holds no range
+    configure_warp(7, 96, 16);
+    wait_quiet();
+    configure_warp(8, 200, 10);
+    wait_quiet();
+    configure_warp(9, 190, 10);
+    wait_quiet();
+    configure_warp(10, 112, 78);
+    wait_quiet();
+    configure_warp(11, 1, 0);
+    wait_quiet();
+    configure_warp(12, 210, 46);
+    wait_quiet();
+    send(operation(10, 77, 1, 0, 76, 77, 3'b111, IDENTITY, REVERSE, IDENTITY, 4'hf, 8'hff));
+    wait_quiet();
+    read_register(10, 77);
+    wait_quiet();
+
+    // the neighbouring warp is unchanged
+    /*verilator unroll_disable*/
+    for (int register = 0; register < 32; register++)
+      read_register(1, register);
+    wait_quiet();
+
+    // a warp of count 0 overlaps nothing, whichever warp it is
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 16; warp++)
+      configure_warp(warp, 16 * warp + 8, 0);
+    wait_quiet();
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 16; warp++) begin
+      int probe = (warp + 1) % 16;
+      configure_warp(probe, 16 * warp, 16);
+      wait_quiet();
+      configure_warp(probe, 16 * probe + 8, 0);
+      wait_quiet();
+    end
+  endtask
+
+  // configuration changes of one warp while the others run
+  function automatic int free_base(int warp, int count);
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      int base = random_range(0, 256 - count);
+      bit clash = 0;
+      /*verilator unroll_disable*/
+      for (int other = 0; other < 16; other++) begin
+        if (other != warp && count_of[other] > 0 && base < base_of[other] + count_of[other] &&
+            base_of[other] < base + count)
+          clash = 1;
+      end
+      if (!clash)
+        return base;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_config();
+    start_block();
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 7; warp++)
+      configure_warp(warp, 16 * warp, 16);
+    configure_warp(7, 128, 16);
+    wait_quiet();
+    strict_errors = 0;
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 8; warp++)
+      traffic_warps.push_back(warp);
+    traffic_mode = 1;
+    traffic_registers = 16;
+    traffic_out_of_range = 1;
+    wb_delay_min = 0;
+    wb_delay_max = 10;
+    wb_port_policy = 2;
+    wb_mask_policy = 1;
+    ready_percent = 80;
+    traffic_on = 1;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      int warp = chance(70) ? 7 : random_range(0, 7);
+      int kind = random_range(0, 5);
+      int count = random_range(4, 24);
+      int base;
+      steps(random_range(60, 200));
+      case (kind)
+        0, 1: begin
+          base = free_base(warp, count);
+          if (base >= 0)
+            configure_warp(warp, base, count);
+        end
+        2: configure_warp(warp, base_of[(warp + 1) % 8], count_of[(warp + 1) % 8] > 0 ? count : 4);
+        3: begin
+          base = random_range(240, 255);
+          configure_warp(warp, base, random_range(17, 300));
+        end
+        4: configure_warp(warp, base_of[warp], count_of[warp]);
+        default: begin
+          configure_warp(warp, 0, 0);
+          steps(random_range(20, 60));
+          base = free_base(warp, count);
+          if (base >= 0)
+            configure_warp(warp, base, count);
+        end
+      endcase
+      if (kind == 2 && count_of[(warp + 1) % 8] == 0)
+        configure_warp(warp, base_of[warp], count_of[warp]);
+    end
+    traffic_on = 0;
+    wait_quiet(8000);
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 8; warp++) begin
+      /*verilator unroll_disable*/
+      for (int register = 0; register < count_of[warp] && register < 24; register++)
+        read_register(warp, register);
+    end
+    wait_quiet(8000);
+  endtask
+
+  // reset in mid-traffic
+  task automatic offer_everything();
+    if (!issue_holding) begin
+      send(random_operation(traffic_warps[0]));
+      issue_holding = 1;
+      drive_request(issue_queue[0]);
+    end
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 2; port++) begin
+      if (port_queue[port].size() == 0) begin
+        if (wb_pool.size() > 0) begin
+          write_back_t result = wb_pool.pop_front();
+          result.port = port;
+          port_queue[port].push_back(result);
+        end else begin
+          bogus_result(port, 12, 0, 0, 8'hff);
+        end
+      end
+      port_holding[port] = 1;
+      drive_port(port);
+    end
+  endtask
+
+  task automatic mid_traffic_reset(int low_cycles, bit hold_output);
+    request_t head;
+    if (hold_output) begin
+      int waited = 0;
+      ready_percent = 0;
+      opr_ready = 1'b0;
+      while (!(prev_opr_valid && opr_valid) || waited < 8) begin
+        step();
+        opr_ready = 1'b0;
+        waited++;
+        if (waited > 400)
+          fail("no operation reached the operand port to hold");
+      end
+    end
+    traffic_on = 0;
+    offer_everything();
+    head = issue_queue[0];
+    issue_queue.delete();
+    issue_queue.push_back(head);
+    ready_percent = 100;
+    opr_ready = 1'b1;
+    rst_n = 1'b0;
+    issue_gap_percent = 0;
+    port_gap_percent = 0;
+    steps(low_cycles);
+    rst_n = 1'b1;
+    steps(2);
+  endtask
+
+  task automatic after_reset(int base_shift);
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 4; warp++)
+      configure_warp(warp, (32 * warp + base_shift) % 256, 32);
+    wait_accepted();
+    steps(4);
+    // results from before the reset, after the configuration
+    foreach (stale_reserve[i])
+      port_queue[random_range(0, 1)].push_back(stale_reserve[i]);
+    stale_reserve.delete();
+    wait_quiet();
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 4; warp++) begin
+      /*verilator unroll_disable*/
+      for (int register = 0; register < 32; register++)
+        read_register(warp, register);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_reset();
+    start_block();
+    /*verilator unroll_disable*/
+    for (int warp = 0; warp < 4; warp++) begin
+      configure_warp(warp, 32 * warp, 32);
+      traffic_warps.push_back(warp);
+    end
+    wait_quiet();
+    strict_errors = 0;
+    traffic_mode = 1;
+    traffic_registers = 8;
+    wb_delay_min = 2;
+    wb_delay_max = 30;
+    wb_port_policy = 2;
+    wb_mask_policy = 1;
+
+    // an operation held in the output buffer, every valid and ready high through reset
+    traffic_on = 1;
+    steps(300);
+    mid_traffic_reset(3, 1);
+    after_reset(0);
+
+    // a one-cycle reset in busy traffic
+    traffic_on = 1;
+    ready_percent = 60;
+    steps(250);
+    mid_traffic_reset(1, 0);
+    after_reset(0);
+
+    // a reset while a configuration packet waits for its warp
+    traffic_on = 1;
+    ready_percent = 100;
+    steps(100);
+    traffic_on = 0;
+    wait_quiet();
+    hold_results = 1;
+    send(operation(1, 2, 1, 3, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    wait_held(4);
+    configure_warp(1, 160, 32);
+    send(operation(1, 4, 1, 2, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    steps(8);
+    hold_results = 0;
+    mid_traffic_reset(2, 0);
+    after_reset(64);
+
+    // a long reset with new ranges
+    traffic_on = 1;
+    ready_percent = 80;
+    steps(300);
+    mid_traffic_reset(6, 1);
+    after_reset(128);
+  endtask
+
+  // counterexamples of the hazard models, as directed races
+  function automatic request_t writer_of(int warp, int register, bit [3:0] wmask);
+    return operation(warp, register, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, wmask, 8'hff);
+  endfunction
+
+  function automatic request_t reader_of(int warp, int dst, bit dst_en, int register, bit [7:0] swizzle,
+                                         bit [3:0] wmask);
+    return operation(warp, dst, dst_en, register, 0, 0, 3'b001, swizzle, IDENTITY, IDENTITY, wmask, 8'hff);
+  endfunction
+
+  function automatic void release_all(int port, bit [7:0] lane_mask);
+    if (port != ALU && port != LS) begin
+      fail($sformatf("no write-back port %0d", port));
+      return;
+    end
+    foreach (held_results[i]) begin
+      held_results[i].port = port;
+      held_results[i].lane_mask = lane_mask;
+      port_queue[port].push_back(held_results[i]);
+    end
+    held_results.delete();
+  endfunction
+
+  // a few short reads of warp 1 ahead of a reader, so that the reader lands in another collector
+  function automatic void send_fillers();
+    int fillers = random_range(0, 3);
+    /*verilator unroll_disable*/
+    for (int filler = 0; filler < fillers; filler++) begin
+      int register = random_range(0, 15);
+      bit [3:0] wmask = 4'b0001 << random_range(0, 3);
+      send(operation(1, 0, 0, register, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, wmask, 8'hff));
+    end
+  endfunction
+
+  // the writer's result is held, then released; the reader is issued offset cycles after the release
+  task automatic race(request_t writer, int results, request_t reader, int port, bit [7:0] lane_mask, int offset);
+    hold_results = 1;
+    send(writer);
+    wait_held(results);
+    hold_results = 0;
+    if (offset >= 0) begin
+      release_all(port, lane_mask);
+      steps(offset);
+      send_fillers();
+      send(reader);
+    end else begin
+      send_fillers();
+      send(reader);
+      steps(-offset);
+      release_all(port, lane_mask);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_findings();
+    bit [7:0] masks[3] = '{8'h01, 8'hff, 8'h00};
+    start_block();
+    configure_warp(0, 0, 16);
+    configure_warp(1, 64, 16);
+    configure_warp(2, 192, 64);
+    wait_quiet();
+    wb_delay_min = 0;
+    wb_delay_max = 0;
+
+    // read during read-merge-write, on rows of every address bit in every bank
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 12; round++) begin
+      /*verilator unroll_disable*/
+      for (int offset = -2; offset <= 8; offset++) begin
+        int warp = random_range(0, 2);
+        int register = random_range(1, warp == 2 ? 63 : 15);
+        bit [3:0] wmask = 4'b0001 << random_range(0, 3);
+        request_t writer = writer_of(warp, register, wmask);
+        request_t reader = reader_of(warp, 0, 1, register, IDENTITY, wmask);
+        race(writer, 1, reader, round % 2, masks[(round / 2) % 3], offset);
+      end
+    end
+
+    // reader allocated at the clear edge
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 2; port++) begin
+      /*verilator unroll_disable*/
+      for (int offset = -4; offset <= 4; offset++)
+        race(writer_of(0, 0, 4'b0001), 1, reader_of(0, 0, 1, 0, IDENTITY, 4'b0001), port, 8'hff, offset);
+    end
+
+    // own destination
+    send(operation(0, 0, 1, 0, 2, 0, 3'b011, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+    wait_quiet();
+    send(operation(0, 1, 1, 1, 2, 0, 3'b011, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    send(operation(0, 1, 1, 1, 0, 0, 3'b001, 8'b11_10_00_01, IDENTITY, IDENTITY, 4'b0011, 8'hff));
+    wait_quiet();
+
+    // clear against the write stage, alone and behind another write of bank 1
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset <= 3; offset++)
+      race(writer_of(0, 0, 4'b0010), 1, reader_of(0, 3, 1, 0, 8'b01_01_01_01, 4'b0001), ALU, 8'hff, offset);
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset <= 3; offset++) begin
+      hold_results = 1;
+      send(writer_of(0, 1, 4'b0001));
+      send(writer_of(0, 0, 4'b0010));
+      wait_held(2);
+      hold_results = 0;
+      release_result(0, 1, 0, LS, offset % 2 == 0 ? 8'h3c : 8'hff);
+      steps(1);
+      release_result(0, 0, 1, ALU, 8'hff);
+      steps(offset);
+      send(reader_of(0, 3, 1, 0, 8'b01_01_01_01, 4'b0001));
+      send(reader_of(0, 4, 1, 1, IDENTITY, 4'b0001));
+      wait_quiet();
+    end
+
+    // a waiting slot and a passing write, also through the skid entry
+    /*verilator unroll_disable*/
+    for (int offset = -3; offset <= 2; offset++)
+      race(writer_of(0, 0, 4'b0010), 1, reader_of(0, 9, 0, 0, 8'b01_01_01_01, 4'b0001), offset & 1, 8'hff, offset);
+    /*verilator unroll_disable*/
+    for (int offset = -3; offset <= 2; offset++) begin
+      hold_results = 1;
+      send(writer_of(0, 1, 4'b0001));
+      send(writer_of(0, 5, 4'b0001));
+      send(writer_of(0, 0, 4'b0010));
+      wait_held(3);
+      hold_results = 0;
+      if (offset < 0)
+        send(reader_of(0, 9, 0, 0, 8'b01_01_01_01, 4'b0001));
+      steps(-offset);
+      release_result(0, 1, 0, ALU, 8'h0f);
+      release_result(0, 5, 0, ALU, 8'hf0);
+      release_result(0, 0, 1, ALU, 8'hff);
+      steps(offset);
+      if (offset >= 0)
+        send(reader_of(0, 9, 0, 0, 8'b01_01_01_01, 4'b0001));
+      wait_quiet();
+    end
+
+    // partial forward, then a bank read behind other reads of bank 1
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 2; port++) begin
+      hold_results = 1;
+      send(writer_of(0, 0, 4'b0010));
+      wait_held(1);
+      hold_results = 0;
+      send(reader_of(0, 10, 1, 0, 8'b01_01_01_01, 4'b0001));
+      steps(6);
+      send(operation(0, 0, 0, 1, 5, 9, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      steps(2);
+      release_all(port, 8'h0f);
+      wait_quiet();
+    end
+
+    // both ports into one write stage, partial masks, readers right behind
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      hold_results = 1;
+      send(writer_of(0, 0, 4'b0010));
+      send(writer_of(0, 1, 4'b0001));
+      wait_held(2);
+      hold_results = 0;
+      release_result(0, 0, 1, round == 0 ? ALU : LS, 8'h5a);
+      release_result(0, 1, 0, round == 0 ? LS : ALU, 8'h3c);
+      steps(1);
+      send(reader_of(0, 11, 1, 0, 8'b01_01_01_01, 4'b0001));
+      send(reader_of(0, 12, 1, 1, IDENTITY, 4'b0001));
+      wait_quiet();
+    end
+
+    // write after write back to back
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 2; port++) begin
+      hold_results = 1;
+      send(writer_of(0, 0, 4'b0001));
+      wait_held(1);
+      hold_results = 0;
+      send(writer_of(0, 0, 4'b0001));
+      send(reader_of(0, 13, 1, 0, IDENTITY, 4'b0001));
+      steps(3);
+      release_all(port, 8'hff);
+      wait_quiet();
+    end
+
+    // write after read behind an older read of the same bank
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      send(operation(0, 14, 1, 1, 5, 9, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      send(reader_of(0, 2, 1, 0, 8'b01_01_01_01, 4'b0001));
+      send(writer_of(0, 0, 4'b0010));
+      wait_quiet();
+      read_register(0, 2);
+      read_register(0, 0);
+      wait_quiet();
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "smoke": test_smoke();
+      "hazards": test_hazards();
+      "random": test_random();
+      "errors": test_errors();
+      "config": test_config();
+      "reset": test_reset();
+      "peak": test_peak();
+      "workload": test_workload();
+      "findings": test_findings();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    repeat (4) void'(random32());
+    cycle = 0;
+    rf_sram_log_pkg::cycle = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int row = 0; row < 256; row++)
+        bank_image[bank][row] = {rf_sram_log_pkg::initial_word(bank, 1, row), rf_sram_log_pkg::initial_word(bank, 0, row)};
+    end
+    drive_idle_issue();
+    for (int port = 0; port < 2; port++)
+      drive_port(port);
+    opr_ready = 1'b0;
+    run_test();
+  end
+
+endmodule

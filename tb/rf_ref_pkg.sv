@@ -1,0 +1,278 @@
+`timescale 1ns / 1ps
+
+package rf_ref_pkg;
+
+  typedef logic [255:0] row_t;
+
+  localparam int WARPS = 16;
+  localparam int REGISTERS = 256;
+
+  localparam int ERROR_CFG = 1;
+  localparam int ERROR_SRC = 2;
+  localparam int ERROR_DST = 3;
+  localparam int ERROR_ALU_WB = 4;
+  localparam int ERROR_LS_WB = 5;
+
+  // one entry of the issue port
+  typedef struct packed {
+    bit cfg;
+    bit [3:0] warp;
+    bit [7:0] dst;
+    bit dst_en;
+    bit [2:0][7:0] src;
+    bit [2:0] src_en;
+    bit [2:0][7:0] swz;
+    bit [3:0] wmask;
+    bit [7:0] lane_mask;
+    bit [7:0] tag;
+    bit [7:0] cfg_base;
+    bit [8:0] cfg_count;
+    bit [1:0] kind;
+  } request_t;
+
+  // a component operation as the operand port must deliver it
+  typedef struct {
+    int id;
+    int operation;
+    bit [3:0] warp;
+    bit [1:0] comp;
+    bit [7:0] dst;
+    bit dst_en;
+    bit [7:0] lane_mask;
+    bit [7:0] tag;
+    bit last;
+    bit first;
+    int source_slot[3];
+    int source_version[3];
+    int dst_slot;
+    int dst_version;
+    int error_code;
+    int kind;
+  } component_t;
+
+  // one state of a physical register component
+  typedef struct {
+    row_t value;
+    bit written;
+    int writer;
+  } version_t;
+
+  // a bank write that a write-back owes
+  typedef struct {
+    int row;
+    row_t data;
+    int slot;
+    int version;
+    longint since;
+  } bank_write_t;
+
+  int base_of[WARPS] = '{default: 0};
+  int count_of[WARPS] = '{default: 0};
+  version_t versions[4 * REGISTERS][$];
+  row_t bank_image[4][REGISTERS];
+  bank_write_t expected_writes[4][$];
+  int next_component = 0;
+  int next_operation = 0;
+
+  function automatic int bank_of_slot(int slot);
+    return (slot / 4 + slot % 4) % 4;
+  endfunction
+
+  function automatic row_t merge(row_t old_row, row_t new_row, bit [7:0] lane_mask);
+    row_t result = old_row;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_mask[lane])
+        result[32 * lane +: 32] = new_row[32 * lane +: 32];
+    end
+    return result;
+  endfunction
+
+  // reset: configuration cleared, every component back to what its bank row holds
+  function automatic void reset_state();
+    for (int warp = 0; warp < WARPS; warp++) begin
+      base_of[warp] = 0;
+      count_of[warp] = 0;
+    end
+    for (int slot = 0; slot < 4 * REGISTERS; slot++) begin
+      version_t entry;
+      entry.value = bank_image[bank_of_slot(slot)][slot / 4];
+      entry.written = 1;
+      entry.writer = -1;
+      versions[slot].delete();
+      versions[slot].push_back(entry);
+    end
+    for (int bank = 0; bank < 4; bank++)
+      expected_writes[bank].delete();
+  endfunction
+
+  function automatic bit configure(bit [3:0] warp, int base, int count);
+    if (base + count > REGISTERS)
+      return 0;
+    if (count > 0) begin
+      for (int other = 0; other < WARPS; other++) begin
+        if (other != warp && count_of[other] > 0) begin
+          if (base < base_of[other] + count_of[other] && base_of[other] < base + count)
+            return 0;
+        end
+      end
+    end
+    base_of[warp] = base;
+    count_of[warp] = count;
+    return 1;
+  endfunction
+
+  function automatic int slot_of(bit [3:0] warp, int register, int comp);
+    if (register >= count_of[warp])
+      return -1;
+    return 4 * (base_of[warp] + register) + comp;
+  endfunction
+
+  function automatic bit slot_pending(int slot);
+    return !versions[slot][$].written;
+  endfunction
+
+  // an architectural component that has a writer without its write-back
+  function automatic bit pending(bit [3:0] warp, int register, int comp);
+    int slot = slot_of(warp, register, comp);
+    if (slot < 0)
+      return 0;
+    return slot_pending(slot);
+  endfunction
+
+  // splits an operation into its component operations, in the order x, y, z, w
+  function automatic void expand(request_t request, ref component_t components[$]);
+    int last_comp = -1;
+    int operation = next_operation;
+    next_operation++;
+    components.delete();
+    for (int comp = 0; comp < 4; comp++) begin
+      if (request.wmask[comp])
+        last_comp = comp;
+    end
+    for (int comp = 0; comp < 4; comp++) begin
+      component_t item;
+      bit source_error = 0;
+      if (!request.wmask[comp])
+        continue;
+      item.id = next_component;
+      next_component++;
+      item.operation = operation;
+      item.warp = request.warp;
+      item.comp = comp;
+      item.dst = request.dst;
+      item.lane_mask = request.lane_mask;
+      item.tag = request.tag;
+      item.last = (comp == last_comp);
+      item.first = (components.size() == 0);
+      item.kind = request.kind;
+      for (int source = 0; source < 3; source++) begin
+        item.source_slot[source] = -1;
+        item.source_version[source] = -1;
+        if (request.src_en[source]) begin
+          int slot = slot_of(request.warp, request.src[source], request.swz[source][2 * comp +: 2]);
+          if (slot < 0) begin
+            source_error = 1;
+          end else begin
+            item.source_slot[source] = slot;
+            item.source_version[source] = versions[slot].size() - 1;
+          end
+        end
+      end
+      item.dst_slot = -1;
+      item.dst_version = -1;
+      item.dst_en = 0;
+      item.error_code = source_error ? ERROR_SRC : 0;
+      if (request.dst_en) begin
+        int slot = slot_of(request.warp, request.dst, comp);
+        if (slot < 0) begin
+          item.error_code = ERROR_DST;
+        end else begin
+          version_t entry;
+          entry.value = 'x;
+          entry.written = 0;
+          entry.writer = item.id;
+          item.dst_en = 1;
+          item.dst_slot = slot;
+          item.dst_version = versions[slot].size();
+          versions[slot].push_back(entry);
+        end
+      end
+      components.push_back(item);
+    end
+  endfunction
+
+  function automatic bit source_ready(component_t item, int source);
+    if (item.source_slot[source] < 0)
+      return 1;
+    return versions[item.source_slot[source]][item.source_version[source]].written;
+  endfunction
+
+  function automatic row_t source_value(component_t item, int source);
+    if (item.source_slot[source] < 0)
+      return '0;
+    return versions[item.source_slot[source]][item.source_version[source]].value;
+  endfunction
+
+  // the destination's earlier writer has returned its write-back
+  function automatic bit destination_free(component_t item);
+    if (!item.dst_en)
+      return 1;
+    return versions[item.dst_slot][item.dst_version - 1].written;
+  endfunction
+
+  // a write-back of a delivered component operation; owes a bank write unless its lane mask is 0
+  function automatic void write_back(component_t item, bit [7:0] lane_mask, row_t data, longint cycle);
+    version_t entry = versions[item.dst_slot][item.dst_version];
+    entry.value = merge(versions[item.dst_slot][item.dst_version - 1].value, data, lane_mask);
+    entry.written = 1;
+    versions[item.dst_slot][item.dst_version] = entry;
+    if (lane_mask != 0) begin
+      bank_write_t owed;
+      owed.row = item.dst_slot / 4;
+      owed.data = entry.value;
+      owed.slot = item.dst_slot;
+      owed.version = item.dst_version;
+      owed.since = cycle;
+      expected_writes[bank_of_slot(item.dst_slot)].push_back(owed);
+    end
+  endfunction
+
+  // matches one observed bank write against the oldest owed write of that row
+  function automatic string bank_write(int bank, int row, row_t data);
+    for (int i = 0; i < expected_writes[bank].size(); i++) begin
+      if (expected_writes[bank][i].row == row) begin
+        if (expected_writes[bank][i].data !== data)
+          return $sformatf("bank %0d row %0d written with %h, expected %h", bank, row, data,
+                           expected_writes[bank][i].data);
+        expected_writes[bank].delete(i);
+        bank_image[bank][row] = data;
+        return "";
+      end
+    end
+    return $sformatf("bank %0d row %0d written with %h, but no write-back owes that row", bank, row, data);
+  endfunction
+
+  function automatic int owed_writes();
+    int total = 0;
+    for (int bank = 0; bank < 4; bank++)
+      total += expected_writes[bank].size();
+    return total;
+  endfunction
+
+  function automatic longint oldest_owed_write();
+    longint oldest = -1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (expected_writes[bank].size() > 0) begin
+        if (oldest < 0 || expected_writes[bank][0].since < oldest)
+          oldest = expected_writes[bank][0].since;
+      end
+    end
+    return oldest;
+  endfunction
+
+  // value of an architectural component in issue order, for the testbench's own reads
+  function automatic row_t latest_value(int slot);
+    return versions[slot][$].value;
+  endfunction
+
+endpackage

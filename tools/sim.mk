@@ -1,0 +1,41 @@
+# testbench runs, one for each plusargs entry of design.json
+
+BENCH_DIR ?= build/tb
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+KIT_SEQ_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_RUN ?=
+
+# runs each entry (or BENCH_RUN alone) with the given command, one log a run, and fails on any run without BENCH PASS
+define bench_runs
+	@\
+	$(if $(BENCH_RUN),echo '$(BENCH_RUN)',$(BENCH_RUNS)) | while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  $(1) $$run +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1; \
+	  verdict=$$(grep -E '^(BENCH PASS|BENCH FAIL)' $(2)/$$name.log | tail -n 1); \
+	  grep -h '^FIGURE' $(2)/$$name.log | sed "s/^/$$name: /"; \
+	  echo "$$name: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || echo "$$name" >> $(2)/failed; \
+	done
+	@if [ -s $(2)/failed ]; then echo "failed runs (logs in $(2)):"; cat $(2)/failed; rm -f $(2)/failed; exit 1; fi
+endef
+
+# four-state runs on the simulator
+.PHONY: sim
+sim:
+	@mkdir -p $(BENCH_DIR)/sim
+	@rm -f $(BENCH_DIR)/sim/failed
+	@printf '%s\n' $(RTL) $(BENCH_FILES) -v $(KIT_SEQ_CELLS) > $(BENCH_DIR)/sim/files.f
+	$(call bench_runs,$(SIM_RUN) -f $(BENCH_DIR)/sim/files.f --top $(BENCH_TOP) --threads 4 --cache $(BENCH_DIR)/sim/cache,$(BENCH_DIR)/sim)
+
+# two-state runs as sign-off builds them
+.PHONY: sim-verilator
+sim-verilator:
+	@mkdir -p $(BENCH_DIR)/verilator
+	@rm -f $(BENCH_DIR)/verilator/failed
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator/obj $(RTL) $(BENCH_FILES) -v $(KIT_SEQ_CELLS) \
+	  > $(BENCH_DIR)/verilator/build.log 2>&1 || { grep %Error $(BENCH_DIR)/verilator/build.log; exit 1; }
+	$(call bench_runs,$(BENCH_DIR)/verilator/obj/V$(BENCH_TOP),$(BENCH_DIR)/verilator)
