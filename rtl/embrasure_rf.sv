@@ -1,7 +1,7 @@
 module embrasure_rf
   import rf_pkg::*;
 #(
-  parameter int NUM_COLLECTORS = 4
+  parameter int NUM_COLLECTORS = 6
 ) (
   input  logic clk,
   input  logic rst_n,
