@@ -1,0 +1,59 @@
+TOP := embrasure_rf
+THREADS ?= 8
+SHELL := /bin/bash
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: all ci model sim synth floorplan place signoff
+all: place
+
+include tools/tools.mk
+-include tools/sim.mk
+-include tools/scan.mk
+-include tools/pnr.mk
+-include model/model.mk
+
+# the layout starts from the synthesized netlist
+floorplan: synth
+
+# placed design checks: complete and matching constraints, legal macros, connected supplies
+.PHONY: check_place check_place_fails
+check_place: place
+	PNR_DIR=$(PNR_DIR) PNR_SDC=$(PNR_SDC) $(PNR_RUN) -log $(PNR_DIR)/check_place.log flow/$(TOP)/check_place.tcl
+
+# each bad case must stop the check with its own message
+CHECK_PLACE_CASES := unmatched:match.nothing unconstrained:unconstrained.or.unclocked
+
+check_place_fails: place
+	@for entry in $(CHECK_PLACE_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  log=$(PNR_DIR)/check_place_$$case.log; \
+	  if PNR_DIR=$(PNR_DIR) PNR_SDC=tests/cases/check_place/$$case.sdc $(PNR_RUN) flow/$(TOP)/check_place.tcl > $$log 2>&1; then \
+	    echo "check_place passed the bad case $$case"; exit 1; \
+	  fi; \
+	  grep -q "$$expected" $$log || { echo "check_place failed the bad case $$case without '$$expected'"; exit 1; }; \
+	  echo "check_place fails the bad case $$case as expected"; \
+	done
+
+# sign-off groups that continuous integration runs
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci-function ci-early
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
+	@tail -1 build/ci/function/report.txt 2>/dev/null | grep -v FAIL || true
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/ci/early
+
+CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$passed passed, 1 failed (at $$step)"; exit 1; }; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
