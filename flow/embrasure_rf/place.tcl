@@ -12,11 +12,15 @@ stitch_scan_chains $scan_chains BUFx2_ASAP7_75t_L
 
 # timing-driven placement with ideal clocks
 global_placement -timing_driven -density $place_density
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# buffers from stitching and repair need their supplies
+global_connect
 
 estimate_parasitics -placement
 save_stage 2_place
