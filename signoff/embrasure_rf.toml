@@ -1,0 +1,26 @@
+include = "signoff/embrasure_rf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/embrasure_rf.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/embrasure_rf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/embrasure_rf_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/rf_sram_log_pkg.sv", "tb/fakeram_256x128.sv"]
+
+# scan is stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop to a scan flop and stitches 16 chains by location after the first placement"
