@@ -1,0 +1,229 @@
+Embrasure-RF integration
+========================
+
+``embrasure_rf`` is handed to the GPU top as a hard block with one clock, ``clk``, and one synchronous
+reset, ``rst_n``. The top places it as a macro from its LEF abstract, times it from its Liberty models at the
+slow and fast corners, and streams its GDS into the chip. The behaviour at the ports is specified in
+*Embrasure-RF interface*. This document covers what the top needs beyond it.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views`` from the final database of a layout run. The run is
+``build/pnr`` by default and another one can be named with ``VIEWS_PNR_DIR``. When the run is the flow's own,
+the layout is brought up to date first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``embrasure_rf.lef``
+     - Abstract: outline, signal and supply pins, and an obstruction over the whole die on every layer
+       from M1 to M8, with the reserved M7 tracks left open (Reserved M7 tracks)
+   * - ``embrasure_rf_ss.lib``
+     - Timing model at SS, 0.63 V, 100 C, library ``embrasure_rf_ss``
+   * - ``embrasure_rf_ff.lib``
+     - Timing model at FF, 0.77 V, 0 C, library ``embrasure_rf_ff``
+   * - ``embrasure_rf_ss.spef``, ``embrasure_rf_ff.spef``
+     - Extracted parasitics of the routed block, for flat timing
+   * - ``embrasure_rf.v``
+     - Netlist of the final database, with scan flops, clock tree, buffers, taps and fill
+   * - ``embrasure_rf.sdc``
+     - Functional constraints of the block as the timer holds them, with the reference register of the port
+       delays written out, for flat timing
+   * - ``embrasure_rf.gds``
+     - Layout of the block merged with the cells of the kit, top cell ``embrasure_rf``
+
+Each corner is written in a session of its own, with only that corner's libraries loaded. A session that
+loads both corners gives the fast model the slow clock-to-output, which hides hold misses at the top. The
+session reads the final database and the views constraints (``constraints/embrasure_rf_views.sdc``), extracts
+the routed wires with the kit's extraction rules, writes the SPEF, reads it back and writes the model. The
+slow session also writes the abstract and the constraints. The kit has a single set of extraction rules, so
+both SPEF files hold the same parasitics and only the cell libraries differ between the corners.
+
+The views constraints are those of the functional mode without ``set_driving_cell`` and ``set_load``. The
+model writer adds the driving cell of a port into every arc of that port, the clock port included, so a
+driver in the block's constraints would be counted again on top of the top's own driver.
+
+``make views`` then runs two checks. ``scripts/check_abstract`` compares the abstract with the ports of the
+RTL top and with the reserved tracks (Checks), and the open router and the open timer each read the abstract
+and both models.
+
+Pins
+----
+
+Every port of the RTL top is a pin of the abstract, with the names and directions of *Embrasure-RF interface*
+(Ports). Signal pins lie on M4 and M5 at the edges of the die, and the top may reach them on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 12 12
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+   * - ``clk``, ``rst_n``, ``iss_*``, ``err_*``, ``ls_wb_*``
+     - North, in the centre column
+     - M5
+     - 394
+   * - ``opr_*``, ``alu_wb_*``
+     - South, control near the centre, lanes 0 to 3 west of it and lanes 4 to 7 east of it
+     - M5
+     - 1,082
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - West, south of the macros
+     - M4
+     - 17
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - East, south of the macros
+     - M4
+     - 16
+
+The data and lane-mask fields of both write-back ports and the three operand buses are split by lane between
+the west and east halves of their edge, so the top's wiring to the execution lanes should follow the same
+split.
+
+The abstract has no antenna values on its pins, so an antenna check of the top does not see the gates
+behind the block's inputs. The top must keep the nets into those pins short, or check them on the flat
+layout.
+
+Supply pins
+-----------
+
+``VDD`` and ``VSS`` are the M9 straps of the block, 1.6 um wide and 21.6 um apart for each net, running the
+full height of the core. The abstract has no obstruction on M9, so the top's grid can reach the straps on M9
+or from the layer above. M8 and M9 carry only power inside the block, and M8 is obstructed.
+
+Static IR drop inside the block, from the M9 pins down to the cells, is held within 3% of the supply on each
+rail at the power of the sustained workload, with 4 mW for each macro. The drop in the top's grid up to the
+pins adds to it and is budgeted at the top level. The block's own figure will come from its sign-off run.
+
+Clock
+-----
+
+``clk`` is the only clock. Its period is 1,176 ps in functional operation and 10 ns in scan shift. The clock
+port drives the block's own tree, which reaches every register, clock gate and macro.
+
+The models carry the tree's insertion delay as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of ``clk``. The clock-to-output arcs of every output include that delay, and the setup and hold arcs of every
+input are taken at the ``clk`` pin. The top's clock tree should treat the ``clk`` pin as a sink whose own
+latency is that insertion delay, and deliver the edge to it early by that much. The hold arcs of the inputs
+grow with the insertion delay, and a top that delivers the edge to ``clk`` together with its own registers
+has to meet them with delay on its data paths. The top must be timed with a propagated clock, because with an
+ideal clock the timer leaves the block's insertion delay out of the clock-to-output arcs.
+
+The models also carry the minimum period of the block and the minimum pulse width of ``clk`` at each corner.
+
+Reset and obligations of the execution side
+-------------------------------------------
+
+``rst_n`` is synchronous and active low, in the clock domain of ``clk``. It is the reset of the shader core's
+clock domain, and the execution lanes must be reset together with the block. The first transfer after a
+reset can take place at the second edge after ``rst_n`` is sampled high again. *Embrasure-RF interface*
+(Reset) gives the ports at each edge.
+
+The execution side has the following obligations.
+
+- It returns exactly one write-back, on either write-back port, for every component operation delivered
+  with ``opr_dst_en`` = 1, carrying its ``opr_warp``, ``opr_dst`` and ``opr_comp``.
+- It returns no write-back for a component operation that was delivered before a reset.
+- It holds ``scan_en`` at 0 in functional operation.
+
+``opr_ready`` is not registered inside the block and may change in any cycle. It has the same input budget
+as the other inputs. No combinational path runs from an input to an output.
+
+Reserved M7 tracks
+------------------
+
+The top owns every third M7 track over the whole block, at x = 0.016 + 0.192k um from the die origin, for
+every k whose track lies within the die. Inside the block, the flow puts a routing obstruction on each of
+these tracks, and no block shape comes closer to a track's centre line than 48 nm (the half width of 16 nm
+plus the spacing of 32 nm).
+
+In the abstract, the M7 obstruction is cut back by 48 nm on both sides of each reserved track, which leaves a
+channel of 96 nm for one wire of the minimum width of 32 nm. The obstruction between two channels covers the
+two block tracks there and carries a design rule width of 32 nm, because the block's wires under it are
+single wires at the minimum spacing. A top wire on a reserved track must have the minimum width. A wider
+wire needs 72 nm of spacing and does not fit. M1 to M6 and M8 are obstructed over the whole die, so the top's
+buses change layer to and from M7 outside the block's outline, and the top routes nothing else over the
+block.
+
+Scan chains
+-----------
+
+The block contains 16 scan chains of equal length, stitched by location in the layout. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 lie in the west half and 8 to 15 in the east half. With
+``scan_en`` at 1 the chains shift at a 10 ns period. Every flop is an ``SDFH`` scan flop, whose output QN
+inverts the data, so each chain passes its input through as is or inverted according to its length.
+
+The models time the functional mode, in which ``scan_en`` is held at 0, so ``scan_en`` has no arcs in them.
+``scan_in`` has the setup and hold arcs of the scan inputs of the flops, and ``scan_out`` the clock-to-output
+arcs of the last flop of each chain. The shift mode is timed flat, with the netlist, the SPEF and the block's
+shift constraints (``constraints/embrasure_rf_shift.sdc``).
+
+Timing views
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Corner
+     - Libraries
+     - Use at the top
+   * - SS
+     - 0.63 V, 100 C
+     - Setup and hold
+   * - FF
+     - 0.77 V, 0 C
+     - Hold
+
+Both models contain one cell, ``embrasure_rf``, with a pin capacitance for every port, setup and hold arcs
+for every input other than ``clk`` and ``scan_en``, and clock-to-output arcs for every output. The arcs are
+tables over the slew at the pin and at ``clk`` and over the load at each output. Each arc has an early and a
+late table. The early times stand in the timing groups with an ``sdf_cond``. The setup and hold arcs
+include the on-chip variation of the views constraints (5% on cells and wires, 10% on the macros). The
+clock-to-output and clock tree arcs are written without it, so the top's own derates apply to them.
+
+The register file macros have a typical view only. Every arc that passes through a macro is therefore an
+estimate at both corners.
+
+Checks
+------
+
+``scripts/check_abstract`` reads the abstract and the RTL top and fails when any of these rules is broken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Rule
+     - Requirement
+   * - ``signal_pins``
+     - Every bit of every port of the RTL top is a pin of the same direction
+   * - ``extra_pins``
+     - No pin other than the ports and the supplies
+   * - ``pin_layers``
+     - Every signal pin has shapes, on M1 to M7 only
+   * - ``supply_pins``
+     - ``VDD`` (power) and ``VSS`` (ground) are pins with shapes on M9 only
+   * - ``reserved_tracks``
+     - No M7 shape of the abstract, pin or obstruction, lies on a reserved track or closer to it than the
+       spacing for that shape's width (or its design rule width)
+   * - ``own_tracks``
+     - M7 between each two channels is obstructed over the full height of the block
+
+``make check_abstract_fails`` runs the check on a bad abstract in ``tests/cases/check_abstract``, which breaks
+each rule once, and fails unless exactly those rules fail.
+
+Not checked
+-----------
+
+- The models have not been compared with flat timing of the block inside a top.
+- No complete top has been routed over the abstract.
+- The GDS is not compared with the abstract. Its pins and outline come from the same database.
+- The static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
+- The shift mode has no model.
