@@ -82,6 +82,22 @@ foreach inst [concat $west_macros $east_macros] {
   $inst setPlacementStatus FIRM
 }
 
+# the channel on each macro's pin side, and its mouth, stay free of logic in global placement, which
+# left the mouths short of horizontal routing; legalizing and repair may still place cells there
+foreach inst [concat $west_macros $east_macros] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + round($macro_channel * $dbu)}]
+  } else {
+    set x0 [expr {[$box xMin] - round($macro_channel * $dbu)}]
+    set x1 [$box xMin]
+  }
+  set blockage [odb::dbBlockage_create $block_db $x0 [expr {[$box yMin] - round($channel_mouth * $dbu)}] \
+    $x1 [expr {round($core_y1 * $dbu)}]]
+  $blockage setSoft
+}
+
 # centre column between the groups' last channels
 set west_inner [expr {$core_x0 + [llength $west_macros] * $step}]
 set east_inner [expr {$core_x1 - [llength $east_macros] * $step}]

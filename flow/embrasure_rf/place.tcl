@@ -12,7 +12,7 @@ stitch_scan_chains $scan_chains BUFx2_ASAP7_75t_L
 
 # timing-driven placement with ideal clocks
 global_placement -timing_driven -density $place_density
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement

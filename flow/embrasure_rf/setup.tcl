@@ -50,6 +50,7 @@ set macro_west_pattern *u_sram_lo*
 set macro_east_pattern *u_sram_hi*
 set macro_halo {1.08 1.08}
 set macro_channel 8.1
+set channel_mouth 6.0
 set pin_hor_layers {M4}
 set pin_ver_layers {M5}
 set reserved_layer M7
@@ -69,7 +70,9 @@ set m8_m9_cut_pitch 0.114
 # placement
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
-set place_density 0.60
+set place_density 0.55
+# a plain buffer, not the smallest cell that buffers, which is a delay cell
+set port_buffer BUFx2_ASAP7_75t_L
 set scan_chains 16
 
 # clock tree and repair
@@ -77,6 +80,10 @@ set macro_clock_pin clk
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_cell_pattern BUF*
+set clock_gate_pattern ICG*
+# report limits: registers' spread, macros' mean against the registers' (5% of the period)
+set clock_register_spread 60
+set clock_macro_offset 60
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # the macros' own buffer stage (about 50 ps) and 40 ps of lead
 set macro_clock_lead 90
@@ -84,11 +91,16 @@ set macro_clock_ps_per_um 0.5
 set clock_max_skew 40
 set clock_max_slew 50
 set setup_margin 10
-set hold_margin 10
+# extraction after routing took about 10 ps of the estimated hold slack
+set hold_margin 15
 set hold_buffer_percent 40
 
 # routing
 set route_threads 8
-set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_hold_margin 20
+set route_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations 64
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

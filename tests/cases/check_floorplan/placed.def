@@ -1,4 +1,5 @@
-# a floorplan that breaks the rules of scripts/check_floorplan: outline, macros, keep-outs, pins, layers, reserved tracks and scan
+# a floorplan that breaks the rules of scripts/check_floorplan: outline, macros, keep-outs, pins, layers, reserved tracks, scan
+# and threshold voltages
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -45,7 +46,7 @@ ROW ROW_36 asap7sc7p5t 1080 10800 N DO 3000 BY 1 STEP 54 0 ;
 ROW ROW_37 asap7sc7p5t 1080 11070 FS DO 3000 BY 1 STEP 54 0 ;
 ROW ROW_38 asap7sc7p5t 1080 11340 N DO 3000 BY 1 STEP 54 0 ;
 ROW ROW_39 asap7sc7p5t 1080 11610 FS DO 3000 BY 1 STEP 54 0 ;
-COMPONENTS 10 ;
+COMPONENTS 11 ;
 - gen_bank[0].u_bank.u_sram_lo.u_macro fakeram_256x128 + FIXED ( 1080 12000 ) N ;
 - gen_bank[0].u_bank.u_sram_hi.u_macro fakeram_256x128 + FIXED ( 140000 8000 ) N ;
 - gen_bank[1].u_bank.u_sram_lo.u_macro fakeram_256x128 + FIXED ( 25920 12000 ) FN ;
@@ -56,6 +57,7 @@ COMPONENTS 10 ;
 - gen_bank[3].u_bank.u_sram_hi.u_macro fakeram_256x128 + FIXED ( 65480 8000 ) N ;
 - u_flop_a SDFHx1_ASAP7_75t_L + PLACED ( 17900 20000 ) N ;
 - u_flop_b DFFHQNx1_ASAP7_75t_L + PLACED ( 60000 3000 ) N ;
+- u_fast_gate AND2x2_ASAP7_75t_SL + PLACED ( 61000 3000 ) N ;
 END COMPONENTS
 PINS 5 ;
 - iss_valid + NET iss_valid + DIRECTION INPUT + USE SIGNAL

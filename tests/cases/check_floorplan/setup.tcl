@@ -1,5 +1,6 @@
 set platform_dir /opt/orfs/flow/platforms/asap7
-set lef_files [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/fakeram_256x128.lef]
+set lef_files [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeram_256x128.lef]
 set tap_master TAPCELL_ASAP7_75t_L
 set macro_master fakeram_256x128
 set macro_west_pattern *u_sram_lo*

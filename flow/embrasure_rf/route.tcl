@@ -1,0 +1,56 @@
+source flow/lib/flow.tcl
+source flow/embrasure_rf/setup.tcl
+
+set ::clock_tree_built 1
+load_stage 3_cts
+set_thread_count $route_threads
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# global route; the report lists every gcell edge over its adjusted capacity, and is written only if one is
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete -force $::flow_reports/4_congestion.rpt
+global_route -congestion_report_file $::flow_reports/4_congestion.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# repair on the global routes: setup only where the wires broke it, hold always, with a wider margin
+# because extraction after routing takes up to 10 ps more of it than these estimates
+global_route -start_incremental
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+set report $::flow_reports/4_congestion_repair.rpt
+file delete -force $report
+global_route -end_incremental -congestion_report_file $report
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# detailed routing starts only from global routes within the adjusted capacity
+if {[file exists $report]} {
+  set file [open $report]
+  set edges [regexp -all {violation type} [read $file]]
+  close $file
+  if {$edges > 0} {
+    error "route: $edges gcell edges over their adjusted capacity, see $report"
+  }
+}
+
+# the kit has no diode cell, so metal bridges only
+repair_antennas -jumper_only -ratio_margin 10
+check_placement -verbose
+
+detailed_route -output_drc $::flow_reports/4_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# rows filled end to end, supplies of the new cells joined
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 4_route
