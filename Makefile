@@ -12,6 +12,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include tools/pnr.mk
+-include tools/views.mk
 -include model/model.mk
 
 # the layout starts from the synthesized netlist
@@ -47,7 +48,8 @@ ci-function:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/ci/early
 
-CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails
+CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
+  check_abstract_fails
 
 ci:
 	@passed=0; \
@@ -57,3 +59,22 @@ ci:
 	  passed=$$((passed + 1)); \
 	done; \
 	echo "ci: $$passed passed, 0 failed"
+
+# full rebuild to GDS, the whole sign-off run and the project's own checks
+SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
+  check_place check_place_fails views check_abstract check_abstract_fails
+
+.PHONY: signoff signoff-scripts
+signoff-scripts: layout
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "scripts: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff: layout
+	@status=0; $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
