@@ -14,11 +14,13 @@ add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset
 
 # M7 straps sit midway between two reserved tracks, with VSS half a pitch after VDD; the offset
 # counts to the centre line of the first strap
+# the straps run to the die edge because a strap trimmed at the top M8 strap left its V7 cuts
+# without end enclosure (V7.M7.EN.1)
 lassign $m7_strap width pitch
 set centre [expr {$reserved_offset + $reserved_pitch / 2}]
 set first [expr {$centre + $reserved_pitch * ceil(($core_x0 + $width - $centre) / $reserved_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -spacing [expr {$pitch / 2 - $width}] \
-  -offset [format %.3f [expr {$first - $core_x0}]] -starts_with POWER
+  -offset [format %.3f [expr {$first - $core_x0}]] -starts_with POWER -extend_to_boundary
 
 lassign $m8_strap width pitch
 add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
