@@ -105,7 +105,7 @@ Units
 A collector is held from allocation (AL) to dispatch (DS), four cycles at least, and a collector that dispatch
 frees at an edge can be allocated at the same edge. Four collectors sustain one component operation per cycle,
 and three cannot reach 0.6. ``NUM_COLLECTORS`` therefore lies between 4 and 6, inside the 3 to 6 that the
-Embrasure-RF requirements accept. The RTL default is 4 and the testbench does not override it.
+Embrasure-RF requirements accept. The testbench does not override it.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ Embrasure-RF requirements accept. The RTL default is 4 and the testbench does no
    * - ``NUM_COLLECTORS``
      - 4 to 6. After the first synthesis, the count whose synthesized cell count lies nearest 50,000 among
        the counts whose sustained-workload run reaches 0.6 component operations per cycle
-     - Set at RTL freeze
+     - 6 (50,245 cells, 0.859 component operations per cycle; runs/2026-12-19-synthesis-sweep.rst)
 
 Pipeline
 --------
@@ -285,7 +285,8 @@ Outline
 The core area is the cell area of a synthesis with scan flops at the chosen ``NUM_COLLECTORS`` plus the
 macro area, divided by the starting utilization of 46%. The core is twice as wide as it is tall, and the die
 adds a margin of 1.08 um on each side. The collector count is fixed before the outline, and the outline is
-frozen at RTL freeze and never grows.
+frozen at RTL freeze and never grows. The RTL and the outline below are frozen; the README names the
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +298,8 @@ frozen at RTL freeze and never grows.
    * - Outline
      - Core area = (cell area + 11,236 um2) / 0.46, core width = 2 × core height, die = core + 1.08 um on
        each side
-     - Set at RTL freeze
+     - Die 296.298 by 149.310 um (44,240 um2), core 294.138 by 147.150 um (43,282 um2), 46.0% at the
+       start (runs/2026-12-19-trial-placement.rst)
 
 The estimates below use the area budget (Budgets).
 

@@ -42,8 +42,8 @@ set clock_wire_layer M5
 # floorplan
 set start_utilization 0.46
 set aspect_ratio 0.5
-# empty until the outline is frozen, then {0 0 width height}
-set die_area {}
+# outline frozen at RTL freeze: 46.0% of a 294.138 x 147.150 um core at six collectors with scan flops
+set die_area {0 0 296.298 149.310}
 set core_margin 1.08
 set macro_master fakeram_256x128
 set macro_west_pattern *u_sram_lo*
