@@ -38,7 +38,7 @@ check_place_fails: place
 	done
 
 # sign-off groups that continuous integration runs
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-function ci-early
 ci-function:
@@ -74,7 +74,9 @@ signoff-scripts: layout
 	echo "scripts: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+SIGNOFF_ARGS ?=
+
 signoff: layout
 	@status=0; $(MAKE) --no-print-directory signoff-scripts || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
