@@ -1,0 +1,42 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS for setup and the worst corner for hold, in
+ps; overflow is global-route edges over capacity; DRC counts the markers that sign-off judges. The
+pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide with ImageMagick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `Synthesis sweep <2026-12-19-synthesis-sweep.rst>`_
+     - synthesis at 4, 5, 6 collectors
+     - +4 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,839 um2 of cells at 6
+   * - `Trial placement <2026-12-19-trial-placement.rst>`_
+     - placement
+     - +134.3 (ideal clock)
+     - 0
+     - -13.0 (ideal clock)
+     - not run
+     - not run
+     - 44,240 um2 die, 48%
+   * - `First sign-off <2026-12-20-first-signoff.rst>`_
+     - GDS, whole sign-off
+     - +169.3
+     - 0
+     - +12.3
+     - 0
+     - 1
+     - 44,240 um2 die, 51.1%
