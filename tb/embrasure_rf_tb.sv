@@ -1189,7 +1189,7 @@ module embrasure_rf_tb;
   // Loops in the tests carry unroll_disable because the simulator would otherwise unroll them with every
   // task inlined, and the bench would take many minutes to compile.
 
-  // directed helpers
+  // directed tasks
   function automatic int find_component(int warp, bit [7:0] tag, int comp);
     foreach (expected_delivery[warp][i]) begin
       if (expected_delivery[warp][i].tag == tag && expected_delivery[warp][i].comp == comp)
