@@ -660,8 +660,44 @@ package of the testbench.
      - Back-to-back conflict-free vec4 operations at one component operation per cycle
    * - ``+test=workload``
      - The sustained workload of Throughput, ``FIGURE ops_per_cycle``
+   * - ``+test=findings``
+     - The counterexamples of the hazard models as directed timing sweeps (doc/hazard_models.rst)
 
 The latency and forwarding bounds of doc/interface.rst are asserted in all runs. A scan shift simulation runs
 through each chain, and a short four-state simulation shows that no control output is unknown after reset.
 Project scripts measure the starting utilization and aspect ratio, the share of SLVT cells (at most 25%), scan
 chain count and length, macro orientation, pin sides and the reserved M7 tracks.
+
+Known limitations
+-----------------
+
+The following weaknesses are known and are not corrected in the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Effect
+   * - Issue rate
+     - The issue and write-back pins reach only registers, so a ready output cannot see the valid pin. Each
+       cycle in which ``iss_ready`` is high counts as a transfer, and ``iss_ready`` is low in the cycle after.
+       Back-to-back single-component operations therefore issue at most every second cycle. Vec4 streams run
+       at one component operation per cycle.
+   * - Write-back port priority
+     - When both port registers need one bank's write stage at one edge, the ALU write goes first. A steady
+       stream of ALU writes to one bank can hold back a load/store write to that bank. The hazard models do
+       not check fairness.
+   * - Write-after-read stall
+     - The hazard models find no counterexample without rule 4, so the stall is redundant while rule 6 holds.
+       Its stuck-at mutant in ``rf_collector`` survives every testbench run.
+   * - Stale write-backs
+     - A write-back from before a reset that arrives once its register component is pending again is taken as
+       the pending write. The execution side must not return it (doc/interface.rst, Reset).
+   * - Hold buffers
+     - Hold repair adds about 18,800 delay cells, most of them between a scan flop's output and the next
+       flop's scan input.
+   * - Macro views
+     - The ``fakeram_256x128`` view is typical only and the kit has no layout of it, so macro timing, power and
+       IR figures are estimates, and DRC and LVS take the macro as its LEF.
+
