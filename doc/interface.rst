@@ -266,8 +266,9 @@ transfer, and the fields may change in any cycle.
 
 The issue buffer has two entries. ``iss_ready`` is 1 in a cycle only if, after the edge that starts the
 cycle, the buffer is empty or holds a single entry with one component operation left to emit. A
-configuration packet counts as an entry with one component operation. An idle block outside reset has
-``iss_ready`` at 1.
+configuration packet counts as an entry with one component operation. Because the valid pin reaches only
+registers, the block counts every cycle with ``iss_ready`` at 1 as a transfer, and ``iss_ready`` is 0 in the
+cycle after it. An idle block outside reset therefore has ``iss_ready`` at 1 in every second cycle.
 
 Operand port
 ~~~~~~~~~~~~
