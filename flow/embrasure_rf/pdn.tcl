@@ -14,8 +14,8 @@ add_pdn_stripe -grid core -layer M6 -width $width -pitch $pitch -offset $offset
 
 # M7 straps sit midway between two reserved tracks, with VSS half a pitch after VDD; the offset
 # counts to the centre line of the first strap
-# the straps run to the die edge because a strap trimmed at the top M8 strap left its V7 cuts
-# without end enclosure (V7.M7.EN.1)
+# the generator trims a strap at the top M8 strap, which leaves the V7 cuts there without end
+# enclosure (V7.M7.EN.1), so the straps are drawn to the die edge and cut back to the core below
 lassign $m7_strap width pitch
 set centre [expr {$reserved_offset + $reserved_pitch / 2}]
 set first [expr {$centre + $reserved_pitch * ceil(($core_x0 + $width - $centre) / $reserved_pitch)}]
@@ -39,5 +39,32 @@ define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# M7 straps end at the core edge, so the abstract carries supply pins on M9 alone
+set core_db [$block_db getCoreArea]
+set m7_db [[ord::get_db_tech] findLayer M7]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block_db findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7_db} {
+        continue
+      }
+      set y0 [expr {max([$box yMin], [$core_db yMin])}]
+      set y1 [expr {min([$box yMax], [$core_db yMax])}]
+      odb::dbSBox_create $swire $m7_db [$box xMin] $y0 [$box xMax] $y1 [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+    }
+  }
+  foreach bterm [[$block_db findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m7_db} {
+          odb::dbBox_destroy $box
+        }
+      }
+    }
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
