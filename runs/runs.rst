@@ -40,3 +40,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 1
      - 44,240 um2 die, 51.1%
+   * - `Second sign-off <2026-12-20-second-signoff.rst>`_
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +169.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 44,240 um2 die, 51.1%
