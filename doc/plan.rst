@@ -329,8 +329,9 @@ side. The west group is mirrored (MY) so that its pins face east, and the east g
 pins face west. Each macro has a halo of 1.08 um.
 
 A channel of 8.1 um lies beside each pin edge. The macro width of 16.72 um plus the channel, rounded up to
-the 0.054 um site, gives a pitch of 24.84 um within a group, and a group spans 99.36 um. The channels hold
-the bank input registers, the write stages and the hold buffers of the macro inputs. Their rows are 5.96 um
+the 0.054 um site, gives a pitch of 24.84 um within a group, and a group spans 99.36 um. Soft placement
+blockages keep logic out of each pin channel and 6 um below it during placement, so that the channel mouths
+stay free for routing, and the repair steps put the buffers of the macro inputs there. Their rows are 5.96 um
 long between the halos, and the stock tap step leaves rows under 14 um without taps. The floorplan script
 therefore puts a tap at the west end of each such row.
 
