@@ -164,6 +164,8 @@ module embrasure_rf_tb;
   longint cycle_limit = 200000;
   int failures = 0;
   bit strict_errors = 0;
+  bit error_log_on = 0;
+  int error_log[$];
   bit ever_reset = 0;
   bit model_live = 0;
   bit [7:0] reset_history = '0;
@@ -208,6 +210,7 @@ module embrasure_rf_tb;
   int port_gap_percent = 0;
   longint last_wb_edge = -1000;
   longint wb_edges[$];
+  longint port_edges[2][$];
   bit hold_results = 0;
   int wb_delay_min = 0;
   int wb_delay_max = 6;
@@ -455,6 +458,8 @@ module embrasure_rf_tb;
                        err_code, err_warp, expected_errors[source][0].code, expected_errors[source][0].warp));
       if (cycle - 1 < expected_errors[source][found].arose)
         fail($sformatf("error code %0d warp %0d reported before its cause", err_code, err_warp));
+      if (error_log_on)
+        error_log.push_back(16 * int'(err_code) + int'(err_warp));
       skipped_errors += found;
       for (int i = 0; i <= found; i++)
         void'(expected_errors[source].pop_front());
@@ -646,6 +651,7 @@ module embrasure_rf_tb;
     write_back_t result = port_queue[port].pop_front();
     last_wb_edge = cycle;
     wb_edges.push_back(cycle);
+    port_edges[port].push_back(cycle);
     if (result.legal && model_live) begin
       write_back(result.item, result.lane_mask, result.data, cycle);
       if (result.item.kind == KIND_LOAD && load_outstanding[result.warp][result.register] > 0)
@@ -1708,6 +1714,48 @@ module embrasure_rf_tb;
       configure_warp(probe, 16 * probe + 8, 0);
       wait_quiet();
     end
+
+    // more events than the port can report: allocation events are reported every cycle, and the two
+    // write-back flags keep their oldest event and lose the later ones until the burst ends
+    begin
+      int expected[$];
+      string seen = "";
+      strict_errors = 0;
+      error_log.delete();
+      error_log_on = 1;
+      /*verilator unroll_disable*/
+      for (int warp = 4; warp < 12; warp++)
+        send(operation(warp, 0, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+      steps(12);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 6; i++) begin
+        bogus_result(ALU, i, 3, 1, 8'hff);
+        bogus_result(LS, 10 + i, 3, 1, 8'hff);
+      end
+      wait_quiet();
+      error_log_on = 0;
+      strict_errors = 1;
+      /*verilator unroll_disable*/
+      for (int warp = 4; warp < 12; warp++) begin
+        /*verilator unroll_disable*/
+        for (int comp = 0; comp < 4; comp++)
+          expected.push_back(16 * ERROR_DST + warp);
+      end
+      expected.push_back(16 * ERROR_ALU_WB + 0);
+      expected.push_back(16 * ERROR_LS_WB + 10);
+      foreach (error_log[i])
+        seen = {seen, $sformatf(" %0d/%0d", error_log[i] / 16, error_log[i] % 16)};
+      if (error_log.size() != expected.size())
+        fail($sformatf("error burst reported %0d events, expected %0d (code/warp:%s)", error_log.size(), expected.size(),
+                       seen));
+      else begin
+        foreach (expected[i]) begin
+          if (error_log[i] != expected[i])
+            fail($sformatf("error burst event %0d is %0d/%0d, expected %0d/%0d (code/warp:%s)", i, error_log[i] / 16,
+                           error_log[i] % 16, expected[i] / 16, expected[i] % 16, seen));
+        end
+      end
+    end
   endtask
 
   // configuration changes of one warp while the others run
@@ -1968,6 +2016,83 @@ module embrasure_rf_tb;
     wait_quiet();
   endtask
 
+  task automatic wait_ports_empty(int limit = 100);
+    /*verilator unroll_disable*/
+    for (int waited = 0; port_queue[ALU].size() + port_queue[LS].size() > 0; waited++) begin
+      if (waited >= limit) begin
+        fail("write-back ports did not take the released results");
+        return;
+      end
+      steps(1);
+    end
+  endtask
+
+  // writes released together, the last one with a waiting reader. the reader must be on the operand port two
+  // edges after the last write's transfer, however long the writes ahead of it are held.
+  task automatic forward_after_block(int count, int port[4], int register[4], int comp[4], bit [7:0] lane_mask[4]);
+    request_t reader;
+    int consumer;
+    longint taken;
+    hold_results = 1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++)
+      send(writer_of(0, register[i], 4'b0001 << comp[i]));
+    wait_held(count);
+    hold_results = 0;
+    reader = reader_of(0, 0, 0, register[count - 1], 8'(comp[count - 1]), 4'b0001);
+    send(reader);
+    wait_accepted();
+    consumer = find_component(0, reader.tag, 0);
+    steps(10);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++)
+      release_result(0, register[i], comp[i], port[i], lane_mask[i]);
+    wait_ports_empty();
+    taken = last_wb_edge;
+    wait_delivered(consumer);
+    if (presented_edge[consumer] > taken + 2)
+      fail($sformatf("result r%0d.%0d taken at edge %0d behind a held write reached the operand port at edge %0d, expected %0d",
+                     register[count - 1], comp[count - 1], taken, presented_edge[consumer], taken + 2));
+    wait_quiet();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++)
+      read_register(0, register[i]);
+    wait_quiet();
+  endtask
+
+  // full-mask writes to rotating banks, released at once on each listed port; every port must take one per cycle
+  task automatic port_rate(int alu_count, int ls_count);
+    int alu_start = port_edges[ALU].size();
+    int ls_start = port_edges[LS].size();
+    hold_results = 1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < alu_count; i++)
+      send(writer_of(0, i, 4'b0001));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < ls_count; i++)
+      send(writer_of(0, 8 + i, 4'b0100));
+    wait_held(alu_count + ls_count);
+    hold_results = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < alu_count; i++)
+      release_result(0, i, 0, ALU, 8'hff);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < ls_count; i++)
+      release_result(0, 8 + i, 2, LS, 8'hff);
+    wait_ports_empty();
+    /*verilator unroll_disable*/
+    for (int i = alu_start + 1; i < port_edges[ALU].size(); i++) begin
+      if (port_edges[ALU][i] != port_edges[ALU][i - 1] + 1)
+        fail($sformatf("ALU write-back port idle at edge %0d in a stream to free banks", port_edges[ALU][i - 1] + 1));
+    end
+    /*verilator unroll_disable*/
+    for (int i = ls_start + 1; i < port_edges[LS].size(); i++) begin
+      if (port_edges[LS][i] != port_edges[LS][i - 1] + 1)
+        fail($sformatf("load/store write-back port idle at edge %0d in a stream to free banks", port_edges[LS][i - 1] + 1));
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_findings();
     bit [7:0] masks[3] = '{8'h01, 8'hff, 8'h00};
     start_block();
@@ -2105,6 +2230,85 @@ module embrasure_rf_tb;
       wait_quiet();
       read_register(0, 2);
       read_register(0, 0);
+      wait_quiet();
+    end
+
+    // a write-back behind a held write of its port, and the write rate of each port
+    begin
+      int port[4];
+      int register[4];
+      int comp[4];
+      bit [7:0] lane_mask[4];
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 6; round++) begin
+        lane_mask = '{8'hff, 8'hff, 8'hff, 8'hff};
+        case (round)
+          // ALU and load/store write bank 2 at one edge, the next load/store write follows
+          0, 1: begin
+            port = '{ALU, LS, LS, ALU};
+            register = '{1, 0, 7, 0};
+            comp = '{1, 2, 0, 0};
+            if (round == 1)
+              lane_mask[0] = 8'h0f;
+          end
+          // two ALU writes to bank 1, then a third
+          2, 3: begin
+            port = '{ALU, ALU, ALU, ALU};
+            register = '{0, 1, 2, 0};
+            comp = '{1, 0, 0, 0};
+            if (round == 3)
+              lane_mask[0] = 8'h3c;
+          end
+          // the same on the load/store port
+          4: begin
+            port = '{LS, LS, LS, LS};
+            register = '{0, 1, 2, 0};
+            comp = '{1, 0, 0, 0};
+            lane_mask[0] = 8'h0f;
+          end
+          // load/store first into bank 2, the next ALU write follows
+          default: begin
+            port = '{LS, ALU, ALU, ALU};
+            register = '{1, 0, 4, 0};
+            comp = '{1, 2, 0, 0};
+          end
+        endcase
+        forward_after_block(3, port, register, comp, lane_mask);
+      end
+      port_rate(8, 0);
+      port_rate(0, 8);
+      port_rate(8, 8);
+    end
+
+    // both ports write one bank at one edge, then keep streaming; nothing may be lost
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      hold_results = 1;
+      send(writer_of(0, 1, 4'b0010));
+      send(writer_of(0, 0, 4'b0100));
+      /*verilator unroll_disable*/
+      for (int i = 4; i < 8; i++)
+        send(writer_of(0, i, 4'b0001));
+      /*verilator unroll_disable*/
+      for (int i = 8; i < 12; i++)
+        send(writer_of(0, i, 4'b0100));
+      wait_held(10);
+      hold_results = 0;
+      send(operation(0, 0, 0, 1, 0, 5, 3'b111, 8'b00_00_00_01, 8'b00_00_00_10, IDENTITY, 4'b0001, 8'hff));
+      send(operation(0, 0, 0, 9, 11, 6, 3'b111, 8'b00_00_00_10, 8'b00_00_00_10, IDENTITY, 4'b0001, 8'hff));
+      steps(10);
+      release_result(0, 1, 1, round == 0 ? ALU : LS, 8'hff);
+      release_result(0, 0, 2, round == 0 ? LS : ALU, 8'hff);
+      /*verilator unroll_disable*/
+      for (int i = 4; i < 8; i++)
+        release_result(0, i, 0, round == 0 ? ALU : LS, 8'hff);
+      /*verilator unroll_disable*/
+      for (int i = 8; i < 12; i++)
+        release_result(0, i, 2, round == 0 ? LS : ALU, 8'hff);
+      wait_quiet();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 12; i++)
+        read_register(0, i);
       wait_quiet();
     end
   endtask
