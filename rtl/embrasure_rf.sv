@@ -113,8 +113,6 @@ module embrasure_rf
   logic [3:0] al_pending;
   logic alu_pending;
   logic ls_pending;
-  logic alu_checked_legal;
-  logic ls_checked_legal;
 
   logic [N-1:0] war_hit;
   logic [N-1:0] collector_busy;
@@ -156,10 +154,14 @@ module embrasure_rf
   logic [1:0] alu_comp;
   logic [LANES-1:0] alu_lane_mask;
   logic [ROW_WIDTH-1:0] alu_data;
-  logic [7:0] alu_row;
   logic [9:0] alu_index;
   logic [BANKS-1:0] alu_claim;
-  logic alu_pop;
+  logic alu_hand_off;
+  logic [7:0] alu_stage_row;
+  logic [LANES-1:0] alu_stage_lane_mask;
+  logic [ROW_WIDTH-1:0] alu_stage_data;
+  logic alu_stage_legal;
+  logic alu_leave;
   logic [3:0] alu_checked_warp;
   logic alu_clear;
   logic alu_retire;
@@ -171,10 +173,20 @@ module embrasure_rf
   logic [1:0] ls_comp;
   logic [LANES-1:0] ls_lane_mask;
   logic [ROW_WIDTH-1:0] ls_data;
-  logic [7:0] ls_row;
   logic [9:0] ls_index;
   logic [BANKS-1:0] ls_claim;
-  logic ls_pop;
+  logic ls_hand_off;
+  logic [7:0] ls_stage_row;
+  logic [LANES-1:0] ls_stage_lane_mask;
+  logic [ROW_WIDTH-1:0] ls_stage_data;
+  logic ls_stage_legal;
+  logic ls_leave;
+
+  logic [1:0] hold_valid;
+  logic [1:0][3:0] hold_warp;
+  logic [1:0][1:0] hold_bank;
+  logic [1:0][7:0] hold_row;
+  logic [1:0][1:0] hold_comp;
   logic [3:0] ls_checked_warp;
   logic ls_clear;
   logic ls_retire;
@@ -238,6 +250,8 @@ module embrasure_rf
     .alu_warp(alu_checked_warp),
     .ls_retire(ls_retire),
     .ls_warp(ls_checked_warp),
+    .hold_valid(hold_valid),
+    .hold_warp(hold_warp),
     .allocate_error(allocate_error),
     .allocate_error_code(allocate_error_code),
     .alu_error(alu_error),
@@ -287,16 +301,20 @@ module embrasure_rf
     .al_source_word(al_source_word),
     .dst_pending(al_pending[3]),
     .source_pending(al_pending[2:0]),
-    .alu_pop(alu_pop),
+    .alu_leave(alu_leave),
     .alu_warp(alu_warp),
     .alu_reg(alu_reg),
     .alu_comp(alu_comp),
-    .ls_pop(ls_pop),
+    .ls_leave(ls_leave),
     .ls_warp(ls_warp),
     .ls_reg(ls_reg),
     .ls_comp(ls_comp),
     .write_live(write_live),
     .write_row(write_row),
+    .hold_valid(hold_valid),
+    .hold_bank(hold_bank),
+    .hold_row(hold_row),
+    .hold_comp(hold_comp),
     .war_hit(war_hit),
     .collector_free(collector_free),
     .allocate_select(allocate_select),
@@ -374,6 +392,9 @@ module embrasure_rf
       .slot_grant(slot_grant[k]),
       .write_live(write_live),
       .write_row(write_row),
+      .hold_valid(hold_valid),
+      .hold_bank(hold_bank),
+      .hold_row(hold_row),
       .alu_valid(alu_valid),
       .alu_warp(alu_warp),
       .alu_reg(alu_reg),
@@ -431,16 +452,16 @@ module embrasure_rf
       .write_grant(write_grant[b]),
       .read_data(bank_data[b]),
       .alu_claim(alu_claim[b]),
-      .alu_load(alu_pop & alu_claim[b]),
-      .alu_checked_legal(alu_checked_legal),
-      .alu_row(alu_row),
-      .alu_lane_mask(alu_lane_mask),
-      .alu_data(alu_data),
-      .ls_load(ls_pop & ls_claim[b]),
-      .ls_checked_legal(ls_checked_legal),
-      .ls_row(ls_row),
-      .ls_lane_mask(ls_lane_mask),
-      .ls_data(ls_data),
+      .alu_load(alu_hand_off & alu_claim[b]),
+      .alu_checked_legal(alu_stage_legal),
+      .alu_row(alu_stage_row),
+      .alu_lane_mask(alu_stage_lane_mask),
+      .alu_data(alu_stage_data),
+      .ls_load(ls_hand_off & ls_claim[b]),
+      .ls_checked_legal(ls_stage_legal),
+      .ls_row(ls_stage_row),
+      .ls_lane_mask(ls_stage_lane_mask),
+      .ls_data(ls_stage_data),
       .write_live(write_live[b]),
       .write_row(write_row[b]),
       .write_read_request(write_read_request[b]),
@@ -470,17 +491,25 @@ module embrasure_rf
     .head_comp(alu_comp),
     .head_lane_mask(alu_lane_mask),
     .head_data(alu_data),
-    .head_row(alu_row),
     .head_index(alu_index),
     .head_pending(alu_pending),
+    .hold_valid(hold_valid[0]),
+    .hold_warp(hold_warp[0]),
+    .hold_bank(hold_bank[0]),
+    .hold_row(hold_row[0]),
+    .hold_comp(hold_comp[0]),
     .claim(alu_claim),
     .blocked(4'd0),
     .can_take(write_can_take),
-    .pop(alu_pop),
+    .hand_off(alu_hand_off),
+    .stage_row(alu_stage_row),
+    .stage_lane_mask(alu_stage_lane_mask),
+    .stage_data(alu_stage_data),
+    .stage_legal(alu_stage_legal),
+    .leave(alu_leave),
     .clear(alu_clear),
     .retire(alu_retire),
     .error(alu_error),
-    .checked_legal(alu_checked_legal),
     .checked_warp(alu_checked_warp)
   );
 
@@ -504,17 +533,25 @@ module embrasure_rf
     .head_comp(ls_comp),
     .head_lane_mask(ls_lane_mask),
     .head_data(ls_data),
-    .head_row(ls_row),
     .head_index(ls_index),
     .head_pending(ls_pending),
+    .hold_valid(hold_valid[1]),
+    .hold_warp(hold_warp[1]),
+    .hold_bank(hold_bank[1]),
+    .hold_row(hold_row[1]),
+    .hold_comp(hold_comp[1]),
     .claim(ls_claim),
     .blocked(alu_claim),
     .can_take(write_can_take),
-    .pop(ls_pop),
+    .hand_off(ls_hand_off),
+    .stage_row(ls_stage_row),
+    .stage_lane_mask(ls_stage_lane_mask),
+    .stage_data(ls_stage_data),
+    .stage_legal(ls_stage_legal),
+    .leave(ls_leave),
     .clear(ls_clear),
     .retire(ls_retire),
     .error(ls_error),
-    .checked_legal(ls_checked_legal),
     .checked_warp(ls_checked_warp)
   );
 

@@ -43,6 +43,9 @@ module rf_collector
   input  logic [SOURCES-1:0] slot_grant,
   input  logic [BANKS-1:0] write_live,
   input  logic [BANKS-1:0][7:0] write_row,
+  input  logic [1:0] hold_valid,
+  input  logic [1:0][1:0] hold_bank,
+  input  logic [1:0][7:0] hold_row,
 
   input  logic alu_valid,
   input  logic [3:0] alu_warp,
@@ -68,6 +71,7 @@ module rf_collector
   logic [SOURCES-1:0] forward_ls;
   logic [SOURCES-1:0][LANES-1:0] forward_mask;
   logic [SOURCES-1:0] slot_war;
+  logic [SOURCES-1:0] slot_held;
 
   // operation and slot tags
   rf_clock_gate u_meta_gate (
@@ -158,10 +162,20 @@ module rf_collector
 
   // read held behind a write to the same row
   // the flag is one cycle late. a write stage loaded at the last edge requests its bank in this cycle and wins
-  // it, so a late flag never lets a read pass a write.
+  // it, so a late flag never lets a read pass a write. a slot that requests while a write of its row has just
+  // moved into a hold entry only wants the lanes that this write leaves unchanged.
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      slot_held[i] = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        slot_held[i] = slot_held[i] | (hold_valid[p] & (hold_bank[p] == slot_bank[i]) & (hold_row[p] == slot_row[i]));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SOURCES; i++) begin
-      slot_blocked[i] <= allocate ? source_blocked[i] : write_live[slot_bank[i]] & (write_row[slot_bank[i]] == slot_row[i]);
+      slot_blocked[i] <= allocate ? source_blocked[i] : (write_live[slot_bank[i]] & (write_row[slot_bank[i]] == slot_row[i])) | slot_held[i];
     end
   end
 

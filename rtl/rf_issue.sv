@@ -53,6 +53,8 @@ module rf_issue
   input  logic [3:0] alu_warp,
   input  logic ls_retire,
   input  logic [3:0] ls_warp,
+  input  logic [1:0] hold_valid,
+  input  logic [1:0][3:0] hold_warp,
 
   input  logic allocate_error,
   input  logic [2:0] allocate_error_code,
@@ -92,6 +94,7 @@ module rf_issue
   logic count_allocate;
   logic [3:0] count_allocate_warp;
   logic warp_in_collector;
+  logic warp_held;
   logic warp_busy;
   logic config_apply;
   logic [9:0] config_end;
@@ -225,7 +228,9 @@ module rf_issue
     end
   end
 
-  assign warp_busy = (outstanding[head_warp] != '0) | (al_valid & (al_warp == head_warp)) | warp_in_collector;
+  // a write in a hold entry has retired from the count but not reached its bank yet
+  assign warp_held = (hold_valid[0] & (hold_warp[0] == head_warp)) | (hold_valid[1] & (hold_warp[1] == head_warp));
+  assign warp_busy = (outstanding[head_warp] != '0) | (al_valid & (al_warp == head_warp)) | warp_in_collector | warp_held;
 
   // the checks are registered and used one cycle later. a waiting packet stays at the head, the table changes
   // only when a packet leaves it, and its warp can only become idle, so the registered checks stay true.

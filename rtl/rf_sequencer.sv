@@ -42,16 +42,20 @@ module rf_sequencer
 
   input  logic dst_pending,
   input  logic [SOURCES-1:0] source_pending,
-  input  logic alu_pop,
+  input  logic alu_leave,
   input  logic [3:0] alu_warp,
   input  logic [7:0] alu_reg,
   input  logic [1:0] alu_comp,
-  input  logic ls_pop,
+  input  logic ls_leave,
   input  logic [3:0] ls_warp,
   input  logic [7:0] ls_reg,
   input  logic [1:0] ls_comp,
   input  logic [BANKS-1:0] write_live,
   input  logic [BANKS-1:0][7:0] write_row,
+  input  logic [1:0] hold_valid,
+  input  logic [1:0][1:0] hold_bank,
+  input  logic [1:0][7:0] hold_row,
+  input  logic [1:0][1:0] hold_comp,
   input  logic [NUM_COLLECTORS-1:0] war_hit,
   input  logic [NUM_COLLECTORS-1:0] collector_free,
 
@@ -85,6 +89,8 @@ module rf_sequencer
   logic al_source_error;
 
   logic [SOURCES-1:0] source_cleared;
+  logic [SOURCES-1:0] source_held;
+  logic dst_held;
   logic dst_busy;
   logic war_stall;
   logic [NUM_COLLECTORS-1:0] free_first;
@@ -178,21 +184,35 @@ module rf_sequencer
   // the tags are compared by architectural register because ranges of configured warps never overlap.
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
-      source_cleared[i] = (alu_pop & (alu_warp == al_warp) & (alu_reg == al_source_reg[i]) & (alu_comp == al_source_comp[i])) | (ls_pop & (ls_warp == al_warp) & (ls_reg == al_source_reg[i]) & (ls_comp == al_source_comp[i]));
+      source_cleared[i] = (alu_leave & (alu_warp == al_warp) & (alu_reg == al_source_reg[i]) & (alu_comp == al_source_comp[i])) | (ls_leave & (ls_warp == al_warp) & (ls_reg == al_source_reg[i]) & (ls_comp == al_source_comp[i]));
     end
   end
 
   assign source_wait = al_source_read & source_pending & ~source_cleared;
 
+  // a read of a row that a write stage or a hold entry holds waits for the write. a source cleared at this edge
+  // may be moving into a hold entry, so it waits one cycle too.
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
-      source_blocked[i] = write_live[al_source_bank[i]] & (write_row[al_source_bank[i]] == al_source_row[i]);
+      source_held[i] = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        source_held[i] = source_held[i] | (hold_valid[p] & (hold_bank[p] == al_source_bank[i]) & (hold_row[p] == al_source_row[i]));
+      end
+      source_blocked[i] = (write_live[al_source_bank[i]] & (write_row[al_source_bank[i]] == al_source_row[i])) | source_held[i] | source_cleared[i];
     end
   end
 
   // the destination check ignores a clear of this cycle, which costs at most one cycle of stall and keeps the
-  // port hand-off out of the allocation path.
-  assign dst_busy = al_dst_write & dst_pending;
+  // port hand-off out of the allocation path. a destination that waits in a hold entry stalls too, so that a
+  // second write of it cannot reach the bank ahead of the first from the other port.
+  always_comb begin
+    dst_held = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      dst_held = dst_held | (hold_valid[p] & (hold_row[p] == al_dst_row) & (hold_comp[p] == al_comp));
+    end
+  end
+
+  assign dst_busy = al_dst_write & (dst_pending | dst_held);
   assign war_stall = war_hit != '0;
 
   // allocation

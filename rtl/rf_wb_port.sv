@@ -23,133 +23,58 @@ module rf_wb_port
   output logic [1:0] head_comp,
   output logic [LANES-1:0] head_lane_mask,
   output logic [ROW_WIDTH-1:0] head_data,
-  output logic [7:0] head_row,
   output logic [9:0] head_index,
   input  logic head_pending,
+
+  output logic hold_valid,
+  output logic [3:0] hold_warp,
+  output logic [1:0] hold_bank,
+  output logic [7:0] hold_row,
+  output logic [1:0] hold_comp,
 
   output logic [BANKS-1:0] claim,
   input  logic [BANKS-1:0] blocked,
   input  logic [BANKS-1:0] can_take,
-  output logic pop,
+  output logic hand_off,
+  output logic [7:0] stage_row,
+  output logic [LANES-1:0] stage_lane_mask,
+  output logic [ROW_WIDTH-1:0] stage_data,
+  output logic stage_legal,
+
+  output logic leave,
   output logic clear,
   output logic retire,
   output logic error,
-  output logic checked_legal,
   output logic [3:0] checked_warp
 );
 
-  logic head_open;
-  logic into_head;
-  logic skid_load;
-  logic skid_valid;
-  logic [3:0] skid_warp;
-  logic [7:0] skid_reg;
-  logic [1:0] skid_comp;
-  logic [LANES-1:0] skid_lane_mask;
-  logic head_tag_clk;
-  logic skid_tag_clk;
   logic [7:0] base;
   logic [8:0] count;
+  logic [7:0] head_row;
   logic [1:0] bank;
   logic in_range;
   logic writes;
+  logic head_free;
+  logic head_to_stage;
+  logic head_to_hold;
+  logic hold_fresh;
+  logic hold_known;
+  logic hold_go;
+  logic hold_drop;
+  logic hold_leave;
+  logic hold_next;
+  logic head_next;
+  logic head_tag_clk;
+  logic hold_tag_clk;
+  logic [LANES-1:0] hold_lane_mask;
+  logic [ROW_WIDTH-1:0] hold_data;
   logic checked;
   logic checked_range;
   logic checked_pending;
-  logic ready_next;
+  logic checked_legal;
+  logic from_hold;
 
-  // port register and skid entry
-  // port inputs go straight to register inputs. the ready register assumes a transfer at every edge at which it is
-  // high, because it cannot see wb_valid.
-  assign head_open = ~head_valid | pop;
-  assign into_head = head_open & ~skid_valid;
-  assign skid_load = wb_ready & ~into_head;
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (head_open) begin
-        head_valid <= skid_valid | (wb_ready & wb_valid);
-      end
-      if (skid_load) begin
-        skid_valid <= wb_valid;
-      end else if (head_open) begin
-        skid_valid <= 1'b0;
-      end
-    end
-  end
-
-  assign ready_next = head_open ? ~(skid_valid & wb_ready) : (~skid_valid & ~wb_ready);
-
-  always_ff @(posedge clk) begin
-    wb_ready <= rst_n & ~rst_q & ready_next;
-  end
-
-  rf_clock_gate u_head_tag_gate (
-    .clk(clk),
-    .enable(head_open | rst_q),
-    .scan_en(scan_en),
-    .gated_clk(head_tag_clk)
-  );
-
-  always_ff @(posedge head_tag_clk) begin
-    head_warp <= skid_valid ? skid_warp : wb_warp;
-    head_reg <= skid_valid ? skid_reg : wb_reg;
-    head_comp <= skid_valid ? skid_comp : wb_comp;
-    head_lane_mask <= skid_valid ? skid_lane_mask : wb_lane_mask;
-  end
-
-  rf_clock_gate u_skid_tag_gate (
-    .clk(clk),
-    .enable(skid_load | rst_q),
-    .scan_en(scan_en),
-    .gated_clk(skid_tag_clk)
-  );
-
-  always_ff @(posedge skid_tag_clk) begin
-    skid_warp <= wb_warp;
-    skid_reg <= wb_reg;
-    skid_comp <= wb_comp;
-    skid_lane_mask <= wb_lane_mask;
-  end
-
-  // data, one clock gate per lane and entry
-  for (genvar l = 0; l < LANES; l++) begin : gen_lane
-    logic head_clk;
-    logic skid_clk;
-    logic [LANE_WIDTH-1:0] head_q;
-    logic [LANE_WIDTH-1:0] skid_q;
-
-    rf_clock_gate u_head_gate (
-      .clk(clk),
-      .enable(head_open | rst_q),
-      .scan_en(scan_en),
-      .gated_clk(head_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      head_q <= skid_valid ? skid_q : wb_data[l * LANE_WIDTH +: LANE_WIDTH];
-    end
-
-    rf_clock_gate u_skid_gate (
-      .clk(clk),
-      .enable(skid_load | rst_q),
-      .scan_en(scan_en),
-      .gated_clk(skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      skid_q <= wb_data[l * LANE_WIDTH +: LANE_WIDTH];
-    end
-
-    assign head_data[l * LANE_WIDTH +: LANE_WIDTH] = head_q;
-  end
-
-  // physical row and hand-off
-  // the hand-off uses only the low two bits of the row sum. range and pending only decide, one cycle later,
-  // whether the write stage entry writes and whether an error is reported.
+  // physical row and bank of the port register
   assign base = table_base[head_warp];
   assign count = table_count[head_warp];
   assign head_row = base + head_reg;
@@ -157,16 +82,128 @@ module rf_wb_port
   assign in_range = {1'b0, head_reg} < count;
   assign bank = base[1:0] + head_reg[1:0] + head_comp;
   assign writes = head_lane_mask != '0;
-  assign claim = (head_valid & writes) ? (4'd1 << bank) : 4'd0;
-  assign pop = head_valid & (~writes | (can_take[bank] & ~blocked[bank]));
-  assign clear = pop & in_range;
 
-  // drop or retire, decided one cycle after the hand-off because the pending lookup is late
+  // hand-off
+  // the hold entry goes first, so the writes of one port reach the write stages in arrival order. a hold entry
+  // whose write turns out not legal is dropped one edge after it was loaded, without a write.
+  assign hold_known = ~hold_fresh | checked_legal;
+  assign hold_go = hold_valid & hold_known & can_take[hold_bank] & ~blocked[hold_bank];
+  assign hold_drop = hold_valid & hold_fresh & ~checked_legal;
+  assign hold_leave = hold_go | hold_drop;
+  assign head_free = ~hold_valid | hold_leave;
+  assign leave = head_valid & head_free;
+  assign head_to_stage = leave & writes & ~hold_valid & can_take[bank] & ~blocked[bank];
+  assign head_to_hold = leave & writes & ~head_to_stage;
+  assign hand_off = hold_go | head_to_stage;
+  assign claim = hold_valid ? (4'd1 << hold_bank) : ((head_valid & writes) ? (4'd1 << bank) : 4'd0);
+  assign clear = leave & in_range;
+
+  // port register
+  // the port inputs reach only registers, so the ready register cannot see wb_valid and counts a transfer at
+  // every edge at which it is high. it is high only if the port register is free or can move on at the next edge.
+  assign hold_next = (hold_valid & ~hold_leave) | head_to_hold;
+  assign head_next = (head_valid & ~leave) | wb_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      head_valid <= 1'b0;
+    end else if (wb_ready) begin
+      head_valid <= wb_valid;
+    end else if (leave) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_ready <= rst_n & ~rst_q & ~(head_next & hold_next);
+  end
+
+  rf_clock_gate u_head_tag_gate (
+    .clk(clk),
+    .enable(wb_ready | rst_q),
+    .scan_en(scan_en),
+    .gated_clk(head_tag_clk)
+  );
+
+  always_ff @(posedge head_tag_clk) begin
+    head_warp <= wb_warp;
+    head_reg <= wb_reg;
+    head_comp <= wb_comp;
+    head_lane_mask <= wb_lane_mask;
+  end
+
+  // hold entry
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      hold_valid <= 1'b0;
+      hold_fresh <= 1'b0;
+    end else begin
+      hold_valid <= hold_next;
+      hold_fresh <= head_to_hold;
+    end
+  end
+
+  rf_clock_gate u_hold_tag_gate (
+    .clk(clk),
+    .enable(head_to_hold | rst_q),
+    .scan_en(scan_en),
+    .gated_clk(hold_tag_clk)
+  );
+
+  always_ff @(posedge hold_tag_clk) begin
+    hold_warp <= head_warp;
+    hold_bank <= bank;
+    hold_row <= head_row;
+    hold_comp <= head_comp;
+    hold_lane_mask <= head_lane_mask;
+  end
+
+  // data, one clock gate per lane and entry
+  for (genvar l = 0; l < LANES; l++) begin : gen_lane
+    logic head_clk;
+    logic hold_clk;
+    logic [LANE_WIDTH-1:0] head_q;
+    logic [LANE_WIDTH-1:0] hold_q;
+
+    rf_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(wb_ready | rst_q),
+      .scan_en(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= wb_data[l * LANE_WIDTH +: LANE_WIDTH];
+    end
+
+    rf_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(head_to_hold | rst_q),
+      .scan_en(scan_en),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_q <= head_q;
+    end
+
+    assign head_data[l * LANE_WIDTH +: LANE_WIDTH] = head_q;
+    assign hold_data[l * LANE_WIDTH +: LANE_WIDTH] = hold_q;
+  end
+
+  // write stage source, selected by a register
+  assign stage_row = hold_valid ? hold_row : head_row;
+  assign stage_lane_mask = hold_valid ? hold_lane_mask : head_lane_mask;
+  assign stage_data = hold_valid ? hold_data : head_data;
+
+  // drop or retire, decided one cycle after the write leaves the port register because the pending lookup is late
   always_ff @(posedge clk) begin
     if (rst_q) begin
       checked <= 1'b0;
+      from_hold <= 1'b0;
     end else begin
-      checked <= pop;
+      checked <= leave;
+      from_hold <= hold_go;
     end
   end
 
@@ -179,5 +216,8 @@ module rf_wb_port
   assign checked_legal = checked_range & checked_pending;
   assign retire = checked & checked_legal;
   assign error = checked & ~checked_legal;
+
+  // a write stage loaded from the hold entry needs no check, because only legal hold entries leave
+  assign stage_legal = from_hold | checked_legal;
 
 endmodule
