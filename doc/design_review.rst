@@ -100,3 +100,27 @@ fix is part of doc/plan.rst and doc/interface.rst. Runs are named by the testben
      - The single-operation latency bound requires that the sources of the first component operation meet no
        bank conflict among themselves (doc/interface.rst, Latency).
      - The latency assertion of every run
+   * - R12
+     - An ALU write and a load/store write for bank 2 are registered at edge 0, and only one of them enters
+       the bank's write stage at edge 1. With one register per port and a ready fixed at edge 0, the next ALU
+       write either overwrites the waiting one or the ready falls after each transfer and the port takes one
+       write per two cycles. A second entry in front of the port register keeps the rate but delays the
+       forward of the write that waits in it, whose reader was on the operand port at T + 4 instead of T + 2.
+     - High
+     - Every transfer enters the port register, which forwards at the next edge. A write that cannot enter its
+       write stage moves into a hold entry behind the port register, which drains first. The pending bit
+       clears when the write leaves the port register, and a read of a row that a hold entry holds waits
+       (hazard rules 2, 3 and 5). The ready falls only while both entries are occupied.
+     - ``+test=findings`` (a write-back behind a held write of its port, on both ports and with partial
+       masks, reaches its reader at T + 2; each port takes one write per cycle to free banks, alone and with
+       the other; two streams that meet in one bank lose nothing), and the hazard models
+   * - R13
+     - A component operation with an out-of-range source and destination, issued once per cycle while both
+       write-back ports return writes that are not pending, raises up to four events per cycle for an error
+       port that reports one, and the plan does not say which events are lost.
+     - Medium
+     - A component operation reports one event, DST ahead of SRC. Each of the four sources keeps one event in
+       a flag, the flag of highest priority is reported each cycle, and a new event that finds its flag full
+       is lost (doc/interface.rst, Errors).
+     - ``+test=errors`` (a burst of 32 allocation events with six dropped write-backs on each port inside it,
+       compared event by event with the loss rule, and an operation with both range faults)

@@ -282,9 +282,10 @@ Write-back ports
 ~~~~~~~~~~~~~~~~
 
 The ALU port (``alu_wb_*``) and the load/store port (``ls_wb_*``) behave alike. A transfer takes place at an
-edge at which the port's valid and ready are both 1. Each port has a two-entry buffer, the port register and
-a second entry behind it. The ready is a register output that is 1 when the buffer can take a transfer at the
-edge that ends the cycle. An idle block outside reset has both readies at 1.
+edge at which the port's valid and ready are both 1. Every transfer enters the port register, and a write
+that cannot enter its bank write stage moves on into a hold entry behind it. The ready is a register output
+that is 0 only while both the port register and the hold entry are occupied. A port whose write-backs find
+their bank write stages free takes one transfer per cycle. An idle block outside reset has both readies at 1.
 
 Error port
 ~~~~~~~~~~
@@ -449,8 +450,9 @@ count 0 is unconfigured, and all its accesses are out of range.
 A configuration packet for warp w waits at the head of the issue buffer, holding everything behind it,
 until warp w has nothing in flight. A component operation of w is in flight from the edge at which the
 sequencer emits it until it is dispatched into the output buffer, when ``opr_dst_en`` = 0, or until its
-write-back has left the port register, when ``opr_dst_en`` = 1. Operations of other warps ahead of the packet
-keep flowing. A packet whose warp is waiting for a write-back that never arrives blocks the issue port.
+write-back has left the port register and the hold entry, when ``opr_dst_en`` = 1. Operations of other
+warps ahead of the packet keep flowing. A packet whose warp is waiting for a write-back that never arrives
+blocks the issue port.
 
 When the packet can proceed it is checked and applied at one edge. It is rejected, and the table is left
 unchanged, when either of these holds:
@@ -576,7 +578,9 @@ Each source has one flag that holds the code and warp of one event. At each edge
 ``err_code`` and ``err_warp`` are loaded from the set flag of highest priority and that flag is cleared. The
 priority is configuration, then allocation, then ALU write-back, then load/store write-back. ``err_valid`` is
 0 when no flag is set. A new event is stored in its source's flag when the flag is clear or is being reported
-at that edge. Otherwise the new event is lost and the older one kept.
+at that edge. Otherwise the new event is lost and the older one kept. Events can arise faster than one per
+cycle, for example from component operations with out-of-range destinations while both ports return
+write-backs that are not pending, and a lost event leaves no other trace.
 
 An event is on ``err_*`` at the earliest from the edge after the one at which it arises. The events of one
 source are reported in the order in which they arise, with gaps only where the loss rule drops one. In an
@@ -598,11 +602,10 @@ the latest when all of the following hold:
 In a stream of operations whose component operations each read three different banks and write nothing,
 one component operation is delivered per cycle and each operation meets t + 6.
 
-A write-back transferred at edge T into an empty port buffer fills the sources that wait for it at edge
-T + 1. If that completes a component operation that is the oldest undelivered one of its warp, and an entry
-of the output buffer is free, that component operation is on the operand port from edge T + 2. A write-back
-that arrives while the port register is occupied waits in the second entry and is forwarded once it moves
-into the port register.
+A write-back transferred at edge T fills the sources that wait for it at edge T + 1, whatever waits in the
+hold entry of its port. If that completes a component operation that is the oldest undelivered one of its
+warp, and an entry of the output buffer is free, that component operation is on the operand port from edge
+T + 2.
 
 Ordering
 --------

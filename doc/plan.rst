@@ -94,7 +94,7 @@ Units
      - Two SRAM wrappers and the write stage that performs read-merge-write
    * - Write-back ports
      - ``rf_wb_port``
-     - Port register and second entry, hand-off to the bank write stages, forwarding source
+     - Port register and hold entry, hand-off to the bank write stages, forwarding source
    * - Dispatch
      - ``rf_dispatch``
      - Choice of the next complete collector and the two-entry operand output buffer
@@ -160,10 +160,14 @@ under which the six-edge bound is guaranteed and checked are given in doc/interf
 register gives the macro address a full cycle after arbitration. It can be removed if arbitration and the
 macro setup fit in one cycle, which shortens the pipeline by one edge.
 
-A write-back stays in its port register for one cycle at least. A waiting slot compares its register component
-with the port registers of both ports and takes the written lanes at the next edge. A result registered at
-either port therefore reaches a waiting collector in the following cycle. A result that arrives while its port
-register is occupied waits in the second entry and is forwarded once it moves into the port register.
+Every write-back enters its port register at the edge of its transfer and stays there for one cycle at
+least. A waiting slot compares its register component with the port registers of both ports and takes the
+written lanes at the next edge. A result registered at either port therefore reaches a waiting collector in
+the following cycle. A write that cannot enter its bank write stage moves on into a hold entry behind the port
+register, which frees the port register for the next write-back. The hold entry goes to its write stage before
+the port register does, so the writes of one port reach the banks in the order of arrival. A port takes one
+write-back per cycle while its writes find their write stages free, and its ready falls only while both the
+port register and the hold entry are occupied.
 
 Hazard rules
 ~~~~~~~~~~~~
@@ -175,14 +179,17 @@ issue order.
    reads nothing. It takes the lanes of the matching write while that write sits in a port register. If the
    write's lane mask is not full, the slot then reads the bank for the remaining lanes.
 2. Pending state. A component operation with a legal destination sets the pending bit of that register
-   component at allocation. The bit clears when the write leaves its port register for the bank write stage,
-   or leaves it without a bank write when its lane mask is zero.
+   component at allocation. The bit clears when the write leaves its port register, for the bank write stage
+   or the hold entry, or without a bank write when its lane mask is zero.
    The source lookup at allocation sees the clears of the same cycle but not the set of the same cycle,
    which is the operation's own, so ``r1.x = r1.x + r2.x`` reads the old r1.x.
-3. Write after write. Allocation stalls while the destination is pending.
+3. Write after write. Allocation stalls while the destination is pending or waits in a hold entry. The
+   second condition keeps a younger write of the component from reaching the bank from the other port ahead
+   of the older one.
 4. Write after read. Allocation stalls while the destination matches a slot of another collector that is
    not yet filled.
-5. Bank order. A read of a row waits while the write stage of its bank holds a write to that row. The write
+5. Bank order. A read of a row waits while the write stage of its bank or a hold entry holds a write to that
+   row, and a read allocated at the edge at which its write leaves the port register waits one cycle. The write
    stage has priority over reads, and reads are granted oldest collector first. One read serves all slots that
    request that row in that cycle.
 6. Dispatch order. Dispatch takes the oldest complete collector whose warp has no older collector. The
@@ -686,9 +693,12 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        Back-to-back single-component operations therefore issue at most every second cycle. Vec4 streams run
        at one component operation per cycle.
    * - Write-back port priority
-     - When both port registers need one bank's write stage at one edge, the ALU write goes first. A steady
+     - When both ports need one bank's write stage at one edge, the ALU write goes first. A steady
        stream of ALU writes to one bank can hold back a load/store write to that bank. The hazard models do
        not check fairness.
+   * - Lost error events
+     - Each error source keeps one event until it is reported, and an event that finds its flag full is
+       lost. The error port has no overflow indication, so the GPU cannot tell that events were lost.
    * - Write-after-read stall
      - The hazard models find no counterexample without rule 4, so the stall is redundant while rule 6 holds.
        Its stuck-at mutant in ``rf_collector`` survives every testbench run.
