@@ -284,6 +284,15 @@ module embrasure_rf_tb;
   int skipped_errors = 0;
   int reported_errors = 0;
   longint last_error_edge = -1000;
+  longint source_report_edge[4] = '{default: -1000};
+
+  // an event may be lost only while an older event of its source waits in the flag, so it must have arisen
+  // by the edge at which that older event was reported
+  function automatic void check_lost(int source, error_t entry);
+    if (entry.arose > source_report_edge[source] + 1)
+      fail($sformatf("error code %0d warp %0d, arisen at edge %0d, lost although its source reported nothing since edge %0d",
+                     entry.code, entry.warp, entry.arose, source_report_edge[source]));
+  endfunction
 
   function automatic int error_source(int code);
     case (code)
@@ -461,16 +470,20 @@ module embrasure_rf_tb;
       if (error_log_on)
         error_log.push_back(16 * int'(err_code) + int'(err_warp));
       skipped_errors += found;
+      for (int i = 0; i < found; i++)
+        check_lost(source, expected_errors[source][i]);
       for (int i = 0; i <= found; i++)
         void'(expected_errors[source].pop_front());
       reported_errors++;
       last_error_edge = cycle - 1;
+      source_report_edge[source] = cycle - 1;
     end
     for (int source = 0; source < 4; source++) begin
       while (expected_errors[source].size() > 0 && expected_errors[source][0].deadline < cycle - 1) begin
         if (strict_errors)
           fail($sformatf("error code %0d warp %0d not reported by edge %0d", expected_errors[source][0].code,
                          expected_errors[source][0].warp, expected_errors[source][0].deadline));
+        check_lost(source, expected_errors[source][0]);
         skipped_errors++;
         void'(expected_errors[source].pop_front());
       end
@@ -668,8 +681,10 @@ module embrasure_rf_tb;
       return;
     for (int warp = 0; warp < 16; warp++)
       expected_delivery[warp].delete();
-    for (int source = 0; source < 4; source++)
+    for (int source = 0; source < 4; source++) begin
       expected_errors[source].delete();
+      source_report_edge[source] = -1000;
+    end
     latency_watches.delete();
     presented_edge.delete();
     foreach (wb_pool[i]) begin
