@@ -99,8 +99,8 @@ or from the layer above. M8 and M9 carry only power inside the block, and M8 is 
 
 Static IR drop inside the block, from the M9 pins down to the cells, is held within 3% of the supply on each
 rail at the power of the sustained workload, with 4 mW for each macro. The drop in the top's grid up to the
-pins adds to it and is budgeted at the top level. The block's own drop is 2.68% (18.8 mV) in the second
-whole sign-off run (runs/2026-12-20-second-signoff.rst), which leaves 0.32% of the 3% for the top's grid.
+pins adds to it and is budgeted at the top level. The block's own drop is 2.68% (18.8 mV) in the
+whole sign-off run with the hold entry (runs/2026-12-20-hold-entry-signoff.rst), which leaves 0.32% of the 3% for the top's grid.
 That figure rests on the typical-only macro view and the 4 mW budget of each macro, so it is an estimate.
 
 Clock

@@ -706,8 +706,8 @@ The following weaknesses are known and are not corrected in the frozen RTL.
      - A write-back from before a reset that arrives once its register component is pending again is taken as
        the pending write. The execution side must not return it (doc/interface.rst, Reset).
    * - Hold buffers
-     - Hold repair adds about 18,800 delay cells, most of them between a scan flop's output and the next
-       flop's scan input.
+     - Hold repair adds 16,347 cells in the layout of runs/2026-12-20-hold-entry-signoff.rst, and 12,448 of
+       them lie on paths into a scan flop's scan input.
    * - Macro views
      - The ``fakeram_256x128`` view is typical only and the kit has no layout of it, so macro timing, power and
        IR figures are estimates, and DRC and LVS take the macro as its LEF.

@@ -64,4 +64,4 @@ ran on 90 of the 450 windows, as in every whole run; other windows were not chec
 applicable, because ASAP7 has no antenna rules. The macro has no layout in the kit, so DRC and LVS take it
 as its LEF, and its power and timing rest on a typical-only view: those figures are estimates.
 
-.. image:: pictures/layout.png
+.. image:: pictures/2026-12-20-second-signoff.png

@@ -48,3 +48,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 51.1%
+   * - `Sign-off with the hold entry <2026-12-20-hold-entry-signoff.rst>`_
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +113.2
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 44,240 um2 die, 50.9%

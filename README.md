@@ -12,38 +12,39 @@ macros.
 ![Routed layout](runs/pictures/layout.png)
 
 The block is signed off at its one level: the whole sign-off run gave SIGNOFF PASS, and the project's
-own scripts pass (`runs/2026-12-20-second-signoff.rst`). Figures that rest on the typical-only
+own scripts pass (`runs/2026-12-20-hold-entry-signoff.rst`). Figures that rest on the typical-only
 `fakeram_256x128` view (macro timing, power and IR drop) are estimates.
 
 Targets and results
 -------------------
 
-Figures come from the whole sign-off run recorded in `runs/2026-12-20-second-signoff.rst` (layout of
-commit 2bb94e4, RTL frozen at 47fd62b) unless the last column names another run.
+Figures come from the whole sign-off run recorded in `runs/2026-12-20-hold-entry-signoff.rst` (files of
+commit 6585209, RTL of commit 1d45b71) unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps, setup uncertainty 35 ps | setup slack +169.3 ps (TT +322.0 ps, FF +375.3 ps) | second sign-off |
-| Hold at SS and FF | 10 ps uncertainty | hold slack +34.6 ps at SS, +12.3 ps at FF, both modes | second sign-off |
-| Modes | func and shift (100 MHz) | both timed at SS, TT and FF | second sign-off |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes (slack, sdc and clocks pass); port skew 18.7 ps | second sign-off |
-| Sustained workload | at least 0.6 component operations per cycle | 0.859 | `+test=workload` |
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps, setup uncertainty 35 ps | setup slack +113.2 ps (TT +303.1 ps, FF +378.7 ps) | hold-entry sign-off |
+| Hold at SS and FF | 10 ps uncertainty | hold slack +33.3 ps at SS, +12.2 ps at FF, both modes | hold-entry sign-off |
+| Modes | func and shift (100 MHz) | both timed at SS, TT and FF | hold-entry sign-off |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes (slack, sdc and clocks pass); port skew 17.3 ps | hold-entry sign-off |
+| Sustained workload | at least 0.6 component operations per cycle | 0.8675 | `+test=workload` |
 | Peak rate | one component operation per cycle | 1.0 | `+test=peak` |
 | Latency, no conflict | operands at the south edge within 6 cycles | asserted in every run | testbench |
 | Starting utilization | 46% | 46.0% | `runs/2026-12-19-trial-placement.rst` |
 | Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2) | `runs/2026-12-19-trial-placement.rst` |
-| SLVT share | at most 25% of cells | 0.4% of placed cells (289 of 77,220) | second sign-off |
-| Static IR drop | at most 3% per rail, 4 mW a macro | 2.68% (18.8 mV) | second sign-off |
+| SLVT share | at most 25% of cells | 0.3% of placed cells (227 of 75,727) | `make check_layout` |
+| Static IR drop | at most 3% per rail, 4 mW a macro | 2.68% (18.8 mV) | hold-entry sign-off |
 | Reserved M7 tracks | no block shape on every third M7 track | no block shape on or within spacing of the 1,544 tracks | `make check_layout` |
-| DRC | no class of error beyond a stock block's | 0 markers judged, router violations 0 | second sign-off |
-| Scan | 16 equal chains, every flop | 16 chains of 704 to 705 | `make scan_shift` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | second sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | second sign-off |
+| DRC | no class of error beyond a stock block's | 0 markers judged, router violations 0 | hold-entry sign-off |
+| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | `make scan_shift` |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | hold-entry sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | hold-entry sign-off |
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 47fd62b. The outline is frozen with it: the die is
+The RTL was frozen at commit 47fd62b. Commit 1d45b71 then changed the write-back port for review case
+R12, with the failing test named in its message. The outline is frozen with the RTL: the die is
 296.298 by 149.310 um (44,240 um2) and the core 294.138 by 147.150 um (43,282 um2), from a starting
 utilization of 46.0% at six collectors with scan flops (`runs/2026-12-19-trial-placement.rst`). After the
 freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit.
