@@ -44,13 +44,18 @@ model-tools:
 
 model-pipeline:
 	$(call model_check,pipeline,rf_pipeline,,stuttering,pass)
+	$(call model_check,pipeline_one_bank,rf_pipeline,BANKS=1,stuttering,pass)
 	$(call model_check,pipeline_masks,rf_pipeline,MASK_SET=15 MAX_LIVE=2 CHECK_COVERS=false,stuttering,pass)
 	$(call model_check,pipeline_sources,rf_pipeline,SLOTS=2 SOURCE1_RANGE=3 MAX_LIVE=2 CHECK_COVERS=false,stuttering,pass)
 	$(call model_check,pipeline_warps,rf_pipeline,WARPS=2 COMPONENTS=4 MAX_LIVE=2 CHECK_COVERS=false,stuttering,pass)
 	$(call model_check,pipeline_liveness,rf_pipeline,$(PIPELINE_SMALL),stuttering,pass)
-	$(call model_check,pipeline_waw_late,rf_pipeline,WAW_SEES_CLEAR=false CHECK_COVERS=false,stuttering,pass)
+	$(call model_check,pipeline_late_flag,rf_pipeline,LATE_BLOCK=true CHECK_COVERS=false,stuttering,pass)
 	$(call model_check,pipeline_no_war_stall,rf_pipeline,MUTATION=1 CHECK_COVERS=false,stuttering,pass)
-	$(call model_check,pipeline_no_hold,rf_pipeline,$(PIPELINE_SMALL) MUTATION=2,stuttering,data: bank lane differs)
+	$(call model_check,pipeline_waw_early,rf_pipeline,$(PIPELINE_SMALL) WAW_SEES_CLEAR=true,stuttering,data: bank lane differs)
+	$(call model_check,pipeline_no_hold_waw,rf_pipeline,$(PIPELINE_SMALL) MUTATION=5,stuttering,data: bank lane differs)
+	$(call model_check,pipeline_no_stage_wait,rf_pipeline,$(PIPELINE_SMALL) MUTATION=2,stuttering,data: bank lane differs)
+	$(call model_check,pipeline_no_hold_wait,rf_pipeline,$(PIPELINE_SMALL) MUTATION=6,stuttering,data: bank lane differs)
+	$(call model_check,pipeline_late_unheld,rf_pipeline,$(PIPELINE_SMALL) LATE_BLOCK=true MUTATION=7,stuttering,data: bank lane differs)
 	$(call model_check,pipeline_clear_unseen,rf_pipeline,$(PIPELINE_SMALL) MUTATION=3,stuttering,deadlock)
 	$(call model_check,pipeline_own_set,rf_pipeline,$(PIPELINE_SMALL) MUTATION=4,stuttering,deadlock)
 

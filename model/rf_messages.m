@@ -61,8 +61,10 @@ type
   port_rec: record
     head_valid: boolean;
     head: comp_t;
-    skid_valid: boolean;
-    skid: comp_t;
+    hold_valid: boolean;
+    hold: comp_t;
+    hold_mask: mask_t;
+    hold_data: lane_bits_t;
   end;
 
   stage_rec: record
@@ -146,10 +148,34 @@ begin
   if port[p].head_valid then
     n := n + 1;
   end;
-  if port[p].skid_valid then
+  if port[p].hold_valid then
     n := n + 1;
   end;
   return n;
+end;
+
+function in_hold(x: comp_t): boolean;
+begin
+  return exists p: port_t do port[p].hold_valid & port[p].hold = x end;
+end;
+
+function stage_takes(b: bank_t): boolean;
+begin
+  return stage[b].state = WS_EMPTY & !handoff_msg[b].valid;
+end;
+
+-- the alu port claims the bank of its hold entry, else that of its head when the head writes
+function alu_claims(b: bank_t): boolean;
+begin
+  if port[0].hold_valid then
+    return port[0].hold = b;
+  end;
+  return port[0].head_valid & wb[port[0].head].mask != 0 & port[0].head = b;
+end;
+
+function stage_open(p: port_t; b: bank_t): boolean;
+begin
+  return stage_takes(b) & !(p = 1 & alu_claims(b));
 end;
 
 procedure post(var box: data_msg_t; m: mask_t; d: lane_bits_t);
@@ -228,6 +254,15 @@ begin
   end;
   flip_box(handoff_msg[x], m);
   flip_box(merge_msg[x], m);
+  for p: port_t do
+    if port[p].hold_valid & port[p].hold = x then
+      for l: lane_t do
+        if in_mask(m, l) & !isundefined(port[p].hold_data[l]) then
+          port[p].hold_data[l] := 1 - port[p].hold_data[l];
+        end;
+      end;
+    end;
+  end;
   for c: coll_t do
     if coll[c].state = COLL_LOADING & coll[c].slot != SLOT_FULL & coll[c].comp = x then
       for l: lane_t do
@@ -272,6 +307,53 @@ begin
   pending[x] := false;
 end;
 
+procedure post_handoff(x: comp_t; m: mask_t; d: lane_bits_t);
+begin
+  post(handoff_msg[x], m, d);
+  if ATOMIC_HANDOFF then
+    take_handoff(x);
+  end;
+end;
+
+-- the port register forwards to every waiting slot that has no forward yet, as it does at its last edge, clears
+-- pending and hands off to the write stage, or to the hold entry when that is busy or the stage cannot take it
+procedure head_leave(p: port_t);
+var x: comp_t; d: lane_bits_t;
+begin
+  x := port[p].head;
+  undefine d;
+  for l: lane_t do
+    if in_mask(wb[x].mask, l) then
+      d[l] := wb[x].data[l];
+    end;
+  end;
+  for c: coll_t do
+    if coll[c].state = COLL_BUSY & coll[c].slot = SLOT_WAIT & coll[c].comp = x & !forward_msg[c].valid then
+      post(forward_msg[c], wb[x].mask, d);
+    end;
+  end;
+  if wb[x].mask != 0 then
+    if !port[p].hold_valid & stage_open(p, x) then
+      post_handoff(x, wb[x].mask, d);
+    else
+      assert !port[p].hold_valid "hold entry overwritten";
+      port[p].hold_valid := true;
+      port[p].hold := x;
+      port[p].hold_mask := wb[x].mask;
+      port[p].hold_data := d;
+    end;
+  end;
+  assert !clear_msg[x] "message lost: pending clear";
+  clear_msg[x] := true;
+  if ATOMIC_HANDOFF then
+    take_clear(x);
+  end;
+  undefine wb[x];
+  wb[x].state := WB_NONE;
+  port[p].head_valid := false;
+  undefine port[p].head;
+end;
+
 -- allocation: scoreboard lookup and set, then the collector load
 
 ruleset d: comp_sel_t; s: comp_sel_t; m: mask_t do
@@ -281,7 +363,7 @@ rule "allocate"
   & (d != COMPONENTS | m = 0)
   & (d = COMPONENTS | mask_allowed(m))
   & (exists c: coll_t do coll[c].state = COLL_IDLE end)
-  & !(d != COMPONENTS & pending[d])
+  & !(d != COMPONENTS & (pending[d] | in_hold(d)))
   & !(d != COMPONENTS & exists c: coll_t do
         coll[c].state != COLL_IDLE & coll[c].slot != SLOT_FULL & coll[c].comp = d
       end)
@@ -359,6 +441,7 @@ rule "grant read"
   & access[coll[c].comp].kind = ACC_NONE
   & stage[coll[c].comp].state != WS_READ & stage[coll[c].comp].state != WS_WRITE
   & !(stage[coll[c].comp].state != WS_EMPTY & stage[coll[c].comp].comp = coll[c].comp)
+  & !in_hold(coll[c].comp)
 ==>
 var x: comp_t;
 begin
@@ -487,42 +570,24 @@ end;
 end;
 
 ruleset p: port_t do
-rule "hand off"
-  port[p].head_valid
-  & (wb[port[p].head].mask = 0 | (stage[port[p].head].state = WS_EMPTY & !handoff_msg[port[p].head].valid))
-  & forall c: coll_t do
-      !(coll[c].state = COLL_BUSY & coll[c].slot = SLOT_WAIT & coll[c].comp = port[p].head
-        & !forward_msg[c].valid)
-    end
+rule "head leaves"
+  port[p].head_valid & !port[p].hold_valid
 ==>
-var x: comp_t; d: lane_bits_t;
 begin
-  x := port[p].head;
-  if wb[x].mask != 0 then
-    undefine d;
-    for l: lane_t do
-      if in_mask(wb[x].mask, l) then
-        d[l] := wb[x].data[l];
-      end;
-    end;
-    post(handoff_msg[x], wb[x].mask, d);
-  end;
-  assert !clear_msg[x] "message lost: pending clear";
-  clear_msg[x] := true;
-  undefine wb[x];
-  wb[x].state := WB_NONE;
-  port[p].head_valid := port[p].skid_valid;
-  if port[p].skid_valid then
-    port[p].head := port[p].skid;
-  else
-    undefine port[p].head;
-  end;
-  port[p].skid_valid := false;
-  undefine port[p].skid;
-  if ATOMIC_HANDOFF then
-    take_handoff(x);
-    take_clear(x);
-  end;
+  head_leave(p);
+end;
+
+rule "hold hands off"
+  port[p].hold_valid & stage_open(p, port[p].hold)
+==>
+var x: comp_t;
+begin
+  x := port[p].hold;
+  post_handoff(x, port[p].hold_mask, port[p].hold_data);
+  port[p].hold_valid := false;
+  undefine port[p].hold;
+  undefine port[p].hold_mask;
+  undefine port[p].hold_data;
 end;
 end;
 
@@ -582,15 +647,13 @@ begin
   arrive_msg[x].valid := false;
   assert wb[x].state = WB_OUT "unexpected write-back";
   assert pending[x] "ownership: write-back for a register component that is not pending";
-  assert !(port[p].head_valid & port[p].skid_valid) "unexpected write-back: port full";
-  wb[x].state := WB_PORT;
-  if !port[p].head_valid then
-    port[p].head_valid := true;
-    port[p].head := x;
-  else
-    port[p].skid_valid := true;
-    port[p].skid := x;
+  assert !(port[p].head_valid & port[p].hold_valid) "unexpected write-back: port full";
+  if port[p].head_valid then
+    head_leave(p);
   end;
+  wb[x].state := WB_PORT;
+  port[p].head_valid := true;
+  port[p].head := x;
 end;
 
 rule "receive hand-off"
@@ -667,13 +730,24 @@ begin
   for p: port_t do
     undefine port[p];
     port[p].head_valid := false;
-    port[p].skid_valid := false;
+    port[p].hold_valid := false;
   end;
 end;
 
 invariant "ownership: at most one write in flight per register component"
   forall x: comp_t do
     (wb[x].state != WB_NONE) -> pending[x]
+  end;
+
+invariant "ownership: no write of a register component in flight beside its hold entry"
+  forall p: port_t do
+    port[p].hold_valid
+    -> (wb[port[p].hold].state = WB_NONE & (!port[1 - p].hold_valid | port[1 - p].hold != port[p].hold))
+  end;
+
+invariant "write-back port: every returned write sits in one port register"
+  forall x: comp_t do
+    (wb[x].state = WB_PORT) = (exists p: port_t do port[p].head_valid & port[p].head = x end)
   end;
 
 liveness "every operation completes"
@@ -683,4 +757,14 @@ liveness "every operation completes"
   & (forall x: comp_t do
        wb[x].state = WB_NONE & !pending[x] & stage[x].state = WS_EMPTY & !clear_msg[x]
        & !handoff_msg[x].valid & !done_msg[x]
-     end);
+     end)
+  & (forall p: port_t do !port[p].head_valid & !port[p].hold_valid end);
+
+cover "hold entry in use"
+  port[0].hold_valid | port[1].hold_valid;
+
+cover "port register forwards while its hold entry waits"
+  exists p: port_t do exists c: coll_t do
+    port[p].hold_valid & port[p].head_valid & coll[c].state = COLL_BUSY & coll[c].slot = SLOT_WAIT
+    & coll[c].comp = port[p].head & !forward_msg[c].valid
+  end end;

@@ -18,12 +18,17 @@ const
   CHECK_LIVENESS: false;
   CHECK_COVERS: true;
 
-  -- 0 as planned; 1 no write-after-read stall; 2 no read hold behind the write stage;
-  -- 3 source lookup blind to the clears of the same edge; 4 source lookup sees its own set
+  -- 0 as planned; 1 no write-after-read stall; 2 no read wait behind the write stage;
+  -- 3 source lookup blind to the clears of the same edge; 4 source lookup sees its own set;
+  -- 5 no write-after-write stall on a hold entry; 6 no read wait behind a hold entry;
+  -- 7 no first-cycle wait of a source cleared at allocation
   MUTATION: 0;
 
   -- the destination check at allocation sees the pending clears of the same edge
-  WAW_SEES_CLEAR: true;
+  WAW_SEES_CLEAR: false;
+
+  -- reads are held by a per-slot flag registered one edge late, as the collectors build it
+  LATE_BLOCK: false;
 
 type
   comp_t: 0..COMPONENTS-1;
@@ -56,11 +61,12 @@ type
     rank: rank_t;
   end;
 
-  slot_state_t: enum { SLOT_FULL, SLOT_WAIT, SLOT_NEED, SLOT_GRANTED, SLOT_READ };
+  slot_state_t: enum { SLOT_FULL, SLOT_WAIT, SLOT_HELD, SLOT_NEED, SLOT_GRANTED, SLOT_READ };
 
   slot_t_rec: record
     state: slot_state_t;
     comp: comp_t;
+    blocked: boolean;
     filled: lane_flags_t;
     expect: lane_bits_t;
   end;
@@ -95,8 +101,10 @@ type
     ready: boolean;
     head_valid: boolean;
     head: comp_t;
-    skid_valid: boolean;
-    skid: comp_t;
+    hold_valid: boolean;
+    hold: comp_t;
+    hold_mask: mask_t;
+    hold_data: lane_bits_t;
   end;
 
   stage_phase_t: enum { WS_READ, WS_READ_GRANTED, WS_MERGE, WS_WRITE, WS_WRITE_GRANTED };
@@ -219,32 +227,57 @@ end;
 
 -- decisions taken on the registered state of one edge
 
-function head_leaves(p: port_t): boolean;
-var x: comp_t; b: bank_t;
+function stage_free(b: bank_t): boolean;
 begin
-  if !port[p].head_valid then
-    return false;
+  return !stage[b].valid | stage[b].phase = WS_WRITE_GRANTED;
+end;
+
+-- the alu port claims the bank of its hold entry, else that of its head when the head writes
+function alu_claims(b: bank_t): boolean;
+begin
+  if port[0].hold_valid then
+    return bank_of(port[0].hold) = b;
   end;
+  return port[0].head_valid & wb[port[0].head].mask != 0 & bank_of(port[0].head) = b;
+end;
+
+function stage_open(p: port_t; b: bank_t): boolean;
+begin
+  return stage_free(b) & !(p = 1 & alu_claims(b));
+end;
+
+function hold_leaves(p: port_t): boolean;
+begin
+  return port[p].hold_valid & stage_open(p, bank_of(port[p].hold));
+end;
+
+function head_leaves(p: port_t): boolean;
+begin
+  return port[p].head_valid & (!port[p].hold_valid | hold_leaves(p));
+end;
+
+function head_to_stage(p: port_t): boolean;
+var x: comp_t;
+begin
   x := port[p].head;
-  if wb[x].mask = 0 then
-    return true;
-  end;
-  b := bank_of(x);
-  if stage[b].valid & stage[b].phase != WS_WRITE_GRANTED then
-    return false;
-  end;
-  -- the alu head goes first when both heads need one write stage
-  if p = 1 & port[0].head_valid then
-    if wb[port[0].head].mask != 0 & bank_of(port[0].head) = b then
-      return false;
-    end;
-  end;
-  return true;
+  return !port[p].hold_valid & stage_open(p, bank_of(x));
 end;
 
 function cleared(x: comp_t): boolean;
 begin
   return exists p: port_t do port[p].head_valid & port[p].head = x & head_leaves(p) end;
+end;
+
+function in_hold(x: comp_t): boolean;
+begin
+  return exists p: port_t do port[p].hold_valid & port[p].hold = x end;
+end;
+
+function held(x: comp_t): boolean;
+var b: bank_t;
+begin
+  b := bank_of(x);
+  return (MUTATION != 2 & stage[b].valid & stage[b].comp = x) | (MUTATION != 6 & in_hold(x));
 end;
 
 function dispatch_choice(): coll_sel_t;
@@ -275,6 +308,9 @@ function waw_stall(): boolean;
 begin
   if !al.dst_en then
     return false;
+  end;
+  if MUTATION != 5 & in_hold(al.dst) then
+    return true;
   end;
   if !pending[al.dst] then
     return false;
@@ -363,8 +399,8 @@ begin
   return n;
 end;
 
-function live_count(): 0..COMPONENTS+COLLECTORS+3;
-var n: 0..COMPONENTS+COLLECTORS+3;
+function live_count(): 0..COMPONENTS+COLLECTORS+5;
+var n: 0..COMPONENTS+COLLECTORS+5;
 begin
   n := 0;
   for i: coll_t do
@@ -379,6 +415,11 @@ begin
   end;
   for x: comp_t do
     if wb[x].state != WB_NONE then
+      n := n + 1;
+    end;
+  end;
+  for p: port_t do
+    if port[p].hold_valid then
       n := n + 1;
     end;
   end;
@@ -402,6 +443,13 @@ begin
           stage[b].data[l] := 1 - stage[b].data[l];
         end;
       end;
+      for p: port_t do
+        if port[p].hold_valid & port[p].hold = x then
+          if !isundefined(port[p].hold_data[l]) then
+            port[p].hold_data[l] := 1 - port[p].hold_data[l];
+          end;
+        end;
+      end;
       for i: coll_t do
         for s: slot_t do
           if coll[i].busy & coll[i].slot[s].state != SLOT_FULL & coll[i].slot[s].comp = x then
@@ -423,6 +471,32 @@ begin
   end;
 end;
 
+procedure load_stage(b: bank_t; x: comp_t; m: mask_t; d: lane_bits_t);
+begin
+  assert !stage[b].valid "write stage taken twice";
+  stage[b].valid := true;
+  stage[b].comp := x;
+  stage[b].mask := m;
+  for l: lane_t do
+    if in_mask(m, l) then
+      stage[b].data[l] := d[l];
+    end;
+  end;
+  if m = 3 then
+    stage[b].phase := WS_WRITE;
+  else
+    stage[b].phase := WS_READ;
+  end;
+end;
+
+function eligible(s: slot_t_rec; now_held: boolean): boolean;
+begin
+  if LATE_BLOCK then
+    return !s.blocked;
+  end;
+  return !now_held;
+end;
+
 -- one clock edge
 
 ruleset a0: comp_sel_t; a1: comp_sel_t; rdy: boolean do
@@ -431,8 +505,11 @@ rule "edge"
   & (a1 = COMPONENTS | (port[1].ready & wb[a1].state = WB_OUT & a1 != a0))
 ==>
 var
+  hold_go: array [port_t] of boolean;
   leave: array [port_t] of boolean;
+  direct: array [port_t] of boolean;
   clears: array [comp_t] of boolean;
+  was_held: array [comp_t] of boolean;
   disp: coll_sel_t;
   alloc: boolean;
   old_coll: array [coll_t] of coll_rec;
@@ -453,10 +530,13 @@ var
   n: coll_sel_t;
 begin
   for p: port_t do
+    hold_go[p] := hold_leaves(p);
     leave[p] := head_leaves(p);
+    direct[p] := leave[p] & head_to_stage(p);
   end;
   for y: comp_t do
     clears[y] := cleared(y);
+    was_held[y] := held(y);
   end;
   disp := dispatch_choice();
   alloc := can_allocate();
@@ -474,6 +554,9 @@ begin
     if old_coll[i].busy then
       for s: slot_t do
         alias slot: coll[i].slot[s] do
+        if LATE_BLOCK & slot.state != SLOT_FULL then
+          slot.blocked := was_held[slot.comp];
+        end;
         switch old_coll[i].slot[s].state
         case SLOT_WAIT:
           x := slot.comp;
@@ -488,9 +571,13 @@ begin
               slot.state := SLOT_NEED;
             end;
           end;
+          assert slot.state != SLOT_WAIT | wb[x].state != WB_PORT
+            "latency: a waiting slot missed a transferred write-back in the next cycle";
           if slot.state = SLOT_NEED then
             settle_slot(slot);
           end;
+        case SLOT_HELD:
+          slot.state := SLOT_NEED;
         case SLOT_GRANTED:
           slot.state := SLOT_READ;
         case SLOT_READ:
@@ -567,7 +654,7 @@ begin
           for s: slot_t do
             if old_coll[i].slot[s].state = SLOT_NEED then
               x := old_coll[i].slot[s].comp;
-              if bank_of(x) = bk & !(MUTATION != 2 & old_stage[bk].valid & old_stage[bk].comp = x) then
+              if bank_of(x) = bk & eligible(old_coll[i].slot[s], was_held[x]) then
                 if best_coll = COLLECTORS then
                   best_coll := i;
                   best_slot := s;
@@ -587,7 +674,7 @@ begin
         for i: coll_t do
           for s: slot_t do
             if old_coll[i].busy & old_coll[i].slot[s].state = SLOT_NEED then
-              if old_coll[i].slot[s].comp = x then
+              if old_coll[i].slot[s].comp = x & eligible(old_coll[i].slot[s], was_held[x]) then
                 coll[i].slot[s].state := SLOT_GRANTED;
               end;
             end;
@@ -597,62 +684,55 @@ begin
     end;
   end;
 
-  -- hand-off from the port heads to the write stages
+  -- hold entries hand off first, then the heads leave
   for p: port_t do
+    if hold_go[p] then
+      x := old_port[p].hold;
+      load_stage(bank_of(x), x, old_port[p].hold_mask, old_port[p].hold_data);
+      port[p].hold_valid := false;
+      undefine port[p].hold;
+      undefine port[p].hold_mask;
+      undefine port[p].hold_data;
+    end;
     if leave[p] then
       x := old_port[p].head;
-      b := bank_of(x);
       assert old_pending[x] "ownership: a returned write found its pending bit clear";
       pending[x] := false;
       if wb[x].mask != 0 then
-        assert !stage[b].valid "write stage taken twice";
-        stage[b].valid := true;
-        stage[b].comp := x;
-        stage[b].mask := wb[x].mask;
-        for l: lane_t do
-          if in_mask(wb[x].mask, l) then
-            stage[b].data[l] := wb[x].data[l];
-          end;
-        end;
-        if wb[x].mask = 3 then
-          stage[b].phase := WS_WRITE;
+        if direct[p] then
+          load_stage(bank_of(x), x, wb[x].mask, wb[x].data);
         else
-          stage[b].phase := WS_READ;
+          assert !port[p].hold_valid "hold entry overwritten";
+          port[p].hold_valid := true;
+          port[p].hold := x;
+          port[p].hold_mask := wb[x].mask;
+          for l: lane_t do
+            if in_mask(wb[x].mask, l) then
+              port[p].hold_data[l] := wb[x].data[l];
+            end;
+          end;
         end;
       end;
       clear_write(wb[x]);
+      port[p].head_valid := false;
+      undefine port[p].head;
     end;
   end;
 
-  -- port buffers and write-back arrivals
+  -- write-back arrivals, ready counts a transfer whenever it was high
   for p: port_t do
-    if leave[p] then
-      port[p].head_valid := port[p].skid_valid;
-      if port[p].skid_valid then
-        port[p].head := port[p].skid;
-      else
-        undefine port[p].head;
-      end;
-      port[p].skid_valid := false;
-      undefine port[p].skid;
-    end;
     if p = 0 then
       arrive := a0;
     else
       arrive := a1;
     end;
+    port[p].ready := !((port[p].head_valid | old_port[p].ready) & port[p].hold_valid);
     if arrive != COMPONENTS then
+      assert !port[p].head_valid "write-back lost: port register overwritten";
       wb[arrive].state := WB_PORT;
-      if !port[p].head_valid then
-        port[p].head_valid := true;
-        port[p].head := arrive;
-      else
-        assert !port[p].skid_valid "write-back port overflow";
-        port[p].skid_valid := true;
-        port[p].skid := arrive;
-      end;
+      port[p].head_valid := true;
+      port[p].head := arrive;
     end;
-    port[p].ready := !(port[p].head_valid & port[p].skid_valid);
   end;
 
   -- operand port
@@ -702,6 +782,8 @@ begin
   end;
 
   -- allocation
+  -- a source cleared at this edge waits for its first cycle, because its write may have just entered a hold
+  -- entry, which a read flag registered at this edge does not see
   if alloc then
     free_coll := COLLECTORS;
     for i: coll_t do
@@ -727,8 +809,13 @@ begin
           c.slot[s].comp := x;
           if (old_pending[x] & !(clears[x] & MUTATION != 3)) | (MUTATION = 4 & al.dst_en & al.dst = x) then
             c.slot[s].state := SLOT_WAIT;
+          elsif clears[x] & MUTATION != 7 & !LATE_BLOCK then
+            c.slot[s].state := SLOT_HELD;
           else
             c.slot[s].state := SLOT_NEED;
+          end;
+          if LATE_BLOCK then
+            c.slot[s].blocked := was_held[x] | (clears[x] & MUTATION != 7);
           end;
           for l: lane_t do
             c.slot[s].filled[l] := false;
@@ -807,7 +894,7 @@ begin
     undefine port[p];
     port[p].ready := true;
     port[p].head_valid := false;
-    port[p].skid_valid := false;
+    port[p].hold_valid := false;
   end;
   for b: bank_t do
     clear_stage(stage[b]);
@@ -820,12 +907,23 @@ end;
 invariant "ownership: pending bit and write record agree"
   forall x: comp_t do pending[x] = (wb[x].state != WB_NONE) end;
 
+invariant "write-back port: every returned write sits in one port register"
+  forall x: comp_t do
+    (wb[x].state = WB_PORT) = (exists p: port_t do port[p].head_valid & port[p].head = x end)
+  end;
+
+invariant "write-back port: ready only while the port register can be loaded"
+  forall p: port_t do
+    port[p].ready -> (!port[p].head_valid | !port[p].hold_valid)
+  end;
+
 liveness "drains"
   !CHECK_LIVENESS
   | !al.valid
   & (forall i: coll_t do !coll[i].busy end)
   & !buf[0].valid
   & (forall x: comp_t do wb[x].state = WB_NONE end)
+  & (forall p: port_t do !port[p].hold_valid end)
   & (forall b: bank_t do !stage[b].valid end);
 
 cover "write-after-read stall"
@@ -856,9 +954,36 @@ cover "both heads wait for one write stage"
     & wb[port[0].head].mask != 0 & wb[port[1].head].mask != 0
     & bank_of(port[0].head) = bank_of(port[1].head));
 
-cover "skid entry in use"
+cover "hold entry in use"
   !CHECK_COVERS
-  | (port[0].skid_valid | port[1].skid_valid);
+  | (port[0].hold_valid | port[1].hold_valid);
+
+cover "port register forwards while its hold entry waits"
+  !CHECK_COVERS
+  | (exists p: port_t do exists i: coll_t do exists s: slot_t do
+      port[p].hold_valid & port[p].head_valid & !hold_leaves(p)
+      & coll[i].busy & coll[i].slot[s].state = SLOT_WAIT & coll[i].slot[s].comp = port[p].head
+    end end end);
+
+-- reachable only with three register components in one bank, so it is checked in the one-bank run
+cover "both hold entries hold writes for one bank"
+  !CHECK_COVERS
+  | BANKS > 1
+  | (port[0].hold_valid & port[1].hold_valid & bank_of(port[0].hold) = bank_of(port[1].hold));
+
+cover "write-after-write stall on a hold entry"
+  !CHECK_COVERS
+  | (al.valid & al.dst_en & !pending[al.dst] & in_hold(al.dst));
+
+cover "read held behind a hold entry"
+  !CHECK_COVERS
+  | (exists i: coll_t do exists s: slot_t do
+      coll[i].busy & coll[i].slot[s].state = SLOT_NEED & in_hold(coll[i].slot[s].comp)
+    end end);
+
+cover "source held for its first cycle"
+  !CHECK_COVERS
+  | (exists i: coll_t do exists s: slot_t do coll[i].busy & coll[i].slot[s].state = SLOT_HELD end end);
 
 cover "read-merge-write"
   !CHECK_COVERS
