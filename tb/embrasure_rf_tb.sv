@@ -2167,7 +2167,7 @@ module embrasure_rf_tb;
       wait_quiet();
     end
 
-    // a waiting slot and a passing write, also through the skid entry
+    // a waiting slot and a passing write, also behind a held write
     /*verilator unroll_disable*/
     for (int offset = -3; offset <= 2; offset++)
       race(writer_of(0, 0, 4'b0010), 1, reader_of(0, 9, 0, 0, 8'b01_01_01_01, 4'b0001), offset & 1, 8'hff, offset);
@@ -2293,6 +2293,61 @@ module embrasure_rf_tb;
       port_rate(8, 0);
       port_rate(0, 8);
       port_rate(8, 8);
+    end
+
+    // a write moved into a hold entry by two read-merge-writes of its bank from the other port, with a reader
+    // allocated around the move
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 16; round++) begin
+      int port = round % 2;
+      int gap = 1 + round / 2;
+      /*verilator unroll_disable*/
+      for (int offset = -5; offset <= 6; offset++) begin
+        hold_results = 1;
+        send(writer_of(0, 1, 4'b0001));
+        send(writer_of(0, 5, 4'b0001));
+        send(writer_of(0, 0, 4'b0010));
+        wait_held(3);
+        hold_results = 0;
+        release_result(0, 1, 0, 1 - port, 8'h0f);
+        release_result(0, 5, 0, 1 - port, 8'h3c);
+        steps(gap);
+        if (offset < 0) begin
+          send(reader_of(0, 9, 0, 0, 8'b01_01_01_01, 4'b0001));
+          steps(-offset);
+          release_result(0, 0, 1, port, 8'hff);
+        end else begin
+          release_result(0, 0, 1, port, 8'hff);
+          steps(offset);
+          send(reader_of(0, 9, 0, 0, 8'b01_01_01_01, 4'b0001));
+        end
+        wait_quiet();
+      end
+    end
+
+    // the same, with a newer writer of the held component waiting at allocation and its result returned at
+    // once on the other port
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 2; port++) begin
+      hold_results = 1;
+      send(writer_of(0, 1, 4'b0001));
+      send(writer_of(0, 5, 4'b0001));
+      send(writer_of(0, 0, 4'b0010));
+      wait_held(3);
+      hold_results = 0;
+      wb_port_policy = 1 - port;
+      send(writer_of(0, 0, 4'b0010));
+      steps(4);
+      release_result(0, 1, 0, 1 - port, 8'h0f);
+      release_result(0, 5, 0, 1 - port, 8'h3c);
+      steps(1);
+      release_result(0, 0, 1, port, 8'h5a);
+      wait_quiet();
+      wb_port_policy = 2;
+      read_register(0, 0);
+      read_register(0, 1);
+      read_register(0, 5);
+      wait_quiet();
     end
 
     // both ports write one bank at one edge, then keep streaming; nothing may be lost
