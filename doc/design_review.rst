@@ -113,7 +113,8 @@ fix is part of doc/plan.rst and doc/interface.rst. Runs are named by the testben
        (hazard rules 2, 3 and 5). The ready falls only while both entries are occupied.
      - ``+test=findings`` (a write-back behind a held write of its port, on both ports and with partial
        masks, reaches its reader at T + 2; each port takes one write per cycle to free banks, alone and with
-       the other; two streams that meet in one bank lose nothing), and the hazard models
+       the other; two streams that meet in one bank lose nothing; readers and a newer writer around a write
+       in a hold entry), and the hazard models
    * - R13
      - A component operation with an out-of-range source and destination, issued once per cycle while both
        write-back ports return writes that are not pending, raises up to four events per cycle for an error

@@ -658,7 +658,8 @@ package of the testbench.
    * - ``+test=random``
      - Random traffic on all ports with random ``opr_ready`` backpressure
    * - ``+test=errors``
-     - Out-of-range sources, destinations and write-backs, write-backs that are not pending
+     - Out-of-range sources, destinations and write-backs, write-backs that are not pending, and a burst of
+       events beyond the error port's rate compared event by event with the loss rule
    * - ``+test=config``
      - Accepted and rejected configuration packets, reconfiguration with operations in flight
    * - ``+test=reset``
@@ -669,9 +670,12 @@ package of the testbench.
    * - ``+test=workload``
      - The sustained workload of Throughput, ``FIGURE ops_per_cycle``
    * - ``+test=findings``
-     - The counterexamples of the hazard models as directed timing sweeps (doc/hazard_models.rst)
+     - The counterexamples of the hazard models as directed timing sweeps (doc/hazard_models.rst), and the
+       write-back port cases of review finding R12 (forward behind a held write, rate of each port)
 
-The latency and forwarding bounds of doc/interface.rst are asserted in all runs. A scan shift simulation runs
+The latency bound of doc/interface.rst is asserted in all runs, and the forwarding bound in the directed
+forwarding cases of ``+test=hazards`` and ``+test=findings``. Runs that allow lost error events accept a
+gap in a source's events only for an event that arose while an older event of that source waited. A scan shift simulation runs
 through each chain, and a short four-state simulation shows that no control output is unknown after reset.
 Project scripts measure the starting utilization and aspect ratio, the share of SLVT cells (at most 25%), scan
 chain count and length, macro orientation, pin sides and the reserved M7 tracks.
