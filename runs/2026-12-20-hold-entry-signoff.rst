@@ -75,9 +75,12 @@ the allocation checks, and the worst path now passes through the arbiter's row c
 studied further, because it meets the clock with 113 ps to spare. The surviving mutant is the one of the
 earlier runs, the redundant write-after-read stall.
 
-Commit f5046a4 later changed only the testbench's error checker. The function checks of sign-off (lock,
-design, bench, coverage, mutants) passed on it in a clean-clone run of ``make ci``; the layout checks were
-not run again for it, since the RTL and the flow did not change. The DRC deck ran on 90 of the 450
+Commits f5046a4 and ad4756c later changed only the testbench (the error checker, and directed tests of a
+write in a hold entry), and f9d1010 the hazard models. On commit ad4756c the sign-off command was run again
+with ``--only lock,design,bench,coverage,mutants`` and with ``--only gatesim,rtl,equiv`` on this layout,
+and every one of those checks passed (coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20
+with the same survivor, 24 of 24 netlist simulation items). The other checks were not run again, since the
+RTL and the flow did not change. The DRC deck ran on 90 of the 450
 windows, as in every whole run, and other windows were not checked. The macro has no layout in the kit,
 so DRC and LVS take it as its LEF, and its power and timing rest on a typical-only view: those figures
 are estimates.
