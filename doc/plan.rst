@@ -700,6 +700,11 @@ The following weaknesses are known and are not corrected in the frozen RTL.
      - When both ports need one bank's write stage at one edge, the ALU write goes first. A steady
        stream of ALU writes to one bank can hold back a load/store write to that bank. The hazard models do
        not check fairness.
+   * - Configuration wait on hold entries
+     - A configuration packet also waits while a hold entry holds a write of its warp. The hazard models leave
+       configuration out and no directed test targets this wait. By reasoning, the row compares of the hold
+       entries already protect a row that a new configuration hands to another warp, so the wait may be
+       redundant.
    * - Lost error events
      - Each error source keeps one event until it is reported, and an event that finds its flag full is
        lost. The error port has no overflow indication, so the GPU cannot tell that events were lost.
