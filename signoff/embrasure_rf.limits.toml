@@ -70,3 +70,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 0.6
+
+# outline frozen with the RTL: 296.298 x 149.310 um, from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44241
