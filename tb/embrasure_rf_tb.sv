@@ -1495,51 +1495,81 @@ module embrasure_rf_tb;
     end
   endtask
 
-  task automatic test_peak();
+  // the sources of each enabled component read three different banks
+  function automatic request_t peak_operation(int warp, bit [3:0] wmask);
+    request_t request;
+    bit distinct;
+    do begin
+      request = operation(warp, 0, 0, 0, 0, 0, 3'b111, IDENTITY, IDENTITY, IDENTITY, wmask, 8'hff);
+      request.dst = random_range(0, 63);
+      for (int source = 0; source < 3; source++)
+        request.src[source] = random_range(0, 63);
+      for (int source = 0; source < 3; source++)
+        request.swz[source] = random_swizzle(50);
+      request.lane_mask = 8'(random32());
+      distinct = 1;
+      /*verilator unroll_disable*/
+      for (int comp = 0; comp < 4; comp++) begin
+        int bank[3];
+        if (!wmask[comp])
+          continue;
+        /*verilator unroll_disable*/
+        for (int source = 0; source < 3; source++)
+          bank[source] = (request.src[source] + request.swz[source][2 * comp +: 2]) % 4;
+        if (bank[0] == bank[1] || bank[0] == bank[2] || bank[1] == bank[2])
+          distinct = 0;
+      end
+    end while (!distinct);
+    return request;
+  endfunction
+
+  function automatic bit [3:0] random_write_mask(int width);
+    bit [3:0] wmask = 4'hf;
+    while ($countones(wmask) > width)
+      wmask[random_range(0, 3)] = 1'b0;
+    return wmask;
+  endfunction
+
+  // back-to-back operations of the given width, or of 1 to 4 components when width is 0
+  task automatic peak_stream(int count, int width, output real rate);
     int components = 0;
-    longint first_edge;
+    stream_latency = 1;
+    first_delivery_edge = -1;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < count; index++) begin
+      int enabled = width;
+      bit [3:0] wmask;
+      if (width == 0)
+        enabled = random_range(1, 4);
+      wmask = random_write_mask(enabled);
+      send(peak_operation(index % 4, wmask));
+      components += $countones(wmask);
+    end
+    wait_quiet();
+    stream_latency = 0;
+    rate = real'(components) / real'(last_delivery_edge - first_delivery_edge + 1);
+  endtask
+
+  task automatic test_peak();
+    real vec4_rate;
+    real single_rate;
+    real mixed_rate;
     start_block();
     /*verilator unroll_disable*/
     for (int warp = 0; warp < 4; warp++)
       configure_warp(warp, 64 * warp, 64);
     wait_quiet();
-    stream_latency = 1;
-    first_delivery_edge = -1;
-    /*verilator unroll_disable*/
-    for (int count = 0; count < 64; count++) begin
-      request_t request;
-      bit distinct;
-      do begin
-        request = operation(count % 4, 0, 0, 0, 0, 0, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff);
-        request.dst = random_range(0, 63);
-        for (int source = 0; source < 3; source++)
-          request.src[source] = random_range(0, 63);
-        for (int source = 0; source < 3; source++)
-          request.swz[source] = random_swizzle(50);
-        request.lane_mask = 8'(random32());
-        distinct = 1;
-        /*verilator unroll_disable*/
-        for (int comp = 0; comp < 4; comp++) begin
-          int bank[3];
-          /*verilator unroll_disable*/
-          for (int source = 0; source < 3; source++)
-            bank[source] = (request.src[source] + request.swz[source][2 * comp +: 2]) % 4;
-          if (bank[0] == bank[1] || bank[0] == bank[2] || bank[1] == bank[2])
-            distinct = 0;
-        end
-      end while (!distinct);
-      send(request);
-      components += 4;
-    end
-    wait_quiet();
-    stream_latency = 0;
-    begin
-      real rate = real'(components) / real'(last_delivery_edge - first_delivery_edge + 1);
-      $display("FIGURE peak_ops_per_cycle %0.4f", rate);
-      if (rate < 0.999)
-        fail($sformatf("peak run delivered %0d component operations in %0d cycles", components,
-                       last_delivery_edge - first_delivery_edge + 1));
-    end
+
+    peak_stream(64, 4, vec4_rate);
+    $display("FIGURE peak_ops_per_cycle %0.4f", vec4_rate);
+    peak_stream(64, 1, single_rate);
+    $display("FIGURE peak_single_ops_per_cycle %0.4f", single_rate);
+    peak_stream(64, 0, mixed_rate);
+    $display("FIGURE peak_mixed_ops_per_cycle %0.4f", mixed_rate);
+
+    if (vec4_rate < 0.999 || single_rate < 0.999 || mixed_rate < 0.999)
+      fail($sformatf("peak run below one component operation per cycle: vec4 %0.4f, single %0.4f, mixed %0.4f",
+                     vec4_rate, single_rate, mixed_rate));
   endtask
 
   task automatic test_workload();
@@ -2108,6 +2138,111 @@ module embrasure_rf_tb;
     wait_quiet();
   endtask
 
+  // a bank write that a taken write-back of this register component still owes
+  function automatic bit write_owed(int warp, int register, int comp);
+    int slot = slot_of(warp, register, comp);
+    int bank = bank_of_slot(slot);
+    foreach (expected_writes[bank][i]) begin
+      if (expected_writes[bank][i].slot == slot)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_port_transfer(int port, int limit = 100);
+    int start = port_edges[port].size();
+    /*verilator unroll_disable*/
+    for (int waited = 0; port_edges[port].size() == start; waited++) begin
+      if (waited >= limit) begin
+        fail($sformatf("write-back port %0d did not take the released result", port));
+        return;
+      end
+      steps(1);
+    end
+  endtask
+
+  // a full write of r0.y waits in the hold entry of its port behind two read-merge-writes of bank 1 from the
+  // other port. Nothing else is offered on its port, so its ready must stay high until the write reaches the bank.
+  task automatic ready_behind_hold(int port);
+    longint taken;
+    longint landed;
+    hold_results = 1;
+    send(writer_of(0, 1, 4'b0001));
+    send(writer_of(0, 5, 4'b0001));
+    send(writer_of(0, 0, 4'b0010));
+    wait_held(3);
+    hold_results = 0;
+    release_result(0, 1, 0, 1 - port, 8'h0f);
+    release_result(0, 5, 0, 1 - port, 8'h3c);
+    steps(1);
+    release_result(0, 0, 1, port, 8'hff);
+    wait_port_transfer(port);
+    taken = port_edges[port][$];
+    /*verilator unroll_disable*/
+    for (int waited = 0; write_owed(0, 0, 1); waited++) begin
+      if (waited >= 40) begin
+        fail($sformatf("r0.y taken at edge %0d on port %0d has not reached bank 1", taken, port));
+        return;
+      end
+      if (!wb_ready[port])
+        fail($sformatf("port %0d ready low at edge %0d while its hold entry waited behind an empty port register",
+                       port, cycle - 1));
+      steps(1);
+    end
+    landed = cycle - 1;
+    // a write that went straight to its write stage would be in the bank at taken + 3
+    if (landed < taken + 5)
+      fail($sformatf("r0.y taken at edge %0d was written at edge %0d without waiting in the hold entry", taken,
+                     landed));
+    wait_quiet();
+    read_register(0, 0);
+    read_register(0, 1);
+    read_register(0, 5);
+    wait_quiet();
+  endtask
+
+  // ALU write-backs for the bank 0 components of warp 2 at every cycle, and one load/store write-back of r40.x
+  // among them. The load/store write may lose the write stage once, so it enters the stage by its second turn,
+  // two write-stage turns after its transfer at the latest.
+  task automatic write_stage_fairness(bit [7:0] alu_mask, bit [7:0] ls_mask);
+    int alu_count = 24;
+    int alu_turn = alu_mask == 8'hff ? 2 : 5;
+    int ls_write = ls_mask == 8'hff ? 2 : 5;
+    longint taken;
+    longint landed;
+    hold_results = 1;
+    /*verilator unroll_disable*/
+    for (int register = 0; register < alu_count; register++)
+      send(writer_of(2, register, 4'b0001 << ((4 - register % 4) % 4)));
+    send(writer_of(2, 40, 4'b0001));
+    wait_held(alu_count + 1);
+    hold_results = 0;
+    /*verilator unroll_disable*/
+    for (int register = 0; register < alu_count; register++)
+      release_result(2, register, (4 - register % 4) % 4, ALU, alu_mask);
+    steps(6);
+    release_result(2, 40, 0, LS, ls_mask);
+    wait_port_transfer(LS);
+    taken = port_edges[LS][$];
+    /*verilator unroll_disable*/
+    for (int waited = 0; write_owed(2, 40, 0); waited++) begin
+      if (waited >= 400) begin
+        fail($sformatf("r40.x taken at edge %0d on the load/store port has not reached bank 0", taken));
+        return;
+      end
+      steps(1);
+    end
+    landed = cycle - 1;
+    if (landed > taken + 2 * alu_turn + ls_write)
+      fail($sformatf("r40.x taken at edge %0d on the load/store port was written at edge %0d behind the ALU stream, bound %0d",
+                     taken, landed, taken + 2 * alu_turn + ls_write));
+    if (port_queue[ALU].size() == 0)
+      fail("the ALU stream ended before the load/store write reached its bank, so the bound was not exercised");
+    wait_quiet();
+    read_register(2, 40);
+    wait_quiet();
+  endtask
+
   task automatic test_findings();
     bit [7:0] masks[3] = '{8'h01, 8'hff, 8'h00};
     start_block();
@@ -2381,6 +2516,15 @@ module embrasure_rf_tb;
         read_register(0, i);
       wait_quiet();
     end
+
+    // ready of a port whose hold entry waits while nothing else is offered
+    ready_behind_hold(ALU);
+    ready_behind_hold(LS);
+
+    // a load/store write among ALU writes to its bank at every cycle
+    write_stage_fairness(8'hff, 8'hff);
+    write_stage_fairness(8'h0f, 8'hff);
+    write_stage_fairness(8'hff, 8'h3c);
   endtask
 
   task automatic run_test();
