@@ -88,6 +88,8 @@ module rf_issue
   logic empty_after;
   logic one_after;
   logic single_after;
+  logic input_single;
+  logic direct_after;
   logic ready_next;
 
   logic [WARPS-1:0][OUTSTANDING_WIDTH-1:0] outstanding;
@@ -164,14 +166,17 @@ module rf_issue
   assign pop = sequence_pop | config_apply;
 
   // ready
-  // the ready register cannot see iss_valid, so an edge with iss_ready high counts as a transfer of an
-  // operation with several components. ready then stays low for one cycle after each such edge.
+  // ready is high after an edge that leaves the buffer empty or with one entry that has one component operation
+  // to emit. the valid, configuration and write mask pins decide a transfer at that edge through a few gates only,
+  // to keep within the input budget.
   assign next_single = next_config | ((next_write_mask & (next_write_mask - 4'd1)) == 4'd0);
   assign head_single = head_config | ((head_remaining & (head_remaining - 4'd1)) == 4'd0);
+  assign input_single = iss_cfg | ((iss_wmask & (iss_wmask - 4'd1)) == 4'd0);
   assign empty_after = pop ? ~entry_valid[1] : ~entry_valid[0];
   assign one_after = pop ? entry_valid[1] : entry_valid[0] & ~entry_valid[1];
   assign single_after = pop ? next_single : head_single;
-  assign ready_next = ~iss_ready & (empty_after | (one_after & single_after));
+  assign direct_after = head_open & ~entry_valid[1];
+  assign ready_next = (iss_ready & iss_valid) ? direct_after & input_single : empty_after | (one_after & single_after);
 
   always_ff @(posedge clk) begin
     iss_ready <= rst_n & ~rst_q & ready_next;

@@ -99,10 +99,10 @@ module rf_wb_port
   assign clear = leave & in_range;
 
   // port register
-  // the port inputs reach only registers, so the ready register cannot see wb_valid and counts a transfer at
-  // every edge at which it is high. it is high only if the port register is free or can move on at the next edge.
+  // ready is high only if the port register is free or can move on at the next edge. wb_valid reaches the ready
+  // register through a few gates only, to keep within the input budget.
   assign hold_next = (hold_valid & ~hold_leave) | head_to_hold;
-  assign head_next = (head_valid & ~leave) | wb_ready;
+  assign head_next = (head_valid & ~leave) | (wb_ready & wb_valid);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
