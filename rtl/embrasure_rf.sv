@@ -156,6 +156,8 @@ module embrasure_rf
   logic [ROW_WIDTH-1:0] alu_data;
   logic [9:0] alu_index;
   logic [BANKS-1:0] alu_claim;
+  logic [BANKS-1:0] alu_blocked;
+  logic [BANKS-1:0] alu_select;
   logic alu_hand_off;
   logic [7:0] alu_stage_row;
   logic [LANES-1:0] alu_stage_lane_mask;
@@ -175,6 +177,8 @@ module embrasure_rf
   logic [ROW_WIDTH-1:0] ls_data;
   logic [9:0] ls_index;
   logic [BANKS-1:0] ls_claim;
+  logic [BANKS-1:0] ls_blocked;
+  logic ls_first;
   logic ls_hand_off;
   logic [7:0] ls_stage_row;
   logic [LANES-1:0] ls_stage_lane_mask;
@@ -451,7 +455,7 @@ module embrasure_rf
       .next_address(next_address[b]),
       .write_grant(write_grant[b]),
       .read_data(bank_data[b]),
-      .alu_claim(alu_claim[b]),
+      .alu_select(alu_select[b]),
       .alu_load(alu_hand_off & alu_claim[b]),
       .alu_checked_legal(alu_stage_legal),
       .alu_row(alu_stage_row),
@@ -470,7 +474,24 @@ module embrasure_rf
     );
   end
 
-  // write-back ports, the ALU port first when both reach one write stage
+  // write stage order
+  // the ALU port goes first where both ports claim one write stage, unless the load/store port lost such a claim
+  // and has not handed off since. a load/store write therefore loses its write stage once at most.
+  assign ls_blocked = ls_first ? 4'd0 : alu_claim;
+  assign alu_blocked = ls_first ? ls_claim : 4'd0;
+  assign alu_select = alu_claim & ~alu_blocked;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ls_first <= 1'b0;
+    end else if (ls_first) begin
+      ls_first <= ~ls_hand_off;
+    end else begin
+      ls_first <= (alu_claim & ls_claim & write_can_take) != '0;
+    end
+  end
+
+  // write-back ports
   rf_wb_port u_alu_port (
     .clk(clk),
     .rst_n(rst_n),
@@ -499,7 +520,7 @@ module embrasure_rf
     .hold_row(hold_row[0]),
     .hold_comp(hold_comp[0]),
     .claim(alu_claim),
-    .blocked(4'd0),
+    .blocked(alu_blocked),
     .can_take(write_can_take),
     .hand_off(alu_hand_off),
     .stage_row(alu_stage_row),
@@ -541,7 +562,7 @@ module embrasure_rf
     .hold_row(hold_row[1]),
     .hold_comp(hold_comp[1]),
     .claim(ls_claim),
-    .blocked(alu_claim),
+    .blocked(ls_blocked),
     .can_take(write_can_take),
     .hand_off(ls_hand_off),
     .stage_row(ls_stage_row),

@@ -11,7 +11,7 @@ module rf_bank
   input  logic write_grant,
   output logic [ROW_WIDTH-1:0] read_data,
 
-  input  logic alu_claim,
+  input  logic alu_select,
   input  logic alu_load,
   input  logic alu_checked_legal,
   input  logic [7:0] alu_row,
@@ -84,8 +84,8 @@ module rf_bank
   // write stage
   // a full lane mask writes at once. any other mask reads the row first and merges the lanes it does not write.
   assign load = alu_load | ls_load;
-  // the ALU port claims first, so its claim selects the data and costs no wait for the pop
-  assign load_mask = alu_claim ? alu_lane_mask : ls_lane_mask;
+  // the port that goes first is known from the claims, ahead of the hand-off, and selects the data
+  assign load_mask = alu_select ? alu_lane_mask : ls_lane_mask;
   assign write_live = write_valid & (fresh ? fresh_pending : write_pending);
   assign merge = write_live & (phase == WRITE_READ_DATA);
   assign write_read_request = write_live & (phase == WRITE_READ_REQUEST);
@@ -122,8 +122,8 @@ module rf_bank
 
   always_ff @(posedge clk) begin
     if (load) begin
-      from_alu <= alu_claim;
-      write_row <= alu_claim ? alu_row : ls_row;
+      from_alu <= alu_select;
+      write_row <= alu_select ? alu_row : ls_row;
       write_mask <= load_mask;
     end
   end
@@ -162,7 +162,7 @@ module rf_bank
     always_ff @(posedge lane_clk) begin
       if (merge) begin
         lane_q <= read_data[l * LANE_WIDTH +: LANE_WIDTH];
-      end else if (alu_claim) begin
+      end else if (alu_select) begin
         lane_q <= alu_data[l * LANE_WIDTH +: LANE_WIDTH];
       end else begin
         lane_q <= ls_data[l * LANE_WIDTH +: LANE_WIDTH];
