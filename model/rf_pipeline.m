@@ -138,6 +138,7 @@ var
   pending: array [comp_t] of boolean;
   wb: array [comp_t] of write_rec;
   port: array [port_t] of port_rec;
+  ls_first: boolean;
   stage: array [bank_t] of stage_rec;
   access: array [bank_t] of access_rec;
   rdout: array [bank_t] of read_rec;
@@ -232,18 +233,27 @@ begin
   return !stage[b].valid | stage[b].phase = WS_WRITE_GRANTED;
 end;
 
--- the alu port claims the bank of its hold entry, else that of its head when the head writes
-function alu_claims(b: bank_t): boolean;
+-- a port claims the bank of its hold entry, else that of its head when the head writes
+function claims(p: port_t; b: bank_t): boolean;
 begin
-  if port[0].hold_valid then
-    return bank_of(port[0].hold) = b;
+  if port[p].hold_valid then
+    return bank_of(port[p].hold) = b;
   end;
-  return port[0].head_valid & wb[port[0].head].mask != 0 & bank_of(port[0].head) = b;
+  return port[p].head_valid & wb[port[p].head].mask != 0 & bank_of(port[p].head) = b;
 end;
 
+-- the alu port goes first, unless the load/store port lost a write stage and has not handed off since
 function stage_open(p: port_t; b: bank_t): boolean;
 begin
-  return stage_free(b) & !(p = 1 & alu_claims(b));
+  if ls_first then
+    return stage_free(b) & !(p = 0 & claims(1, b));
+  end;
+  return stage_free(b) & !(p = 1 & claims(0, b));
+end;
+
+function ls_loses(): boolean;
+begin
+  return !ls_first & exists b: bank_t do stage_free(b) & claims(0, b) & claims(1, b) end;
 end;
 
 function hold_leaves(p: port_t): boolean;
@@ -508,6 +518,8 @@ var
   hold_go: array [port_t] of boolean;
   leave: array [port_t] of boolean;
   direct: array [port_t] of boolean;
+  ls_lost: boolean;
+  ls_hand_off: boolean;
   clears: array [comp_t] of boolean;
   was_held: array [comp_t] of boolean;
   disp: coll_sel_t;
@@ -534,6 +546,8 @@ begin
     leave[p] := head_leaves(p);
     direct[p] := leave[p] & head_to_stage(p);
   end;
+  ls_lost := ls_loses();
+  ls_hand_off := hold_go[1] | (direct[1] & wb[port[1].head].mask != 0);
   for y: comp_t do
     clears[y] := cleared(y);
     was_held[y] := held(y);
@@ -719,14 +733,20 @@ begin
     end;
   end;
 
-  -- write-back arrivals, ready counts a transfer whenever it was high
+  if ls_first then
+    ls_first := !ls_hand_off;
+  else
+    ls_first := ls_lost;
+  end;
+
+  -- write-back arrivals, ready sees the arrival of this edge
   for p: port_t do
     if p = 0 then
       arrive := a0;
     else
       arrive := a1;
     end;
-    port[p].ready := !((port[p].head_valid | old_port[p].ready) & port[p].hold_valid);
+    port[p].ready := !((port[p].head_valid | arrive != COMPONENTS) & port[p].hold_valid);
     if arrive != COMPONENTS then
       assert !port[p].head_valid "write-back lost: port register overwritten";
       wb[arrive].state := WB_PORT;
@@ -896,6 +916,7 @@ begin
     port[p].head_valid := false;
     port[p].hold_valid := false;
   end;
+  ls_first := false;
   for b: bank_t do
     clear_stage(stage[b]);
     undefine access[b];
@@ -953,6 +974,10 @@ cover "both heads wait for one write stage"
   | (port[0].head_valid & port[1].head_valid
     & wb[port[0].head].mask != 0 & wb[port[1].head].mask != 0
     & bank_of(port[0].head) = bank_of(port[1].head));
+
+cover "load/store write goes first over an alu claim"
+  !CHECK_COVERS
+  | (ls_first & exists b: bank_t do stage_free(b) & claims(0, b) & claims(1, b) end);
 
 cover "hold entry in use"
   !CHECK_COVERS
