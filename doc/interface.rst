@@ -264,11 +264,13 @@ A transfer takes place at an edge at which ``iss_valid`` and ``iss_ready`` are b
 register output and does not depend on ``iss_valid`` in the same cycle. ``iss_valid`` may fall without a
 transfer, and the fields may change in any cycle.
 
-The issue buffer has two entries. ``iss_ready`` is 1 in a cycle only if, after the edge that starts the
-cycle, the buffer is empty or holds a single entry with one component operation left to emit. A
-configuration packet counts as an entry with one component operation. Because the valid pin reaches only
-registers, the block counts every cycle with ``iss_ready`` at 1 as a transfer, and ``iss_ready`` is 0 in the
-cycle after it. An idle block outside reset therefore has ``iss_ready`` at 1 in every second cycle.
+The issue buffer has two entries. Outside reset, ``iss_ready`` is 1 in a cycle exactly when, after the edge
+that starts the cycle, the buffer is empty or holds a single entry with at most one component operation left to
+emit. A configuration packet counts as an entry with one component operation. The ready register takes the
+transfer of that edge, with the write mask of the transferred operation, into account. An idle block outside
+reset therefore has ``iss_ready`` at 1 in every cycle. When the sequencer does not stall, the operation after
+one with k enabled components accepted at edge t can be accepted at edge t + k (t + 1 when k is 0), so
+single-component operations can be accepted at every edge.
 
 Operand port
 ~~~~~~~~~~~~
@@ -283,9 +285,11 @@ Write-back ports
 
 The ALU port (``alu_wb_*``) and the load/store port (``ls_wb_*``) behave alike. A transfer takes place at an
 edge at which the port's valid and ready are both 1. Every transfer enters the port register, and a write
-that cannot enter its bank write stage moves on into a hold entry behind it. The ready is a register output
-that is 0 only while both the port register and the hold entry are occupied. A port whose write-backs find
-their bank write stages free takes one transfer per cycle. An idle block outside reset has both readies at 1.
+that cannot enter its bank write stage moves on into a hold entry behind it. The ready is a register output.
+Outside reset it is 0 in a cycle exactly when, after the edge that starts the cycle, the port register and the
+hold entry are both occupied, so a hold entry that waits behind an empty port register leaves the ready at 1. A
+port whose write-backs find their bank write stages free takes one transfer per cycle. An idle block outside reset
+has both readies at 1. The order in which the two ports enter one write stage is given in Bank writes.
 
 Error port
 ~~~~~~~~~~
@@ -511,6 +515,15 @@ The testbench checks the bank writes at the macros, and these rules are part of 
        non-zero lane mask, and none for a dropped write-back or a lane mask of zero
    * - Time
      - Free. A later read of the row waits for the write
+   * - Order of the ports
+     - When both ports claim one write stage at an edge at which it can take a write, the ALU write goes
+       first. When the load/store port has lost at such an edge and has not handed a write to a write stage
+       since, the load/store write goes first
+   * - Load/store wait
+     - A load/store write enters its write stage at the latest at the second edge at which that stage can take
+       a write, counted from the cycle in which the write is the oldest of its port. For a transfer at edge T
+       with the hold entry empty, that is edge T + 4 behind writes with a full lane mask and T + 10 behind
+       read-merge-writes
    * - Macro controls
      - From the end of the first reset, ``ce_in`` of each macro is 0 or 1, ``we_in`` and ``addr_in`` are
        known whenever ``ce_in`` is 1, and a write carries no unknown data bit
@@ -600,7 +613,7 @@ the latest when all of the following hold:
 - ``opr_ready`` is 1.
 
 In a stream of operations whose component operations each read three different banks and write nothing,
-one component operation is delivered per cycle and each operation meets t + 6.
+one component operation is delivered per cycle, whatever the write masks, and each operation meets t + 6.
 
 A write-back transferred at edge T fills the sources that wait for it at edge T + 1, whatever waits in the
 hold entry of its port. If that completes a component operation that is the oldest undelivered one of its
@@ -628,7 +641,7 @@ Where requests meet
      - Outcome
    * - Both write-back ports address one bank in the same cycle
      - They carry different register components, because one write is pending per register component. Both
-       are written, in a free order. Either ready may fall while a bank write stage is busy
+       are written, in the order of Bank writes. Either ready may fall while a bank write stage is busy
    * - A write-back that answers no delivered component operation, such as a second write-back for one
        register component on one port or both
      - An execution-side error. A write-back that finds its register component pending is taken as the result

@@ -155,19 +155,25 @@ The stages are counted in clock edges from the acceptance of an operation.
 
 An operation that waits in no stage has its first component operation on the operand port six edges after
 acceptance, and each further component operation follows one cycle after the one before. The acceptance rule
-of the issue port keeps an accepted operation from waiting in the sequencer behind another. The conditions
-under which the six-edge bound is guaranteed and checked are given in doc/interface.rst (Latency). The RQ
-register gives the macro address a full cycle after arbitration. It can be removed if arbitration and the
-macro setup fit in one cycle, which shortens the pipeline by one edge.
+of the issue port keeps an accepted operation from waiting in the sequencer behind another. The issue port takes
+the next operation at the edge at which the sequencer emits the last component operation of the one before,
+because the ready register sees the valid pin and the write mask of a transfer. A stream of operations thus
+reaches one component operation per cycle whatever its write masks. The conditions under which the six-edge
+bound is guaranteed and checked are given in doc/interface.rst (Latency). The RQ register gives the macro
+address a full cycle after arbitration. It can be removed if arbitration and the macro setup fit in one cycle,
+which shortens the pipeline by one edge.
 
 Every write-back enters its port register at the edge of its transfer and stays there for one cycle at
 least. A waiting slot compares its register component with the port registers of both ports and takes the
 written lanes at the next edge. A result registered at either port therefore reaches a waiting collector in
 the following cycle. A write that cannot enter its bank write stage moves on into a hold entry behind the port
 register, which frees the port register for the next write-back. The hold entry goes to its write stage before
-the port register does, so the writes of one port reach the banks in the order of arrival. A port takes one
-write-back per cycle while its writes find their write stages free, and its ready falls only while both the
-port register and the hold entry are occupied.
+the port register does, so the writes of one port reach the banks in the order of arrival. Where both ports
+claim one write stage, the ALU port goes first, but once the load/store port has lost there, it goes first at the
+next edge at which that write stage can take a write. A load/store write therefore loses its write stage to an ALU
+write once at most (doc/interface.rst, Bank writes). A port takes one write-back per cycle while its writes find
+their write stages free. Its ready register sees the valid pin and falls only while both the port register and the hold
+entry are occupied.
 
 Hazard rules
 ~~~~~~~~~~~~
@@ -666,12 +672,16 @@ package of the testbench.
      - Resets in mid-traffic with valid inputs held high, stale write-backs after reset, an access in the
        first cycle after reset
    * - ``+test=peak``
-     - Back-to-back conflict-free vec4 operations at one component operation per cycle
+     - Back-to-back conflict-free operations at one component operation per cycle, in three phases of vec4,
+       single-component and mixed operations of 1 to 4 components, ``FIGURE peak_ops_per_cycle``,
+       ``peak_single_ops_per_cycle`` and ``peak_mixed_ops_per_cycle``
    * - ``+test=workload``
      - The sustained workload of Throughput, ``FIGURE ops_per_cycle``
    * - ``+test=findings``
-     - The counterexamples of the hazard models as directed timing sweeps (doc/hazard_models.rst), and the
-       write-back port cases of review finding R12 (forward behind a held write, rate of each port)
+     - The counterexamples of the hazard models as directed timing sweeps (doc/hazard_models.rst), the
+       write-back port cases of review finding R12 (forward behind a held write, rate of each port), the ready
+       of a port whose hold entry waits behind an empty port register, and the load/store wait behind ALU
+       writes to its bank at every cycle
 
 The latency bound of doc/interface.rst is asserted in all runs, and the forwarding bound in the directed
 forwarding cases of ``+test=hazards`` and ``+test=findings``. Runs that allow lost error events accept a
@@ -691,15 +701,6 @@ The following weaknesses are known and are not corrected in the frozen RTL.
 
    * - Item
      - Effect
-   * - Issue rate
-     - The issue and write-back pins reach only registers, so a ready output cannot see the valid pin. Each
-       cycle in which ``iss_ready`` is high counts as a transfer, and ``iss_ready`` is low in the cycle after.
-       Back-to-back single-component operations therefore issue at most every second cycle. Vec4 streams run
-       at one component operation per cycle.
-   * - Write-back port priority
-     - When both ports need one bank's write stage at one edge, the ALU write goes first. A steady
-       stream of ALU writes to one bank can hold back a load/store write to that bank. The hazard models do
-       not check fairness.
    * - Configuration wait on hold entries
      - A configuration packet also waits while a hold entry holds a write of its warp. The hazard models leave
        configuration out and no directed test targets this wait. By reasoning, the row compares of the hold
