@@ -2162,29 +2162,40 @@ module embrasure_rf_tb;
   endtask
 
   // a full write of r0.y waits in the hold entry of its port behind two read-merge-writes of bank 1 from the
-  // other port. Nothing else is offered on its port, so its ready must stay high until the write reaches the bank.
-  task automatic ready_behind_hold(int port);
+  // other port. Alone on its port, it must leave the ready high until it reaches the bank. With r4.y and r2.w
+  // offered behind it, r4.y fills the port register, and r2.w must be taken at the edge after the one at which
+  // r0.y hands off and r4.y moves into the hold entry.
+  task automatic ready_behind_hold(int port, bit followers);
+    int start = port_edges[port].size();
     longint taken;
     longint landed;
     hold_results = 1;
     send(writer_of(0, 1, 4'b0001));
     send(writer_of(0, 5, 4'b0001));
     send(writer_of(0, 0, 4'b0010));
-    wait_held(3);
+    if (followers) begin
+      send(writer_of(0, 4, 4'b0010));
+      send(writer_of(0, 2, 4'b1000));
+    end
+    wait_held(followers ? 5 : 3);
     hold_results = 0;
     release_result(0, 1, 0, 1 - port, 8'h0f);
     release_result(0, 5, 0, 1 - port, 8'h3c);
     steps(1);
     release_result(0, 0, 1, port, 8'hff);
+    if (followers) begin
+      release_result(0, 4, 1, port, 8'hff);
+      release_result(0, 2, 3, port, 8'hff);
+    end
     wait_port_transfer(port);
-    taken = port_edges[port][$];
+    taken = port_edges[port][start];
     /*verilator unroll_disable*/
     for (int waited = 0; write_owed(0, 0, 1); waited++) begin
       if (waited >= 40) begin
         fail($sformatf("r0.y taken at edge %0d on port %0d has not reached bank 1", taken, port));
         return;
       end
-      if (!wb_ready[port])
+      if (!followers && !wb_ready[port])
         fail($sformatf("port %0d ready low at edge %0d while its hold entry waited behind an empty port register",
                        port, cycle - 1));
       steps(1);
@@ -2194,52 +2205,73 @@ module embrasure_rf_tb;
     if (landed < taken + 5)
       fail($sformatf("r0.y taken at edge %0d was written at edge %0d without waiting in the hold entry", taken,
                      landed));
+    if (followers) begin
+      wait_ports_empty();
+      if (port_edges[port].size() != start + 3)
+        fail($sformatf("port %0d took %0d write-backs, expected 3", port, port_edges[port].size() - start));
+      else if (port_edges[port][start + 2] > landed - 1)
+        fail($sformatf("port %0d took r2.w at edge %0d, expected by edge %0d after r0.y left its hold entry", port,
+                       port_edges[port][start + 2], landed - 1));
+    end
     wait_quiet();
     read_register(0, 0);
     read_register(0, 1);
     read_register(0, 5);
+    if (followers) begin
+      read_register(0, 2);
+      read_register(0, 4);
+    end
     wait_quiet();
   endtask
 
-  // ALU write-backs for the bank 0 components of warp 2 at every cycle, and one load/store write-back of r40.x
-  // among them. The load/store write may lose the write stage once, so it enters the stage by its second turn,
-  // two write-stage turns after its transfer at the latest.
+  // ALU write-backs for the bank 0 components of warp 2 at every cycle, and two load/store write-backs of r40.x
+  // and r44.x among them, the second sent once the first is in the bank. Each may lose the write stage once, so it
+  // enters the stage by its second turn, and the second one must lose once because the first one's hand-off
+  // cleared the loss.
   task automatic write_stage_fairness(bit [7:0] alu_mask, bit [7:0] ls_mask);
     int alu_count = 24;
     int alu_turn = alu_mask == 8'hff ? 2 : 5;
     int ls_write = ls_mask == 8'hff ? 2 : 5;
-    longint taken;
-    longint landed;
     hold_results = 1;
     /*verilator unroll_disable*/
     for (int register = 0; register < alu_count; register++)
       send(writer_of(2, register, 4'b0001 << ((4 - register % 4) % 4)));
     send(writer_of(2, 40, 4'b0001));
-    wait_held(alu_count + 1);
+    send(writer_of(2, 44, 4'b0001));
+    wait_held(alu_count + 2);
     hold_results = 0;
     /*verilator unroll_disable*/
     for (int register = 0; register < alu_count; register++)
       release_result(2, register, (4 - register % 4) % 4, ALU, alu_mask);
     steps(6);
-    release_result(2, 40, 0, LS, ls_mask);
-    wait_port_transfer(LS);
-    taken = port_edges[LS][$];
     /*verilator unroll_disable*/
-    for (int waited = 0; write_owed(2, 40, 0); waited++) begin
-      if (waited >= 400) begin
-        fail($sformatf("r40.x taken at edge %0d on the load/store port has not reached bank 0", taken));
-        return;
+    for (int register = 40; register <= 44; register += 4) begin
+      longint taken;
+      longint landed;
+      release_result(2, register, 0, LS, ls_mask);
+      wait_port_transfer(LS);
+      taken = port_edges[LS][$];
+      /*verilator unroll_disable*/
+      for (int waited = 0; write_owed(2, register, 0); waited++) begin
+        if (waited >= 400) begin
+          fail($sformatf("r%0d.x taken at edge %0d on the load/store port has not reached bank 0", register, taken));
+          return;
+        end
+        steps(1);
       end
-      steps(1);
+      landed = cycle - 1;
+      if (landed > taken + 2 * alu_turn + ls_write)
+        fail($sformatf("r%0d.x taken at edge %0d on the load/store port was written at edge %0d behind the ALU stream, bound %0d",
+                       register, taken, landed, taken + 2 * alu_turn + ls_write));
+      if (register == 44 && landed < taken + 1 + alu_turn + ls_write)
+        fail($sformatf("r44.x taken at edge %0d on the load/store port was written at edge %0d, ahead of the ALU write at its first turn",
+                       taken, landed));
+      if (port_queue[ALU].size() == 0)
+        fail($sformatf("the ALU stream ended before r%0d.x reached its bank, so the bound was not exercised", register));
     end
-    landed = cycle - 1;
-    if (landed > taken + 2 * alu_turn + ls_write)
-      fail($sformatf("r40.x taken at edge %0d on the load/store port was written at edge %0d behind the ALU stream, bound %0d",
-                     taken, landed, taken + 2 * alu_turn + ls_write));
-    if (port_queue[ALU].size() == 0)
-      fail("the ALU stream ended before the load/store write reached its bank, so the bound was not exercised");
     wait_quiet();
     read_register(2, 40);
+    read_register(2, 44);
     wait_quiet();
   endtask
 
@@ -2517,9 +2549,11 @@ module embrasure_rf_tb;
       wait_quiet();
     end
 
-    // ready of a port whose hold entry waits while nothing else is offered
-    ready_behind_hold(ALU);
-    ready_behind_hold(LS);
+    // ready of a port whose hold entry waits, alone and with further write-backs offered
+    ready_behind_hold(ALU, 0);
+    ready_behind_hold(LS, 0);
+    ready_behind_hold(ALU, 1);
+    ready_behind_hold(LS, 1);
 
     // a load/store write among ALU writes to its bank at every cycle
     write_stage_fairness(8'hff, 8'hff);
