@@ -476,7 +476,10 @@ estimates and carry the 10% derate that sign-off applies to such views.
 
 Port budgets count from the mean clock arrival at the registers. The time left inside the block is the period
 less the outside delay and the setup uncertainty. Each input except ``opr_ready`` and ``rst_n`` is registered
-in its edge region before any logic, and each output comes from a register.
+in its edge region before any logic, and each output comes from a register. Three inputs of each port also
+reach its ready flop through two to four gates: ``iss_valid`` with ``iss_cfg`` and ``iss_wmask``, and the
+``*_wb_valid`` of each write-back port, so that the registered ready counts only transfers that took place.
+Synthesis left these paths 376 ps or more of slack (``make synth`` on commit ef6d859).
 
 .. list-table::
    :header-rows: 1
