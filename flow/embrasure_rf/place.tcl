@@ -17,6 +17,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
+source flow/embrasure_rf/spares.tcl
 check_placement -verbose
 
 # buffers from stitching and repair need their supplies
