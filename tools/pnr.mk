@@ -1,4 +1,4 @@
-# layout stages: floorplan, placement, clock tree, routing, final database and GDS
+# layout stages: floorplan, placement, clock tree, routing, ECO, final database and GDS
 
 PNR_RUN ?= laypnr -exit -no_init -threads $(THREADS)
 PNR_DIR ?= build/pnr
@@ -13,7 +13,7 @@ export PNR_DIR PNR_NETLIST PNR_SDC
 
 EQUIV_NETLIST = $(PNR_DIR)/2_place.v
 
-.PHONY: floorplan place cts route final gds layout pnr_picture final_picture clock_report check_m7_tracks \
+.PHONY: floorplan place cts route eco final gds layout pnr_picture final_picture clock_report check_m7_tracks \
   check_layout check_floorplan check_floorplan_fails check_m7_tracks_fails clock_report_fails
 
 floorplan:
@@ -22,7 +22,7 @@ floorplan:
 	  $(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log flow/$(TOP)/floorplan.tcl
 
 place: floorplan
-	scripts/stage $(PNR_KEY)_place $(PNR_DIR)/2_place.odb -- $(PNR_DIR)/1_floorplan.odb $(call PNR_STAGE,place.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/pins.tcl -- \
+	scripts/stage $(PNR_KEY)_place $(PNR_DIR)/2_place.odb -- $(PNR_DIR)/1_floorplan.odb $(call PNR_STAGE,place.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/spares.tcl -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/2_place.log flow/$(TOP)/place.tcl
 	$(MAKE) --no-print-directory pnr_picture
 
@@ -34,8 +34,12 @@ route: cts
 	scripts/stage $(PNR_KEY)_route $(PNR_DIR)/4_route.odb -- $(PNR_DIR)/3_cts.odb $(call PNR_STAGE,route.tcl) -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/4_route.log flow/$(TOP)/route.tcl
 
-final: route
-	scripts/stage $(PNR_KEY)_final $(PNR_DIR)/final.def -- $(PNR_DIR)/4_route.odb $(call PNR_STAGE,final.tcl) -- \
+eco: route
+	scripts/stage $(PNR_KEY)_eco $(PNR_DIR)/4_eco.odb -- $(PNR_DIR)/4_route.odb $(call PNR_STAGE,eco.tcl) -- \
+	  $(PNR_RUN) -log $(PNR_DIR)/4_eco.log flow/$(TOP)/eco.tcl
+
+final: eco
+	scripts/stage $(PNR_KEY)_final $(PNR_DIR)/final.def -- $(PNR_DIR)/4_eco.odb $(call PNR_STAGE,final.tcl) -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/5_final.log flow/$(TOP)/final.tcl
 	$(MAKE) --no-print-directory final_picture
 
