@@ -2,7 +2,7 @@ source flow/lib/flow.tcl
 source flow/embrasure_rf/setup.tcl
 
 set ::clock_tree_built 1
-load_stage 4_route
+load_stage 4_eco
 
 # database, DEF and netlist first, since extraction drops the router's patches
 save_stage 5_final
