@@ -145,7 +145,7 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
         set gate_name ${prefix}_[string tolower $kind]_$index
         set tie [odb::dbInst_create $block $tie_master ${gate_name}_tie]
         set gate [odb::dbInst_create $block $master $gate_name]
-        set tie_net [odb::dbNet_create $block ${gate_name}_tie]
+        set tie_net [odb::dbNet_create $block ${gate_name}_low]
         [$tie findITerm L] connect $tie_net
         foreach iterm [$gate getITerms] {
           if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
