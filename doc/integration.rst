@@ -29,7 +29,7 @@ the layout is brought up to date first.
    * - ``embrasure_rf_ss.spef``, ``embrasure_rf_ff.spef``
      - Extracted parasitics of the routed block, for flat timing
    * - ``embrasure_rf.v``
-     - Netlist of the final database, with scan flops, clock tree, buffers, taps and fill
+     - Netlist of the final database, with scan flops, clock tree, buffers, spare cells, taps and fill
    * - ``embrasure_rf.sdc``
      - Functional constraints of the block as the timer holds them, with the reference register of the port
        delays written out, for flat timing
@@ -166,6 +166,136 @@ The models time the functional mode, in which ``scan_en`` is held at 0, so ``sca
 arcs of the last flop of each chain. The shift mode is timed flat, with the netlist, the SPEF and the block's
 shift constraints (``constraints/embrasure_rf_shift.sdc``).
 
+Spare cells
+-----------
+
+The block carries spare gates for metal-only changes. They stand in 18 groups on a grid with a pitch of
+33 um in both directions, centred on the core. A grid point gets a group when the square of 7 um around it
+is clear of the macros, their halos and the channel blockages. Nine groups lie in the strip south of the
+macros at y = 25 um, from x = 16 um to 280 um, and three lie in the centre column at each of y = 58, 91 and
+124 um, at x = 115, 148 and 181 um. The placement stage adds them after the logic is legalized, in the
+free sites nearest to each grid point, so that the logic keeps its placement (``flow/embrasure_rf/spares.tcl``).
+
+Every input of a spare gate is tied low by a tie cell of its own, placed beside the gate, and every output is
+open. Gates and tie cells are ``dont_touch``, so repair leaves them as they are, and fill takes the sites
+around them. The kit has no 2:1 multiplexer, so the AO22 with an inverter of its group on the select serves
+as one. The block has no spare flop. Every flop must be on one of the 16 scan chains of equal length, which
+the floorplan check and the scan shift simulation require, and a spare flop would also need a clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell (LVT)
+     - In a group
+     - In the block
+   * - ``INVx1``, ``INVx2``, ``INVx4``
+     - 2 each
+     - 36 each
+   * - ``BUFx2``, ``BUFx4``
+     - 2 each
+     - 36 each
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - 72 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - 36 each
+   * - ``AO22x1``
+     - 2
+     - 36
+   * - ``TIELOx1``
+     - 28
+     - 504
+   * - Total
+     - 56
+     - 1,008
+
+The spares are 1.3% of the 76,643 placed cells and take 71.4 um2. Utilization, counted with them, is 51.0%
+of the core, against 50.9% in the layout of the whole sign-off run with the hold entry, which has no spares
+(runs/2026-12-20-hold-entry-signoff.rst). These figures come from ``make layout`` and the sign-off command's
+placement check on the files of commit 3fbedac.
+
+A spare gate is named ``spare_X_Y_CELL_N``, where X and Y are its group's grid point in um, CELL is the
+cell name in lower case without the library suffix (``nand2x1``) and N counts from 0 within the group. Its
+tie cell is ``spare_X_Y_CELL_N_tie`` and the tie net ``spare_X_Y_CELL_N_low``. ``get_cells spare_*`` finds
+them in a timing session of the final database, and the same prefix finds them in the DEF and the netlist.
+A spare gate is taken into use by moving its inputs from the tie net to the new nets and connecting its
+output. The tie cell stays in place, so the change touches metal and vias only.
+
+ECO stage
+---------
+
+The flow runs an ECO stage on the routed database (``make eco``, which ``make layout`` includes) and the
+final database is written from its result. The stage extracts the routed wires with the router's own
+extraction and the kit's rules (``rcx_patterns.rules``) and times them with the layout constraints
+(``constraints/embrasure_rf_flow.sdc``). These are the functional constraints with ``scan_en`` left free,
+so the shift paths are timed together with the functional ones, at the functional period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Repair
+   * - Setup at SS below 0 ps
+     - Setup repair without cell moves, aiming at 0 ps
+   * - Hold at SS or FF below 5 ps
+     - Hold repair at both corners, aiming at 5 ps
+
+When a repair runs, the fill is removed first. The cells that repair did not add or resize are locked while
+the new ones are legalized, the wires of every net whose pins changed or moved are deleted, and global and
+detailed routing run incrementally on those nets. The rows are filled again. When nothing misses, the stage
+changes nothing and says so. In both cases it then checks the placement, counts the router's violations and
+the antenna violations, and stops with an error if either count is not zero. A repair adds and resizes
+cells, so it changes the base layers. Metal-only changes with the spare cells are made by hand.
+
+The stage writes ``4_eco.odb`` and ``4_eco.def`` and these reports in ``build/pnr/reports``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Report
+     - Content
+   * - ``4_eco_changes.rpt``
+     - Parasitics and constraints read, margins, worst slacks before and after, counts of cells added,
+       resized, moved and removed and of nets routed again, with their names
+   * - ``4_eco.rpt``
+     - Timing on the extracted wires after the stage, as for the other stages
+   * - ``4_eco_drc.rpt``, ``4_eco_antenna.rpt``
+     - Router violations and antenna violations of the result
+   * - ``4_eco_route_drc.rpt``
+     - Violations left by the incremental detailed routing, written only when a repair ran
+
+On the layout of commit 3fbedac the stage found nothing to fix and changed nothing::
+
+    before: setup SS +71.9 ps, hold SS +35.1 ps, hold FF +15.1 ps
+    nothing to fix: no cell changed, no net rerouted
+    router violations 0, antenna violations 0
+
+The sign-off command's slack check, run alone on the same layout, read the slacks below. The stage's
+extraction is pessimistic on setup and within 0.3 ps on hold. On the layout of the whole sign-off run with
+the hold entry (runs/2026-12-20-hold-entry-signoff.rst) the same extraction read FF hold at +14.9 ps where
+sign-off read +12.2 ps, and the hold margin of 5 ps covers that difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slack, commit 3fbedac
+     - ECO stage
+     - Sign-off
+   * - Setup at SS
+     - +71.9 ps
+     - +83.8 ps (func)
+   * - Hold at SS
+     - +35.1 ps
+     - +34.8 ps (func and shift)
+   * - Hold at FF
+     - +15.1 ps
+     - +15.1 ps (func and shift)
+
 Timing views
 ------------
 
@@ -229,3 +359,5 @@ Not checked
 - The GDS is not compared with the abstract. Its pins and outline come from the same database.
 - The static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
 - The shift mode has no model.
+- No metal-only change has been made with the spare cells.
+- The repair path of the ECO stage has not run in a released layout, because nothing missed there.
