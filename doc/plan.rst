@@ -358,6 +358,18 @@ swizzle selects rows and never moves data between lanes. The strip south of the 
 collectors and 56.2 um at 6, holds the operand output buffer and the ALU port register near their pins. The
 collectors and the crossbar fill the space between the macro groups and that strip.
 
+Spare cells and ECO
+~~~~~~~~~~~~~~~~~~~
+
+Spare gates for metal-only changes are spread over the logic area in groups, one group every 30 to 40 um,
+away from the macros, their halos and the channels. They make up 1 to 2% of the placed cells and cover
+inverters, buffers, NAND2, NOR2, AOI and OAI gates and a 2:1 multiplexer. Each input is tied low and each
+output is open. There are no spare flops, because every flop must be on one of the equal scan chains and a
+spare flop would also need a clock. After routing, an ECO stage repairs the setup and hold misses that are
+left on the extracted wires, moves no cell that it does not change, and routes again only the nets whose
+pins changed or moved. When nothing misses it leaves the layout as it is. doc/integration.rst lists the
+spares and describes the ECO stage.
+
 Pins
 ~~~~
 
