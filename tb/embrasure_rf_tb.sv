@@ -277,6 +277,7 @@ module embrasure_rf_tb;
     bit [3:0] warp;
     longint arose;
     longint deadline;
+    longint earliest;
   } error_t;
 
   error_t expected_errors[4][$];
@@ -310,13 +311,14 @@ module embrasure_rf_tb;
     entry.code = code;
     entry.warp = warp;
     entry.arose = arose;
+    entry.earliest = arose;
     entry.deadline = strict_errors ? arose + error_deadline : arose + 200;
     expected_errors[error_source(code)].push_back(entry);
   endfunction
 
   function automatic int errors_owed();
     return expected_errors[0].size() + expected_errors[1].size() + expected_errors[2].size() +
-           expected_errors[3].size();
+           expected_errors[3].size() + losses_open();
   endfunction
 
   function automatic int components_owed();
@@ -445,7 +447,17 @@ module embrasure_rf_tb;
     end
 
     // error port
-    if (ever_reset && err_valid) begin
+    if (ever_reset && err_valid && err_code == ERROR_LOST) begin
+      string problem = lost_report(cycle - 1, err_warp);
+      if (strict_errors)
+        fail($sformatf("lost events reported (sources %b) where every event must be reported", err_warp));
+      else if (problem != "")
+        fail(problem);
+      if (error_log_on)
+        error_log.push_back(16 * int'(err_code) + int'(err_warp));
+      reported_errors++;
+      last_error_edge = cycle - 1;
+    end else if (ever_reset && err_valid) begin
       int source;
       int found = -1;
       if ($isunknown({err_code, err_warp}))
@@ -470,8 +482,16 @@ module embrasure_rf_tb;
       if (error_log_on)
         error_log.push_back(16 * int'(err_code) + int'(err_warp));
       skipped_errors += found;
-      for (int i = 0; i < found; i++)
+      for (int i = 0; i < found; i++) begin
         check_lost(source, expected_errors[source][i]);
+        lose(source, expected_errors[source][i].earliest);
+      end
+      // a later event with the same code and warp may be the one reported, so it may be lost as early as this one
+      for (int i = found + 1; i < expected_errors[source].size(); i++) begin
+        if (expected_errors[source][i].code == err_code && expected_errors[source][i].warp == err_warp &&
+            expected_errors[source][found].earliest < expected_errors[source][i].earliest)
+          expected_errors[source][i].earliest = expected_errors[source][found].earliest;
+      end
       for (int i = 0; i <= found; i++)
         void'(expected_errors[source].pop_front());
       reported_errors++;
@@ -484,6 +504,7 @@ module embrasure_rf_tb;
           fail($sformatf("error code %0d warp %0d not reported by edge %0d", expected_errors[source][0].code,
                          expected_errors[source][0].warp, expected_errors[source][0].deadline));
         check_lost(source, expected_errors[source][0]);
+        lose(source, expected_errors[source][0].earliest);
         skipped_errors++;
         void'(expected_errors[source].pop_front());
       end
@@ -685,6 +706,7 @@ module embrasure_rf_tb;
       expected_errors[source].delete();
       source_report_edge[source] = -1000;
     end
+    reset_losses();
     latency_watches.delete();
     presented_edge.delete();
     foreach (wb_pool[i]) begin
@@ -914,6 +936,12 @@ module embrasure_rf_tb;
         foreach (expected_errors[source][i])
           $display("owed error: code %0d warp %0d arose at edge %0d", expected_errors[source][i].code,
                    expected_errors[source][i].warp, expected_errors[source][i].arose);
+        foreach (losses[source][i])
+          $display("owed error: code %0d for an event of source %0d lost at edge %0d or later", ERROR_LOST, source,
+                   losses[source][i]);
+        foreach (lost_claims[source][i])
+          $display("owed error: the code %0d report at edge %0d names source %0d, which has lost no event yet",
+                   ERROR_LOST, lost_claims[source][i], source);
       end
       case (wait_kind)
         WAIT_QUIET: fail($sformatf("not quiet after %0d cycles: %0d requests, %0d operands, %0d results, %0d bank writes, %0d errors owed", wait_limit, issue_queue.size(),
@@ -1572,6 +1600,66 @@ module embrasure_rf_tb;
     end
   endtask
 
+  // destinations out of range in every component of unconfigured warps, and write-backs that are not pending on
+  // both ports. allocation events are reported every cycle, the write-back flags keep their oldest event and lose
+  // the later ones, and one report of code LOST follows that names the sources that lost events.
+  task automatic error_burst(int operations, int alu_results, int ls_results);
+    int expected[$];
+    int lost_sources = 0;
+    string seen = "";
+    strict_errors = 0;
+    error_log.delete();
+    error_log_on = 1;
+    /*verilator unroll_disable*/
+    for (int warp = 4; warp < 4 + operations; warp++)
+      send(operation(warp, 0, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    steps(12);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < alu_results || i < ls_results; i++) begin
+      if (i < alu_results)
+        bogus_result(ALU, i, 3, 1, 8'hff);
+      if (i < ls_results)
+        bogus_result(LS, 10 + i, 3, 1, 8'hff);
+    end
+
+    /*verilator unroll_disable*/
+    for (int warp = 4; warp < 4 + operations; warp++) begin
+      /*verilator unroll_disable*/
+      for (int comp = 0; comp < 4; comp++)
+        expected.push_back(16 * ERROR_DST + warp);
+    end
+    if (alu_results > 0)
+      expected.push_back(16 * ERROR_ALU_WB + 0);
+    if (ls_results > 0)
+      expected.push_back(16 * ERROR_LS_WB + 10);
+    if (alu_results > 1)
+      lost_sources += 4;
+    if (ls_results > 1)
+      lost_sources += 8;
+    if (lost_sources != 0)
+      expected.push_back(16 * ERROR_LOST + lost_sources);
+
+    /*verilator unroll_disable*/
+    for (int waited = 0; error_log.size() < expected.size() && waited < 150; waited++)
+      steps(1);
+    steps(10);
+    error_log_on = 0;
+    foreach (error_log[i])
+      seen = {seen, $sformatf(" %0d/%0d", error_log[i] / 16, error_log[i] % 16)};
+    if (error_log.size() != expected.size())
+      fail($sformatf("error burst reported %0d events, expected %0d (code/warp:%s)", error_log.size(), expected.size(),
+                     seen));
+    else begin
+      foreach (expected[i]) begin
+        if (error_log[i] != expected[i])
+          fail($sformatf("error burst event %0d is %0d/%0d, expected %0d/%0d (code/warp:%s)", i, error_log[i] / 16,
+                         error_log[i] % 16, expected[i] / 16, expected[i] % 16, seen));
+      end
+    end
+    wait_quiet();
+    strict_errors = 1;
+  endtask
+
   task automatic test_errors();
     start_block();
     configure_warp(0, 0, 32);
@@ -1730,47 +1818,11 @@ module embrasure_rf_tb;
       wait_quiet();
     end
 
-    // more events than the port can report: allocation events are reported every cycle, and the two
-    // write-back flags keep their oldest event and lose the later ones until the burst ends
-    begin
-      int expected[$];
-      string seen = "";
-      strict_errors = 0;
-      error_log.delete();
-      error_log_on = 1;
-      /*verilator unroll_disable*/
-      for (int warp = 4; warp < 12; warp++)
-        send(operation(warp, 0, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
-      steps(12);
-      /*verilator unroll_disable*/
-      for (int i = 0; i < 6; i++) begin
-        bogus_result(ALU, i, 3, 1, 8'hff);
-        bogus_result(LS, 10 + i, 3, 1, 8'hff);
-      end
-      wait_quiet();
-      error_log_on = 0;
-      strict_errors = 1;
-      /*verilator unroll_disable*/
-      for (int warp = 4; warp < 12; warp++) begin
-        /*verilator unroll_disable*/
-        for (int comp = 0; comp < 4; comp++)
-          expected.push_back(16 * ERROR_DST + warp);
-      end
-      expected.push_back(16 * ERROR_ALU_WB + 0);
-      expected.push_back(16 * ERROR_LS_WB + 10);
-      foreach (error_log[i])
-        seen = {seen, $sformatf(" %0d/%0d", error_log[i] / 16, error_log[i] % 16)};
-      if (error_log.size() != expected.size())
-        fail($sformatf("error burst reported %0d events, expected %0d (code/warp:%s)", error_log.size(), expected.size(),
-                       seen));
-      else begin
-        foreach (expected[i]) begin
-          if (error_log[i] != expected[i])
-            fail($sformatf("error burst event %0d is %0d/%0d, expected %0d/%0d (code/warp:%s)", i, error_log[i] / 16,
-                           error_log[i] % 16, expected[i] / 16, expected[i] % 16, seen));
-        end
-      end
-    end
+    // more events than the port can report, in three bursts, so that each report of code LOST names only the
+    // sources that lost events since the one before
+    error_burst(8, 6, 6);
+    error_burst(4, 3, 0);
+    error_burst(4, 0, 3);
   endtask
 
   // configuration changes of one warp while the others run

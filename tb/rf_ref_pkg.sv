@@ -12,6 +12,7 @@ package rf_ref_pkg;
   localparam int ERROR_DST = 3;
   localparam int ERROR_ALU_WB = 4;
   localparam int ERROR_LS_WB = 5;
+  localparam int ERROR_LOST = 6;
 
   // one entry of the issue port
   typedef struct packed {
@@ -268,6 +269,58 @@ package rf_ref_pkg;
       end
     end
     return oldest;
+  endfunction
+
+  // lost error events by source (configuration, allocation, ALU, load/store). each loss must be named by the first
+  // report of code LOST after it. a loss is only known once a younger event of its source is reported or its
+  // deadline passes, so the report may come before or after it, and the edge of a loss is a lower bound.
+  longint losses[4][$];
+  longint lost_claims[4][$];
+  longint lost_named[4] = '{default: -1};
+
+  function automatic void reset_losses();
+    for (int source = 0; source < 4; source++) begin
+      losses[source].delete();
+      lost_claims[source].delete();
+      lost_named[source] = -1;
+    end
+  endfunction
+
+  function automatic void lose(int source, longint arose);
+    foreach (lost_claims[source][i]) begin
+      if (lost_claims[source][i] > arose) begin
+        lost_claims[source].delete(i);
+        return;
+      end
+    end
+    if (lost_named[source] <= arose)
+      losses[source].push_back(arose);
+  endfunction
+
+  // a report of code LOST, err_warp bit s naming source s
+  function automatic string lost_report(longint reported, bit [3:0] sources);
+    if (sources == 4'b0000)
+      return $sformatf("code %0d at edge %0d names no source", ERROR_LOST, reported);
+    for (int source = 0; source < 4; source++) begin
+      if (sources[source]) begin
+        if (losses[source].size() > 0)
+          losses[source].delete();
+        else
+          lost_claims[source].push_back(reported);
+        lost_named[source] = reported;
+      end else if (losses[source].size() > 0) begin
+        return $sformatf("source %0d lost an event that arose by edge %0d, and code %0d at edge %0d leaves it out",
+                         source, losses[source][0], ERROR_LOST, reported);
+      end
+    end
+    return "";
+  endfunction
+
+  function automatic int losses_open();
+    int total = 0;
+    for (int source = 0; source < 4; source++)
+      total += losses[source].size() + lost_claims[source].size();
+    return total;
   endfunction
 
   // value of an architectural component in issue order, for the testbench's own reads
