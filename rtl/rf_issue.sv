@@ -67,6 +67,7 @@ module rf_issue
 
   localparam int ENTRY_WIDTH = 102;
   localparam int MASK_LOW = 33;
+  localparam logic [2:0] ERROR_LOST = 3'd6;
 
   logic [ENTRY_WIDTH-1:0] input_entry;
   logic [ENTRY_WIDTH-1:0] head_entry;
@@ -117,6 +118,10 @@ module rf_issue
   logic report_allocate;
   logic report_alu;
   logic report_ls;
+  logic alu_lost;
+  logic ls_lost;
+  logic [1:0] lost_flag;
+  logic report_lost;
 
   // input buffer, entry 0 is the head and entry 1 moves up into it
   assign input_entry = {iss_cfg, iss_warp, iss_dst, iss_dst_en, iss_src2, iss_src1, iss_src0, iss_src_en, iss_swz2, iss_swz1, iss_swz0, iss_wmask, iss_lane_mask, iss_tag, iss_cfg_base, iss_cfg_count};
@@ -263,6 +268,7 @@ module rf_issue
   assign report_allocate = allocate_flag & ~config_flag;
   assign report_alu = alu_flag & ~config_flag & ~allocate_flag;
   assign report_ls = ls_flag & ~config_flag & ~allocate_flag & ~alu_flag;
+  assign report_lost = (lost_flag != '0) & ~config_flag & ~allocate_flag & ~alu_flag & ~ls_flag;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -299,9 +305,24 @@ module rf_issue
     end
   end
 
+  // lost events, a sticky bit for each write-back source
+  // configuration and allocation events are never lost. the configuration flag is reported at the edge after it
+  // is set. an allocation event at that edge comes from a component operation that stalled at the edge at which
+  // the packet left, so the allocation flag is clear by then.
+  assign alu_lost = alu_error & alu_flag & ~report_alu;
+  assign ls_lost = ls_error & ls_flag & ~report_ls;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      lost_flag <= '0;
+    end else begin
+      lost_flag <= (report_lost ? 2'b00 : lost_flag) | {ls_lost, alu_lost};
+    end
+  end
+
   // error output
   always_ff @(posedge clk) begin
-    err_valid <= rst_n & ~rst_q & (config_flag | allocate_flag | alu_flag | ls_flag);
+    err_valid <= rst_n & ~rst_q & (config_flag | allocate_flag | alu_flag | ls_flag | (lost_flag != '0));
     if (rst_q) begin
       err_code <= 3'd0;
       err_warp <= 4'd0;
@@ -317,6 +338,9 @@ module rf_issue
     end else if (report_ls) begin
       err_code <= ERROR_LS_WRITE;
       err_warp <= ls_flag_warp;
+    end else if (report_lost) begin
+      err_code <= ERROR_LOST;
+      err_warp <= {lost_flag, 2'b00};
     end else begin
       err_code <= 3'd0;
       err_warp <= 4'd0;
