@@ -542,8 +542,12 @@ Errors
      - LS_WB
      - A load/store write-back was dropped because its register component was not pending. ``err_warp`` is
        ``ls_wb_warp``
+   * - 6
+     - LOST
+     - Events were lost since the previous report of this code. ``err_warp`` names their sources (Lost
+       events)
 
-Codes 0, 6 and 7 are not used. A component operation reports at most one event, when it is allocated to a
+Codes 0 and 7 are not used. A component operation reports at most one event, when it is allocated to a
 collector. With both an out-of-range destination and an out-of-range source it reports DST only. An
 operation with four component operations can therefore report four events.
 
@@ -576,15 +580,44 @@ There are four event sources, each producing at most one event per cycle.
 
 Each source has one flag that holds the code and warp of one event. At each edge, ``err_valid``,
 ``err_code`` and ``err_warp`` are loaded from the set flag of highest priority and that flag is cleared. The
-priority is configuration, then allocation, then ALU write-back, then load/store write-back. ``err_valid`` is
-0 when no flag is set. A new event is stored in its source's flag when the flag is clear or is being reported
-at that edge. Otherwise the new event is lost and the older one kept. Events can arise faster than one per
-cycle, for example from component operations with out-of-range destinations while both ports return
-write-backs that are not pending, and a lost event leaves no other trace.
+priority is configuration, then allocation, then ALU write-back, then load/store write-back. A new event is
+stored in its source's flag when the flag is clear or is being reported at that edge. Otherwise the new event
+is lost and the older one kept. Events can arise faster than one per cycle, for example from component
+operations with out-of-range destinations while both ports return write-backs that are not pending.
 
 An event is on ``err_*`` at the earliest from the edge after the one at which it arises. The events of one
 source are reported in the order in which they arise, with gaps only where the loss rule drops one. In an
 otherwise idle block, an event is reported within four edges after it arises.
+
+Lost events
+~~~~~~~~~~~
+
+An event that is lost sets the lost bit of its source at the edge at which it is lost. The lost bits are
+reported with code 6 (LOST) at the first edge at which no flag is set, so the report comes after the events
+that were kept, and they are cleared at that edge. An event lost at that same edge sets its bit again for the
+next report, so every loss is reported. ``err_valid`` is 0 when no flag and no lost bit is set. A reset
+clears the lost bits without a report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - ``err_warp`` bit
+     - Set in a report of code 6 when
+   * - 0
+     - Never, configuration events are not lost
+   * - 1
+     - Never, allocation events are not lost
+   * - 2
+     - ALU write-back events (code 4) were lost
+   * - 3
+     - Load/store write-back events (code 5) were lost
+
+The configuration flag has the highest priority, so it is reported at the edge after it is set and never
+holds an event back. The allocation flag waits only at an edge at which a configuration event is reported. The
+packet took effect at the edge before that and loaded no component operation into the sequencer. A component
+operation allocated at the waiting edge therefore stalled at the edge before, at which the allocation flag was
+reported and took no new event, so the flag is clear when it arrives.
 
 Latency
 -------

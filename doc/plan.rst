@@ -705,9 +705,6 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        configuration out and no directed test targets this wait. By reasoning, the row compares of the hold
        entries already protect a row that a new configuration hands to another warp, so the wait may be
        redundant.
-   * - Lost error events
-     - Each error source keeps one event until it is reported, and an event that finds its flag full is
-       lost. The error port has no overflow indication, so the GPU cannot tell that events were lost.
    * - Write-after-read stall
      - The hazard models find no counterexample without rule 4, so the stall is redundant while rule 6 holds.
        Its stuck-at mutant in ``rf_collector`` survives every testbench run.
