@@ -1843,11 +1843,42 @@ module embrasure_rf_tb;
     return -1;
   endfunction
 
+  // a packet for warp 7 while its write waits in the load/store hold entry behind a stream of ALU writes to the
+  // same bank. the packet moves warp 7 away and the next one hands the held row to warp 8, which reads it,
+  // writes it and reads it again.
+  task automatic config_behind_hold();
+    int stream_register[12] = '{0, 4, 8, 12, 3, 7, 11, 15, 2, 6, 10, 14};
+    hold_results = 1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 12; i++)
+      send(writer_of(0, stream_register[i], 4'b0001 << (i / 4)));
+    send(writer_of(7, 0, 4'b0001));
+    wait_held(13);
+    hold_results = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 12; i++)
+      release_result(0, stream_register[i], i / 4, ALU, 8'hff);
+    release_result(7, 0, 0, LS, 8'h0f);
+    configure_warp(7, 200, 16);
+    configure_warp(8, 128, 16);
+    read_register(8, 0);
+    read_register(7, 0);
+    send(writer_of(8, 0, 4'b0001));
+    read_register(8, 0);
+    wait_quiet();
+    read_register(0, 0);
+    wait_quiet();
+  endtask
+
   task automatic test_config();
     start_block();
     /*verilator unroll_disable*/
     for (int warp = 0; warp < 7; warp++)
       configure_warp(warp, 16 * warp, 16);
+    configure_warp(7, 128, 16);
+    wait_quiet();
+    config_behind_hold();
+    configure_warp(8, 0, 0);
     configure_warp(7, 128, 16);
     wait_quiet();
     strict_errors = 0;
