@@ -59,7 +59,13 @@ model-pipeline:
 	$(call model_check,pipeline_clear_unseen,rf_pipeline,$(PIPELINE_SMALL) MUTATION=3,stuttering,deadlock)
 	$(call model_check,pipeline_own_set,rf_pipeline,$(PIPELINE_SMALL) MUTATION=4,stuttering,deadlock)
 
+MESSAGES_CONFIG := WARPS=2 CONFIGS=2 CHECK_LIVENESS=false
+
 model-messages:
 	$(call model_check,messages,rf_messages,,off,pass)
 	$(call model_check,messages_split_handoff,rf_messages,ATOMIC_HANDOFF=false,off,data: bank lane differs)
 	$(call model_check,messages_split_alloc,rf_messages,ATOMIC_ALLOC=false,off,liveness property)
+	$(call model_check,messages_config,rf_messages,$(MESSAGES_CONFIG),off,pass)
+	$(call model_check,messages_config_liveness,rf_messages,WARPS=2 CONFIGS=2 OPERATIONS=3 CHECK_COVERS=false,off,pass)
+	$(call model_check,messages_config_no_hold_wait,rf_messages,$(MESSAGES_CONFIG) WAIT_HOLD=false,off,pass)
+	$(call model_check,messages_config_no_write_wait,rf_messages,$(MESSAGES_CONFIG) WAIT_WRITES=false,off,configuration: a port register maps)

@@ -14,6 +14,16 @@ const
   -- the collector is loaded in the step that reads and sets the pending bits
   ATOMIC_ALLOC: true;
 
+  -- configuration packets, which map the registers of each warp onto the register components
+  WARPS: 1;
+  CONFIGS: 0;
+  -- a packet waits while a write of its warp is outstanding, and while a hold entry holds one
+  WAIT_WRITES: true;
+  WAIT_HOLD: true;
+
+  CHECK_LIVENESS: true;
+  CHECK_COVERS: true;
+
 type
   comp_t: 0..COMPONENTS-1;
   comp_sel_t: 0..COMPONENTS;
@@ -26,6 +36,9 @@ type
   bit_t: 0..1;
   mask_t: 0..3;
   count_t: 0..OPERATIONS;
+  warp_t: 0..WARPS-1;
+  size_t: 0..COMPONENTS;
+  config_t: 0..CONFIGS;
   rank_t: 0..COLLECTORS+2;
 
   lane_bits_t: array [lane_t] of bit_t;
@@ -39,7 +52,9 @@ type
     rank: rank_t;
     dst_en: boolean;
     dst: comp_t;
+    warp: warp_t;
     slot: slot_state_t;
+    reg: comp_t;
     comp: comp_t;
     filled: lane_flags_t;
     expect: lane_bits_t;
@@ -54,6 +69,8 @@ type
 
   write_rec: record
     state: enum { WB_NONE, WB_ALLOC, WB_OUT, WB_PORT };
+    warp: warp_t;
+    reg: comp_t;
     mask: mask_t;
     data: lane_bits_t;
   end;
@@ -63,6 +80,7 @@ type
     head: comp_t;
     hold_valid: boolean;
     hold: comp_t;
+    hold_warp: warp_t;
     hold_mask: mask_t;
     hold_data: lane_bits_t;
   end;
@@ -101,6 +119,13 @@ var
   stage: array [bank_t] of stage_rec;
   access: array [bank_t] of access_rec;
   bank: array [comp_t] of lane_bits_t;
+
+  -- configuration table, packets applied, and the writes of each warp from allocation to retire
+  base: array [warp_t] of comp_t;
+  size: array [warp_t] of size_t;
+  configured: config_t;
+  outstanding: array [warp_t] of count_t;
+  retiring: array [warp_t] of count_t;
 
   -- messages in flight, at most one of a kind per receiver
   alloc_msg: array [coll_t] of boolean;
@@ -157,6 +182,33 @@ end;
 function in_hold(x: comp_t): boolean;
 begin
   return exists p: port_t do port[p].hold_valid & port[p].hold = x end;
+end;
+
+-- register r of warp w is register component base + r, when r is below the size
+function in_range(w: warp_t; r: comp_sel_t): boolean;
+begin
+  return r < size[w];
+end;
+
+function component_of(w: warp_t; r: comp_sel_t): comp_t;
+begin
+  if r < size[w] then
+    return base[w] + r;
+  end;
+  return 0;
+end;
+
+-- the port register finds its register component through the table of the current step
+function mapped(x: comp_t): boolean;
+begin
+  return in_range(wb[x].warp, wb[x].reg) & component_of(wb[x].warp, wb[x].reg) = x;
+end;
+
+function warp_idle(w: warp_t): boolean;
+begin
+  return !(WAIT_WRITES & outstanding[w] != 0)
+    & !(exists c: coll_t do coll[c].state != COLL_IDLE & coll[c].warp = w end)
+    & !(WAIT_HOLD & exists p: port_t do port[p].hold_valid & port[p].hold_warp = w end);
 end;
 
 function stage_takes(b: bank_t): boolean;
@@ -278,6 +330,7 @@ procedure settle(c: coll_t);
 begin
   if forall l: lane_t do coll[c].filled[l] end then
     coll[c].slot := SLOT_FULL;
+    undefine coll[c].reg;
     undefine coll[c].comp;
     undefine coll[c].filled;
     undefine coll[c].expect;
@@ -321,6 +374,7 @@ procedure head_leave(p: port_t);
 var x: comp_t; d: lane_bits_t;
 begin
   x := port[p].head;
+  assert mapped(x) "configuration: a port register maps its write to another register component";
   undefine d;
   for l: lane_t do
     if in_mask(wb[x].mask, l) then
@@ -328,7 +382,9 @@ begin
     end;
   end;
   for c: coll_t do
-    if coll[c].state = COLL_BUSY & coll[c].slot = SLOT_WAIT & coll[c].comp = x & !forward_msg[c].valid then
+    if coll[c].state = COLL_BUSY & coll[c].slot = SLOT_WAIT & coll[c].warp = wb[x].warp & coll[c].reg = wb[x].reg
+       & !forward_msg[c].valid then
+      assert coll[c].comp = x "configuration: forward to another register component";
       post(forward_msg[c], wb[x].mask, d);
     end;
   end;
@@ -339,6 +395,7 @@ begin
       assert !port[p].hold_valid "hold entry overwritten";
       port[p].hold_valid := true;
       port[p].hold := x;
+      port[p].hold_warp := wb[x].warp;
       port[p].hold_mask := wb[x].mask;
       port[p].hold_data := d;
     end;
@@ -348,6 +405,9 @@ begin
   if ATOMIC_HANDOFF then
     take_clear(x);
   end;
+  if CONFIGS > 0 then
+    retiring[wb[x].warp] := retiring[wb[x].warp] + 1;
+  end;
   undefine wb[x];
   wb[x].state := WB_NONE;
   port[p].head_valid := false;
@@ -356,20 +416,26 @@ end;
 
 -- allocation: scoreboard lookup and set, then the collector load
 
-ruleset d: comp_sel_t; s: comp_sel_t; m: mask_t do
+-- d and s are registers of warp w, which reach the collector as register components x and y
+
+ruleset w: warp_t; d: comp_sel_t; s: comp_sel_t; m: mask_t do
 rule "allocate"
   issued < OPERATIONS
   & (d != COMPONENTS | s != COMPONENTS)
   & (d != COMPONENTS | m = 0)
   & (d = COMPONENTS | mask_allowed(m))
+  & (d = COMPONENTS | in_range(w, d))
+  & (s = COMPONENTS | in_range(w, s))
   & (exists c: coll_t do coll[c].state = COLL_IDLE end)
-  & !(d != COMPONENTS & (pending[d] | in_hold(d)))
+  & !(d != COMPONENTS & (pending[component_of(w, d)] | in_hold(component_of(w, d))))
   & !(d != COMPONENTS & exists c: coll_t do
-        coll[c].state != COLL_IDLE & coll[c].slot != SLOT_FULL & coll[c].comp = d
+        coll[c].state != COLL_IDLE & coll[c].slot != SLOT_FULL & coll[c].comp = component_of(w, d)
       end)
 ==>
-var c: coll_sel_t;
+var c: coll_sel_t; x: comp_t; y: comp_t;
 begin
+  x := component_of(w, d);
+  y := component_of(w, s);
   c := COLLECTORS;
   for k: coll_t do
     if c = COLLECTORS & coll[k].state = COLL_IDLE then
@@ -381,32 +447,39 @@ begin
   coll[c].age := busy_count() - 1;
   coll[c].rank := queued() - 1;
   coll[c].dst_en := d != COMPONENTS;
+  coll[c].warp := w;
   if d != COMPONENTS then
-    coll[c].dst := d;
+    coll[c].dst := x;
   end;
   if s = COMPONENTS then
     coll[c].slot := SLOT_FULL;
   else
-    coll[c].comp := s;
+    coll[c].reg := s;
+    coll[c].comp := y;
     for l: lane_t do
       coll[c].filled[l] := false;
       coll[c].expect[l] := 0;
     end;
-    if pending[s] then
+    if pending[y] then
       coll[c].slot := SLOT_WAIT;
     else
       coll[c].slot := SLOT_NEED;
     end;
   end;
   if d != COMPONENTS then
-    assert wb[d].state = WB_NONE "ownership: second write in flight to one register component";
-    flip(d, m);
-    wb[d].state := WB_ALLOC;
-    wb[d].mask := m;
+    assert wb[x].state = WB_NONE "ownership: second write in flight to one register component";
+    flip(x, m);
+    wb[x].state := WB_ALLOC;
+    wb[x].warp := w;
+    wb[x].reg := d;
+    wb[x].mask := m;
     for l: lane_t do
-      wb[d].data[l] := 0;
+      wb[x].data[l] := 0;
     end;
-    pending[d] := true;
+    pending[x] := true;
+    if CONFIGS > 0 then
+      outstanding[w] := outstanding[w] + 1;
+    end;
   end;
   issued := issued + 1;
   if ATOMIC_ALLOC then
@@ -554,11 +627,13 @@ end;
 ruleset p: port_t; c: coll_t do
 rule "forward"
   port[p].head_valid & coll[c].state = COLL_BUSY & coll[c].slot = SLOT_WAIT
-  & coll[c].comp = port[p].head & !forward_msg[c].valid
+  & coll[c].warp = wb[port[p].head].warp & coll[c].reg = wb[port[p].head].reg & !forward_msg[c].valid
 ==>
 var x: comp_t; d: lane_bits_t;
 begin
   x := port[p].head;
+  assert mapped(x) "configuration: a port register maps its write to another register component";
+  assert coll[c].comp = x "configuration: forward to another register component";
   undefine d;
   for l: lane_t do
     if in_mask(wb[x].mask, l) then
@@ -586,8 +661,39 @@ begin
   post_handoff(x, port[p].hold_mask, port[p].hold_data);
   port[p].hold_valid := false;
   undefine port[p].hold;
+  undefine port[p].hold_warp;
   undefine port[p].hold_mask;
   undefine port[p].hold_data;
+end;
+end;
+
+-- configuration packets, each a change that the rules accept, applied once the warp is idle
+
+ruleset w: warp_t; b: comp_t; n: size_t do
+rule "configure"
+  configured < CONFIGS
+  & b + n <= COMPONENTS
+  & (n != 0 | b = 0)
+  & !(size[w] = n & (n = 0 | base[w] = b))
+  & !(n != 0 & exists v: warp_t do v != w & size[v] != 0 & b < base[v] + size[v] & base[v] < b + n end)
+  & warp_idle(w)
+==>
+begin
+  base[w] := b;
+  size[w] := n;
+  configured := configured + 1;
+end;
+end;
+
+-- the retire of a write reaches the count of its warp after the write has left its port register
+
+ruleset w: warp_t do
+rule "retire"
+  retiring[w] != 0
+==>
+begin
+  retiring[w] := retiring[w] - 1;
+  outstanding[w] := outstanding[w] - 1;
 end;
 end;
 
@@ -732,6 +838,14 @@ begin
     port[p].head_valid := false;
     port[p].hold_valid := false;
   end;
+  for w: warp_t do
+    base[w] := 0;
+    size[w] := 0;
+    outstanding[w] := 0;
+    retiring[w] := 0;
+  end;
+  size[0] := COMPONENTS;
+  configured := 0;
 end;
 
 invariant "ownership: at most one write in flight per register component"
@@ -750,8 +864,11 @@ invariant "write-back port: every returned write sits in one port register"
     (wb[x].state = WB_PORT) = (exists p: port_t do port[p].head_valid & port[p].head = x end)
   end;
 
+-- operations need a register in range, so none can be issued once the packets have left every warp without one
 liveness "every operation completes"
-  issued = OPERATIONS
+  !CHECK_LIVENESS
+  | (issued = OPERATIONS | forall w: warp_t do size[w] = 0 end)
+  & configured = CONFIGS
   & (forall c: coll_t do coll[c].state = COLL_IDLE end)
   & !buf[0].valid
   & (forall x: comp_t do
@@ -761,10 +878,41 @@ liveness "every operation completes"
   & (forall p: port_t do !port[p].head_valid & !port[p].hold_valid end);
 
 cover "hold entry in use"
-  port[0].hold_valid | port[1].hold_valid;
+  !CHECK_COVERS | port[0].hold_valid | port[1].hold_valid;
 
 cover "port register forwards while its hold entry waits"
-  exists p: port_t do exists c: coll_t do
+  !CHECK_COVERS
+  | exists p: port_t do exists c: coll_t do
     port[p].hold_valid & port[p].head_valid & coll[c].state = COLL_BUSY & coll[c].slot = SLOT_WAIT
     & coll[c].comp = port[p].head & !forward_msg[c].valid
   end end;
+
+cover "configuration waits for a hold entry alone"
+  CONFIGS = 0 | !WAIT_HOLD
+  | exists w: warp_t do
+      configured < CONFIGS & outstanding[w] = 0
+      & !(exists c: coll_t do coll[c].state != COLL_IDLE & coll[c].warp = w end)
+      & (exists p: port_t do port[p].hold_valid & port[p].hold_warp = w end)
+    end;
+
+cover "hold entry holds a register component that its warp no longer maps"
+  CONFIGS = 0 | WAIT_HOLD
+  | exists p: port_t do
+      port[p].hold_valid
+      & !(size[port[p].hold_warp] != 0 & base[port[p].hold_warp] <= port[p].hold
+          & port[p].hold < base[port[p].hold_warp] + size[port[p].hold_warp])
+    end;
+
+cover "hold entry holds a register component of another warp"
+  CONFIGS = 0 | WAIT_HOLD
+  | exists p: port_t do exists v: warp_t do
+      port[p].hold_valid & v != port[p].hold_warp & size[v] != 0 & base[v] <= port[p].hold
+      & port[p].hold < base[v] + size[v]
+    end end;
+
+cover "another warp reads a register component that a hold entry holds"
+  CONFIGS = 0 | WAIT_HOLD
+  | exists p: port_t do exists c: coll_t do
+      port[p].hold_valid & coll[c].state = COLL_BUSY & coll[c].slot = SLOT_NEED & coll[c].comp = port[p].hold
+      & coll[c].warp != port[p].hold_warp
+    end end;
