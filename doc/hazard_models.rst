@@ -104,6 +104,25 @@ Read requests and grants, dispatch and delivery take effect in the step of their
 clear, and allocation with collector load, are one step each, as in the RTL, where each is one edge. The two
 variants that split them into separate messages are the counterexamples below.
 
+Configuration
+~~~~~~~~~~~~~
+
+The message model can also run configuration packets (``CONFIGS`` above 0). Each warp then has a base and a size
+in a table, and register r of warp w is register component base + r when r is below the size. A packet is any
+change of one warp's entry that the configuration rules accept. It takes effect in one step once its warp is
+idle, so the operations allocated before that step use the old table and those after it the new one.
+
+The model reads the table where the RTL does. Allocation maps the registers of an operation through it. A write
+in a port register is known by its warp and register, as the port register of the RTL holds ``*_wb_warp`` and
+``*_wb_reg``, and finds its register component through the table of the step in which it forwards or leaves. A
+waiting slot takes a forward when warp and register match, as the slot tags of the RTL do. Hold entries, write
+stages, pending bits and the read and write checks use register components only. A write is outstanding for its
+warp from its allocation until a retire that arrives in any step after the write has left its port register.
+
+A packet waits while its warp has a busy collector, an outstanding write (``WAIT_WRITES``) or a write in a hold
+entry (``WAIT_HOLD``). Two checks are added: a port register maps its write to the register component of its
+allocation, and a forward goes to a slot of that component.
+
 Checks
 ------
 
@@ -114,6 +133,8 @@ ownership      an allocated write finds no write of its register component betwe
                every returned write finds its pending bit set, the pending bits match the writes in flight,
                and no write stage or hold entry is loaded while occupied
 data           every filled lane equals the reference
+configuration  messages: a port register maps its write to the register component of its allocation, and a
+               forward by warp and register reaches a slot of that component
 order          each operation carries the number of older operations of its warp in flight, which must be 0
                when it leaves the operand port
 latency        pipeline: a slot that waits for a write that sat in a port register during the cycle before an
@@ -131,7 +152,10 @@ coverage       in the main pipeline run the following must be reached: write-aft
                port registers waiting for one write stage, a hold entry in use, a port register forwarding while
                its hold entry waits, read-merge-write, one read granted to two slots, and a full output buffer.
                The one-bank run must also reach both hold entries holding writes for one bank. The message
-               model must reach a hold entry in use and a forward while the hold entry waits.
+               model must reach a hold entry in use and a forward while the hold entry waits. With packets it
+               must reach a packet that waits for a hold entry alone, and without the hold entry wait a hold
+               entry holding a component that its warp no longer maps, one that belongs to the other warp,
+               and a read of it by the other warp.
 =============  ===========================================================================================
 
 Sizes and results
@@ -144,42 +168,51 @@ of writes and store operations in flight is cut to three, where a write counts f
 stage takes it, in a hold entry too. Each further run changes the items listed. Both hold entries hold writes for
 one bank only when three register components share a bank, so that cover is checked in the one-bank run. The
 message model has two register components in two banks, two lanes, two collectors, both ports, four operations and
-lane masks 0, 0x1 and 0x3.
+lane masks 0, 0x1 and 0x3. Its configuration runs add a second warp and two packets. Warp 0 starts with both
+register components and warp 1 with none. Of these runs only ``messages_config_liveness``, with three operations,
+checks the liveness property, and the covers of the plain run are checked in the plain run alone.
 
-The last run of ``make model`` took 12 minutes 19 seconds with four threads. The times below are those that the
+The last run of ``make model`` took 16 minutes 11 seconds with four threads. The times below are those that the
 checker reports. Before writes in hold entries were counted in flight, every run also ended as listed, with up to
 six times the states and at most 203 seconds (``pipeline_sources``, 6,061,718 states).
 
-======================  ==========================================  =========  =====  =================
-run                     change                                      states     time   result
-======================  ==========================================  =========  =====  =================
-pipeline                none                                        3,029,658  54 s   pass
-pipeline_one_bank       one bank, holding all three components      1,370,970  23 s   pass
-pipeline_masks          all four lane masks, two in flight          1,785,173  32 s   pass
-pipeline_sources        two source slots, two in flight             1,541,041  55 s   pass
-pipeline_warps          two warps of one register each, four        396,409    10 s   pass
-                        components, two in flight
-pipeline_liveness       two in flight, idle reachable               174,774    26 s   pass
-pipeline_late_flag      read flag registered one edge late          3,427,682  57 s   pass
-pipeline_no_war_stall   write-after-read stall removed              3,760,722  60 s   pass
-pipeline_waw_early      destination check sees the clears of the    211,791    3 s    data error
-                        same edge, two in flight
-pipeline_no_hold_waw    destination check blind to hold entries,    201,203    4 s    data error
-                        two in flight
-pipeline_no_stage_wait  read wait behind the write stage removed,   18,126     < 1 s  data error
-                        two in flight
-pipeline_no_hold_wait   read wait behind hold entries removed,      36,817     < 1 s  data error
-                        two in flight
-pipeline_late_unheld    late read flag without the first-cycle      47,183     1 s    data error
-                        wait, two in flight
-pipeline_clear_unseen   source lookup without the clears of the     108,480    1 s    deadlock
-                        same edge, two in flight
-pipeline_own_set        source lookup sees its own set, two in      50         < 1 s  deadlock
-                        flight
-messages                none                                        837,154    46 s   pass
-messages_split_handoff  pending clear and hand-off as two messages  4,658      < 1 s  data error
-messages_split_alloc    allocation reaches the collector later      1,719,698  150 s  liveness violated
-======================  ==========================================  =========  =====  =================
+=============================  ==========================================  ==========  =====  ===================
+run                            change                                      states      time   result
+=============================  ==========================================  ==========  =====  ===================
+pipeline                       none                                        3,029,658   53 s   pass
+pipeline_one_bank              one bank, holding all three components      1,370,970   22 s   pass
+pipeline_masks                 all four lane masks, two in flight          1,785,173   31 s   pass
+pipeline_sources               two source slots, two in flight             1,541,041   56 s   pass
+pipeline_warps                 two warps of one register each, four        396,409     10 s   pass
+                               components, two in flight
+pipeline_liveness              two in flight, idle reachable               174,774     25 s   pass
+pipeline_late_flag             read flag registered one edge late          3,427,682   55 s   pass
+pipeline_no_war_stall          write-after-read stall removed              3,760,722   60 s   pass
+pipeline_waw_early             destination check sees the clears of the    234,785     4 s    data error
+                               same edge, two in flight
+pipeline_no_hold_waw           destination check blind to hold entries,    229,535     3 s    data error
+                               two in flight
+pipeline_no_stage_wait         read wait behind the write stage removed,   16,484      1 s    data error
+                               two in flight
+pipeline_no_hold_wait          read wait behind hold entries removed,      82,569      1 s    data error
+                               two in flight
+pipeline_late_unheld           late read flag without the first-cycle      87,622      1 s    data error
+                               wait, two in flight
+pipeline_clear_unseen          source lookup without the clears of the     34,794      1 s    deadlock
+                               same edge, two in flight
+pipeline_own_set               source lookup sees its own set, two in      58          < 1 s  deadlock
+                               flight
+messages                       none                                        837,154     40 s   pass
+messages_split_handoff         pending clear and hand-off as two messages  7,132       1 s    data error
+messages_split_alloc           allocation reaches the collector later      1,719,698   128 s  liveness violated
+messages_config                two warps, two packets, no liveness         10,824,308  108 s  pass
+messages_config_liveness       two warps, two packets, three               1,036,892   48 s   pass
+                               operations
+messages_config_no_hold_wait   packet without the wait for hold            11,269,748  111 s  pass
+                               entries, as messages_config
+messages_config_no_write_wait  packet without the wait for outstanding     4,191       < 1 s  configuration error
+                               writes, as messages_config
+=============================  ==========================================  ==========  =====  ===================
 
 The runs marked with an error must fail, so ``make model`` also shows that each check can fail. The latency check
 was also run once on the previous model, whose second port entry stood in front of the port register, and fails
@@ -292,11 +325,26 @@ only after every older reader of its warp has filled all its slots. Warps never 
 would take the slot tag compares off the allocation path and remove stalls that block every warp, but it makes
 the correctness of register reuse depend on rule 6. The models keep the rule as planned.
 
+Outstanding writes at a packet (``messages_config_no_write_wait``). If a packet does not wait for the outstanding
+writes of its warp, it can unconfigure warp 0 while a write of register 0 is on its way back from the execution
+side. The write-back then finds no register component for its register in its port register, and the RTL would
+drop it. Fix: a packet waits until every write of its warp has retired, as planned.
+
+Configuration wait on hold entries (``messages_config_no_hold_wait``). Without the wait for hold entries no
+counterexample exists. A write of warp 0 moves into a hold entry and retires, and a packet moves warp 0 to the
+other register component or unconfigures it while the write waits. A second packet gives the held component to
+warp 1, whose read of it is held by the read wait of rule 5 until the write has reached its write stage, and
+whose write of it stalls at allocation under rule 3. A hold entry keeps its register component, and every check
+that meets it compares that component and never the table, so the wait only delays the packet. The RTL keeps it.
+
 Left out
 --------
 
-The models leave out configuration packets, so a packet waiting for a hold entry of its warp is not checked. They
-also leave out reset, range errors and their reports, the issue buffer and the split of vec4 operations (the
+The pipeline model leaves out configuration packets. The message model has them only in its configuration runs,
+with two warps, two register components and two packets, without operations out of range and without the
+sequencer register, so a packet's wait for a component operation of its warp in that register is not modelled.
+There, dispatch takes the oldest collector of either warp, which is one of the orders that rule 6 allows. The
+models also leave out reset, range errors and their reports, the issue buffer and the split of vec4 operations (the
 sequencer produces component operations directly), swizzle encoding, tags and ``opr_last``, and write-backs that
 the execution side does not owe, so the drop of an illegal write from a hold entry is not modelled. A legal write
 in a hold entry may hand off from the edge after it entered, which is when its legality is known. The models have

@@ -701,10 +701,11 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        stream of ALU writes to one bank can hold back a load/store write to that bank. The hazard models do
        not check fairness.
    * - Configuration wait on hold entries
-     - A configuration packet also waits while a hold entry holds a write of its warp. The hazard models leave
-       configuration out and no directed test targets this wait. By reasoning, the row compares of the hold
-       entries already protect a row that a new configuration hands to another warp, so the wait may be
-       redundant.
+     - A configuration packet also waits while a hold entry holds a write of its warp. The wait is redundant.
+       The message model with configuration packets finds no error without it at its sizes
+       (doc/hazard_models.rst), because a hold entry keeps its physical row and the read wait and destination
+       check compare that row. With the wait removed, the directed case of ``+test=config`` and every other run
+       still pass, so the wait only delays the packet and its removal is not caught.
    * - Write-after-read stall
      - The hazard models find no counterexample without rule 4, so the stall is redundant while rule 6 holds.
        Its stuck-at mutant in ``rf_collector`` survives every testbench run.
