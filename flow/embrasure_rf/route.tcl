@@ -25,9 +25,13 @@ if {[sta::worst_slack -max] < 0} {
 }
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+global_route -end_incremental
+
+# the incremental route stores no congestion markers, so its report would hold those of the first route.
+# a full route of the repaired placement gives the guides and the congestion that detailed routing starts from
 set report $::flow_reports/4_congestion_repair.rpt
 file delete -force $report
-global_route -end_incremental -congestion_report_file $report
+global_route -congestion_report_file $report -congestion_iterations 100
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
