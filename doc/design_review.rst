@@ -122,6 +122,6 @@ fix is part of doc/plan.rst and doc/interface.rst. Runs are named by the testben
      - Medium
      - A component operation reports one event, DST ahead of SRC. Each of the four sources keeps one event in
        a flag, the flag of highest priority is reported each cycle, and a new event that finds its flag full
-       is lost (doc/interface.rst, Errors).
+       is lost (doc/interface.rst, Errors). A lost event is now reported afterwards with code 6 (H3).
      - ``+test=errors`` (a burst of 32 allocation events with six dropped write-backs on each port inside it,
        compared event by event with the loss rule, and an operation with both range faults)

@@ -237,12 +237,13 @@ The plan leaves the following open. Each was decided as stated and is part of wh
 #. At each edge a hold entry hands off first, when its bank's write stage is empty or frees at that edge and, for
    the load/store port, the ALU port does not claim that bank. A port register leaves only when its hold entry is
    empty or hands off at that edge. It goes to the write stage when the hold entry was empty and the same rule lets
-   it into that stage, otherwise into the hold entry. The ALU port claims the bank of its hold entry when that is
-   valid, else the bank of its port register, and goes first. Each port therefore hands off at most one write per
-   edge, in arrival order.
-#. A write-back always goes into the port register. Ready is registered and counts a transfer at every edge at
-   which it was high, because it cannot see valid. It is low when both the port register and the hold entry will
-   be in use. While a hold entry waits behind an empty port register, ready is therefore high every second cycle.
+   it into that stage, otherwise into the hold entry. Each port claims the bank of its hold entry when that is
+   valid, else the bank of its port register. The ALU port goes first, except that a load/store port which lost
+   a write stage to an ALU claim goes first from the next edge until its next hand-off. Each port therefore hands
+   off at most one write per edge, in arrival order.
+#. A write-back always goes into the port register. Ready is registered and sees the arrival of its own edge, so
+   it counts only transfers that took place. It is low when both the port register and the hold entry will be in
+   use.
 #. Reads are granted to the oldest collector, then the lowest slot, and the grant serves every slot requesting
    that row whose own read is not held. Slots that became requesters at an edge request from the next cycle.
 #. Dispatch loads the first free output entry after the ``opr_ready`` shift, from the occupancy registered at
@@ -349,7 +350,6 @@ sequencer produces component operations directly), swizzle encoding, tags and ``
 the execution side does not owe, so the drop of an illegal write from a hold entry is not modelled. A legal write
 in a hold entry may hand off from the edge after it entered, which is when its legality is known. The models have
 at most two source slots, two lanes, two banks and two collectors, and cut the operations in flight to two or
-three. They do not check the six-cycle latency, throughput, or fairness between the two write-back ports. With the
-ALU port first, a steady stream of ALU writes to one bank can hold back a load/store write to that bank in its
-port register or hold entry, which the deadlock checks do not catch because the execution side can always stop
-sending.
+three. They do not check the six-cycle latency, throughput, or the bound on the load/store port's wait at a write
+stage. That bound is asserted in the findings run of the testbench. The cover "load/store write goes first over an
+alu claim" shows that the pipeline model reaches the priority turn.

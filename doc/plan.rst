@@ -578,7 +578,7 @@ before hold buffers, repeaters and clock tree buffers.
    * - Clock gates, reset and errors
      - 40
      - 1,000
-     - Four error flags of 8 bits, about 230 gates
+     - Four error flags of 8 bits and two lost-event bits, about 240 gates
    * - Total
      - 9,300
      - 34,600
@@ -679,8 +679,9 @@ package of the testbench.
    * - ``+test=random``
      - Random traffic on all ports with random ``opr_ready`` backpressure
    * - ``+test=errors``
-     - Out-of-range sources, destinations and write-backs, write-backs that are not pending, and a burst of
-       events beyond the error port's rate compared event by event with the loss rule
+     - Out-of-range sources, destinations and write-backs, write-backs that are not pending, and three bursts
+       of events beyond the error port's rate compared event by event with the loss rule and the code 6
+       reports of lost events
    * - ``+test=config``
      - Accepted and rejected configuration packets, reconfiguration with operations in flight
    * - ``+test=reset``
