@@ -125,3 +125,58 @@ fix is part of doc/plan.rst and doc/interface.rst. Runs are named by the testben
        is lost (doc/interface.rst, Errors). A lost event is now reported afterwards with code 6 (H3).
      - ``+test=errors`` (a burst of 32 allocation events with six dropped write-backs on each port inside it,
        compared event by event with the loss rule, and an operation with both range faults)
+
+Findings from the signed-off block
+----------------------------------
+
+These were found by reading the block after its first SIGNOFF PASS, with its documents and run records, and
+each case was then written as a test or a run. Layout figures name the run that made them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Independent single-component operations (``iss_wmask`` = 0001), no bank conflict, ``opr_ready`` high:
+       the registered ``iss_ready`` cannot see ``iss_valid``, counts every cycle with ready high as a
+       transfer and drops for the cycle after, so the stream runs at 0.5 component operations per cycle. The
+       peak run on the frozen RTL gave vec4 1.0, single 0.504, mixed widths 0.878.
+     - High
+     - ``iss_valid``, ``iss_cfg`` and ``iss_wmask`` feed the logic of the registered ready, which counts only
+       transfers that took place, so an operation of k components is followed by the next k cycles later.
+       The write-back ports' ready sees ``*_wb_valid`` alike while a hold entry waits. The acceptance rule
+       and the six-cycle bound are unchanged.
+     - ``+test=peak`` (vec4, single-component and mixed-width phases, each failing below 1.0 per cycle),
+       ``+test=findings`` (ready held high while a hold entry waits behind an empty port register)
+   * - H2
+     - ALU results for x of registers 0, 4, 8 and so on at every cycle all claim bank 0, and the ALU port
+       goes first at the write stage, so a load/store write-back to bank 0 waits in its port register for as
+       long as the stream lasts.
+     - Medium
+     - A load/store port that lost a write stage to an ALU claim goes first from the next edge until its
+       next hand-off. Its write enters the write stage by the second edge at which the stage can take a
+       write (doc/interface.rst, Bank writes).
+     - ``+test=findings`` (24 ALU write-backs to bank 0 at every cycle with a load/store write among them,
+       bound asserted), pipeline model cover of the priority turn
+   * - H3
+     - In an error burst one source raises a second event while its first waits in its flag. The second is
+       lost, and the handler cannot tell.
+     - Low
+     - A lost ALU or load/store event sets a sticky bit that is reported with ``err_code`` 6 once no other
+       flag waits, with the bits in ``err_warp``, and cleared when reported.
+     - ``+test=errors`` (three bursts compared event by event, with the code 6 reports), reference check of
+       every run
+   * - H4
+     - A configuration packet for a warp arrives while a hold entry holds a write of that warp. No test
+       reached the packet's wait for hold entries, and the models left configuration out.
+     - Low
+     - None in the design. The message model now has configuration packets, and its run without the wait
+       passes, because reads and allocation compare the held physical row. The wait stays, and its mutant
+       survives the testbench (listed in doc/plan.rst, Known limitations).
+     - ``+test=config`` (a packet behind a held write, then a read of the reconfigured rows),
+       ``messages_config_no_hold_wait`` in ``make model``
