@@ -2037,6 +2037,40 @@ module embrasure_rf_tb;
     wait_quiet();
   endtask
 
+  // a one-cycle reset at an edge before which the allocation and write-back error flags and both lost bits are
+  // set and both output buffer entries are full. The flags are read inside the block only to see that the case
+  // was reached. Nothing of it may reach the ports after the reset.
+  task automatic reset_with_events();
+    int waited = 0;
+    traffic_on = 0;
+    wait_quiet();
+    ready_percent = 100;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++)
+      send(operation(4 + i % 8, 0, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      bogus_result(ALU, 12, 3, 1, 8'hff);
+      bogus_result(LS, 13, 3, 1, 8'hff);
+    end
+    steps(10);
+    ready_percent = 0;
+    while (!(dut.u_issue.allocate_flag && dut.u_issue.alu_flag && dut.u_issue.ls_flag &&
+             dut.u_issue.lost_flag == 2'b11 && dut.u_dispatch.entry1_valid && opr_valid)) begin
+      steps(1);
+      waited++;
+      if (waited > 40) begin
+        fail("error flags, lost bits and a full output buffer were not reached together before the reset");
+        return;
+      end
+    end
+    rst_n = 1'b0;
+    steps(1);
+    rst_n = 1'b1;
+    ready_percent = 100;
+    steps(2);
+  endtask
+
   task automatic test_reset();
     start_block();
     /*verilator unroll_disable*/
@@ -2065,6 +2099,10 @@ module embrasure_rf_tb;
     steps(250);
     mid_traffic_reset(1, 0);
     after_reset(0);
+
+    // a one-cycle reset with error events and operands pending
+    reset_with_events();
+    after_reset(32);
 
     // a reset while a configuration packet waits for its warp
     traffic_on = 1;
