@@ -113,6 +113,7 @@ module embrasure_rf
   logic [3:0] al_pending;
   logic alu_pending;
   logic ls_pending;
+  logic ls_duplicate;
 
   logic [N-1:0] war_hit;
   logic [N-1:0] collector_busy;
@@ -492,6 +493,10 @@ module embrasure_rf
   end
 
   // write-back ports
+  // two write-backs of one register component that leave both port registers at one edge would both find it
+  // pending and retire its writer twice. the load/store one is dropped and reported instead.
+  assign ls_duplicate = alu_clear & (alu_index == ls_index);
+
   rf_wb_port u_alu_port (
     .clk(clk),
     .rst_n(rst_n),
@@ -555,7 +560,7 @@ module embrasure_rf
     .head_lane_mask(ls_lane_mask),
     .head_data(ls_data),
     .head_index(ls_index),
-    .head_pending(ls_pending),
+    .head_pending(ls_pending & ~ls_duplicate),
     .hold_valid(hold_valid[1]),
     .hold_warp(hold_warp[1]),
     .hold_bank(hold_bank[1]),
