@@ -1761,6 +1761,25 @@ module embrasure_rf_tb;
     bogus_result(LS, 0, 6, 0, 8'hff);
     wait_quiet();
 
+    // a duplicate write-back of one component on both ports at one edge, and on one port at the edge at which the
+    // first leaves the port register. The first is taken and the duplicate is dropped and reported, and a
+    // configuration packet of the warp must not wait for a write-back that was counted twice.
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 2; port++) begin
+      hold_results = 1;
+      send(operation(2, 6, 1, 7, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      wait_held(1);
+      hold_results = 0;
+      release_result(2, 6, 0, ALU, 8'hff);
+      bogus_result(port == 0 ? LS : ALU, 2, 6, 0, 8'hff);
+      wait_quiet();
+      configure_warp(2, 64, 16);
+      send(operation(2, 6, 1, 7, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'h0f));
+      wait_quiet();
+      read_register(2, 6);
+      wait_quiet();
+    end
+
     // configuration rejects and accepts
     configure_warp(3, 40, 8);
     wait_quiet();
