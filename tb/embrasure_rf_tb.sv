@@ -2303,9 +2303,10 @@ module embrasure_rf_tb;
 
   // a full write of r0.y waits in the hold entry of its port behind two read-merge-writes of bank 1 from the
   // other port. Alone on its port, it must leave the ready high until it reaches the bank. With r4.y and r2.w
-  // offered behind it, r4.y fills the port register, and r2.w must be taken at the edge after the one at which
-  // r0.y hands off and r4.y moves into the hold entry.
-  task automatic ready_behind_hold(int port, bit followers);
+  // offered behind it, r4.y fills the port register and stays there until r0.y leaves the hold entry, whether
+  // it writes with a full lane mask (follower 1), writes nothing (2) or is not pending (3). r2.w must be taken
+  // exactly at the edge after the one at which r0.y hands off.
+  task automatic ready_behind_hold(int port, int follower);
     int start = port_edges[port].size();
     longint taken;
     longint landed;
@@ -2313,20 +2314,25 @@ module embrasure_rf_tb;
     send(writer_of(0, 1, 4'b0001));
     send(writer_of(0, 5, 4'b0001));
     send(writer_of(0, 0, 4'b0010));
-    if (followers) begin
+    if (follower == 1 || follower == 2)
       send(writer_of(0, 4, 4'b0010));
+    if (follower != 0)
       send(writer_of(0, 2, 4'b1000));
-    end
-    wait_held(followers ? 5 : 3);
+    wait_held(follower == 0 ? 3 : (follower == 3 ? 4 : 5));
     hold_results = 0;
+    // a dropped write-back is reported only after it leaves the port register
+    if (follower == 3)
+      error_deadline = 30;
     release_result(0, 1, 0, 1 - port, 8'h0f);
     release_result(0, 5, 0, 1 - port, 8'h3c);
     steps(1);
     release_result(0, 0, 1, port, 8'hff);
-    if (followers) begin
-      release_result(0, 4, 1, port, 8'hff);
+    if (follower == 1 || follower == 2)
+      release_result(0, 4, 1, port, follower == 1 ? 8'hff : 8'h00);
+    else if (follower == 3)
+      bogus_result(port, 0, 4, 1, 8'hff);
+    if (follower != 0)
       release_result(0, 2, 3, port, 8'hff);
-    end
     wait_port_transfer(port);
     taken = port_edges[port][start];
     /*verilator unroll_disable*/
@@ -2335,7 +2341,7 @@ module embrasure_rf_tb;
         fail($sformatf("r0.y taken at edge %0d on port %0d has not reached bank 1", taken, port));
         return;
       end
-      if (!followers && !wb_ready[port])
+      if (follower == 0 && !wb_ready[port])
         fail($sformatf("port %0d ready low at edge %0d while its hold entry waited behind an empty port register",
                        port, cycle - 1));
       steps(1);
@@ -2345,22 +2351,23 @@ module embrasure_rf_tb;
     if (landed < taken + 5)
       fail($sformatf("r0.y taken at edge %0d was written at edge %0d without waiting in the hold entry", taken,
                      landed));
-    if (followers) begin
+    if (follower != 0) begin
       wait_ports_empty();
       if (port_edges[port].size() != start + 3)
         fail($sformatf("port %0d took %0d write-backs, expected 3", port, port_edges[port].size() - start));
-      else if (port_edges[port][start + 2] > landed - 1)
-        fail($sformatf("port %0d took r2.w at edge %0d, expected by edge %0d after r0.y left its hold entry", port,
-                       port_edges[port][start + 2], landed - 1));
+      else if (port_edges[port][start + 2] != landed - 1)
+        fail($sformatf("port %0d took r2.w at edge %0d behind follower %0d, expected edge %0d after r0.y left its hold entry",
+                       port, port_edges[port][start + 2], follower, landed - 1));
     end
     wait_quiet();
+    error_deadline = 4;
     read_register(0, 0);
     read_register(0, 1);
     read_register(0, 5);
-    if (followers) begin
+    if (follower != 0)
       read_register(0, 2);
+    if (follower == 1 || follower == 2)
       read_register(0, 4);
-    end
     wait_quiet();
   endtask
 
@@ -2690,10 +2697,11 @@ module embrasure_rf_tb;
     end
 
     // ready of a port whose hold entry waits, alone and with further write-backs offered
-    ready_behind_hold(ALU, 0);
-    ready_behind_hold(LS, 0);
-    ready_behind_hold(ALU, 1);
-    ready_behind_hold(LS, 1);
+    /*verilator unroll_disable*/
+    for (int follower = 0; follower < 4; follower++) begin
+      ready_behind_hold(ALU, follower);
+      ready_behind_hold(LS, follower);
+    end
 
     // a load/store write among ALU writes to its bank at every cycle
     write_stage_fairness(8'hff, 8'hff);
