@@ -562,6 +562,9 @@ module embrasure_rf_tb;
       return 0;
     if (owed_writes() != 0 || port_holding[ALU] || port_holding[LS])
       return 0;
+    // a destination that an older writer still owes stalls allocation (write after write)
+    if (!destination_free(first))
+      return 0;
     for (int source = 0; source < 3; source++) begin
       if (!source_ready(first, source))
         return 0;
@@ -2547,6 +2550,36 @@ module embrasure_rf_tb;
       send(reader_of(0, 13, 1, 0, IDENTITY, 4'b0001));
       steps(3);
       release_all(port, 8'hff);
+      wait_quiet();
+    end
+
+    // a writer whose destination waits for a write-back held far past six cycles, with no pending source and
+    // nothing else in the block. It stalls at allocation, which the six-cycle bound leaves out.
+    begin
+      request_t second;
+      int id;
+      longint released;
+      hold_results = 1;
+      send(writer_of(0, 6, 4'b0001));
+      wait_held(1);
+      hold_results = 0;
+      steps(8);
+      second = writer_of(0, 6, 4'b0001);
+      send(second);
+      wait_accepted();
+      id = find_component(0, second.tag, 0);
+      steps(20);
+      if (presented_edge.exists(id))
+        fail($sformatf("r6.x writer presented at edge %0d while the older write of r6.x was held", presented_edge[id]));
+      release_result(0, 6, 0, ALU, 8'hff);
+      wait_transfer();
+      released = last_wb_edge;
+      wait_delivered(id);
+      if (presented_edge[id] <= released + 1)
+        fail($sformatf("r6.x writer presented at edge %0d, before the older write of r6.x taken at edge %0d left its port register",
+                       presented_edge[id], released));
+      wait_quiet();
+      read_register(0, 6);
       wait_quiet();
     end
 
