@@ -1581,6 +1581,33 @@ module embrasure_rf_tb;
     rate = real'(components) / real'(last_delivery_edge - first_delivery_edge + 1);
   endtask
 
+  // single-component operations with an empty-mask operation (packets 0) or a configuration packet of an idle
+  // warp (packets 1) between each two. An empty-mask operation holds the head of the issue buffer for one cycle
+  // and a packet for two, so the component operations leave gap cycles apart.
+  task automatic spaced_stream(int count, bit packets, int gap);
+    int first = next_component;
+    // an operation behind a configuration packet waits in the issue buffer, outside the six-cycle bound
+    stream_latency = !packets;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < count; index++) begin
+      send(peak_operation(index % 4, 4'b0001 << (index % 4)));
+      if (packets)
+        send(config_request(5, 0, 0));
+      else
+        send(operation(index % 4, 0, 0, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0000, 8'hff));
+    end
+    wait_quiet();
+    stream_latency = 0;
+    /*verilator unroll_disable*/
+    for (int index = 1; index < count; index++) begin
+      if (delivered_edge[first + index] - delivered_edge[first + index - 1] != gap)
+        fail($sformatf("component operations %0d and %0d delivered at edges %0d and %0d, %0d apart with %s between them, expected %0d",
+                       index - 1, index, delivered_edge[first + index - 1], delivered_edge[first + index],
+                       delivered_edge[first + index] - delivered_edge[first + index - 1],
+                       packets ? "a configuration packet" : "an empty-mask operation", gap));
+    end
+  endtask
+
   task automatic test_peak();
     real vec4_rate;
     real single_rate;
@@ -1597,6 +1624,9 @@ module embrasure_rf_tb;
     $display("FIGURE peak_single_ops_per_cycle %0.4f", single_rate);
     peak_stream(64, 0, mixed_rate);
     $display("FIGURE peak_mixed_ops_per_cycle %0.4f", mixed_rate);
+
+    spaced_stream(16, 0, 2);
+    spaced_stream(16, 1, 3);
 
     if (vec4_rate < 0.999 || single_rate < 0.999 || mixed_rate < 0.999)
       fail($sformatf("peak run below one component operation per cycle: vec4 %0.4f, single %0.4f, mixed %0.4f",
