@@ -2455,6 +2455,59 @@ module embrasure_rf_tb;
     wait_quiet();
   endtask
 
+  // the same stream with r40.x and r44.x released together on the load/store port, so that r44.x is taken while
+  // r40.x still fills the port register. r44.x becomes the oldest write of its port once r40.x enters the write
+  // stage, and from then it may lose the stage once more, behind r40.x's own write.
+  task automatic write_stage_pair(bit [7:0] alu_mask, bit [7:0] ls_mask);
+    int alu_count = 24;
+    int alu_turn = alu_mask == 8'hff ? 2 : 5;
+    int ls_write = ls_mask == 8'hff ? 2 : 5;
+    int start = port_edges[LS].size();
+    longint landed[2];
+    hold_results = 1;
+    /*verilator unroll_disable*/
+    for (int register = 0; register < alu_count; register++)
+      send(writer_of(2, register, 4'b0001 << ((4 - register % 4) % 4)));
+    send(writer_of(2, 40, 4'b0001));
+    send(writer_of(2, 44, 4'b0001));
+    wait_held(alu_count + 2);
+    hold_results = 0;
+    /*verilator unroll_disable*/
+    for (int register = 0; register < alu_count; register++)
+      release_result(2, register, (4 - register % 4) % 4, ALU, alu_mask);
+    steps(6);
+    release_result(2, 40, 0, LS, ls_mask);
+    release_result(2, 44, 0, LS, ls_mask);
+    wait_port_transfer(LS);
+    wait_port_transfer(LS);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 2; index++) begin
+      /*verilator unroll_disable*/
+      for (int waited = 0; write_owed(2, 40 + 4 * index, 0); waited++) begin
+        if (waited >= 400) begin
+          fail($sformatf("r%0d.x on the load/store port has not reached bank 0", 40 + 4 * index));
+          return;
+        end
+        steps(1);
+      end
+      landed[index] = cycle - 1;
+    end
+    if (port_edges[LS].size() != start + 2 || port_edges[LS][start + 1] != port_edges[LS][start] + 1)
+      fail("r40.x and r44.x were not taken at consecutive edges on the load/store port");
+    else if (landed[0] > port_edges[LS][start] + 2 * alu_turn + ls_write)
+      fail($sformatf("r40.x taken at edge %0d on the load/store port was written at edge %0d, bound %0d",
+                     port_edges[LS][start], landed[0], port_edges[LS][start] + 2 * alu_turn + ls_write));
+    else if (landed[1] > landed[0] + alu_turn + ls_write)
+      fail($sformatf("r44.x taken at edge %0d behind r40.x, written at edge %0d, was written at edge %0d, bound %0d",
+                     port_edges[LS][start + 1], landed[0], landed[1], landed[0] + alu_turn + ls_write));
+    if (port_queue[ALU].size() == 0)
+      fail("the ALU stream ended before r44.x reached its bank, so the bound was not exercised");
+    wait_quiet();
+    read_register(2, 40);
+    read_register(2, 44);
+    wait_quiet();
+  endtask
+
   task automatic test_findings();
     bit [7:0] masks[3] = '{8'h01, 8'hff, 8'h00};
     start_block();
@@ -2770,6 +2823,9 @@ module embrasure_rf_tb;
     write_stage_fairness(8'hff, 8'hff);
     write_stage_fairness(8'h0f, 8'hff);
     write_stage_fairness(8'hff, 8'h3c);
+    write_stage_pair(8'hff, 8'hff);
+    write_stage_pair(8'h0f, 8'hff);
+    write_stage_pair(8'hff, 8'h3c);
   endtask
 
   task automatic run_test();
