@@ -142,7 +142,7 @@ Ports
      - out
      - 1
      - north
-     - One event reported in this cycle
+     - One event, or one report of lost events, in this cycle
    * - ``err_code``
      - out
      - 3
@@ -152,7 +152,7 @@ Ports
      - out
      - 4
      - north
-     - Warp of the event
+     - Warp of the event, or with code 6 the sources that lost events (Lost events)
    * - ``opr_valid``
      - out
      - 1
@@ -272,6 +272,12 @@ reset therefore has ``iss_ready`` at 1 in every cycle. When the sequencer does n
 one with k enabled components accepted at edge t can be accepted at edge t + k (t + 1 when k is 0), so
 single-component operations can be accepted at every edge.
 
+An operation with an empty write mask holds the head of the buffer for one cycle, as a single-component
+operation does. A configuration packet whose warp has nothing in flight holds it for two cycles, because it is
+checked at the first edge after it reaches the head and applied at the second. In a stream of
+single-component operations, each empty-mask operation therefore delays the following ones by one cycle and
+each such packet by two.
+
 Operand port
 ~~~~~~~~~~~~
 
@@ -290,6 +296,15 @@ Outside reset it is 0 in a cycle exactly when, after the edge that starts the cy
 hold entry are both occupied, so a hold entry that waits behind an empty port register leaves the ready at 1. A
 port whose write-backs find their bank write stages free takes one transfer per cycle. An idle block outside reset
 has both readies at 1. The order in which the two ports enter one write stage is given in Bank writes.
+
+A write-back leaves the port register at the first edge after its transfer at which the hold entry is empty or
+is left. This holds for every write-back, whatever its lane mask and whether its register component is pending,
+so a write-back with a lane mask of zero or one that will be dropped also waits behind a hold entry and keeps
+the ready at 0 while it does. At the edge at which it leaves, the pending bit of its register component clears.
+A lane mask of zero then completes it without a write. Any other lane mask takes it to its write stage or, when
+the stage cannot take it, into the hold entry. Whether it was pending is decided in the cycle after it leaves.
+A write-back that was not pending writes nothing, a hold entry that holds it is emptied at the next edge, and
+its event arises at that edge (Errors).
 
 Error port
 ~~~~~~~~~~
@@ -488,7 +503,9 @@ The execution side returns exactly one write-back for each delivered component o
 it at any edge after the delivery, from the next edge on, and in any order across component operations. A
 write-back whose register component is not pending is dropped and reported (Errors). A register component is
 pending from the allocation of a component operation that writes it until its write-back leaves the port
-register.
+register. When write-backs of one register component leave the port registers of both ports at one edge, the
+ALU write-back is taken and the load/store write-back is dropped and reported, so the component operation
+completes once.
 
 Bank writes
 -----------
@@ -519,11 +536,19 @@ The testbench checks the bank writes at the macros, and these rules are part of 
      - When both ports claim one write stage at an edge at which it can take a write, the ALU write goes
        first. When the load/store port has lost at such an edge and has not handed a write to a write stage
        since, the load/store write goes first
+   * - Write stage
+     - A write that enters its write stage at edge L writes both macros at edge L + 2 when its lane mask is full
+       and at edge L + 5 for a read-merge-write, and the stage can take the next write at that same edge. So a
+       write takes its stage for s = 2 or s = 5 edges. A dropped write-back that enters a stage writes nothing
+       and leaves it free at edge L + 1
    * - Load/store wait
      - A load/store write enters its write stage at the latest at the second edge at which that stage can take
-       a write, counted from the cycle in which the write is the oldest of its port. For a transfer at edge T
-       with the hold entry empty, that is edge T + 4 behind writes with a full lane mask and T + 10 behind
-       read-merge-writes
+       a write, counted from the edge after which it is the oldest write of its port. Let a be the longest stage
+       time of the ALU writes to that bank and s its own. A load/store write transferred at edge T while its port
+       register and hold entry are empty is written at the macros by edge T + 2a + s (T + 6 for full lane masks
+       throughout). A load/store write transferred while an older one of its port still waits there is written
+       by edge W + a + s, where W is the macro write of that older one. The testbench asserts both bounds at the
+       macro writes
    * - Macro controls
      - From the end of the first reset, ``ce_in`` of each macro is 0 or 1, ``we_in`` and ``addr_in`` are
        known whenever ``ce_in`` is 1, and a write carries no unknown data bit
@@ -584,12 +609,12 @@ There are four event sources, each producing at most one event per cycle.
      - t + 2 + i for the component operation generated i-th (from 0)
    * - ALU write-back
      - 4
-     - The transfer of the write-back
-     - t
+     - The edge after the write-back leaves its port register
+     - t + 2
    * - Load/store write-back
      - 5
-     - The transfer of the write-back
-     - t
+     - The edge after the write-back leaves its port register
+     - t + 2
 
 Each source has one flag that holds the code and warp of one event. At each edge, ``err_valid``,
 ``err_code`` and ``err_warp`` are loaded from the set flag of highest priority and that flag is cleared. The
@@ -597,6 +622,11 @@ priority is configuration, then allocation, then ALU write-back, then load/store
 stored in its source's flag when the flag is clear or is being reported at that edge. Otherwise the new event
 is lost and the older one kept. Events can arise faster than one per cycle, for example from component
 operations with out-of-range destinations while both ports return write-backs that are not pending.
+
+A set flag is therefore reported at the first edge at which no flag of higher priority is set, and the lost bits
+at the first edge at which no flag is set. In a busy block this wait has no bound. Single-component operations
+of an unconfigured warp accepted at every edge, for example, keep the allocation flag set at every edge, and a
+kept ALU_WB or LS_WB event and the LOST report wait until that stream ends.
 
 An event is on ``err_*`` at the earliest from the edge after the one at which it arises. The events of one
 source are reported in the order in which they arise, with gaps only where the loss rule drops one. In an
@@ -607,9 +637,9 @@ Lost events
 
 An event that is lost sets the lost bit of its source at the edge at which it is lost. The lost bits are
 reported with code 6 (LOST) at the first edge at which no flag is set, so the report comes after the events
-that were kept, and they are cleared at that edge. An event lost at that same edge sets its bit again for the
-next report, so every loss is reported. ``err_valid`` is 0 when no flag and no lost bit is set. A reset
-clears the lost bits without a report.
+that were kept, and they are cleared at that edge. No event can be lost at that edge, because no flag is set,
+so every loss is reported. ``err_valid`` is 0 when no flag and no lost bit is set. A reset clears the lost
+bits without a report.
 
 .. list-table::
    :header-rows: 1
@@ -639,14 +669,24 @@ An operation transferred at edge t has its first component operation on the oper
 the latest when all of the following hold:
 
 - No source of that component operation is pending.
+- Its destination, when it writes one, is not pending and waits in no hold entry, so that allocation does not
+  stall for an older write of it (write after write).
 - The sources of that component operation that read a bank (enabled and in range) lie in different banks or
   share one row, so that it meets no bank conflict.
 - The block holds no other component operation, no configuration packet and no write-back, in a port buffer
   or a bank write stage.
 - ``opr_ready`` is 1.
 
+A component operation that waits for a hazard or a bank conflict is outside the bound. The testbench asserts
+the bound in every run for each operation that meets these conditions at edge t and for which, in addition, no
+write-back is transferred from edge t − 3 to t + 5, no configuration packet is accepted from edge t − 3 to t,
+no edge from t − 12 to t samples ``rst_n`` at 0, and ``opr_ready`` is 1 at every edge from t to t + 6.
+
 In a stream of operations whose component operations each read three different banks and write nothing,
-one component operation is delivered per cycle, whatever the write masks, and each operation meets t + 6.
+one component operation is delivered per cycle whatever the write masks, as long as none is empty, and each
+operation meets t + 6. An empty-mask operation or a configuration packet in the stream costs the cycles given
+in Issue port. The peak run asserts t + 6 for every operation of such streams, also with an empty-mask operation
+between each two.
 
 A write-back transferred at edge T fills the sources that wait for it at edge T + 1, whatever waits in the
 hold entry of its port. If that completes a component operation that is the oldest undelivered one of its
@@ -677,11 +717,12 @@ Where requests meet
        are written, in the order of Bank writes. Either ready may fall while a bank write stage is busy
    * - A write-back that answers no delivered component operation, such as a second write-back for one
        register component on one port or both
-     - An execution-side error. A write-back that finds its register component pending is taken as the result
-       of the component operation that made it pending, and one that finds it not pending is dropped and
-       reported. The value of that register component, and of operands read from it, is undefined until a
-       later write-back to it is taken normally. No other register component changes and all ports keep
-       working
+     - An execution-side error. The first write-back of the register component to leave a port register is
+       taken as the result of the component operation that made it pending, and every later one finds it not
+       pending and is dropped and reported. Of two that leave both port registers at one edge, the ALU one is
+       taken. The value of that register component, and of operands read from it, is undefined until a later
+       write-back to it is taken normally. The component operation completes once, no other register
+       component changes and all ports keep working
    * - A read and a write of one register component
      - The read delivers the value of Operand values. A reader issued after the writer waits for the
        write-back or for the bank write. A writer issued after a reader is held until the reader has its
@@ -735,7 +776,7 @@ the first edge at which ``rst_n`` is sampled 0, and b the first edge after a at 
      - The first edge at which a transfer can take place
 
 No handshake completes while ``rst_n`` or its registered copy is active. Events not yet reported at edge a
-are lost. The contents of the macros are kept. A write-back taken before edge a either reaches its bank by
+are lost, also those whose flags or lost bits are set before edge a of a reset of one cycle (b = a + 1). The contents of the macros are kept. A write-back taken before edge a either reaches its bank by
 edge a + 1, writing both macros at one edge, or does not reach it. After the reset all warps are
 unconfigured and nothing is pending.
 
