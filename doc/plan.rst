@@ -158,8 +158,13 @@ acceptance, and each further component operation follows one cycle after the one
 of the issue port keeps an accepted operation from waiting in the sequencer behind another. The issue port takes
 the next operation at the edge at which the sequencer emits the last component operation of the one before,
 because the ready register sees the valid pin and the write mask of a transfer. A stream of operations thus
-reaches one component operation per cycle whatever its write masks. The conditions under which the six-edge
-bound is guaranteed and checked are given in doc/interface.rst (Latency). The RQ register gives the macro
+reaches one component operation per cycle whatever its write masks, as long as none is empty. An operation with
+an empty write mask holds the head of the issue buffer for one cycle, and a configuration packet holds it for
+two, one to check it and one to apply it. The conditions under which the six-edge bound is guaranteed and
+checked are given in doc/interface.rst (Latency). A component operation that waits for a hazard (a pending
+source, a pending destination or a write-after-read stall) waits in AL and is outside the bound, as one that
+meets a bank conflict waits in RQ. The bound is the latency of an operation that waits in no stage, which is
+what the requirement asks for. The RQ register gives the macro
 address a full cycle after arbitration. It can be removed if arbitration and the macro setup fit in one cycle,
 which shortens the pipeline by one edge.
 
@@ -168,7 +173,12 @@ least. A waiting slot compares its register component with the port registers of
 written lanes at the next edge. A result registered at either port therefore reaches a waiting collector in
 the following cycle. A write that cannot enter its bank write stage moves on into a hold entry behind the port
 register, which frees the port register for the next write-back. The hold entry goes to its write stage before
-the port register does, so the writes of one port reach the banks in the order of arrival. Where both ports
+the port register does, so the writes of one port reach the banks in the order of arrival. A write-back leaves
+the port register only at an edge at which the hold entry is empty or is left, also when its lane mask is zero
+or it turns out not to be pending, because its pending check comes one cycle after it leaves. When write-backs
+of one register component leave both port registers at one edge, which only an execution side that returns
+a duplicate can cause, the load/store one is taken as not pending. It is dropped and reported, and the writer
+retires once from the in-flight count of its warp. Where both ports
 claim one write stage, the ALU port goes first, but once the load/store port has lost there, it goes first at the
 next edge at which that write stage can take a write. A load/store write therefore loses its write stage to an ALU
 write once at most (doc/interface.rst, Bank writes). A port takes one write-back per cycle while its writes find
@@ -274,9 +284,11 @@ Clocks, reset and test
 
 ``rst_n`` is synchronous and active low. It is the reset of the clock domain of the shader core, and the
 execution lanes are reset together with the block. There is no asynchronous reset because no ASAP7 scan flop
-has one. ``rst_n`` clears the flops of ``iss_ready``, ``alu_wb_ready``, ``ls_wb_ready``, ``opr_valid`` and
-``err_valid`` directly at the first edge at which it is sampled low. A registered copy, ``rst_q``, clears all
-other control state at the following edges. Data registers and the contents of the macros are not reset. The
+has one. A registered copy of the reset, ``rst_q``, clears the control state at each edge after one at which
+``rst_n`` is sampled low. The flops of ``iss_ready``, ``alu_wb_ready``, ``ls_wb_ready``, ``opr_valid`` and
+``err_valid`` are cleared at every edge at which ``rst_n`` is sampled low or ``rst_q`` is set, so they fall at
+the first edge of a reset and stay 0 until the control state behind them is cleared, also after a reset of
+one cycle. Data registers and the contents of the macros are not reset. The
 behaviour of the ports at each edge of a reset is given in doc/interface.rst (Reset).
 
 Every flop is a scan flop (``SDFH``, whose output QN inverts the chain). There are 16 chains of equal length,
@@ -487,11 +499,15 @@ estimates and carry the 10% derate that sign-off applies to such views.
      - 10 ps uncertainty at FF and at SS
 
 Port budgets count from the mean clock arrival at the registers. The time left inside the block is the period
-less the outside delay and the setup uncertainty. Each input except ``opr_ready`` and ``rst_n`` is registered
-in its edge region before any logic, and each output comes from a register. Three inputs of each port also
-reach its ready flop through two to four gates: ``iss_valid`` with ``iss_cfg`` and ``iss_wmask``, and the
-``*_wb_valid`` of each write-back port, so that the registered ready counts only transfers that took place.
-Synthesis left these paths 376 ps or more of slack (``make synth`` on commit ef6d859).
+less the outside delay and the setup uncertainty. Each output comes from a register. The data and control
+fields of every input port are registered in its edge region before any logic, with these exceptions:
+
+- ``iss_valid``, ``iss_cfg`` and ``iss_wmask`` reach ``iss_ready`` and the valid flops of the issue buffer
+  through two to four gates, and each ``*_wb_valid`` reaches its port's ready and port register valid flops
+  the same way, so that a registered ready counts only transfers that took place. Synthesis left these paths
+  376 ps or more of slack (``make synth`` on commit ef6d859).
+- ``rst_n`` reaches ``rst_q`` and, through one gate, the three ready and two valid output flops.
+- ``opr_ready`` drives the next-value selection of the output buffer.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +522,8 @@ Synthesis left these paths 376 ps or more of slack (``make synth`` on commit ef6
      - 530 ps
      - 611 ps
      - 553 ps
-     - Input buffer and wire to the first register
+     - Input buffer and wire to the first register, and for ``iss_valid``, ``iss_cfg``, ``iss_wmask`` and
+       ``rst_n`` the few gates to the ready and valid flops
    * - ``opr_ready``
      - 530 ps
      - 611 ps
@@ -516,12 +533,12 @@ Synthesis left these paths 376 ps or more of slack (``make synth`` on commit ef6
      - 590 ps
      - 551 ps
      - 496 ps
-     - Input buffer and wire to the port register
+     - Input buffer and wire to the port register, and for ``alu_wb_valid`` the few gates to the ready flop
    * - ``ls_wb_*`` (inputs)
      - 610 ps
      - 531 ps
      - 477 ps
-     - Input buffer and wire to the port register
+     - Input buffer and wire to the port register, and for ``ls_wb_valid`` the few gates to the ready flop
    * - All outputs
      - 470 ps
      - 671 ps
@@ -576,9 +593,10 @@ before hold buffers, repeaters and clock tree buffers.
      - 4,300
      - 2 entries × 800 bits
    * - Clock gates, reset and errors
-     - 40
+     - 34
      - 1,000
-     - Four error flags of 8 bits and two lost-event bits, about 240 gates
+     - Error flags of 5, 8, 5 and 5 bits, two lost-event bits, the error outputs (8) and ``rst_q``, about 240
+       gates
    * - Total
      - 9,300
      - 34,600
@@ -679,25 +697,27 @@ package of the testbench.
    * - ``+test=random``
      - Random traffic on all ports with random ``opr_ready`` backpressure
    * - ``+test=errors``
-     - Out-of-range sources, destinations and write-backs, write-backs that are not pending, and three bursts
-       of events beyond the error port's rate compared event by event with the loss rule and the code 6
-       reports of lost events
+     - Out-of-range sources, destinations and write-backs, write-backs that are not pending, duplicate
+       write-backs on both ports at one edge and on one port, and three bursts of events beyond the error
+       port's rate compared event by event with the loss rule and the code 6 reports of lost events
    * - ``+test=config``
      - Accepted and rejected configuration packets, reconfiguration with operations in flight
    * - ``+test=reset``
-     - Resets in mid-traffic with valid inputs held high, stale write-backs after reset, an access in the
-       first cycle after reset
+     - Resets in mid-traffic with valid inputs held high, a one-cycle reset with error flags, lost bits and
+       both output buffer entries set, stale write-backs after reset, an access in the first cycle after reset
    * - ``+test=peak``
      - Back-to-back conflict-free operations at one component operation per cycle, in three phases of vec4,
        single-component and mixed operations of 1 to 4 components, ``FIGURE peak_ops_per_cycle``,
-       ``peak_single_ops_per_cycle`` and ``peak_mixed_ops_per_cycle``
+       ``peak_single_ops_per_cycle`` and ``peak_mixed_ops_per_cycle``, then single-component operations
+       with an empty-mask operation or a configuration packet between each two, two and three cycles apart
    * - ``+test=workload``
      - The sustained workload of Throughput, ``FIGURE ops_per_cycle``
    * - ``+test=findings``
      - The counterexamples of the hazard models as directed timing sweeps (doc/hazard_models.rst), the
-       write-back port cases of review finding R12 (forward behind a held write, rate of each port), the ready
-       of a port whose hold entry waits behind an empty port register, and the load/store wait behind ALU
-       writes to its bank at every cycle
+       write-back port cases of review finding R12 (forward behind a held write, rate of each port), a
+       write-after-write stall past the latency bound, the ready of a port whose hold entry waits behind an
+       empty port register or behind a full, zero-mask or dropped write-back, and the load/store wait behind
+       ALU writes to its bank at every cycle, alone and behind an older write of its port
 
 The latency bound of doc/interface.rst is asserted in all runs, and the forwarding bound in the directed
 forwarding cases of ``+test=hazards`` and ``+test=findings``. Runs that allow lost error events accept a
