@@ -562,6 +562,9 @@ module embrasure_rf_tb;
       return 0;
     if (owed_writes() != 0 || port_holding[ALU] || port_holding[LS])
       return 0;
+    // a destination that an older writer still owes stalls allocation (write after write)
+    if (!destination_free(first))
+      return 0;
     for (int source = 0; source < 3; source++) begin
       if (!source_ready(first, source))
         return 0;
@@ -1578,6 +1581,33 @@ module embrasure_rf_tb;
     rate = real'(components) / real'(last_delivery_edge - first_delivery_edge + 1);
   endtask
 
+  // single-component operations with an empty-mask operation (packets 0) or a configuration packet of an idle
+  // warp (packets 1) between each two. An empty-mask operation holds the head of the issue buffer for one cycle
+  // and a packet for two, so the component operations leave gap cycles apart.
+  task automatic spaced_stream(int count, bit packets, int gap);
+    int first = next_component;
+    // an operation behind a configuration packet waits in the issue buffer, outside the six-cycle bound
+    stream_latency = !packets;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < count; index++) begin
+      send(peak_operation(index % 4, 4'b0001 << (index % 4)));
+      if (packets)
+        send(config_request(5, 0, 0));
+      else
+        send(operation(index % 4, 0, 0, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0000, 8'hff));
+    end
+    wait_quiet();
+    stream_latency = 0;
+    /*verilator unroll_disable*/
+    for (int index = 1; index < count; index++) begin
+      if (delivered_edge[first + index] - delivered_edge[first + index - 1] != gap)
+        fail($sformatf("component operations %0d and %0d delivered at edges %0d and %0d, %0d apart with %s between them, expected %0d",
+                       index - 1, index, delivered_edge[first + index - 1], delivered_edge[first + index],
+                       delivered_edge[first + index] - delivered_edge[first + index - 1],
+                       packets ? "a configuration packet" : "an empty-mask operation", gap));
+    end
+  endtask
+
   task automatic test_peak();
     real vec4_rate;
     real single_rate;
@@ -1594,6 +1624,9 @@ module embrasure_rf_tb;
     $display("FIGURE peak_single_ops_per_cycle %0.4f", single_rate);
     peak_stream(64, 0, mixed_rate);
     $display("FIGURE peak_mixed_ops_per_cycle %0.4f", mixed_rate);
+
+    spaced_stream(16, 0, 2);
+    spaced_stream(16, 1, 3);
 
     if (vec4_rate < 0.999 || single_rate < 0.999 || mixed_rate < 0.999)
       fail($sformatf("peak run below one component operation per cycle: vec4 %0.4f, single %0.4f, mixed %0.4f",
@@ -1760,6 +1793,25 @@ module embrasure_rf_tb;
     wait_quiet();
     bogus_result(LS, 0, 6, 0, 8'hff);
     wait_quiet();
+
+    // a duplicate write-back of one component on both ports at one edge, and on one port at the edge at which the
+    // first leaves the port register. The first is taken and the duplicate is dropped and reported, and a
+    // configuration packet of the warp must not wait for a write-back that was counted twice.
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 2; port++) begin
+      hold_results = 1;
+      send(operation(2, 6, 1, 7, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      wait_held(1);
+      hold_results = 0;
+      release_result(2, 6, 0, ALU, 8'hff);
+      bogus_result(port == 0 ? LS : ALU, 2, 6, 0, 8'hff);
+      wait_quiet();
+      configure_warp(2, 64, 16);
+      send(operation(2, 6, 1, 7, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'h0f));
+      wait_quiet();
+      read_register(2, 6);
+      wait_quiet();
+    end
 
     // configuration rejects and accepts
     configure_warp(3, 40, 8);
@@ -2037,6 +2089,34 @@ module embrasure_rf_tb;
     wait_quiet();
   endtask
 
+  // a one-cycle reset at an edge before which the allocation and write-back error flags and both lost bits are
+  // set and both output buffer entries are full. Allocation events arise at every edge from the stream to
+  // unconfigured warps, so the write-back flags keep their first events and lose the later ones, and operand
+  // backpressure fills the output buffer. Nothing of it may reach the ports after the reset.
+  task automatic reset_with_events();
+    traffic_on = 0;
+    wait_quiet();
+    ready_percent = 100;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++)
+      send(operation(4 + i % 8, 0, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      bogus_result(ALU, 12, 3, 1, 8'hff);
+      bogus_result(LS, 13, 3, 1, 8'hff);
+    end
+    steps(10);
+    // the flags, lost bits and both buffer entries are all set from the second to the seventh edge of
+    // backpressure
+    ready_percent = 0;
+    steps(4);
+    rst_n = 1'b0;
+    steps(1);
+    rst_n = 1'b1;
+    ready_percent = 100;
+    steps(2);
+  endtask
+
   task automatic test_reset();
     start_block();
     /*verilator unroll_disable*/
@@ -2065,6 +2145,10 @@ module embrasure_rf_tb;
     steps(250);
     mid_traffic_reset(1, 0);
     after_reset(0);
+
+    // a one-cycle reset with error events and operands pending
+    reset_with_events();
+    after_reset(32);
 
     // a reset while a configuration packet waits for its warp
     traffic_on = 1;
@@ -2246,9 +2330,10 @@ module embrasure_rf_tb;
 
   // a full write of r0.y waits in the hold entry of its port behind two read-merge-writes of bank 1 from the
   // other port. Alone on its port, it must leave the ready high until it reaches the bank. With r4.y and r2.w
-  // offered behind it, r4.y fills the port register, and r2.w must be taken at the edge after the one at which
-  // r0.y hands off and r4.y moves into the hold entry.
-  task automatic ready_behind_hold(int port, bit followers);
+  // offered behind it, r4.y fills the port register and stays there until r0.y leaves the hold entry, whether
+  // it writes with a full lane mask (follower 1), writes nothing (2) or is not pending (3). r2.w must be taken
+  // exactly at the edge after the one at which r0.y hands off.
+  task automatic ready_behind_hold(int port, int follower);
     int start = port_edges[port].size();
     longint taken;
     longint landed;
@@ -2256,20 +2341,25 @@ module embrasure_rf_tb;
     send(writer_of(0, 1, 4'b0001));
     send(writer_of(0, 5, 4'b0001));
     send(writer_of(0, 0, 4'b0010));
-    if (followers) begin
+    if (follower == 1 || follower == 2)
       send(writer_of(0, 4, 4'b0010));
+    if (follower != 0)
       send(writer_of(0, 2, 4'b1000));
-    end
-    wait_held(followers ? 5 : 3);
+    wait_held(follower == 0 ? 3 : (follower == 3 ? 4 : 5));
     hold_results = 0;
+    // a dropped write-back is reported only after it leaves the port register
+    if (follower == 3)
+      error_deadline = 30;
     release_result(0, 1, 0, 1 - port, 8'h0f);
     release_result(0, 5, 0, 1 - port, 8'h3c);
     steps(1);
     release_result(0, 0, 1, port, 8'hff);
-    if (followers) begin
-      release_result(0, 4, 1, port, 8'hff);
+    if (follower == 1 || follower == 2)
+      release_result(0, 4, 1, port, follower == 1 ? 8'hff : 8'h00);
+    else if (follower == 3)
+      bogus_result(port, 0, 4, 1, 8'hff);
+    if (follower != 0)
       release_result(0, 2, 3, port, 8'hff);
-    end
     wait_port_transfer(port);
     taken = port_edges[port][start];
     /*verilator unroll_disable*/
@@ -2278,7 +2368,7 @@ module embrasure_rf_tb;
         fail($sformatf("r0.y taken at edge %0d on port %0d has not reached bank 1", taken, port));
         return;
       end
-      if (!followers && !wb_ready[port])
+      if (follower == 0 && !wb_ready[port])
         fail($sformatf("port %0d ready low at edge %0d while its hold entry waited behind an empty port register",
                        port, cycle - 1));
       steps(1);
@@ -2288,22 +2378,23 @@ module embrasure_rf_tb;
     if (landed < taken + 5)
       fail($sformatf("r0.y taken at edge %0d was written at edge %0d without waiting in the hold entry", taken,
                      landed));
-    if (followers) begin
+    if (follower != 0) begin
       wait_ports_empty();
       if (port_edges[port].size() != start + 3)
         fail($sformatf("port %0d took %0d write-backs, expected 3", port, port_edges[port].size() - start));
-      else if (port_edges[port][start + 2] > landed - 1)
-        fail($sformatf("port %0d took r2.w at edge %0d, expected by edge %0d after r0.y left its hold entry", port,
-                       port_edges[port][start + 2], landed - 1));
+      else if (port_edges[port][start + 2] != landed - 1)
+        fail($sformatf("port %0d took r2.w at edge %0d behind follower %0d, expected edge %0d after r0.y left its hold entry",
+                       port, port_edges[port][start + 2], follower, landed - 1));
     end
     wait_quiet();
+    error_deadline = 4;
     read_register(0, 0);
     read_register(0, 1);
     read_register(0, 5);
-    if (followers) begin
+    if (follower != 0)
       read_register(0, 2);
+    if (follower == 1 || follower == 2)
       read_register(0, 4);
-    end
     wait_quiet();
   endtask
 
@@ -2352,6 +2443,59 @@ module embrasure_rf_tb;
       if (port_queue[ALU].size() == 0)
         fail($sformatf("the ALU stream ended before r%0d.x reached its bank, so the bound was not exercised", register));
     end
+    wait_quiet();
+    read_register(2, 40);
+    read_register(2, 44);
+    wait_quiet();
+  endtask
+
+  // the same stream with r40.x and r44.x released together on the load/store port, so that r44.x is taken while
+  // r40.x still fills the port register. r44.x becomes the oldest write of its port once r40.x enters the write
+  // stage, and from then it may lose the stage once more, behind r40.x's own write.
+  task automatic write_stage_pair(bit [7:0] alu_mask, bit [7:0] ls_mask);
+    int alu_count = 24;
+    int alu_turn = alu_mask == 8'hff ? 2 : 5;
+    int ls_write = ls_mask == 8'hff ? 2 : 5;
+    int start = port_edges[LS].size();
+    longint landed[2];
+    hold_results = 1;
+    /*verilator unroll_disable*/
+    for (int register = 0; register < alu_count; register++)
+      send(writer_of(2, register, 4'b0001 << ((4 - register % 4) % 4)));
+    send(writer_of(2, 40, 4'b0001));
+    send(writer_of(2, 44, 4'b0001));
+    wait_held(alu_count + 2);
+    hold_results = 0;
+    /*verilator unroll_disable*/
+    for (int register = 0; register < alu_count; register++)
+      release_result(2, register, (4 - register % 4) % 4, ALU, alu_mask);
+    steps(6);
+    release_result(2, 40, 0, LS, ls_mask);
+    release_result(2, 44, 0, LS, ls_mask);
+    wait_port_transfer(LS);
+    wait_port_transfer(LS);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 2; index++) begin
+      /*verilator unroll_disable*/
+      for (int waited = 0; write_owed(2, 40 + 4 * index, 0); waited++) begin
+        if (waited >= 400) begin
+          fail($sformatf("r%0d.x on the load/store port has not reached bank 0", 40 + 4 * index));
+          return;
+        end
+        steps(1);
+      end
+      landed[index] = cycle - 1;
+    end
+    if (port_edges[LS].size() != start + 2 || port_edges[LS][start + 1] != port_edges[LS][start] + 1)
+      fail("r40.x and r44.x were not taken at consecutive edges on the load/store port");
+    else if (landed[0] > port_edges[LS][start] + 2 * alu_turn + ls_write)
+      fail($sformatf("r40.x taken at edge %0d on the load/store port was written at edge %0d, bound %0d",
+                     port_edges[LS][start], landed[0], port_edges[LS][start] + 2 * alu_turn + ls_write));
+    else if (landed[1] > landed[0] + alu_turn + ls_write)
+      fail($sformatf("r44.x taken at edge %0d behind r40.x, written at edge %0d, was written at edge %0d, bound %0d",
+                     port_edges[LS][start + 1], landed[0], landed[1], landed[0] + alu_turn + ls_write));
+    if (port_queue[ALU].size() == 0)
+      fail("the ALU stream ended before r44.x reached its bank, so the bound was not exercised");
     wait_quiet();
     read_register(2, 40);
     read_register(2, 44);
@@ -2483,6 +2627,36 @@ module embrasure_rf_tb;
       send(reader_of(0, 13, 1, 0, IDENTITY, 4'b0001));
       steps(3);
       release_all(port, 8'hff);
+      wait_quiet();
+    end
+
+    // a writer whose destination waits for a write-back held far past six cycles, with no pending source and
+    // nothing else in the block. It stalls at allocation, which the six-cycle bound leaves out.
+    begin
+      request_t second;
+      int id;
+      longint released;
+      hold_results = 1;
+      send(writer_of(0, 6, 4'b0001));
+      wait_held(1);
+      hold_results = 0;
+      steps(8);
+      second = writer_of(0, 6, 4'b0001);
+      send(second);
+      wait_accepted();
+      id = find_component(0, second.tag, 0);
+      steps(20);
+      if (presented_edge.exists(id))
+        fail($sformatf("r6.x writer presented at edge %0d while the older write of r6.x was held", presented_edge[id]));
+      release_result(0, 6, 0, ALU, 8'hff);
+      wait_transfer();
+      released = last_wb_edge;
+      wait_delivered(id);
+      if (presented_edge[id] <= released + 1)
+        fail($sformatf("r6.x writer presented at edge %0d, before the older write of r6.x taken at edge %0d left its port register",
+                       presented_edge[id], released));
+      wait_quiet();
+      read_register(0, 6);
       wait_quiet();
     end
 
@@ -2633,15 +2807,19 @@ module embrasure_rf_tb;
     end
 
     // ready of a port whose hold entry waits, alone and with further write-backs offered
-    ready_behind_hold(ALU, 0);
-    ready_behind_hold(LS, 0);
-    ready_behind_hold(ALU, 1);
-    ready_behind_hold(LS, 1);
+    /*verilator unroll_disable*/
+    for (int follower = 0; follower < 4; follower++) begin
+      ready_behind_hold(ALU, follower);
+      ready_behind_hold(LS, follower);
+    end
 
     // a load/store write among ALU writes to its bank at every cycle
     write_stage_fairness(8'hff, 8'hff);
     write_stage_fairness(8'h0f, 8'hff);
     write_stage_fairness(8'hff, 8'h3c);
+    write_stage_pair(8'hff, 8'hff);
+    write_stage_pair(8'h0f, 8'hff);
+    write_stage_pair(8'hff, 8'h3c);
   endtask
 
   task automatic run_test();
