@@ -180,3 +180,90 @@ each case was then written as a test or a run. Layout figures name the run that 
        survives the testbench (listed in doc/plan.rst, Known limitations).
      - ``+test=config`` (a packet behind a held write, then a read of the reconfigured rows),
        ``messages_config_no_hold_wait`` in ``make model``
+
+Review of the changed plan
+--------------------------
+
+The changes H1 to H3 altered the architecture, so the changed plan and interface were reviewed again against the
+requirements alone, by working cases through them. Each case was then written as a test where it could fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A one-cycle reset with an allocation event and an ALU event in their flags. As the plan read, only
+       ``rst_n`` cleared the ready and valid output flops, so ``err_valid`` could rise after the reset with
+       an event from before it, and the readies could rise one edge early.
+     - High
+     - None in the design: every ready and valid output flop is cleared by ``rst_n`` low and by the
+       registered reset. The plan and the interface (Reset) now say so.
+     - ``+test=reset`` (a one-cycle reset with both error flags, both lost bits and both output entries set;
+       fails on a copy whose ``err_valid`` ignores the registered reset)
+   * - N2
+     - An operation whose destination waits for an outstanding load stalls at allocation (hazard rule 3)
+       while every listed latency condition holds, and reaches the operand port long after six cycles.
+     - Medium
+     - The latency bound now excludes a destination that is pending or in a hold entry, as a hazard wait
+       (doc/interface.rst, Latency). The testbench's assertion had to be narrowed alike.
+     - ``+test=findings`` (write-after-write case, checked not to be asserted and to wait for the write)
+   * - N3
+     - Single-component operations with empty-mask operations between them deliver at 0.5 per cycle,
+       against "one per cycle whatever the write masks".
+     - Medium
+     - The claim is now for non-empty masks. An empty-mask operation costs one issue cycle and a
+       configuration packet two (doc/interface.rst, Issue port and Latency).
+     - ``+test=peak`` (streams with an empty-mask operation and a packet between two operations)
+   * - N4
+     - A zero-mask or dropped write-back in the port register behind a waiting hold entry: the documents did
+       not say when it leaves, so the port's ready could not be predicted.
+     - Medium
+     - None in the design: every write-back in the port register waits behind its hold entry. The
+       interface (Write-back ports) states it, with the edge of its pending check and error event.
+     - ``+test=findings`` (full, zero-mask and dropped followers behind a held write, next take asserted at
+       the edge after the hand-off)
+   * - N5
+     - A load/store write taken behind an older write of its port can lose the write stage after that one
+       won it, so the stated bound of T + 4 did not hold.
+     - Medium
+     - None in the design. The stage times are stated (macro write 2 edges after a full-mask write enters
+       its stage, 5 after a read-merge-write) and the bound is given at the macro write, also behind an
+       older write (doc/interface.rst, Bank writes).
+     - ``+test=findings`` (write stage pairs of three mask combinations, each on its bound)
+   * - N6
+     - One register component returned on both write-back ports at one edge was taken twice: two bank
+       writes, and the warp's in-flight count decremented twice, which can hold its next configuration
+       packet for ever.
+     - Medium
+     - The load/store write-back is not pending when the ALU port clears the same component at that edge,
+       so it is dropped and reported with code 5 (commit d0e9bce).
+     - ``+test=errors`` (duplicates on both ports at one edge, and on one port at the edge the first leaves)
+   * - N7
+     - Allocation events at every cycle keep a waiting ALU or load/store event, and the lost-event report,
+       from the error port for as long as they last.
+     - Medium
+     - None in the design. The interface (Errors) states that a report of lower priority has no bound and
+       waits until no flag of higher priority is set.
+     - Not tested
+   * - N8
+     - The interface said that an event lost at the edge of the lost-event report sets its bit again, which
+       cannot happen, and the port table did not describe code 6.
+     - Low
+     - Sentence removed, code 6 described in the port table.
+     - Document only
+   * - N9
+     - The plan said that every input reaches only a register, next to the new input paths to the ready
+       flops, and miscounted those inputs.
+     - Low
+     - The ready paths are listed as exceptions in the text and the port budget table.
+     - Synthesis and sign-off port budgets
+   * - N10
+     - The area table's error flop count left out the lost-event bits and the registered reset.
+     - Low
+     - Row corrected to 34 flops.
+     - Document only
