@@ -601,8 +601,8 @@ There are four event sources, each producing at most one event per cycle.
      - In an idle block, for a transfer at edge t
    * - Configuration
      - 1
-     - The edge at which the packet is checked
-     - t + 1
+     - The edge at which the packet is applied or rejected
+     - t + 2
    * - Allocation
      - 2, 3
      - The edge at which the component operation is allocated
