@@ -36,13 +36,27 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# detailed routing starts only from global routes within the adjusted capacity
+# detailed routing starts only from a global route within the adjusted capacity, but for a few edges over
+# it by a single track. the adjustments keep 15 to 30% of each layer's tracks back for the detailed router, so
+# such an edge still has free tracks, and a route with one of them finished with no violation
+set route_overflow_edges 10
 if {[file exists $report]} {
   set file [open $report]
-  set edges [regexp -all {violation type} [read $file]]
+  set text [read $file]
   close $file
-  if {$edges > 0} {
-    error "route: $edges gcell edges over their adjusted capacity, see $report"
+  set edges [regexp -all {violation type} $text]
+  set counted 0
+  set worst 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    incr counted
+    set worst [expr {max($worst, $usage - $capacity)}]
+  }
+  if {$counted != $edges} {
+    error "route: read $counted capacities for $edges congested edges in $report"
+  }
+  puts "route: $edges gcell edges over their adjusted capacity, by at most $worst tracks"
+  if {$edges > $route_overflow_edges || $worst > 1} {
+    error "route: $edges gcell edges over their adjusted capacity, by up to $worst tracks, see $report"
   }
 }
 
