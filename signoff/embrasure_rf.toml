@@ -24,3 +24,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop to a scan flop and stitches 16 chains by location after the first placement"
+
+# half of the 3% shared with the GPU top, whose grid to the M9 pins takes the other half
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
