@@ -22,10 +22,19 @@ set first [expr {$centre + $reserved_pitch * ceil(($core_x0 + $width - $centre) 
 add_pdn_stripe -grid core -layer M7 -width $width -pitch $pitch -spacing [expr {$pitch / 2 - $width}] \
   -offset [format %.3f [expr {$first - $core_x0}]] -starts_with POWER -extend_to_boundary
 
+# M8 straps lie over the M6 straps of their own net, so that V7 stacks on V6 and no current runs
+# along the thin M7 straps; M6 begins with VSS, so VDD lies half an M6 pitch above the offset
+lassign $m6_strap m6_width m6_pitch m6_offset
 lassign $m8_strap width pitch
-add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -spacing [expr {$m6_pitch / 2 - $width}] \
+  -offset [expr {$m6_offset + $m6_pitch / 2}] -starts_with POWER
+
+# M9 straps spread evenly over the core width, so both nets have a pin near each side edge
 lassign $m9_strap width pitch
-add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+set core_width [expr {$core_x1 - $core_x0}]
+set count [expr {int(($core_width - $width) / ($pitch / 2)) + 1}]
+set offset [expr {($core_width - ($count - 1) * $pitch / 2) / 2}]
+add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset [format %.3f $offset]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

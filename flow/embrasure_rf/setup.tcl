@@ -62,8 +62,8 @@ set rail_width 0.018
 set m5_strap {0.12 5.4 0.3}
 set m6_strap {0.288 5.4 0.513}
 set m7_strap {0.032 10.752}
-set m8_strap {1.6 21.6}
-set m9_strap {1.6 21.6}
+set m8_strap {1.6 5.4}
+set m9_strap {1.6 10.8}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
