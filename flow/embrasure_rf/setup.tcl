@@ -60,7 +60,9 @@ set reserved_pitch 0.192
 # power grid
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.3}
-set m6_strap {0.288 5.4 0.513}
+# M8 carries the current across, so M6 only joins the stacked vias to M5 and is kept narrow for
+# the horizontal routing over the macros
+set m6_strap {0.16 5.4 0.513}
 set m7_strap {0.032 10.752}
 set m8_strap {1.6 5.4}
 set m9_strap {1.6 10.8}
