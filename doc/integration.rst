@@ -93,15 +93,25 @@ layout.
 Supply pins
 -----------
 
-``VDD`` and ``VSS`` are the M9 straps of the block, 1.6 um wide and 21.6 um apart for each net, running the
-full height of the core. The abstract has no obstruction on M9, so the top's grid can reach the straps on M9
-or from the layer above. M8 and M9 carry only power inside the block, and M8 is obstructed.
+``VDD`` and ``VSS`` are the M9 straps of the block, 1.6 um wide and 10.8 um apart for each net, 27 for
+``VDD`` and 28 for ``VSS``, running the full height of the core. The straps of the two nets alternate every
+5.4 um and are spread evenly over the core width. The outermost ``VSS`` straps have their centres 1.27 um
+inside the core's side edges, and the outermost ``VDD`` straps 6.67 um. The abstract has no obstruction on M9,
+so the top's grid can reach the straps on M9 or from the layer above. M8 and M9 carry only power inside the
+block, and M8 is obstructed.
 
-Static IR drop inside the block, from the M9 pins down to the cells, is held within 3% of the supply on each
-rail at the power of the sustained workload, with 4 mW for each macro. The drop in the top's grid up to the
-pins adds to it and is budgeted at the top level. The block's own drop is 2.68% (18.8 mV) in the
-whole sign-off run with the hold entry (runs/2026-12-20-hold-entry-signoff.rst), which leaves 0.32% of the 3% for the top's grid.
-That figure rests on the typical-only macro view and the 4 mW budget of each macro, so it is an estimate.
+The static IR drop budget of 3% of the supply (21 mV at 0.7 V) on each rail is shared equally with the top,
+as derived in doc/plan.rst (Static IR drop). The top takes 1.5%, 10.5 mV, from its bumps to the block's M9
+pins. Its grid must keep every point of every M9 strap of the block within 10.5 mV of the bumps, at the
+block's load of 72.1 mW on the sustained workload (103 mA on each rail, 1.63 W/mm2). The block's 1.5% is
+measured with the straps at the supply over their whole length, because the sign-off command feeds each net
+at all of its M9 pin shapes. A top that joins the straps at a few points only must count the drop along the
+straps from those points within its own share. Fed only under 16 um pads on a 50 um bump grid for each rail,
+the straps add 3.2 mV on ``VDD`` to the block's drop (runs/2026-12-20-ir-grid.rst).
+
+The block's own drop, from the M9 pins to the cells, is 0.67% (4.7 mV) on ``VDD`` and 0.77% (5.4 mV) on
+``VSS`` in runs/2026-12-20-ir-grid.rst. The figures rest on the typical-only macro view and the 4 mW budget
+of each macro, so they are estimates.
 
 Clock
 -----
@@ -228,4 +238,5 @@ Not checked
 - No complete top has been routed over the abstract.
 - The GDS is not compared with the abstract. Its pins and outline come from the same database.
 - The static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
+- The top's share of the IR drop has not been checked with a grid of the top over the block.
 - The shift mode has no model.

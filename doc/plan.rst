@@ -412,25 +412,141 @@ Power grid
    * - M1, M2
      - Rails along the cell rows
    * - M5
-     - Straps across the core and across the macros, where they meet the macro supply pins on M4
+     - Straps of 0.12 um, 5.4 um apart for each net, across the core and across the macros, where they meet
+       the macro supply pins on M4
    * - M6
-     - Straps
+     - Straps of 0.16 um, 5.4 um apart for each net
    * - M7
-     - Straps of 32 nm that join M6 to M8, each centred between two reserved tracks
+     - Straps of 32 nm, 10.752 um apart for each net, each centred between two reserved tracks
    * - M8
-     - Straps
+     - Straps of 1.6 um over every M6 strap, each over a strap of its own net
    * - M9
-     - Straps, which are the supply pins of the block
+     - Straps of 1.6 um, 10.8 um apart for each net and spread evenly over the core width, which are the
+       supply pins of the block
 
 An M7 strap has the minimum width of 32 nm because a V6 cut must be exactly as wide as the M7 wire it
 lands on, and wider M7 wires need 72 nm of spacing. Centred between two reserved tracks 192 nm apart, the
 strap keeps 64 nm of space to each reserved wire and takes the two block tracks between them.
 
-Static IR drop must stay within 3% of the supply on each rail, which is 21 mV on VDD and on VSS at the
-typical 0.7 V. The load is the power of the sustained workload. With 4 mW budgeted for each macro, the
-macros draw 32 mW, 45.7 mA at 0.7 V. The cells add the power from the activity of the workload run on the
-final netlist. The 3% is the share of this block. The drop in the grid of the GPU top adds to it and is
-budgeted at the top level.
+At 0.4 ohm a square such a strap has 12.5 ohm for each um of length, so no current may run along it. Every
+M8 strap therefore lies over an M6 strap of the same net, and at each crossing with an M7 strap the V7 cuts
+stand on the V6 cuts. M8 carries the current across the block and M7 serves only as the landing between the
+two cuts. M6 then joins these stacks to the M5 straps alone, and its straps are 0.16 um wide rather than the
+kit's 0.288 um, which returns two horizontal tracks for each strap. Over the macros M6 is the only
+horizontal layer open to signals. The M9 straps begin 1.27 um (VSS) and 6.67 um (VDD) inside each side edge
+of the core, so that no macro is fed along M8 from a distant pin.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The supply may drop by 3% from the bumps of the GPU top to the cells on each rail, 21 mV on VDD and on VSS
+at the typical 0.7 V. The load is the power of the sustained workload on the final netlist, 72.1 mW, which
+is 103 mA on each rail and 1.63 W/mm2 over the die. The macros draw 54.3 mW of it: the 2.8 mW of the
+macro view at the workload's activity plus the 4 mW added to each macro.
+
+The 3% is split in two equal shares. The block takes at most 1.5% (10.5 mV) from its M9 pins to the cells,
+with every M9 strap held at the supply over its whole length as the sign-off command feeds it. This is the
+goal on ``ir_drop_pct`` in ``signoff/embrasure_rf.toml``. The GPU top takes the other 1.5% (10.5 mV) from
+its bumps to the block's M9 pins (doc/integration.rst). The top's share covers its bumps and pads, its own
+grid and the spread of current along the block's M9 straps from the points where it feeds them. At
+1.63 W/mm2 a bump on a 50 um grid for each rail carries 4.1 mW (5.8 mA). Fed only under 16 um pads on such
+a grid, the M9 straps of the first grid (21.6 um apart for each net) added 10.6 mV (1.5%) to the drop on VDD,
+and those of the present grid add 3.2 mV (0.46%), before the pads, the bumps and the top's own grid are
+counted. The top therefore needs about half of the 3%.
+
+The first grid read 2.68% (18.8 mV) on VDD and 1.35% (9.5 mV) on VSS, the present one 0.67% (4.7 mV) and
+0.77% (5.4 mV). The table gives the drop on the path to the worst load of VDD, by layer. The path follows the
+largest current from the load up to M9 in a resistive model of the grid, rebuilt from the segment currents
+of the sign-off run with the kit's resistances. The model gives the worst drop of each run within 0.15 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - First grid, mV
+     - Present grid, mV
+   * - Worst load
+     - Macro of bank 0, east edge
+     - Macro of bank 3, east group
+   * - M8 and V8
+     - 1.35
+     - 0.14
+   * - V7
+     - 0.52
+     - 0.29
+   * - M7
+     - 5.36
+     - 0
+   * - V6
+     - 0.63
+     - 0.90
+   * - M6
+     - 0.60
+     - 0.63
+   * - V5
+     - 0.11
+     - 0.45
+   * - M5
+     - 7.04
+     - 0.73
+   * - V4 to V2
+     - 0.95
+     - 0.42
+   * - M4 (macro pins)
+     - 2.27
+     - 1.22
+   * - Total
+     - 18.8
+     - 4.8
+
+In the first grid the VDD M8 straps lay 2.2 um off every VDD M6 strap, so the current from M8 ran up to
+10.8 um along the M7 straps, and no VDD M9 strap came within 18 um of the east edge. The macro of bank 0 at
+that edge drew its 9.8 mA over M8 from the last strap and then down long M7 and M5 runs, and cells in the
+macro channels near the north edge lost 11.1 mV in M7 alone. VSS, whose M8 straps lay over every fourth
+VSS M6 strap, read half the drop of VDD. In the present grid the largest steps are the M5 straps over the
+macro of bank 0 on VSS (2.3 mV) and the M1 rails of the short rows in the macro channels (1.8 mV on VDD,
+2.9 mV on VSS). The worst loads by region are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Region
+     - VDD first
+     - VDD present
+     - VSS first
+     - VSS present
+   * - Macros
+     - 18.8
+     - 4.7
+     - 9.5
+     - 5.4
+   * - Cells in the macro channels
+     - 17.8
+     - 4.2
+     - 9.5
+     - 4.5
+   * - South strip (y < 64.2 um), outside the crossbar
+     - 12.9
+     - 3.5
+     - 7.5
+     - 3.8
+   * - Centre column (x 100.4 to 195.9 um, y > 64.2 um)
+     - 9.8
+     - 3.5
+     - 5.2
+     - 2.3
+   * - Crossbar (x 100.4 to 195.9 um, y 17.6 to 64.2 um)
+     - 7.7
+     - 2.6
+     - 4.1
+     - 2.2
+
+The drops are in mV. The first grid's figures come from the run ``--only power,ir`` on the layout of
+runs/2026-12-20-hold-entry-signoff.rst, the present ones from the run on the layout of commit 46ddcb6, both
+recorded in runs/2026-12-20-ir-grid.rst. Both rest on the typical-only macro view and the 4 mW budget of
+each macro, so they are estimates.
 
 Budgets
 -------
