@@ -56,3 +56,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 50.9%
+   * - `Power grid for the shared IR budget <2026-12-20-ir-grid.rst>`_
+     - layout, sign-off power and IR, three grids
+     - +73.9 (flow)
+     - 0
+     - +13.3 (flow)
+     - 0
+     - not run
+     - 44,240 um2 die, 51%

@@ -33,7 +33,7 @@ commit 6585209, RTL of commit 1d45b71) unless the last column names another run.
 | Starting utilization | 46% | 46.0% | `runs/2026-12-19-trial-placement.rst` |
 | Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2) | `runs/2026-12-19-trial-placement.rst` |
 | SLVT share | at most 25% of cells | 0.3% of placed cells (227 of 75,727) | `make check_layout` |
-| Static IR drop | at most 3% per rail, 4 mW a macro | 2.68% (18.8 mV) | hold-entry sign-off |
+| Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) on VSS, 0.67% on VDD | `runs/2026-12-20-ir-grid.rst` |
 | Reserved M7 tracks | no block shape on every third M7 track | no block shape on or within spacing of the 1,544 tracks | `make check_layout` |
 | DRC | no class of error beyond a stock block's | 0 markers judged, router violations 0 | hold-entry sign-off |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | `make scan_shift` |
