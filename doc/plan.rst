@@ -432,7 +432,7 @@ At 0.4 ohm a square such a strap has 12.5 ohm for each um of length, so no curre
 M8 strap therefore lies over an M6 strap of the same net, and at each crossing with an M7 strap the V7 cuts
 stand on the V6 cuts. M8 carries the current across the block and M7 serves only as the landing between the
 two cuts. M6 then joins these stacks to the M5 straps alone, and its straps are 0.16 um wide rather than the
-kit's 0.288 um, which returns two horizontal tracks for each strap. Over the macros M6 is the only
+0.288 um of the first grid, which returns two horizontal tracks for each strap. Over the macros M6 is the only
 horizontal layer open to signals. The M9 straps begin 1.27 um (VSS) and 6.67 um (VDD) inside each side edge
 of the core, so that no macro is fed along M8 from a distant pin.
 
