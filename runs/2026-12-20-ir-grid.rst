@@ -24,9 +24,9 @@ M7 and M5 runs. The VSS M8 straps happened to lie over every fourth VSS M6 strap
 
 Three grids were tried. Grid A (commit f8940de) lays an M8 strap over every M6 strap of the same net, so that
 V7 stacks on V6 at every M7 crossing and no current runs along M7, and spreads 27 VDD and 28 VSS M9 straps
-evenly at 10.8 um a net. Grid B puts M8 over every second M6 strap (10.8 um a net) to see what the M8
-density buys. Grid C (commit 46ddcb6) is grid A with M6 straps of 0.16 um instead of 0.288 um, since M6 now
-only joins the stacked cuts to M5. M8 and M9 carry no signals, so grids A and B leave the signal tracks of
+evenly at 10.8 um a net. Grid B, not committed, puts M8 over every second M6 strap (10.8 um a net) to see what
+the M8 density buys. Grid C (commit 46ddcb6) is grid A with M6 straps of 0.16 um instead of 0.288 um, since M6
+now only joins the stacked cuts to M5. M8 and M9 carry no signals, so grids A and B leave the signal tracks of
 M2 to M7 unchanged (the global router's resources of M3 to M7 were equal to the last track). Each changed
 floorplan still moved the placement, and with it the global route. Grid C returns 6.1% of the M6 tracks.
 
@@ -143,9 +143,13 @@ For the top's share, the model of each run was also fed only under 16 um pads on
 rail, the two nets 25 um apart. The M9 straps then added 10.6 mV (VDD) and 9.0 mV (VSS) to the drop of the
 hold-entry grid, and 3.2 mV and 2.5 mV to that of grid C.
 
-Not run: the whole sign-off, timing sign-off, DRC and LVS on the new grid. The ``grid``, ``routing`` and
-``macros`` checks were run on grid C. The stacked V6 and V7 cuts, the kit's M5 to M6 via under 0.16 um
-straps and the 1.1 um spaces between M8 straps are new to the deck. The setup slack of grid C fell by 12 ps
-against the hold-entry layout, as grid A's fell by 14 ps with no change to any signal track, and the figures of ``runs/signoff.csv`` were not
-recorded again. All IR and power figures rest on the typical-only macro view and the 4 mW budget of each
-macro, so they are estimates.
+The ``grid``, ``routing`` and ``macros`` checks (``--out build/signoff_grid_c``) and ``drc`` (``--out
+build/signoff_drc_c``) were run on grid C and passed. The stacked V6 and V7 cuts, the kit's M5 to M6 via under
+0.16 um straps and the 1.1 um spaces between M8 straps are new to the deck, which ran on 90 of the die's 450
+windows. Its 50,953 markers in rules that stock blocks break too were not judged, among them 6,296 of
+V7.M8.AUX.2 (a V7 cut narrower than the M8 strap it lands on), which grows with the number of V7 arrays.
+
+Not run: the whole sign-off, timing sign-off and LVS on the new grid. The setup slack of grid C fell by 12 ps
+against the hold-entry layout, as grid A's fell by 14 ps with no change to any signal track, and the figures
+of ``runs/signoff.csv`` were not recorded again. All IR and power figures rest on the typical-only macro view
+and the 4 mW budget of each macro, so they are estimates.

@@ -62,5 +62,5 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - +13.3 (flow)
      - 0
-     - not run
+     - 0
      - 44,240 um2 die, 51%
