@@ -149,6 +149,11 @@ build/signoff_drc_c``) were run on grid C and passed. The stacked V6 and V7 cuts
 windows. Its 50,953 markers in rules that stock blocks break too were not judged, among them 6,296 of
 V7.M8.AUX.2 (a V7 cut narrower than the M8 strap it lands on), which grows with the number of V7 arrays.
 
+A trial merge of this branch with main at commit 4373102, whose route stage lets detailed routing start from a
+global route with a few edges one track over, went through ``make layout THREADS=4`` with two such edges. Its
+final report gave +76.8 ps setup and +8.2 ps hold, and ``--only power,ir`` read 0.67% (4.69 mV) on VDD and
+0.77% (5.39 mV) on VSS at 72.2 mW. The merge was not committed.
+
 Not run: the whole sign-off, timing sign-off and LVS on the new grid. The setup slack of grid C fell by 12 ps
 against the hold-entry layout, as grid A's fell by 14 ps with no change to any signal track, and the figures
 of ``runs/signoff.csv`` were not recorded again. All IR and power figures rest on the typical-only macro view
