@@ -76,7 +76,10 @@ signoff-scripts: layout
 
 SIGNOFF_ARGS ?=
 
+# the scripts run beside the sign-off command, and their log is shown when both have ended
 signoff: layout
-	@status=0; $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	@status=0; $(MAKE) --no-print-directory signoff-scripts > build/signoff_scripts.log 2>&1 & scripts=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	wait $$scripts || status=1; \
+	cat build/signoff_scripts.log; \
 	exit $$status
