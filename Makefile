@@ -37,6 +37,30 @@ check_place_fails: place
 	  echo "check_place fails the bad case $$case as expected"; \
 	done
 
+# hold cells of the routed netlist by the path they pad
+HOLD_NETLIST ?= $(PNR_DIR)/final.v
+HOLD_CASE := tests/cases/hold_cells
+
+.PHONY: hold_cells hold_cells_fails
+hold_cells:
+	scripts/hold_cells flow/$(TOP)/setup.tcl $(HOLD_NETLIST)
+
+# the small case must give its listed counts, and each bad case must stop the count with its own message
+hold_cells_fails:
+	@mkdir -p $(PNR_DIR)
+	@scripts/hold_cells flow/$(TOP)/setup.tcl $(HOLD_CASE)/small.v > $(PNR_DIR)/hold_cells_small.txt \
+	  || { cat $(PNR_DIR)/hold_cells_small.txt; echo "hold_cells failed on the small case"; exit 1; }
+	@diff $(PNR_DIR)/hold_cells_small.txt $(HOLD_CASE)/small.expected \
+	  || { echo "hold_cells: counts of the small case differ from $(HOLD_CASE)/small.expected"; exit 1; }
+	@while read -r case expected; do \
+	  log=$(PNR_DIR)/hold_cells_$$case.txt; \
+	  status=0; scripts/hold_cells flow/$(TOP)/setup.tcl $(HOLD_CASE)/$$case.v > $$log 2>&1 || status=$$?; \
+	  cat $$log; \
+	  [ $$status -eq 1 ] || { echo "hold_cells: exit $$status on the bad case $$case, 1 expected"; exit 1; }; \
+	  grep -q -- "$$expected" $$log || { echo "hold_cells failed the bad case $$case without '$$expected'"; exit 1; }; \
+	done < $(HOLD_CASE)/expected_failures
+	@echo "hold_cells counts the small case and fails every bad case as expected"
+
 # sign-off groups that continuous integration runs
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
