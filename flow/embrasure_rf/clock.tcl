@@ -105,6 +105,235 @@ foreach macro [get_cells -filter "ref_name == $macro_master"] {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# path from x y through the flops of a piece: nearest neighbour, then 2-opt behind the first flop
+proc piece_path {flops x y} {
+  set path {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lappend path $flop
+    lassign $flop - x y
+  }
+
+  set count [llength $path]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 1} {$i < $count - 1} {incr i} {
+      lassign [lindex $path [expr {$i - 1}]] - ax ay
+      lassign [lindex $path $i] - bx by
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $path $j] - cx cy
+        set before [expr {abs($ax - $bx) + abs($ay - $by)}]
+        set after [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $path [expr {$j + 1}]] - dx dy
+          set before [expr {$before + abs($cx - $dx) + abs($cy - $dy)}]
+          set after [expr {$after + abs($bx - $dx) + abs($by - $dy)}]
+        }
+        if {$after < $before} {
+          set path [concat [lrange $path 0 [expr {$i - 1}]] [lreverse [lrange $path $i $j]] [lrange $path [expr {$j + 1}] end]]
+          set improved 1
+          lassign [lindex $path $i] - bx by
+        }
+      }
+    }
+  }
+  return $path
+}
+
+# Chains again, now that the tree stands: bands as in the first stitch, the flops of one leaf in a run
+# within each leg, and the later-clocked leaf first within each stretch of a leg, so that a step to
+# another leaf captures no later than it launches. This stays here and not in scan.tcl because the
+# clock stage is redone only when its own inputs change.
+proc restitch_scan_chains {chains stretch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # leaf net of each flop, mean early arrival of each leaf (fast corner)
+  set flops {}
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+    set inst [$block findInst [string range [get_full_name $pin] 0 end-4]]
+    lassign [$inst getLocation] x y
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list $inst $x $y $leaf]
+    dict lappend arrivals $leaf [get_property $pin arrival_min_rise]
+  }
+  dict for {leaf times} $arrivals {
+    dict set arrivals $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+
+  # sides, bands, legs out and back
+  set total [llength $flops]
+  set flops [lsort -integer -index 1 $flops]
+  set west [expr {$chains / 2 * $total / $chains}]
+  set orders {}
+  set chain 0
+  foreach side_flops [list [lrange $flops 0 [expr {$west - 1}]] [lrange $flops $west end]] outward {increasing decreasing} {
+    set inward [expr {$outward eq "increasing" ? "decreasing" : "increasing"}]
+    set side_flops [lsort -integer -index 2 $side_flops]
+    set first 0
+    for {set band 0} {$band < $chains / 2} {incr band} {
+      set length [expr {($chain + 1) * $total / $chains - $chain * $total / $chains}]
+      set members [lrange $side_flops $first [expr {$first + $length - 1}]]
+      incr first $length
+      set middle [expr {$length / 2}]
+      set order {}
+      foreach leg [list [lrange $members 0 [expr {$middle - 1}]] [lrange $members $middle end]] direction [list $outward $inward] {
+        set pieces {}
+        foreach flop $leg {
+          dict lappend pieces [lindex $flop 3] $flop
+        }
+        set ranked {}
+        dict for {leaf members_of} $pieces {
+          set sum [tcl::mathop::+ {*}[lmap flop $members_of {lindex $flop 1}]]
+          lappend ranked [list [expr {double($sum) / [llength $members_of] / $dbu}] $leaf $members_of]
+        }
+
+        # later-clocked leaf first within a stretch
+        set stretches {}
+        foreach entry [lsort -real -$direction -index 0 $ranked] {
+          lassign $entry centre leaf members_of
+          if {[llength $stretches] == 0 || abs($centre - $start) > $stretch} {
+            lappend stretches {}
+            set start $centre
+          }
+          lset stretches end [linsert [lindex $stretches end] end [list [dict get $arrivals $leaf] $leaf $members_of]]
+        }
+        foreach stretch_pieces $stretches {
+          foreach item [lsort -real -decreasing -index 0 $stretch_pieces] {
+            lappend order [lrange $item 1 2]
+          }
+        }
+      }
+      lappend orders $order
+      incr chain
+    }
+  }
+
+  # scan input nets, before any flop changes chain
+  set heads {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set head ""
+    while {$head eq ""} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set head $net
+        } else {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {$head eq "" && $next eq ""} {
+        error "scan: no flop behind scan_in\[$chain\]"
+      }
+      set net $next
+    }
+    lappend heads $head
+  }
+
+  # relink
+  set chain 0
+  set old_nets {}
+  set wire 0
+  foreach order $orders head $heads {
+    lassign [[[$head getFirstOutput] getInst] getLocation] x y
+    set previous $head
+    set steps 0
+    set rising 0
+    set last_leaf ""
+    foreach piece $order {
+      lassign $piece leaf members
+      if {$last_leaf ne "" && $leaf ne $last_leaf} {
+        incr steps
+        if {[dict get $arrivals $leaf] > [dict get $arrivals $last_leaf]} {
+          incr rising
+        }
+      }
+      set last_leaf $leaf
+      foreach flop [piece_path $members $x $y] {
+        lassign $flop inst flop_x flop_y
+        set wire [expr {$wire + abs($flop_x - $x) + abs($flop_y - $y)}]
+        set x $flop_x
+        set y $flop_y
+        set iterm [$inst findITerm SI]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+          dict set old_nets [$old getName] $old
+          $iterm disconnect
+        }
+        $iterm connect $previous
+        set previous [[$inst findITerm QN] getNet]
+      }
+    }
+    set input [[$block findInst scan_out_buffer_$chain] findITerm A]
+    dict set old_nets [[$input getNet] getName] [$input getNet]
+    $input disconnect
+    $input connect $previous
+    puts [format "scan: chain %d of %d flops, %d steps between leaves, %d of them to a later-clocked leaf" \
+      $chain [tcl::mathop::+ {*}[lmap piece $order {llength [lindex $piece 1]}]] $steps $rising]
+    incr chain
+  }
+  puts [format "scan: %.0f um from flop to flop along the chains" [expr {double($wire) / $dbu}]]
+
+  # buffers left on old links
+  set removed 0
+  set pending [dict keys $old_nets]
+  while {[llength $pending] > 0} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set inputs [lmap iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+      set iterm
+    }]
+    if {[llength $inputs] != 1} {
+      continue
+    }
+    set upstream [[lindex $inputs 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$upstream ne "NULL"} {
+      lappend pending [$upstream getName]
+    }
+  }
+  puts "scan: $removed buffers of the old links removed"
+}
+
+restitch_scan_chains $scan_chains $scan_stretch
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

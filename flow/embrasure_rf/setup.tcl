@@ -96,6 +96,8 @@ set setup_margin 10
 # extraction after routing took about 10 ps of the estimated hold slack
 set hold_margin 15
 set hold_buffer_percent 40
+# length in um of a stretch of a band, within which the chains take the later-clocked leaf first
+set scan_stretch 10
 
 # routing
 set route_threads 8
