@@ -64,8 +64,9 @@ def strip_netlist(text, top, ports):
 
 
 def vt_flavours(text):
+    # the RTL instantiates RVT clock gates, which repair may have resized away from the netlist
     found = set(re.findall(r"^\s*\w+_ASAP7_75t_(SL|L|R)\s", text, re.M))
-    return found | {"L"}
+    return found | {"L", "R"}
 
 
 def main():
