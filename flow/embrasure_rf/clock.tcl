@@ -153,78 +153,52 @@ proc piece_path {flops x y} {
   return $path
 }
 
-# Chains again, now that the tree stands: bands as in the first stitch, the flops of one leaf in a run
-# within each leg, and the later-clocked leaf first within each stretch of a leg, so that a step to
-# another leaf captures no later than it launches. This stays here and not in scan.tcl because the
-# clock stage is redone only when its own inputs change.
-proc restitch_scan_chains {chains stretch} {
+# Chains again, now that the tree stands, in bands as in the first stitch. A leg of a band is cut into
+# pieces, the flops of one tree leaf within a column, and within a piece the flops behind one clock gate
+# follow each other. Flops behind one gate keep the common path credit down to the gate, and a step
+# between gates on one tree leaf loses little of it. The later-clocked piece and gate come first, so that
+# a step captures no later than it launches where the leg allows. This stays here and not in scan.tcl
+# because the clock stage is redone only when its own inputs change.
+proc restitch_scan_chains {chains piece_width stretch} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # leaf net of each flop, mean early arrival of each leaf (fast corner)
+  # clock group of each flop (the gate that its clock passes, else its leaf net) and the tree leaf net
+  # that feeds the group, with mean early arrivals at the fast corner
   set flops {}
+  set groups {}
   set arrivals {}
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
     set inst [$block findInst [string range [get_full_name $pin] 0 end-4]]
     lassign [$inst getLocation] x y
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    lappend flops [list $inst $x $y $leaf]
-    dict lappend arrivals $leaf [get_property $pin arrival_min_rise]
-  }
-  dict for {leaf times} $arrivals {
-    dict set arrivals $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-
-  # sides, bands, legs out and back
-  set total [llength $flops]
-  set flops [lsort -integer -index 1 $flops]
-  set west [expr {$chains / 2 * $total / $chains}]
-  set orders {}
-  set chain 0
-  foreach side_flops [list [lrange $flops 0 [expr {$west - 1}]] [lrange $flops $west end]] outward {increasing decreasing} {
-    set inward [expr {$outward eq "increasing" ? "decreasing" : "increasing"}]
-    set side_flops [lsort -integer -index 2 $side_flops]
-    set first 0
-    for {set band 0} {$band < $chains / 2} {incr band} {
-      set length [expr {($chain + 1) * $total / $chains - $chain * $total / $chains}]
-      set members [lrange $side_flops $first [expr {$first + $length - 1}]]
-      incr first $length
-      set middle [expr {$length / 2}]
-      set order {}
-      foreach leg [list [lrange $members 0 [expr {$middle - 1}]] [lrange $members $middle end]] direction [list $outward $inward] {
-        set pieces {}
-        foreach flop $leg {
-          dict lappend pieces [lindex $flop 3] $flop
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $groups [$leaf getName]]} {
+      set group [list [$leaf getName] [$leaf getName]]
+      set net $leaf
+      while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set cell [$driver getInst]
+        if {[string match $::clock_gate_pattern [[$cell getMaster] getName]]} {
+          set group [list [$cell getName] [[[$cell findITerm CLK] getNet] getName]]
+          break
         }
-        set ranked {}
-        dict for {leaf members_of} $pieces {
-          set sum [tcl::mathop::+ {*}[lmap flop $members_of {lindex $flop 1}]]
-          lappend ranked [list [expr {double($sum) / [llength $members_of] / $dbu}] $leaf $members_of]
-        }
-
-        # later-clocked leaf first within a stretch
-        set stretches {}
-        foreach entry [lsort -real -$direction -index 0 $ranked] {
-          lassign $entry centre leaf members_of
-          if {[llength $stretches] == 0 || abs($centre - $start) > $stretch} {
-            lappend stretches {}
-            set start $centre
-          }
-          lset stretches end [linsert [lindex $stretches end] end [list [dict get $arrivals $leaf] $leaf $members_of]]
-        }
-        foreach stretch_pieces $stretches {
-          foreach item [lsort -real -decreasing -index 0 $stretch_pieces] {
-            lappend order [lrange $item 1 2]
-          }
-        }
+        set input [$cell findITerm A]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
       }
-      lappend orders $order
-      incr chain
+      dict set groups [$leaf getName] $group
     }
+    lassign [dict get $groups [$leaf getName]] group tree_leaf
+    lappend flops [list $inst $x $y $group $tree_leaf]
+    set arrival [get_property $pin arrival_min_rise]
+    dict lappend arrivals $group $arrival
+    dict lappend arrivals $tree_leaf $arrival
+  }
+  dict for {name times} $arrivals {
+    dict set arrivals $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
 
   # scan input nets, before any flop changes chain
   set heads {}
+  set head_heights {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set head ""
@@ -246,29 +220,92 @@ proc restitch_scan_chains {chains stretch} {
       set net $next
     }
     lappend heads $head
+    lappend head_heights [list $chain [lindex [[[$head getFirstOutput] getInst] getLocation] 1]]
+  }
+
+  # sides, bands, legs out and back; on each side the bands go to the chains in the order of their
+  # scan inputs' heights, which keeps the first link short
+  set total [llength $flops]
+  set flops [lsort -integer -index 1 $flops]
+  set west [expr {$chains / 2 * $total / $chains}]
+  set orders {}
+  set index 0
+  foreach side_flops [list [lrange $flops 0 [expr {$west - 1}]] [lrange $flops $west end]] outward {increasing decreasing} \
+    side_chains [list [lrange $head_heights 0 [expr {$chains / 2 - 1}]] [lrange $head_heights [expr {$chains / 2}] end]] {
+    set inward [expr {$outward eq "increasing" ? "decreasing" : "increasing"}]
+    set side_flops [lsort -integer -index 2 $side_flops]
+    set side_chains [lsort -integer -index 1 $side_chains]
+    set first 0
+    for {set band 0} {$band < $chains / 2} {incr band} {
+      set length [expr {($index + 1) * $total / $chains - $index * $total / $chains}]
+      set members [lrange $side_flops $first [expr {$first + $length - 1}]]
+      incr first $length
+      set middle [expr {$length / 2}]
+      set order {}
+      foreach leg [list [lrange $members 0 [expr {$middle - 1}]] [lrange $members $middle end]] direction [list $outward $inward] {
+        set pieces {}
+        foreach flop $leg {
+          dict lappend pieces [list [lindex $flop 4] [expr {int(floor(double([lindex $flop 1]) / $dbu / $piece_width))}]] $flop
+        }
+        set ranked {}
+        dict for {key piece} $pieces {
+          set sum [tcl::mathop::+ {*}[lmap flop $piece {lindex $flop 1}]]
+          lappend ranked [list [expr {double($sum) / [llength $piece] / $dbu}] [lindex $key 0] $piece]
+        }
+
+        # later-clocked tree leaf first within a stretch, later-clocked group first within a piece
+        set stretches {}
+        foreach entry [lsort -real -$direction -index 0 $ranked] {
+          lassign $entry centre tree_leaf piece
+          if {[llength $stretches] == 0 || abs($centre - $start) > $stretch} {
+            lappend stretches {}
+            set start $centre
+          }
+          lset stretches end [linsert [lindex $stretches end] end [list [dict get $arrivals $tree_leaf] $piece]]
+        }
+        foreach stretch_pieces $stretches {
+          foreach item [lsort -real -decreasing -index 0 $stretch_pieces] {
+            set piece_groups {}
+            foreach flop [lindex $item 1] {
+              dict lappend piece_groups [lindex $flop 3] $flop
+            }
+            set ranked_groups {}
+            dict for {group group_flops} $piece_groups {
+              lappend ranked_groups [list [dict get $arrivals $group] $group_flops]
+            }
+            foreach entry [lsort -real -decreasing -index 0 $ranked_groups] {
+              lappend order [lindex $entry 1]
+            }
+          }
+        }
+      }
+      dict set orders [lindex $side_chains $band 0] $order
+      incr index
+    }
   }
 
   # relink
-  set chain 0
   set old_nets {}
   set wire 0
-  foreach order $orders head $heads {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [dict get $orders $chain]
+    set head [lindex $heads $chain]
     lassign [[[$head getFirstOutput] getInst] getLocation] x y
     set previous $head
-    set steps 0
-    set rising 0
-    set last_leaf ""
-    foreach piece $order {
-      lassign $piece leaf members
-      if {$last_leaf ne "" && $leaf ne $last_leaf} {
-        incr steps
-        if {[dict get $arrivals $leaf] > [dict get $arrivals $last_leaf]} {
-          incr rising
+    set leaf_steps 0
+    set group_steps 0
+    set last ""
+    foreach group_flops $order {
+      foreach flop [piece_path $group_flops $x $y] {
+        lassign $flop inst flop_x flop_y group tree_leaf
+        if {$last ne ""} {
+          if {$tree_leaf ne [lindex $last 4]} {
+            incr leaf_steps
+          } elseif {$group ne [lindex $last 3]} {
+            incr group_steps
+          }
         }
-      }
-      set last_leaf $leaf
-      foreach flop [piece_path $members $x $y] {
-        lassign $flop inst flop_x flop_y
+        set last $flop
         set wire [expr {$wire + abs($flop_x - $x) + abs($flop_y - $y)}]
         set x $flop_x
         set y $flop_y
@@ -282,13 +319,17 @@ proc restitch_scan_chains {chains stretch} {
         set previous [[$inst findITerm QN] getNet]
       }
     }
-    set input [[$block findInst scan_out_buffer_$chain] findITerm A]
+    set buffer [$block findInst scan_out_buffer_$chain]
+    set input [$buffer findITerm A]
     dict set old_nets [[$input getNet] getName] [$input getNet]
     $input disconnect
     $input connect $previous
-    puts [format "scan: chain %d of %d flops, %d steps between leaves, %d of them to a later-clocked leaf" \
-      $chain [tcl::mathop::+ {*}[lmap piece $order {llength [lindex $piece 1]}]] $steps $rising]
-    incr chain
+
+    # the output buffer moves beside the last flop, so that the flop drives no long wire to the port
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "scan: chain %d of %d flops, %d steps between tree leaves, %d between gates on one leaf" \
+      $chain [tcl::mathop::+ {*}[lmap group_flops $order {llength $group_flops}]] $leaf_steps $group_steps]
   }
   puts [format "scan: %.0f um from flop to flop along the chains" [expr {double($wire) / $dbu}]]
 
@@ -330,7 +371,8 @@ proc restitch_scan_chains {chains stretch} {
   puts "scan: $removed buffers of the old links removed"
 }
 
-restitch_scan_chains $scan_chains $scan_stretch
+restitch_scan_chains $scan_chains $scan_piece_width $scan_stretch
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 

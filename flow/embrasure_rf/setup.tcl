@@ -96,8 +96,10 @@ set setup_margin 10
 # extraction after routing took about 10 ps of the estimated hold slack
 set hold_margin 15
 set hold_buffer_percent 40
-# length in um of a stretch of a band, within which the chains take the later-clocked leaf first
-set scan_stretch 10
+# relinking behind the tree: columns (um) that cut the flops of a tree leaf into pieces, and stretches
+# (um) of a leg within which the later-clocked piece goes first
+set scan_piece_width 20
+set scan_stretch 4
 
 # routing
 set route_threads 8
