@@ -93,8 +93,9 @@ set macro_clock_ps_per_um 0.5
 set clock_max_skew 40
 set clock_max_slew 50
 set setup_margin 10
-# extraction after routing took about 10 ps of the estimated hold slack
-set hold_margin 15
+# placement estimates read at most 3.1 ps more hold slack than sign-off's parasitics on the endpoints
+# left within 5 ps of this margin, so 10 ps keeps them above the 5 ps that the ECO stage asks for
+set hold_margin 10
 set hold_buffer_percent 40
 # relinking behind the tree: columns (um) that cut the flops of a tree leaf into pieces, and stretches
 # (um) of a leg within which the later-clocked piece goes first
@@ -103,7 +104,8 @@ set scan_stretch 4
 
 # routing
 set route_threads 8
-set route_hold_margin 20
+# the same for global-route estimates, at most 3.8 ps
+set route_hold_margin 10
 set route_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations 64
 set fill_cells {}
