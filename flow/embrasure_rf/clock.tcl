@@ -290,8 +290,10 @@ proc restitch_scan_chains {chains piece_width stretch} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set order [dict get $orders $chain]
     set head [lindex $heads $chain]
-    lassign [[[$head getFirstOutput] getInst] getLocation] x y
+    set input_buffer [[$head getFirstOutput] getInst]
+    lassign [$input_buffer getLocation] x y
     set previous $head
+    set first ""
     set leaf_steps 0
     set group_steps 0
     set last ""
@@ -306,7 +308,11 @@ proc restitch_scan_chains {chains piece_width stretch} {
           }
         }
         set last $flop
-        set wire [expr {$wire + abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$first eq ""} {
+          set first $inst
+        } else {
+          set wire [expr {$wire + abs($flop_x - $x) + abs($flop_y - $y)}]
+        }
         set x $flop_x
         set y $flop_y
         set iterm [$inst findITerm SI]
@@ -325,7 +331,12 @@ proc restitch_scan_chains {chains piece_width stretch} {
     $input disconnect
     $input connect $previous
 
-    # the output buffer moves beside the last flop, so that the flop drives no long wire to the port
+    # The port buffers move beside the first and the last flop, so that the long wires to the ports hang on
+    # the port's driver and on the output buffer. On a weak input buffer such a wire read up to 18 ps more
+    # hold slack in the estimates than in extraction, and the first link missed hold at sign-off.
+    lassign [$first getLocation] first_x first_y
+    $input_buffer setLocation $first_x $first_y
+    $input_buffer setPlacementStatus PLACED
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "scan: chain %d of %d flops, %d steps between tree leaves, %d between gates on one leaf" \
