@@ -388,7 +388,13 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
 repair_timing -setup -setup_margin $setup_margin
+
+# Input ports are repaired to a wider hold margin. Their paths share no clock path with the registers, so
+# the estimated tree enters them whole, and the later stages anchor the input delays before they have
+# parasitics. The port delays are taken earlier by the difference for the repair, and then read again.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {$hold_margin - $port_hold_margin}] [all_inputs -no_clocks]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+read_constraints
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -93,9 +93,11 @@ set macro_clock_ps_per_um 0.5
 set clock_max_skew 40
 set clock_max_slew 50
 set setup_margin 10
-# placement estimates read at most 3.1 ps more hold slack than sign-off's parasitics on the endpoints
-# left within 5 ps of this margin, so 10 ps keeps them above the 5 ps that the ECO stage asks for
+# On the endpoints that repair left within 5 ps of the margin, placement estimates read at most 3.6 ps
+# more hold slack at FF than sign-off, so 10 ps leaves them at least 6 ps. Input ports share no clock path
+# with their registers and read up to 15 ps more, so the clock stage repairs them to 20 ps.
 set hold_margin 10
+set port_hold_margin 20
 set hold_buffer_percent 40
 # relinking behind the tree: columns (um) that cut the flops of a tree leaf into pieces, and stretches
 # (um) of a leg within which the later-clocked piece goes first
@@ -104,7 +106,8 @@ set scan_stretch 4
 
 # routing
 set route_threads 8
-# the same for global-route estimates, at most 3.8 ps
+# global-route estimates read at most 5.3 ps more hold slack than sign-off near the margin, 99.9% of
+# them within 3.8 ps, so 10 ps leaves at least 4.7 ps
 set route_hold_margin 10
 set route_adjustments {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_iterations 64
