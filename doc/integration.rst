@@ -166,10 +166,11 @@ block.
 Scan chains
 -----------
 
-The block contains 16 scan chains of equal length, stitched by location in the layout. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 lie in the west half and 8 to 15 in the east half. With
-``scan_en`` at 1 the chains shift at a 10 ns period. Every flop is an ``SDFH`` scan flop, whose output QN
-inverts the data, so each chain passes its input through as is or inverted according to its length.
+The block contains 16 scan chains of equal length, stitched in the layout (doc/plan.rst, Clocks, reset and
+test). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 lie in the west half and 8 to 15 in
+the east half. With ``scan_en`` at 1 the chains shift at a 10 ns period. Every flop is an ``SDFH`` scan flop,
+whose output QN inverts the data, so each chain passes its input through as is or inverted according to its
+length.
 
 The models time the functional mode, in which ``scan_en`` is held at 0, so ``scan_en`` has no arcs in them.
 ``scan_in`` has the setup and hold arcs of the scan inputs of the flops, and ``scan_out`` the clock-to-output

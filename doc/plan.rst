@@ -291,10 +291,24 @@ the first edge of a reset and stay 0 until the control state behind them is clea
 one cycle. Data registers and the contents of the macros are not reset. The
 behaviour of the ports at each edge of a reset is given in doc/interface.rst (Reset).
 
-Every flop is a scan flop (``SDFH``, whose output QN inverts the chain). There are 16 chains of equal length,
-stitched by location after the first global placement. Chains 0 to 7 lie in the west half and chains 8 to 15
-in the east half. At 9,300 flops (4 collectors) a chain holds about 580 flops, and at 11,100 flops (6
-collectors) about 690.
+Every flop is a scan flop (``SDFH``, whose output QN inverts the chain). There are 16 chains of equal length.
+They are stitched by location after the first global placement, so that placement and the placed design
+checks see complete chains, and stitched again in the clock stage, once the tree is built and before hold
+repair. Both stitches use the same bands: half of the flops on each side, eight bands by height on each side,
+each running out from its side edge along its lower half and back along its upper half. The second stitch
+cuts each leg into pieces, the flops of one leaf of the tree within a column 20 um wide. Within a piece the
+flops behind one clock gate follow each other, and within each 4 um stretch of the leg the later-clocked
+piece and gate come first. On each side the bands go to the chains in the order of the heights of their
+scan inputs, and the input and output buffers of each chain stand beside its first and last flops. Chains 0
+to 7 lie in the west half and chains 8 to 15 in the east half. At 9,300 flops (4 collectors) a chain holds
+about 580 flops, and at 11,100 flops (6 collectors) about 690.
+
+The order follows the hold slack of a link at FF. Between two flops of one leaf a link keeps 11 to 14 ps
+before repair, the clock to QN of ``SDFHx1`` (about 30 ps) less 5 to 8 ps of SI hold and the 10 ps
+uncertainty, because the common path credit takes back the whole tree above the leaf. Between two gates on
+one leaf of the tree, the 5% OCV on the gate and the buffer behind it costs about 3 ps of that. Between two
+leaves it costs 4 to 8 ps on the 40 to 80 ps of tree that the two flops do not share, and the difference of
+their arrivals adds to it, so such a link is padded in most cases.
 
 Each wide register group has its own ``rf_clock_gate``: a slot lane, an output buffer entry, a port register
 entry, a write stage and a scoreboard word. That makes about 230 gates at 4 collectors. The test enable of the
@@ -614,6 +628,15 @@ estimates and carry the 10% derate that sign-off applies to such views.
    * - Hold
      - 10 ps uncertainty at FF and at SS
 
+Hold is repaired in the clock stage on estimates from the placement, in the route stage on estimates from the
+global routes, and in the ECO stage on the router's extraction, where every endpoint must keep 5 ps. The
+margins of the first two repairs are 10 ps each. On the endpoints that a repair left within 5 ps of its
+margin, the placement estimates read at most 3.6 ps and the global-route estimates at most 5.3 ps more hold
+slack at FF than the sign-off run (runs/2026-12-20-hold-padding.rst), so these endpoints keep at least 4.7 ps.
+Input ports share no clock path with their registers, so the estimated tree enters their paths whole, and
+the placement estimates read up to 15 ps more hold slack on them. The clock stage therefore repairs input
+ports to 20 ps.
+
 Port budgets count from the mean clock arrival at the registers. The time left inside the block is the period
 less the outside delay and the setup uncertainty. Each output comes from a register. The data and control
 fields of every input port are registered in its edge region before any logic, with these exceptions:
@@ -866,8 +889,15 @@ The following weaknesses are known and are not corrected in the frozen RTL.
      - A write-back from before a reset that arrives once its register component is pending again is taken as
        the pending write. The execution side must not return it (doc/interface.rst, Reset).
    * - Hold buffers
-     - Hold repair adds 16,347 cells in the layout of runs/2026-12-20-hold-entry-signoff.rst, and 12,448 of
-       them lie on paths into a scan flop's scan input.
+     - Hold repair adds 4,652 cells in the layout of runs/2026-12-20-hold-padding.rst: 1,787 on scan inputs,
+       1,184 on port inputs, 1,518 on macro inputs and 163 on other paths. Each macro input needs about
+       41 ps (Timing budget). A port input's delay counts from the mean clock arrival of the registers with no
+       common path, while the flop that captures it may be clocked 20 to 30 ps later behind its gate.
+   * - Port anchoring in the later stages
+     - The route and ECO stages read the constraints before they have parasitics, so the register pin at the
+       mean clock arrival, from which the input delays count, is chosen without wires. Their input port hold
+       slacks read 7 to 11 ps more on average than sign-off's, and only the clock stage's repair to 20 ps
+       covers the input ports.
    * - Macro views
      - The ``fakeram_256x128`` view is typical only and the kit has no layout of it, so macro timing, power and
        IR figures are estimates, and DRC and LVS take the macro as its LEF.

@@ -64,3 +64,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 51%
+   * - `Hold padding <2026-12-20-hold-padding.rst>`_
+     - GDS, sign-off slack
+     - +107.4
+     - 0
+     - +7.6
+     - 0
+     - not run
+     - 44,240 um2 die, 49.4%
