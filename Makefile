@@ -73,7 +73,7 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/ci/early
 
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
-  check_abstract_fails
+  check_abstract_fails hold_cells_fails
 
 ci:
 	@passed=0; \
