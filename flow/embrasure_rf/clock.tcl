@@ -223,8 +223,8 @@ proc restitch_scan_chains {chains piece_width stretch} {
     lappend head_heights [list $chain [lindex [[[$head getFirstOutput] getInst] getLocation] 1]]
   }
 
-  # sides, bands, legs out and back; on each side the bands go to the chains in the order of their
-  # scan inputs' heights, which keeps the first link short
+  # sides, bands, legs out and back. On each side the bands go to the chains in the order of their scan
+  # inputs' heights, which keeps the wires from the ports short.
   set total [llength $flops]
   set flops [lsort -integer -index 1 $flops]
   set west [expr {$chains / 2 * $total / $chains}]
