@@ -15,24 +15,46 @@ file mkdir $views
 set ::clock_tree_built 1
 read_libraries
 read_db $::flow_results/5_final.odb
+
+# the first reading counts the port budgets from the clock edge, until the arrival is measured
+set clock_arrival {0 0}
 read_sdc constraints/${block}_views.sdc
 
 # extracted wires; the kit has one set of extraction rules, so both corners get the same parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views/$name.spef
 read_spef $views/$name.spef
+
+# clock arrival of the register nearest the mean, the one sign-off counts the port budgets from
+source /opt/signoff/sdc.tcl
+set reference [lindex [at_mean_arrival clk] end]
+with_output_to_variable arrivals [list report_arrival -digits 2 $reference]
+if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrivals -> early late]} {
+  error "views: no rising clock arrival at [get_full_name $reference]"
+}
+puts "views: clock arrival $early to $late ps at [get_full_name $reference]"
+set clock_arrival [list $early $late]
+read_sdc constraints/${block}_views.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# constraints for the top's flat timing at this corner, with the writer's stamp left out
+set sdc_file $views/$block[expr {$corner eq $slow_corner ? "" : "_[string tolower $corner]"}].sdc
+write_sdc $sdc_file.raw
+set file [open $sdc_file.raw]
+set lines [lsearch -all -inline -not -regexp [split [string trimright [read $file] \n] \n] {^# generated-by}]
+close $file
+set file [open $sdc_file w]
+puts $file [join $lines \n]
+close $file
+file delete $sdc_file.raw
+
 write_timing_model -library_name $name $views/$name.lib
 
-# the abstract and constraints hold for every corner, so the slow session alone writes them
+# the abstract holds for every corner, so the slow session alone writes it
 if {$corner ne $slow_corner} {
   exit
 }
-
-# constraints with the reference register resolved, for the top's flat timing
-write_sdc $views/$block.sdc
 
 # abstract: every layer in use is obstructed over the whole die, so that the top routes over the
 # block only on the reserved tracks
