@@ -8,14 +8,19 @@ VIEWS_THREADS ?= 4
 VIEWS_RUN = laypnr -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_INPUTS := $(VIEWS_PNR_DIR)/5_final.odb flow/lib/flow.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/views.tcl \
   constraints/$(TOP)_views.sdc
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib _ss.spef _ff.spef .v .sdc .gds)
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib _ss.spef _ff.spef .v .sdc _ff.sdc .gds)
+# the handed-off constraints hold plain numbers: nothing sourced and no path into the sign-off
+# command's folder, which the top doesn't have
+VIEWS_SDC := $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/$(TOP)_ff.sdc
+SIGNOFF_HOME := $(or $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff))),/opt/signoff)
+SDC_READS = grep -n -H -e source -e /opt/signoff -e '$(SIGNOFF_HOME)'
 LOAD_LEF_RUN ?= openroad -no_init -exit -threads 4
 LOAD_LIB_RUN ?= sta -no_init -exit
 
 # views of the flow's own run build it first; views of another run take it as it stands
 VIEWS_LAYOUT := $(if $(filter $(abspath $(PNR_DIR)),$(abspath $(VIEWS_PNR_DIR))),gds)
 
-.PHONY: views views_ss views_ff views_files views_load check_abstract check_abstract_fails
+.PHONY: views views_ss views_ff views_files views_load views_sdc_fails check_abstract check_abstract_fails
 
 # the slow session also writes the abstract and the constraints, and the abstract comes last
 views_ss: $(VIEWS_LAYOUT)
@@ -36,8 +41,13 @@ views_files: views_ss views_ff
 	scripts/stage $(VIEWS_KEY)_gds $(VIEWS_DIR)/$(TOP).gds -- $(VIEWS_PNR_DIR)/final.gds -- \
 	  cp $(VIEWS_PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	@for file in $(VIEWS_FILES); do [ -s $$file ] || { echo "views: $$file missing"; exit 1; }; done
+	@if $(SDC_READS) $(VIEWS_SDC); then echo "views: the handed-off constraints read the sign-off command's files"; exit 1; fi
 
 views: check_abstract views_load
+
+views_sdc_fails:
+	@if ! $(SDC_READS) tests/cases/views_sdc/sourced.sdc; then echo "views: a sourcing SDC passed"; exit 1; fi
+	@echo "views: the sourcing SDC is refused as expected"
 
 # the abstract in the open router's database and each model in the open timer
 views_load: views_files
