@@ -37,6 +37,43 @@ check_place_fails: place
 	  echo "check_place fails the bad case $$case as expected"; \
 	done
 
+# hand-off models against the block's netlist and parasitics, port group by port group: setup at
+# SS, hold at FF, with the tolerances derived in doc/integration.rst
+MODELS_DIR := build/check_models
+MODELS_SETUP_TOLERANCE := 18
+MODELS_HOLD_TOLERANCE := 13
+MODELS_TIME := scripts/check_models time
+MODELS_COMPARE := scripts/check_models compare $(MODELS_SETUP_TOLERANCE) $(MODELS_HOLD_TOLERANCE)
+MODELS_CASE := tests/cases/check_models
+MODELS_NETLIST = scripts/stage check_models_netlist_$(1) $(MODELS_DIR)/netlist_$(1).txt -- \
+  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/$(TOP)$(if $(filter ff,$(1)),_ff).sdc flow/$(TOP)/setup.tcl scripts/check_models -- \
+  $(MODELS_TIME) netlist $(1) flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/netlist_$(1).txt
+
+.PHONY: check_models_netlist check_models check_models_fails
+check_models_netlist: views_files
+	@mkdir -p $(MODELS_DIR)
+	$(call MODELS_NETLIST,ss) & slow=$$!; $(call MODELS_NETLIST,ff) & fast=$$!; wait $$slow && wait $$fast
+
+check_models: check_models_netlist
+	$(MODELS_TIME) model ss flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ss.txt
+	$(MODELS_TIME) model ff flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ff.txt
+	set -o pipefail; $(MODELS_COMPARE) $(MODELS_DIR)/model_ss.txt $(MODELS_DIR)/netlist_ss.txt $(MODELS_DIR)/model_ff.txt \
+	  $(MODELS_DIR)/netlist_ff.txt | tee $(MODELS_DIR)/compare.txt
+
+# a copy of the SS model with the late clock-to-output arc of iss_ready 30 ps slower must fail the
+# ready outputs' setup, and nothing else
+check_models_fails: check_models_netlist
+	python3 $(MODELS_CASE)/slow_arc.py $(VIEWS_DIR)/$(TOP)_ss.lib $(MODELS_DIR)/slow_arc_ss.lib iss_ready 30
+	$(MODELS_TIME) model ss flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/slow_arc_ss.txt $(MODELS_DIR)/slow_arc_ss.lib
+	$(MODELS_TIME) model ff flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ff.txt
+	@status=0; $(MODELS_COMPARE) $(MODELS_DIR)/slow_arc_ss.txt $(MODELS_DIR)/netlist_ss.txt $(MODELS_DIR)/model_ff.txt \
+	  $(MODELS_DIR)/netlist_ff.txt > $(MODELS_DIR)/slow_arc.txt || status=$$?; \
+	cat $(MODELS_DIR)/slow_arc.txt; \
+	[ $$status -eq 1 ] || { echo "check_models: exit $$status on the slow arc, 1 expected"; exit 1; }; \
+	sed -n 's/^FAIL \([^ ]* [^:]*\):.*/\1/p' $(MODELS_DIR)/slow_arc.txt | diff - $(MODELS_CASE)/expected_failures \
+	  || { echo "check_models: failed groups differ from $(MODELS_CASE)/expected_failures"; exit 1; }; \
+	echo "check_models failed the slow arc in the listed group"
+
 # sign-off groups that continuous integration runs
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
