@@ -22,10 +22,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # functional mode
 set_case_analysis 0 [get_ports scan_en]
 
-# Port budgets count from the clock arrival at the register nearest the mean arrival, early for
-# one side of a check and late for the other, as the timer takes a reference pin. The views stage
-# measures both at its corner and sets clock_arrival to them before it reads this file, so that
-# the constraints it writes for the top hold plain numbers.
+# Port budgets count from the clock arrival at the register nearest the mean arrival, the late one
+# for maximum delays and the early one for minimum delays, as the open timer reads a reference pin.
+# The views stage measures both at its corner and sets clock_arrival to them before it reads this
+# file, so that the constraints it writes for the top hold plain numbers.
 lassign $clock_arrival early late
 
 # clock and reset
@@ -36,36 +36,36 @@ set_input_delay -clock clk -min $early [get_ports rst_n]
 set issue_inputs [get_ports -filter "direction == input" iss_*]
 set_input_delay -clock clk -max [expr {530 + $late}] $issue_inputs
 set_input_delay -clock clk -min $early $issue_inputs
-set_output_delay -clock clk -max [expr {470 - $early}] [get_ports iss_ready]
-set_output_delay -clock clk -min [expr {-$late}] [get_ports iss_ready]
+set_output_delay -clock clk -max [expr {470 - $late}] [get_ports iss_ready]
+set_output_delay -clock clk -min [expr {-$early}] [get_ports iss_ready]
 
 # load/store write-back port
 set load_store_inputs [get_ports -filter "direction == input" ls_wb_*]
 set_input_delay -clock clk -max [expr {610 + $late}] $load_store_inputs
 set_input_delay -clock clk -min $early $load_store_inputs
-set_output_delay -clock clk -max [expr {470 - $early}] [get_ports ls_wb_ready]
-set_output_delay -clock clk -min [expr {-$late}] [get_ports ls_wb_ready]
+set_output_delay -clock clk -max [expr {470 - $late}] [get_ports ls_wb_ready]
+set_output_delay -clock clk -min [expr {-$early}] [get_ports ls_wb_ready]
 
 # ALU write-back port
 set alu_inputs [get_ports -filter "direction == input" alu_wb_*]
 set_input_delay -clock clk -max [expr {590 + $late}] $alu_inputs
 set_input_delay -clock clk -min $early $alu_inputs
-set_output_delay -clock clk -max [expr {470 - $early}] [get_ports alu_wb_ready]
-set_output_delay -clock clk -min [expr {-$late}] [get_ports alu_wb_ready]
+set_output_delay -clock clk -max [expr {470 - $late}] [get_ports alu_wb_ready]
+set_output_delay -clock clk -min [expr {-$early}] [get_ports alu_wb_ready]
 
 # operand port
 set operand_outputs [get_ports -filter "direction == output" opr_*]
-set_output_delay -clock clk -max [expr {470 - $early}] $operand_outputs
-set_output_delay -clock clk -min [expr {-$late}] $operand_outputs
+set_output_delay -clock clk -max [expr {470 - $late}] $operand_outputs
+set_output_delay -clock clk -min [expr {-$early}] $operand_outputs
 set_input_delay -clock clk -max [expr {530 + $late}] [get_ports opr_ready]
 set_input_delay -clock clk -min $early [get_ports opr_ready]
 
 # errors
-set_output_delay -clock clk -max [expr {470 - $early}] [get_ports err_*]
-set_output_delay -clock clk -min [expr {-$late}] [get_ports err_*]
+set_output_delay -clock clk -max [expr {470 - $late}] [get_ports err_*]
+set_output_delay -clock clk -min [expr {-$early}] [get_ports err_*]
 
 # test
 set_input_delay -clock clk -max [expr {530 + $late}] [get_ports {scan_en scan_in*}]
 set_input_delay -clock clk -min $early [get_ports {scan_en scan_in*}]
-set_output_delay -clock clk -max [expr {470 - $early}] [get_ports scan_out*]
-set_output_delay -clock clk -min [expr {-$late}] [get_ports scan_out*]
+set_output_delay -clock clk -max [expr {470 - $late}] [get_ports scan_out*]
+set_output_delay -clock clk -min [expr {-$early}] [get_ports scan_out*]
