@@ -74,6 +74,40 @@ check_models_fails: check_models_netlist
 	  || { echo "check_models: failed groups differ from $(MODELS_CASE)/expected_failures"; exit 1; }; \
 	echo "check_models failed the slow arc in the listed group"
 
+# a top routed over the abstract, one straight wire on each reserved track; each routing takes
+# about ten minutes on four threads
+ROUTE_OVER_DIR := build/route_over
+ROUTE_OVER_CASE := tests/cases/route_over
+ROUTE_OVER_RUN := openroad -no_init -exit -threads 4
+ROUTE_OVER_TRACK := 700
+ROUTE_OVER = scripts/stage route_over_$(1) $(ROUTE_OVER_DIR)/$(1)/routed.def -- $(2) $(ROUTE_OVER_CASE)/top.tcl \
+  flow/$(TOP)/setup.tcl -- env ROUTE_OVER_LEF=$(2) ROUTE_OVER_DIR=$(ROUTE_OVER_DIR)/$(1) \
+  $(ROUTE_OVER_RUN) -log $(ROUTE_OVER_DIR)/$(1).log $(ROUTE_OVER_CASE)/top.tcl
+ROUTE_OVER_CHECK = scripts/check_route_over flow/$(TOP)/setup.tcl $(2) $(ROUTE_OVER_DIR)/$(1)/routed.def \
+  $(ROUTE_OVER_DIR)/$(1)/drc.rpt
+
+.PHONY: check_route_over check_route_over_fails
+check_route_over: views_files
+	@mkdir -p $(ROUTE_OVER_DIR)
+	$(call ROUTE_OVER,abstract,$(VIEWS_DIR)/$(TOP).lef)
+	$(call ROUTE_OVER_CHECK,abstract,$(VIEWS_DIR)/$(TOP).lef)
+
+# the check must fail on a copy of the abstract with one reserved track obstructed, on the rules
+# listed, and name that track
+check_route_over_fails: views_files
+	@mkdir -p $(ROUTE_OVER_DIR)
+	python3 $(ROUTE_OVER_CASE)/block_track.py flow/$(TOP)/setup.tcl $(VIEWS_DIR)/$(TOP).lef $(ROUTE_OVER_DIR)/blocked.lef \
+	  $(ROUTE_OVER_TRACK)
+	$(call ROUTE_OVER,blocked,$(ROUTE_OVER_DIR)/blocked.lef)
+	@status=0; $(call ROUTE_OVER_CHECK,blocked,$(ROUTE_OVER_DIR)/blocked.lef) > $(ROUTE_OVER_DIR)/blocked.txt || status=$$?; \
+	cat $(ROUTE_OVER_DIR)/blocked.txt; \
+	[ $$status -eq 1 ] || { echo "check_route_over: exit $$status on the blocked track, 1 expected"; exit 1; }; \
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(ROUTE_OVER_DIR)/blocked.txt | sort -u | diff - $(ROUTE_OVER_CASE)/expected_failures \
+	  || { echo "check_route_over: failed rules differ from $(ROUTE_OVER_CASE)/expected_failures"; exit 1; }; \
+	grep -q "track $(ROUTE_OVER_TRACK) " $(ROUTE_OVER_DIR)/blocked.txt \
+	  || { echo "check_route_over: no failure names track $(ROUTE_OVER_TRACK)"; exit 1; }; \
+	echo "check_route_over failed the blocked track on every listed rule"
+
 # sign-off groups that continuous integration runs
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
