@@ -120,7 +120,7 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/ci/early
 
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
-  check_abstract_fails
+  check_abstract_fails views_sdc_fails
 
 ci:
 	@passed=0; \
@@ -133,7 +133,8 @@ ci:
 
 # full rebuild to GDS, the whole sign-off run and the project's own checks
 SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
-  check_place check_place_fails views check_abstract check_abstract_fails
+  check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
+  check_models_fails check_route_over check_route_over_fails
 
 .PHONY: signoff signoff-scripts
 signoff-scripts: layout
