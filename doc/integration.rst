@@ -30,26 +30,72 @@ the layout is brought up to date first.
      - Extracted parasitics of the routed block, for flat timing
    * - ``embrasure_rf.v``
      - Netlist of the final database, with scan flops, clock tree, buffers, taps and fill
-   * - ``embrasure_rf.sdc``
-     - Functional constraints of the block as the timer holds them, with the reference register of the port
-       delays written out, for flat timing
+   * - ``embrasure_rf.sdc``, ``embrasure_rf_ff.sdc``
+     - Functional constraints of the block at SS and at FF as the timer holds them, with the port budgets
+       written out as plain numbers, for flat timing (Handed-off constraints)
    * - ``embrasure_rf.gds``
      - Layout of the block merged with the cells of the kit, top cell ``embrasure_rf``
 
 Each corner is written in a session of its own, with only that corner's libraries loaded. A session that
 loads both corners gives the fast model the slow clock-to-output, which hides hold misses at the top. The
 session reads the final database and the views constraints (``constraints/embrasure_rf_views.sdc``), extracts
-the routed wires with the kit's extraction rules, writes the SPEF, reads it back and writes the model. The
-slow session also writes the abstract and the constraints. The kit has a single set of extraction rules, so
+the routed wires with the kit's extraction rules, writes the SPEF and reads it back. It then measures the
+clock arrival that the port budgets count from, reads the constraints again with it, writes them out and
+writes the model. The slow session also writes the abstract. The kit has a single set of extraction rules, so
 both SPEF files hold the same parasitics and only the cell libraries differ between the corners.
 
 The views constraints are those of the functional mode without ``set_driving_cell`` and ``set_load``. The
 model writer adds the driving cell of a port into every arc of that port, the clock port included, so a
 driver in the block's constraints would be counted again on top of the top's own driver.
 
-``make views`` then runs two checks. ``scripts/check_abstract`` compares the abstract with the ports of the
-RTL top and with the reserved tracks (Checks), and the open router and the open timer each read the abstract
-and both models.
+``make views`` then runs three checks. It fails when a handed-off SDC contains the word ``source`` or a path
+into the sign-off command's folder, ``scripts/check_abstract`` compares the abstract with the ports of the RTL
+top and with the reserved tracks (Checks), and the open router and the open timer each read the abstract and
+both models. Two further checks run the views in a top: ``make check_models`` (Models against the netlist)
+and ``make check_route_over`` (Routing over the abstract).
+
+Handed-off constraints
+----------------------
+
+The port budgets count from the mean clock arrival at the registers (doc/plan.rst, Budgets). The functional
+constraints resolve them with a reference pin, the clock pin of the register nearest the mean, and the open
+timer then counts maximum delays from that register's late arrival and minimum delays from its early
+arrival. The views stage measures both arrivals of the same register in each corner's session, once the
+extracted parasitics are read, and the views constraints add them to the budgets as numbers. The timer
+writes the result, so the handed-off files hold plain numbers, read no other file and name no register.
+The arrivals differ by corner, so each corner has its own file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 25 25
+
+   * - Corner
+     - Early arrival
+     - Late arrival
+     - ``iss_*`` input delay, min and max
+     - Output delay, min and max
+   * - SS
+     - 183.89 ps
+     - 224.48 ps
+     - 183.89 and 754.48 ps
+     - -183.89 and 245.52 ps
+   * - FF
+     - 120.24 ps
+     - 140.68 ps
+     - 120.24 and 670.68 ps
+     - -120.24 and 329.32 ps
+
+The figures come from ``make views`` on the layout of commit e679987. The write-back inputs take 590 and
+610 ps in place of 530. The files keep the clock, its uncertainty, the derates and the case analysis of the
+views constraints, without a driving cell or a load. In the open timer, with the netlist and the SS
+parasitics, the handed-off SS file gives the same slack as the reference pin on ``iss_valid``, ``iss_ready``
+and ``opr_c[62]``, setup and hold, within 0.1 ps.
+
+The router's timer reads a reference pin on an output delay the other way round: the early arrival for the
+maximum and the late one for the minimum, with a credit for the clock path that the launching register
+shares with the reference register. The layout flow therefore times the outputs up to 40.6 ps harder at SS
+than the open timer does. ``make views_sdc_fails`` shows the grep refusing an SDC that sources the sign-off
+helper (``tests/cases/views_sdc``).
 
 Pins
 ----
@@ -221,11 +267,219 @@ Checks
 ``make check_abstract_fails`` runs the check on a bad abstract in ``tests/cases/check_abstract``, which breaks
 each rule once, and fails unless exactly those rules fail.
 
+Models against the netlist
+--------------------------
+
+``make check_models`` times each port group in the open timer twice, once with the block's Liberty model in a
+top of the same ports and once with its netlist and the corner's SPEF, and compares the worst slack of
+each group: setup at SS and hold at FF. Both runs read the corner's handed-off constraints and the same
+surroundings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Input driver
+     - ``BUFx4_ASAP7_75t_R`` on every input but ``clk``
+   * - Clock driver
+     - ``BUFx12f_ASAP7_75t_L`` on ``clk``
+   * - Output load
+     - 10 fF on every output
+   * - Clock arrival at the boundary
+     - 200 ps of source latency on ``clk``, the top's tree delay up to the block's pin
+   * - Groups
+     - ``iss_*`` inputs, ``ls_wb_*`` inputs, ``alu_wb_*`` inputs, ``opr_*`` outputs, the three ready outputs,
+       ``err_*``, ``scan_*``, and ``opr_ready`` and ``rst_n`` alone
+
+The source latency delays the block's clock pin and the outside registers alike, so it cancels in flat
+timing. The check shows that the model takes it the same way.
+
+The tolerance is the sum of what the model leaves out or does differently from flat timing, each bounded
+in the surroundings above. The check fails when the model's and the netlist's slack of a group differ by
+more than it, in either direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Source of difference
+     - Setup at SS
+     - Hold at FF
+   * - Clock pin. The model gives ``clk`` the whole input net as lumped capacitance (14.1 to 15.2 fF) and
+       keeps the wire to the root buffer inside its arcs, while flat timing drives the distributed net.
+       Bound: the clock driver's delay into the lumped load, from the model runs
+     - 8.2 ps
+     - 4.4 ps
+   * - Data pins. The same for the largest input pin (0.92 fF at SS, 1.03 fF at FF) and its driver
+     - 2.0 ps
+     - 0.9 ps
+   * - Table interpolation. Slews and loads fall between the model's breakpoints, and the tables are close to
+       linear between them
+     - 1.0 ps
+     - 1.0 ps
+   * - Timers. The router's timer writes the models and the open timer times the netlist. On the hold path
+       of ``opr_ready`` at FF they differ by 5.8 ps at one ``OA33x2_ASAP7_75t_L`` driving 0.64 fF
+     - 6.0 ps
+     - 6.0 ps
+   * - On-chip variation. The setup and hold arcs carry the views' derates, and the clock-to-output arcs
+       take the top's. With the top's derates equal to the block's, nothing is left over
+     - 0
+     - 0
+   * - Tolerance, rounded up
+     - 18 ps
+     - 13 ps
+
+A top whose derates differ from the block's shifts the setup and hold arcs against flat timing by the
+difference times the path, which the tolerance does not cover.
+
+On the views of the layout of commit e679987, ``make check_models`` passes. Slack is in ps, and the
+difference is the model's slack less the netlist's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Group
+     - Setup, model
+     - Setup, netlist
+     - Difference
+     - Hold, model
+     - Hold, netlist
+     - Difference
+   * - ``iss_*`` inputs
+     - 344.6
+     - 346.4
+     - -1.8
+     - 17.8
+     - 19.9
+     - -2.1
+   * - ``ls_wb_*`` inputs
+     - 280.3
+     - 276.8
+     - +3.5
+     - 19.1
+     - 21.3
+     - -2.1
+   * - ``alu_wb_*`` inputs
+     - 300.1
+     - 296.7
+     - +3.4
+     - 18.9
+     - 21.0
+     - -2.2
+   * - ``opr_*`` outputs
+     - 446.8
+     - 451.4
+     - -4.7
+     - 65.7
+     - 63.9
+     - +1.8
+   * - Ready outputs
+     - 383.5
+     - 388.2
+     - -4.7
+     - 106.1
+     - 104.4
+     - +1.7
+   * - ``err_*`` outputs
+     - 438.9
+     - 443.6
+     - -4.6
+     - 81.2
+     - 79.5
+     - +1.7
+   * - ``scan_*``
+     - 303.1
+     - 307.7
+     - -4.6
+     - 19.9
+     - 22.0
+     - -2.1
+   * - ``opr_ready``
+     - 175.0
+     - 171.4
+     - +3.5
+     - 23.0
+     - 31.2
+     - -8.2
+   * - ``rst_n``
+     - 253.5
+     - 257.9
+     - -4.5
+     - 27.2
+     - 29.3
+     - -2.1
+
+The largest difference is the pessimistic hold of ``opr_ready`` (-8.2 ps), most of it the timers'
+difference at one gate. The output groups' hold reads 1.7 to 1.8 ps better with the model than flat, so a
+top that times hold from the models should keep that much at the block's outputs.
+
+``make check_models_fails`` copies the SS model with the late clock-to-output arc of ``iss_ready`` made 30 ps
+slower (``tests/cases/check_models/slow_arc.py``) and expects the ready outputs' setup to fail and nothing
+else. The model's slack fell from 383.5 to 352.0 ps, 36.2 ps from the netlist's, and only that group failed.
+
+Routing over the abstract
+-------------------------
+
+``make check_route_over`` places the abstract in a small top (``tests/cases/route_over/top.tcl``) and routes
+one straight M7 wire over the block on every reserved track with the open detailed router.
+``scripts/check_route_over`` then reads the routed DEF and the router's DRC report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - The block with 1.92 um (ten reserved pitches) on each side and 2 um at both ends, at an origin on
+       the top's M7 tracks
+   * - Nets
+     - 1,544, one for each reserved track, with an M7 pin on the track at the north and the south edge of
+       the die
+   * - Layers
+     - M6 and M7, with M6 closed by a blockage over the whole die and M7 closed beside the block from half
+       a reserved pitch outside the outer tracks
+   * - Guides
+     - A straight M7 column of one reserved pitch for each net
+
+The rules of the check are that every net is wired on M7 alone with no via (``layers``), runs at one x
+(``straight``) on a reserved track (``on_track``) from the block's south edge to its north edge
+(``coverage``), that each reserved track carries exactly one such wire (``tracks``), and that the DRC report
+exists and lists no violation (``drc``).
+
+The detailed router stops with M7 alone (DRT-0064), so it gets M6 too. Without the blockages it moved the
+outer wires off the block: with free M6 and room beside the block, tracks 0 to 4 and 1538 to 1541 were routed
+around it, and with M6 closed, a guide that held a free track beside the block still drew track 0 off it.
+The global router was not used. It stops with M7 alone, and with M6 it counts the open channels as 38,122
+units of M7 capacity against a demand of 419,514, detours around that congestion, and the first pass of the
+detailed router then ended with 766,533 violations. The detailed router honours the design rule width of the
+abstract's obstruction, so every wire runs 32 nm from it without a violation, but it flagged a wire 32 nm
+from a blockage of the top as a spacing violation, since a blockage is a wide shape.
+
+The detailed router gets two passes at most, since each takes about ten minutes on four threads and the
+reserved tracks route clean in the first. On the abstract of the layout of commit e679987 the check passes:
+1,544 straight wires on the 1,544 reserved tracks, from x = 1.920 to 298.218 um in the top, and an empty DRC
+report after the first pass.
+
+``make check_route_over_fails`` routes the same top over a copy of the abstract with an M7 obstruction of
+the wire's width on reserved track 700 (``tests/cases/route_over/block_track.py``), and expects exactly the
+rules in ``tests/cases/route_over/expected_failures`` to fail, with track 700 named. The router took the wire
+of track 700 round the obstruction through M6 and the blockage there, and the check failed on ``layers``,
+``straight``, ``tracks`` and ``drc`` (three shorts).
+
 Not checked
 -----------
 
-- The models have not been compared with flat timing of the block inside a top.
-- No complete top has been routed over the abstract.
+- The models are compared with flat timing of the block alone, in one set of surroundings, and not inside a
+  complete top. Other drivers, loads and derates are not checked, and the timers' difference rests on one
+  path.
+- The route-over check routes only the reserved tracks, with the global router replaced by straight
+  guides and the routers kept off the rest of the die. A top that routes its own nets beside and over the
+  block, or changes layer next to it, is not checked.
+- Flat timing with the handed-off constraints is not compared with sign-off's port slack.
 - The GDS is not compared with the abstract. Its pins and outline come from the same database.
 - The static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
 - The shift mode has no model.
