@@ -61,6 +61,77 @@ hold_cells_fails:
 	done < $(HOLD_CASE)/expected_failures
 	@echo "hold_cells counts the small case and fails every bad case as expected"
 
+# hand-off models against the block's netlist and parasitics, port group by port group: setup at
+# SS, hold at FF, with the tolerances derived in doc/integration.rst
+MODELS_DIR := build/check_models
+MODELS_SETUP_TOLERANCE := 18
+MODELS_HOLD_TOLERANCE := 13
+MODELS_TIME := scripts/check_models time
+MODELS_COMPARE := scripts/check_models compare $(MODELS_SETUP_TOLERANCE) $(MODELS_HOLD_TOLERANCE)
+MODELS_CASE := tests/cases/check_models
+MODELS_NETLIST = scripts/stage check_models_netlist_$(1) $(MODELS_DIR)/netlist_$(1).txt -- \
+  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/$(TOP)$(if $(filter ff,$(1)),_ff).sdc flow/$(TOP)/setup.tcl scripts/check_models -- \
+  $(MODELS_TIME) netlist $(1) flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/netlist_$(1).txt
+
+.PHONY: check_models_netlist check_models check_models_fails
+check_models_netlist: views_files
+	@mkdir -p $(MODELS_DIR)
+	$(call MODELS_NETLIST,ss) & slow=$$!; $(call MODELS_NETLIST,ff) & fast=$$!; wait $$slow && wait $$fast
+
+check_models: check_models_netlist
+	$(MODELS_TIME) model ss flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ss.txt
+	$(MODELS_TIME) model ff flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ff.txt
+	set -o pipefail; $(MODELS_COMPARE) $(MODELS_DIR)/model_ss.txt $(MODELS_DIR)/netlist_ss.txt $(MODELS_DIR)/model_ff.txt \
+	  $(MODELS_DIR)/netlist_ff.txt | tee $(MODELS_DIR)/compare.txt
+
+# a copy of the SS model with the late clock-to-output arc of iss_ready 30 ps slower must fail the
+# ready outputs' setup, and nothing else
+check_models_fails: check_models_netlist
+	python3 $(MODELS_CASE)/slow_arc.py $(VIEWS_DIR)/$(TOP)_ss.lib $(MODELS_DIR)/slow_arc_ss.lib iss_ready 30
+	$(MODELS_TIME) model ss flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/slow_arc_ss.txt $(MODELS_DIR)/slow_arc_ss.lib
+	$(MODELS_TIME) model ff flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ff.txt
+	@status=0; $(MODELS_COMPARE) $(MODELS_DIR)/slow_arc_ss.txt $(MODELS_DIR)/netlist_ss.txt $(MODELS_DIR)/model_ff.txt \
+	  $(MODELS_DIR)/netlist_ff.txt > $(MODELS_DIR)/slow_arc.txt || status=$$?; \
+	cat $(MODELS_DIR)/slow_arc.txt; \
+	[ $$status -eq 1 ] || { echo "check_models: exit $$status on the slow arc, 1 expected"; exit 1; }; \
+	sed -n 's/^FAIL \([^ ]* [^:]*\):.*/\1/p' $(MODELS_DIR)/slow_arc.txt | diff - $(MODELS_CASE)/expected_failures \
+	  || { echo "check_models: failed groups differ from $(MODELS_CASE)/expected_failures"; exit 1; }; \
+	echo "check_models failed the slow arc in the listed group"
+
+# a top routed over the abstract, one straight wire on each reserved track; each routing takes
+# about ten minutes on four threads
+ROUTE_OVER_DIR := build/route_over
+ROUTE_OVER_CASE := tests/cases/route_over
+ROUTE_OVER_RUN := openroad -no_init -exit -threads 4
+ROUTE_OVER_TRACK := 700
+ROUTE_OVER = scripts/stage route_over_$(1) $(ROUTE_OVER_DIR)/$(1)/routed.def -- $(2) $(ROUTE_OVER_CASE)/top.tcl \
+  flow/$(TOP)/setup.tcl -- env ROUTE_OVER_LEF=$(2) ROUTE_OVER_DIR=$(ROUTE_OVER_DIR)/$(1) \
+  $(ROUTE_OVER_RUN) -log $(ROUTE_OVER_DIR)/$(1).log $(ROUTE_OVER_CASE)/top.tcl
+ROUTE_OVER_CHECK = scripts/check_route_over flow/$(TOP)/setup.tcl $(2) $(ROUTE_OVER_DIR)/$(1)/routed.def \
+  $(ROUTE_OVER_DIR)/$(1)/drc.rpt
+
+.PHONY: check_route_over check_route_over_fails
+check_route_over: views_files
+	@mkdir -p $(ROUTE_OVER_DIR)
+	$(call ROUTE_OVER,abstract,$(VIEWS_DIR)/$(TOP).lef)
+	$(call ROUTE_OVER_CHECK,abstract,$(VIEWS_DIR)/$(TOP).lef)
+
+# the check must fail on a copy of the abstract with one reserved track obstructed, on the rules
+# listed, and name that track
+check_route_over_fails: views_files
+	@mkdir -p $(ROUTE_OVER_DIR)
+	python3 $(ROUTE_OVER_CASE)/block_track.py flow/$(TOP)/setup.tcl $(VIEWS_DIR)/$(TOP).lef $(ROUTE_OVER_DIR)/blocked.lef \
+	  $(ROUTE_OVER_TRACK)
+	$(call ROUTE_OVER,blocked,$(ROUTE_OVER_DIR)/blocked.lef)
+	@status=0; $(call ROUTE_OVER_CHECK,blocked,$(ROUTE_OVER_DIR)/blocked.lef) > $(ROUTE_OVER_DIR)/blocked.txt || status=$$?; \
+	cat $(ROUTE_OVER_DIR)/blocked.txt; \
+	[ $$status -eq 1 ] || { echo "check_route_over: exit $$status on the blocked track, 1 expected"; exit 1; }; \
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(ROUTE_OVER_DIR)/blocked.txt | sort -u | diff - $(ROUTE_OVER_CASE)/expected_failures \
+	  || { echo "check_route_over: failed rules differ from $(ROUTE_OVER_CASE)/expected_failures"; exit 1; }; \
+	grep -q "track $(ROUTE_OVER_TRACK) " $(ROUTE_OVER_DIR)/blocked.txt \
+	  || { echo "check_route_over: no failure names track $(ROUTE_OVER_TRACK)"; exit 1; }; \
+	echo "check_route_over failed the blocked track on every listed rule"
+
 # sign-off groups that continuous integration runs
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -73,7 +144,7 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/ci/early
 
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
-  check_abstract_fails hold_cells_fails
+  check_abstract_fails hold_cells_fails views_sdc_fails
 
 ci:
 	@passed=0; \
@@ -86,7 +157,8 @@ ci:
 
 # full rebuild to GDS, the whole sign-off run and the project's own checks
 SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
-  check_place check_place_fails views check_abstract check_abstract_fails
+  check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
+  check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails
 
 .PHONY: signoff signoff-scripts
 signoff-scripts: layout
