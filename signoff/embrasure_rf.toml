@@ -23,7 +23,7 @@ model = ["tb/rf_sram_log_pkg.sv", "tb/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps every flop to a scan flop and stitches 16 chains by location after the first placement"
+reason = "the layout flow swaps every flop to a scan flop, stitches 16 chains by location after the first placement and relinks them along the clock tree before hold repair"
 
 # half of the 3% shared with the GPU top, whose grid to the M9 pins takes the other half
 [[goal]]
