@@ -180,6 +180,38 @@ each case was then written as a test or a run. Layout figures name the run that 
        survives the testbench (listed in doc/plan.rst, Known limitations).
      - ``+test=config`` (a packet behind a held write, then a read of the reconfigured rows),
        ``messages_config_no_hold_wait`` in ``make model``
+   * - H5
+     - The block's static IR drop of 2.68% (runs/2026-12-20-hold-entry-signoff.rst) left 0.32% of the 3% that
+       it shares with the GPU top, whose grid from the bumps to the block's M9 pins reads more than 1% at this
+       power density, so the chip misses 3%.
+     - High
+     - The block takes 1.5% from its M9 pins and the top 1.5% (doc/plan.rst, Static IR drop). The VDD M8
+       straps lay 2.2 um beside the M6 straps, so the current ran along the 32 nm M7 straps. M8 now lies over
+       every M6 strap of its net, M9 is spread evenly over the core, and the M6 straps are 0.16 um wide to
+       give back routing tracks. Drop 0.77% on VSS and 0.67% on VDD (runs/2026-12-20-ir-grid.rst).
+     - Goal ``ir_drop_pct`` at most 1.5 in signoff/embrasure_rf.toml, in every whole sign-off run
+   * - H6
+     - Hold repair added 16,347 cells, 12,382 of them on scan inputs, because the chains were stitched by
+       location before the tree existed, so neighbours hung on different leaves and gates, and the repair
+       margins (15 and 20 ps) exceeded the 11 to 14 ps that even a link within one leaf keeps.
+     - Medium
+     - The chains are relinked in the clock stage along the tree's leaves and gates, with equal lengths, and
+       both repair margins are 10 ps, sized from the measured gap between the estimates and sign-off's
+       extraction. 4,652 hold cells, 1,787 of them on scan inputs (runs/2026-12-20-hold-padding.rst).
+     - ``make hold_cells`` (cells by class), ``make scan_shift``, the floorplan check, hold at FF in sign-off
+   * - H7
+     - Every whole sign-off run drew the same 90 of the die's 450 DRC windows, so four fifths of the die were
+       never checked.
+     - Medium
+     - None in the design. Further draws of the sign-off command's sampling on the release layout.
+     - DRC draws with ``--seed`` in the release record
+   * - H8
+     - The Liberty models were never compared with the block's own timing, and no route over the abstract had
+       used the reserved M7 tracks, so a wrong arc or a blocked track would be found only at the top.
+     - Medium
+     - None in the design.
+     - ``make check_models`` (port group slacks of the models against the netlist and SPEF at SS and FF),
+       ``make check_route_over`` (a straight M7 wire on every reserved track across the abstract)
 
 Review of the changed plan
 --------------------------
