@@ -411,10 +411,11 @@ each rule once, and fails unless exactly those rules fail.
 Models against the netlist
 --------------------------
 
-``make check_models`` times each port group in the open timer twice, once with the block's Liberty model in a
+``make check_models`` times every port in the open timer twice, once with the block's Liberty model in a
 top of the same ports and once with its netlist and the corner's SPEF, and compares the worst slack of
-each group: setup at SS and hold at FF. Both runs read the corner's handed-off constraints and the same
-surroundings.
+each port: setup at SS and hold at FF. Both runs read the corner's handed-off constraints and the same
+surroundings. The ports are reported in groups, with each group's worst slacks and the port of its largest
+difference.
 
 .. list-table::
    :header-rows: 1
@@ -438,8 +439,9 @@ The source latency delays the block's clock pin and the outside registers alike,
 timing. The check shows that the model takes it the same way.
 
 The tolerance is the sum of what the model leaves out or does differently from flat timing, each bounded
-in the surroundings above. The check fails when the model's and the netlist's slack of a group differ by
-more than it, in either direction.
+in the surroundings above. The check fails when the model's and the netlist's slack of any port differ by
+more than it, in either direction. A comparison of the groups' worst slacks alone missed a 30 ps error in
+an arc of a port that was not the worst of its group.
 
 .. list-table::
    :header-rows: 1
@@ -475,12 +477,13 @@ more than it, in either direction.
 A top whose derates differ from the block's shifts the setup and hold arcs against flat timing by the
 difference times the path, which the tolerance does not cover.
 
-On the views of the layout of commit e679987, ``make check_models`` passes. Slack is in ps, and the
-difference is the model's slack less the netlist's.
+On the views of the layout of commit b237485, ``make check_models`` passes. Slack is the worst of the group
+in ps, and the difference is the largest of its ports, the model's slack less the netlist's, with the port
+named where it is not the group's worst.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 24 12 12 16 12 12 12
 
    * - Group
      - Setup, model
@@ -490,76 +493,78 @@ difference is the model's slack less the netlist's.
      - Hold, netlist
      - Difference
    * - ``iss_*`` inputs
-     - 344.6
-     - 346.4
-     - -1.8
-     - 17.8
-     - 19.9
-     - -2.1
-   * - ``ls_wb_*`` inputs
-     - 280.3
-     - 276.8
-     - +3.5
-     - 19.1
-     - 21.3
-     - -2.1
-   * - ``alu_wb_*`` inputs
-     - 300.1
-     - 296.7
-     - +3.4
-     - 18.9
-     - 21.0
+     - 194.5
+     - 202.8
+     - -15.4 (``iss_cfg``)
+     - 12.1
+     - 14.2
      - -2.2
+   * - ``ls_wb_*`` inputs
+     - 278.1
+     - 274.8
+     - +3.4
+     - 8.5
+     - 10.6
+     - -2.2
+   * - ``alu_wb_*`` inputs
+     - 329.4
+     - 326.2
+     - +3.3
+     - 4.5
+     - 6.6
+     - -2.1
    * - ``opr_*`` outputs
-     - 446.8
-     - 451.4
-     - -4.7
+     - 432.6
+     - 436.7
+     - -4.1
+     - 67.6
      - 65.7
-     - 63.9
-     - +1.8
+     - +1.9
    * - Ready outputs
-     - 383.5
-     - 388.2
-     - -4.7
-     - 106.1
-     - 104.4
-     - +1.7
+     - 322.9
+     - 327.5
+     - -4.6
+     - 112.8
+     - 111.0
+     - +1.9
    * - ``err_*`` outputs
-     - 438.9
-     - 443.6
-     - -4.6
-     - 81.2
-     - 79.5
-     - +1.7
+     - 440.1
+     - 444.1
+     - -4.0
+     - 78.8
+     - 77.0
+     - +1.9
    * - ``scan_*``
-     - 303.1
-     - 307.7
+     - 312.0
+     - 316.5
      - -4.6
-     - 19.9
-     - 22.0
-     - -2.1
+     - 6.1
+     - 6.5
+     - +2.7 (``scan_in[0]``)
    * - ``opr_ready``
-     - 175.0
-     - 171.4
-     - +3.5
-     - 23.0
-     - 31.2
-     - -8.2
+     - 164.1
+     - 160.9
+     - +3.2
+     - 16.6
+     - 18.9
+     - -2.3
    * - ``rst_n``
-     - 253.5
-     - 257.9
-     - -4.5
-     - 27.2
-     - 29.3
-     - -2.1
+     - 362.5
+     - 371.4
+     - -8.9
+     - 11.1
+     - 13.1
+     - -2.0
 
-The largest difference is the pessimistic hold of ``opr_ready`` (-8.2 ps), most of it the timers'
-difference at one gate. The output groups' hold reads 1.7 to 1.8 ps better with the model than flat, so a
-top that times hold from the models should keep that much at the block's outputs.
+The largest difference is the setup of ``iss_cfg`` (-15.4 ps), whose path now ends at the issue port's ready
+flop. The output groups' hold reads 1.9 ps better with the model than flat, so a top that times hold from the
+models should keep that much at the block's outputs.
 
 ``make check_models_fails`` copies the SS model with the late clock-to-output arc of ``iss_ready`` made 30 ps
 slower (``tests/cases/check_models/slow_arc.py``) and expects the ready outputs' setup to fail and nothing
-else. The model's slack fell from 383.5 to 352.0 ps, 36.2 ps from the netlist's, and only that group failed.
+else. On the views of commit b237485 the model's slack of ``iss_ready`` fell to 348.1 ps, 36.0 ps from the
+netlist's 384.1 ps, and only that port failed. ``iss_ready`` is not the worst port of its group there
+(``alu_wb_ready`` is, at 322.9 ps), so the comparison by group alone passed this case.
 
 Routing over the abstract
 -------------------------
