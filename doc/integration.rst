@@ -173,6 +173,28 @@ grow with the insertion delay, and a top that delivers the edge to ``clk`` toget
 has to meet them with delay on its data paths. The top must be timed with a propagated clock, because with an
 ideal clock the timer leaves the block's insertion delay out of the clock-to-output arcs.
 
+The insertion delay of the views of commit b237485, for a clock slew of 10 to 20 ps at the ``clk`` pin, is
+below. The tables span 0 to 289 ps of slew, and the delay grows with the slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Minimum (``min_clock_tree_path``), rise and fall
+     - Maximum (``max_clock_tree_path``), rise and fall
+   * - SS
+     - 191 to 196 ps
+     - 237 to 243 ps
+   * - FF
+     - 122 to 129 ps
+     - 152 to 162 ps
+
+The top's tree should take the ``clk`` pin as a sink with a latency of its own of about 240 ps at SS and
+155 ps at FF, so that the block's registers are clocked together with the top's. The spread between the
+minimum and the maximum (about 45 ps at SS) is the block's own skew and on-chip variation, which its arcs
+already contain.
+
 The models also carry the minimum period of the block and the minimum pulse width of ``clk`` at each corner.
 
 Reset and obligations of the execution side
@@ -213,7 +235,7 @@ Scan chains
 -----------
 
 The block contains 16 scan chains of equal length, stitched in the layout (doc/plan.rst, Clocks, reset and
-test). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 lie in the west half and 8 to 15 in
+test). Its 11,288 flops give eight chains of 705 flops and eight of 706. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 lie in the west half and 8 to 15 in
 the east half. With ``scan_en`` at 1 the chains shift at a 10 ns period. Every flop is an ``SDFH`` scan flop,
 whose output QN inverts the data, so each chain passes its input through as is or inverted according to its
 length.
