@@ -85,4 +85,4 @@ windows, as in every whole run, and other windows were not checked. The macro ha
 so DRC and LVS take it as its LEF, and its power and timing rest on a typical-only view: those figures
 are estimates.
 
-.. image:: pictures/layout.png
+.. image:: pictures/2026-12-20-hold-entry-signoff.png

@@ -72,3 +72,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - not run
      - 44,240 um2 die, 49.4%
+   * - `Closure sign-off <2026-12-20-closure-signoff.rst>`_
+     - GDS, whole sign-off, SIGNOFF PASS, six further DRC draws
+     - +107.4
+     - 0
+     - +7.6
+     - 2 edges one track over adjusted capacity
+     - 0
+     - 44,240 um2 die, 49.4%
