@@ -77,6 +77,6 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - +107.4
      - 0
      - +7.6
-     - 2 edges one track over adjusted capacity
+     - 0
      - 0
      - 44,240 um2 die, 49.4%
