@@ -11,41 +11,47 @@ macros.
 
 ![Routed layout](runs/pictures/layout.png)
 
-The block is signed off at its one level: the whole sign-off run gave SIGNOFF PASS, and the project's
-own scripts pass (`runs/2026-12-20-hold-entry-signoff.rst`). Figures that rest on the typical-only
+The block is signed off at its one level: the whole sign-off run on a clean build of commit b237485 gave
+SIGNOFF PASS (`runs/2026-12-20-closure-signoff.rst`). Figures that rest on the typical-only
 `fakeram_256x128` view (macro timing, power and IR drop) are estimates.
 
 Targets and results
 -------------------
 
-Figures come from the whole sign-off run recorded in `runs/2026-12-20-hold-entry-signoff.rst` (files of
-commit 6585209, RTL of commit 1d45b71) unless the last column names another run.
+Figures come from the closure sign-off run recorded in `runs/2026-12-20-closure-signoff.rst` (commit
+b237485) unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps, setup uncertainty 35 ps | setup slack +113.2 ps (TT +303.1 ps, FF +378.7 ps) | hold-entry sign-off |
-| Hold at SS and FF | 10 ps uncertainty | hold slack +33.3 ps at SS, +12.2 ps at FF, both modes | hold-entry sign-off |
-| Modes | func and shift (100 MHz) | both timed at SS, TT and FF | hold-entry sign-off |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes (slack, sdc and clocks pass); port skew 17.3 ps | hold-entry sign-off |
-| Sustained workload | at least 0.6 component operations per cycle | 0.8675 | `+test=workload` |
-| Peak rate | one component operation per cycle | 1.0 | `+test=peak` |
-| Latency, no conflict | operands at the south edge within 6 cycles | asserted in every run | testbench |
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps, setup uncertainty 35 ps | setup slack +107.4 ps (TT +291.7 ps, FF +364.5 ps) | closure sign-off |
+| Hold at SS and FF | 10 ps uncertainty | hold slack +18.9 ps at SS, +7.6 ps at FF, both modes | closure sign-off |
+| Modes | func and shift (100 MHz) | both timed at SS, TT and FF | closure sign-off |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes (slack, sdc and clocks pass); port skew 18.2 ps | closure sign-off |
+| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | `+test=workload` |
+| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | `+test=peak` |
+| Latency, no conflict | operands at the south edge within 6 cycles | asserted for every operation without a bank conflict or hazard wait | testbench |
 | Starting utilization | 46% | 46.0% | `runs/2026-12-19-trial-placement.rst` |
-| Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2) | `runs/2026-12-19-trial-placement.rst` |
-| SLVT share | at most 25% of cells | 0.3% of placed cells (227 of 75,727) | `make check_layout` |
-| Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) on VSS, 0.67% on VDD | `runs/2026-12-20-ir-grid.rst` |
-| Reserved M7 tracks | no block shape on every third M7 track | no block shape on or within spacing of the 1,544 tracks | `make check_layout` |
-| DRC | no class of error beyond a stock block's | 0 markers judged, router violations 0 | hold-entry sign-off |
+| Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2), goal at most 44,241 | closure sign-off |
+| SLVT share | at most 25% of cells | 0.3% of placed cells (192 of 65,189) | `make check_layout` |
+| Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) on VSS, 0.67% on VDD | closure sign-off |
+| Reserved M7 tracks | no block shape on every third M7 track | no block shape on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | `make check_layout`, `make check_route_over` |
+| DRC | no class of error beyond a stock block's | 0 markers judged in seven draws, 234 of 450 windows drawn | closure sign-off |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | `make scan_shift` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | hold-entry sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | hold-entry sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | closure sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | closure sign-off |
+
+What is open: 216 of the die's 450 DRC windows were never drawn by the sign-off command's sampling. The
+known weaknesses of the design are listed in doc/plan.rst (Known limitations), and what the hand-off views
+were not checked for in doc/integration.rst (Not checked).
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit 47fd62b. Commit 1d45b71 then changed the write-back port for review case
-R12, with the failing test named in its message. The outline is frozen with the RTL: the die is
-296.298 by 149.310 um (44,240 um2) and the core 294.138 by 147.150 um (43,282 um2), from a starting
+The RTL was frozen at commit 47fd62b. Later RTL changes each name their failing test or review case in
+their message: 1d45b71 (the write-back hold entry, review case R12), ae6d8b8 (the ready registers see the
+valid inputs, H1), e9851b6 (the load/store turn at a write stage, H2), b2823dc (the report of lost error
+events, H3) and d0e9bce (the drop of a duplicate write-back, N6). The outline is frozen with the RTL: the die
+is 296.298 by 149.310 um (44,240 um2) and the core 294.138 by 147.150 um (43,282 um2), from a starting
 utilization of 46.0% at six collectors with scan flops (`runs/2026-12-19-trial-placement.rst`). After the
 freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
@@ -55,7 +61,8 @@ Using the repository
 The test command is `make ci`, which `.ci/run` calls. It runs the function checks of sign-off (lock,
 design, bench, coverage, mutants), synthesis and the flow through placement with its design checks, the
 equivalence proof of the placed netlist, the early sign-off on the placed DEF, and the floorplan and
-abstract checks with their bad cases. It takes about 15 minutes on eight threads.
+abstract checks with their bad cases, and the hold cell count and handed-off constraints checks on their
+bad cases. It takes about 8 minutes on eight threads.
 
 | Command | Result |
 |---|---|
@@ -65,7 +72,9 @@ abstract checks with their bad cases. It takes about 15 minutes on eight threads
 | `make sim` | the testbench's twelve runs in the simulator |
 | `make scan_shift`, `make xcheck` | scan shift through every chain, four-state reset check |
 | `make model` | the hazard protocol models (outside CI) |
-| `make signoff` | the whole rebuild to GDS, the project's checks and the whole sign-off run |
+| `make check_models`, `make check_route_over` | the timing models against the netlist, and wires routed over the abstract on the reserved tracks |
+| `make hold_cells` | hold repair cells of the routed netlist by the path they pad |
+| `make signoff` | the whole rebuild to GDS, then the project's checks beside the whole sign-off run |
 
 Every stage is redone only when the content of its inputs changes, so `build/` may be kept between
 checkouts. `build/` is not committed.
