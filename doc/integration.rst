@@ -75,17 +75,17 @@ The arrivals differ by corner, so each corner has its own file.
      - ``iss_*`` input delay, min and max
      - Output delay, min and max
    * - SS
-     - 183.89 ps
-     - 224.48 ps
-     - 183.89 and 754.48 ps
-     - -183.89 and 245.52 ps
+     - 187.12 ps
+     - 224.58 ps
+     - 187.12 and 754.58 ps
+     - -187.12 and 245.42 ps
    * - FF
-     - 120.24 ps
-     - 140.68 ps
-     - 120.24 and 670.68 ps
-     - -120.24 and 329.32 ps
+     - 121.14 ps
+     - 143.21 ps
+     - 121.14 and 673.21 ps
+     - -121.14 and 326.79 ps
 
-The figures come from ``make views`` on the layout of commit e679987. The write-back inputs take 590 and
+The figures come from ``make views`` on the layout of commit b237485. The write-back inputs take 590 and
 610 ps in place of 530. The files keep the clock, its uncertainty, the derates and the case analysis of the
 views constraints, without a driving cell or a load. In the open timer, with the netlist and the SS
 parasitics, the handed-off SS file gives the same slack as the reference pin on ``iss_valid``, ``iss_ready``
@@ -347,14 +347,17 @@ The stage writes ``4_eco.odb`` and ``4_eco.def`` and these reports in ``build/pn
    * - ``4_eco_route_drc.rpt``
      - Violations left by the incremental detailed routing, written only when a repair ran
 
-On the layout of commit 3fbedac the stage found nothing to fix and changed nothing::
+On the layout of commit b237485, the one signed off in runs/2026-12-20-closure-signoff.rst, the stage found
+nothing to fix and changed nothing::
 
-    before: setup SS +71.9 ps, hold SS +35.1 ps, hold FF +15.1 ps
+    before: setup SS +83.5 ps, hold SS +28.3 ps, hold FF +7.7 ps
     nothing to fix: no cell changed, no net rerouted
     router violations 0, antenna violations 0
 
-The sign-off command's slack check, run alone on the same layout, read the slacks below. The stage's
-extraction is pessimistic on setup and within 0.3 ps on hold. On the layout of the whole sign-off run with
+There, sign-off read setup at SS +107.4 ps, hold at SS +18.9 ps and hold at FF +7.6 ps. On the earlier
+layout of commit 3fbedac the stage read the figures below, against the sign-off command's slack check run
+alone on the same layout. The stage's extraction is pessimistic on setup and close on hold at FF, but on
+the closure layout its hold at SS read 9.4 ps more than sign-off's. On the layout of the whole sign-off run with
 the hold entry (runs/2026-12-20-hold-entry-signoff.rst) the same extraction read FF hold at +14.9 ps where
 sign-off read +12.2 ps, and the hold margin of 5 ps covers that difference.
 
