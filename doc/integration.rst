@@ -156,7 +156,9 @@ straps from those points within its own share. Fed only under 16 um pads on a 50
 the straps add 3.2 mV on ``VDD`` to the block's drop (runs/2026-12-20-ir-grid.rst).
 
 The block's own drop, from the M9 pins to the cells, is 0.67% (4.7 mV) on ``VDD`` and 0.77% (5.4 mV) on
-``VSS`` in runs/2026-12-20-ir-grid.rst. The figures rest on the typical-only macro view and the 4 mW budget
+``VSS`` in runs/2026-12-20-ir-grid.rst and again in runs/2026-12-20-closure-signoff.rst. That run gives the
+block's power on the sustained workload as 71.9 mW at TT, of which 54.3 mW are the budgets of the eight
+macros. The figures rest on the typical-only macro view and the 4 mW budget
 of each macro, so they are estimates.
 
 Clock
@@ -640,6 +642,21 @@ the wire's width on reserved track 700 (``tests/cases/route_over/block_track.py`
 rules in ``tests/cases/route_over/expected_failures`` to fail, with track 700 named. The router took the wire
 of track 700 round the obstruction through M6 and the blockage there, and the check failed on ``layers``,
 ``straight``, ``tracks`` and ``drc`` (three shorts).
+
+Known limitations
+-----------------
+
+doc/plan.rst (Known limitations) lists the weaknesses of the design. Those that concern the top are these.
+
+- Macro timing, power and IR drop rest on the typical-only view of ``fakeram_256x128``, and DRC and LVS take
+  the macro as its LEF, so those figures are estimates.
+- The execution side must return exactly one write-back for each delivered component operation and none
+  from before a reset. A stale write-back that arrives once its register component is pending again is
+  taken as the pending write.
+- A report of lower priority on the error port has no bound on its wait while events of higher priority
+  keep arising (doc/interface.rst, Errors).
+- The ready outputs, ``opr_valid`` and ``err_valid`` are cleared by ``rst_n`` at the first edge of a reset,
+  and the first transfer after a reset can take place at the second edge after ``rst_n`` is high again.
 
 Not checked
 -----------
