@@ -80,3 +80,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 49.4%
+   * - `Release 1.0 <2026-12-20-release-1.0.rst>`_
+     - GDS, whole sign-off with the release bars, SIGNOFF PASS
+     - +107.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 44,240 um2 die, 49.4%

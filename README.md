@@ -12,7 +12,7 @@ macros.
 ![Routed layout](runs/pictures/layout.png)
 
 The block is signed off at its one level: the whole sign-off run on a clean build of commit b237485 gave
-SIGNOFF PASS (`runs/2026-12-20-closure-signoff.rst`). Figures that rest on the typical-only
+SIGNOFF PASS (`runs/2026-12-20-closure-signoff.rst`), and release 1.0 passed the release run (below). Figures that rest on the typical-only
 `fakeram_256x128` view (macro timing, power and IR drop) are estimates.
 
 Targets and results
@@ -43,6 +43,16 @@ b237485) unless the last column names another run.
 What is open: 216 of the die's 450 DRC windows were never drawn by the sign-off command's sampling. The
 known weaknesses of the design are listed in doc/plan.rst (Known limitations), and what the hand-off views
 were not checked for in doc/integration.rst (Not checked).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit fa099b2. A fresh clone of it with an empty build folder ran
+`make signoff SIGNOFF_ARGS=--release`, which gave SIGNOFF PASS with nothing open and compared its figures
+with the closure run's record, and all 19 of the project's scripts passed (`runs/2026-12-20-release-1.0.rst`).
+The layout is the one signed off in the closure run. `make views` builds the hand-off views from it: GDS,
+LEF abstract, Liberty at SS and FF, netlist, SPEF and plain-number SDC, described in doc/integration.rst.
+Open: 216 of the 450 DRC windows were never drawn, and the macro figures are estimates.
 
 RTL freeze
 ----------
