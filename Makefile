@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tools/pnr.mk
 -include tools/views.mk
 -include model/model.mk
+-include scripts/drc_windows.mk
 -include releases/release.mk
 
 # the layout starts from the synthesized netlist
