@@ -498,59 +498,16 @@ a grid, the M9 straps of the first grid (21.6 um apart for each net) added 10.6 
 and those of the present grid add 3.2 mV (0.46%), before the pads, the bumps and the top's own grid are
 counted. The top therefore needs about half of the 3%.
 
-The first grid read 2.68% (18.8 mV) on VDD and 1.35% (9.5 mV) on VSS, the present one 0.67% (4.7 mV) and
-0.77% (5.4 mV). The table gives the drop on the path to the worst load of VDD, by layer. The path follows the
-largest current from the load up to M9 in a resistive model of the grid, rebuilt from the segment currents
-of the sign-off run with the kit's resistances. The model gives the worst drop of each run within 0.15 mV.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Step
-     - First grid, mV
-     - Present grid, mV
-   * - Worst load
-     - Macro of bank 0, east edge
-     - Macro of bank 3, east group
-   * - M8 and V8
-     - 1.35
-     - 0.14
-   * - V7
-     - 0.52
-     - 0.29
-   * - M7
-     - 5.36
-     - 0
-   * - V6
-     - 0.63
-     - 0.90
-   * - M6
-     - 0.60
-     - 0.63
-   * - V5
-     - 0.11
-     - 0.45
-   * - M5
-     - 7.04
-     - 0.73
-   * - V4 to V2
-     - 0.95
-     - 0.42
-   * - M4 (macro pins)
-     - 2.27
-     - 1.22
-   * - Total
-     - 18.8
-     - 4.8
+The first grid read 2.68% (18.8 mV) on VDD and 1.35% (9.5 mV) on VSS. The present grid reads 0.67%
+(4.7 mV) on VDD and 0.77% (5.4 mV) on VSS in the closure sign-off (runs/2026-12-20-closure-signoff.rst),
+the same as in the run that chose it. These are the drops that the sign-off command measures at the worst
+load of each rail. No split of the drop by layer is given, because the project holds no model of the grid
+that could make one.
 
 In the first grid the VDD M8 straps lay 2.2 um off every VDD M6 strap, so the current from M8 ran up to
-10.8 um along the M7 straps, and no VDD M9 strap came within 18 um of the east edge. The macro of bank 0 at
-that edge drew its 9.8 mA over M8 from the last strap and then down long M7 and M5 runs, and cells in the
-macro channels near the north edge lost 11.1 mV in M7 alone. VSS, whose M8 straps lay over every fourth
-VSS M6 strap, read half the drop of VDD. In the present grid the largest steps are the M5 straps over the
-macro of bank 0 on VSS (2.3 mV) and the M1 rails of the short rows in the macro channels (1.8 mV on VDD,
-2.9 mV on VSS). The worst loads by region are these.
+10.8 um along the M7 straps, and no VDD M9 strap came within 18 um of the east edge. The macros at that
+edge were fed over M8 from the last strap and then down long M7 and M5 runs. VSS, whose M8 straps lay over
+every fourth VSS M6 strap, read half the drop of VDD. The worst loads by region are these.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,8 @@ e679987. It gave 2.68% (18.8 mV) on VDD and 1.35% (9.5 mV) on VSS, both worst at
 on the east edge. To split the drop by layer, a resistive model of the grid was rebuilt from the run's
 ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` with the kit's sheet and cut resistances, and the path of
 the largest current was followed from each worst load up to M9. The model gave the worst drop of each run
-within 0.15 mV of the sign-off figure (18.82 against 18.78 mV here). It was run outside the repository. On
+within 0.15 mV of the sign-off figure (18.82 against 18.78 mV here). It was run outside the repository. The
+model is not in the repository, so the figures below that come from it cannot be made again. On
 the path to the worst VDD load, M5 took 7.0 mV, M7 5.4 mV, the macro's M4 pins 2.3 mV and M8 1.3 mV, and
 every other step less than 1 mV. Cells in the macro channels near the north edge lost 11.1 mV in M7 alone.
 
