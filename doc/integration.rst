@@ -292,10 +292,16 @@ the floorplan check and the scan shift simulation require, and a spare flop woul
      - 56
      - 1,008
 
-The spares are 1.3% of the 76,643 placed cells and take 71.4 um2. Utilization, counted with them, is 51.0%
-of the core, against 50.9% in the layout of the whole sign-off run with the hold entry, which has no spares
-(runs/2026-12-20-hold-entry-signoff.rst). These figures come from ``make layout`` and the sign-off command's
-placement check on the files of commit 3fbedac.
+In release 1.0 the spares are 504 gates, 0.77% of the 65,189 placed cells
+(runs/2026-12-20-release-1.0.rst), and 504 tie cells, one for each gate. The gates and tie cells take
+71.4 um2. Utilization, counted with them, was 51.0% of the core when they were added, against 50.9% in the
+layout of the whole sign-off run with the hold entry, which has no spares
+(runs/2026-12-20-hold-entry-signoff.rst). The area and the two utilization figures come from ``make layout``
+and the sign-off command's placement check on the files of commit 3fbedac.
+
+Since no spare is a flop, a change that needs a new register, or any other state, cannot be made in metal
+and needs new base layers. Release 1.1 is made with these spare gates and the registers the block already
+has.
 
 A spare gate is named ``spare_X_Y_CELL_N``, where X and Y are its group's grid point in um, CELL is the
 cell name in lower case without the library suffix (``nand2x1``) and N counts from 0 within the group. Its
@@ -657,6 +663,10 @@ doc/plan.rst (Known limitations) lists the weaknesses of the design. Those that 
   keep arising (doc/interface.rst, Errors).
 - The ready outputs, ``opr_valid`` and ``err_valid`` are cleared by ``rst_n`` at the first edge of a reset,
   and the first transfer after a reset can take place at the second edge after ``rst_n`` is high again.
+- The spares are 504 gates, 0.77% of the placed cells, each with its own tie cell, and no flop (Spare cells).
+  A fix that needs state therefore needs new base layers, and release 1.1 is made on these spares and the
+  existing registers. The next release with new base layers should carry spare scan flops, stitched into the
+  16 chains so that their lengths stay equal, and spare gates at 1 to 2% of the placed cells.
 
 Not checked
 -----------
