@@ -164,8 +164,6 @@ module embrasure_rf_tb;
   longint cycle_limit = 200000;
   int failures = 0;
   bit strict_errors = 0;
-  bit error_log_on = 0;
-  int error_log[$];
   bit ever_reset = 0;
   bit model_live = 0;
   bit [7:0] reset_history = '0;
@@ -286,6 +284,28 @@ module embrasure_rf_tb;
   int reported_errors = 0;
   longint last_error_edge = -1000;
   longint source_report_edge[4] = '{default: -1000};
+  int previous_code = 0;
+
+  // exact error port, for directed runs in which every event arises at an edge that follows from the issue
+  // timing of an otherwise idle block
+  bit error_exact = 0;
+  longint exact_start = 0;
+  longint head_free_edge = -1000;
+  error_event_t exact_events[$];
+  int exact_next = 0;
+  error_report_t exact_reports[$];
+
+  function automatic void exact_event(longint at, int source, int code, bit [3:0] warp);
+    error_event_t entry;
+    int index = exact_events.size();
+    entry.at = at;
+    entry.source = source;
+    entry.code = code;
+    entry.warp = warp;
+    while (index > exact_next && exact_events[index - 1].at > at)
+      index--;
+    exact_events.insert(index, entry);
+  endfunction
 
   // an event may be lost only while an older event of its source waits in the flag, so it must have arisen
   // by the edge at which that older event was reported
@@ -453,8 +473,6 @@ module embrasure_rf_tb;
         fail($sformatf("lost events reported (sources %b) where every event must be reported", err_warp));
       else if (problem != "")
         fail(problem);
-      if (error_log_on)
-        error_log.push_back(16 * int'(err_code) + int'(err_warp));
       reported_errors++;
       last_error_edge = cycle - 1;
     end else if (ever_reset && err_valid) begin
@@ -479,12 +497,12 @@ module embrasure_rf_tb;
                        err_code, err_warp, expected_errors[source][0].code, expected_errors[source][0].warp));
       if (cycle - 1 < expected_errors[source][found].arose)
         fail($sformatf("error code %0d warp %0d reported before its cause", err_code, err_warp));
-      if (error_log_on)
-        error_log.push_back(16 * int'(err_code) + int'(err_warp));
       skipped_errors += found;
+      // an older event skipped by this report was lost before this one arose, so its lost bit is set by
+      // edge cycle - 3 and is reported within the bound
       for (int i = 0; i < found; i++) begin
         check_lost(source, expected_errors[source][i]);
-        lose(source, expected_errors[source][i].earliest);
+        lose(source, expected_errors[source][i].earliest, cycle - 3 + TURN_BOUND);
       end
       // a later event with the same code and warp may be the one reported, so it may be lost as early as this one
       for (int i = found + 1; i < expected_errors[source].size(); i++) begin
@@ -504,11 +522,45 @@ module embrasure_rf_tb;
           fail($sformatf("error code %0d warp %0d not reported by edge %0d", expected_errors[source][0].code,
                          expected_errors[source][0].warp, expected_errors[source][0].deadline));
         check_lost(source, expected_errors[source][0]);
-        lose(source, expected_errors[source][0].earliest);
+        lose(source, expected_errors[source][0].earliest, -1);
         skipped_errors++;
         void'(expected_errors[source].pop_front());
       end
     end
+
+    // lost bits known to be set are reported in their turn
+    if (ever_reset && lost_due() >= 0) begin
+      int turn = first_turn(previous_code);
+      int reported = err_valid ? report_source(err_code) : -1;
+      if (lost_due() < cycle - 1)
+        fail($sformatf("lost bits set by edge %0d not reported by edge %0d", lost_due() - TURN_BOUND, lost_due()));
+      else if (reported < 0 ||
+               (reported - turn + TURN_BOUND) % TURN_BOUND > (SOURCE_LOST - turn + TURN_BOUND) % TURN_BOUND)
+        fail($sformatf("lost bits wait at edge %0d, at which code %0d is reported after code %0d", cycle - 1,
+                       err_valid ? err_code : 0, previous_code));
+    end
+
+    if (error_exact) begin
+      error_event_t arising[$];
+      string problem;
+      while (exact_next < exact_events.size() && exact_events[exact_next].at <= cycle - 1) begin
+        if (exact_events[exact_next].at < cycle - 1)
+          fail($sformatf("the testbench placed an error event at edge %0d after that edge", exact_events[exact_next].at));
+        arising.push_back(exact_events[exact_next]);
+        exact_next++;
+      end
+      problem = watch_edge(cycle - 1, err_valid, err_code, err_warp, arising);
+      if (problem != "")
+        fail(problem);
+      if (err_valid) begin
+        error_report_t report;
+        report.at = cycle - 1;
+        report.code = err_code;
+        report.warp = err_warp;
+        exact_reports.push_back(report);
+      end
+    end
+    previous_code = ever_reset && err_valid ? int'(err_code) : 0;
 
     // six-cycle latency
     while (latency_watches.size() > 0 && latency_watches[0].accepted + 7 <= cycle) begin
@@ -588,13 +640,26 @@ module embrasure_rf_tb;
                request.src[2], request.src_en, request.swz[0], request.swz[1], request.swz[2], request.wmask,
                request.lane_mask, request.tag, request.cfg_base, request.cfg_count);
     if (request.cfg) begin
+      longint head = cycle > head_free_edge ? cycle : head_free_edge;
       last_config_edge = cycle;
-      if (!configure(request.warp, request.cfg_base, request.cfg_count))
+      head_free_edge = head + 2;
+      if (!configure(request.warp, request.cfg_base, request.cfg_count)) begin
         expect_error(ERROR_CFG, request.warp, cycle + 1);
+        if (error_exact)
+          exact_event(head + 2, 0, ERROR_CFG, request.warp);
+      end
     end else begin
       component_t components[$];
       bit eligible;
+      longint head = cycle > head_free_edge ? cycle : head_free_edge;
       expand(request, components);
+      head_free_edge = head + (components.size() == 0 ? 1 : components.size());
+      if (error_exact) begin
+        foreach (components[i]) begin
+          if (components[i].error_code != 0)
+            exact_event(head + 2 + i, 1, components[i].error_code, request.warp);
+        end
+      end
       if (components.size() == 0)
         return;
       eligible = conditions_for_latency(request, components[0]);
@@ -695,6 +760,8 @@ module embrasure_rf_tb;
         load_outstanding[result.warp][result.register]--;
     end else begin
       expect_error(port == ALU ? ERROR_ALU_WB : ERROR_LS_WB, result.warp, cycle);
+      if (error_exact)
+        exact_event(cycle + 2, port == ALU ? 2 : 3, port == ALU ? ERROR_ALU_WB : ERROR_LS_WB, result.warp);
     end
   endfunction
 
@@ -1663,16 +1730,67 @@ module embrasure_rf_tb;
     end
   endtask
 
-  // destinations out of range in every component of unconfigured warps, and write-backs that are not pending on
-  // both ports. allocation events are reported every cycle, the write-back flags keep their oldest event and lose
-  // the later ones, and one report of code LOST follows that names the sources that lost events.
-  task automatic error_burst(int operations, int alu_results, int ls_results);
-    int expected[$];
-    int lost_sources = 0;
-    string seen = "";
+  // the reports of the error port compared with the reference, for events that arise at known edges from a
+  // quiet port. The bound is asserted at every edge and the whole sequence at the end.
+  task automatic exact_begin();
+    wait_quiet();
     strict_errors = 0;
-    error_log.delete();
-    error_log_on = 1;
+    watch_reset();
+    exact_events.delete();
+    exact_next = 0;
+    exact_reports.delete();
+    head_free_edge = -1000;
+    exact_start = cycle;
+    error_exact = 1;
+  endtask
+
+  task automatic exact_end(string name);
+    error_report_t expected[$];
+    int named[4] = '{default: 0};
+    /*verilator unroll_disable*/
+    for (int waited = 0; exact_next < exact_events.size() || !watch_quiet(); waited++) begin
+      if (waited > 3000) begin
+        fail($sformatf("%s: error events still owed after %0d cycles", name, waited));
+        return;
+      end
+      steps(1);
+    end
+    steps(2);
+    error_exact = 0;
+    predict_reports(exact_events, exact_start, cycle - 1, expected);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < exact_reports.size() || i < expected.size(); i++) begin
+      if (i >= exact_reports.size()) begin
+        fail($sformatf("%s: %0d error reports, the reference expects %0d, the next code %0d warp %0d at edge %0d", name,
+                       exact_reports.size(), expected.size(), expected[i].code, expected[i].warp, expected[i].at));
+        return;
+      end
+      if (i >= expected.size()) begin
+        fail($sformatf("%s: code %0d warp %0d at edge %0d, after the %0d reports the reference expects", name,
+                       exact_reports[i].code, exact_reports[i].warp, exact_reports[i].at, expected.size()));
+        return;
+      end
+      if (exact_reports[i] != expected[i]) begin
+        fail($sformatf("%s: report %0d is code %0d warp %0d at edge %0d, the reference expects code %0d warp %0d at edge %0d",
+                       name, i, exact_reports[i].code, exact_reports[i].warp, exact_reports[i].at, expected[i].code,
+                       expected[i].warp, expected[i].at));
+        return;
+      end
+      /*verilator unroll_disable*/
+      for (int source = 0; source < 4; source++)
+        named[source] += expected[i].code == ERROR_LOST && expected[i].warp[source];
+    end
+    $display("%s: %0d events, %0d reports as the reference expects, losses named %0d %0d %0d %0d times, longest waits %0d %0d %0d %0d %0d edges",
+             name, exact_events.size(), expected.size(), named[0], named[1], named[2], named[3], longest_wait[0],
+             longest_wait[1], longest_wait[2], longest_wait[3], longest_wait[SOURCE_LOST]);
+    wait_quiet();
+    strict_errors = 1;
+  endtask
+
+  // destinations out of range in every component of unconfigured warps, and write-backs that are not pending on
+  // both ports
+  task automatic error_burst(int operations, int alu_results, int ls_results);
+    exact_begin();
     /*verilator unroll_disable*/
     for (int warp = 4; warp < 4 + operations; warp++)
       send(operation(warp, 0, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
@@ -1684,43 +1802,44 @@ module embrasure_rf_tb;
       if (i < ls_results)
         bogus_result(LS, 10 + i, 3, 1, 8'hff);
     end
+    exact_end("burst");
+  endtask
+
+  // allocation events at every edge for 300 edges while both write-back ports drop a write-back at every edge,
+  // then rejected configuration packets between single-component operations, so that all five sources wait
+  // and every source loses events
+  task automatic error_turns();
+    exact_begin();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 300; i++) begin
+      int warp = 4 + i % 12;
+      bit [3:0] wmask = 4'b0001 << (i % 4);
+      if (i % 3 == 2)
+        send(operation(warp, 0, 0, 7 + i % 200, 0, 0, 3'b001, IDENTITY, IDENTITY, IDENTITY, wmask, 8'hff));
+      else
+        send(operation(warp, i % 256, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, wmask, 8'hff));
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 300; i++) begin
+      bogus_result(ALU, i % 16, i % 256, i % 4, 8'h00);
+      bogus_result(LS, (i + 5) % 16, (7 * i) % 256, (i + 1) % 4, 8'h00);
+    end
+    wait_accepted(1000);
+    wait_ports_empty(1000);
 
     /*verilator unroll_disable*/
-    for (int warp = 4; warp < 4 + operations; warp++) begin
-      /*verilator unroll_disable*/
-      for (int comp = 0; comp < 4; comp++)
-        expected.push_back(16 * ERROR_DST + warp);
+    for (int i = 0; i < 60; i++) begin
+      send(config_request(i % 4, 255, 2 + i));
+      send(operation(4 + i % 12, 40 + i, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0001 << (i % 4), 8'hff));
     end
-    if (alu_results > 0)
-      expected.push_back(16 * ERROR_ALU_WB + 0);
-    if (ls_results > 0)
-      expected.push_back(16 * ERROR_LS_WB + 10);
-    if (alu_results > 1)
-      lost_sources += 4;
-    if (ls_results > 1)
-      lost_sources += 8;
-    if (lost_sources != 0)
-      expected.push_back(16 * ERROR_LOST + lost_sources);
-
     /*verilator unroll_disable*/
-    for (int waited = 0; error_log.size() < expected.size() && waited < 150; waited++)
-      steps(1);
-    steps(10);
-    error_log_on = 0;
-    foreach (error_log[i])
-      seen = {seen, $sformatf(" %0d/%0d", error_log[i] / 16, error_log[i] % 16)};
-    if (error_log.size() != expected.size())
-      fail($sformatf("error burst reported %0d events, expected %0d (code/warp:%s)", error_log.size(), expected.size(),
-                     seen));
-    else begin
-      foreach (expected[i]) begin
-        if (error_log[i] != expected[i])
-          fail($sformatf("error burst event %0d is %0d/%0d, expected %0d/%0d (code/warp:%s)", i, error_log[i] / 16,
-                         error_log[i] % 16, expected[i] / 16, expected[i] % 16, seen));
-      end
+    for (int i = 0; i < 200; i++) begin
+      bogus_result(ALU, (3 * i) % 16, i % 256, (i + 2) % 4, 8'h00);
+      bogus_result(LS, (i + 9) % 16, (5 * i) % 256, (i + 3) % 4, 8'h00);
     end
-    wait_quiet();
-    strict_errors = 1;
+    wait_accepted(1000);
+    wait_ports_empty(1000);
+    exact_end("turns");
   endtask
 
   task automatic test_errors();
@@ -1905,6 +2024,14 @@ module embrasure_rf_tb;
     error_burst(8, 6, 6);
     error_burst(4, 3, 0);
     error_burst(4, 0, 3);
+
+    // allocation events at every edge with every other source waiting
+    error_turns();
+  endtask
+
+  task automatic test_turns();
+    start_block();
+    error_turns();
   endtask
 
   // configuration changes of one warp while the others run
@@ -2089,10 +2216,11 @@ module embrasure_rf_tb;
     wait_quiet();
   endtask
 
-  // a one-cycle reset at an edge before which the allocation and write-back error flags and both lost bits are
+  // a one-cycle reset at an edge before which the allocation and write-back error flags and their lost bits are
   // set and both output buffer entries are full. Allocation events arise at every edge from the stream to
-  // unconfigured warps, so the write-back flags keep their first events and lose the later ones, and operand
-  // backpressure fills the output buffer. Nothing of it may reach the ports after the reset.
+  // unconfigured warps and write-back events at every edge on both ports, so each flag is set again as it is
+  // reported and the three sources lose events, and operand backpressure fills the output buffer. Nothing of it
+  // may reach the ports after the reset.
   task automatic reset_with_events();
     traffic_on = 0;
     wait_quiet();
@@ -2101,7 +2229,7 @@ module embrasure_rf_tb;
     for (int i = 0; i < 24; i++)
       send(operation(4 + i % 8, 0, 1, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
     /*verilator unroll_disable*/
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       bogus_result(ALU, 12, 3, 1, 8'hff);
       bogus_result(LS, 13, 3, 1, 8'hff);
     end
@@ -2828,6 +2956,7 @@ module embrasure_rf_tb;
       "hazards": test_hazards();
       "random": test_random();
       "errors": test_errors();
+      "turns": test_turns();
       "config": test_config();
       "reset": test_reset();
       "peak": test_peak();

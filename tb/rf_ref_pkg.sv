@@ -274,27 +274,32 @@ package rf_ref_pkg;
   // lost error events by source (configuration, allocation, ALU, load/store). each loss must be named by the first
   // report of code LOST after it. a loss is only known once a younger event of its source is reported or its
   // deadline passes, so the report may come before or after it, and the edge of a loss is a lower bound.
+  // a loss found through a younger report has a due edge for its report, the others have none (-1).
   longint losses[4][$];
+  longint loss_due[4][$];
   longint lost_claims[4][$];
   longint lost_named[4] = '{default: -1};
 
   function automatic void reset_losses();
     for (int source = 0; source < 4; source++) begin
       losses[source].delete();
+      loss_due[source].delete();
       lost_claims[source].delete();
       lost_named[source] = -1;
     end
   endfunction
 
-  function automatic void lose(int source, longint arose);
+  function automatic void lose(int source, longint arose, longint due);
     foreach (lost_claims[source][i]) begin
       if (lost_claims[source][i] > arose) begin
         lost_claims[source].delete(i);
         return;
       end
     end
-    if (lost_named[source] <= arose)
+    if (lost_named[source] <= arose) begin
       losses[source].push_back(arose);
+      loss_due[source].push_back(due);
+    end
   endfunction
 
   // a report of code LOST, err_warp bit s naming source s
@@ -303,10 +308,12 @@ package rf_ref_pkg;
       return $sformatf("code %0d at edge %0d names no source", ERROR_LOST, reported);
     for (int source = 0; source < 4; source++) begin
       if (sources[source]) begin
-        if (losses[source].size() > 0)
+        if (losses[source].size() > 0) begin
           losses[source].delete();
-        else
+          loss_due[source].delete();
+        end else begin
           lost_claims[source].push_back(reported);
+        end
         lost_named[source] = reported;
       end else if (losses[source].size() > 0) begin
         return $sformatf("source %0d lost an event that arose by edge %0d, and code %0d at edge %0d leaves it out",
@@ -321,6 +328,187 @@ package rf_ref_pkg;
     for (int source = 0; source < 4; source++)
       total += losses[source].size() + lost_claims[source].size();
     return total;
+  endfunction
+
+  // the edge by which the earliest loss known to have set its lost bit must be named, or -1
+  function automatic longint lost_due();
+    longint earliest = -1;
+    for (int source = 0; source < 4; source++) begin
+      foreach (loss_due[source][i]) begin
+        if (loss_due[source][i] >= 0 && (earliest < 0 || loss_due[source][i] < earliest))
+          earliest = loss_due[source][i];
+      end
+    end
+    return earliest;
+  endfunction
+
+  // error port. the search for the next report starts after the source of the last one, in the order
+  // configuration, allocation, ALU, load/store, lost bits, and at configuration after no report or a LOST one.
+  localparam int SOURCE_LOST = 4;
+  localparam int TURN_BOUND = 5;
+
+  typedef struct {
+    longint at;
+    int source;
+    int code;
+    bit [3:0] warp;
+  } error_event_t;
+
+  typedef struct {
+    longint at;
+    int code;
+    bit [3:0] warp;
+  } error_report_t;
+
+  function automatic int report_source(int code);
+    case (code)
+      ERROR_CFG: return 0;
+      ERROR_SRC: return 1;
+      ERROR_DST: return 1;
+      ERROR_ALU_WB: return 2;
+      ERROR_LS_WB: return 3;
+      ERROR_LOST: return SOURCE_LOST;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic int first_turn(int code);
+    int source = report_source(code);
+    return (source < 0 || source == SOURCE_LOST) ? 0 : source + 1;
+  endfunction
+
+  function automatic string source_name(int source);
+    case (source)
+      0: return "configuration";
+      1: return "allocation";
+      2: return "ALU write-back";
+      3: return "load/store write-back";
+      default: return "lost";
+    endcase
+  endfunction
+
+  // reports from edge first to edge last of a port that is quiet before edge first, for events sorted by the
+  // edge at which they arise (the edge that loads their flag)
+  function automatic void predict_reports(error_event_t events[$], longint first, longint last,
+                                          ref error_report_t reports[$]);
+    bit set[4] = '{default: 0};
+    int code[4] = '{default: 0};
+    bit [3:0] warp[4] = '{default: '0};
+    bit [3:0] lost = '0;
+    int turn = 0;
+    int next = 0;
+    reports.delete();
+    while (next < events.size() && events[next].at < first)
+      next++;
+    for (longint now = first; now <= last; now++) begin
+      int chosen = -1;
+      for (int step = 0; step < TURN_BOUND && chosen < 0; step++) begin
+        int source = (turn + step) % TURN_BOUND;
+        if (source == SOURCE_LOST ? lost != '0 : set[source])
+          chosen = source;
+      end
+      turn = 0;
+      if (chosen >= 0) begin
+        error_report_t report;
+        report.at = now;
+        if (chosen == SOURCE_LOST) begin
+          report.code = ERROR_LOST;
+          report.warp = lost;
+          lost = '0;
+        end else begin
+          report.code = code[chosen];
+          report.warp = warp[chosen];
+          set[chosen] = 0;
+        end
+        reports.push_back(report);
+        turn = first_turn(report.code);
+      end
+      while (next < events.size() && events[next].at == now) begin
+        int source = events[next].source;
+        if (set[source]) begin
+          lost[source] = 1'b1;
+        end else begin
+          set[source] = 1;
+          code[source] = events[next].code;
+          warp[source] = events[next].warp;
+        end
+        next++;
+      end
+    end
+  endfunction
+
+  // bound of the error port, from the observed reports and the edges of the events: a set flag or lost bit is
+  // reported before any other source is reported twice
+  bit watch_set[TURN_BOUND];
+  longint watch_since[TURN_BOUND];
+  bit [TURN_BOUND-1:0] watch_others[TURN_BOUND];
+  int watch_code[4];
+  bit [3:0] watch_warp[4];
+  bit [3:0] watch_lost;
+  longint longest_wait[TURN_BOUND];
+
+  function automatic void watch_reset();
+    for (int source = 0; source < TURN_BOUND; source++) begin
+      watch_set[source] = 0;
+      watch_others[source] = '0;
+      longest_wait[source] = 0;
+    end
+    watch_lost = '0;
+  endfunction
+
+  function automatic bit watch_quiet();
+    for (int source = 0; source < TURN_BOUND; source++) begin
+      if (watch_set[source])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string watch_edge(longint now, bit valid, int code, bit [3:0] warp, error_event_t arising[$]);
+    int reported = valid ? report_source(code) : -1;
+    for (int source = 0; source < TURN_BOUND; source++) begin
+      if (!watch_set[source] || source == reported)
+        continue;
+      if (reported < 0)
+        return $sformatf("no error report at edge %0d while the %s flag set at edge %0d waits", now,
+                         source_name(source), watch_since[source]);
+      if (watch_others[source][reported])
+        return $sformatf("the %s flag set at edge %0d still waits at edge %0d, where %s is reported a second time",
+                         source_name(source), watch_since[source], now, source_name(reported));
+      watch_others[source][reported] = 1'b1;
+    end
+    if (reported >= 0) begin
+      if (!watch_set[reported])
+        return $sformatf("code %0d warp %0d at edge %0d, and no %s flag is set", code, warp, now,
+                         source_name(reported));
+      if (reported == SOURCE_LOST ? warp != watch_lost : code != watch_code[reported] || warp != watch_warp[reported])
+        return $sformatf("code %0d warp %0d at edge %0d, the %s flag holds code %0d warp %0d", code, warp, now,
+                         source_name(reported), reported == SOURCE_LOST ? ERROR_LOST : watch_code[reported],
+                         reported == SOURCE_LOST ? watch_lost : watch_warp[reported]);
+      if (now - watch_since[reported] > longest_wait[reported])
+        longest_wait[reported] = now - watch_since[reported];
+      watch_set[reported] = 0;
+      if (reported == SOURCE_LOST)
+        watch_lost = '0;
+    end
+    foreach (arising[i]) begin
+      int source = arising[i].source;
+      if (watch_set[source]) begin
+        if (!watch_set[SOURCE_LOST]) begin
+          watch_set[SOURCE_LOST] = 1;
+          watch_since[SOURCE_LOST] = now;
+          watch_others[SOURCE_LOST] = '0;
+        end
+        watch_lost[source] = 1'b1;
+      end else begin
+        watch_set[source] = 1;
+        watch_since[source] = now;
+        watch_others[source] = '0;
+        watch_code[source] = arising[i].code;
+        watch_warp[source] = arising[i].warp;
+      end
+    end
+    return "";
   endfunction
 
   // value of an architectural component in issue order, for the testbench's own reads
