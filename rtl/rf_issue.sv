@@ -110,19 +110,26 @@ module rf_issue
   logic config_flag;
   logic [3:0] config_flag_warp;
   logic allocate_flag;
-  logic [2:0] allocate_flag_code;
+  logic allocate_flag_destination;
   logic [3:0] allocate_flag_warp;
   logic alu_flag;
   logic [3:0] alu_flag_warp;
   logic ls_flag;
   logic [3:0] ls_flag_warp;
+  logic [4:0] waiting;
+  logic [2:0] turn;
+  logic [4:0] report;
   logic report_config;
   logic report_allocate;
   logic report_alu;
   logic report_ls;
+  logic config_lost;
+  logic allocate_lost;
   logic alu_lost;
   logic ls_lost;
   logic [1:0] lost_flag;
+  logic config_lost_flag;
+  logic allocate_lost_flag;
   logic report_lost;
 
   // input buffer, entry 0 is the head and entry 1 moves up into it
@@ -268,13 +275,40 @@ module rf_issue
 
   assign config_over = config_end > 10'd256;
 
-  // error flags
-  assign report_config = config_flag;
-  assign report_allocate = allocate_flag & ~config_flag;
-  assign report_alu = alu_flag & ~config_flag & ~allocate_flag;
-  assign report_ls = ls_flag & ~config_flag & ~allocate_flag & ~alu_flag;
-  assign report_lost = (lost_flag != '0) & ~config_flag & ~allocate_flag & ~alu_flag & ~ls_flag;
+  // error sources in turn
+  // the search starts after the source of the last report, which err_code still holds, so that a
+  // waiting flag or lost bit goes out before any other source is reported twice
+  assign waiting = {(lost_flag != '0) | config_lost_flag | allocate_lost_flag, ls_flag, alu_flag, allocate_flag, config_flag};
 
+  always_comb begin
+    case (err_code)
+      ERROR_CONFIG: turn = 3'd1;
+      ERROR_SOURCE: turn = 3'd2;
+      ERROR_DESTINATION: turn = 3'd2;
+      ERROR_ALU_WRITE: turn = 3'd3;
+      ERROR_LS_WRITE: turn = 3'd4;
+      default: turn = 3'd0;
+    endcase
+  end
+
+  always_comb begin
+    report = '0;
+    for (int step = 0; step < 5; step++) begin
+      for (int source = 0; source < 5; source++) begin
+        if ((source == (32'(turn) + step) % 5) && waiting[source] && (report == '0)) begin
+          report[source] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign report_config = report[0];
+  assign report_allocate = report[1];
+  assign report_alu = report[2];
+  assign report_ls = report[3];
+  assign report_lost = report[4];
+
+  // error flags
   always_ff @(posedge clk) begin
     if (rst_q) begin
       config_flag <= 1'b0;
@@ -290,7 +324,7 @@ module rf_issue
       end
       if (allocate_error & (~allocate_flag | report_allocate)) begin
         allocate_flag <= 1'b1;
-        allocate_flag_code <= allocate_error_code;
+        allocate_flag_destination <= allocate_error_code == ERROR_DESTINATION;
         allocate_flag_warp <= al_warp;
       end else if (report_allocate) begin
         allocate_flag <= 1'b0;
@@ -310,24 +344,27 @@ module rf_issue
     end
   end
 
-  // lost events, a sticky bit for each write-back source
-  // configuration and allocation events are never lost. the configuration flag is reported at the edge after it
-  // is set. an allocation event at that edge comes from a component operation that stalled at the edge at which
-  // the packet left, so the allocation flag is clear by then.
+  // lost events, a sticky bit for each source
+  assign config_lost = config_apply & config_reject & config_flag & ~report_config;
+  assign allocate_lost = allocate_error & allocate_flag & ~report_allocate;
   assign alu_lost = alu_error & alu_flag & ~report_alu;
   assign ls_lost = ls_error & ls_flag & ~report_ls;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       lost_flag <= '0;
+      config_lost_flag <= 1'b0;
+      allocate_lost_flag <= 1'b0;
     end else begin
       lost_flag <= (report_lost ? 2'b00 : lost_flag) | {ls_lost, alu_lost};
+      config_lost_flag <= (config_lost_flag & ~report_lost) | config_lost;
+      allocate_lost_flag <= (allocate_lost_flag & ~report_lost) | allocate_lost;
     end
   end
 
   // error output
   always_ff @(posedge clk) begin
-    err_valid <= rst_n & ~rst_q & (config_flag | allocate_flag | alu_flag | ls_flag | (lost_flag != '0));
+    err_valid <= rst_n & ~rst_q & (waiting != '0);
     if (rst_q) begin
       err_code <= 3'd0;
       err_warp <= 4'd0;
@@ -335,7 +372,7 @@ module rf_issue
       err_code <= ERROR_CONFIG;
       err_warp <= config_flag_warp;
     end else if (report_allocate) begin
-      err_code <= allocate_flag_code;
+      err_code <= allocate_flag_destination ? ERROR_DESTINATION : ERROR_SOURCE;
       err_warp <= allocate_flag_warp;
     end else if (report_alu) begin
       err_code <= ERROR_ALU_WRITE;
@@ -345,7 +382,7 @@ module rf_issue
       err_warp <= ls_flag_warp;
     end else if (report_lost) begin
       err_code <= ERROR_LOST;
-      err_warp <= {lost_flag, 2'b00};
+      err_warp <= {lost_flag, allocate_lost_flag, config_lost_flag};
     end else begin
       err_code <= 3'd0;
       err_warp <= 4'd0;
