@@ -12,6 +12,8 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include tools/pnr.mk
+-include tools/eco.mk
+-include flow/eco_repair.mk
 -include tools/views.mk
 -include model/model.mk
 -include scripts/drc_windows.mk

@@ -29,3 +29,32 @@ reason = "the layout flow swaps every flop to a scan flop, stitches 16 chains by
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# release 1.1 is a change on the release 1.0 layout, rebuilt from its commit by make start. Its logic is
+# on new cells on free sites, because on the spare gates it missed the clock. Every start cell keeps its
+# master and place, and M8, M9 and their vias, which hold the supply grid, are unchanged
+[frozen]
+start = "build/start/build/pnr/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+
+# views of the release, committed by make release_views, against those just built
+[[rebuilt]]
+committed = "releases/1.1/embrasure_rf.lef"
+built = "build/views/embrasure_rf.lef"
+
+[[rebuilt]]
+committed = "releases/1.1/embrasure_rf_ss.lib"
+built = "build/views/embrasure_rf_ss.lib"
+
+[[rebuilt]]
+committed = "releases/1.1/embrasure_rf_ff.lib"
+built = "build/views/embrasure_rf_ff.lib"
+
+[[rebuilt]]
+committed = "releases/1.1/embrasure_rf.sdc"
+built = "build/views/embrasure_rf.sdc"
+
+[[rebuilt]]
+committed = "releases/1.1/embrasure_rf_ff.sdc"
+built = "build/views/embrasure_rf_ff.sdc"
