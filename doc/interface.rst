@@ -616,17 +616,39 @@ There are four event sources, each producing at most one event per cycle.
      - The edge after the write-back leaves its port register
      - t + 2
 
-Each source has one flag that holds the code and warp of one event. At each edge, ``err_valid``,
-``err_code`` and ``err_warp`` are loaded from the set flag of highest priority and that flag is cleared. The
-priority is configuration, then allocation, then ALU write-back, then load/store write-back. A new event is
-stored in its source's flag when the flag is clear or is being reported at that edge. Otherwise the new event
-is lost and the older one kept. Events can arise faster than one per cycle, for example from component
-operations with out-of-range destinations while both ports return write-backs that are not pending.
+Each source has one flag that holds the code and warp of one event. A new event is stored in its source's
+flag when the flag is clear or is being reported at that edge. Otherwise the new event is lost and the older
+one kept (Lost events). Events can arise faster than one per cycle, for example from component operations with
+out-of-range destinations while both ports return write-backs that are not pending.
 
-A set flag is therefore reported at the first edge at which no flag of higher priority is set, and the lost bits
-at the first edge at which no flag is set. In a busy block this wait has no bound. Single-component operations
-of an unconfigured warp accepted at every edge, for example, keep the allocation flag set at every edge, and a
-kept ALU_WB or LS_WB event and the LOST report wait until that stream ends.
+At each edge at which a flag or a lost bit is set, one of them is reported. ``err_valid``, ``err_code`` and
+``err_warp`` are loaded from it, and it is cleared. The sources take turns in the order configuration,
+allocation, ALU write-back, load/store write-back and lost bits, which wraps around. The search for the source
+to report starts after the source of the previous report, as ``err_code`` shows it in the cycle before the edge,
+and the first source in the search order whose flag or lost bit is set is reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``err_code`` before the edge
+     - Search order at the edge
+   * - 0 or 6
+     - Configuration, allocation, ALU write-back, load/store write-back, lost bits
+   * - 1
+     - Allocation, ALU write-back, load/store write-back, lost bits, configuration
+   * - 2 or 3
+     - ALU write-back, load/store write-back, lost bits, configuration, allocation
+   * - 4
+     - Load/store write-back, lost bits, configuration, allocation, ALU write-back
+   * - 5
+     - Lost bits, configuration, allocation, ALU write-back, load/store write-back
+
+A flag or lost bit set at edge a is reported after at most one report of each other source, at edge a + 5 at
+the latest. Single-component operations of an unconfigured warp accepted at every edge, for example, set the
+allocation flag at every edge, and a waiting ALU_WB or LS_WB event and the lost bits still go out within that
+bound. The testbench asserts the bound at every edge of its directed error cases (``+test=errors`` and
+``+test=turns``), in which the edge of every event is known.
 
 An event is on ``err_*`` at the earliest from the edge after the one at which it arises. The events of one
 source are reported in the order in which they arise, with gaps only where the loss rule drops one. In an
@@ -635,11 +657,15 @@ otherwise idle block, an event is reported within four edges after it arises.
 Lost events
 ~~~~~~~~~~~
 
+Every source can lose events. An event is lost when it arises at an edge at which its source's flag is set and
+not reported. Allocation events can arise at every edge and configuration events at every second edge, because a
+packet holds the head of the issue buffer for two cycles, so either can arrive while the one before it still
+waits for its turn.
+
 An event that is lost sets the lost bit of its source at the edge at which it is lost. The lost bits are
-reported with code 6 (LOST) at the first edge at which no flag is set, so the report comes after the events
-that were kept, and they are cleared at that edge. No event can be lost at that edge, because no flag is set,
-so every loss is reported. ``err_valid`` is 0 when no flag and no lost bit is set. A reset clears the lost
-bits without a report.
+reported together with code 6 (LOST) in their turn, and they are cleared at that edge. An event lost at that
+same edge sets its bit again, so every loss is reported. ``err_valid`` is 0 when no flag and no lost bit is
+set. A reset clears the lost bits without a report.
 
 .. list-table::
    :header-rows: 1
@@ -648,19 +674,13 @@ bits without a report.
    * - ``err_warp`` bit
      - Set in a report of code 6 when
    * - 0
-     - Never, configuration events are not lost
+     - Configuration events (code 1) were lost
    * - 1
-     - Never, allocation events are not lost
+     - Allocation events (codes 2 and 3) were lost
    * - 2
      - ALU write-back events (code 4) were lost
    * - 3
      - Load/store write-back events (code 5) were lost
-
-The configuration flag has the highest priority, so it is reported at the edge after it is set and never
-holds an event back. The allocation flag waits only at an edge at which a configuration event is reported. The
-packet took effect at the edge before that and loaded no component operation into the sequencer. A component
-operation allocated at the waiting edge therefore stalled at the edge before, at which the allocation flag was
-reported and took no new event, so the flag is clear when it arrives.
 
 Latency
 -------
@@ -748,7 +768,7 @@ Where requests meet
    * - A write-back at the edge after the delivery
      - Legal. It is forwarded and written as any other
    * - Events of several sources at one edge
-     - Reported one per cycle by priority, with the flag and loss rules of Errors
+     - Reported one per cycle in turn, with the flag and loss rules of Errors
 
 Reset
 -----
