@@ -393,14 +393,62 @@ collectors and the crossbar fill the space between the macro groups and that str
 Spare cells and ECO
 ~~~~~~~~~~~~~~~~~~~
 
-Spare gates for metal-only changes are spread over the logic area in groups, one group every 30 to 40 um,
-away from the macros, their halos and the channels. They make up 1 to 2% of the placed cells and cover
-inverters, buffers, NAND2, NOR2, AOI and OAI gates and a 2:1 multiplexer. Each input is tied low and each
-output is open. There are no spare flops, because every flop must be on one of the equal scan chains and a
-spare flop would also need a clock. After routing, an ECO stage repairs the setup and hold misses that are
-left on the extracted wires, moves no cell that it does not change, and routes again only the nets whose
-pins changed or moved. When nothing misses it leaves the layout as it is. doc/integration.rst lists the
-spares and describes the ECO stage.
+Spare gates for metal-only changes stand in 18 groups on a grid of 33 um, away from the macros, their halos
+and the channels. Release 1.0 has 504 of them, 0.77% of its 65,189 placed cells
+(runs/2026-12-20-release-1.0.rst): inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22 and AO22,
+which with an inverter of its group serves as a 2:1 multiplexer. Each input is tied low by a tie cell of its
+own and each output is open. There are no spare flops, because every flop must be on one of the equal scan
+chains and a spare flop would also need a clock. A change that needs a new register therefore needs new base
+layers.
+
+After routing, an ECO stage repairs the setup and hold misses that are left on the extracted wires, moves no
+cell that it does not change, and routes again only the nets whose pins changed or moved. When nothing misses
+it leaves the layout as it is. In its metal-only mode it keeps every cell and the fill, mends a hold miss with
+a spare buffer or two spare inverters near the load, and stops on any other miss.
+doc/integration.rst lists the spares and describes the ECO stage.
+
+Release 1.1 is made as a change on the release 1.0 layout, which ``make layout`` does by default
+(``LAYOUT_FLOW=eco``). The start is release 1.0 rebuilt from its commit, fa099b2, and compared with
+releases/1.0/manifest.sha256: the DEF and every view must be equal, and the GDS equal but for its dates.
+scripts/eco_patch compares the start's netlist with the synthesis of the changed RTL. It finds the registers
+whose next state differs and the routed nets whose loads, moved onto logic of the new netlist, mend them, and
+writes that logic as the patch. Synthesis maps the patch, and the patch stage (``flow/embrasure_rf/patch.tcl``,
+``4_patch``) places it, routes only the nets whose pins change and hands the result to the ECO stage in its
+metal-only mode, then to the final stage and the GDS. No register is added, because the two upper bits of
+``allocate_flag_code`` held the constants 1 and 0 in release 1.0 and now hold the two new lost-event bits
+(``flow/embrasure_rf/eco_registers.txt``).
+
+The patch is placed on new cells on free sites near its loads, where the fill gives way. On the spare gates
+(``PATCH_CELLS=spares``) it missed the clock, because the gates lie up to 100 um apart and the patch is about
+13 gates deep. Every cell of release 1.0 keeps its master and place, but the new cells change the base layers
+at their sites, so release 1.1 is not a metal-only change. Sign-off's frozen check compares the layout with
+the rebuilt start and keeps the ports, placement, pins, pin order, outline, clock tree and the layers V7, M8,
+V8 and M9 unchanged. The figures below come from ``make layout`` on the release 1.1 sources, in the patch
+logic's ``changes.txt`` and the patch stage's record (``4_patch_changes.rpt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Release 1.1
+   * - Registers whose next state differs
+     - 33
+   * - Routed nets whose loads move to the patch
+     - 30
+   * - Patch in the new netlist
+     - 118 cells, reading 71 routed nets
+   * - Patch as placed
+     - 151 new cells, 541 fill cells removed
+   * - Setup at SS, hold at FF, on the flow's extraction
+     - +83.6 ps and +7.7 ps, against +83.5 ps and +7.7 ps at the start
+   * - Router violations
+     - 0
+   * - Patch on spare gates (``PATCH_CELLS=spares``)
+     - 223 of the 504 gates, setup at SS -762 ps
+
+``make layout LAYOUT_FLOW=full`` runs every stage from the netlist instead, for a release that may change the
+placement.
 
 Pins
 ~~~~
@@ -691,7 +739,7 @@ before hold buffers, repeaters and clock tree buffers.
    * - Clock gates, reset and errors
      - 34
      - 1,000
-     - Error flags of 5, 8, 5 and 5 bits, two lost-event bits, the error outputs (8) and ``rst_q``, about 240
+     - Error flags of 5, 6, 5 and 5 bits, four lost-event bits, the error outputs (8) and ``rst_q``, about 240
        gates
    * - Total
      - 9,300
@@ -794,8 +842,10 @@ package of the testbench.
      - Random traffic on all ports with random ``opr_ready`` backpressure
    * - ``+test=errors``
      - Out-of-range sources, destinations and write-backs, write-backs that are not pending, duplicate
-       write-backs on both ports at one edge and on one port, and three bursts of events beyond the error
-       port's rate compared event by event with the loss rule and the code 6 reports of lost events
+       write-backs on both ports at one edge and on one port, three bursts of events beyond the error
+       port's rate compared event by event with the loss rule and the code 6 reports of lost events, and
+       allocation events at every edge with the other reports waiting, with the bound of the turn order
+       asserted at every edge (alone as ``+test=turns``)
    * - ``+test=config``
      - Accepted and rejected configuration packets, reconfiguration with operations in flight
    * - ``+test=reset``
@@ -851,10 +901,12 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        41 ps (Timing budget). A port input's delay counts from the mean clock arrival of the registers with no
        common path, while the flop that captures it may be clocked 20 to 30 ps later behind its gate.
    * - Port anchoring in the later stages
-     - The route and ECO stages read the constraints before they have parasitics, so the register pin at the
-       mean clock arrival, from which the input delays count, is chosen without wires. Their input port hold
-       slacks read 7 to 11 ps more on average than sign-off's, and only the clock stage's repair to 20 ps
-       covers the input ports.
+     - The route and final stages read the constraints before they have parasitics, so the register pin at
+       the mean clock arrival, from which the input delays count, is chosen without wires and their input port
+       hold reads high. Read that way on the release 1.0 layout, the FF input port hold was 6.2 to 7.7 ps
+       above sign-off's, so in the route stage only the clock stage's repair to 20 ps covers the input ports.
+       The ECO stage reads the constraints again after extraction, and its FF input port hold then lies
+       within 1.0 ps of sign-off's (runs/2026-12-20-eco-repair.rst).
    * - Macro views
      - The ``fakeram_256x128`` view is typical only and the kit has no layout of it, so macro timing, power and
        IR figures are estimates, and DRC and LVS take the macro as its LEF.
