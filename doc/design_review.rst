@@ -299,3 +299,82 @@ requirements alone, by working cases through them. Each case was then written as
      - Low
      - Row corrected to 34 flops.
      - Document only
+
+Findings from reading release 1.0
+---------------------------------
+
+These were found by reading release 1.0 (commit fa099b2) as the GPU top receives it, with its views, run
+records and documents. Each fix is part of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The hand-off views existed only as the output of ``make views``, with no files or digests in the
+       release, so the top could not tell whether the views it holds are those of the release, and
+       sign-off's rebuilt check had nothing to compare.
+     - Medium
+     - releases/1.0 and releases/1.1 hold the LEF abstract and the Liberty models and constraints at SS and
+       FF. Their manifest.sha256 gives the SHA-256 of every view and of the netlist, GDS, DEF and SPEF, which
+       are not committed. scripts/check_views compares a build with a manifest.
+     - ``make check_views_fails`` (a damaged build fails, one that differs only in its GDS dates passes),
+       ``make start`` (release 1.0 rebuilt from its commit against its manifest), and the rebuilt check of
+       sign-off (the committed release 1.1 views against those built)
+   * - V2
+     - The seven DRC draws of release 1.0 covered 234 of the die's 450 windows and never drew 216, and the
+       list of windows drawn came from a script outside the repository.
+     - Medium
+     - None in the design. scripts/drc_windows lists the windows of each sign-off report, their union and
+       the windows never drawn. Further draws with other seeds are run on the release 1.1 layout.
+     - ``make drc_windows_fails`` (five bad reports). The draws on the release 1.1 layout are not yet
+       recorded.
+   * - V3
+     - The plan split the static IR drop by layer with figures from a resistive model of the grid that is not
+       in the repository, so no committed file reproduced them.
+     - Low
+     - The split is taken out of the plan, which gives only the drops that sign-off measures (commit
+       4fe1e46).
+     - Document only
+   * - V4
+     - The route and ECO stages read the constraints before extraction, so the register at the mean clock
+       arrival, from which the input delays count, was chosen without wires. The ECO stage read the FF hold
+       of the input ports 6.2 to 7.7 ps above sign-off's, and only the clock stage's repair to 20 ps covered
+       them.
+     - Low
+     - The ECO stage reads the constraints again after each extraction, and its FF input hold then lies
+       within 1.0 ps of sign-off's (runs/2026-12-20-eco-repair.rst). The route and final stages still read
+       them before extraction (doc/plan.rst, Known limitations).
+     - The ECO stage's record, which gives the worst input hold of each port group as read and read again
+   * - V5
+     - Release 1.0 has 504 spare gates, 0.77% of the 65,189 placed cells, each with its own tie cell, and no
+       spare flop, where the plan gave 1 to 2%. A fix that needs state needs new base layers, and the repair
+       path of the ECO stage had never changed a cell.
+     - Medium
+     - None in the base layers of release 1.0. doc/integration.rst (Spare cells) gives the figures, and the
+       next base-layer release should carry spare scan flops on the chains, their lengths kept equal, and
+       spare gates at 1 to 2%. The ECO stage has a metal-only mode that mends hold misses with spare gates.
+     - ``make eco_repair``, ``eco_repair_normal`` and ``eco_repair_fails`` on the release 1.0 routed
+       database (runs/2026-12-20-eco-repair.rst)
+   * - V6
+     - The figures of ``make model`` in doc/hazard_models.rst are those of commit 84117d7, before the RTL
+       change d0e9bce, and the models had not been run since.
+     - Low
+     - None in the design. ``make model`` runs again on the release 1.1 sources.
+     - ``make model``. Its result on the release 1.1 sources is not yet recorded.
+   * - V7
+     - The patch of finding N7, mapped onto spare gates, took 223 of the 504. They lie up to 100 um apart on
+       the 33 um grid of their groups and the patch is about 13 gates deep, so setup at SS fell from
+       +83.5 ps to -762 ps (patch stage with ``PATCH_CELLS=spares``).
+     - Medium
+     - The patch is placed on 151 new cells on free sites, where fill gives way, and every cell of release
+       1.0 keeps its master and place. The change therefore needs new base layers (doc/plan.rst, Spare cells
+       and ECO). The patch stage's record gives setup at SS +83.6 ps and hold at FF +7.7 ps on the flow's
+       extraction, with no router violation.
+     - Sign-off's frozen check against the rebuilt release 1.0 layout (151 cells added, none removed or
+       moved), and its equiv and rtl checks on the changed layout
