@@ -2,6 +2,9 @@ TOP := embrasure_rf
 THREADS ?= 8
 SHELL := /bin/bash
 
+# the release that the committed views in releases/ and the sign-off configuration describe
+RELEASE ?= 1.1
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -136,6 +139,28 @@ check_route_over_fails: views_files
 	  || { echo "check_route_over: no failure names track $(ROUTE_OVER_TRACK)"; exit 1; }; \
 	echo "check_route_over failed the blocked track on every listed rule"
 
+# the patch finder on a small routed netlist: one register changed, and a changed netlist with a register
+# that the routed one lacks must stop it
+ECO_PATCH_CASE := tests/cases/eco_patch
+ECO_PATCH_DIR := build/eco_patch_case
+ECO_PATCH_RUN = scripts/eco_patch $(ECO_PATCH_CASE)/routed.v $(ECO_PATCH_CASE)/$(1).v $(ECO_PATCH_CASE)/registers.txt \
+  $(ECO_PATCH_DIR) --lib $(filter-out %fakeram_256x128.lib,$(PATCH_LIBS))
+
+.PHONY: eco_patch_fails
+eco_patch_fails:
+	@mkdir -p $(ECO_PATCH_DIR)
+	$(call ECO_PATCH_RUN,changed)
+	@grep '^changed ' $(ECO_PATCH_DIR)/changes.txt | diff - $(ECO_PATCH_CASE)/small.expected \
+	  || { echo "eco_patch: changes of the small case differ from $(ECO_PATCH_CASE)/small.expected"; exit 1; }
+	@while read -r case expected; do \
+	  log=$(ECO_PATCH_DIR)/$$case.txt; \
+	  status=0; $(call ECO_PATCH_RUN,$$case) > $$log 2>&1 || status=$$?; \
+	  cat $$log; \
+	  [ $$status -eq 1 ] || { echo "eco_patch: exit $$status on the bad case $$case, 1 expected"; exit 1; }; \
+	  grep -q -- "$$expected" $$log || { echo "eco_patch failed the bad case $$case without '$$expected'"; exit 1; }; \
+	done < $(ECO_PATCH_CASE)/expected_failures
+	@echo "eco_patch finds the small case's change and fails the bad case as expected"
+
 # sign-off groups that continuous integration runs
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -148,7 +173,7 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/ci/early
 
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
-  check_abstract_fails hold_cells_fails views_sdc_fails
+  check_abstract_fails hold_cells_fails views_sdc_fails eco_patch_fails check_views_fails drc_windows_fails
 
 ci:
 	@passed=0; \
@@ -162,7 +187,8 @@ ci:
 # full rebuild to GDS, the whole sign-off run and the project's own checks
 SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
   check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
-  check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails
+  check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views \
+  check_views_fails eco_patch_fails eco_repair eco_repair_fails drc_windows_fails
 
 .PHONY: signoff signoff-scripts
 signoff-scripts: layout
@@ -176,8 +202,9 @@ signoff-scripts: layout
 
 SIGNOFF_ARGS ?=
 
-# the scripts run beside the sign-off command, and their log is shown when both have ended
-signoff: layout
+# the scripts run beside the sign-off command, and their log is shown when both have ended. The views are
+# built first, since sign-off compares them with the committed ones
+signoff: layout views_files
 	@status=0; $(MAKE) --no-print-directory signoff-scripts > build/signoff_scripts.log 2>&1 & scripts=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	wait $$scripts || status=1; \

@@ -1,6 +1,8 @@
 # the ECO stage on a copy of a routed database, with a hold margin that a few endpoints miss
 ECO_REPAIR_DIR ?= build/eco_repair
-ECO_REPAIR_SOURCE ?= $(PNR_DIR)
+# the release 1.0 layout, as the start of the change rebuilds it
+ECO_REPAIR_SOURCE ?= $(START_BUILD)/pnr
+ECO_REPAIR_NEEDS = $(if $(filter $(PNR_DIR),$(ECO_REPAIR_SOURCE)),route,$(if $(filter $(START_BUILD)/pnr,$(ECO_REPAIR_SOURCE)),start))
 ECO_REPAIR_CASE := tests/cases/eco_repair
 # 9 ps at FF leaves five endpoints of the release 1.0 layout short
 ECO_REPAIR_HOLD_MARGIN ?= 9
@@ -12,18 +14,18 @@ ECO_REPAIR = mkdir -p $(ECO_REPAIR_DIR)/$(1) && cp $(ECO_REPAIR_SOURCE)/4_route.
   $(PNR_RUN) -log $(ECO_REPAIR_DIR)/$(1)/4_eco.log flow/$(TOP)/eco.tcl
 
 .PHONY: eco_repair eco_repair_normal eco_repair_fails
-eco_repair: $(if $(filter $(PNR_DIR),$(ECO_REPAIR_SOURCE)),route)
+eco_repair: $(ECO_REPAIR_NEEDS)
 	$(call ECO_REPAIR,metal,1,0,$(ECO_REPAIR_HOLD_MARGIN))
 	$(ECO_REPAIR_CHECK) metal $(ECO_REPAIR_DIR)/metal/reports/4_eco_changes.rpt
 
-eco_repair_normal: $(if $(filter $(PNR_DIR),$(ECO_REPAIR_SOURCE)),route)
+eco_repair_normal: $(ECO_REPAIR_NEEDS)
 	$(call ECO_REPAIR,normal,0,0,$(ECO_REPAIR_HOLD_MARGIN))
 	$(ECO_REPAIR_CHECK) normal $(ECO_REPAIR_DIR)/normal/reports/4_eco_changes.rpt
 
 # At the default margins the release 1.0 layout has nothing to repair: the stage passes, and the record
 # check must fail on its record. The metal-only stage must stop on setup misses, which no rewiring mends,
 # and name them.
-eco_repair_fails: $(if $(filter $(PNR_DIR),$(ECO_REPAIR_SOURCE)),route)
+eco_repair_fails: $(ECO_REPAIR_NEEDS)
 	$(call ECO_REPAIR,unchanged,1,0,5)
 	@status=0; $(ECO_REPAIR_CHECK) metal $(ECO_REPAIR_DIR)/unchanged/reports/4_eco_changes.rpt > $(ECO_REPAIR_DIR)/unchanged.txt \
 	  || status=$$?; \

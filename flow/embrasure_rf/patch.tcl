@@ -1,8 +1,8 @@
 source flow/lib/flow.tcl
 source flow/embrasure_rf/setup.tcl
 
-# a functional change in metal only: the patch's gates are taken from the spare cells, every other cell
-# keeps its master and place, and only the nets whose pins change are routed again
+# a functional change on a routed layout: every start cell keeps its master and place, the patch's gates
+# are spare cells or new cells, and only the nets whose pins change are routed again
 set ::clock_tree_built 1
 read_libraries
 read_db $::env(START_DB)

@@ -1,0 +1,20 @@
+module embrasure_rf(clk, a, b, c, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  output y;
+  wire d1;
+  wire d2;
+  wire q1n;
+  wire q2n;
+  wire e;
+  wire f;
+  NAND2x1_ASAP7_75t_L h1 (.A(a), .B(b), .Y(e));
+  INVx1_ASAP7_75t_L h2 (.A(e), .Y(d1));
+  XOR2xp5_ASAP7_75t_L h3 (.A(q1n), .B(c), .Y(f));
+  INVx1_ASAP7_75t_L h5 (.A(f), .Y(d2));
+  DFFHQNx1_ASAP7_75t_L \r1$_DFF_P_  (.QN(q1n), .CLK(clk), .D(d1));
+  DFFHQNx1_ASAP7_75t_L \r2$_DFF_P_  (.QN(q2n), .CLK(clk), .D(d2));
+  INVx1_ASAP7_75t_L h4 (.A(q2n), .Y(y));
+endmodule
