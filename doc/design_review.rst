@@ -279,9 +279,14 @@ requirements alone, by working cases through them. Each case was then written as
      - Allocation events at every cycle keep a waiting ALU or load/store event, and the lost-event report,
        from the error port for as long as they last.
      - Medium
-     - None in the design. The interface (Errors) states that a report of lower priority has no bound and
-       waits until no flag of higher priority is set.
-     - Not tested
+     - The source reported at each edge is chosen in turn, after the source of the last report, so a set flag
+       or lost bit is reported after at most one report of each other source (this release's RTL change).
+       Configuration and allocation events can now be lost too, and code 6 names them in ``err_warp`` bits 0
+       and 1 (doc/interface.rst, Errors).
+     - ``+test=errors`` (error bursts, then allocation events at every edge for 300 edges with ALU,
+       load/store and lost reports waiting and rejected packets between operations, every report compared
+       with the reference and the bound asserted at every edge; the case alone is ``+test=turns``; fails on
+       the release 1.0 issue logic, runs/2026-12-20-n7-errors.rst)
    * - N8
      - The interface said that an event lost at the edge of the lost-event report sets its bit again, which
        cannot happen, and the port table did not describe code 6.
