@@ -54,6 +54,87 @@ top and with the reserved tracks (Checks), and the open router and the open time
 both models. Two further checks run the views in a top: ``make check_models`` (Models against the netlist)
 and ``make check_route_over`` (Routing over the abstract).
 
+Views of each release
+~~~~~~~~~~~~~~~~~~~~~
+
+``releases/1.0`` and ``releases/1.1`` hold the abstract, both models and both SDC files of each release,
+copied by ``make release_views``, and ``manifest.sha256`` with the SHA-256 of every view, of the final DEF and
+of the GDS. The netlist, the SPEF files and the GDS are not committed, and the manifest holds their digests.
+The GDS carries the dates at which it was written, so the manifest also gives its digest with every date
+zeroed (``scripts/gds_digest``). ``make check_views RELEASE=1.1`` compares a build with the manifest, and
+sign-off's rebuilt check compares the committed views of release 1.1 with those just built.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the order in which the error port reports its sources (*Embrasure-RF interface*,
+Errors). A waiting report now goes out after at most one report of each other source, and configuration and
+allocation events can be lost and are then reported in bits 0 and 1 of ``err_warp`` with code 6. The change
+is made on the release 1.0 layout, with every cell of that layout in place (doc/plan.rst, Spare cells and
+ECO), so the top sees these view changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Change from release 1.0
+   * - LEF abstract
+     - None. The files are equal but for the first line, which names the script that wrote them, so the
+       outline, the pins, their order and shapes, and the obstructions are those of release 1.0
+   * - GDS and DEF
+     - 151 new cells on free sites near the error registers, 541 fill cells removed under them, and the
+       wires of 304 nets changed on M1 to M7. M8, M9 and their vias are unchanged (sign-off's frozen
+       check)
+   * - Liberty models
+     - The arcs of ``err_code`` changed, since its registers now also drive the new logic. Every other arc
+       is within a few ps of release 1.0 (table below)
+   * - Netlist, SPEF, SDC
+     - Rewritten from the changed layout. The SDC files differ only where their first line names the
+       script
+
+The port slacks of the two releases' models were compared with ``scripts/check_models time model``, in the
+top of that check, on the views of release 1.0 (build of commit fa099b2) and of release 1.1 (``make views``
+on the layout of this release). Of the 1,508 port checks, the three setup checks of ``err_code`` moved by
+more than 5 ps, and no other check by more than 4.2 ps at SS or 2.8 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Port
+     - Check
+     - Release 1.0
+     - Release 1.1
+   * - ``err_code[2]``
+     - setup at SS
+     - +448.8 ps
+     - +326.0 ps
+   * - ``err_code[1]``
+     - setup at SS
+     - +440.1 ps
+     - +344.8 ps
+   * - ``err_code[0]``
+     - setup at SS
+     - +444.6 ps
+     - +366.8 ps
+   * - ``err_code[2:0]``
+     - hold at FF
+     - +85.3 to +88.9 ps
+     - +116.9 to +135.7 ps
+   * - Worst issue input
+     - setup at SS
+     - +194.5 ps
+     - +193.5 ps
+   * - Worst ALU write-back input
+     - hold at FF
+     - +4.5 ps
+     - +4.4 ps
+   * - Worst scan port
+     - hold at FF
+     - +6.1 ps
+     - +6.1 ps
+
 Handed-off constraints
 ----------------------
 
@@ -300,8 +381,11 @@ layout of the whole sign-off run with the hold entry, which has no spares
 and the sign-off command's placement check on the files of commit 3fbedac.
 
 Since no spare is a flop, a change that needs a new register, or any other state, cannot be made in metal
-and needs new base layers. Release 1.1 is made with these spare gates and the registers the block already
-has.
+and needs new base layers. Release 1.1 needs no new register, since two registers of release 1.0 held
+constants and now hold its new lost bits. Its logic does not fit the spare gates at the block's clock,
+however. Mapped onto the spare kinds it took 223 of the 504 gates, up to 100 um apart, about 13 gates deep,
+and setup at SS fell from +83.5 ps to -762.0 ps. Release 1.1 therefore puts that logic on 151 new cells on
+free sites and keeps every cell of release 1.0 in place, spares included (runs/2026-12-20-eco-1.1.rst).
 
 A spare gate is named ``spare_X_Y_CELL_N``, where X and Y are its group's grid point in um, CELL is the
 cell name in lower case without the library suffix (``nand2x1``) and N counts from 0 within the group. Its
@@ -335,7 +419,17 @@ the new ones are legalized, the wires of every net whose pins changed or moved a
 detailed routing run incrementally on those nets. The rows are filled again. When nothing misses, the stage
 changes nothing and says so. In both cases it then checks the placement, counts the router's violations and
 the antenna violations, and stops with an error if either count is not zero. A repair adds and resizes
-cells, so it changes the base layers. Metal-only changes with the spare cells are made by hand.
+cells, so it changes the base layers.
+
+In metal-only mode (``ECO_METAL_ONLY=1``, which the release 1.1 flow sets) the stage adds, removes, resizes
+and moves no cell. It mends a hold miss with the nearest free spare buffer, or a pair of spare inverters,
+within 66 um of the load, and it stops on a setup miss or a hold miss that no spare mends, naming it. In
+that flow the stage reads the patched database (``ECO_INPUT=4_patch``). In both modes the stage reads the
+constraints again once the wires are extracted, so that the register at the mean clock arrival, from which
+the port budgets count, is chosen as sign-off chooses it. Its input port hold at FF then lies within 1 ps of
+sign-off's, where it read 6 to 8 ps more before (runs/2026-12-20-eco-repair.rst). ``make eco_repair`` runs
+the stage in metal-only mode on the rebuilt release 1.0 database with a hold margin of 9 ps, which five
+endpoints miss. It took five spare buffers, routed 15 nets again and left no router violation.
 
 The stage writes ``4_eco.odb`` and ``4_eco.def`` and these reports in ``build/pnr/reports``:
 
@@ -659,14 +753,15 @@ doc/plan.rst (Known limitations) lists the weaknesses of the design. Those that 
 - The execution side must return exactly one write-back for each delivered component operation and none
   from before a reset. A stale write-back that arrives once its register component is pending again is
   taken as the pending write.
-- A report of lower priority on the error port has no bound on its wait while events of higher priority
-  keep arising (doc/interface.rst, Errors).
+- Since release 1.1, a report on the error port waits for at most one report of each other source, but
+  configuration and allocation events can now be lost (doc/interface.rst, Errors).
 - The ready outputs, ``opr_valid`` and ``err_valid`` are cleared by ``rst_n`` at the first edge of a reset,
   and the first transfer after a reset can take place at the second edge after ``rst_n`` is high again.
 - The spares are 504 gates, 0.77% of the placed cells, each with its own tie cell, and no flop (Spare cells).
-  A fix that needs state therefore needs new base layers, and release 1.1 is made on these spares and the
-  existing registers. The next release with new base layers should carry spare scan flops, stitched into the
-  16 chains so that their lengths stay equal, and spare gates at 1 to 2% of the placed cells.
+  A fix that needs state therefore needs new base layers. The logic of release 1.1 did not meet the clock on
+  these spares and is on new cells instead (Spare cells). The next release with new base layers should carry
+  spare scan flops, stitched into the 16 chains so that their lengths stay equal, and spare gates at 1 to 2%
+  of the placed cells, in denser groups near the control logic.
 
 Not checked
 -----------
@@ -682,5 +777,7 @@ Not checked
 - The static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
 - The top's share of the IR drop has not been checked with a grid of the top over the block.
 - The shift mode has no model.
-- No metal-only change has been made with the spare cells.
-- The repair path of the ECO stage has not run in a released layout, because nothing missed there.
+- No functional change has been made with the spare cells. The repair path of the ECO stage has taken spares
+  only in the ``make eco_repair`` case, not in a released layout, because nothing missed there.
+- The route and final stages read the constraints before extraction, so their port slacks in the stage
+  reports are up to 8 ps more than sign-off's.
