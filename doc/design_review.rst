@@ -291,7 +291,9 @@ requirements alone, by working cases through them. Each case was then written as
      - The interface said that an event lost at the edge of the lost-event report sets its bit again, which
        cannot happen, and the port table did not describe code 6.
      - Low
-     - Sentence removed, code 6 described in the port table.
+     - Sentence removed, code 6 described in the port table. Since the change of N7 the lost bits are
+       reported while flags are set, so such an event can now set its bit again, and the interface says
+       so.
      - Document only
    * - N9
      - The plan said that every input reaches only a register, next to the new input paths to the ready
