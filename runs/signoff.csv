@@ -3,15 +3,15 @@ embrasure_rf,bench_ops_per_cycle,0.8658
 embrasure_rf,bench_peak_mixed_ops_per_cycle,1
 embrasure_rf,bench_peak_ops_per_cycle,1
 embrasure_rf,bench_peak_single_ops_per_cycle,1
-embrasure_rf,cell_area_um2,9967.88
+embrasure_rf,cell_area_um2,9982.4
 embrasure_rf,core_area_um2,43282.4
 embrasure_rf,die_area_um2,44240.3
 embrasure_rf,excepted_endpoints,0
 embrasure_rf,exceptions,2
 embrasure_rf,hold_slack_ns,0.007636
 embrasure_rf,period_ns,1.176
-embrasure_rf,power_mw,71.9261
-embrasure_rf,setup_slack_ns,0.107436
-embrasure_rf,synth_cells,50897
+embrasure_rf,power_mw,71.9299
+embrasure_rf,setup_slack_ns,0.107451
+embrasure_rf,synth_cells,50532
 embrasure_rf,timed_endpoints,49558
-embrasure_rf,wire_length_um,754873
+embrasure_rf,wire_length_um,756519
