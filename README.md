@@ -11,9 +11,10 @@ macros.
 
 ![Routed layout](runs/pictures/layout.png)
 
-The block is signed off at its one level: the whole sign-off run on a clean build of commit b237485 gave
-SIGNOFF PASS (`runs/2026-12-20-closure-signoff.rst`), and release 1.0 passed the release run (below). Figures that rest on the typical-only
-`fakeram_256x128` view (macro timing, power and IR drop) are estimates.
+The block is signed off at its one level. Release 1.0 passed the release run on commit fa099b2, and release
+1.1, a change on the release 1.0 layout that bounds the wait of reports on the error port, passed the
+record and release runs described below. Figures that rest on the typical-only `fakeram_256x128` view (macro
+timing, power and IR drop) are estimates.
 
 Targets and results
 -------------------
@@ -70,15 +71,19 @@ Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function checks of sign-off (lock,
 design, bench, coverage, mutants), synthesis and the flow through placement with its design checks, the
-equivalence proof of the placed netlist, the early sign-off on the placed DEF, and the floorplan and
-abstract checks with their bad cases, and the hold cell count and handed-off constraints checks on their
-bad cases. It takes about 8 minutes on eight threads.
+equivalence proof of the placed netlist, the early sign-off on the placed DEF, the floorplan and abstract
+checks with their bad cases, and the hold cell count, handed-off constraints, patch finder, views and DRC
+window checks on their bad cases. The flow that it builds through placement is the full one, on the
+current RTL. It takes about 8 minutes on eight threads.
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist and reports in `build/syn` |
-| `make layout` | floorplan, placement, clock tree, routing, final database, GDS and layout checks in `build/pnr` |
+| `make layout` | release 1.1: release 1.0 rebuilt from its commit in `build/start` and compared with its digests, the patch of the changed RTL on that layout, ECO stage, final database, GDS and layout checks in `build/pnr` |
+| `make layout LAYOUT_FLOW=full` | every stage from the netlist: floorplan, placement, clock tree, routing, ECO stage, final database, GDS and layout checks, for a release with new base layers |
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make release_views RELEASE=1.1`, `make check_views RELEASE=1.1` | copy the small views and write their digests into `releases/1.1`, or compare a build with them |
+| `make drc_windows DRC_WINDOWS_REPORTS=...` | the DRC windows that sign-off runs drew, and those never drawn |
 | `make sim` | the testbench's twelve runs in the simulator |
 | `make scan_shift`, `make xcheck` | scan shift through every chain, four-state reset check |
 | `make model` | the hazard protocol models (outside CI) |
