@@ -280,7 +280,7 @@ requirements alone, by working cases through them. Each case was then written as
        from the error port for as long as they last.
      - Medium
      - The source reported at each edge is chosen in turn, after the source of the last report, so a set flag
-       or lost bit is reported after at most one report of each other source (this release's RTL change).
+       or lost bit is reported after at most one report of each other source (commit 964e27e, release 1.1).
        Configuration and allocation events can now be lost too, and code 6 names them in ``err_warp`` bits 0
        and 1 (doc/interface.rst, Errors).
      - ``+test=errors`` (error bursts, then allocation events at every edge for 300 edges with ALU,

@@ -118,4 +118,4 @@ The macro has no layout in the kit, so DRC and LVS take it as its LEF, and its t
 rest on a typical-only view: those figures are estimates. The 216 windows that no draw reached were not
 checked by the deck. The repair path of the ECO stage did not run, because nothing missed.
 
-.. image:: pictures/layout.png
+.. image:: pictures/2026-12-20-release-1.0.png

@@ -68,4 +68,4 @@ Nothing is open in sign-off. 216 windows of the die were not checked by the DRC 
 layout in the kit, so DRC and LVS take it as its LEF, and its timing, power and IR figures rest on a
 typical-only view: those figures are estimates.
 
-.. image:: pictures/layout.png
+.. image:: pictures/2026-12-20-release-1.0.png

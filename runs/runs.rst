@@ -88,3 +88,43 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 49.4%
+   * - `Error reports in turn <2026-12-20-n7-errors.rst>`_
+     - simulation, sign-off function checks, models
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `ECO repair on the release 1.0 database <2026-12-20-eco-repair.rst>`_
+     - ECO stage on the routed release 1.0 database, hold margin 9 ps
+     - +83.5 (flow)
+     - 0
+     - +9.1 (flow)
+     - not run
+     - 0 router violations
+     - 44,240 um2 die
+   * - `Change of release 1.1 <2026-12-20-eco-1.1.rst>`_
+     - patch on the rebuilt release 1.0 layout, on spares and on new cells
+     - +83.6 (flow); -762.0 on spares
+     - 0
+     - +7.7 (flow)
+     - not run
+     - 0 router violations
+     - 44,240 um2 die, 151 cells added
+   * - `DRC windows of release 1.1 <2026-12-20-drc-windows-1.1.rst>`_
+     - further DRC draws on the release 1.1 layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 44,240 um2 die
+   * - `Release 1.1 <2026-12-20-release-1.1.rst>`_
+     - GDS, whole sign-off with --record, then with the release bars, SIGNOFF PASS
+     - +107.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 44,240 um2 die, 49.5%

@@ -19,27 +19,27 @@ timing, power and IR drop) are estimates.
 Targets and results
 -------------------
 
-Figures come from the closure sign-off run recorded in `runs/2026-12-20-closure-signoff.rst` (commit
-b237485) unless the last column names another run.
+Figures come from the record run of release 1.1 on a clean clone of commit 95e20dd, recorded in
+`runs/2026-12-20-release-1.1.rst`, unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps, setup uncertainty 35 ps | setup slack +107.4 ps (TT +291.7 ps, FF +364.5 ps) | closure sign-off |
-| Hold at SS and FF | 10 ps uncertainty | hold slack +18.9 ps at SS, +7.6 ps at FF, both modes | closure sign-off |
-| Modes | func and shift (100 MHz) | both timed at SS, TT and FF | closure sign-off |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes (slack, sdc and clocks pass); port skew 18.2 ps | closure sign-off |
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps, setup uncertainty 35 ps | setup slack +107.5 ps (TT +292.2 ps, FF +364.8 ps) | release 1.1 record |
+| Hold at SS and FF | 10 ps uncertainty | hold slack +17.8 ps at SS, +7.6 ps at FF, both modes | release 1.1 record |
+| Modes | func and shift (100 MHz) | both timed at SS, TT and FF | release 1.1 record |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes (slack, sdc and clocks pass); port skew 18.2 ps | release 1.1 record |
 | Sustained workload | at least 0.6 component operations per cycle | 0.8658 | `+test=workload` |
 | Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | `+test=peak` |
 | Latency, no conflict | operands at the south edge within 6 cycles | asserted for every operation without a bank conflict or hazard wait | testbench |
 | Starting utilization | 46% | 46.0% | `runs/2026-12-19-trial-placement.rst` |
-| Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2), goal at most 44,241 | closure sign-off |
-| SLVT share | at most 25% of cells | 0.3% of placed cells (192 of 65,189) | `make check_layout` |
-| Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) on VSS, 0.67% on VDD | closure sign-off |
+| Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2), goal at most 44,241 | release 1.1 record |
+| SLVT share | at most 25% of cells | 0.3% of placed cells (192 of 65,340) | `make check_layout` |
+| Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) on VSS, 0.67% on VDD | release 1.1 record |
 | Reserved M7 tracks | no block shape on every third M7 track | no block shape on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | `make check_layout`, `make check_route_over` |
-| DRC | no class of error beyond a stock block's | 0 markers judged in seven draws, 234 of 450 windows drawn | closure sign-off |
+| DRC | no class of error beyond a stock block's | 0 markers judged in the default draw of 90 of the die's 450 windows | release 1.1 record and release runs |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | `make scan_shift` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | closure sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | closure sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | release 1.1 record |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release 1.1 record |
 
 What is open: 216 of the die's 450 DRC windows were never drawn by the sign-off command's sampling. The
 known weaknesses of the design are listed in doc/plan.rst (Known limitations), and what the hand-off views
@@ -55,13 +55,42 @@ The layout is the one signed off in the closure run. `make views` builds the han
 LEF abstract, Liberty at SS and FF, netlist, SPEF and plain-number SDC, described in doc/integration.rst.
 Open: 216 of the 450 DRC windows were never drawn, and the macro figures are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit cdaa955. Its RTL change (964e27e) reports the error sources in turn, so that a report
+waits for at most one report of each other source (finding N7 of doc/design_review.rst). The change is made
+on the release 1.0 layout: `make layout` rebuilds release 1.0 from commit fa099b2 and shows its DEF, GDS and
+views equal to the released ones, finds the 33 registers whose next state changed, and puts the patch on
+151 new cells on free sites with every cell of release 1.0 in place and M8, M9 and their vias unchanged. It
+needs no new register. It is not a metal-only release: on the spare gates the patch missed the clock by
+762 ps at SS, so it changes the base layers where the new cells stand (`runs/2026-12-20-eco-1.1.rst`).
+Sign-off's frozen check compares the layout with the rebuilt release 1.0, and its rebuilt check compares
+the views committed in `releases/1.1` with those just built.
+
+The record run on a clean clone of commit 95e20dd and the release run on a fresh clone of commit cdaa955
+(`runs/2026-12-20-release-1.1.rst`) both gave SIGNOFF PASS. The release run passed 31 checks, its figures
+within the record's, and the project's 25 scripts passed beside each run. doc/integration.rst (Changes in
+release 1.1) tells the top what changed in the views: the LEF and the pins are unchanged, and of the timing
+arcs only those of `err_code` moved by more than a few ps.
+
+Closed in this release: the bound of finding N7, with its test failing on the release 1.0 RTL
+(`runs/2026-12-20-n7-errors.rst`), the views committed with their digests, the DRC window list in the
+repository (`scripts/drc_windows`), the IR layer split taken out of the plan, the ECO stage's metal-only
+mode with its repair path run on the release 1.0 database (`runs/2026-12-20-eco-repair.rst`) and its
+second reading of the constraints after extraction, and the hazard and pipeline models run on the changed
+RTL. Open: the spares are too few and too far apart for a change of this depth, and the next release with
+new base layers should carry spare scan flops and more spare gates (doc/integration.rst, Known
+limitations). Not every DRC window of the die has been drawn. The route and final stages still read the
+constraints before extraction, and the macro figures are estimates.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit 47fd62b. Later RTL changes each name their failing test or review case in
 their message: 1d45b71 (the write-back hold entry, review case R12), ae6d8b8 (the ready registers see the
 valid inputs, H1), e9851b6 (the load/store turn at a write stage, H2), b2823dc (the report of lost error
-events, H3) and d0e9bce (the drop of a duplicate write-back, N6). The outline is frozen with the RTL: the die
+events, H3), d0e9bce (the drop of a duplicate write-back, N6) and 964e27e (the error sources in turn, N7). The outline is frozen with the RTL: the die
 is 296.298 by 149.310 um (44,240 um2) and the core 294.138 by 147.150 um (43,282 um2), from a starting
 utilization of 46.0% at six collectors with scan flops (`runs/2026-12-19-trial-placement.rst`). After the
 freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit.
