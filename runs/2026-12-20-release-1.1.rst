@@ -36,8 +36,11 @@ From the release run's sign-off report, which compared 18 figures with the recor
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS embrasure_rf: 31 passed; not applicable: antenna, levels, faults
 
-The project's 25 scripts ran beside the sign-off command in the record run and all passed
-(``scripts: 25 passed, 0 failed``). The whole record run took 46 minutes on eight threads.
+The project's 25 scripts ran beside the sign-off command in both runs and all passed
+(``scripts: 25 passed, 0 failed``), among them the views against ``releases/1.1/manifest.sha256``, the ECO
+repair case on the rebuilt release 1.0 database (five spares taken, 15 nets routed again, no violation)
+and the bad cases of the patch finder, the views check and the DRC window list. The record run took 46
+minutes and the release run 54 minutes on eight threads, the latter beside DRC draws of another run.
 
 Release 1.0 and release 1.1
 ---------------------------

@@ -103,7 +103,7 @@ design, bench, coverage, mutants), synthesis and the flow through placement with
 equivalence proof of the placed netlist, the early sign-off on the placed DEF, the floorplan and abstract
 checks with their bad cases, and the hold cell count, handed-off constraints, patch finder, views and DRC
 window checks on their bad cases. The flow that it builds through placement is the full one, on the
-current RTL. It takes about 8 minutes on eight threads.
+current RTL. It takes about 10 minutes on eight threads.
 
 | Command | Result |
 |---|---|
