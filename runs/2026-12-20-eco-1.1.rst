@@ -107,6 +107,19 @@ The frozen figures were ``cells_added=151 cells_removed=0 cells_resized=0 cells_
 nets_rerouted=304``. The check counts 304 nets against the patch stage's 252, since it also counts the nets
 whose wires the router moved beside the touched ones.
 
+All-layer flow
+--------------
+
+The all-layer flow stays buildable on the changed RTL for the next release with new base layers.
+``make layout LAYOUT_FLOW=full PNR_DIR=build/pnr_full`` on commit ae456c8 reached GDS in three minutes on
+eight threads, with its layout checks passing::
+
+    eco: nothing to fix, setup SS +89.6 ps, hold SS +27.3 ps, hold FF +8.5 ps
+    PASS SLVT share: 184 of 65399 cells (0.3%, at most 25%)
+    PASS: 0 rules failed
+
+That layout was not signed off. CI builds the same flow through placement.
+
 Not run or not checked
 ----------------------
 
