@@ -5,9 +5,9 @@ Release 1.0 loaded the error port from the set flag of highest priority (configu
 write-back, load/store write-back) and reported the lost bits only at an edge with no flag set. Allocation
 events at every edge, such as single-component operations of an unconfigured warp accepted at every edge, kept
 a waiting ALU or load/store event and the lost-event report off the port for as long as they lasted (design
-review finding N7). The RTL change of release 1.1 in ``rtl/rf_issue.sv`` (commit 964e27e) chooses the reported source in turn,
-starting after the source of the last report, so a set flag or lost bit is reported after at most one report of
-each other source. Configuration and allocation flags can now wait, so their events can be lost, and a report of
+review finding N7). The RTL change of release 1.1 in ``rtl/rf_issue.sv`` (commit 964e27e) chooses the
+reported source in turn, starting after the source of the last report, so a set flag or lost bit is reported
+after at most one report of each other source. Configuration and allocation flags can now wait, so their events can be lost, and a report of
 code 6 names them in ``err_warp`` bits 0 and 1.
 
 The testbench's reference package now models the port with that order (commit fb9ae04). In the directed error
