@@ -424,7 +424,8 @@ The patch is placed on new cells on free sites near its loads, where the fill gi
 at their sites, so release 1.1 is not a metal-only change. Sign-off's frozen check compares the layout with
 the rebuilt start and keeps the ports, placement, pins, pin order, outline, clock tree and the layers V7, M8,
 V8 and M9 unchanged. The figures below come from ``make layout`` on the release 1.1 sources, in the patch
-logic's ``changes.txt`` and the patch stage's record (``4_patch_changes.rpt``).
+logic's ``changes.txt`` and the patch stage's record (``4_patch_changes.rpt``), as the record run of release
+1.1 wrote them (runs/2026-12-20-eco-1.1.rst).
 
 .. list-table::
    :header-rows: 1
