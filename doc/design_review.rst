@@ -339,8 +339,9 @@ records and documents. Each fix is part of release 1.1.
      - Medium
      - None in the design. scripts/drc_windows lists the windows of each sign-off report, their union and
        the windows never drawn. Further draws with other seeds are run on the release 1.1 layout.
-     - ``make drc_windows_fails`` (five bad reports). The draws on the release 1.1 layout are not yet
-       recorded.
+     - ``make drc_windows_fails`` (five bad reports). 21 draws on the release 1.1 layout drew 314 windows
+       and never drew 136, 94 of them over the macros, with no judged marker
+       (runs/2026-12-20-drc-windows-1.1.rst).
    * - V3
      - The plan split the static IR drop by layer with figures from a resistive model of the grid that is not
        in the repository, so no committed file reproduced them.

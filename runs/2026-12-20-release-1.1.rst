@@ -103,7 +103,7 @@ Release 1.0 and release 1.1
      - 29 of 30, 20 of 20
    * - DRC
      - 0 judged markers; 234 of 450 windows drawn over seven draws
-     - 0 judged markers in the default draw of both runs
+     - 0 judged markers; 314 of 450 windows drawn over 21 draws (runs/2026-12-20-drc-windows-1.1.rst)
 
 The release 1.0 figures are those of its release run (runs/2026-12-20-release-1.0.rst). The setup slack
 at SS in shift mode is that of the 100 MHz shift clock. The synthesized netlist of release
@@ -116,7 +116,8 @@ Open
 
 Nothing is open in sign-off. Release 1.1 is not a metal-only release: the patch stands on 151 new cells,
 since on the spare gates it missed the clock by 762 ps at SS (runs/2026-12-20-eco-1.1.rst).
-Not every DRC window of the die has been drawn on this layout.
+136 of the die's 450 DRC windows were never drawn on this layout, 94 of them over the macros
+(runs/2026-12-20-drc-windows-1.1.rst).
 The macro has no layout in the kit, so DRC and LVS take it as its LEF, and its timing, power and IR figures
 rest on a typical-only view.
 

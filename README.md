@@ -36,12 +36,13 @@ Figures come from the record run of release 1.1 on a clean clone of commit 95e20
 | SLVT share | at most 25% of cells | 0.3% of placed cells (192 of 65,340) | `make check_layout` |
 | Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) on VSS, 0.67% on VDD | release 1.1 record |
 | Reserved M7 tracks | no block shape on every third M7 track | no block shape on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | `make check_layout`, `make check_route_over` |
-| DRC | no class of error beyond a stock block's | 0 markers judged in the default draw of 90 of the die's 450 windows | release 1.1 record and release runs |
+| DRC | no class of error beyond a stock block's | 0 markers judged in 21 draws, 314 of the die's 450 windows drawn, 136 never | release 1.1 record and release runs, `runs/2026-12-20-drc-windows-1.1.rst` |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | `make scan_shift` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | release 1.1 record |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release 1.1 record |
 
-What is open: 216 of the die's 450 DRC windows were never drawn by the sign-off command's sampling. The
+What is open: 136 of the die's 450 DRC windows were never drawn on the release 1.1 layout by the sign-off
+command's sampling, most of them over the macros. The
 known weaknesses of the design are listed in doc/plan.rst (Known limitations), and what the hand-off views
 were not checked for in doc/integration.rst (Not checked).
 
@@ -81,8 +82,8 @@ mode with its repair path run on the release 1.0 database (`runs/2026-12-20-eco-
 second reading of the constraints after extraction, and the hazard and pipeline models run on the changed
 RTL. Open: the spares are too few and too far apart for a change of this depth, and the next release with
 new base layers should carry spare scan flops and more spare gates (doc/integration.rst, Known
-limitations). Not every DRC window of the die has been drawn. The route and final stages still read the
-constraints before extraction, and the macro figures are estimates.
+limitations). 136 of the die's 450 DRC windows were never drawn, 94 of them over the macros. The route and
+final stages still read the constraints before extraction, and the macro figures are estimates.
 
 RTL freeze
 ----------
