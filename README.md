@@ -42,9 +42,9 @@ Figures come from the record run of release 1.1 on a clean clone of commit 95e20
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release 1.1 record |
 
 What is open: 136 of the die's 450 DRC windows were never drawn on the release 1.1 layout by the sign-off
-command's sampling, most of them over the macros. The
-known weaknesses of the design are listed in doc/plan.rst (Known limitations), and what the hand-off views
-were not checked for in doc/integration.rst (Not checked).
+command's sampling, most of them over the macros. The known weaknesses of the design are listed in
+doc/plan.rst (Known limitations), and what the hand-off views were not checked for in doc/integration.rst
+(Not checked).
 
 Release 1.0
 -----------
