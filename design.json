@@ -16,7 +16,7 @@
     "rtl/embrasure_rf.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "embrasure_rf_tb",

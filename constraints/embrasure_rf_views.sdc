@@ -4,7 +4,7 @@
 # those of the functional constraints, with set_driving_cell and set_load left out.
 
 # clk
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 set_propagated_clock [get_clocks clk]

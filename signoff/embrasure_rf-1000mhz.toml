@@ -1,0 +1,37 @@
+include = "signoff/embrasure_rf.limits.toml"
+name = "embrasure_rf-1000mhz"
+design = "design.json"
+
+[files]
+synth = "build/syn/embrasure_rf.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/embrasure_rf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/embrasure_rf_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/rf_sram_log_pkg.sv", "tb/fakeram_256x128.sv"]
+
+# scan is stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop to a scan flop, stitches 16 chains by location after the first placement and relinks them along the clock tree before hold repair"
+
+# the speed grade: one clock of 1,000 ps, and the design file's clock with it
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
+# half of the 3% shared with the GPU top, whose grid to the M9 pins takes the other half
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
