@@ -72,3 +72,8 @@ global_connect
 check_placement -verbose
 
 save_stage 4_route
+
+# timing on extracted wires, with the constraints read again on them as in the later stages
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints
+report_stage 4_route

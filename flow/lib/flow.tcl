@@ -51,4 +51,10 @@ proc report_stage {name} {
     {report_tns -min -digits 1} report_design_area report_cell_usage} {
     tee -quiet -append -file $file $command
   }
+
+  # in the log, in the form of sign-off's slack items (ps, both modes' paths, since scan_en is free here)
+  foreach {check corner} [list setup $slow hold $slow hold $fast] {
+    set path [lindex [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] -corner $corner] 0]
+    puts [format "%s: %s/%s %+.1f ps" $name $check $corner [get_property $path slack]]
+  }
 }
