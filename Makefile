@@ -7,6 +7,9 @@ RELEASE ?= 1.1
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# the 1 GHz speed grade, built by the working RTL and flow
+GRADE_NAME := $(TOP)-1000mhz
+GRADE_CONFIG := signoff/$(GRADE_NAME).toml
 
 .PHONY: all ci model sim synth floorplan place signoff
 all: place
@@ -104,6 +107,34 @@ check_models_fails: check_models_netlist
 	sed -n 's/^FAIL \([^ ]* [^:]*\):.*/\1/p' $(MODELS_DIR)/slow_arc.txt | diff - $(MODELS_CASE)/expected_failures \
 	  || { echo "check_models: failed groups differ from $(MODELS_CASE)/expected_failures"; exit 1; }; \
 	echo "check_models failed the slow arc in the listed group"
+
+# setup endpoints of a routed layout at SS by path class, on sign-off's extracted wires
+CLASS_RUN ?= openroad -no_init -exit -threads $(THREADS)
+CLASS_LIST := flow/$(TOP)/path_classes.txt
+CLASS_CASE := tests/cases/path_classes
+CLASS_DEF ?= $(PNR_DIR)/final.def
+CLASS_SPEF ?= build/signoff/$(GRADE_NAME)/parasitics/SS.spef
+CLASS_SDC ?= constraints/$(TOP)_func.sdc
+CLASS_OUT ?= build/path_classes
+PATH_CLASSES = env CLASS_DEF=$(CLASS_DEF) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(2) CLASS_LIST=$(1) CLASS_OUT=$(3) \
+  $(CLASS_RUN) -log $(3).log flow/lib/path_classes.tcl
+
+.PHONY: path_classes path_classes_fails
+path_classes:
+	@mkdir -p $(CLASS_OUT)
+	$(call PATH_CLASSES,$(CLASS_LIST),$(CLASS_SDC),$(CLASS_OUT))
+
+# with 100 ps more uncertainty, a list of one class must leave failing endpoints in no class, and a class
+# that matches nothing must stop the run
+path_classes_fails:
+	@mkdir -p $(CLASS_OUT)
+	@while read -r case expected; do \
+	  status=0; $(call PATH_CLASSES,$(CLASS_CASE)/$$case.txt,$(CLASS_CASE)/tight.sdc,$(CLASS_OUT)/$$case) \
+	    > $(CLASS_OUT)/$$case.out 2>&1 || status=$$?; \
+	  [ $$status -ne 0 ] || { echo "path_classes passed the bad case $$case"; exit 1; }; \
+	  grep -q "$$expected" $(CLASS_OUT)/$$case.out || { echo "path_classes failed $$case without '$$expected'"; exit 1; }; \
+	  echo "path_classes fails the bad case $$case as expected"; \
+	done < $(CLASS_CASE)/expected_failures
 
 # a top routed over the abstract, one straight wire on each reserved track; each routing takes
 # about ten minutes on four threads
