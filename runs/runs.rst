@@ -128,3 +128,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 49.5%
+   * - `Timing classes at 1,000 ps <2026-12-20-grade-timing-classes.rst>`_
+     - release 1.1 layout timed at 1,000 ps, then the grade's first layout to GDS, sign-off's slack check
+     - -68.5 on release 1.1; +61.6 on the grade
+     - -2,495.2; 0
+     - +6.0 (grade, FF)
+     - 0
+     - not run
+     - 44,240 um2 die, 6.8% SLVT
