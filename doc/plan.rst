@@ -9,8 +9,10 @@ return on two write-back ports, from the ALU lanes at the south edge and from lo
 They are written into the banks and forwarded to the operand collectors that wait for them. The block does
 no arithmetic.
 
-The block is one flat level on ASAP7 with one clock, ``clk``, at 850 MHz (1,176 ps), and eight
-``fakeram_256x128`` macros. Its behaviour at the ports is specified in doc/interface.rst.
+The block is one flat level on ASAP7 with one clock, ``clk``, and eight ``fakeram_256x128`` macros. It is
+released at 850 MHz (1,176 ps, releases 1.0 and 1.1) and as a 1 GHz speed grade (1,000 ps, named
+``1000mhz``) with the same RTL and outline. Its behaviour at the ports is specified in doc/interface.rst.
+The figures of this plan are those of the 850 MHz block unless a section names the grade.
 
 Registers and banks
 -------------------
@@ -272,7 +274,7 @@ Clocks, reset and test
      - ``scan_en``
      - Timing
    * - ``func``
-     - 1,176 ps
+     - 1,176 ps (1,000 ps in the grade)
      - 0
      - Setup at SS (0.63 V, 100 C), hold at SS and FF, 5% OCV
    * - ``shift``
@@ -652,7 +654,8 @@ fields of every input port are registered in its edge region before any logic, w
   the same way, so that a registered ready counts only transfers that took place. Synthesis left these paths
   376 ps or more of slack (``make synth`` on commit ef6d859).
 - ``rst_n`` reaches ``rst_q`` and, through one gate, the three ready and two valid output flops.
-- ``opr_ready`` drives the next-value selection of the output buffer.
+- ``opr_ready`` forms the two load enables of the output buffer in ``rf_dispatch`` (``load0`` and ``load1``),
+  which enable its 18 clock gates: the two tag gates and one gate for each lane of each entry.
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +676,8 @@ fields of every input port are registered in its edge region before any logic, w
      - 530 ps
      - 611 ps
      - 553 ps
-     - Fan-out to the next-value selection of about 1,600 output buffer flops
+     - The load enables and the enable pins of the output buffer's 18 clock gates, less the gates' clock
+       lead
    * - ``alu_wb_*`` (inputs)
      - 590 ps
      - 551 ps
@@ -691,9 +695,53 @@ fields of every input port are registered in its edge region before any logic, w
      - Wire and output buffer from the output register
 
 The nominal column takes off the 30 ps setup of an input path or the 50 ps clock to QN of an output path
-and divides by 1.05 for OCV. ``opr_ready`` selects the next value of the output buffer through data
-multiplexers and drives no clock-gate enable, because a gate takes its clock one gate delay before the flops
-and would lose that time from this budget. In ``shift`` the ports have 3 ns outside.
+and divides by 1.05 for OCV. A clock gate takes its clock one buffer stage ahead of its flops, and the
+gating check adds the gate's setup (about 90 ps for the large gates at SS), so the enable of a gate has
+less time than the D pin of a flop. This holds for ``opr_ready`` and for the forwarding match, which
+enables the slots' lane clock gates. In ``shift`` the ports have 3 ns outside.
+
+Timing budget of the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade (``1000mhz``) runs the same RTL at 1,000 ps, with the same uncertainty, derates, corners and
+outside port delays. The outside delays are the GPU top's, so every path inside loses the whole 176 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path at SS
+     - Budget
+     - Nominal delay after OCV
+   * - Register to register
+     - 1,000 − 35 − 50 − 30 = 885 ps
+     - 843 ps
+   * - Macro read (estimate)
+     - 1,000 − 35 − 240 − 30 = 695 ps
+     - 662 ps for the wire, the crossbar and the slot
+   * - Bank input register to macro (estimate)
+     - 1,000 − 35 − 50 − 55 = 860 ps
+     - 819 ps
+   * - ``iss_*``, ``opr_ready`` and the other inputs
+     - 1,000 − 530 − 35 = 435 ps
+     - 386 ps, less a clock gate's lead and setup for ``opr_ready``
+   * - ``alu_wb_*``
+     - 1,000 − 590 − 35 = 375 ps
+     - 329 ps
+   * - ``ls_wb_*``
+     - 1,000 − 610 − 35 = 355 ps
+     - 310 ps
+   * - Outputs
+     - 1,000 − 470 − 35 = 495 ps
+     - 424 ps
+
+Release 1.1 needs 1,068.5 ps on its worst path at SS, so it misses the grade by 68.5 ps. Timed at
+1,000 ps, five classes of its paths fail: the bank arbiter's compare and grant into the collectors' slot
+state, the write-back port's row and pending check, the allocation registers into the collectors, the
+scoreboard and the issue buffer's gates, ``opr_ready`` into the output buffer's clock gates, and the
+dispatch selection (runs/2026-12-20-grade-timing-classes.rst). The grade closes them by synthesis and repair
+at its own period, which may use SLVT up to 25% of the cells. The hold of the faster cells at FF is
+repaired as in the 850 MHz block.
 
 Area budget
 ~~~~~~~~~~~
