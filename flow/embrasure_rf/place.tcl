@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/embrasure_rf/setup.tcl
 source flow/embrasure_rf/scan.tcl
+source flow/embrasure_rf/spares.tcl
 
 load_stage 1_floorplan
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -8,6 +9,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # first placement by wire length, for the pins and the chains
 global_placement -skip_io -density $place_density
 source flow/embrasure_rf/pins.tcl
+add_spare_flops clk scan_en
 stitch_scan_chains $scan_chains BUFx2_ASAP7_75t_L
 
 # timing-driven placement with ideal clocks
@@ -17,7 +19,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 optimize_mirroring
-source flow/embrasure_rf/spares.tcl
+add_spare_gates
 check_placement -verbose
 
 # buffers from stitching and repair need their supplies
