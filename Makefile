@@ -16,6 +16,7 @@ include tools/tools.mk
 -include tools/scan.mk
 -include tools/pnr.mk
 -include tools/eco.mk
+-include tools/spare_trial.mk
 -include flow/eco_repair.mk
 -include tools/views.mk
 -include model/model.mk

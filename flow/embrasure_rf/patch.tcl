@@ -426,6 +426,9 @@ dict for {inst entry} $wiring {
 }
 set after [patch_slacks]
 
+# worst setup path at the slow corner, to count the patch's cells on it
+report_checks -path_delay max -corner [lindex [dict keys $liberty_files] 0] -digits 1 > $::flow_reports/4_patch_path.rpt
+
 set file [open $record w]
 puts $file "start: $::env(START_DB)"
 puts $file "patch: $patch_dir/mapped.v, [dict size $gates] gates on [expr {$patch_cells eq "spares" ? "spare cells" : "new cells"}]"
