@@ -331,18 +331,139 @@ shift constraints (``constraints/embrasure_rf_shift.sdc``).
 Spare cells
 -----------
 
-The block carries spare gates for metal-only changes. They stand in 18 groups on a grid with a pitch of
-33 um in both directions, centred on the core. A grid point gets a group when the square of 7 um around it
-is clear of the macros, their halos and the channel blockages. Nine groups lie in the strip south of the
-macros at y = 25 um, from x = 16 um to 280 um, and three lie in the centre column at each of y = 58, 91 and
-124 um, at x = 115, 148 and 181 um. The placement stage adds them after the logic is legalized, in the
-free sites nearest to each grid point, so that the logic keeps its placement (``flow/embrasure_rf/spares.tcl``).
+The block carries spare cells for metal-only changes. Each input of a spare is tied low by a tie cell of
+its own, placed beside it, and every output is open. Spare gates and their tie cells are ``dont_touch``, so
+repair leaves them as they are, and fill takes the sites around them. The placement stage adds them after the
+logic is legalized, in the free sites nearest to each group's place, so that the logic keeps its placement
+(``flow/embrasure_rf/spares.tcl``). The kit has no 2:1 multiplexer, so an AO22 with an inverter of its group
+on the select serves as one. The two speed grades carry different spares. The 1 GHz grade (``1000mhz``) is
+built with new base layers and has the spares described first. The 850 MHz releases 1.0 and 1.1 keep those of
+release 1.0.
 
-Every input of a spare gate is tied low by a tie cell of its own, placed beside the gate, and every output is
-open. Gates and tie cells are ``dont_touch``, so repair leaves them as they are, and fill takes the sites
-around them. The kit has no 2:1 multiplexer, so the AO22 with an inverter of its group on the select serves
-as one. The block has no spare flop. Every flop must be on one of the 16 scan chains of equal length, which
-the floorplan check and the scan shift simulation require, and a spare flop would also need a clock.
+1 GHz grade
+~~~~~~~~~~~
+
+The spares stand in groups beside the control logic, where a change to the control or error handling is
+made. A group's place is the centre of the placed registers of one control function, found after the
+first placement and found again after legalization. Functions with two groups are split at the median of
+the longer side of their registers. Small groups of buffers and inverters also stand on the grid of 33 um
+of the 850 MHz releases, for the ECO stage's hold repair in metal (ECO stage), which takes a spare within
+66 um of the load. The places below are those of ``make layout LAYOUT_FLOW=full`` on commit 7947428.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Group
+     - Registers
+     - Place (um)
+   * - ``error``
+     - ``u_issue`` error port: ``err_*``, the source flags, their warps and the lost flags
+     - 127.6, 84.9
+   * - ``issue0``, ``issue1``
+     - the rest of ``u_issue``
+     - 118.3, 83.9 and 128.7, 115.1
+   * - ``sequencer0``, ``sequencer1``
+     - ``u_sequencer``, with allocation
+     - 136.5, 90.7 and 135.2, 110.6
+   * - ``collector0``, ``collector1``
+     - ``state``, ``need`` and ``busy`` of every ``gen_collector[*].u_collector``, not their slot data
+     - 149.2, 34.3 and 147.5, 51.6
+   * - ``scoreboard``
+     - ``u_scoreboard``
+     - 165.9, 112.5
+   * - ``alu_port``, ``ls_port``
+     - ``u_alu_port`` and ``u_ls_port``, not their lanes
+     - 144.6, 62.1 and 143.7, 81.0
+   * - ``X_Y`` (18 hold groups)
+     - grid points at least 7 um clear of the macros, their halos and the channels
+     - x = 16 to 280, y = 25 to 124
+
+A control group holds 82 gates and four scan flops, in the free sites within 8 um of its place. The gate
+kinds are those that the change of release 1.1 took when mapped onto the flow's cells, about half as many of
+each as it took, with a few buffers, OAI21 and AOI22. A hold group holds eight gates within 6 um of its point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Cell (LVT)
+     - Control group
+     - Hold group
+     - In the block
+   * - ``INVx1``
+     - 14
+     - 2
+     - 176
+   * - ``INVx2``
+     - 3
+     - 2
+     - 66
+   * - ``BUFx2``
+     - 2
+     - 2
+     - 56
+   * - ``BUFx4``
+     - 1
+     - 2
+     - 46
+   * - ``AO21x1``
+     - 6
+     -
+     - 60
+   * - ``AND3x1``, ``AOI21x1``, ``OA21x2``, ``AO32x1``
+     - 5 each
+     -
+     - 50 each
+   * - ``AO22x1``, ``OAI22x1``
+     - 4 each
+     -
+     - 40 each
+   * - ``NAND2x1``, ``AND2x2``, ``OR2x2``
+     - 3 each
+     -
+     - 30 each
+   * - ``NOR2x1``, ``OR3x1``, ``AO21x2``, ``OAI21x1``, ``AOI22x1``, ``AO221x1``
+     - 2 each
+     -
+     - 20 each
+   * - ``AND4x1``, ``OR4x1``, ``AND5x1``, ``OA211x2``, ``OA222x2``, ``AO331x1``, ``OA33x2``
+     - 1 each
+     -
+     - 10 each
+   * - Gates
+     - 82
+     - 8
+     - 964
+   * - ``SDFHx1`` (spare flops)
+     - 4
+     -
+     - 40
+   * - ``TIELOx1``
+     - 86
+     - 8
+     - 1,004
+
+The 964 gates are 1.4% of the 68,323 placed cells, and all spares with their tie cells take 146.9 um2. The
+spare flops are scan flops like every other flop. Their clock comes from the clock tree, their data input is
+tied low and their scan enable is ``scan_en``. They join the scan chains in the first stitch and in the
+relinking behind the tree, so the 11,288 flops of the logic and the 40 spares make 16 chains of exactly 708
+flops. They are not ``dont_touch``, because the tree builder stops on a flop that is. A change that needs a
+register takes a spare flop of a nearby group, moves its data input from the tie net to the new logic and
+reads its ``QN``, which also drives the next flop's scan input. The chain is then unchanged.
+
+Release 1.0's function, put onto these spares of the grade's routed layout in reverse, took 62 gates from
+four groups, five gates deep, within 23 x 28 um. Setup at SS went from +40.6 ps to +30.3 ps and hold at FF
+stayed at +8.5 ps (runs/2026-12-20-grade-spares.rst).
+
+850 MHz releases
+~~~~~~~~~~~~~~~~
+
+The spares of releases 1.0 and 1.1 stand in 18 groups on a grid with a pitch of 33 um in both directions,
+centred on the core. A grid point gets a group when the square of 7 um around it is clear of the macros,
+their halos and the channel blockages. Nine groups lie in the strip south of the macros at y = 25 um, from
+x = 16 um to 280 um, and three lie in the centre column at each of y = 58, 91 and 124 um, at x = 115, 148
+and 181 um.
 
 .. list-table::
    :header-rows: 1
@@ -380,19 +501,23 @@ layout of the whole sign-off run with the hold entry, which has no spares
 (runs/2026-12-20-hold-entry-signoff.rst). The area and the two utilization figures come from ``make layout``
 and the sign-off command's placement check on the files of commit 3fbedac.
 
-Since no spare is a flop, a change that needs a new register, or any other state, cannot be made in metal
-and needs new base layers. Release 1.1 needs no new register, since two registers of release 1.0 held
-constants and now hold its new lost bits. Its logic does not fit the spare gates at the block's clock,
+These releases have no spare flop, so a change that needs a new register, or any other state, cannot be made
+in metal and needs new base layers. Release 1.1 needs no new register, since two registers of release 1.0
+held constants and now hold its new lost bits. Its logic does not fit the spare gates at the block's clock,
 however. Mapped onto the spare kinds it took 223 of the 504 gates, up to 100 um apart, about 13 gates deep,
 and setup at SS fell from +83.5 ps to -762.0 ps. Release 1.1 therefore puts that logic on 151 new cells on
 free sites and keeps every cell of release 1.0 in place, spares included (runs/2026-12-20-eco-1.1.rst).
 
-A spare gate is named ``spare_X_Y_CELL_N``, where X and Y are its group's grid point in um, CELL is the
-cell name in lower case without the library suffix (``nand2x1``) and N counts from 0 within the group. Its
-tie cell is ``spare_X_Y_CELL_N_tie`` and the tie net ``spare_X_Y_CELL_N_low``. ``get_cells spare_*`` finds
-them in a timing session of the final database, and the same prefix finds them in the DEF and the netlist.
-A spare gate is taken into use by moving its inputs from the tie net to the new nets and connecting its
-output. The tie cell stays in place, so the change touches metal and vias only.
+Names
+~~~~~
+
+A spare is named ``spare_GROUP_CELL_N``. GROUP is the control group's name (``error``, ``issue0``) or, for a
+grid group, its grid point in um as X_Y, CELL is the cell name in lower case without the library suffix
+(``nand2x1``, ``sdfhx1``) and N counts from 0 within the group. Its tie cell is ``spare_GROUP_CELL_N_tie``
+and the tie net ``spare_GROUP_CELL_N_low``. ``get_cells spare_*`` finds them in a timing session of the final
+database, and the same prefix finds them in the DEF and the netlist. A spare gate is taken into use by moving
+its inputs from the tie net to the new nets and connecting its output. The tie cell stays in place, so the
+change touches metal and vias only.
 
 ECO stage
 ---------

@@ -393,19 +393,28 @@ collectors and the crossbar fill the space between the macro groups and that str
 Spare cells and ECO
 ~~~~~~~~~~~~~~~~~~~
 
-Spare gates for metal-only changes stand in 18 groups on a grid of 33 um, away from the macros, their halos
-and the channels. Release 1.0 has 504 of them, 0.77% of its 65,189 placed cells
-(runs/2026-12-20-release-1.0.rst): inverters, buffers, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22 and AO22,
-which with an inverter of its group serves as a 2:1 multiplexer. Each input is tied low by a tie cell of its
-own and each output is open. There are no spare flops, because every flop must be on one of the equal scan
-chains and a spare flop would also need a clock. A change that needs a new register therefore needs new base
-layers.
+The two speed grades carry different spares for metal-only changes. The 850 MHz releases keep those of
+release 1.0: 504 gates in 18 groups on a grid of 33 um, away from the macros, their halos and the channels,
+0.77% of its 65,189 placed cells (runs/2026-12-20-release-1.0.rst). They are inverters, buffers, NAND2, NOR2,
+AOI21, OAI21, AOI22, OAI22 and AO22, which with an inverter of its group serves as a 2:1 multiplexer. These
+releases have no spare flop, so a change that needs a new register needs new base layers.
+
+The 1 GHz grade is built with new base layers, and its spares stand beside the control logic, where the
+change of release 1.1 fell. Ten groups are placed at the centres of the placed registers of the error port,
+the issue unit, the sequencer with allocation, the collectors' slot state, need and busy flags, the
+scoreboard and the two write-back ports' control. Each holds 82 gates, of the kinds that the change of
+release 1.1 took on the flow's cells, and four spare scan flops. Eight buffers and inverters for hold repair
+stay at each point of the 33 um grid. The grade has 964 spare gates, 1.4% of its 68,323 placed cells, and 40
+spare flops. The flops are clocked from the clock tree and have their data input tied low, and they are on
+the scan chains like every other flop, so that the 16 chains are 708 flops long each. Every spare input is
+tied low by a tie cell of its own and every output is open. doc/integration.rst lists the spares of both
+grades.
 
 After routing, an ECO stage repairs the setup and hold misses that are left on the extracted wires, moves no
 cell that it does not change, and routes again only the nets whose pins changed or moved. When nothing misses
 it leaves the layout as it is. In its metal-only mode it keeps every cell and the fill, mends a hold miss with
-a spare buffer or two spare inverters near the load, and stops on any other miss.
-doc/integration.rst lists the spares and describes the ECO stage.
+a spare buffer or two spare inverters near the load, and stops on any other miss. doc/integration.rst
+describes the ECO stage.
 
 Release 1.1 is made as a change on the release 1.0 layout, which ``make layout`` does by default
 (``LAYOUT_FLOW=eco``). The start is release 1.0 rebuilt from its commit, fa099b2, and compared with
@@ -450,6 +459,12 @@ logic's ``changes.txt`` and the patch stage's record (``4_patch_changes.rpt``), 
 
 ``make layout LAYOUT_FLOW=full`` runs every stage from the netlist instead, for a release that may change the
 placement.
+
+``make spare_trial`` tests the 1 GHz grade's spares with a change of the same size. It synthesizes release
+1.0's RTL at the grade's constraints and puts the difference from the grade's routed netlist, that is the
+change of release 1.1 in reverse, onto the grade's spares, on a copy of its final database. On the layout of
+commit 7947428 the patch took 62 gates from four groups, five gates deep and within 23 x 28 um, and setup at
+SS went from +40.6 ps to +30.3 ps, with hold at FF unchanged at +8.5 ps (runs/2026-12-20-grade-spares.rst).
 
 Pins
 ~~~~

@@ -128,3 +128,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 49.5%
+   * - `Spares of the 1 GHz grade <2026-12-20-grade-spares.rst>`_
+     - GDS, sign-off function, placement and slack checks; spare trial on a copy
+     - +46.4; +30.3 (flow) in the trial
+     - 0
+     - +7.1
+     - not run
+     - not run
+     - 44,240 um2 die, 964 spare gates and 40 spare flops
