@@ -211,4 +211,5 @@ Not run or not checked
 - The trial's patched netlist was not proved equal to release 1.0's RTL. ``scripts/eco_patch`` checks it on
   4,096 random states only, and no sign-off check ran on the trial.
 - No spare flop was taken into use in the trial, since the change needs no new register.
-- ``make check_place``, ``make equiv`` and the views were not run on the layout with spares.
+- ``make equiv`` and the views were not run on the layout with spares. ``make check_place`` passed on its
+  placed database (``placed design checks pass``).
