@@ -1,4 +1,4 @@
-# Spare cells for metal-only changes. Groups of gates and scan flops stand beside the control logic,
+# spare cells for metal-only changes. Groups of gates and scan flops stand beside the control logic,
 # where a change of control or error handling is made, and small groups of buffers and inverters for
 # hold repair stand on a grid over the logic area. place.tcl calls add_spare_flops after the first
 # placement, so that the flops join the scan chains, and add_spare_gates after legalization, so that
@@ -28,7 +28,7 @@ set spare_control_cells {
   AO22x1_ASAP7_75t_L 4 AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 4 AO221x1_ASAP7_75t_L 2
   OA222x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 5 AO331x1_ASAP7_75t_L 1 OA33x2_ASAP7_75t_L 1
 }
-# Four flops a group, ten groups: 40 spare flops bring the 11,288 flops to 11,328, so that the 16 chains
+# four flops in each of ten groups: the 40 spare flops bring the 11,288 flops to 11,328, and the 16 chains
 # are 708 long each. A flop count that is not a multiple of 16 leaves the chains one flop apart.
 set spare_flop SDFHx1_ASAP7_75t_L
 set spare_flops_per_group 4
@@ -112,7 +112,7 @@ proc spare_cell {master name {free_pins {}}} {
   return $inst
 }
 
-# Spare flops: D low, clock from the clock port's net, scan enable and chain like every other flop. They
+# spare flops: D low, clock from the clock port's net, scan enable and chain like every other flop. They
 # start at the group's centre and take their sites with the gates after legalization.
 proc add_spare_flops {clock_port scan_enable} {
   set block [ord::get_db_block]
@@ -291,7 +291,7 @@ proc add_spare_gates {} {
     }
   }
 
-  # The flops stay free of dont_touch, which would stop the tree builder.
+  # the flops stay free of dont_touch, which would stop the tree builder
   set_dont_touch [get_cells spare_* -filter "ref_name != $::spare_flop"]
   puts [format "spares: %d gates and %d flops with %d tie cells, %d control groups, %d hold groups on a %.1f um grid" \
     $gates $flops [expr {$cells / 2}] [expr {[llength $::spare_groups] / 2}] $hold_groups $::spare_pitch]
