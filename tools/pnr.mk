@@ -1,4 +1,5 @@
-# layout stages: floorplan, placement, clock tree, routing, ECO, final database and GDS
+# layout stages from the synthesized netlist: floorplan, placement, clock tree, routing, ECO, final database
+# and GDS
 
 PNR_RUN ?= laypnr -exit -no_init -threads $(THREADS)
 PNR_DIR ?= build/pnr
@@ -13,14 +14,7 @@ export PNR_DIR PNR_NETLIST PNR_SDC
 
 EQUIV_NETLIST = $(PNR_DIR)/2_place.v
 
-# eco: the change on the release 1.0 layout, as released. full: every stage from the netlist, for the next
-# release that may change the base layers
-LAYOUT_FLOW ?= eco
-ECO_INPUT := $(if $(filter eco,$(LAYOUT_FLOW)),4_patch,4_route)
-ECO_MODE := $(if $(filter eco,$(LAYOUT_FLOW)),ECO_METAL_ONLY=1)
-FLOORPLAN_DEF = $(if $(filter eco,$(LAYOUT_FLOW)),$(START_BUILD)/pnr/1_floorplan.def,$(PNR_DIR)/1_floorplan.def)
-
-.PHONY: floorplan place cts route patch eco final gds layout pnr_picture final_picture clock_report check_m7_tracks \
+.PHONY: floorplan place cts route eco final gds layout pnr_picture final_picture clock_report check_m7_tracks \
   check_layout check_floorplan check_floorplan_fails check_m7_tracks_fails clock_report_fails
 
 floorplan:
@@ -41,16 +35,9 @@ route: cts
 	scripts/stage $(PNR_KEY)_route $(PNR_DIR)/4_route.odb -- $(PNR_DIR)/3_cts.odb $(call PNR_STAGE,route.tcl) -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/4_route.log flow/$(TOP)/route.tcl
 
-patch: patch_logic
-	@mkdir -p $(PNR_DIR)
-	scripts/stage $(PNR_KEY)_patch $(PNR_DIR)/4_patch.odb -- $(START_DB) $(PATCH_DIR)/mapped.v $(PATCH_DIR)/ports.txt \
-	  $(call PNR_STAGE,patch.tcl) -- env START_DB=$(START_DB) PATCH_DIR=$(PATCH_DIR) PATCH_CELLS=$(PATCH_CELLS) \
-	  $(PNR_RUN) -log $(PNR_DIR)/4_patch.log flow/$(TOP)/patch.tcl
-	@sed -n '1,/^$$/p' $(PNR_DIR)/reports/4_patch_changes.rpt | cut -c1-200
-
-eco: $(if $(filter eco,$(LAYOUT_FLOW)),patch,route)
-	scripts/stage $(PNR_KEY)_eco $(PNR_DIR)/4_eco.odb -- $(PNR_DIR)/$(ECO_INPUT).odb $(call PNR_STAGE,eco.tcl) -- \
-	  env ECO_INPUT=$(ECO_INPUT) $(ECO_MODE) $(PNR_RUN) -log $(PNR_DIR)/4_eco.log flow/$(TOP)/eco.tcl
+eco: route
+	scripts/stage $(PNR_KEY)_eco $(PNR_DIR)/4_eco.odb -- $(PNR_DIR)/4_route.odb $(call PNR_STAGE,eco.tcl) -- \
+	  env ECO_INPUT=4_route $(PNR_RUN) -log $(PNR_DIR)/4_eco.log flow/$(TOP)/eco.tcl
 
 final: eco
 	scripts/stage $(PNR_KEY)_final $(PNR_DIR)/final.def -- $(PNR_DIR)/4_eco.odb $(call PNR_STAGE,final.tcl) -- \
@@ -81,7 +68,7 @@ final_picture:
 
 # checks of the routed layout: reserved tracks, clock tree, floorplan rules with scan and threshold voltages
 check_layout: check_m7_tracks clock_report
-	scripts/check_floorplan flow/$(TOP)/setup.tcl $(FLOORPLAN_DEF) $(PNR_DIR)/final.def
+	scripts/check_floorplan flow/$(TOP)/setup.tcl $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/final.def
 
 check_m7_tracks: final
 	scripts/check_m7_tracks flow/$(TOP)/setup.tcl $(PNR_DIR)/final.def
