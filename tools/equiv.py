@@ -63,6 +63,31 @@ def strip_netlist(text, top, ports):
     return text[:begin] + header + "".join(lines) + text[end:], dropped
 
 
+def rename_registers(text, top, path):
+    """Give each netlist register of the list the name of the RTL register that it holds."""
+    pairs = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                sys.exit(f"equiv: {path}: a pair of registers expected, not '{line.strip()}'")
+            pairs.append(words)
+    begin, end = top_module(text, top)
+    body = text[begin:end]
+    for rtl, held in pairs:
+        # an instance is named after its register, with synthesis's cell suffix
+        pattern = re.compile(rf"^(\s*\w+\s+)\\{re.escape(held)}(\$\S*)?(\s+\()", re.M)
+        found = pattern.findall(body)
+        if len(found) != 1:
+            sys.exit(f"equiv: register {held} of {path}: {len(found)} instances in the netlist, 1 expected")
+        if re.search(rf"^\s*\w+\s+\\{re.escape(rtl)}(\$\S*)?\s+\(", body, re.M):
+            sys.exit(f"equiv: register {rtl} of {path} is already in the netlist")
+        body = pattern.sub(lambda match: f"{match.group(1)}\\{rtl}{match.group(2) or ''}{match.group(3)}", body)
+    return text[:begin] + body + text[end:], len(pairs)
+
+
 def vt_flavours(text):
     # the RTL instantiates RVT clock gates, which repair may have resized away from the netlist
     found = set(re.findall(r"^\s*\w+_ASAP7_75t_(SL|L|R)\s", text, re.M))
@@ -79,6 +104,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--const", action="append", default=[], help="NAME=VALUE held during the proof")
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--registers", help="pairs of an RTL register and the netlist register that holds it")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--ref-tool", default="gatesyn")
@@ -95,6 +121,9 @@ def main():
     with open(args.netlist) as handle:
         netlist = handle.read()
     stripped, dropped = strip_netlist(netlist, args.top, args.remove_port)
+    renamed = 0
+    if args.registers:
+        stripped, renamed = rename_registers(stripped, args.top, args.registers)
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(stripped)
     libs = libraries(vt_flavours(netlist))
@@ -150,6 +179,8 @@ def main():
     print(f"equiv: {args.netlist} against the RTL in {work}")
     if dropped:
         print(f"equiv: {dropped} cells without logic left out of the copy")
+    if renamed:
+        print(f"equiv: {renamed} registers of the copy renamed after the RTL registers they hold ({args.registers})")
     if loose:
         print(f"equiv: golden_x dont_care, since the reference holds {', '.join(sorted(loose))}")
     result = subprocess.run([args.tool, "--config", "job.yaml"], cwd=work)

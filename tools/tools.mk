@@ -25,9 +25,11 @@ EQUIV_DIR ?= build/equiv
 EQUIV_WALL ?= 3600
 EQUIV_KEY := $(subst /,-,$(patsubst /%,%,$(EQUIV_DIR)))
 
+# the proof's options, to which the caller adds the netlist, the synthesis stages, the folder and the RTL
+EQUIV_PROOF = $(EQUIV_RUN) --top $(TOP) --remove-port scan_out --const scan_en=0 --clock clk --threads 4 \
+  --wall $(EQUIV_WALL) $(addprefix --param ,$(SYNTH_PARAMS))
+
 .PHONY: equiv
 equiv:
 	scripts/stage $(EQUIV_KEY) $(EQUIV_DIR)/pass -- $(EQUIV_NETLIST) $(RTL) $(SYNTH_DIR)/stages tools/equiv.py -- \
-	  $(EQUIV_RUN) --top $(TOP) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --work $(EQUIV_DIR) \
-	  --remove-port scan_out --const scan_en=0 --clock clk --threads 4 --wall $(EQUIV_WALL) \
-	  $(addprefix --param ,$(SYNTH_PARAMS)) $(RTL)
+	  $(EQUIV_PROOF) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --work $(EQUIV_DIR) $(RTL)
