@@ -18,6 +18,7 @@ include tools/tools.mk
 -include tools/eco.mk
 -include flow/eco_repair.mk
 -include tools/views.mk
+-include eco/1.1/eco.mk
 -include model/model.mk
 -include scripts/drc_windows.mk
 -include releases/release.mk
