@@ -1,22 +1,23 @@
 include = "signoff/embrasure_rf.limits.toml"
-design = "design.json"
+design = "eco/1.1/design.json"
 
+# release 1.1, built by make eco11 in a copy of the release 1.0 sources with the change of eco/1.1 applied
 [files]
-synth = "build/syn/embrasure_rf.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "build/eco11/build/syn/embrasure_rf.v"
+def = "build/eco11/build/pnr/final.def"
+gds = "build/eco11/build/pnr/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/embrasure_rf_func.sdc"]
+sdc = ["build/eco11/constraints/embrasure_rf_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/embrasure_rf_shift.sdc"]
+sdc = ["build/eco11/constraints/embrasure_rf_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/rf_sram_log_pkg.sv", "tb/fakeram_256x128.sv"]
+model = ["build/eco11/tb/rf_sram_log_pkg.sv", "build/eco11/tb/fakeram_256x128.sv"]
 
 # scan is stitched by the layout flow
 [[inserted]]
@@ -41,20 +42,20 @@ layers = ["V7", "M8", "V8", "M9"]
 # views of the release, committed by make release_views, against those just built
 [[rebuilt]]
 committed = "releases/1.1/embrasure_rf.lef"
-built = "build/views/embrasure_rf.lef"
+built = "build/eco11/build/views/embrasure_rf.lef"
 
 [[rebuilt]]
 committed = "releases/1.1/embrasure_rf_ss.lib"
-built = "build/views/embrasure_rf_ss.lib"
+built = "build/eco11/build/views/embrasure_rf_ss.lib"
 
 [[rebuilt]]
 committed = "releases/1.1/embrasure_rf_ff.lib"
-built = "build/views/embrasure_rf_ff.lib"
+built = "build/eco11/build/views/embrasure_rf_ff.lib"
 
 [[rebuilt]]
 committed = "releases/1.1/embrasure_rf.sdc"
-built = "build/views/embrasure_rf.sdc"
+built = "build/eco11/build/views/embrasure_rf.sdc"
 
 [[rebuilt]]
 committed = "releases/1.1/embrasure_rf_ff.sdc"
-built = "build/views/embrasure_rf_ff.sdc"
+built = "build/eco11/build/views/embrasure_rf_ff.sdc"
