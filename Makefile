@@ -71,24 +71,27 @@ hold_cells_fails:
 
 # hand-off models against the block's netlist and parasitics, port group by port group: setup at
 # SS, hold at FF, with the tolerances derived in doc/integration.rst
-MODELS_DIR := build/check_models
+MODELS_DIR ?= build/check_models
+# the views and setup of another build, such as release 1.1's
+MODELS_VIEWS ?= views_files
+MODELS_SETUP ?= flow/$(TOP)/setup.tcl
 MODELS_SETUP_TOLERANCE := 18
 MODELS_HOLD_TOLERANCE := 13
 MODELS_TIME := scripts/check_models time
 MODELS_COMPARE := scripts/check_models compare $(MODELS_SETUP_TOLERANCE) $(MODELS_HOLD_TOLERANCE)
 MODELS_CASE := tests/cases/check_models
-MODELS_NETLIST = scripts/stage check_models_netlist_$(1) $(MODELS_DIR)/netlist_$(1).txt -- \
-  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/$(TOP)$(if $(filter ff,$(1)),_ff).sdc flow/$(TOP)/setup.tcl scripts/check_models -- \
-  $(MODELS_TIME) netlist $(1) flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/netlist_$(1).txt
+MODELS_NETLIST = scripts/stage $(subst /,-,$(MODELS_DIR))_netlist_$(1) $(MODELS_DIR)/netlist_$(1).txt -- \
+  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/$(TOP)$(if $(filter ff,$(1)),_ff).sdc $(MODELS_SETUP) scripts/check_models -- \
+  $(MODELS_TIME) netlist $(1) $(MODELS_SETUP) $(VIEWS_DIR) $(MODELS_DIR)/netlist_$(1).txt
 
 .PHONY: check_models_netlist check_models check_models_fails
-check_models_netlist: views_files
+check_models_netlist: $(MODELS_VIEWS)
 	@mkdir -p $(MODELS_DIR)
 	$(call MODELS_NETLIST,ss) & slow=$$!; $(call MODELS_NETLIST,ff) & fast=$$!; wait $$slow && wait $$fast
 
 check_models: check_models_netlist
-	$(MODELS_TIME) model ss flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ss.txt
-	$(MODELS_TIME) model ff flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ff.txt
+	$(MODELS_TIME) model ss $(MODELS_SETUP) $(VIEWS_DIR) $(MODELS_DIR)/model_ss.txt
+	$(MODELS_TIME) model ff $(MODELS_SETUP) $(VIEWS_DIR) $(MODELS_DIR)/model_ff.txt
 	set -o pipefail; $(MODELS_COMPARE) $(MODELS_DIR)/model_ss.txt $(MODELS_DIR)/netlist_ss.txt $(MODELS_DIR)/model_ff.txt \
 	  $(MODELS_DIR)/netlist_ff.txt | tee $(MODELS_DIR)/compare.txt
 

@@ -9,9 +9,13 @@ ECO_REPAIR_HOLD_MARGIN ?= 9
 # above the worst setup slack of the release 1.0 layout (83.5 ps)
 ECO_REPAIR_SETUP_MARGIN := 90
 ECO_REPAIR_CHECK := python3 $(ECO_REPAIR_CASE)/check_record.py
+# the stage runs in ECO_REPAIR_IN with its script, by default the working flow's. Release 1.1 gives its
+# ECO copy and its own ECO stage
+ECO_REPAIR_IN ?= .
+ECO_REPAIR_SCRIPT ?= flow/$(TOP)/eco.tcl
 ECO_REPAIR = mkdir -p $(ECO_REPAIR_DIR)/$(1) && cp $(ECO_REPAIR_SOURCE)/4_route.odb $(ECO_REPAIR_DIR)/$(1)/4_route.odb && \
-  env PNR_DIR=$(ECO_REPAIR_DIR)/$(1) ECO_METAL_ONLY=$(2) ECO_SETUP_MARGIN=$(3) ECO_HOLD_MARGIN=$(4) \
-  $(PNR_RUN) -log $(ECO_REPAIR_DIR)/$(1)/4_eco.log flow/$(TOP)/eco.tcl
+  env -C $(ECO_REPAIR_IN) PNR_DIR=$(abspath $(ECO_REPAIR_DIR)/$(1)) ECO_METAL_ONLY=$(2) ECO_SETUP_MARGIN=$(3) \
+  ECO_HOLD_MARGIN=$(4) $(PNR_RUN) -log $(abspath $(ECO_REPAIR_DIR)/$(1))/4_eco.log $(ECO_REPAIR_SCRIPT)
 
 .PHONY: eco_repair eco_repair_normal eco_repair_fails
 eco_repair: $(ECO_REPAIR_NEEDS)

@@ -99,3 +99,62 @@ eco11_check_layout: eco11_final
 	$(ECO11_RUN) CLOCK_STAGE=5_final $(PNR_RUN) -log $(ECO11_PNR)/5_final_clock.log flow/lib/clock_report.tcl
 	scripts/check_floorplan $(ECO11_DIR)/flow/$(TOP)/setup.tcl $(START_BUILD)/pnr/1_floorplan.def $(ECO11_PNR_DIR)/final.def
 
+# project scripts on the release 1.1 layout and views, with the copy's setup
+ECO11_SETUP := $(ECO11_DIR)/flow/$(TOP)/setup.tcl
+
+.PHONY: eco11_hold_cells eco11_check_abstract eco11_check_models eco11_scan_shift equiv11 equiv11_fails
+
+eco11_hold_cells: eco11_final
+	scripts/hold_cells $(ECO11_SETUP) $(ECO11_PNR_DIR)/final.v
+
+eco11_check_abstract: eco11_views
+	scripts/check_abstract $(ECO11_SETUP) $(ECO11_VIEWS_DIR)/$(TOP).lef $(TOP) $(ECO11_RTL)
+
+eco11_check_models: eco11_views
+	$(MAKE) --no-print-directory check_models VIEWS_DIR=$(ECO11_VIEWS_DIR) MODELS_DIR=$(ECO11_BUILD)/check_models \
+	  MODELS_SETUP=$(ECO11_SETUP) MODELS_VIEWS=
+
+eco11_scan_shift: eco11_final
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO11_PNR_DIR)/final.v SCAN_DIR=$(ECO11_BUILD)/scan
+
+# Equivalence of the routed netlist with the copy's RTL. Three registers of release 1.0 hold RTL registers of
+# other names, and the proof takes the patch finder's pairs for them. It takes no synthesis stages as hints:
+# those of the copy describe a netlist that the layout does not hold, and with them the proof ended undecided.
+EQUIV11_DIR := $(ECO11_BUILD)/equiv
+EQUIV11_CASE := tests/cases/equiv11
+EQUIV11 = $(EQUIV_PROOF) --netlist $(1) --work $(2) --registers $(3) $(ECO11_RTL)
+
+equiv11: eco11_final
+	scripts/stage eco11_equiv $(EQUIV11_DIR)/pass -- $(ECO11_PNR_DIR)/final.v $(ECO11_RTL) $(ECO11_REGISTERS) tools/equiv.py -- \
+	  $(call EQUIV11,$(ECO11_PNR_DIR)/final.v,$(EQUIV11_DIR),$(ECO11_REGISTERS))
+
+# $(1) is the case, $(2) the netlist and $(3) the pair list. The proof must end with another exit than 0 and
+# with the message of the case in expected_failures
+EQUIV11_FAILS = status=0; $(call EQUIV11,$(2),$(EQUIV11_DIR)_$(1),$(3)) > $(EQUIV11_DIR)_$(1).txt 2>&1 || status=$$?; \
+  tail -n 3 $(EQUIV11_DIR)_$(1).txt | cut -c1-300; \
+  [ $$status -ne 0 ] || { echo "equiv11: the bad case $(1) passed"; exit 1; }; \
+  expected=$$(sed -n 's/^$(1) //p' $(EQUIV11_CASE)/expected_failures); \
+  [ -n "$$expected" ] && grep -q -- "$$expected" $(EQUIV11_DIR)_$(1).txt \
+    || { echo "equiv11 failed the bad case $(1) without '$$expected'"; exit 1; }; \
+  echo "equiv11 fails the bad case $(1) (exit $$status) as expected"
+
+# A pair list with a register that the netlist lacks stops at once. Swapped pairs leave the proof undecided,
+# and the netlist with one gate of the patch changed must not pass. Each of these proofs takes about ten
+# minutes
+equiv11_fails: eco11_final
+	@$(call EQUIV11_FAILS,missing,$(ECO11_PNR_DIR)/final.v,$(EQUIV11_CASE)/missing.txt)
+	@$(call EQUIV11_FAILS,swapped,$(ECO11_PNR_DIR)/final.v,$(EQUIV11_CASE)/swapped.txt)
+	@sed 's/^ OR3x1_ASAP7_75t_L eco_124 / AND3x1_ASAP7_75t_L eco_124 /' $(ECO11_PNR_DIR)/final.v > $(EQUIV11_DIR)_gate.v
+	@if cmp -s $(ECO11_PNR_DIR)/final.v $(EQUIV11_DIR)_gate.v; then echo "equiv11: no patch gate eco_124 to change"; exit 1; fi
+	@$(call EQUIV11_FAILS,gate,$(EQUIV11_DIR)_gate.v,$(ECO11_REGISTERS))
+
+# the repair case of the ECO stage on the release 1.0 database, with this folder's ECO stage in the copy
+ECO11_REPAIR = $(MAKE) --no-print-directory $(1) ECO_REPAIR_IN=$(ECO11_DIR) ECO_REPAIR_SCRIPT=$(ECO11_SCRIPT)/eco.tcl \
+  ECO_REPAIR_DIR=$(ECO11_BUILD)/eco_repair
+
+.PHONY: eco11_repair eco11_repair_fails
+eco11_repair: eco11_sources
+	$(call ECO11_REPAIR,eco_repair)
+
+eco11_repair_fails: eco11_sources
+	$(call ECO11_REPAIR,eco_repair_fails)
