@@ -2,11 +2,12 @@ TOP := embrasure_rf
 THREADS ?= 8
 SHELL := /bin/bash
 
-# the release that the committed views in releases/ and the sign-off configuration describe
-RELEASE ?= 1.1
-
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# sign-off of release 1.1, built by its ECO in eco/1.1, and of the working design. The working design
+# has no configuration of its own yet, so it takes release 1.1's until one is named here
+SIGNOFF_CONFIG_11 := signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG_11)
 
 .PHONY: all ci model sim synth floorplan place signoff
 all: place
@@ -165,15 +166,17 @@ eco_patch_fails:
 	done < $(ECO_PATCH_CASE)/expected_failures
 	@echo "eco_patch finds the small case's change and fails the bad case as expected"
 
-# sign-off groups that continuous integration runs
+# sign-off groups that continuous integration runs. Release 1.1's configuration reads the sources of its
+# ECO copy, which are laid out in seconds, with nothing built
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SOURCES := $(if $(filter $(SIGNOFF_CONFIG_11),$(SIGNOFF_CONFIG)),eco11_sources)
 
 .PHONY: ci-function ci-early
-ci-function:
+ci-function: $(CI_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
 	@tail -1 build/ci/function/report.txt 2>/dev/null | grep -v FAIL || true
 
-ci-early: place
+ci-early: place $(CI_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/ci/early
 
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
@@ -188,29 +191,61 @@ ci:
 	done; \
 	echo "ci: $$passed passed, 0 failed"
 
-# full rebuild to GDS, the whole sign-off run and the project's own checks
-SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
-  check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
-  check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views \
-  check_views_fails eco_patch_fails eco_repair eco_repair_fails drc_windows_fails
+# Sign-off: each design is rebuilt, then the whole sign-off run and the project's scripts on it run side by
+# side. The two designs run one after the other, since a whole run takes up to 30 GB
+SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-scripts
-signoff-scripts: layout
+# the scripts run beside the sign-off command, and their log is shown when both have ended. $(1) is the
+# configuration, $(2) the make target of the scripts and $(3) their log
+define signoff_run
+	@status=0; $(MAKE) --no-print-directory $(2) > $(3) 2>&1 & scripts=$$!; \
+	signoff run $(1) $(SIGNOFF_ARGS) || status=1; \
+	wait $$scripts || status=1; \
+	cat $(3); \
+	exit $$status
+endef
+
+# runs each target of $(1) and counts the failures
+define signoff_scripts
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_SCRIPTS); do \
+	for step in $(1); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "scripts: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
 
-SIGNOFF_ARGS ?=
+# release 1.1: its ECO rebuilt to GDS and views, against the release's digests
+SIGNOFF_SCRIPTS_11 := eco11_check eco11_check_layout eco11_hold_cells eco11_check_abstract eco11_check_models \
+  eco11_scan_shift equiv11 equiv11_fails check_views_fails eco_patch_fails eco11_repair eco11_repair_fails
 
-# the scripts run beside the sign-off command, and their log is shown when both have ended. The views are
-# built first, since sign-off compares them with the committed ones
-signoff: layout views_files
-	@status=0; $(MAKE) --no-print-directory signoff-scripts > build/signoff_scripts.log 2>&1 & scripts=$$!; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	wait $$scripts || status=1; \
-	cat build/signoff_scripts.log; \
+.PHONY: signoff signoff-11 signoff-11-scripts signoff-grade signoff-grade-config signoff-scripts
+signoff-11-scripts: eco11
+	$(call signoff_scripts,$(SIGNOFF_SCRIPTS_11))
+
+signoff-11: eco11
+	$(call signoff_run,$(SIGNOFF_CONFIG_11),signoff-11-scripts,build/signoff_scripts_11.log)
+
+# the working design: the full flow from its netlist, with the scripts on build/pnr. The views are built
+# first, since sign-off compares them with the committed ones
+SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
+  check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
+  check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails \
+  drc_windows_fails
+
+signoff-scripts: layout
+	$(call signoff_scripts,$(SIGNOFF_SCRIPTS))
+
+signoff-grade-config:
+	@if [ "$(SIGNOFF_CONFIG)" = "$(SIGNOFF_CONFIG_11)" ]; then \
+	  echo "signoff-grade: SIGNOFF_CONFIG names release 1.1's configuration, and the working design has none"; exit 1; fi
+
+signoff-grade: signoff-grade-config layout views_files
+	$(call signoff_run,$(SIGNOFF_CONFIG),signoff-scripts,build/signoff_scripts.log)
+
+# both, release 1.1 first; the second runs even when the first fails
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-11 || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
