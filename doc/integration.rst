@@ -61,8 +61,11 @@ Views of each release
 copied by ``make release_views``, and ``manifest.sha256`` with the SHA-256 of every view, of the final DEF and
 of the GDS. The netlist, the SPEF files and the GDS are not committed, and the manifest holds their digests.
 The GDS carries the dates at which it was written, so the manifest also gives its digest with every date
-zeroed (``scripts/gds_digest``). ``make check_views RELEASE=1.1`` compares a build with the manifest, and
-sign-off's rebuilt check compares the committed views of release 1.1 with those just built.
+zeroed (``scripts/gds_digest``). Release 1.0 is rebuilt by ``make start`` and release 1.1 by ``make eco11``,
+its ECO in ``eco/1.1`` on a copy of the release 1.0 sources, and each build is compared with its release's
+manifest (``make eco11_check`` for release 1.1). ``make check_views RELEASE=N`` compares the views of
+``build/views`` with the manifest of release N. Sign-off's rebuilt check compares the committed views of
+release 1.1 with those of its ECO build.
 
 Changes in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -421,15 +424,16 @@ changes nothing and says so. In both cases it then checks the placement, counts 
 the antenna violations, and stops with an error if either count is not zero. A repair adds and resizes
 cells, so it changes the base layers.
 
-In metal-only mode (``ECO_METAL_ONLY=1``, which the release 1.1 flow sets) the stage adds, removes, resizes
+In metal-only mode (``ECO_METAL_ONLY=1``, which the ECO of release 1.1 sets) the stage adds, removes, resizes
 and moves no cell. It mends a hold miss with the nearest free spare buffer, or a pair of spare inverters,
-within 66 um of the load, and it stops on a setup miss or a hold miss that no spare mends, naming it. In
-that flow the stage reads the patched database (``ECO_INPUT=4_patch``). In both modes the stage reads the
-constraints again once the wires are extracted, so that the register at the mean clock arrival, from which
-the port budgets count, is chosen as sign-off chooses it. Its input port hold at FF then lies within 1 ps of
-sign-off's, where it read 6 to 8 ps more before (runs/2026-12-20-eco-repair.rst). ``make eco_repair`` runs
-the stage in metal-only mode on the rebuilt release 1.0 database with a hold margin of 9 ps, which five
-endpoints miss. It took five spare buffers, routed 15 nets again and left no router violation.
+within 66 um of the load, and it stops on a setup miss or a hold miss that no spare mends, naming it. In that
+ECO the stage (``eco/1.1/eco.tcl``, the stage as released) reads the patched database (``ECO_INPUT=4_patch``).
+In both modes the stage reads the constraints again once the wires are extracted, so that the register at the
+mean clock arrival, from which the port budgets count, is chosen as sign-off chooses it. Its input port hold
+at FF then lies within 1 ps of sign-off's, where it read 6 to 8 ps more before
+(runs/2026-12-20-eco-repair.rst). ``make eco_repair`` runs the stage in metal-only mode on the rebuilt release
+1.0 database (``make eco11_repair`` with the stage of ``eco/1.1``, in the ECO copy) with a hold margin of
+9 ps, which five endpoints miss. It took five spare buffers, routed 15 nets again and left no router violation.
 
 The stage writes ``4_eco.odb`` and ``4_eco.def`` and these reports in ``build/pnr/reports``:
 

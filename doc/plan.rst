@@ -407,25 +407,28 @@ it leaves the layout as it is. In its metal-only mode it keeps every cell and th
 a spare buffer or two spare inverters near the load, and stops on any other miss.
 doc/integration.rst lists the spares and describes the ECO stage.
 
-Release 1.1 is made as a change on the release 1.0 layout, which ``make layout`` does by default
-(``LAYOUT_FLOW=eco``). The start is release 1.0 rebuilt from its commit, fa099b2, and compared with
-releases/1.0/manifest.sha256: the DEF and every view must be equal, and the GDS equal but for its dates.
-scripts/eco_patch compares the start's netlist with the synthesis of the changed RTL. It finds the registers
-whose next state differs and the routed nets whose loads, moved onto logic of the new netlist, mend them, and
-writes that logic as the patch. Synthesis maps the patch, and the patch stage (``flow/embrasure_rf/patch.tcl``,
-``4_patch``) places it, routes only the nets whose pins change and hands the result to the ECO stage in its
-metal-only mode, then to the final stage and the GDS. No register is added, because the two upper bits of
-``allocate_flag_code`` held the constants 1 and 0 in release 1.0 and now hold the two new lost-event bits
-(``flow/embrasure_rf/eco_registers.txt``).
+Release 1.1 is made as a change on the release 1.0 layout, held as an ECO in eco/1.1 and built by
+``make eco11``. The start is release 1.0 rebuilt from its commit, fa099b2, and compared with
+releases/1.0/manifest.sha256: the DEF and every view must be equal, and the GDS equal but for its dates. The
+change of the RTL, the testbench and the interface is eco/1.1/change.patch, which is applied to a copy of the
+release 1.0 sources in build/eco11. Every stage of the change runs in that copy, with its flow, setup,
+constraints and synthesis script, which release 1.1 did not change, so the working RTL and flow can change
+without touching release 1.1. scripts/eco_patch compares the start's netlist with the synthesis of the changed
+RTL. It finds the registers whose next state differs and the routed nets whose loads, moved onto logic of the
+new netlist, mend them, and writes that logic as the patch. Synthesis maps the patch, and the patch stage
+(``eco/1.1/patch.tcl``, ``4_patch``) places it, routes only the nets whose pins change and hands the result to
+the ECO stage in its metal-only mode, then to the final stage and the GDS. No register is added, because the
+two upper bits of ``allocate_flag_code`` held the constants 1 and 0 in release 1.0 and now hold the two new
+lost-event bits (``eco/1.1/eco_registers.txt``).
 
 The patch is placed on new cells on free sites near its loads, where the fill gives way. On the spare gates
-(``PATCH_CELLS=spares``) it missed the clock, because the gates lie up to 100 um apart and the patch is about
+(``ECO11_CELLS=spares``) it missed the clock, because the gates lie up to 100 um apart and the patch is about
 13 gates deep. Every cell of release 1.0 keeps its master and place, but the new cells change the base layers
 at their sites, so release 1.1 is not a metal-only change. Sign-off's frozen check compares the layout with
 the rebuilt start and keeps the ports, placement, pins, pin order, outline, clock tree and the layers V7, M8,
-V8 and M9 unchanged. The figures below come from ``make layout`` on the release 1.1 sources, in the patch
-logic's ``changes.txt`` and the patch stage's record (``4_patch_changes.rpt``), as the record run of release
-1.1 wrote them (runs/2026-12-20-eco-1.1.rst).
+V8 and M9 unchanged. The figures below come from the patch logic's ``changes.txt`` and the patch stage's
+record (``4_patch_changes.rpt``), as the record run of release 1.1 wrote them (runs/2026-12-20-eco-1.1.rst),
+and ``make eco11`` gives them again.
 
 .. list-table::
    :header-rows: 1
@@ -445,11 +448,10 @@ logic's ``changes.txt`` and the patch stage's record (``4_patch_changes.rpt``), 
      - +83.6 ps and +7.7 ps, against +83.5 ps and +7.7 ps at the start
    * - Router violations
      - 0
-   * - Patch on spare gates (``PATCH_CELLS=spares``)
+   * - Patch on spare gates (``ECO11_CELLS=spares``)
      - 223 of the 504 gates, setup at SS -762 ps
 
-``make layout LAYOUT_FLOW=full`` runs every stage from the netlist instead, for a release that may change the
-placement.
+``make layout`` runs every stage from the working netlist, for a release that may change the placement.
 
 Pins
 ~~~~

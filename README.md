@@ -61,13 +61,25 @@ Release 1.1
 
 Release 1.1 is commit cdaa955. Its RTL change (964e27e) reports the error sources in turn, so that a report
 waits for at most one report of each other source (finding N7 of doc/design_review.rst). The change is made
-on the release 1.0 layout: `make layout` rebuilds release 1.0 from commit fa099b2 and shows its DEF, GDS and
-views equal to the released ones, finds the 33 registers whose next state changed, and puts the patch on
-151 new cells on free sites with every cell of release 1.0 in place and M8, M9 and their vias unchanged. It
-needs no new register. It is not a metal-only release: on the spare gates the patch missed the clock by
-762 ps at SS, so it changes the base layers where the new cells stand (`runs/2026-12-20-eco-1.1.rst`).
-Sign-off's frozen check compares the layout with the rebuilt release 1.0, and its rebuilt check compares
-the views committed in `releases/1.1` with those just built.
+on the release 1.0 layout: release 1.0 is rebuilt from commit fa099b2 with its DEF, GDS and views equal to
+the released ones, the 33 registers whose next state changed are found, and the patch is put on 151 new cells
+on free sites with every cell of release 1.0 in place and M8, M9 and their vias unchanged. It needs no new
+register. It is not a metal-only release: on the spare gates the patch missed the clock by 762 ps at SS, so
+it changes the base layers where the new cells stand (`runs/2026-12-20-eco-1.1.rst`). Sign-off's frozen
+check compares the layout with the rebuilt release 1.0, and its rebuilt check compares the views committed
+in `releases/1.1` with those just built.
+
+The repository holds release 1.1 as an ECO in `eco/1.1`, apart from the working `rtl/`, constraints and
+flow. `change.patch` holds the change of the RTL, the testbench and the interface document between commits
+fa099b2 and cdaa955, and `make eco11` applies it to a copy of the release 1.0 sources in `build/eco11`.
+Every stage runs in that copy with the copy's flow, setup, constraints and synthesis script: synthesis, the
+patch logic against the rebuilt release 1.0 in `build/start`, and the patch, metal-only ECO, final, GDS and
+views stages. The patch, ECO and views scripts are those of release 1.1, held in `eco/1.1`. The general
+scripts (`scripts/stage`, `eco_patch`, `check_views`, `merge_gds`, `release_views`, `gds_digest` and the
+patch mapping in `tools/`) are shared with the working flow. `make eco11_check` compares the result with
+`releases/1.1/manifest.sha256`, and `signoff/embrasure_rf.toml` signs off the ECO build. A clean clone
+rebuilt release 1.1 equal to its manifest, and again after an edit of the working RTL without running a
+stage (`runs/2026-12-20-eco-form-1.1.rst`).
 
 The record run on a clean clone of commit 95e20dd and the release run on a fresh clone of commit cdaa955
 (`runs/2026-12-20-release-1.1.rst`) both gave SIGNOFF PASS. The release run passed 31 checks, its figures
@@ -104,22 +116,28 @@ design, bench, coverage, mutants), synthesis and the flow through placement with
 equivalence proof of the placed netlist, the early sign-off on the placed DEF, the floorplan and abstract
 checks with their bad cases, and the hold cell count, handed-off constraints, patch finder, views and DRC
 window checks on their bad cases. The flow that it builds through placement is the full one, on the
-current RTL. It takes about 10 minutes on eight threads.
+working RTL. The function checks read the configuration that `SIGNOFF_CONFIG` names, which is release 1.1's
+until the working design has its own, and then read the sources of the ECO copy, which take a second to lay
+out. Nothing of the ECO is built in CI. It takes about 10 minutes on eight threads.
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist and reports in `build/syn` |
-| `make layout` | release 1.1: release 1.0 rebuilt from its commit in `build/start` and compared with its digests, the patch of the changed RTL on that layout, ECO stage, final database, GDS and layout checks in `build/pnr` |
-| `make layout LAYOUT_FLOW=full` | every stage from the netlist: floorplan, placement, clock tree, routing, ECO stage, final database, GDS and layout checks, for a release with new base layers |
+| `make layout` | every stage from the working netlist: floorplan, placement, clock tree, routing, ECO stage, final database, GDS and layout checks in `build/pnr` |
+| `make eco11`, `make eco11_check` | release 1.1 rebuilt by its ECO in `build/eco11` to GDS and views, and compared with `releases/1.1/manifest.sha256` |
+| `make start` | release 1.0 rebuilt from its commit in `build/start` and compared with its digests |
+| `make equiv11`, `make equiv11_fails` | equivalence of the release 1.1 netlist with its RTL, with the register pairs of `eco/1.1/eco_registers.txt`, and its bad cases |
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make release_views RELEASE=1.1`, `make check_views RELEASE=1.1` | copy the small views and write their digests into `releases/1.1`, or compare a build with them |
+| `make release_views RELEASE=N`, `make check_views RELEASE=N` | copy the small views of `build/views` and write their digests into `releases/N`, or compare that build with them |
 | `make drc_windows DRC_WINDOWS_REPORTS=...` | the DRC windows that sign-off runs drew, and those never drawn |
 | `make sim` | the testbench's twelve runs in the simulator |
 | `make scan_shift`, `make xcheck` | scan shift through every chain, four-state reset check |
 | `make model` | the hazard protocol models (outside CI) |
 | `make check_models`, `make check_route_over` | the timing models against the netlist, and wires routed over the abstract on the reserved tracks |
 | `make hold_cells` | hold repair cells of the routed netlist by the path they pad |
-| `make signoff` | the whole rebuild to GDS, then the project's checks beside the whole sign-off run |
+| `make signoff-11` | release 1.1 rebuilt by its ECO, then its scripts beside the whole sign-off run of `signoff/embrasure_rf.toml` |
+| `make signoff-grade` | the working design rebuilt by the full flow, then its scripts beside the whole sign-off run of `SIGNOFF_CONFIG`, which stops while that names release 1.1's configuration |
+| `make signoff` | `signoff-11`, then `signoff-grade` |
 
 Every stage is redone only when the content of its inputs changes, so `build/` may be kept between
 checkouts. `build/` is not committed.
