@@ -231,8 +231,8 @@ signoff-11: eco11
 # first, since sign-off compares them with the committed ones
 SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
   check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
-  check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails \
-  drc_windows_fails
+  check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails eco_repair \
+  eco_repair_fails drc_windows_fails
 
 signoff-scripts: layout
 	$(call signoff_scripts,$(SIGNOFF_SCRIPTS))
