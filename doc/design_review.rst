@@ -386,3 +386,46 @@ records and documents. Each fix is part of release 1.1.
        extraction, with no router violation.
      - Sign-off's frozen check against the rebuilt release 1.0 layout (151 cells added, none removed or
        moved), and its equiv and rtl checks on the changed layout
+
+Findings from reading release 1.1
+---------------------------------
+
+These were found by reading release 1.1 (commit cdaa955) as the GPU top receives it, with its run records,
+before the working design moved on to a faster grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Release 1.1 was built from the working RTL: ``make layout`` rebuilt release 1.0 and took as its patch
+       whatever differed between that netlist and the synthesized ``rtl/``. A timing change of
+       ``rf_collector.sv`` for a faster grade that renames or splits registers changes the patch and the
+       layout, and the rebuilt check against ``releases/1.1`` fails. The change had no ``eco/`` folder and
+       no sign-off configuration of its own.
+     - Medium
+     - Release 1.1 is held as an ECO in ``eco/1.1``: the change of ``rtl/``, ``tb/`` and the interface
+       between fa099b2 and cdaa955 as a patch that ``make eco11`` applies to a copy of the release 1.0
+       sources, the patch, metal-only ECO and views scripts as released, and every stage run in that copy
+       with its own flow, constraints and synthesis script. ``signoff/embrasure_rf.toml`` signs off that
+       build with its frozen table. ``make layout`` is the full flow of the working design. Git runs in the
+       repository, since ``build/`` may be a link outside it.
+     - ``make eco11_check`` on a clean clone whose ``build/`` is a link outside it, equal to
+       ``releases/1.1/manifest.sha256``, and again with ``rtl/rf_collector.sv`` edited, with no stage run
+       (runs/2026-12-20-eco-form-1.1.rst)
+   * - W3
+     - The project's equivalence run on the patched netlist of release 1.1 ended undecided. Three registers
+       of release 1.0 hold RTL registers of other names and found no partner by name, so only sign-off's
+       equiv and rtl checks decided the change.
+     - Low
+     - ``make equiv11`` gives the proof the register pairs of ``eco/1.1/eco_registers.txt``, which the patch
+       finder uses, and no synthesis stages as hints. The stages of the copy's synthesis lead to a netlist
+       that the layout does not hold, and with them and the pairs the proof still ended undecided.
+     - ``make equiv11`` on the rebuilt netlist (equivalent, 49 s), and ``make equiv11_fails``: a pair list
+       with a missing register, swapped pairs and a changed patch gate each fail
+       (runs/2026-12-20-eco-form-1.1.rst)

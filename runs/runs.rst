@@ -128,3 +128,12 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 49.5%
+   * - `Release 1.1 in ECO form <2026-12-20-eco-form-1.1.rst>`_
+     - release 1.1 rebuilt by its ECO to GDS and views on a clean clone, equal to its manifest, and again
+       after an RTL edit with no stage run
+     - +83.6 (flow)
+     - 0
+     - +7.7 (flow)
+     - not run
+     - 0 router violations
+     - 44,240 um2 die, 151 cells added
