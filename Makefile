@@ -2,14 +2,13 @@ TOP := embrasure_rf
 THREADS ?= 8
 SHELL := /bin/bash
 
-# the release that the committed views in releases/ and the sign-off configuration describe
-RELEASE ?= 1.1
-
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-# the 1 GHz speed grade, built by the working RTL and flow
+
+# sign-off of release 1.1, built by its ECO in eco/1.1, and of the 1 GHz speed grade, which the working
+# RTL and flow build
+SIGNOFF_CONFIG_11 := signoff/$(TOP).toml
 GRADE_NAME := $(TOP)-1000mhz
-GRADE_CONFIG := signoff/$(GRADE_NAME).toml
+SIGNOFF_CONFIG ?= signoff/$(GRADE_NAME).toml
 
 .PHONY: all ci model sim synth floorplan place signoff
 all: place
@@ -22,6 +21,7 @@ include tools/tools.mk
 -include tools/spare_trial.mk
 -include flow/eco_repair.mk
 -include tools/views.mk
+-include eco/1.1/eco.mk
 -include model/model.mk
 -include scripts/drc_windows.mk
 -include releases/release.mk
@@ -74,24 +74,27 @@ hold_cells_fails:
 
 # hand-off models against the block's netlist and parasitics, port group by port group: setup at
 # SS, hold at FF, with the tolerances derived in doc/integration.rst
-MODELS_DIR := build/check_models
+MODELS_DIR ?= build/check_models
+# the views and setup of another build, such as release 1.1's
+MODELS_VIEWS ?= views_files
+MODELS_SETUP ?= flow/$(TOP)/setup.tcl
 MODELS_SETUP_TOLERANCE := 18
 MODELS_HOLD_TOLERANCE := 13
 MODELS_TIME := scripts/check_models time
 MODELS_COMPARE := scripts/check_models compare $(MODELS_SETUP_TOLERANCE) $(MODELS_HOLD_TOLERANCE)
 MODELS_CASE := tests/cases/check_models
-MODELS_NETLIST = scripts/stage check_models_netlist_$(1) $(MODELS_DIR)/netlist_$(1).txt -- \
-  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/$(TOP)$(if $(filter ff,$(1)),_ff).sdc flow/$(TOP)/setup.tcl scripts/check_models -- \
-  $(MODELS_TIME) netlist $(1) flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/netlist_$(1).txt
+MODELS_NETLIST = scripts/stage $(subst /,-,$(MODELS_DIR))_netlist_$(1) $(MODELS_DIR)/netlist_$(1).txt -- \
+  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(1).spef $(VIEWS_DIR)/$(TOP)$(if $(filter ff,$(1)),_ff).sdc $(MODELS_SETUP) scripts/check_models -- \
+  $(MODELS_TIME) netlist $(1) $(MODELS_SETUP) $(VIEWS_DIR) $(MODELS_DIR)/netlist_$(1).txt
 
 .PHONY: check_models_netlist check_models check_models_fails
-check_models_netlist: views_files
+check_models_netlist: $(MODELS_VIEWS)
 	@mkdir -p $(MODELS_DIR)
 	$(call MODELS_NETLIST,ss) & slow=$$!; $(call MODELS_NETLIST,ff) & fast=$$!; wait $$slow && wait $$fast
 
 check_models: check_models_netlist
-	$(MODELS_TIME) model ss flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ss.txt
-	$(MODELS_TIME) model ff flow/$(TOP)/setup.tcl $(VIEWS_DIR) $(MODELS_DIR)/model_ff.txt
+	$(MODELS_TIME) model ss $(MODELS_SETUP) $(VIEWS_DIR) $(MODELS_DIR)/model_ss.txt
+	$(MODELS_TIME) model ff $(MODELS_SETUP) $(VIEWS_DIR) $(MODELS_DIR)/model_ff.txt
 	set -o pipefail; $(MODELS_COMPARE) $(MODELS_DIR)/model_ss.txt $(MODELS_DIR)/netlist_ss.txt $(MODELS_DIR)/model_ff.txt \
 	  $(MODELS_DIR)/netlist_ff.txt | tee $(MODELS_DIR)/compare.txt
 
@@ -193,15 +196,17 @@ eco_patch_fails:
 	done < $(ECO_PATCH_CASE)/expected_failures
 	@echo "eco_patch finds the small case's change and fails the bad case as expected"
 
-# sign-off groups that continuous integration runs
+# sign-off groups that continuous integration runs. Release 1.1's configuration reads the sources of its
+# ECO copy, which are laid out in seconds, with nothing built
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SOURCES := $(if $(filter $(SIGNOFF_CONFIG_11),$(SIGNOFF_CONFIG)),eco11_sources)
 
 .PHONY: ci-function ci-early
-ci-function:
+ci-function: $(CI_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
 	@tail -1 build/ci/function/report.txt 2>/dev/null | grep -v FAIL || true
 
-ci-early: place
+ci-early: place $(CI_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out build/ci/early
 
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
@@ -216,29 +221,61 @@ ci:
 	done; \
 	echo "ci: $$passed passed, 0 failed"
 
-# full rebuild to GDS, the whole sign-off run and the project's own checks
-SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
-  check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
-  check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views \
-  check_views_fails eco_patch_fails eco_repair eco_repair_fails drc_windows_fails
+# Sign-off: each design is rebuilt, then the whole sign-off run and the project's scripts on it run side by
+# side. The two designs run one after the other, since a whole run takes up to 30 GB
+SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-scripts
-signoff-scripts: layout
+# the scripts run beside the sign-off command, and their log is shown when both have ended. $(1) is the
+# configuration, $(2) the make target of the scripts and $(3) their log
+define signoff_run
+	@status=0; $(MAKE) --no-print-directory $(2) > $(3) 2>&1 & scripts=$$!; \
+	signoff run $(1) $(SIGNOFF_ARGS) || status=1; \
+	wait $$scripts || status=1; \
+	cat $(3); \
+	exit $$status
+endef
+
+# runs each target of $(1) and counts the failures
+define signoff_scripts
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_SCRIPTS); do \
+	for step in $(1); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "scripts: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
 
-SIGNOFF_ARGS ?=
+# release 1.1: its ECO rebuilt to GDS and views, against the release's digests
+SIGNOFF_SCRIPTS_11 := eco11_check eco11_check_layout eco11_hold_cells eco11_check_abstract eco11_check_models \
+  eco11_scan_shift equiv11 equiv11_fails check_views_fails eco_patch_fails eco11_repair eco11_repair_fails
 
-# the scripts run beside the sign-off command, and their log is shown when both have ended. The views are
-# built first, since sign-off compares them with the committed ones
-signoff: layout views_files
-	@status=0; $(MAKE) --no-print-directory signoff-scripts > build/signoff_scripts.log 2>&1 & scripts=$$!; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	wait $$scripts || status=1; \
-	cat build/signoff_scripts.log; \
+.PHONY: signoff signoff-11 signoff-11-scripts signoff-grade signoff-grade-config signoff-scripts
+signoff-11-scripts: eco11
+	$(call signoff_scripts,$(SIGNOFF_SCRIPTS_11))
+
+signoff-11: eco11
+	$(call signoff_run,$(SIGNOFF_CONFIG_11),signoff-11-scripts,build/signoff_scripts_11.log)
+
+# the working design: the full flow from its netlist, with the scripts on build/pnr. The views are built
+# first, since sign-off compares them with the committed ones
+SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
+  check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
+  check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails eco_repair \
+  eco_repair_fails drc_windows_fails
+
+signoff-scripts: layout
+	$(call signoff_scripts,$(SIGNOFF_SCRIPTS))
+
+signoff-grade-config:
+	@if [ "$(SIGNOFF_CONFIG)" = "$(SIGNOFF_CONFIG_11)" ]; then \
+	  echo "signoff-grade: SIGNOFF_CONFIG names release 1.1's configuration, and the working design has none"; exit 1; fi
+
+signoff-grade: signoff-grade-config layout views_files
+	$(call signoff_run,$(SIGNOFF_CONFIG),signoff-scripts,build/signoff_scripts.log)
+
+# both, release 1.1 first; the second runs even when the first fails
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-11 || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status

@@ -19,7 +19,7 @@ TRIAL_START_NETLIST := $(TRIAL_DIR)/start.v
 # release 1.0's RTL and the grade's routed layout, copied so that a new layout leaves the trial alone
 spare_trial_logic:
 	@test -f $(PNR_DIR)/5_final.odb -a -f $(PNR_DIR)/final.v \
-	  || { echo "spare_trial: no routed layout in $(PNR_DIR), run make layout LAYOUT_FLOW=full first"; exit 1; }
+	  || { echo "spare_trial: no routed layout in $(PNR_DIR), run make layout first"; exit 1; }
 	@mkdir -p $(TRIAL_RTL_DIR) $(TRIAL_PATCH_DIR) $(TRIAL_PNR_DIR)
 	git show $(START_COMMIT):$(TRIAL_CHANGED) > $(TRIAL_RTL_DIR)/$(notdir $(TRIAL_CHANGED))
 	cp $(PNR_DIR)/5_final.odb $(TRIAL_START_DB)
