@@ -374,7 +374,7 @@ records and documents. Each fix is part of release 1.1.
        change d0e9bce, and the models had not been run since.
      - Low
      - None in the design. ``make model`` runs again on the release 1.1 sources.
-     - ``make model``. Its result on the release 1.1 sources is not yet recorded.
+     - ``make model`` on commit 5aba546, whose RTL is that of release 1.1: all 22 runs as listed (W2)
    * - V7
      - The patch of finding N7, mapped onto spare gates, took 223 of the 504. They lie up to 100 um apart on
        the 33 um grid of their groups and the patch is about 13 gates deep, so setup at SS fell from
@@ -418,6 +418,14 @@ before the working design moved on to a faster grade.
      - ``make eco11_check`` on a clean clone whose ``build/`` is a link outside it, equal to
        ``releases/1.1/manifest.sha256``, and again with ``rtl/rf_collector.sv`` edited, with no stage run
        (runs/2026-12-20-eco-form-1.1.rst)
+   * - W2
+     - The review table's V6 row said the models had not been run on the release 1.1 sources, while the N7
+       record gave such a run, and doc/hazard_models.rst named commit 84117d7 as the last run.
+     - Low
+     - None in the design. ``make model`` ran again on commit 5aba546, whose RTL is that of release 1.1 and
+       of the 1 GHz grade: all 22 runs ended as listed, in 20 minutes with four threads. doc/hazard_models.rst
+       gives that run and its states and times, and V6's row names it.
+     - ``make model`` on commit 5aba546 (runs/2026-12-20-release-2.0.rst)
    * - W3
      - The project's equivalence run on the patched netlist of release 1.1 ended undecided. Three registers
        of release 1.0 hold RTL registers of other names and found no partner by name, so only sign-off's
@@ -429,3 +437,63 @@ before the working design moved on to a faster grade.
      - ``make equiv11`` on the rebuilt netlist (equivalent, 49 s), and ``make equiv11_fails``: a pair list
        with a missing register, swapped pairs and a changed patch gate each fail
        (runs/2026-12-20-eco-form-1.1.rst)
+   * - W4
+     - A patch of N7's depth took 223 of the 504 spare gates of release 1.0, spread over 100 um, and missed
+       the clock by 762 ps at SS, so the 850 MHz block has no metal-only path for a change of that size and
+       none for a change that needs state.
+     - Medium
+     - The grade's base layers carry 964 spare gates (1.41% of the placed cells) and 40 spare scan flops.
+       Ten groups of 82 gates and four flops stand at the centres of the control registers (error port,
+       issue, sequencer, collector state, scoreboard and write-back port control) with the kinds of the N7
+       patch, and 18 groups of buffers and inverters on the old grid serve the metal-only hold repair. The
+       spare flops make each of the 16 chains 708 flops long. The 850 MHz releases keep their spares.
+     - ``make spare_trial``: the N7 change mapped in reverse onto the grade's spares took 62 gates, 5 deep
+       and within 24 um, and setup at SS went from +40.6 to +30.3 ps on the flow's extraction, hold at FF
+       stayed +8.5 ps (runs/2026-12-20-grade-spares.rst)
+   * - W5
+     - The route and final stages read the constraints before extraction, so their input-port hold read
+       6 to 8 ps high at FF.
+     - Low
+     - In the working flow, the route, ECO and final stages read the constraints again after extraction,
+       and each stage's log prints setup at SS and hold at SS and FF in the form of sign-off's items. The
+       850 MHz releases keep their stages as released.
+     - The grade's stage logs beside its sign-off run: setup +40.6 ps and hold +8.5 ps at FF in the final
+       stage, +46.4 ps and +7.1 ps in sign-off (runs/2026-12-20-release-2.0.rst)
+
+Review of the speed grade plan
+------------------------------
+
+The plan of the 1 GHz grade (doc/plan.rst, Timing budget of the 1 GHz grade) was reviewed against the
+release records, with its budgets recomputed. The budget arithmetic held, and two faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan said that ``opr_ready`` drives only data multiplexers and no clock-gate enable. In
+       ``rf_dispatch`` it forms ``load0`` and ``load1``, which enable the output buffer's 18 clock gates,
+       and a gate takes its clock ahead of the flops. At 1,000 ps the path misses: -23.0 ps on the release
+       1.1 layout. The forwarding match has the same form into the slots' lane gates.
+     - Medium
+     - doc/plan.rst corrected in its port list, budget table and budget text, and the path is one of the
+       grade's classes. The grade closes it by synthesis and repair at its period: five SLVT cells on the
+       path and no hold delay cell.
+     - ``make path_classes`` on the release 1.1 layout at 1,000 ps (-23.0 ps) and on the grade (+104.9 ps)
+       (runs/2026-12-20-grade-timing-classes.rst), and sign-off's port slack on the grade
+   * - G2
+     - The plan named the cross-collector allocation and dispatch logic as the leading path. The worst path
+       runs from one collector's ``slot_bank`` through the bank arbiter's row compare and oldest-first grant
+       into another collector's state register, -68.5 ps at 1,000 ps, so a restructuring of allocation and
+       dispatch alone leaves it.
+     - Medium
+     - The arbiter's compare and grant is the first class of the grade's timing. Synthesis and repair at
+       1,000 ps close it with +61.6 ps on the grade's first layout and +46.4 ps (the grade's worst path)
+       with spares, so the RTL restructuring was not needed and not made.
+     - ``make path_classes`` before and after (runs/2026-12-20-grade-timing-classes.rst), and sign-off's
+       slack check on the grade

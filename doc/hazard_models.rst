@@ -172,46 +172,48 @@ lane masks 0, 0x1 and 0x3. Its configuration runs add a second warp and two pack
 register components and warp 1 with none. Of these runs only ``messages_config_liveness``, with three operations,
 checks the liveness property, and the covers of the plain run are checked in the plain run alone.
 
-The last run of ``make model`` (commit 84117d7) took about 20 minutes with four threads, beside a layout run.
-The times below are those that the checker reports, and a failing run stops at a counterexample whose state count
-varies with the threads. Before writes in hold entries were counted in flight, every run also ended as listed, with up to
-six times the states and at most 203 seconds (``pipeline_sources``, 6,061,718 states).
+The last run of ``make model`` was on commit 5aba546, whose RTL is that of release 1.1 and of the 1 GHz grade.
+All 22 runs ended as listed, in 20 minutes with four threads, beside a layout run (runs/2026-12-20-release-2.0.rst).
+The states and times below are that run's, as the checker reports them, and a failing run stops at a
+counterexample whose state count varies with the threads. Before writes in hold entries were counted in flight,
+every run also ended as listed, with up to six times the states and at most 203 seconds (``pipeline_sources``,
+6,061,718 states).
 
 =============================  ==========================================  ==========  =====  ===================
 run                            change                                      states      time   result
 =============================  ==========================================  ==========  =====  ===================
-pipeline                       none                                        2,949,306   55 s   pass
-pipeline_one_bank              one bank, holding all three components      1,317,738   24 s   pass
-pipeline_masks                 all four lane masks, two in flight          1,781,137   30 s   pass
-pipeline_sources               two source slots, two in flight             1,538,995   54 s   pass
+pipeline                       none                                        2,949,306   50 s   pass
+pipeline_one_bank              one bank, holding all three components      1,317,738   23 s   pass
+pipeline_masks                 all four lane masks, two in flight          1,781,137   31 s   pass
+pipeline_sources               two source slots, two in flight             1,538,995   57 s   pass
 pipeline_warps                 two warps of one register each, four        394,881     10 s   pass
                                components, two in flight
 pipeline_liveness              two in flight, idle reachable               174,106     25 s   pass
-pipeline_late_flag             read flag registered one edge late          3,352,830   56 s   pass
-pipeline_no_war_stall          write-after-read stall removed              3,676,434   59 s   pass
-pipeline_waw_early             destination check sees the clears of the    231,257     3 s    data error
+pipeline_late_flag             read flag registered one edge late          3,352,830   53 s   pass
+pipeline_no_war_stall          write-after-read stall removed              3,676,434   63 s   pass
+pipeline_waw_early             destination check sees the clears of the    265,240     5 s    data error
                                same edge, two in flight
-pipeline_no_hold_waw           destination check blind to hold entries,    312,834     4 s    data error
+pipeline_no_hold_waw           destination check blind to hold entries,    220,172     3 s    data error
                                two in flight
-pipeline_no_stage_wait         read wait behind the write stage removed,   1,723       < 1 s  data error
+pipeline_no_stage_wait         read wait behind the write stage removed,   39,112      < 1 s  data error
                                two in flight
-pipeline_no_hold_wait          read wait behind hold entries removed,      155,002     2 s    data error
+pipeline_no_hold_wait          read wait behind hold entries removed,      45,859      1 s    data error
                                two in flight
-pipeline_late_unheld           late read flag without the first-cycle      48,839      < 1 s  data error
+pipeline_late_unheld           late read flag without the first-cycle      155,373     2 s    data error
                                wait, two in flight
-pipeline_clear_unseen          source lookup without the clears of the     105,206     1 s    deadlock
+pipeline_clear_unseen          source lookup without the clears of the     76,752      1 s    deadlock
                                same edge, two in flight
-pipeline_own_set               source lookup sees its own set, two in      88          < 1 s  deadlock
+pipeline_own_set               source lookup sees its own set, two in      57          < 1 s  deadlock
                                flight
-messages                       none                                        837,154     48 s   pass
-messages_split_handoff         pending clear and hand-off as two messages  13,137      < 1 s  data error
-messages_split_alloc           allocation reaches the collector later      1,719,698   145 s  liveness violated
-messages_config                two warps, two packets, no liveness         10,824,308  105 s  pass
-messages_config_liveness       two warps, two packets, three               1,036,892   52 s   pass
+messages                       none                                        837,154     51 s   pass
+messages_split_handoff         pending clear and hand-off as two messages  8,046       < 1 s  data error
+messages_split_alloc           allocation reaches the collector later      1,719,698   170 s  liveness violated
+messages_config                two warps, two packets, no liveness         10,824,308  161 s  pass
+messages_config_liveness       two warps, two packets, three               1,036,892   95 s   pass
                                operations
-messages_config_no_hold_wait   packet without the wait for hold            11,269,748  104 s  pass
+messages_config_no_hold_wait   packet without the wait for hold            11,269,748  171 s  pass
                                entries, as messages_config
-messages_config_no_write_wait  packet without the wait for outstanding     6,583       < 1 s  configuration error
+messages_config_no_write_wait  packet without the wait for outstanding     10,406      1 s    configuration error
                                writes, as messages_config
 =============================  ==========================================  ==========  =====  ===================
 
