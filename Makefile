@@ -112,12 +112,12 @@ check_models_fails: check_models_netlist
 	  || { echo "check_models: failed groups differ from $(MODELS_CASE)/expected_failures"; exit 1; }; \
 	echo "check_models failed the slow arc in the listed group"
 
-# setup endpoints of a routed layout at SS by path class, on sign-off's extracted wires
+# setup endpoints of a routed layout at SS by path class, on the SS parasitics of its views or of a sign-off run
 CLASS_RUN ?= openroad -no_init -exit -threads $(THREADS)
 CLASS_LIST := flow/$(TOP)/path_classes.txt
 CLASS_CASE := tests/cases/path_classes
 CLASS_DEF ?= $(PNR_DIR)/final.def
-CLASS_SPEF ?= build/signoff/$(GRADE_NAME)/parasitics/SS.spef
+CLASS_SPEF ?= $(VIEWS_DIR)/$(TOP)_ss.spef
 CLASS_SDC ?= constraints/$(TOP)_func.sdc
 CLASS_OUT ?= build/path_classes
 PATH_CLASSES = env CLASS_DEF=$(CLASS_DEF) CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(2) CLASS_LIST=$(1) CLASS_OUT=$(3) \
@@ -262,7 +262,14 @@ signoff-11: eco11
 SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
   check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
   check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails eco_repair \
-  eco_repair_fails drc_windows_fails
+  eco_repair_fails drc_windows_fails check_views_grade path_classes path_classes_fails spare_trial
+
+# the grade's views and layout against the digests of its release
+GRADE_RELEASE := 2.0
+
+.PHONY: check_views_grade
+check_views_grade:
+	$(MAKE) --no-print-directory check_views RELEASE=$(GRADE_RELEASE)
 
 signoff-scripts: layout
 	$(call signoff_scripts,$(SIGNOFF_SCRIPTS))

@@ -35,3 +35,24 @@ max = 1.0
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# views of release 2.0, committed by make release_views, against those just built
+[[rebuilt]]
+committed = "releases/2.0/embrasure_rf.lef"
+built = "build/views/embrasure_rf.lef"
+
+[[rebuilt]]
+committed = "releases/2.0/embrasure_rf_ss.lib"
+built = "build/views/embrasure_rf_ss.lib"
+
+[[rebuilt]]
+committed = "releases/2.0/embrasure_rf_ff.lib"
+built = "build/views/embrasure_rf_ff.lib"
+
+[[rebuilt]]
+committed = "releases/2.0/embrasure_rf.sdc"
+built = "build/views/embrasure_rf.sdc"
+
+[[rebuilt]]
+committed = "releases/2.0/embrasure_rf_ff.sdc"
+built = "build/views/embrasure_rf_ff.sdc"
