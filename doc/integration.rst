@@ -138,6 +138,95 @@ more than 5 ps, and no other check by more than 4.2 ps at SS or 2.8 ps at FF.
      - +6.1 ps
      - +6.1 ps
 
+Release 2.0, the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a speed grade of the block for the GPU's faster part: the same RTL and behaviour at the ports
+with ``clk`` at 1,000 ps, on a new layout of all layers in the same outline. It stands beside the 850 MHz
+block, which stays released as 1.1, and its views are in ``releases/2.0``. The port budgets are the same
+outside delays as at 850 MHz, so every port has 176 ps less inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Change from release 1.1
+   * - LEF abstract
+     - Same outline, pin names, layers, sides and edge groups. The pins were placed again by the flow
+       within their edge groups, and 1,475 of the 1,509 signal pins moved along their edge, by up to 87 um.
+       The top's floorplan for the grade must use this abstract
+   * - Liberty models
+     - Every arc is new (table below). The clock period in the handed-off constraints is 1,000 ps
+   * - Clock insertion delay
+     - ``max_clock_tree_path`` 250 to 287 ps at SS and 162 to 179 ps at FF, against 235 to 265 ps and 150
+       to 163 ps in release 1.1, over the tables' slews. The top's latency for the ``clk`` pin moves with it
+   * - Power
+     - 79.1 mW on the workload at 1 GHz in sign-off's power check, against 71.9 mW at 850 MHz. The macro
+       figures rest on the typical-only view and are estimates
+   * - GDS, DEF, netlist, SPEF
+     - New layout, with the spares of the grade (Spare cells)
+
+Both models were timed in the same top with the grade's handed-off constraints (``scripts/check_models time
+model``), release 1.1's from ``releases/1.1`` and the grade's from ``make views`` on the layout of commit
+2cd0cd8, which ``releases/2.0/manifest.sha256`` gives. Release 1.1 misses the grade's issue and
+``opr_ready`` budgets, and the grade meets every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Port group, worst port
+     - Check
+     - Release 1.1 at 1,000 ps
+     - Release 2.0
+   * - Issue inputs
+     - setup at SS
+     - -5.4 ps (``iss_wmask[0]``)
+     - +47.5 ps (``iss_wmask[2]``)
+   * - ``opr_ready``
+     - setup at SS
+     - -35.9 ps
+     - +107.2 ps
+   * - Load/store write-back inputs
+     - setup at SS
+     - +78.3 ps (``ls_wb_valid``)
+     - +108.1 ps
+   * - ALU write-back inputs
+     - setup at SS
+     - +129.4 ps
+     - +128.1 ps
+   * - Operand outputs
+     - setup at SS
+     - +280.7 ps
+     - +262.3 ps
+   * - Ready outputs
+     - setup at SS
+     - +170.5 ps
+     - +151.4 ps
+   * - Error outputs
+     - setup at SS
+     - +173.0 ps
+     - +234.1 ps
+   * - Issue inputs
+     - hold at FF
+     - +23.0 ps
+     - +12.2 ps
+   * - Load/store write-back inputs
+     - hold at FF
+     - +19.2 ps
+     - +10.5 ps
+   * - ALU write-back inputs
+     - hold at FF
+     - +15.4 ps
+     - +12.2 ps
+   * - Scan ports
+     - hold at FF
+     - +17.1 ps
+     - +15.2 ps
+
+The hold margins at the inputs are smaller in the grade, whose clock insertion delay is larger (Clock).
+
 Handed-off constraints
 ----------------------
 
@@ -248,8 +337,9 @@ of each macro, so they are estimates.
 Clock
 -----
 
-``clk`` is the only clock. Its period is 1,176 ps in functional operation and 10 ns in scan shift. The clock
-port drives the block's own tree, which reaches every register, clock gate and macro.
+``clk`` is the only clock. Its period is 1,176 ps in functional operation (1,000 ps in release 2.0) and 10
+ns in scan shift. The clock port drives the block's own tree, which reaches every register, clock gate and
+macro.
 
 The models carry the tree's insertion delay as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of ``clk``. The clock-to-output arcs of every output include that delay, and the setup and hold arcs of every
