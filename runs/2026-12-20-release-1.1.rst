@@ -121,4 +121,4 @@ since on the spare gates it missed the clock by 762 ps at SS (runs/2026-12-20-ec
 The macro has no layout in the kit, so DRC and LVS take it as its LEF, and its timing, power and IR figures
 rest on a typical-only view.
 
-.. image:: pictures/layout.png
+.. image:: pictures/2026-12-20-release-1.1.png
