@@ -13,6 +13,8 @@ TRIAL_PERIOD ?= 300
 TRIAL_SPARE_KINDS = $(shell echo 'source flow/$(TOP)/spares.tcl; puts [dict keys $$spare_control_cells]' | tclsh)
 TRIAL_START_DB := $(TRIAL_DIR)/start.odb
 TRIAL_START_NETLIST := $(TRIAL_DIR)/start.v
+# the N7 change's register pairs, release 1.0's register first
+TRIAL_REGISTERS := flow/$(TOP)/eco_registers.txt
 
 .PHONY: spare_trial spare_trial_logic
 
@@ -24,7 +26,7 @@ spare_trial_logic:
 	git show $(START_COMMIT):$(TRIAL_CHANGED) > $(TRIAL_RTL_DIR)/$(notdir $(TRIAL_CHANGED))
 	cp $(PNR_DIR)/5_final.odb $(TRIAL_START_DB)
 	cp $(PNR_DIR)/final.v $(TRIAL_START_NETLIST)
-	awk '!/^#/ && NF == 2 {print $$2, $$1}' $(PATCH_REGISTERS) > $(TRIAL_DIR)/registers.txt
+	awk '!/^#/ && NF == 2 {print $$2, $$1}' $(TRIAL_REGISTERS) > $(TRIAL_DIR)/registers.txt
 	THREADS=$(THREADS) scripts/stage trial_synth $(TRIAL_SYNTH_DIR)/$(TOP).v -- $(TRIAL_RTL) $(SYNTH_SDC) tools/synth.tcl -- \
 	  bash -o pipefail -c '$(SYNTH_RUN) tools/synth.tcl $(TOP) $(TRIAL_SYNTH_DIR) $(SYNTH_SDC) "" $(TRIAL_RTL) > $(TRIAL_SYNTH_DIR).log 2>&1'
 	@cat $(TRIAL_SYNTH_DIR)/summary.txt
