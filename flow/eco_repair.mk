@@ -1,13 +1,13 @@
 # the ECO stage on a copy of a routed database, with a hold margin that a few endpoints miss
 ECO_REPAIR_DIR ?= build/eco_repair
-# the release 1.0 layout, as the start of the change rebuilds it
-ECO_REPAIR_SOURCE ?= $(START_BUILD)/pnr
+# the grade's routed layout; release 1.1 gives the release 1.0 layout, as the start of its change rebuilds it
+ECO_REPAIR_SOURCE ?= $(PNR_DIR)
 ECO_REPAIR_NEEDS = $(if $(filter $(PNR_DIR),$(ECO_REPAIR_SOURCE)),route,$(if $(filter $(START_BUILD)/pnr,$(ECO_REPAIR_SOURCE)),start))
 ECO_REPAIR_CASE := tests/cases/eco_repair
-# 9 ps at FF leaves five endpoints of the release 1.0 layout short
-ECO_REPAIR_HOLD_MARGIN ?= 9
-# above the worst setup slack of the release 1.0 layout (83.5 ps)
-ECO_REPAIR_SETUP_MARGIN := 90
+# 10 ps at FF leaves a few endpoints of the grade's layout short (9 ps those of release 1.0)
+ECO_REPAIR_HOLD_MARGIN ?= 10
+# above the worst setup slack of the grade's routed layout, +40.6 ps (90 ps above release 1.0's 83.5 ps)
+ECO_REPAIR_SETUP_MARGIN ?= 50
 ECO_REPAIR_CHECK := python3 $(ECO_REPAIR_CASE)/check_record.py
 # the stage runs in ECO_REPAIR_IN with its script, by default the working flow's. Release 1.1 gives its
 # ECO copy and its own ECO stage
@@ -26,7 +26,7 @@ eco_repair_normal: $(ECO_REPAIR_NEEDS)
 	$(call ECO_REPAIR,normal,0,0,$(ECO_REPAIR_HOLD_MARGIN))
 	$(ECO_REPAIR_CHECK) normal $(ECO_REPAIR_DIR)/normal/reports/4_eco_changes.rpt
 
-# At the default margins the release 1.0 layout has nothing to repair: the stage passes, and the record
+# At the default margins the layout has nothing to repair: the stage passes, and the record
 # check must fail on its record. The metal-only stage must stop on setup misses, which no rewiring mends,
 # and name them.
 eco_repair_fails: $(ECO_REPAIR_NEEDS)

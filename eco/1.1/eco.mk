@@ -150,7 +150,8 @@ equiv11_fails: eco11_final
 
 # the repair case of the ECO stage on the release 1.0 database, with this folder's ECO stage in the copy
 ECO11_REPAIR = $(MAKE) --no-print-directory $(1) ECO_REPAIR_IN=$(ECO11_DIR) ECO_REPAIR_SCRIPT=$(ECO11_SCRIPT)/eco.tcl \
-  ECO_REPAIR_DIR=$(ECO11_BUILD)/eco_repair
+  ECO_REPAIR_DIR=$(ECO11_BUILD)/eco_repair ECO_REPAIR_SOURCE=$(START_BUILD)/pnr ECO_REPAIR_HOLD_MARGIN=9 \
+  ECO_REPAIR_SETUP_MARGIN=90
 
 .PHONY: eco11_repair eco11_repair_fails
 eco11_repair: eco11_sources
