@@ -484,8 +484,9 @@ release records, with its budgets recomputed. The budget arithmetic held, and tw
      - doc/plan.rst corrected in its port list, budget table and budget text, and the path is one of the
        grade's classes. The grade closes it by synthesis and repair at its period: five SLVT cells on the
        path and no hold delay cell.
-     - ``make path_classes`` on the release 1.1 layout at 1,000 ps (-23.0 ps) and on the grade (+104.9 ps)
-       (runs/2026-12-20-grade-timing-classes.rst), and sign-off's port slack on the grade
+     - ``make path_classes`` on the release 1.1 layout at 1,000 ps (-23.0 ps), on the grade's first layout
+       (+104.9 ps, runs/2026-12-20-grade-timing-classes.rst) and on release 2.0 (+103.1 ps,
+       runs/2026-12-20-release-2.0.rst), and sign-off's port slack on the grade
    * - G2
      - The plan named the cross-collector allocation and dispatch logic as the leading path. The worst path
        runs from one collector's ``slot_bank`` through the bank arbiter's row compare and oldest-first grant
@@ -493,7 +494,7 @@ release records, with its budgets recomputed. The budget arithmetic held, and tw
        dispatch alone leaves it.
      - Medium
      - The arbiter's compare and grant is the first class of the grade's timing. Synthesis and repair at
-       1,000 ps close it with +61.6 ps on the grade's first layout and +46.4 ps (the grade's worst path)
-       with spares, so the RTL restructuring was not needed and not made.
-     - ``make path_classes`` before and after (runs/2026-12-20-grade-timing-classes.rst), and sign-off's
-       slack check on the grade
+       1,000 ps close it with +61.6 ps on the grade's first layout and +73.8 ps on release 2.0, whose worst
+       path (+46.4 ps) is an issue input, so the RTL restructuring was not needed and not made.
+     - ``make path_classes`` before and after (runs/2026-12-20-grade-timing-classes.rst) and on release 2.0
+       (runs/2026-12-20-release-2.0.rst), and sign-off's slack check on the grade

@@ -6,45 +6,50 @@ splits decoded vec4 operations into component operations, reads up to three 256-
 each from four single-port banks of two `fakeram_256x128` macros each (32 KB), and presents them to
 the eight execution lanes at its south edge. Results return on an ALU and a load/store write-back port
 and are forwarded to the operand collectors that wait for them. The block is one flat level on ASAP7
-at 850 MHz (1,176 ps), with six operand collectors, about 50,000 cells after synthesis and eight
-macros.
+with six operand collectors, about 50,000 cells after synthesis and eight macros. It is built at two
+speeds from the same RTL and outline: the 850 MHz block (1,176 ps), whose last release is 1.1, and the
+1 GHz speed grade `1000mhz` (1,000 ps), release 2.0, for the GPU's faster part.
 
-![Routed layout](runs/pictures/layout.png)
+![Routed layout of the 1 GHz grade](runs/pictures/layout.png)
 
-The block is signed off at its one level. Release 1.0 passed the release run on commit fa099b2, and release
-1.1, a change on the release 1.0 layout that bounds the wait of reports on the error port, passed the
-record and release runs described below. Figures that rest on the typical-only `fakeram_256x128` view (macro
-timing, power and IR drop) are estimates.
+Both are signed off at their one level, each with its own sign-off configuration:
+`signoff/embrasure_rf.toml` for release 1.1, which `make eco11` rebuilds as a change on the release 1.0
+layout, and `signoff/embrasure_rf-1000mhz.toml` for the grade, which the working RTL and flow build.
+Figures that rest on the typical-only `fakeram_256x128` view (macro timing, power and IR drop) are
+estimates.
 
 Targets and results
 -------------------
 
-Figures come from the record run of release 1.1 on a clean clone of commit 95e20dd, recorded in
-`runs/2026-12-20-release-1.1.rst`, unless the last column names another run.
+Figures come from the record run of commit 0ed50de on a clean clone (`make signoff`, both
+configurations, `runs/2026-12-20-release-2.0.rst`), unless the last column names another run. The limits
+are those of the locked limits file, with the period of the grade's own configuration.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps, setup uncertainty 35 ps | setup slack +107.5 ps (TT +292.2 ps, FF +364.8 ps) | release 1.1 record |
-| Hold at SS and FF | 10 ps uncertainty | hold slack +17.8 ps at SS, +7.6 ps at FF, both modes | release 1.1 record |
-| Modes | func and shift (100 MHz) | both timed at SS, TT and FF | release 1.1 record |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes (slack, sdc and clocks pass); port skew 18.2 ps | release 1.1 record |
-| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | `+test=workload` |
-| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | `+test=peak` |
-| Latency, no conflict | operands at the south edge within 6 cycles | asserted for every operation without a bank conflict or hazard wait | testbench |
-| Starting utilization | 46% | 46.0% | `runs/2026-12-19-trial-placement.rst` |
-| Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2), goal at most 44,241 | release 1.1 record |
-| SLVT share | at most 25% of cells | 0.3% of placed cells (192 of 65,340) | `make check_layout` |
-| Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) on VSS, 0.67% on VDD | release 1.1 record |
-| Reserved M7 tracks | no block shape on every third M7 track | no block shape on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | `make check_layout`, `make check_route_over` |
-| DRC | no class of error beyond a stock block's | 0 markers judged in 21 draws, 314 of the die's 450 windows drawn, 136 never | release 1.1 record and release runs, `runs/2026-12-20-drc-windows-1.1.rst` |
-| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | `make scan_shift` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | release 1.1 record |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | release 1.1 record |
+| Target | Limit | 850 MHz, release 1.1 | 1 GHz grade, release 2.0 | Run |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (1,000 ps for the grade), setup uncertainty 35 ps | setup slack +107.5 ps (TT +292.2, FF +364.8) | setup slack +46.4 ps (TT +163.4, FF +226.0) | record run |
+| Hold at SS and FF | 10 ps uncertainty | +17.8 ps at SS, +7.6 ps at FF, both modes | +22.2 ps at SS, +7.1 ps at FF, both modes | record run |
+| Modes | func and shift (100 MHz) | both timed at SS, TT and FF | both timed at SS, TT and FF | record run |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes; port skew 18.2 ps | met in both modes; port skew 13.4 ps | record run |
+| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | `+test=workload` |
+| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | `+test=peak` |
+| Latency, no conflict | operands at the south edge within 6 cycles | asserted for every operation without a bank conflict or hazard wait | the same testbench | testbench |
+| Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2), goal at most 44,241 | the same | record run |
+| Pins and macros | pin sides of the plan, eight macros | as planned | the same sides and edge groups, pins moved along their edges | `make check_layout` |
+| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 6.9% (4,742 of 68,323) | `make check_layout` |
+| Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) | 0.82% (5.7 mV) | record run |
+| Power on the workload | not limited | 71.9 mW | 79.1 mW | record run |
+| Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | the same | `make check_layout`, `make check_route_over` |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 237 of the die's 450 windows drawn in 7 draws, further draws running | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-20-release-2.0.rst` |
+| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | `make scan_shift` |
+| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.41%) and 40 flops | `runs/2026-12-20-grade-spares.rst` |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same | record run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | record run |
 
-What is open: 136 of the die's 450 DRC windows were never drawn on the release 1.1 layout by the sign-off
-command's sampling, most of them over the macros. The known weaknesses of the design are listed in
-doc/plan.rst (Known limitations), and what the hand-off views were not checked for in doc/integration.rst
-(Not checked).
+What is open: 213 of the die's 450 DRC windows were not yet drawn on the grade's layout, and 136 on that
+of release 1.1. The macro has no layout in the kit, so DRC and LVS take it as its LEF. The known weaknesses
+of the design are listed in doc/plan.rst (Known limitations), and what the hand-off views were not checked
+for in doc/integration.rst (Not checked).
 
 Release 1.0
 -----------
@@ -89,13 +94,32 @@ arcs only those of `err_code` moved by more than a few ps.
 
 Closed in this release: the bound of finding N7, with its test failing on the release 1.0 RTL
 (`runs/2026-12-20-n7-errors.rst`), the views committed with their digests, the DRC window list in the
-repository (`scripts/drc_windows`), the IR layer split taken out of the plan, the ECO stage's metal-only
-mode with its repair path run on the release 1.0 database (`runs/2026-12-20-eco-repair.rst`) and its
-second reading of the constraints after extraction, and the hazard and pipeline models run on the changed
-RTL. Open: the spares are too few and too far apart for a change of this depth, and the next release with
-new base layers should carry spare scan flops and more spare gates (doc/integration.rst, Known
-limitations). 136 of the die's 450 DRC windows were never drawn, 94 of them over the macros. The route and
-final stages still read the constraints before extraction, and the macro figures are estimates.
+repository (`scripts/drc_windows`), the IR layer split taken out of the plan, and the ECO stage's metal-only
+mode with its repair path run on the release 1.0 database (`runs/2026-12-20-eco-repair.rst`). Open in the
+850 MHz block, which keeps its base layers: the spares are too few and too far apart for a change of this
+depth (doc/integration.rst, Known limitations), 136 of the die's 450 DRC windows were never drawn, 94 of them
+over the macros, and its route and final stages, held as released, read the constraints before extraction.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1 GHz speed grade: the RTL of release 1.1 at 1,000 ps, on a new layout of all layers in
+the same outline, with the same port budgets, which the GPU top's own delays set. Timed at 1,000 ps, the
+release 1.1 layout missed by 68.5 ps in five classes of paths, led by the bank arbiter's compare and grant
+(`runs/2026-12-20-grade-timing-classes.rst`). Synthesis and every layout stage at the grade's period close
+them all with SLVT on 6.9% of the cells, and no RTL or floorplan change was needed. The grade's base layers
+carry 964 spare gates with the kinds of the N7 change in groups beside the control logic, and 40 spare scan
+flops on the chains; the N7 change, mapped in reverse onto them, fits at 1 GHz with +30.3 ps of setup
+(`runs/2026-12-20-grade-spares.rst`). The route, ECO and final stages read the constraints again after
+extraction, and their logs give setup and hold in the form of sign-off's items. `releases/2.0` holds its
+views and manifest, and doc/integration.rst (Release 2.0, the 1 GHz grade) tells the top what changes: the
+pins moved along their edges, every arc, the clock insertion delay and the power.
+
+The record run on a clean clone of commit 0ed50de (`make signoff SIGNOFF_ARGS=--record`) gave SIGNOFF PASS
+for both configurations: 30 checks for release 1.1 on its ECO build, with its 12 scripts passing, and 29 for
+the grade. Three of the grade's 27 scripts failed there and were mended after it: the ECO repair case and
+its bad case ran on the release 1.0 database with the grade's constraints, and the spare trial read an
+empty register list (`runs/2026-12-20-release-2.0.rst`).
 
 RTL freeze
 ----------
@@ -116,9 +140,9 @@ design, bench, coverage, mutants), synthesis and the flow through placement with
 equivalence proof of the placed netlist, the early sign-off on the placed DEF, the floorplan and abstract
 checks with their bad cases, and the hold cell count, handed-off constraints, patch finder, views and DRC
 window checks on their bad cases. The flow that it builds through placement is the full one, on the
-working RTL. The function checks read the configuration that `SIGNOFF_CONFIG` names, which is release 1.1's
-until the working design has its own, and then read the sources of the ECO copy, which take a second to lay
-out. Nothing of the ECO is built in CI. It takes about 10 minutes on eight threads.
+working RTL. The function and early checks read the grade's configuration, which `SIGNOFF_CONFIG` names.
+Nothing of the release 1.1 ECO is built in CI. It took 20 minutes on eight threads on a clean clone of commit
+2cd0cd8, beside other runs on the machine.
 
 | Command | Result |
 |---|---|
@@ -136,7 +160,8 @@ out. Nothing of the ECO is built in CI. It takes about 10 minutes on eight threa
 | `make check_models`, `make check_route_over` | the timing models against the netlist, and wires routed over the abstract on the reserved tracks |
 | `make hold_cells` | hold repair cells of the routed netlist by the path they pad |
 | `make signoff-11` | release 1.1 rebuilt by its ECO, then its scripts beside the whole sign-off run of `signoff/embrasure_rf.toml` |
-| `make signoff-grade` | the working design rebuilt by the full flow, then its scripts beside the whole sign-off run of `SIGNOFF_CONFIG`, which stops while that names release 1.1's configuration |
+| `make signoff-grade` | the grade rebuilt by the full flow, then its scripts beside the whole sign-off run of `signoff/embrasure_rf-1000mhz.toml` |
+| `make path_classes`, `make spare_trial` | setup endpoints of the routed layout at SS by path class; the N7 change mapped in reverse onto the grade's spares on a copy |
 | `make signoff` | `signoff-11`, then `signoff-grade` |
 
 Every stage is redone only when the content of its inputs changes, so `build/` may be kept between
