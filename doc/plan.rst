@@ -963,16 +963,17 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        the pending write. The execution side must not return it (doc/interface.rst, Reset).
    * - Hold buffers
      - Hold repair adds 4,652 cells in the layout of runs/2026-12-20-hold-padding.rst: 1,787 on scan inputs,
-       1,184 on port inputs, 1,518 on macro inputs and 163 on other paths. Each macro input needs about
+       1,184 on port inputs, 1,518 on macro inputs and 163 on other paths. The grade's layout has 4,914: 2,143,
+       1,243, 1,203 and 325 (runs/2026-12-20-release-2.0.rst). Each macro input needs about
        41 ps (Timing budget). A port input's delay counts from the mean clock arrival of the registers with no
        common path, while the flop that captures it may be clocked 20 to 30 ps later behind its gate.
    * - Port anchoring in the later stages
-     - The route and final stages read the constraints before they have parasitics, so the register pin at
-       the mean clock arrival, from which the input delays count, is chosen without wires and their input port
-       hold reads high. Read that way on the release 1.0 layout, the FF input port hold was 6.2 to 7.7 ps
-       above sign-off's, so in the route stage only the clock stage's repair to 20 ps covers the input ports.
-       The ECO stage reads the constraints again after extraction, and its FF input port hold then lies
-       within 1.0 ps of sign-off's (runs/2026-12-20-eco-repair.rst).
+     - In the 850 MHz releases, whose stages are held as released, the route and final stages read the
+       constraints before they have parasitics, so the register pin at the mean clock arrival, from which the
+       input delays count, is chosen without wires and their input port hold reads high. Read that way on the
+       release 1.0 layout, the FF input port hold was 6.2 to 7.7 ps above sign-off's. The working flow's
+       route, ECO and final stages read the constraints again after extraction, and their FF hold then lies
+       within 1.4 ps of sign-off's on the grade (runs/2026-12-20-release-2.0.rst).
    * - Macro views
      - The ``fakeram_256x128`` view is typical only and the kit has no layout of it, so macro timing, power and
        IR figures are estimates, and DRC and LVS take the macro as its LEF.
