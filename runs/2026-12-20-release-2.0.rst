@@ -11,6 +11,11 @@ The record run ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean c
 whose ``build/`` was an empty folder outside the checkout, and wrote ``runs/signoff.csv`` with the figures of
 both configurations.
 
+Before the record run, a whole sign-off of the grade's layout with spares (commit 3fc2cce, ``signoff run
+signoff/embrasure_rf-1000mhz.toml --out build/so_g4``) passed every check but the record, which had no
+figures of this configuration yet: ``SIGNOFF FAIL embrasure_rf-1000mhz (not signed off): 28 passed; failed:
+record``. Its figures equal those of the record run below, so no layout change followed.
+
 Record run
 ----------
 
