@@ -459,6 +459,14 @@ before the working design moved on to a faster grade.
        850 MHz releases keep their stages as released.
      - The grade's stage logs beside its sign-off run: setup +40.6 ps and hold +8.5 ps at FF in the final
        stage, +46.4 ps and +7.1 ps in sign-off (runs/2026-12-20-release-2.0.rst)
+   * - W6
+     - 136 of the 450 DRC windows of release 1.1 were never drawn by the deck's sampling, 94 of them over the
+       macros, so a fault there would not be seen.
+     - Low
+     - None in the design. The grade's layout was drawn with further seeds, to stop once three draws in a
+       row added at most two windows each. Ten draws reached 258 windows and left 192, 135 of them over or
+       beside a macro. The last draw added 3 windows, and the draws ended before the stop rule was met.
+     - ``scripts/drc_windows`` on the ten reports: 0 judged markers (runs/2026-12-20-release-2.0.rst)
 
 Review of the speed grade plan
 ------------------------------

@@ -9,7 +9,9 @@ and runs sign-off on each with the project's scripts, release 1.1 first.
 
 The record run ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit 0ed50de
 whose ``build/`` was an empty folder outside the checkout, and wrote ``runs/signoff.csv`` with the figures of
-both configurations.
+both configurations. The release run ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a fresh clone of
+commit 222e6b9, release 2.0, which holds that record, under which every check runs, nothing may stand open
+and the figures are compared with the record. Both runs gave SIGNOFF PASS for both configurations.
 
 Before the record run, a whole sign-off of the grade's layout with spares (commit 3fc2cce, ``signoff run
 signoff/embrasure_rf-1000mhz.toml --out build/so_g4``) passed every check but the record, which had no
@@ -68,6 +70,32 @@ path classes with their bad cases.
 
 The whole ``make signoff`` took 92 minutes on eight threads, beside one DRC draw at a time of the grade
 (DRC windows below).
+
+Release run
+-----------
+
+Release 1.1 on its ECO build, and the grade::
+
+    PASS  rebuilt      5 of 5 items passed, 4 s
+    PASS  frozen       10 of 10 items passed, 555 s
+    PASS  slack        36 of 36 items passed, 947 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS embrasure_rf: 31 passed; not applicable: antenna, levels, faults
+    scripts: 12 passed, 0 failed
+
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  slack        36 of 36 items passed, 947 s
+    PASS  drc          3 of 3 items passed, 1223 s
+    PASS  ir           2 of 2 items passed, 1581 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS embrasure_rf-1000mhz: 30 passed; not applicable: frozen, antenna, levels, faults
+    scripts: 27 passed, 0 failed
+
+Each configuration compared 18 figures with the record and found them within its bars. The grade's 27 scripts all passed, among them the
+ECO repair on the grade's routed layout (21 spares taken, 63 nets rerouted, no miss left) with its bad cases
+and the spare trial (62 spares, setup at SS +30.3 ps). The whole ``make signoff`` took 101 minutes on eight
+threads, beside one DRC draw at a time until seed 9 ended and the CI run of commit df8222c.
 
 Release 1.1 and release 2.0
 ---------------------------
@@ -132,7 +160,7 @@ tap cells left out. Hold cells are counted by ``make hold_cells`` by the path th
      - 100% and 100%; 29 of 30, 20 of 20
    * - DRC
      - 0 judged markers; 314 of 450 windows in 21 draws (runs/2026-12-20-drc-windows-1.1.rst)
-     - 0 judged markers; 237 of 450 windows in 7 draws when this was written (DRC windows below)
+     - 0 judged markers; 258 of 450 windows in 10 draws, 192 never (DRC windows below)
 
 The cell counts come from the final netlists (``build/eco11/build/pnr/final.v`` and ``build/pnr/final.v``)
 by instance name and master: ``hold*`` instances are the hold cells, ``spare_*`` the spares with their
@@ -230,10 +258,17 @@ DRC windows
 -----------
 
 The DRC deck of the sign-off command checks 90 of the die's 450 windows in a run, and ``--seed`` draws others.
-The grade's layout was drawn by the whole run before the record run (the default draw) and by
-``signoff run signoff/embrasure_rf-1000mhz.toml --only drc --seed N`` for N = 1 to 6, three at a time and
-then one at a time with ``-j 4`` beside the record run. No draw found a marker that sign-off judges, and
-each found 55,368 to 56,588 markers in 13 or 14 rules that stock blocks break too.
+The grade's layout was drawn by the whole run before the record run (the default draw, which the record and
+release runs repeat) and by ``signoff run signoff/embrasure_rf-1000mhz.toml --only drc --seed N`` for N = 1
+to 9, first three at a time and then one at a time with ``-j 4`` beside the record and release runs. The draws
+were to stop once three in a row added at most two windows each. ``scripts/drc_windows --jobs 4`` read the ten
+reports::
+
+    10 runs drew 258 of the die's 450 windows, 192 never
+    0 of 10 runs have judged markers
+
+No draw found a marker that sign-off judges, and each found 54,586 to 57,212 markers in 13 or 14 rules that
+stock blocks break too.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +297,22 @@ each found 55,368 to 56,588 markers in 13 or 14 rules that stock blocks break to
    * - 6
      - 9
      - 237
+   * - 7
+     - 10
+     - 247
+   * - 8
+     - 8
+     - 255
+   * - 9
+     - 3
+     - 258
 
-The union still grows, so the draws go on with further seeds.
+The stop rule was not met. The draws were ended after seed 9 to free the machine for the CI run of the
+release, with the last draw adding 3 windows. 135 of the 192 windows never drawn lie over or touch a macro,
+where the deck sees only the macro's LEF pins and obstructions. Of the other 57, 33 lie at the west and east
+ends of the die below the macros, 21 along the north and south edges of the centre, beside the pins, and 3
+inside the logic (windows 11,11, 12,6 and 18,7). The draw favours windows with more signal wires, as on release 1.1, whose 21 draws reached
+314 windows.
 
 Models
 ------
@@ -276,8 +325,8 @@ threads beside a layout run. doc/hazard_models.rst gives the states and times.
 Open
 ----
 
-Nothing is open in sign-off for either configuration. The DRC deck has not drawn 213 of the grade's 450
-windows. The macro has no layout in the kit, so DRC and LVS take it as its LEF, and its timing, power and IR
+Nothing is open in sign-off for either configuration. The DRC deck has not drawn 192 of the grade's 450
+windows, and the draws stopped before the union stopped growing. The macro has no layout in the kit, so DRC and LVS take it as its LEF, and its timing, power and IR
 figures rest on a typical-only view.
 
 .. image:: pictures/layout.png

@@ -154,7 +154,8 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0 router violations
      - 44,240 um2 die, 151 cells added
    * - `Release 2.0 <2026-12-20-release-2.0.rst>`_
-     - both configurations rebuilt to GDS, whole sign-off with --record, SIGNOFF PASS for both
+     - both configurations rebuilt to GDS, whole sign-off with --record, then with the release bars, SIGNOFF
+       PASS for both
      - +107.5 (1.1); +46.4 (grade)
      - 0
      - +7.6 (1.1); +7.1 (grade)

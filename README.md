@@ -40,16 +40,16 @@ are those of the locked limits file, with the period of the grade's own configur
 | Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) | 0.82% (5.7 mV) | record run |
 | Power on the workload | not limited | 71.9 mW | 79.1 mW | record run |
 | Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | the same | `make check_layout`, `make check_route_over` |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 237 of the die's 450 windows drawn in 7 draws, further draws running | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-20-release-2.0.rst` |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 258 of the die's 450 windows drawn in 10 draws, 192 never | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-20-release-2.0.rst` |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | `make scan_shift` |
 | Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.41%) and 40 flops | `runs/2026-12-20-grade-spares.rst` |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same | record run |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | record run |
 
-What is open: 213 of the die's 450 DRC windows were not yet drawn on the grade's layout, and 136 on that
-of release 1.1. The macro has no layout in the kit, so DRC and LVS take it as its LEF. The known weaknesses
-of the design are listed in doc/plan.rst (Known limitations), and what the hand-off views were not checked
-for in doc/integration.rst (Not checked).
+What is open: 192 of the die's 450 DRC windows were never drawn on the grade's layout in ten draws, whose
+union had not stopped growing, and 136 on that of release 1.1. The macro has no layout in the kit, so DRC
+and LVS take it as its LEF. The known weaknesses of the design are listed in doc/plan.rst (Known
+limitations), and what the hand-off views were not checked for in doc/integration.rst (Not checked).
 
 Release 1.0
 -----------
@@ -109,7 +109,7 @@ release 1.1 layout missed by 68.5 ps in five classes of paths, led by the bank a
 (`runs/2026-12-20-grade-timing-classes.rst`). Synthesis and every layout stage at the grade's period close
 them all with SLVT on 6.9% of the cells, and no RTL or floorplan change was needed. The grade's base layers
 carry 964 spare gates with the kinds of the N7 change in groups beside the control logic, and 40 spare scan
-flops on the chains; the N7 change, mapped in reverse onto them, fits at 1 GHz with +30.3 ps of setup
+flops on the chains. The N7 change, mapped in reverse onto them, fits at 1 GHz with +30.3 ps of setup
 (`runs/2026-12-20-grade-spares.rst`). The route, ECO and final stages read the constraints again after
 extraction, and their logs give setup and hold in the form of sign-off's items. `releases/2.0` holds its
 views and manifest, and doc/integration.rst (Release 2.0, the 1 GHz grade) tells the top what changes: the
@@ -119,7 +119,9 @@ The record run on a clean clone of commit 0ed50de (`make signoff SIGNOFF_ARGS=--
 for both configurations: 30 checks for release 1.1 on its ECO build, with its 12 scripts passing, and 29 for
 the grade. Three of the grade's 27 scripts failed there and were mended after it: the ECO repair case and
 its bad case ran on the release 1.0 database with the grade's constraints, and the spare trial read an
-empty register list (`runs/2026-12-20-release-2.0.rst`).
+empty register list (`runs/2026-12-20-release-2.0.rst`). The release run on a fresh clone of commit 222e6b9
+(`make signoff SIGNOFF_ARGS=--release`) gave SIGNOFF PASS for both, 31 checks for release 1.1 and 30 for the
+grade, each with its figures within the record's, and all 12 and 27 scripts passed.
 
 RTL freeze
 ----------
