@@ -190,10 +190,11 @@ needs twelve AO32x1 and three each of OA222x2 and OA33x2 against five, one and o
 came from the neighbouring groups ``issue0``, ``sequencer0`` and ``sequencer1``.
 
 The ECO stage in its metal-only mode was then run by hand on the trial's patched database, with a hold margin
-of 10 ps in place of 5 so that it had misses to mend::
+of 10 ps in place of 5 so that it had misses to mend, by the router's command line of ``PNR_RUN``
+(``tools/pnr.mk``)::
 
     env PNR_DIR=build/spare_trial/pnr PNR_SDC=constraints/embrasure_rf_flow.sdc ECO_INPUT=4_patch ECO_METAL_ONLY=1 \
-      ECO_HOLD_MARGIN=10 laypnr -exit -no_init -threads 8 flow/embrasure_rf/eco.tcl
+      ECO_HOLD_MARGIN=10 $PNR_RUN flow/embrasure_rf/eco.tcl
 
 It mended 21 hold misses at FF with 21 spare buffers, 18 of the hold groups and 3 of the control groups, and
 routed them clean::
