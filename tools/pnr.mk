@@ -19,11 +19,12 @@ EQUIV_NETLIST = $(PNR_DIR)/2_place.v
 
 floorplan:
 	@mkdir -p $(PNR_DIR)
-	scripts/stage $(PNR_KEY)_floorplan $(PNR_DIR)/1_floorplan.odb -- $(PNR_NETLIST) $(call PNR_STAGE,floorplan.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl -- \
+	scripts/stage $(PNR_KEY)_floorplan $(PNR_DIR)/1_floorplan.odb -- $(PNR_NETLIST) $(call PNR_STAGE,floorplan.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pin_map.tcl \
+	  releases/1.1/$(TOP).lef -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log flow/$(TOP)/floorplan.tcl
 
 place: floorplan
-	scripts/stage $(PNR_KEY)_place $(PNR_DIR)/2_place.odb -- $(PNR_DIR)/1_floorplan.odb $(call PNR_STAGE,place.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/spares.tcl -- \
+	scripts/stage $(PNR_KEY)_place $(PNR_DIR)/2_place.odb -- $(PNR_DIR)/1_floorplan.odb $(call PNR_STAGE,place.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/spares.tcl -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/2_place.log flow/$(TOP)/place.tcl
 	$(MAKE) --no-print-directory pnr_picture
 

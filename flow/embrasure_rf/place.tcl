@@ -6,9 +6,8 @@ source flow/embrasure_rf/spares.tcl
 load_stage 1_floorplan
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# first placement by wire length, for the pins and the chains
+# first placement by wire length, for the chains
 global_placement -skip_io -density $place_density
-source flow/embrasure_rf/pins.tcl
 add_spare_flops clk scan_en
 stitch_scan_chains $scan_chains BUFx2_ASAP7_75t_L
 
