@@ -26,8 +26,35 @@ include tools/tools.mk
 -include scripts/drc_windows.mk
 -include releases/release.mk
 
-# the layout starts from the synthesized netlist
+# the layout starts from the synthesized netlist, with the signal pins of the 850 MHz block
 floorplan: synth
+PIN_MAP := releases/1.1/$(TOP).lef
+
+# a pin map without one port of the design, and one with a pin that the design lacks, must each stop the
+# floorplan with the port named
+PIN_MAP_CASE := tests/cases/pin_map
+PIN_MAP_DIR := build/pin_map
+
+.PHONY: pin_map_fails
+pin_map_fails: synth
+	@mkdir -p $(PIN_MAP_DIR)
+	@while read -r case port expected; do \
+	  case $$case in \
+	    missing) awk -v pin="$$port" '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} skip && $$1 == "END" && $$2 == pin {skip = 0}' \
+	      $(PIN_MAP) > $(PIN_MAP_DIR)/$$case.lef ;; \
+	    extra) awk -v pin="$$port" '{print} $$1 == "END" && $$2 == "clk" {print "  PIN " pin; print "    DIRECTION INPUT ;"; \
+	      print "    USE SIGNAL ;"; print "    PORT"; print "      LAYER M5 ;"; print "        RECT  1.0 0 1.024 0.084 ;"; print "    END"; \
+	      print "  END " pin}' $(PIN_MAP) > $(PIN_MAP_DIR)/$$case.lef ;; \
+	    *) echo "pin_map: unknown case $$case"; exit 1 ;; \
+	  esac; \
+	  cmp -s $(PIN_MAP) $(PIN_MAP_DIR)/$$case.lef && { echo "pin_map: the case $$case left the map unchanged"; exit 1; }; \
+	  log=$(PIN_MAP_DIR)/$$case.log; \
+	  if PNR_DIR=$(PIN_MAP_DIR)/$$case PIN_MAP=$(PIN_MAP_DIR)/$$case.lef $(PNR_RUN) flow/$(TOP)/floorplan.tcl > $$log 2>&1; then \
+	    echo "pin_map: the floorplan took the bad case $$case"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $$log || { echo "pin_map: the bad case $$case stopped without '$$expected'"; tail -n 3 $$log; exit 1; }; \
+	  echo "pin_map stops the floorplan on the bad case $$case as expected"; \
+	done < $(PIN_MAP_CASE)/expected_failures
 
 # placed design checks: complete and matching constraints, legal macros, connected supplies
 .PHONY: check_place check_place_fails

@@ -36,6 +36,12 @@ max = 1.0
 figure = "ir_drop_pct"
 max = 1.5
 
+# the abstract of the 850 MHz block, which the grade must equal byte for byte (outline, signal and supply
+# pins, obstructions), so that one top floorplan takes either part
+[[rebuilt]]
+committed = "releases/1.1/embrasure_rf.lef"
+built = "build/views/embrasure_rf.lef"
+
 # views of release 2.0, committed by make release_views, against those just built
 [[rebuilt]]
 committed = "releases/2.0/embrasure_rf.lef"

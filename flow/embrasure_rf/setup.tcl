@@ -52,7 +52,7 @@ set macro_halo {1.08 1.08}
 set macro_channel 8.1
 set channel_mouth 6.0
 # signal pins of the 850 MHz block, so that either part fits the same top floorplan
-set pin_map releases/1.1/embrasure_rf.lef
+set pin_map [expr {[info exists ::env(PIN_MAP)] ? $::env(PIN_MAP) : "releases/1.1/embrasure_rf.lef"}]
 set reserved_layer M7
 set reserved_offset 0.016
 set reserved_pitch 0.192
