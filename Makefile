@@ -112,6 +112,28 @@ check_models_fails: check_models_netlist
 	  || { echo "check_models: failed groups differ from $(MODELS_CASE)/expected_failures"; exit 1; }; \
 	echo "check_models failed the slow arc in the listed group"
 
+# the grade's views as a drop-in for release 1.1 in the GPU top: clock insertion delay at SS and FF within
+# 5 ps, and input hold at FF no more than 3 ps below, with both models in the top of check_models
+DROPIN_DIR ?= build/check_dropin
+DROPIN_REFERENCE := releases/1.1
+DROPIN_CASE := tests/cases/check_dropin
+DROPIN = scripts/check_dropin $(MODELS_SETUP) $(DROPIN_REFERENCE) $(1) $(DROPIN_DIR)/$(2)
+
+.PHONY: check_dropin check_dropin_fails
+check_dropin: $(MODELS_VIEWS)
+	@mkdir -p $(DROPIN_DIR)
+	set -o pipefail; $(call DROPIN,$(VIEWS_DIR),grade) | tee $(DROPIN_DIR)/grade.txt
+
+# release 2.0, whose clock tree is slower than release 1.1's, must fail exactly the listed items
+check_dropin_fails:
+	@mkdir -p $(DROPIN_DIR)
+	@status=0; $(call DROPIN,releases/2.0,release_2.0) > $(DROPIN_DIR)/release_2.0.txt || status=$$?; \
+	cat $(DROPIN_DIR)/release_2.0.txt; \
+	[ $$status -eq 1 ] || { echo "check_dropin: exit $$status on release 2.0, 1 expected"; exit 1; }; \
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(DROPIN_DIR)/release_2.0.txt | diff - $(DROPIN_CASE)/expected_failures \
+	  || { echo "check_dropin: failed items differ from $(DROPIN_CASE)/expected_failures"; exit 1; }; \
+	echo "check_dropin failed release 2.0 on every listed item"
+
 # setup endpoints of a routed layout at SS by path class, on the SS parasitics of its views or of a sign-off run
 CLASS_RUN ?= openroad -no_init -exit -threads $(THREADS)
 CLASS_LIST := flow/$(TOP)/path_classes.txt
