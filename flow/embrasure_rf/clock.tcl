@@ -20,6 +20,33 @@ puts "clock: [dict size $macro_clocks] macro clock pins held back"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# The tree builder buffers the wire from the clock pin to the first branch. The top's clock driver takes
+# that wire in the 850 MHz block, so the repeaters come out again, and both parts give the top the same
+# pin load and insertion delay.
+set port_net [[$block_db findBTerm clk] getNet]
+set repeaters 0
+while {[llength [$port_net getITerms]] == 1} {
+  set repeater [[lindex [$port_net getITerms] 0] getInst]
+  set output [[$repeater findITerm Y] getNet]
+  if {![string match $clock_cell_pattern [[$repeater getMaster] getName]] || [llength [$output getITerms]] != 2} {
+    break
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $repeater} {
+      set load $iterm
+    }
+  }
+  if {![string match $clock_cell_pattern [[[$load getInst] getMaster] getName]]} {
+    break
+  }
+  $load disconnect
+  $load connect $port_net
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $output
+  incr repeaters
+}
+puts "clock: $repeaters repeaters taken off the clock pin's wire"
+
 # ungated tree nets: from the clock port through the tree's buffers only
 proc tree_nets {root} {
   set found [dict create [$root getName] $root]
