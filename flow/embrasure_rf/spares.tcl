@@ -16,6 +16,10 @@ set spare_functions {
   ls_port {^u_ls_port\.(?!gen_lane)} 1
 }
 
+# The issue inputs enter at the north edge and their registers lie below, so the issue and sequencer
+# groups take the centres of their registers' southern half, out of the way of the input wires.
+set spare_south_functions {issue sequencer}
+
 # gates of a control group, about half of each kind that the error port's change of release 1.1 took
 # when mapped onto the flow's cells. The kit has no 2:1 multiplexer, so an AO22 with an inverter on
 # the select stands in.
@@ -66,6 +70,9 @@ proc spare_control_groups {} {
       error "spares: no placed register of $function"
     }
     set insts [dict get $members $function]
+    if {$function in $::spare_south_functions} {
+      set insts [spare_south_half $insts]
+    }
     if {$count == 1} {
       lappend groups $function $insts
       continue
@@ -84,6 +91,13 @@ proc spare_control_groups {} {
     }
   }
   return $groups
+}
+
+# registers of the southern half, away from the north pins
+proc spare_south_half {insts} {
+  set ys [lsort -integer [lmap inst $insts {lindex [$inst getLocation] 1}]]
+  set median [lindex $ys [expr {[llength $ys] / 2}]]
+  lmap inst $insts {expr {[lindex [$inst getLocation] 1] <= $median ? $inst : [continue]}}
 }
 
 proc spare_centre {insts} {
