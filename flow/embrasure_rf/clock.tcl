@@ -420,7 +420,9 @@ repair_timing -setup -setup_margin $setup_margin
 # the estimated tree enters them whole, and the later stages anchor the input delays before they have
 # parasitics. The port delays are taken earlier by the difference for the repair, and then read again.
 set_input_delay {*}[at_mean_arrival clk] -min [expr {$hold_margin - $port_hold_margin}] [all_inputs -no_clocks]
+hold_input_ports 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+hold_input_ports 0
 read_constraints
 detailed_placement
 optimize_mirroring

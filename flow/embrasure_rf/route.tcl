@@ -23,7 +23,9 @@ global_route -start_incremental
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0
 }
+hold_input_ports 1
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+hold_input_ports 0
 detailed_placement
 global_route -end_incremental
 

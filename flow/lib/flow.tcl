@@ -58,3 +58,18 @@ proc report_stage {name} {
     puts [format "%s: %s/%s %+.1f ps" $name $check $corner [get_property $path slack]]
   }
 }
+
+# Input ports' nets and the buffers on them are held while hold is repaired. A delay ahead of a port's
+# buffer pads every branch of the port, the long ones to the issue unit's ready register too, so it has
+# to go behind the buffer, on the loads that need it.
+proc hold_input_ports {hold} {
+  set nets [get_nets -of_objects [all_inputs -no_clocks]]
+  set cells [get_cells -of_objects [get_pins -of_objects $nets -filter "direction == input"]]
+  if {$hold} {
+    set_dont_touch $nets
+    set_dont_touch $cells
+  } else {
+    unset_dont_touch $nets
+    unset_dont_touch $cells
+  }
+}
