@@ -6,7 +6,7 @@ RELEASE_DIR = releases/$(RELEASE)
 RELEASE_SOURCE ?=
 
 # checked while the makefile is read, because the views they need may take a whole layout run to build
-ifneq ($(filter release_views check_views,$(MAKECMDGOALS)),)
+ifneq ($(filter release_views check_views rebuild_release,$(MAKECMDGOALS)),)
 ifeq ($(RELEASE),)
 $(error give the release, such as RELEASE=1.1)
 endif
@@ -46,3 +46,15 @@ check_views_fails:
 	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(CHECK_VIEWS_DIR)/damaged.txt | diff - $(CHECK_VIEWS_CASE)/expected_failures \
 	  || { echo "check_views: failed files differ from $(CHECK_VIEWS_CASE)/expected_failures"; exit 1; }; \
 	echo "check_views failed the damaged build on every listed file"
+
+# a release laid out again from its own commit, in build/release_RELEASE, against its digests; release 1.1
+# is rebuilt by its ECO (make eco11_check)
+RELEASE_COMMITS := 1.0:fa099b2 2.0:222e6b9
+REBUILD_COMMIT = $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASE_COMMITS)))
+
+.PHONY: rebuild_release
+rebuild_release:
+	@[ -n "$(REBUILD_COMMIT)" ] || { echo "rebuild_release: no commit for release '$(RELEASE)'"; exit 1; }
+	scripts/build_release $(REBUILD_COMMIT) build/release_$(RELEASE) $(THREADS)
+	scripts/check_views $(TOP) $(RELEASE_DIR)/manifest.sha256 build/release_$(RELEASE)/build/views \
+	  build/release_$(RELEASE)/build/pnr

@@ -80,7 +80,7 @@ set scan_chains 16
 # clock tree and repair
 set macro_clock_pin clk
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cell_pattern BUF*
 set clock_gate_pattern ICG*
 # report limits: registers' spread, macros' mean against the registers' (5% of the period)
