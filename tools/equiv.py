@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shutil
@@ -85,7 +86,21 @@ def rename_registers(text, top, path):
         if re.search(rf"^\s*\w+\s+\\{re.escape(rtl)}(\$\S*)?\s+\(", body, re.M):
             sys.exit(f"equiv: register {rtl} of {path} is already in the netlist")
         body = pattern.sub(lambda match: f"{match.group(1)}\\{rtl}{match.group(2) or ''}{match.group(3)}", body)
-    return text[:begin] + body + text[end:], len(pairs)
+    return text[:begin] + body + text[end:], pairs
+
+
+def plain_register_names(text, top, label):
+    """Drop synthesis's cell suffix ($_DFF_P_ and the like) from the instance names of registers."""
+    begin, end = top_module(text, top)
+    body = text[begin:end]
+    body, count = re.subn(r"^(\s*\w+\s+\\?[^\s$(]+)\$_[A-Z0-9_]+_(\s+\()", r"\1\2", body, flags=re.M)
+    names = re.findall(r"^\s*\w+\s+(\S+)\s*\(", body, re.M)
+    seen = set()
+    for name in names:
+        if name in seen:
+            sys.exit(f"equiv: {label}: two instances named {name} once the register suffixes are dropped")
+        seen.add(name)
+    return text[:begin] + body + text[end:], count
 
 
 def vt_flavours(text):
@@ -94,10 +109,34 @@ def vt_flavours(text):
     return found | {"L", "R"}
 
 
+def verdict(work, code, renamed):
+    """Print the points where the designs differ, or why the proof ended without an answer."""
+    try:
+        with open(os.path.join(work, "report.json")) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError):
+        print(f"equiv: no report of the proof (exit {code}), see {work}/eqcheck.log")
+        return
+    if code == 1 and report.get("verdict") == "NOT-EQUIVALENT":
+        failing = report.get("diagnosis", {}).get("failing") or report.get("comparison", {}).get("differences", [])
+        held = {rtl: netlist for rtl, netlist in renamed}
+        for point in failing:
+            name = point.get("candidate") or point.get("golden", "")
+            register = name.rpartition(":")[0] or name
+            note = f" (netlist register {held[register]})" if register in held else ""
+            print(f"equiv: not equivalent at {name}{note}")
+        suspects = [f"{item.get('cell')} ({item.get('type')})" for item in report.get("diagnosis", {}).get("suspects", [])]
+        if suspects:
+            print(f"equiv: suspect cells {', '.join(suspects[:4])}")
+    elif code == 2:
+        print(f"equiv: undecided (exit 2): {report.get('why', '')}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--golden", help="netlist of the same RTL, proved register by register in place of the RTL")
     parser.add_argument("--stages", help="stages folder of the synthesis run, as hints")
     parser.add_argument("--work", required=True)
     parser.add_argument("--param", action="append", default=[], help="NAME=VALUE of the top")
@@ -109,8 +148,10 @@ def main():
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--ref-tool", default="gatesyn")
     parser.add_argument("--tool", default="eqcheck")
-    parser.add_argument("rtl", nargs="+")
+    parser.add_argument("rtl", nargs="*")
     args = parser.parse_args()
+    if bool(args.rtl) == bool(args.golden):
+        parser.error("give either the RTL files or --golden")
 
     # eqcheck refuses paths through a symbolic link (build/ is one) and inputs in its working folder
     work = os.path.realpath(args.work)
@@ -121,12 +162,18 @@ def main():
     with open(args.netlist) as handle:
         netlist = handle.read()
     stripped, dropped = strip_netlist(netlist, args.top, args.remove_port)
-    renamed = 0
+    renamed = []
     if args.registers:
         stripped, renamed = rename_registers(stripped, args.top, args.registers)
+    if args.golden:
+        stripped, _ = plain_register_names(stripped, args.top, args.netlist)
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(stripped)
-    libs = libraries(vt_flavours(netlist))
+    flavours = vt_flavours(netlist)
+
+    if args.golden:
+        return against_netlist(args, work, inputs, stripped, dropped, renamed, flavours)
+    libs = libraries(flavours)
 
     # reference
     reference = os.path.join(inputs, "ref.v")
@@ -180,16 +227,63 @@ def main():
     if dropped:
         print(f"equiv: {dropped} cells without logic left out of the copy")
     if renamed:
-        print(f"equiv: {renamed} registers of the copy renamed after the RTL registers they hold ({args.registers})")
+        print(f"equiv: {len(renamed)} registers of the copy renamed after the RTL registers they hold ({args.registers})")
     if loose:
         print(f"equiv: golden_x dont_care, since the reference holds {', '.join(sorted(loose))}")
+    return run_job(args, work, renamed)
+
+
+def run_job(args, work, renamed):
     result = subprocess.run([args.tool, "--config", "job.yaml"], cwd=work)
     if result.returncode == 0:
         with open(os.path.join(work, "pass"), "w") as handle:
             handle.write(os.path.basename(args.netlist) + "\n")
     else:
+        verdict(work, result.returncode, renamed)
         print(f"equiv: no pass (exit {result.returncode}), see {work}/eqcheck.log")
     return result.returncode
+
+
+def against_netlist(args, work, inputs, stripped, dropped, renamed, flavours):
+    """Prove the netlist against another netlist of the RTL, each register against its namesake."""
+    with open(args.golden) as handle:
+        golden = handle.read()
+    reference, _ = strip_netlist(golden, args.top, args.remove_port)
+    reference, _ = plain_register_names(reference, args.top, args.golden)
+    with open(os.path.join(inputs, "ref.v"), "w") as handle:
+        handle.write(reference)
+    libs = libraries(flavours | vt_flavours(golden))
+
+    # the control rule stays with the proof against the RTL: between the two netlists it ends without an
+    # answer at the data pins of the collectors' registers behind their clock gate
+    clocks = ", ".join(f"'{clock}'" for clock in args.clock)
+    constants = ", ".join(f"{name}: {value}" for name, value in (c.split("=") for c in args.const))
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v']",
+        "  - ['in/net.v']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
+        "registers: paired",
+        "golden_x: free",
+        "control_rule: off",
+        f"clock: [{clocks}]",
+        f"constants: {{{constants}}}",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write("\n".join(job) + "\n")
+
+    print(f"equiv: {args.netlist} against {args.golden}, register by register, in {work}")
+    if dropped:
+        print(f"equiv: {dropped} cells without logic left out of the copy")
+    if renamed:
+        print(f"equiv: {len(renamed)} registers of the copy renamed after the RTL registers they hold ({args.registers})")
+    return run_job(args, work, renamed)
 
 
 if __name__ == "__main__":

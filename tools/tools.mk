@@ -29,6 +29,12 @@ EQUIV_KEY := $(subst /,-,$(patsubst /%,%,$(EQUIV_DIR)))
 EQUIV_PROOF = $(EQUIV_RUN) --top $(TOP) --remove-port scan_out --const scan_en=0 --clock clk --threads 4 \
   --wall $(EQUIV_WALL) $(addprefix --param ,$(SYNTH_PARAMS))
 
+# a netlist against another netlist of the same RTL, register by register, to which the caller adds both
+# netlists and the folder
+EQUIV_PAIRED_WALL ?= 300
+EQUIV_PAIRED = $(EQUIV_RUN) --top $(TOP) --remove-port scan_out --const scan_en=0 --clock clk --threads 4 \
+  --wall $(EQUIV_PAIRED_WALL)
+
 .PHONY: equiv
 equiv:
 	scripts/stage $(EQUIV_KEY) $(EQUIV_DIR)/pass -- $(EQUIV_NETLIST) $(RTL) $(SYNTH_DIR)/stages tools/equiv.py -- \
