@@ -118,29 +118,39 @@ eco11_scan_shift: eco11_final
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO11_PNR_DIR)/final.v SCAN_DIR=$(ECO11_BUILD)/scan
 
 # Equivalence of the routed netlist with the copy's RTL. Three registers of release 1.0 hold RTL registers of
-# other names, and the proof takes the patch finder's pairs for them. It takes no synthesis stages as hints:
-# those of the copy describe a netlist that the layout does not hold, and with them the proof ended undecided.
+# other names, and the proofs take the patch finder's pairs for them. The routed netlist is first proved
+# register by register against the copy's synthesis, which is proved against the RTL with its own stages as
+# hints. The direct proof against the RTL takes no stages: those of the copy describe a netlist that the
+# layout does not hold, and with them it ended undecided.
 EQUIV11_DIR := $(ECO11_BUILD)/equiv
+EQUIV11_SYNTH_DIR := $(ECO11_BUILD)/equiv_synth
 EQUIV11_CASE := tests/cases/equiv11
 EQUIV11 = $(EQUIV_PROOF) --netlist $(1) --work $(2) --registers $(3) $(ECO11_RTL)
+EQUIV11_PAIRED = $(EQUIV_PAIRED) --golden $(ECO11_SYNTH) --netlist $(1) --work $(2) --registers $(3)
 
 equiv11: eco11_final
+	scripts/stage eco11_equiv_registers $(EQUIV11_DIR)_registers/pass -- $(ECO11_PNR_DIR)/final.v $(ECO11_SYNTH) \
+	  $(ECO11_REGISTERS) tools/equiv.py -- $(call EQUIV11_PAIRED,$(ECO11_PNR_DIR)/final.v,$(EQUIV11_DIR)_registers,$(ECO11_REGISTERS))
+	scripts/stage eco11_equiv_synth $(EQUIV11_SYNTH_DIR)/pass -- $(ECO11_SYNTH) $(ECO11_BUILD)/syn/stages $(ECO11_RTL) \
+	  tools/equiv.py -- $(EQUIV_PROOF) --netlist $(ECO11_SYNTH) --stages $(ECO11_BUILD)/syn/stages --work $(EQUIV11_SYNTH_DIR) \
+	  $(ECO11_RTL)
 	scripts/stage eco11_equiv $(EQUIV11_DIR)/pass -- $(ECO11_PNR_DIR)/final.v $(ECO11_RTL) $(ECO11_REGISTERS) tools/equiv.py -- \
 	  $(call EQUIV11,$(ECO11_PNR_DIR)/final.v,$(EQUIV11_DIR),$(ECO11_REGISTERS))
 
-# $(1) is the case, $(2) the netlist and $(3) the pair list. The proof must end with another exit than 0 and
-# with the message of the case in expected_failures
-EQUIV11_FAILS = status=0; $(call EQUIV11,$(2),$(EQUIV11_DIR)_$(1),$(3)) > $(EQUIV11_DIR)_$(1).txt 2>&1 || status=$$?; \
-  tail -n 3 $(EQUIV11_DIR)_$(1).txt | cut -c1-300; \
-  [ $$status -ne 0 ] || { echo "equiv11: the bad case $(1) passed"; exit 1; }; \
-  expected=$$(sed -n 's/^$(1) //p' $(EQUIV11_CASE)/expected_failures); \
-  [ -n "$$expected" ] && grep -q -- "$$expected" $(EQUIV11_DIR)_$(1).txt \
+# $(1) is the case, $(2) the netlist and $(3) the pair list. The register by register proof must end with the
+# exit status and the message of the case in expected_failures, so an undecided end fails the case
+EQUIV11_FAILS = status=0; $(call EQUIV11_PAIRED,$(2),$(EQUIV11_DIR)_$(1),$(3)) > $(EQUIV11_DIR)_$(1).txt 2>&1 || status=$$?; \
+  grep "^equiv: " $(EQUIV11_DIR)_$(1).txt | cut -c1-300; \
+  read -r want expected <<< "$$(sed -n 's/^$(1) //p' $(EQUIV11_CASE)/expected_failures)"; \
+  [ -n "$$expected" ] || { echo "equiv11: no expected failure for the bad case $(1)"; exit 1; }; \
+  [ $$status -eq $$want ] || { echo "equiv11: exit $$status on the bad case $(1), $$want expected"; exit 1; }; \
+  grep -qF -- "$$expected" $(EQUIV11_DIR)_$(1).txt \
     || { echo "equiv11 failed the bad case $(1) without '$$expected'"; exit 1; }; \
   echo "equiv11 fails the bad case $(1) (exit $$status) as expected"
 
-# A pair list with a register that the netlist lacks stops at once. Swapped pairs leave the proof undecided,
-# and the netlist with one gate of the patch changed must not pass. Each of these proofs takes about ten
-# minutes
+# A pair list with a register that the netlist lacks stops at once, swapped pairs differ at the registers
+# that they swap, and the netlist with one gate of the patch changed differs at the registers that the gate
+# feeds. Each proof takes well under a minute
 equiv11_fails: eco11_final
 	@$(call EQUIV11_FAILS,missing,$(ECO11_PNR_DIR)/final.v,$(EQUIV11_CASE)/missing.txt)
 	@$(call EQUIV11_FAILS,swapped,$(ECO11_PNR_DIR)/final.v,$(EQUIV11_CASE)/swapped.txt)
