@@ -112,6 +112,56 @@ check_models_fails: check_models_netlist
 	  || { echo "check_models: failed groups differ from $(MODELS_CASE)/expected_failures"; exit 1; }; \
 	echo "check_models failed the slow arc in the listed group"
 
+# flat timing of the handed-off netlist, parasitics and constraints against sign-off's port slack, setup
+# at SS and hold at FF, with sign-off's port driver and load on both sides. Sign-off's side is the same
+# timing on its own parasitics and effective constraints, held to the port slacks of its slack table. A
+# port fails when the views read more than PORT_SLACK_LIMIT ps more slack than sign-off
+PORT_SLACK_DIR ?= build/check_port_slack
+PORT_SLACK_VIEWS ?= views_files
+PORT_SLACK_RUN ?= build/signoff/$(GRADE_NAME)
+PORT_SLACK_LIMIT := 3
+PORT_SLACK_CASE := tests/cases/check_port_slack
+PORT_SLACK_PORT := alu_wb_data[17]
+PORT_SLACK_CORNER = $(if $(filter ss,$(1)),SS,FF)
+PORT_SLACK_EFFECTIVE = $(PORT_SLACK_RUN)/timing/func/$(call PORT_SLACK_CORNER,$(1))/effective.sdc
+# $(1) result, $(2) corner, $(3) netlist, $(4) parasitics, $(5) constraints and $(6) their time unit
+PORT_SLACK_TIME = scripts/stage $(subst /,-,$(PORT_SLACK_DIR))_$(1) $(PORT_SLACK_DIR)/$(1).txt -- \
+  $(3) $(4) $(5) $(call PORT_SLACK_EFFECTIVE,$(2)) flow/$(TOP)/setup.tcl scripts/check_port_slack -- \
+  scripts/check_port_slack time $(2) flow/$(TOP)/setup.tcl $(3) $(4) $(5) $(6) $(call PORT_SLACK_EFFECTIVE,$(2)) \
+  $(PORT_SLACK_DIR)/$(1).txt
+PORT_SLACK_VIEWS_TIME = $(call PORT_SLACK_TIME,views_$(1),$(1),$(VIEWS_DIR)/$(TOP).v,$(VIEWS_DIR)/$(TOP)_$(1).spef,$(VIEWS_DIR)/$(TOP)$(if $(filter ff,$(1)),_ff).sdc,ps)
+PORT_SLACK_SIGNOFF_TIME = $(call PORT_SLACK_TIME,signoff_$(1),$(1),$(PORT_SLACK_RUN)/layout/final.v,$(PORT_SLACK_RUN)/parasitics/$(call PORT_SLACK_CORNER,$(1)).spef,$(call PORT_SLACK_EFFECTIVE,$(1)),ns)
+PORT_SLACK_COMPARE = scripts/check_port_slack compare $(PORT_SLACK_LIMIT) $(PORT_SLACK_RUN)
+
+.PHONY: check_port_slack_timing check_port_slack check_port_slack_fails
+# four timer runs of one thread each, side by side
+check_port_slack_timing: $(PORT_SLACK_VIEWS)
+	@mkdir -p $(PORT_SLACK_DIR)
+	$(call PORT_SLACK_VIEWS_TIME,ss) & views_ss=$$!; $(call PORT_SLACK_VIEWS_TIME,ff) & views_ff=$$!; \
+	$(call PORT_SLACK_SIGNOFF_TIME,ss) & signoff_ss=$$!; $(call PORT_SLACK_SIGNOFF_TIME,ff) & signoff_ff=$$!; \
+	status=0; for job in $$views_ss $$views_ff $$signoff_ss $$signoff_ff; do wait $$job || status=1; done; exit $$status
+
+check_port_slack: check_port_slack_timing
+	set -o pipefail; $(PORT_SLACK_COMPARE) $(PORT_SLACK_DIR)/views_ss.txt $(PORT_SLACK_DIR)/signoff_ss.txt \
+	  $(PORT_SLACK_DIR)/views_ff.txt $(PORT_SLACK_DIR)/signoff_ff.txt | tee $(PORT_SLACK_DIR)/compare.txt
+
+# a copy of the SS constraints with the maximum input delay of one port 10 ps smaller must fail that port's
+# setup, and no port that passes with the views as built
+check_port_slack_fails: check_port_slack_timing
+	python3 $(PORT_SLACK_CASE)/early_input.py $(VIEWS_DIR)/$(TOP).sdc $(PORT_SLACK_DIR)/early_input.sdc '$(PORT_SLACK_PORT)' 10
+	$(call PORT_SLACK_TIME,early_input_ss,ss,$(VIEWS_DIR)/$(TOP).v,$(VIEWS_DIR)/$(TOP)_ss.spef,$(PORT_SLACK_DIR)/early_input.sdc,ps)
+	@$(PORT_SLACK_COMPARE) $(PORT_SLACK_DIR)/views_ss.txt $(PORT_SLACK_DIR)/signoff_ss.txt $(PORT_SLACK_DIR)/views_ff.txt \
+	  $(PORT_SLACK_DIR)/signoff_ff.txt > $(PORT_SLACK_DIR)/as_built.txt || true; \
+	status=0; $(PORT_SLACK_COMPARE) $(PORT_SLACK_DIR)/early_input_ss.txt $(PORT_SLACK_DIR)/signoff_ss.txt \
+	  $(PORT_SLACK_DIR)/views_ff.txt $(PORT_SLACK_DIR)/signoff_ff.txt > $(PORT_SLACK_DIR)/early_input.txt || status=$$?; \
+	cat $(PORT_SLACK_DIR)/early_input.txt; \
+	[ $$status -eq 1 ] || { echo "check_port_slack: exit $$status on the early input, 1 expected"; exit 1; }; \
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(PORT_SLACK_DIR)/as_built.txt | sort > $(PORT_SLACK_DIR)/as_built_failures.txt; \
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(PORT_SLACK_DIR)/early_input.txt | sort | comm -23 - $(PORT_SLACK_DIR)/as_built_failures.txt \
+	  | diff - $(PORT_SLACK_CASE)/expected_failures \
+	  || { echo "check_port_slack: the early input's new failures differ from $(PORT_SLACK_CASE)/expected_failures"; exit 1; }; \
+	echo "check_port_slack failed the early input at the listed port"
+
 # setup endpoints of a routed layout at SS by path class, on the SS parasitics of its views or of a sign-off run
 CLASS_RUN ?= openroad -no_init -exit -threads $(THREADS)
 CLASS_LIST := flow/$(TOP)/path_classes.txt
