@@ -1,7 +1,8 @@
-# constraints of the hand-off views: the functional mode without a port driver. The timing model
-# writer counts a port's driving cell into every arc of that port, the clock port's too, so a
-# driver here would be added again to what the top's own cells drive. The lines below repeat
-# those of the functional constraints, with set_driving_cell and set_load left out.
+# constraints of the hand-off views: the functional mode, with the port driver and load only while
+# the views stage measures the clock arrival. The timing model writer counts a port's driving cell
+# into every arc of that port, the clock port's too, so a driver in the model or in the written
+# constraints would be added again to what the top's own cells drive. The lines below repeat those
+# of the functional constraints.
 
 # clk
 create_clock -name clk -period 1000 [get_ports clk]
@@ -21,6 +22,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # functional mode
 set_case_analysis 0 [get_ports scan_en]
+
+# Sign-off measures the clock arrival with this driver on clk, whose delay and slew reach every
+# register, so the views stage sets port_environment while it measures and drops these lines from
+# the constraints that it writes.
+if {$port_environment} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 # Port budgets count from the clock arrival at the register nearest the mean arrival, the late one
 # for maximum delays and the early one for minimum delays, as the open timer reads a reference pin.
