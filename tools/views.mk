@@ -7,7 +7,10 @@ VIEWS_KEY := $(notdir $(VIEWS_DIR))_$(notdir $(VIEWS_PNR_DIR))
 VIEWS_THREADS ?= 4
 VIEWS_RUN = laypnr -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_INPUTS := $(VIEWS_PNR_DIR)/5_final.odb flow/lib/flow.tcl flow/$(TOP)/setup.tcl flow/$(TOP)/views.tcl \
-  constraints/$(TOP)_views.sdc
+  constraints/$(TOP)_views.sdc $(VIEWS_DIR)/$(TOP)_ss.spef
+# The open router extracts the handed-off parasitics as sign-off does. laypnr's own extraction read up to
+# 7.4 ps more slack at the ports than sign-off's parasitics (make check_port_slack on release 2.0).
+VIEWS_EXTRACT_RUN ?= openroad -no_init -exit -threads $(VIEWS_THREADS)
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef _ss.lib _ff.lib _ss.spef _ff.spef .v .sdc _ff.sdc .gds)
 # the handed-off constraints hold plain numbers: nothing sourced and no path into the sign-off
 # command's folder, which the top doesn't have
@@ -20,16 +23,26 @@ LOAD_LIB_RUN ?= sta -no_init -exit
 # views of the flow's own run build it first; views of another run take it as it stands
 VIEWS_LAYOUT := $(if $(filter $(abspath $(PNR_DIR)),$(abspath $(VIEWS_PNR_DIR))),gds)
 
-.PHONY: views views_ss views_ff views_files views_load views_sdc_fails check_abstract check_abstract_fails
+.PHONY: views views_spef views_ss views_ff views_files views_load views_sdc_fails check_abstract check_abstract_fails
+
+# one extraction of the routed DEF serves both corners
+views_spef: $(VIEWS_LAYOUT)
+	@mkdir -p $(VIEWS_DIR)
+	scripts/stage $(VIEWS_KEY)_spef $(VIEWS_DIR)/$(TOP)_ss.spef -- $(VIEWS_PNR_DIR)/final.def flow/lib/extract.tcl \
+	  flow/$(TOP)/setup.tcl -- \
+	  env EXTRACT_DEF=$(VIEWS_PNR_DIR)/final.def EXTRACT_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef \
+	  $(VIEWS_EXTRACT_RUN) -log $(VIEWS_DIR)/$(TOP)_spef.log flow/lib/extract.tcl
+	scripts/stage $(VIEWS_KEY)_spef_ff $(VIEWS_DIR)/$(TOP)_ff.spef -- $(VIEWS_DIR)/$(TOP)_ss.spef -- \
+	  cp $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_ff.spef
 
 # the slow session also writes the abstract and the constraints, and the abstract comes last
-views_ss: $(VIEWS_LAYOUT)
+views_ss: views_spef
 	@mkdir -p $(VIEWS_DIR)
 	scripts/stage $(VIEWS_KEY)_ss $(VIEWS_DIR)/$(TOP).lef -- $(VIEWS_INPUTS) -- \
 	  env PNR_DIR=$(VIEWS_PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=SS \
 	  $(VIEWS_RUN) -log $(VIEWS_DIR)/$(TOP)_ss.log flow/$(TOP)/views.tcl
 
-views_ff: $(VIEWS_LAYOUT)
+views_ff: views_spef
 	@mkdir -p $(VIEWS_DIR)
 	scripts/stage $(VIEWS_KEY)_ff $(VIEWS_DIR)/$(TOP)_ff.lib -- $(VIEWS_INPUTS) -- \
 	  env PNR_DIR=$(VIEWS_PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=FF \
