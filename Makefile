@@ -361,10 +361,11 @@ signoff-11: eco11
 SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
   check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
   check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails eco_repair \
-  eco_repair_fails drc_windows_fails check_views_grade path_classes path_classes_fails spare_trial
+  eco_repair_fails drc_windows_fails check_views_grade path_classes path_classes_fails spare_trial pin_map_fails \
+  check_dropin check_dropin_fails
 
 # the grade's views and layout against the digests of its release
-GRADE_RELEASE := 2.0
+GRADE_RELEASE := 2.1
 
 .PHONY: check_views_grade
 check_views_grade:
@@ -380,8 +381,16 @@ signoff-grade-config:
 signoff-grade: signoff-grade-config layout views_files
 	$(call signoff_run,$(SIGNOFF_CONFIG),signoff-scripts,build/signoff_scripts.log)
 
+# scripts that read the grade's finished sign-off run, which empties its folder when it starts
+SIGNOFF_AFTER_SCRIPTS := check_port_slack check_port_slack_fails
+
+.PHONY: signoff-grade-after
+signoff-grade-after:
+	$(call signoff_scripts,$(SIGNOFF_AFTER_SCRIPTS))
+
 # both, release 1.1 first; the second runs even when the first fails
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-11 || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	$(MAKE) --no-print-directory signoff-grade-after || status=1; \
 	exit $$status

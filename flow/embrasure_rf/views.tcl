@@ -22,9 +22,8 @@ set clock_arrival {0 0}
 set port_environment 0
 read_sdc constraints/${block}_views.sdc
 
-# extracted wires; the kit has one set of extraction rules, so both corners get the same parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/$name.spef
+# extracted wires, written by flow/lib/extract.tcl before this session; the kit has one set of extraction
+# rules, so both corners get the same parasitics
 read_spef $views/$name.spef
 
 # each view names this script in its first line, in place of the writer's stamp, so that the copies
