@@ -79,7 +79,7 @@ set scan_chains 16
 
 # clock tree and repair
 set macro_clock_pin clk
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cell_pattern BUF*
 set clock_gate_pattern ICG*
@@ -95,9 +95,10 @@ set clock_max_slew 50
 set setup_margin 10
 # On the endpoints that repair left within 5 ps of the margin, placement estimates read at most 3.6 ps
 # more hold slack at FF than sign-off, so 10 ps leaves them at least 6 ps. Input ports share no clock path
-# with their registers and read up to 15 ps more, so the clock stage repairs them to 20 ps.
+# with their registers and read up to 15 ps more, so the clock stage repairs them to 20 ps, and to 25 ps
+# in the grade, whose issue inputs would otherwise keep 3.3 ps less hold in the top than release 1.1's.
 set hold_margin 10
-set port_hold_margin 20
+set port_hold_margin 25
 set hold_buffer_percent 40
 # relinking behind the tree: columns (um) that cut the flops of a tree leaf into pieces, and stretches
 # (um) of a leg within which the later-clocked piece goes first
