@@ -888,6 +888,12 @@ outline, the smaller one. A pair of M5 straps every 5.4 um takes about 7% of the
 The north edge carries 394 pins, the south edge 1,082 and the sides 33. The 1,082 south pins over 273 um
 are 4.0 pins per um, one pin per 5.2 M5 tracks on average.
 
+The regions were given to the placer's pin placement for release 1.0, which put each pin within its region
+from the cell placement. From release 2.1 on, the pins are an input of the layout: the floorplan fixes every
+signal pin at the layer and rectangle that it has in the release 1.1 abstract (``pin_map`` in
+``flow/embrasure_rf/setup.tcl``), so that both parts of the block fit the same top floorplan. The regions
+above remain the reason for the pin places.
+
 Verification
 ------------
 

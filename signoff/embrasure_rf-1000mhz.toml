@@ -42,23 +42,23 @@ max = 1.5
 committed = "releases/1.1/embrasure_rf.lef"
 built = "build/views/embrasure_rf.lef"
 
-# views of release 2.0, committed by make release_views, against those just built
+# views of release 2.1, committed by make release_views, against those just built
 [[rebuilt]]
-committed = "releases/2.0/embrasure_rf.lef"
+committed = "releases/2.1/embrasure_rf.lef"
 built = "build/views/embrasure_rf.lef"
 
 [[rebuilt]]
-committed = "releases/2.0/embrasure_rf_ss.lib"
+committed = "releases/2.1/embrasure_rf_ss.lib"
 built = "build/views/embrasure_rf_ss.lib"
 
 [[rebuilt]]
-committed = "releases/2.0/embrasure_rf_ff.lib"
+committed = "releases/2.1/embrasure_rf_ff.lib"
 built = "build/views/embrasure_rf_ff.lib"
 
 [[rebuilt]]
-committed = "releases/2.0/embrasure_rf.sdc"
+committed = "releases/2.1/embrasure_rf.sdc"
 built = "build/views/embrasure_rf.sdc"
 
 [[rebuilt]]
-committed = "releases/2.0/embrasure_rf_ff.sdc"
+committed = "releases/2.1/embrasure_rf_ff.sdc"
 built = "build/views/embrasure_rf_ff.sdc"
