@@ -506,3 +506,124 @@ release records, with its budgets recomputed. The budget arithmetic held, and tw
        path (+46.4 ps) is an issue input, so the RTL restructuring was not needed and not made.
      - ``make path_classes`` before and after (runs/2026-12-20-grade-timing-classes.rst) and on release 2.0
        (runs/2026-12-20-release-2.0.rst), and sign-off's slack check on the grade
+
+Findings from reading release 2.0
+---------------------------------
+
+Release 2.0 (commit 222e6b9 and the records after it) was read as the GPU top receives it. Both
+configurations had passed sign-off, and the findings concern the hand-off and the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The grade's pins were placed again from its own cell placement, and 1,475 of the 1,509 signal pins lay
+       up to 87 um from release 1.1's. A top routed to the release 1.1 abstract would have open connections
+       with the grade, so its floorplan would have to be redone for a speed grade.
+     - High
+     - From release 2.1 the floorplan fixes every signal pin at the layer and rectangle of the release 1.1
+       abstract, found by name, and stops on a port that the map lacks or a map pin that the design lacks.
+       The placer no longer places pins in the grade.
+     - Sign-off's ``rebuilt`` check of ``releases/1.1/embrasure_rf.lef`` against the grade's built abstract
+       (byte for byte, no release 1.1 rebuild needed), ``make pin_map_fails`` (runs/2026-12-21-grade-pin-map.rst,
+       runs/2026-12-21-release-2.1.rst)
+   * - X2
+     - Two of the three bad cases of ``make equiv11_fails``, the changed patch gate and the swapped pairs,
+       ended undecided after about ten minutes and passed on any non-zero exit, so they did not show that a
+       wrong gate is found.
+     - Medium
+     - ``make equiv11`` adds a proof of the routed netlist against the copy's synthesized netlist with the
+       registers paired by name, and of that netlist against the RTL. The bad cases run the paired proof and
+       must end with its non-equivalence verdict and the listed point; an undecided end fails the case. The
+       direct proof against the RTL still decides no bad netlist.
+     - ``make equiv11_fails``: the gate case ends not equivalent at ``u_issue.lost_flag[0]`` (fed by
+       ``eco_124``), the swapped case at ``u_issue.config_lost_flag``, in about 15 s each; a 1 s budget makes
+       the swapped case fail as undecided (runs/2026-12-21-release-2.1.rst)
+   * - X3
+     - The issue inputs lost 87.5 ps when the spares came into release 2.0, and the cause was not traced. With
+       the north pins fixed, a spare group between them and the issue registers could take the rest.
+     - Medium
+     - The trace found hold delays on the issue ports' nets ahead of the port buffers, padding the long
+       branch into the issue unit's ready register (133 ps at SS on ``iss_wmask[2]``), with and without
+       spares. The clock and route stages now hold the input ports' nets and buffers during hold repair. The
+       issue and sequencer spare groups stand in their registers' southern half.
+     - ``make path_classes`` before and after each change and on release 2.1 against release 2.0
+       (runs/2026-12-21-grade-pin-map.rst)
+   * - X4
+     - The handed-off parasitics and constraints were not compared with sign-off's port slack. On release
+       2.0, 1,500 port checks read more than 3 ps more slack with the views than in sign-off, up to +17.4 ps.
+     - Low
+     - The views stage measures its clock arrival under sign-off's port driver, and the hand-off SPEF is
+       extracted as sign-off extracts it.
+     - ``make check_port_slack`` and its bad case after the grade's sign-off run: largest optimistic
+       difference +1.4 ps (runs/2026-12-21-grade-pin-map.rst, runs/2026-12-21-release-2.1.rst)
+   * - X5
+     - The DRC window union of the grade was still growing when the draws stopped, and 192 windows were never
+       drawn.
+     - Low
+     - None in the design. Release 2.1 is drawn with further seeds until three draws in a row add at most
+       two windows each.
+     - ``scripts/drc_windows`` on the reports of release 2.1 (runs/2026-12-21-release-2.1.rst)
+   * - X6
+     - The "Not checked" list of the integration notes did not say which release each item concerns.
+     - Low
+     - Each item names its release. Document only.
+     - doc/integration.rst (Not checked)
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan of release 2.1 was reviewed through the sign-off configuration, the build, the timing models and
+the supply. Five faults were found and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan proved the pin map with ``[frozen]`` against the rebuilt release 1.1 layout, which exists only
+       after ``make start`` and ``make eco11``. On a clean clone the grade's check would fail, and a fault of
+       the release 1.1 rebuild would fail the grade.
+     - High
+     - The grade's configuration compares the committed release 1.1 abstract with its built abstract
+       (``[[rebuilt]]``), with no rebuild.
+     - The grade's sign-off runs (runs/2026-12-21-release-2.1.rst)
+   * - P2
+     - ``[frozen]`` compares DEF pin shapes only, not the supply pins, the obstructions or the abstract, so a
+       change of the supply straps for the grade's current would pass it.
+     - Medium
+     - The byte comparison of P1 covers pins, supply pins, obstructions and outline.
+     - As P1
+   * - P3
+     - The top balances its clock to the block's insertion delay, and release 2.0's was 10 to 25 ps larger
+       than release 1.1's. Timed in one top, its input hold at FF fell by up to 10.9 ps (issue inputs).
+     - High
+     - The grade's ``max_clock_tree_path`` within 5 ps of release 1.1's at SS and FF, and its models' input
+       hold at FF no more than 3 ps below release 1.1's for any group: the repeater on the clock pin's wire
+       is taken out, the tree is rooted in a BUFx24 with BUFx16f allowed below it, and the input ports are
+       repaired to 25 ps of hold.
+     - ``make check_dropin`` with release 2.0 as its bad case: -2.8 to -4.6 ps of insertion delay, every input
+       group within the limit (runs/2026-12-21-grade-pin-map.rst)
+   * - P4
+     - The integration notes gave the top its IR share at the 850 MHz block's load. The grade draws 79.1 mW,
+       113 mA a rail, so a top grid that just meets 10.5 mV at 103 mA reaches 11.5 mV with the grade.
+     - Low
+     - The notes give the top's share at the grade's load. Document only.
+     - doc/integration.rst (Supply pins)
+   * - P5
+     - One issue spare group of release 2.0 stood between the north pins and half of the issue registers, and a
+       sequencer group lay beside the line from ``iss_wmask[2]`` to the other half.
+     - Low
+     - Traced first (X3). The issue and sequencer groups take the centres of their registers' southern half.
+     - ``make path_classes`` on release 2.1 (runs/2026-12-21-grade-pin-map.rst)

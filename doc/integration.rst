@@ -155,7 +155,7 @@ outside delays as at 850 MHz, so every port has 176 ps less inside the block.
    * - LEF abstract
      - Same outline, pin names, layers, sides and edge groups. The pins were placed again by the flow
        within their edge groups, and 1,475 of the 1,509 signal pins moved along their edge, by up to 87 um.
-       The top's floorplan for the grade must use this abstract
+       A top floorplan for release 2.0 must use this abstract. Release 2.1 supersedes it for the top
    * - Liberty models
      - Every arc is new (table below). The clock period in the handed-off constraints is 1,000 ps
    * - Clock insertion delay
@@ -227,6 +227,132 @@ model``), release 1.1's from ``releases/1.1`` and the grade's from ``make views`
 
 The hold margins at the inputs are smaller in the grade, whose clock insertion delay is larger (Clock).
 
+Changes in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is the 1 GHz grade laid out again around the pins of release 1.1, so that one top floorplan
+takes either part. It supersedes release 2.0 for the top. Its views are in ``releases/2.1``. The function,
+the latencies and the clock period of 1,000 ps are those of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Against release 1.1
+     - Against release 2.0
+   * - LEF abstract
+     - Equal byte for byte: outline, every signal pin at the same layer and rectangle, supply pins and
+       obstructions with the reserved-track cut-outs
+     - 1,475 of the 1,509 signal pins back at release 1.1's places, up to 87 um along their edges
+   * - ``clk`` pin load
+     - 13.5 fF against 14.0 fF
+     - 13.5 fF against 2.6 fF, since the pin drives the wire to the first branch of the tree again
+   * - Clock insertion delay (``max_clock_tree_path``)
+     - 231.6 to 246.4 ps at SS and 146.2 to 162.6 ps at FF, against 234.7 to 249.2 and 150.5 to 166.7 ps, at
+       clock slews of 0 to 50 ps: 2.8 to 4.6 ps earlier
+     - 19 to 28 ps earlier at SS and 15 to 20 ps at FF
+   * - Liberty models
+     - Every arc is new (table below)
+     - Every arc is new
+   * - Constraints
+     - Period 1,000 ps. The port budgets count from the clock arrival of the register nearest the mean, 211.81
+       and 254.50 ps at SS, 128.15 and 155.76 ps at FF
+     - The arrival is measured under the functional port driver on ``clk``, as sign-off measures it
+       (Handed-off constraints)
+   * - SPEF
+     - New layout. Extracted as sign-off extracts it
+     - New layout. Extracted as sign-off extracts it, where release 2.0's came from the router's extraction
+   * - GDS, DEF, netlist
+     - New layout, with the spares of the grade
+     - New layout; the issue and sequencer spare groups stand in their registers' southern half
+
+The three models were timed in the same top with release 2.1's handed-off constraints (``make check_dropin``
+on release 2.1's views, and ``scripts/check_dropin`` with release 2.0's models and release 2.1's
+constraints). Each figure is the worst port of its group, in ps. The top needs no change of its clock tree
+or its hold margins to take release 2.1 in place of release 1.1: every input group keeps at least the hold of
+release 1.1 less 3 ps. Single ports differ more than their group's worst: ``ls_wb_valid`` has 14.8 ps less
+hold than in release 1.1, ``iss_swz2[6]`` 11.5 ps less, both above their group's worst port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Port group
+     - Check
+     - Release 1.1
+     - Release 2.0
+     - Release 2.1
+   * - Issue inputs
+     - setup at SS
+     - -11.2
+     - +41.6
+     - +41.6
+   * - ``opr_ready``
+     - setup at SS
+     - -41.8
+     - +101.3
+     - +51.7
+   * - Load/store write-back inputs
+     - setup at SS
+     - +72.5
+     - +102.3
+     - +58.0
+   * - ALU write-back inputs
+     - setup at SS
+     - +123.5
+     - +122.3
+     - +79.9
+   * - Operand outputs
+     - setup at SS
+     - +286.5
+     - +268.2
+     - +296.9
+   * - Ready outputs
+     - setup at SS
+     - +176.3
+     - +157.3
+     - +200.7
+   * - Error outputs
+     - setup at SS
+     - +178.8
+     - +239.9
+     - +256.9
+   * - Issue inputs
+     - hold at FF
+     - +19.1
+     - +8.2
+     - +21.4
+   * - Load/store write-back inputs
+     - hold at FF
+     - +15.3
+     - +6.6
+     - +26.6
+   * - ALU write-back inputs
+     - hold at FF
+     - +11.4
+     - +8.3
+     - +26.1
+   * - ``opr_ready``
+     - hold at FF
+     - +23.6
+     - +15.8
+     - +34.8
+   * - Scan inputs
+     - hold at FF
+     - +13.2
+     - +11.3
+     - +25.4
+   * - ``rst_n``
+     - hold at FF
+     - +18.1
+     - +16.2
+     - +41.3
+
+Release 1.1 misses the grade's issue and ``opr_ready`` setup budgets here because it is timed at 1,000 ps. The
+grade's input hold is larger than in release 2.0 because its input ports are repaired to 25 ps of hold and
+its tree is earlier (runs/2026-12-21-grade-pin-map.rst).
+
 Handed-off constraints
 ----------------------
 
@@ -263,6 +389,15 @@ The figures come from ``make views`` on the layout of commit b237485. The write-
 views constraints, without a driving cell or a load. In the open timer, with the netlist and the SS
 parasitics, the handed-off SS file gives the same slack as the reference pin on ``iss_valid``, ``iss_ready``
 and ``opr_c[62]``, setup and hold, within 0.1 ps.
+
+From release 2.1 on, the views stage measures the two arrivals with the functional constraints' driver on
+``clk`` (``BUFx4_ASAP7_75t_R``) and their output load, as sign-off measures them, and leaves both out of the
+files it writes. Measured without the driver, release 2.0's late arrival at SS was 11.6 ps early, and flat
+timing of its views read up to 17.4 ps more input setup slack than sign-off. A top whose clock driver differs
+from that one shifts the budgets by the difference of the driver's delay. ``make check_port_slack`` times the
+views flat with sign-off's port driver and load and compares every port with sign-off's slack, setup at SS
+and hold at FF. On release 2.1 no port reads more than 3 ps more slack with the views
+(runs/2026-12-21-release-2.1.rst).
 
 The router's timer reads a reference pin on an output delay the other way round: the early arrival for the
 maximum and the late one for the minimum, with a credit for the clock path that the launching register
@@ -328,6 +463,11 @@ at all of its M9 pin shapes. A top that joins the straps at a few points only mu
 straps from those points within its own share. Fed only under 16 um pads on a 50 um bump grid for each rail,
 the straps add 3.2 mV on ``VDD`` to the block's drop (runs/2026-12-20-ir-grid.rst).
 
+The 1 GHz grade draws more. Release 2.0 took 79.1 mW on the workload in sign-off's power check, 113 mA on
+each rail, and a top grid that just meets 10.5 mV at 103 mA reaches 11.5 mV (1.65%) with it. A top that
+takes the grade must therefore keep the straps within 10.5 mV at 113 mA on each rail, which is 9.6 mV at
+the 850 MHz block's 103 mA. Release 2.1's own load is given in its record (runs/2026-12-21-release-2.1.rst).
+
 The block's own drop, from the M9 pins to the cells, is 0.67% (4.7 mV) on ``VDD`` and 0.77% (5.4 mV) on
 ``VSS`` in runs/2026-12-20-ir-grid.rst and again in runs/2026-12-20-closure-signoff.rst. That run gives the
 block's power on the sustained workload as 71.9 mW at TT, of which 54.3 mW are the budgets of the eight
@@ -337,7 +477,7 @@ of each macro, so they are estimates.
 Clock
 -----
 
-``clk`` is the only clock. Its period is 1,176 ps in functional operation (1,000 ps in release 2.0) and 10
+``clk`` is the only clock. Its period is 1,176 ps in functional operation (1,000 ps in releases 2.0 and 2.1) and 10
 ns in scan shift. The clock port drives the block's own tree, which reaches every register, clock gate and
 macro.
 
@@ -976,27 +1116,35 @@ doc/plan.rst (Known limitations) lists the weaknesses of the design. Those that 
   configuration and allocation events can now be lost (doc/interface.rst, Errors).
 - The ready outputs, ``opr_valid`` and ``err_valid`` are cleared by ``rst_n`` at the first edge of a reset,
   and the first transfer after a reset can take place at the second edge after ``rst_n`` is high again.
-- The spares are 504 gates, 0.77% of the placed cells, each with its own tie cell, and no flop (Spare cells).
-  A fix that needs state therefore needs new base layers. The logic of release 1.1 did not meet the clock on
-  these spares and is on new cells instead (Spare cells). The next release with new base layers should carry
-  spare scan flops, stitched into the 16 chains so that their lengths stay equal, and spare gates at 1 to 2%
-  of the placed cells, in denser groups near the control logic.
+- In releases 1.0 and 1.1 the spares are 504 gates, 0.77% of the placed cells, each with its own tie cell,
+  and no flop (Spare cells). A fix of those releases that needs state therefore needs new base layers. The
+  logic of release 1.1 did not meet the clock on these spares and is on new cells instead (Spare cells).
+  Releases 2.0 and 2.1 carry 964 spare gates in groups beside the control logic and 40 spare scan flops on
+  chains of equal length.
 
 Not checked
 -----------
 
-- The models are compared with flat timing of the block alone, in one set of surroundings, and not inside a
-  complete top. Other drivers, loads and derates are not checked, and the timers' difference rests on one
-  path.
-- The route-over check routes only the reserved tracks, with the global router replaced by straight
-  guides and the routers kept off the rest of the die. A top that routes its own nets beside and over the
-  block, or changes layer next to it, is not checked.
-- Flat timing with the handed-off constraints is not compared with sign-off's port slack.
-- The GDS is not compared with the abstract. Its pins and outline come from the same database.
-- The static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
-- The top's share of the IR drop has not been checked with a grid of the top over the block.
-- The shift mode has no model.
-- No functional change has been made with the spare cells. The repair path of the ECO stage has taken spares
-  only in the ``make eco_repair`` case, not in a released layout, because nothing missed there.
-- The route and final stages read the constraints before extraction, so their port slacks in the stage
-  reports are up to 8 ps more than sign-off's.
+- All releases: the models are compared with flat timing of the block alone, in one set of surroundings, and
+  not inside a complete top. Other drivers, loads and derates are not checked, and the timers' difference
+  rests on one path.
+- All releases: the route-over check routes only the reserved tracks, with the global router replaced by
+  straight guides and the routers kept off the rest of the die. A top that routes its own nets beside and
+  over the block, or changes layer next to it, is not checked.
+- Releases 1.0, 1.1 and 2.0: flat timing with the handed-off constraints is not compared with sign-off's port
+  slack. Release 2.1 compares it (``make check_port_slack``), in the functional mode only, setup at SS and
+  hold at FF, not hold at SS.
+- Release 2.1: the drop-in comparison with release 1.1 (``make check_dropin``) judges each input group's worst
+  port and ``max_clock_tree_path``. Single ports and the earliest sink (``min_clock_tree_path``, 17 to 20 ps
+  earlier at SS) are printed, not judged.
+- All releases: the GDS is not compared with the abstract. Its pins and outline come from the same database.
+- All releases: the static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
+- All releases: the top's share of the IR drop has not been checked with a grid of the top over the block.
+- All releases: the shift mode has no model.
+- Release 1.1: no functional change has been made with the spare cells. The repair path of the ECO stage has
+  taken spares only in the ``make eco_repair`` case, not in a released layout, because nothing missed there.
+  Releases 2.0 and 2.1: the N7 change has been mapped in reverse onto the spares on a copy of the layout
+  (``make spare_trial``), not in a released layout.
+- Release 1.1: the route and final stages read the constraints before extraction, so their port slacks in
+  the stage reports are up to 8 ps more than sign-off's. Releases 2.0 and 2.1 read them again after
+  extraction.

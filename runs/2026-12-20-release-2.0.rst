@@ -329,4 +329,4 @@ Nothing is open in sign-off for either configuration. The DRC deck has not drawn
 windows, and the draws stopped before the union stopped growing. The macro has no layout in the kit, so DRC and LVS take it as its LEF, and its timing, power and IR
 figures rest on a typical-only view.
 
-.. image:: pictures/layout.png
+.. image:: pictures/2026-12-20-release-2.0.png
