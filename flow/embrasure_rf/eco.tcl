@@ -197,7 +197,10 @@ if {[dict size $setup_misses] + [dict size $hold_misses] == 0} {
     }
   }
 
-  # each hold miss gets the nearest free buffer at its load pin, or else the two nearest free inverters
+  # Each hold miss gets the nearest free buffer, or else the two nearest free inverters, near its load pin
+  # or near the cell that drives it. A macro's pins run 84 um up its edge, and the channels beside them
+  # hold no spares, so a macro pin may take a spare at twice the reach. Its inputs have over 250 ps of
+  # setup slack at SS for the longer wire.
   set reach [expr {round($eco_spare_reach * $dbu)}]
   set plans {}
   set unrepaired [lmap line [miss_lines $setup_misses] {string cat $line ", setup, which no rewiring mends"}]
@@ -209,12 +212,19 @@ if {[dict size $setup_misses] + [dict size $hold_misses] == 0} {
       continue
     }
     set load [$inst findITerm [string range $name $slash+1 end]]
-    lassign [$load getAvgXY] - x y
+    set places [list [lrange [$load getAvgXY] 1 2]]
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend places [lrange [$driver getAvgXY] 1 2]
+    }
+    set limit [expr {[[$inst getMaster] isBlock] ? 2 * $reach : $reach}]
     set candidates {buffer {} inverter {}}
     dict for {spare_name spare} $free {
       lassign $spare kind spare_x spare_y
-      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-      if {$distance <= $reach} {
+      set distance [tcl::mathfunc::min {*}[lmap place $places {
+        expr {abs($spare_x - [lindex $place 0]) + abs($spare_y - [lindex $place 1])}
+      }]]
+      if {$distance <= $limit} {
         dict lappend candidates [expr {$kind eq "BUF" ? "buffer" : "inverter"}] [list $distance $spare_name]
       }
     }
@@ -226,7 +236,7 @@ if {[dict size $setup_misses] + [dict size $hold_misses] == 0} {
       set taken [list [lindex $inverters 1 1] [lindex $inverters 0 1]]
     } else {
       lappend unrepaired "[lindex [miss_lines [list $name $entry]] 0], hold with no free spare buffer or\
-        inverter pair within $eco_spare_reach um"
+        inverter pair within [expr {$limit / $dbu}] um of the pin or its driver"
       continue
     }
     foreach spare_name $taken {
