@@ -162,3 +162,19 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 49.5% and 50.1%
+   * - `Grade on release 1.1's pins <2026-12-21-grade-pin-map.rst>`_
+     - five layouts to GDS with views and path classes, trace runs, whole sign-off of L4
+     - +46.8 (flow, L5); +52.1 at sign-off (L4)
+     - 0
+     - +7.6 (flow, L5); +4.2 at sign-off (L4)
+     - 0
+     - 0 (L4)
+     - 44,240 um2 die, 50.3% (L4)
+   * - `Release 2.1 <2026-12-21-release-2.1.rst>`_
+     - both configurations rebuilt to GDS, whole sign-off with --record, SIGNOFF PASS for both; further DRC draws
+     - +107.5 (1.1); +61.5 (grade)
+     - 0
+     - +7.6 (1.1); +4.8 (grade)
+     - 0
+     - 0
+     - 44,240 um2 die, 49.5% and 50.0%

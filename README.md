@@ -8,7 +8,9 @@ the eight execution lanes at its south edge. Results return on an ALU and a load
 and are forwarded to the operand collectors that wait for them. The block is one flat level on ASAP7
 with six operand collectors, about 50,000 cells after synthesis and eight macros. It is built at two
 speeds from the same RTL and outline: the 850 MHz block (1,176 ps), whose last release is 1.1, and the
-1 GHz speed grade `1000mhz` (1,000 ps), release 2.0, for the GPU's faster part.
+1 GHz speed grade `1000mhz` (1,000 ps) for the GPU's faster part, whose last release is 2.1. Release 2.1 has
+the pins and abstract of release 1.1, so one top floorplan takes either part, and it supersedes release 2.0
+for the top.
 
 ![Routed layout of the 1 GHz grade](runs/pictures/layout.png)
 
@@ -21,35 +23,38 @@ estimates.
 Targets and results
 -------------------
 
-Figures come from the record run of commit 0ed50de on a clean clone (`make signoff`, both
-configurations, `runs/2026-12-20-release-2.0.rst`), unless the last column names another run. The limits
-are those of the locked limits file, with the period of the grade's own configuration.
+Figures come from the record run of commit d2102e2 on a clean clone (`make signoff`, both configurations,
+`runs/2026-12-21-release-2.1.rst`), unless the last column names another run. The limits are those of the
+locked limits file, with the period of the grade's own configuration.
 
-| Target | Limit | 850 MHz, release 1.1 | 1 GHz grade, release 2.0 | Run |
+| Target | Limit | 850 MHz, release 1.1 | 1 GHz grade, release 2.1 | Run |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (1,000 ps for the grade), setup uncertainty 35 ps | setup slack +107.5 ps (TT +292.2, FF +364.8) | setup slack +46.4 ps (TT +163.4, FF +226.0) | record run |
-| Hold at SS and FF | 10 ps uncertainty | +17.8 ps at SS, +7.6 ps at FF, both modes | +22.2 ps at SS, +7.1 ps at FF, both modes | record run |
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (1,000 ps for the grade), setup uncertainty 35 ps | setup slack +107.5 ps (TT +292.2, FF +364.8) | setup slack +61.5 ps (TT +168.1, FF +213.7) | record run |
+| Hold at SS and FF | 10 ps uncertainty | +17.8 ps at SS, +7.6 ps at FF, both modes | +23.7 ps at SS, +4.8 ps at FF, both modes | record run |
 | Modes | func and shift (100 MHz) | both timed at SS, TT and FF | both timed at SS, TT and FF | record run |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes; port skew 18.2 ps | met in both modes; port skew 13.4 ps | record run |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes; port skew 18.2 ps | met in both modes; port skew 18.8 ps | record run |
 | Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | `+test=workload` |
 | Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | `+test=peak` |
 | Latency, no conflict | operands at the south edge within 6 cycles | asserted for every operation without a bank conflict or hazard wait | the same testbench | testbench |
 | Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2), goal at most 44,241 | the same | record run |
-| Pins and macros | pin sides of the plan, eight macros | as planned | the same sides and edge groups, pins moved along their edges | `make check_layout` |
-| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 6.9% (4,742 of 68,323) | `make check_layout` |
+| Pins and macros | pin sides of the plan, eight macros | as planned | the abstract of release 1.1, byte for byte | record run (`rebuilt`) |
+| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 2.8 to 4.6 ps earlier; every input group's hold at or above the limit | `make check_dropin`, record run |
+| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 6.0% (4,078 of 67,950) | `make check_layout`, record run |
 | Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) | 0.82% (5.7 mV) | record run |
-| Power on the workload | not limited | 71.9 mW | 79.1 mW | record run |
+| Power on the workload | not limited | 71.9 mW | 78.7 mW | record run |
 | Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | the same | `make check_layout`, `make check_route_over` |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 258 of the die's 450 windows drawn in 10 draws, 192 never | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-20-release-2.0.rst` |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 214 of the die's 450 windows drawn in 5 draws, union still growing | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-21-release-2.1.rst` |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | `make scan_shift` |
-| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.41%) and 40 flops | `runs/2026-12-20-grade-spares.rst` |
+| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.42%) and 40 flops | `runs/2026-12-20-grade-spares.rst` |
+| Hand-off views against sign-off | no port more than 3 ps more slack in the views than in sign-off | not compared | largest +1.4 ps | `make check_port_slack`, record run |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same | record run |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | record run |
 
-What is open: 192 of the die's 450 DRC windows were never drawn on the grade's layout in ten draws, whose
-union had not stopped growing, and 136 on that of release 1.1. The macro has no layout in the kit, so DRC
-and LVS take it as its LEF. The known weaknesses of the design are listed in doc/plan.rst (Known
-limitations), and what the hand-off views were not checked for in doc/integration.rst (Not checked).
+What is closed and what is open: both configurations passed sign-off in the record run, and release 1.1
+passed all its scripts. One of the grade's 30 scripts, the ECO repair case, failed there on a macro pin that
+no spare reached, and was mended after it (`runs/2026-12-21-release-2.1.rst`). The DRC window union of the grade was still growing at the record run. The macro has no layout in the kit, so DRC and LVS
+take it as its LEF. The known weaknesses of the design are listed in doc/plan.rst (Known limitations), and
+what the hand-off views were not checked for in doc/integration.rst (Not checked).
 
 Release 1.0
 -----------
@@ -123,6 +128,35 @@ empty register list (`runs/2026-12-20-release-2.0.rst`). The release run on a fr
 (`make signoff SIGNOFF_ARGS=--release`) gave SIGNOFF PASS for both, 31 checks for release 1.1 and 30 for the
 grade, each with its figures within the record's, and all 12 and 27 scripts passed.
 
+Release 2.0 stays as released, and release 2.1 supersedes it for the top. `make rebuild_release
+RELEASE=2.0` lays it out again from its commit in `build/release_2.0` and compares the result with
+`releases/2.0/manifest.sha256` (10 of 10 files equal, 3 min 12 s on 6 threads).
+
+Release 2.1
+-----------
+
+Release 2.1 is the 1 GHz grade laid out again around the pins of release 1.1. The floorplan fixes every
+signal pin at the layer and rectangle that it has in `releases/1.1/embrasure_rf.lef`, found by name, and
+stops on a port that the map lacks or a map pin that the design lacks (`make pin_map_fails`). The grade's
+abstract equals release 1.1's byte for byte, outline, signal and supply pins and obstructions, which the
+grade's sign-off checks with a `[[rebuilt]]` entry against the committed release 1.1 abstract. Its clock
+insertion delay in the models lies within 5 ps of release 1.1's at SS and FF, and its input hold at FF, with
+both models in one top, is nowhere more than 3 ps below release 1.1's for a port group (`make check_dropin`).
+To get there, the repeater that the tree builder put on the clock pin's wire is taken out again, the tree is
+rooted in a BUFx24, and the input ports are repaired to 25 ps of hold with the delays behind the port
+buffers, where they no longer pad the long branches of a port (`runs/2026-12-21-grade-pin-map.rst`). The
+issue and sequencer spare groups stand in their registers' southern half, away from the north pins. The
+handed-off SPEF is extracted as sign-off extracts it, and the constraints count the port budgets from the
+clock arrival that sign-off measures, so no port reads more than 3 ps more slack with the views than in
+sign-off (`make check_port_slack`). `releases/2.1` holds the views and manifest, and doc/integration.rst
+(Changes in release 2.1) tells the top what changes against releases 1.1 and 2.0.
+
+The record run on a clean clone of commit d2102e2 (`make signoff SIGNOFF_ARGS=--record`, 97 min) gave
+SIGNOFF PASS for both configurations, 30 checks for release 1.1 with its 12 scripts passing and 29 for the
+grade. 29 of the grade's 30 scripts passed; the ECO repair case stopped on a hold miss at a macro pin beyond
+the reach of every spare, and the ECO stage was mended (commit bfbf56a). `make check_port_slack` passed on the
+grade's run with its bad case (`runs/2026-12-21-release-2.1.rst`).
+
 RTL freeze
 ----------
 
@@ -140,8 +174,8 @@ Using the repository
 The test command is `make ci`, which `.ci/run` calls. It runs the function checks of sign-off (lock,
 design, bench, coverage, mutants), synthesis and the flow through placement with its design checks, the
 equivalence proof of the placed netlist, the early sign-off on the placed DEF, the floorplan and abstract
-checks with their bad cases, and the hold cell count, handed-off constraints, patch finder, views and DRC
-window checks on their bad cases. The flow that it builds through placement is the full one, on the
+checks with their bad cases, and the hold cell count, handed-off constraints, patch finder, views, DRC
+window, pin map and drop-in checks on their bad cases. The flow that it builds through placement is the full one, on the
 working RTL. The function and early checks read the grade's configuration, which `SIGNOFF_CONFIG` names.
 Nothing of the release 1.1 ECO is built in CI. It took 20 minutes on eight threads on a clean clone of commit
 2cd0cd8, beside other runs on the machine.
@@ -152,6 +186,7 @@ Nothing of the release 1.1 ECO is built in CI. It took 20 minutes on eight threa
 | `make layout` | every stage from the working netlist: floorplan, placement, clock tree, routing, ECO stage, final database, GDS and layout checks in `build/pnr` |
 | `make eco11`, `make eco11_check` | release 1.1 rebuilt by its ECO in `build/eco11` to GDS and views, and compared with `releases/1.1/manifest.sha256` |
 | `make start` | release 1.0 rebuilt from its commit in `build/start` and compared with its digests |
+| `make rebuild_release RELEASE=2.0` | release 2.0 (or 1.0) laid out again from its commit in `build/release_2.0` and compared with its digests |
 | `make equiv11`, `make equiv11_fails` | equivalence of the release 1.1 netlist with its RTL, with the register pairs of `eco/1.1/eco_registers.txt`, and its bad cases |
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make release_views RELEASE=N`, `make check_views RELEASE=N` | copy the small views of `build/views` and write their digests into `releases/N`, or compare that build with them |
@@ -161,10 +196,13 @@ Nothing of the release 1.1 ECO is built in CI. It took 20 minutes on eight threa
 | `make model` | the hazard protocol models (outside CI) |
 | `make check_models`, `make check_route_over` | the timing models against the netlist, and wires routed over the abstract on the reserved tracks |
 | `make hold_cells` | hold repair cells of the routed netlist by the path they pad |
+| `make pin_map_fails` | the floorplan stopped by a pin map without one port and by one with a pin the design lacks |
+| `make check_dropin`, `make check_dropin_fails` | the grade's models against release 1.1's in one top: clock insertion delay and input hold at FF by port group; release 2.0 as the bad case |
+| `make check_port_slack`, `make check_port_slack_fails` | flat timing of the views against sign-off's port slack, after the grade's sign-off run |
 | `make signoff-11` | release 1.1 rebuilt by its ECO, then its scripts beside the whole sign-off run of `signoff/embrasure_rf.toml` |
 | `make signoff-grade` | the grade rebuilt by the full flow, then its scripts beside the whole sign-off run of `signoff/embrasure_rf-1000mhz.toml` |
 | `make path_classes`, `make spare_trial` | setup endpoints of the routed layout at SS by path class; the N7 change mapped in reverse onto the grade's spares on a copy |
-| `make signoff` | `signoff-11`, then `signoff-grade` |
+| `make signoff` | `signoff-11`, then `signoff-grade`, then `check_port_slack` with its bad case on the grade's sign-off run |
 
 Every stage is redone only when the content of its inputs changes, so `build/` may be kept between
 checkouts. `build/` is not committed.
