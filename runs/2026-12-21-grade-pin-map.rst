@@ -161,8 +161,9 @@ count the budgets.
 Sign-off of L4
 --------------
 
-A whole sign-off of L4 (commit 028070b with the release 2.1 views of that layout, ``signoff run
-signoff/embrasure_rf-1000mhz.toml --out build/so_21a``, 37 min 45 s) passed::
+A whole sign-off of L4 (commit 5a54469, with the views of that layout copied into ``releases/2.1`` and the
+grade's configuration comparing them, not yet committed; ``signoff run signoff/embrasure_rf-1000mhz.toml
+--out build/so_21a``, 37 min 45 s) passed::
 
     PASS  rebuilt      6 of 6 items passed, 4 s
     PASS  slack        36 of 36 items passed, 802 s

@@ -9,7 +9,8 @@ grade's finished sign-off run.
 The record run ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit d2102e2 whose
 ``build/`` was an empty folder outside the checkout (97 min), and wrote ``runs/signoff.csv`` with the
 figures of both configurations. The release run then ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a fresh clone of
-the commit that holds this record (Release run, below).
+commit da8242d, release 2.1, which holds that record, with the release bars: nothing may stand open and the
+figures are compared with the record. Both runs gave SIGNOFF PASS for both configurations.
 
 Record run
 ----------
@@ -75,6 +76,29 @@ The views read sign-off's parasitics, and the remaining 1.3 to 1.4 ps, the same 
 direction, is the difference between the registers nearest the mean from which the views and sign-off count
 the budgets. ``make signoff`` ended with exit status 1 for the failed ECO repair case.
 
+Release run
+-----------
+
+The fresh clone of commit da8242d, with an empty build folder outside the checkout::
+
+    SIGNOFF PASS embrasure_rf: 31 passed; not applicable: antenna, levels, faults
+    scripts: 12 passed, 0 failed
+    PASS  rebuilt      6 of 6 items passed, 4 s
+    PASS  slack        36 of 36 items passed, 818 s
+    PASS  drc          3 of 3 items passed, 991 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS embrasure_rf-1000mhz: 30 passed; not applicable: frozen, antenna, levels, faults
+    scripts: 30 passed, 0 failed
+
+Every figure of both configurations equals the record's, the grade's final DEF has the digest of
+``releases/2.1/manifest.sha256`` (516caee4...5b259), and the ECO repair case passed::
+
+    PASS: build/eco_repair/metal/reports/4_eco_changes.rpt shows 31 spares taken, 93 nets rerouted, no miss left and no violation
+
+After both, ``make check_port_slack`` passed with the record's figures (largest optimistic difference +1.4
+ps, hold at FF) and its bad case failed at ``alu_wb_data[17]`` as listed (``scripts: 2 passed, 0 failed``).
+The run took 104 min and ``make signoff`` ended with exit status 0.
+
 Figures
 -------
 
@@ -114,10 +138,22 @@ Figures
      - 6.9% (4,742 of 68,323)
      - 6.0% (4,078 of 67,950)
      - 0.3% (192 of 65,340)
+   * - Placed cells, utilization of the core
+     - 68,323, 50.1%
+     - 67,950, 50.0%
+     - 65,340, 49.5%
+   * - Flops, clock gates, clock tree buffers
+     - 11,288 and 40 spare flops, 271, 715
+     - 11,288 and 40 spare flops, 271, 597
+     - 11,288, 271, 586
+   * - Logic gates, buffers and inverters
+     - 35,263, 13,864
+     - 35,554, 13,603
+     - 34,899, 12,636
    * - Hold cells (scan, port, macro, other)
      - 4,914 (2,143, 1,243, 1,203, 325)
      - 4,629 (2,348, 1,355, 702, 224)
-     - see its record
+     - 4,652 (1,787, 1,184, 1,518, 163)
    * - Spare cells
      - 964 gates, 40 flops
      - 964 gates, 40 flops
@@ -136,7 +172,7 @@ Figures
      - 49.5%
    * - DRC windows drawn
      - 258 of 450 in 10 draws
-     - 214 of 450 in 5 draws (DRC windows)
+     - 257 of 450 in 10 draws, 193 never
      - 314 of 450 in 21 draws
 
 Path classes at SS, ``make path_classes`` on the hand-off SPEF, which equals sign-off's (release 2.0's on
@@ -189,40 +225,35 @@ took 62 spares in the error, issue and sequencer groups and left setup at SS at 
 DRC windows
 -----------
 
-The record run's grade drew 90 of the die's 450 windows, with 0 judged markers and 56,879 markers in the
-13 classes that stock blocks break too. Further draws with ``--seed`` (``signoff run
-signoff/embrasure_rf-1000mhz.toml --only drc --seed N -j 4``) on the same layout, built in ``build/pnr`` with
-eight threads, ran beside the record run. ``scripts/drc_windows`` on the record run's report and seeds 1 to 4:
+The record run's grade drew 90 of the die's 450 windows. Further draws with ``--seed`` (``signoff run
+signoff/embrasure_rf-1000mhz.toml --only drc --seed N -j 4``, 19 to 24 minutes each) on the same layout,
+built in ``build/pnr`` with eight threads and equal to the released DEF, ran beside the record and release
+runs. ``scripts/drc_windows`` on the record run's report and seeds 1 to 9::
 
-.. list-table::
-   :header-rows: 1
+    run                                                         check  drawn   new judged  stock
+    /work/rec21/build/signoff/embrasure_rf-1000mhz/report.json  pass      90    90      0  56450
+    build/drc21_seed1/report.json                               pass      90    48      0  56879
+    build/drc21_seed2/report.json                               pass      90    36      0  58547
+    build/drc21_seed3/report.json                               pass      90    27      0  56327
+    build/drc21_seed4/report.json                               pass      90    13      0  57266
+    build/drc21_seed5/report.json                               pass      90    12      0  57236
+    build/drc21_seed6/report.json                               pass      90    11      0  58170
+    build/drc21_seed7/report.json                               pass      90     5      0  59798
+    build/drc21_seed8/report.json                               pass      90     6      0  56832
+    build/drc21_seed9/report.json                               pass      90     9      0  56462
+    10 runs drew 257 of the die's 450 windows, 193 never
+    0 of 10 runs have judged markers
 
-   * - Draws
-     - Windows drawn
-     - Added
-   * - record run
-     - 90
-     - 90
-   * - and seed 1
-     - 138
-     - 48
-   * - and seed 2
-     - 174
-     - 36
-   * - and seed 3
-     - 201
-     - 27
-   * - and seed 4
-     - 214
-     - 13
-
-Every draw had 0 judged markers. The union was still growing, and further seeds run beside the release run.
+The stop rule, three draws in a row with at most two new windows each, was not met: the last three draws
+added 5, 6 and 9 windows. Of the 193 windows never drawn, 142 lie over a macro or within a channel's width
+(8.1 um) of one, and 51 elsewhere. The list is in the tool's output of the same command.
 
 Open
 ----
 
-The ECO repair case failed in the record run and was mended after it (above). The DRC window union had not
-stopped growing at the record run. The macro has no layout in the kit, so DRC and LVS take it as its LEF, and
-its timing, power and IR figures rest on a typical-only view.
+Nothing is open in sign-off for either configuration, and every project script passed in the release run.
+The DRC window union of the grade had not stopped growing after ten draws, and 193 windows were never
+drawn. The macro has no layout in the kit, so DRC and LVS take it as its LEF, and its timing, power and IR
+figures rest on a typical-only view.
 
 .. image:: pictures/layout.png
