@@ -569,8 +569,8 @@ configurations had passed sign-off, and the findings concern the hand-off and th
      - Low
      - None in the design. Release 2.1 is drawn with further seeds, beside other runs, until three draws in a
        row add at most two windows each.
-     - ``scripts/drc_windows`` on the reports of release 2.1: ten draws, 257 of 450 windows, 0 judged markers;
-       the last three draws added 5, 6 and 9 windows, so the stop rule was not met
+     - ``scripts/drc_windows`` on the reports of release 2.1: eleven draws, 264 of 450 windows, 0 judged
+       markers; the last three draws added 6, 9 and 7 windows, so the stop rule was not met
        (runs/2026-12-21-release-2.1.rst)
    * - X6
      - The "Not checked" list of the integration notes did not say which release each item concerns.

@@ -172,7 +172,7 @@ Figures
      - 49.5%
    * - DRC windows drawn
      - 258 of 450 in 10 draws
-     - 257 of 450 in 10 draws, 193 never
+     - 264 of 450 in 11 draws, 186 never
      - 314 of 450 in 21 draws
 
 Path classes at SS, ``make path_classes`` on the hand-off SPEF, which equals sign-off's (release 2.0's on
@@ -228,7 +228,7 @@ DRC windows
 The record run's grade drew 90 of the die's 450 windows. Further draws with ``--seed`` (``signoff run
 signoff/embrasure_rf-1000mhz.toml --only drc --seed N -j 4``, 19 to 24 minutes each) on the same layout,
 built in ``build/pnr`` with eight threads and equal to the released DEF, ran beside the record and release
-runs. ``scripts/drc_windows`` on the record run's report and seeds 1 to 9::
+runs. ``scripts/drc_windows`` on the record run's report and seeds 1 to 10::
 
     run                                                         check  drawn   new judged  stock
     /work/rec21/build/signoff/embrasure_rf-1000mhz/report.json  pass      90    90      0  56450
@@ -241,18 +241,19 @@ runs. ``scripts/drc_windows`` on the record run's report and seeds 1 to 9::
     build/drc21_seed7/report.json                               pass      90     5      0  59798
     build/drc21_seed8/report.json                               pass      90     6      0  56832
     build/drc21_seed9/report.json                               pass      90     9      0  56462
-    10 runs drew 257 of the die's 450 windows, 193 never
-    0 of 10 runs have judged markers
+    build/drc21_seed10/report.json                              pass      90     7      0  56326
+    11 runs drew 264 of the die's 450 windows, 186 never
+    0 of 11 runs have judged markers
 
 The stop rule, three draws in a row with at most two new windows each, was not met: the last three draws
-added 5, 6 and 9 windows. Of the 193 windows never drawn, 142 lie over a macro or within a channel's width
-(8.1 um) of one, and 51 elsewhere. The list is in the tool's output of the same command.
+added 6, 9 and 7 windows, and the draws were stopped to land the release. Of the 186 windows never drawn, 137
+lie over a macro or within a channel's width (8.1 um) of one, and 49 elsewhere. The list is in the tool's output of the same command.
 
 Open
 ----
 
 Nothing is open in sign-off for either configuration, and every project script passed in the release run.
-The DRC window union of the grade had not stopped growing after ten draws, and 193 windows were never
+The DRC window union of the grade had not stopped growing after eleven draws, and 186 windows were never
 drawn. The macro has no layout in the kit, so DRC and LVS take it as its LEF, and its timing, power and IR
 figures rest on a typical-only view.
 

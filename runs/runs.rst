@@ -172,7 +172,7 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 44,240 um2 die, 50.3% (L4)
    * - `Release 2.1 <2026-12-21-release-2.1.rst>`_
      - both configurations rebuilt to GDS, whole sign-off with --record, then with the release bars, SIGNOFF
-       PASS for both; ten DRC draws of the grade
+       PASS for both; eleven DRC draws of the grade
      - +107.5 (1.1); +61.5 (grade)
      - 0
      - +7.6 (1.1); +4.8 (grade)

@@ -43,7 +43,7 @@ locked limits file, with the period of the grade's own configuration.
 | Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) | 0.82% (5.7 mV) | record run |
 | Power on the workload | not limited | 71.9 mW | 78.7 mW | record run |
 | Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | the same | `make check_layout`, `make check_route_over` |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 257 of the die's 450 windows drawn in 10 draws, 193 never, union still growing | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-21-release-2.1.rst` |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 264 of the die's 450 windows drawn in 11 draws, 186 never, union still growing | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-21-release-2.1.rst` |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | `make scan_shift` |
 | Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.42%) and 40 flops | `runs/2026-12-20-grade-spares.rst` |
 | Hand-off views against sign-off | no port more than 3 ps more slack in the views than in sign-off | not compared | largest +1.4 ps | `make check_port_slack`, record run |
@@ -52,8 +52,8 @@ locked limits file, with the period of the grade's own configuration.
 
 What is closed and what is open: both configurations passed sign-off with the release bars in the release
 run of commit da8242d, and all the project's scripts passed beside it, so release 1.1 and release 2.1 are
-signed off. Nothing stands in signoff/pending. The grade's DRC window union had not stopped growing after ten
-draws, and 193 of its 450 windows were never drawn, 142 of them over or beside a macro. The macro has no
+signed off. Nothing stands in signoff/pending. The grade's DRC window union had not stopped growing after
+eleven draws, and 186 of its 450 windows were never drawn, 137 of them over or beside a macro. The macro has no
 layout in the kit, so DRC and LVS take it as its LEF. The known weaknesses of the design are listed in doc/plan.rst (Known limitations), and
 what the hand-off views were not checked for in doc/integration.rst (Not checked).
 
@@ -181,8 +181,8 @@ equivalence proof of the placed netlist, the early sign-off on the placed DEF, t
 checks with their bad cases, and the hold cell count, handed-off constraints, patch finder, views, DRC
 window, pin map and drop-in checks on their bad cases. The flow that it builds through placement is the full one, on the
 working RTL. The function and early checks read the grade's configuration, which `SIGNOFF_CONFIG` names.
-Nothing of the release 1.1 ECO is built in CI. `.ci/run` with an empty environment took 8 min 32 s on a
-clean clone of commit e12e2f8, 15 steps passed, beside other runs on the machine.
+Nothing of the release 1.1 ECO is built in CI. `.ci/run` with an empty environment took 7 min 59 s on a
+clean clone of commit 7c8ed84, 15 steps passed, beside other runs on the machine.
 
 | Command | Result |
 |---|---|
