@@ -475,6 +475,27 @@ module embrasure_rf
     );
   end
 
+`ifndef SYNTHESIS
+  // A gated macro keeps its read data on edges without chip enable, so data taken late would still look
+  // right. Read data is taken by a slot or the write stage's merge only in the cycle after a read.
+  for (genvar b = 0; b < BANKS; b++) begin : gen_read_check
+    logic taken;
+
+    always_comb begin
+      taken = gen_bank[b].u_bank.merge;
+      for (int k = 0; k < N; k++) begin
+        for (int i = 0; i < SOURCES; i++) begin
+          taken = taken | slot_select[k][i][b];
+        end
+      end
+    end
+
+    read_data_after_read: assert property (@(posedge clk) disable iff (rst_q)
+      taken |-> $past(gen_bank[b].u_bank.chip_enable & ~gen_bank[b].u_bank.write_enable))
+      else $error("bank %0d: read data taken in a cycle that follows no read", b);
+  end
+`endif
+
   // write stage order
   // the ALU port goes first where both ports claim one write stage, unless the load/store port lost such a claim
   // and has not handed off since. a load/store write therefore loses its write stage once at most.

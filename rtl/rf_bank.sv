@@ -65,6 +65,7 @@ module rf_bank
   // macros
   rf_sram u_sram_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(chip_enable),
     .write_enable(write_enable),
     .address(address),
@@ -74,6 +75,7 @@ module rf_bank
 
   rf_sram u_sram_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(chip_enable),
     .write_enable(write_enable),
     .address(address),
