@@ -19,10 +19,11 @@ rebuilt in each build folder.
 Rebuild from a clean clone
 --------------------------
 
-A clone of commit 0094298 with ``build`` a link to an empty folder under ``/var/cache`` ran::
+A clone of commit 0094298 (``REPOSITORY`` the working repository) with ``build`` a link to an empty folder under
+``/var/cache`` (``EMPTY_FOLDER``) ran::
 
-    git clone /work/wA /work/cloneA && cd /work/cloneA && git checkout eco-form
-    ln -s /var/cache/embrasure_rf/cloneA_build build
+    git clone REPOSITORY clone && cd clone && git checkout eco-form
+    ln -s EMPTY_FOLDER build
     make eco11_check THREADS=8
 
 Both exports of commit fa099b2, for the start and for the copy, ran git in the clone while ``build`` was the

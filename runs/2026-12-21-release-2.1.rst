@@ -228,10 +228,10 @@ DRC windows
 The record run's grade drew 90 of the die's 450 windows. Further draws with ``--seed`` (``signoff run
 signoff/embrasure_rf-1000mhz.toml --only drc --seed N -j 4``, 19 to 24 minutes each) on the same layout,
 built in ``build/pnr`` with eight threads and equal to the released DEF, ran beside the record and release
-runs. ``scripts/drc_windows`` on the record run's report and seeds 1 to 10::
+runs. ``scripts/drc_windows`` on the record run's report (``record`` is that run's clone) and seeds 1 to 10::
 
     run                                                         check  drawn   new judged  stock
-    /work/rec21/build/signoff/embrasure_rf-1000mhz/report.json  pass      90    90      0  56450
+    record/build/signoff/embrasure_rf-1000mhz/report.json       pass      90    90      0  56450
     build/drc21_seed1/report.json                               pass      90    48      0  56879
     build/drc21_seed2/report.json                               pass      90    36      0  58547
     build/drc21_seed3/report.json                               pass      90    27      0  56327
