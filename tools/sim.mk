@@ -9,15 +9,17 @@ KIT_SEQ_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 BENCH_RUN ?=
 
 # runs each entry (or BENCH_RUN alone) with the given command, one log a run, and fails on any run without BENCH PASS
+# or with a non-zero exit. The simulator runs on past a failed assertion of the RTL to the testbench's verdict,
+# and only its exit tells of the failure.
 define bench_runs
 	@\
 	$(if $(BENCH_RUN),echo '$(BENCH_RUN)',$(BENCH_RUNS)) | while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-	  $(1) $$run +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1; \
+	  status=0; $(1) $$run +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1 || status=$$?; \
 	  verdict=$$(grep -E '^(BENCH PASS|BENCH FAIL)' $(2)/$$name.log | tail -n 1); \
 	  grep -h '^FIGURE' $(2)/$$name.log | sed "s/^/$$name: /"; \
-	  echo "$$name: $${verdict:-no verdict}"; \
-	  [ "$$verdict" = "BENCH PASS" ] || echo "$$name" >> $(2)/failed; \
+	  echo "$$name: $${verdict:-no verdict}$$([ $$status -eq 0 ] || echo ", exit $$status")"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || echo "$$name" >> $(2)/failed; \
 	done
 	@if [ -s $(2)/failed ]; then echo "failed runs (logs in $(2)):"; cat $(2)/failed; rm -f $(2)/failed; exit 1; fi
 endef
@@ -28,7 +30,7 @@ sim:
 	@mkdir -p $(BENCH_DIR)/sim
 	@rm -f $(BENCH_DIR)/sim/failed
 	@printf '%s\n' $(RTL) $(BENCH_FILES) -v $(KIT_SEQ_CELLS) > $(BENCH_DIR)/sim/files.f
-	$(call bench_runs,$(SIM_RUN) -f $(BENCH_DIR)/sim/files.f --top $(BENCH_TOP) --threads 4 --cache $(BENCH_DIR)/sim/cache,$(BENCH_DIR)/sim)
+	$(call bench_runs,$(SIM_RUN) -f $(BENCH_DIR)/sim/files.f --top $(BENCH_TOP) --threads 4 --error-exit 1 --cache $(BENCH_DIR)/sim/cache,$(BENCH_DIR)/sim)
 
 # two-state runs as sign-off builds them
 .PHONY: sim-verilator
