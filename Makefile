@@ -24,6 +24,8 @@ include tools/tools.mk
 -include eco/1.1/eco.mk
 -include model/model.mk
 -include scripts/drc_windows.mk
+-include scripts/power_kinds.mk
+-include scripts/read_check.mk
 -include releases/release.mk
 
 # the layout starts from the synthesized netlist, with the signal pins of the 850 MHz block
