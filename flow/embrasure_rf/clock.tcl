@@ -5,17 +5,23 @@ load_stage 2_place
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block_db [ord::get_db_block]
 
-# the macros' clock pins stay off the tree builder, which would give them a tree of their own
-set macro_clocks {}
+# Each macro is clocked through a gate of its own beside its clock pin. The gates stay off the tree builder,
+# which would give them a tree of their own, and are fed from the tree afterwards.
+set macro_gates {}
 foreach inst [$block_db getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
     continue
   }
-  set iterm [$inst findITerm $macro_clock_pin]
-  dict set macro_clocks [$inst getName] [[$iterm getNet] getName]
-  $iterm disconnect
+  set driver [[[$inst findITerm $macro_clock_pin] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match $clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+    error "clock: the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+  dict set macro_gates [$inst getName] [$gate getName]
+  [$gate findITerm CLK] disconnect
 }
-puts "clock: [dict size $macro_clocks] macro clock pins held back"
+puts "clock: [dict size $macro_gates] macro clock gates held back"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
@@ -69,57 +75,124 @@ proc tree_nets {root} {
   return $found
 }
 
-# each macro hangs on a buffer of its own, fed from the nearby tree net whose arrival lies a
-# stage ahead of the registers' mean, so that it is clocked with the registers and a little early
+# The tree's first buffer is slowed, so that the tree's insertion delay stays that of the 850 MHz block.
+# Without the load of the macros' buffers on its leaves, the tree came out 16 ps earlier at SS.
+set first_buffer [[lindex [$port_net getITerms] 0] getInst]
+$first_buffer swapMaster [[ord::get_db] findMaster $clock_first_buffer]
+puts "clock: first buffer [$first_buffer getName] of the tree as $clock_first_buffer"
+
+# the registers' mean arrival, ahead of which the macros are clocked by the lead
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]] / [llength $clock_pins]}]
-set target [expr {$register_mean - $macro_clock_lead}]
-puts [format "clock: registers' mean arrival %.1f ps, macro feeds aimed at %.1f ps" $register_mean $target]
 
-set clock_net [$block_db findNet [lindex [dict values $macro_clocks] 0]]
+# feeds: the tree's nets and a buffer of the macros' own at the clock port, with the location and arrival
+# of their drivers. The buffer is small, since the top's driver sees its load on the pin.
+set port_box [[lindex [[$block_db findBTerm clk] getBPins] 0] getBBox]
+set root_buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $macro_clock_root_buffer] clock_macro_buffer_root]
+set root_net [odb::dbNet_create $block_db clock_macro_root]
+$root_net setSigType CLOCK
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $root_net
+$root_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMin] - round(2.0 * [$block_db getDbUnitsPerMicron])}]
+$root_buffer setPlacementStatus PLACED
+
 set feeds {}
-dict for {name net} [tree_nets $clock_net] {
+dict for {name net} [tree_nets $port_net] {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lappend feeds [list $net [$driver getInst] [get_property $pin arrival_max_rise]]
+    lassign [[$driver getInst] getLocation] x y
+    lappend feeds [list $net $x $y [get_property $pin arrival_max_rise]]
   }
 }
 
+# gates beside the pins, in the channel that they face
 set dbu [$block_db getDbUnitsPerMicron]
-set index 0
-dict for {name net_name} $macro_clocks {
+dict for {name gate_name} $macro_gates {
   set macro [$block_db findInst $name]
+  set gate [$block_db findInst $gate_name]
   set pin_box [[$macro findITerm $macro_clock_pin] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  foreach feed $feeds {
-    lassign $feed net driver arrival
-    lassign [$driver getLocation] x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost [expr {abs($arrival - $target) + $macro_clock_ps_per_um * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $driver $arrival $distance]
+  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+  $gate setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + $side * round(2.0 * $dbu)}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - round(4.0 * $dbu)}]
+  $gate setPlacementStatus PLACED
+}
+
+# The gates of each macro group share a buffer in the group's middle channel. A tree net near the macros
+# comes too late for the gate's delay, so the buffer is fed from the net whose arrival, with the delay on to
+# the macros measured in the pass before, meets the lead.
+set groups [dict create west $macro_west_pattern east $macro_east_pattern]
+set buffers {}
+dict for {group pattern} $groups {
+  set members [dict filter $macro_gates key $pattern]
+  set x_sum 0
+  foreach gate_name [dict values $members] {
+    incr x_sum [lindex [[$block_db findInst $gate_name] getLocation] 0]
+  }
+  set x_mean [expr {$x_sum / [dict size $members]}]
+  set nearest ""
+  foreach gate_name [dict values $members] {
+    lassign [[$block_db findInst $gate_name] getLocation] x y
+    if {$nearest eq "" || abs($x - $x_mean) < [lindex $nearest 0]} {
+      set nearest [list [expr {abs($x - $x_mean)}] $x $y]
     }
   }
-  lassign $best cost feed_net driver arrival distance
-  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $macro_clock_buffer] clock_macro_buffer_$index]
-  set net [odb::dbNet_create $block_db clock_macro_$index]
+  set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $macro_clock_buffer] clock_macro_buffer_$group]
+  set net [odb::dbNet_create $block_db clock_macro_$group]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
-  [$macro findITerm $macro_clock_pin] connect $net
-  # beside the pin, in the channel that it faces
-  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$pin_x + $side * round(2.0 * $dbu)}] [expr {$pin_y - round(4.0 * $dbu)}]
+  foreach gate_name [dict values $members] {
+    [[$block_db findInst $gate_name] findITerm CLK] connect $net
+  }
+  $buffer setLocation [lindex $nearest 1] [expr {[lindex $nearest 2] - round(2.0 * $dbu)}]
   $buffer setPlacementStatus PLACED
-  puts [format "clock: %s fed from %s (%.1f ps), %.1f um away" $name [$feed_net getName] $arrival $distance]
-  incr index
+  dict set buffers $group [list $buffer [dict keys $members]]
 }
+
+set target [expr {$register_mean - $macro_clock_lead}]
+set delays [dict map {group pattern} $groups {expr {$macro_clock_gate_delay}}]
+foreach pass {1 2 3} {
+  set chosen {}
+  dict for {group entry} $buffers {
+    lassign $entry buffer macros
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set best ""
+    foreach feed $feeds {
+      lassign $feed net x y arrival
+      set distance [expr {double(abs($x - $buffer_x) + abs($y - $buffer_y)) / $dbu}]
+      set cost [expr {abs($arrival + [dict get $delays $group] - $target) + $macro_clock_ps_per_um * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $arrival $distance]
+      }
+    }
+    lassign $best cost feed_net arrival distance
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $feed_net
+    dict set chosen $group [list $feed_net $arrival $distance]
+  }
+  estimate_parasitics -placement
+  dict for {group entry} $buffers {
+    lassign $entry buffer macros
+    lassign [dict get $chosen $group] feed_net arrival distance
+    set arrivals [lmap name $macros {get_property [get_pins [string map {\\ {}} $name]/$macro_clock_pin] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set delays $group [expr {$mean - $arrival}]
+    puts [format "clock: pass %d, %s macros fed from %s (%.1f ps), %.1f um away, clocked at %.1f to %.1f ps for %.1f ps" \
+      $pass $group [$feed_net getName] $arrival $distance [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+  }
+}
+if {[llength [$root_net getITerms]] < 2} {
+  odb::dbInst_destroy $root_buffer
+  odb::dbNet_destroy $root_net
+  puts "clock: the macros' buffer at the clock port is not used"
+}
+puts [format "clock: registers' mean arrival %.1f ps, macros' lead %.1f ps" $register_mean $macro_clock_lead]
 detailed_placement
 
 # port budgets follow the tree from here on
@@ -352,7 +425,12 @@ proc restitch_scan_chains {chains piece_width stretch} {
         set previous [[$inst findITerm QN] getNet]
       }
     }
-    set buffer [$block findInst scan_out_buffer_$chain]
+    # the first buffer behind the chain on the way to its scan output
+    set buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    while {[set driver [[[$buffer findITerm A] getNet] getFirstOutput]] ne "NULL" \
+      && [string match $::clock_cell_pattern [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+    }
     set input [$buffer findITerm A]
     dict set old_nets [[$input getNet] getName] [$input getNet]
     $input disconnect

@@ -38,10 +38,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# detailed routing starts only from a global route within the adjusted capacity, but for a few edges over
-# it by a single track. the adjustments keep 15 to 30% of each layer's tracks back for the detailed router, so
-# such an edge still has free tracks, and a route with one of them finished with no violation
+# Detailed routing starts only from a global route within the adjusted capacity, but for a few edges over
+# it by one or two tracks. The adjustments keep 15 to 30% of each layer's tracks back for the detailed router,
+# so such an edge still has free tracks. Routes with up to seven edges over by one track, and one with six
+# edges over by two tracks in the column of crossbar buffers beside the east macros (x 193 um, y 34 to 40 um),
+# finished with no violation.
 set route_overflow_edges 10
+set route_overflow_tracks 2
 if {[file exists $report]} {
   set file [open $report]
   set text [read $file]
@@ -57,7 +60,7 @@ if {[file exists $report]} {
     error "route: read $counted capacities for $edges congested edges in $report"
   }
   puts "route: $edges gcell edges over their adjusted capacity, by at most $worst tracks"
-  if {$edges > $route_overflow_edges || $worst > 1} {
+  if {$edges > $route_overflow_edges || $worst > $route_overflow_tracks} {
     error "route: $edges gcell edges over their adjusted capacity, by up to $worst tracks, see $report"
   }
 }

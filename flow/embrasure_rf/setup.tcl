@@ -86,10 +86,18 @@ set clock_gate_pattern ICG*
 # report limits: registers' spread, macros' mean against the registers' (5% of the period)
 set clock_register_spread 60
 set clock_macro_offset 60
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# the macros' own buffer stage (about 50 ps) and 40 ps of lead
-set macro_clock_lead 90
+# The wrapper's gate (x1) takes 190 ps at SS to drive a macro's clock pin, the x2 gate 86 ps. No cell of the
+# layout is at regular Vt, whose implant layers would enter the abstract.
+set macro_clock_gate ICGx2_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+# a small buffer on the clock port for the macros' branch, since the top's driver sees its input
+set macro_clock_root_buffer BUFx6f_ASAP7_75t_L
+# lead of the macros' clock pins, and a first guess of the delay from a tree net through the gate
+set macro_clock_lead 40
+set macro_clock_gate_delay 130
 set macro_clock_ps_per_um 0.5
+# a weaker first buffer of the tree, which keeps the insertion delay of the 850 MHz block
+set clock_first_buffer BUFx6f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_max_slew 50
 set setup_margin 10
