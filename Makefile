@@ -312,7 +312,7 @@ ci-early: place $(CI_SOURCES)
 
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
   check_abstract_fails hold_cells_fails views_sdc_fails eco_patch_fails check_views_fails drc_windows_fails \
-  pin_map_fails check_dropin_fails
+  pin_map_fails check_dropin_fails power_kinds_fails bank_occupancy_fails held_read_fails
 
 ci:
 	@passed=0; \
@@ -365,10 +365,10 @@ SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout 
   check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
   check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails eco_repair \
   eco_repair_fails drc_windows_fails check_views_grade path_classes path_classes_fails spare_trial pin_map_fails \
-  check_dropin check_dropin_fails
+  check_dropin check_dropin_fails read_check_fails power_kinds_fails bank_occupancy_fails held_read_fails
 
 # the grade's views and layout against the digests of its release
-GRADE_RELEASE := 2.1
+GRADE_RELEASE := 2.2
 
 .PHONY: check_views_grade
 check_views_grade:
@@ -385,7 +385,7 @@ signoff-grade: signoff-grade-config layout views_files
 	$(call signoff_run,$(SIGNOFF_CONFIG),signoff-scripts,build/signoff_scripts.log)
 
 # scripts that read the grade's finished sign-off run, which empties its folder when it starts
-SIGNOFF_AFTER_SCRIPTS := check_port_slack check_port_slack_fails
+SIGNOFF_AFTER_SCRIPTS := check_port_slack check_port_slack_fails power_kinds bank_occupancy held_read_power
 
 .PHONY: signoff-grade-after
 signoff-grade-after:

@@ -68,8 +68,8 @@ bank_occupancy_fails:
 # holds it, on the layout of HELD_READ_PNR, against the sign-off run HELD_READ_BASE. This is a study
 # outside sign-off, whose model is the testbench's.
 HELD_READ_DIR ?= build/power/held_read
-HELD_READ_PNR ?= build/release_$(GRADE_RELEASE)/build/pnr
-HELD_READ_SYNTH ?= build/release_$(GRADE_RELEASE)/build/syn/$(TOP).v
+HELD_READ_PNR ?= $(PNR_DIR)
+HELD_READ_SYNTH ?= $(SYNTH_NETLIST)
 HELD_READ_BASE ?= $(POWER_KINDS_RUN)/report.json
 HELD_READ_CASE := tests/cases/held_read
 

@@ -31,6 +31,11 @@ reason = "the layout flow swaps every flop to a scan flop, stitches 16 chains by
 figure = "period_ns"
 max = 1.0
 
+# release 1.1's draw on the workload, so that one supply, IR share and power budget of the top serve both parts
+[[goal]]
+figure = "power_mw"
+max = 71.9
+
 # half of the 3% shared with the GPU top, whose grid to the M9 pins takes the other half
 [[goal]]
 figure = "ir_drop_pct"
@@ -42,23 +47,23 @@ max = 1.5
 committed = "releases/1.1/embrasure_rf.lef"
 built = "build/views/embrasure_rf.lef"
 
-# views of release 2.1, committed by make release_views, against those just built
+# views of release 2.2, committed by make release_views, against those just built
 [[rebuilt]]
-committed = "releases/2.1/embrasure_rf.lef"
+committed = "releases/2.2/embrasure_rf.lef"
 built = "build/views/embrasure_rf.lef"
 
 [[rebuilt]]
-committed = "releases/2.1/embrasure_rf_ss.lib"
+committed = "releases/2.2/embrasure_rf_ss.lib"
 built = "build/views/embrasure_rf_ss.lib"
 
 [[rebuilt]]
-committed = "releases/2.1/embrasure_rf_ff.lib"
+committed = "releases/2.2/embrasure_rf_ff.lib"
 built = "build/views/embrasure_rf_ff.lib"
 
 [[rebuilt]]
-committed = "releases/2.1/embrasure_rf.sdc"
+committed = "releases/2.2/embrasure_rf.sdc"
 built = "build/views/embrasure_rf.sdc"
 
 [[rebuilt]]
-committed = "releases/2.1/embrasure_rf_ff.sdc"
+committed = "releases/2.2/embrasure_rf_ff.sdc"
 built = "build/views/embrasure_rf_ff.sdc"
