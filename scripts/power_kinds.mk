@@ -41,7 +41,7 @@ OCCUPANCY_LOG := $(OCCUPANCY_DIR)/sim/test=workload,seed=11.log
 OCCUPANCY_TABLE ?= $(POWER_KINDS_RUN)/power/instances.tsv
 OCCUPANCY_OUT ?= build/power/bank_occupancy.txt
 OCCUPANCY_CASE := tests/cases/bank_occupancy
-MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 .PHONY: bank_occupancy bank_occupancy_fails
 bank_occupancy:
