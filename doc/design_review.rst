@@ -629,3 +629,93 @@ the supply. Five faults were found and the plan was corrected.
      - Low
      - Traced first (X3). The issue and sequencer groups take the centres of their registers' southern half.
      - ``make path_classes`` on release 2.1 (runs/2026-12-21-grade-pin-map.rst)
+
+Findings from reading release 2.1
+---------------------------------
+
+Release 2.1 (commit da8242d and the records after it) was read as the GPU top receives it. Both
+configurations had passed sign-off, and the findings concern the power, the DRC draws and the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - No release had a power goal, and every macro was clocked in every cycle. The view charges 1.345 pJ on
+       each clock edge, 21.5 mW for the eight macros at 1 GHz, and on the workload each bank is idle in about a
+       third of its cycles, so the grade drew 78.7 mW where the top's supply was set for 71.9 mW.
+     - Medium
+     - Release 2.2 clocks each macro through a gate of its own, enabled by its bank's registered chip enable,
+       and sets release 1.1's 71.9 mW as a goal on ``power_mw``.
+     - Sign-off's power figures and ``make power_kinds`` before and after: 78.7 mW (release 2.1, rebuilt
+       from its commit) against 70.1 mW (runs/2026-12-21-release-2.2.rst)
+   * - Y2
+     - The DRC stop rule of X5 was not met, and 137 of the 186 windows never drawn lay over or beside a macro.
+     - Low
+     - None in the design. Release 2.2 is drawn with further seeds until three draws in a row add at most
+       two windows each, and the record gives how often windows beside a macro are drawn.
+     - ``scripts/drc_windows`` on the reports of release 2.2 (runs/2026-12-21-release-2.2.rst)
+   * - Y3
+     - Two run records quoted a clone's absolute path on the machine that ran them.
+     - Low
+     - Paths relative to the clone. Document only.
+     - runs/2026-12-21-release-2.1.rst (DRC windows), runs/2026-12-20-eco-form-1.1.rst
+
+Review of the release 2.2 plan
+------------------------------
+
+The plan of release 2.2 was reviewed against the kit's macro view, the workload, the floorplan, the clock
+stage, the testbench's macro model and the drop-in rules. Five faults were found and the plan was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A goal of a tenth below 78.7 mW could not be reached: 32 mW of it is sign-off's fixed budget of 4 mW a
+       macro, and the levers of the plan end near 72 mW.
+     - High
+     - The goal is release 1.1's 71.9 mW, with the breakdown measured first and the levers named from it.
+     - The grade's goal on ``power_mw``: 70.1 mW; ``make power_kinds`` and ``make bank_occupancy``
+       (runs/2026-12-21-release-2.2.rst)
+   * - R2
+     - The testbench's macro model drives random read data at every edge without a read. Gated, it holds, so
+       part of the measured saving is the model's and not the design's.
+     - Medium
+     - The saving is given in three parts: the macros' clock pins, the model's idle read data (estimated with
+       a copy of the model that holds its read data, outside sign-off) and the cells.
+     - ``make held_read_power`` on releases 2.1 and 2.2 (runs/2026-12-21-release-2.2.rst)
+   * - R3
+     - One gate for a bank would drive two macros 112 to 261 um apart, and the released clock stage started
+       its feed search at the first macro's clock net, which behind a gate is that gate's output.
+     - Medium
+     - A gate for each macro beside its clock pin, the feed search started at the clock port, and the lead
+       raised by the gate's delay. The tree's nets near the macros come too late for the gate, so the gates
+       hang on a branch of their own from the clock pin.
+     - The clock stage's log, ``make clock_report``, sign-off's equivalence and timing
+       (runs/2026-12-21-release-2.2.rst)
+   * - R4
+     - The drop-in rules leave the tree a window of -0.4 to +5.2 ps at FF against release 2.1, not +-5 ps, and
+       the port inputs' 25 ps of hold margin cannot be trimmed.
+     - Medium
+     - The tree held inside the window, the input ports kept at 25 ps, and ``make check_dropin`` run after
+       each change. Without the macros' buffers on its leaves the tree came out 3 ps earlier at FF and 16 ps
+       at SS than release 2.1's, and a weaker first buffer brought it back.
+     - ``make check_dropin``: insertion +3.2 to -1.4 ps at SS and -3.9 to -3.7 ps at FF against release 1.1,
+       every input group at or above release 1.1's hold less 3 ps (runs/2026-12-21-release-2.2.rst)
+   * - R5
+     - The top's IR share given at the grade's own load is too low for a top that takes both parts once the
+       grade draws less than release 1.1.
+     - Low
+     - The share is given at the larger of the two parts' loads, release 1.1's. Document only.
+     - doc/integration.rst (Supply pins)

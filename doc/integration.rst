@@ -353,6 +353,74 @@ Release 1.1 misses the grade's issue and ``opr_ready`` setup budgets here becaus
 grade's input hold is larger than in release 2.0 because its input ports are repaired to 25 ps of hold and
 its tree is earlier (runs/2026-12-21-grade-pin-map.rst).
 
+Changes in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is the 1 GHz grade with each macro clocked through a gate of its own, enabled by its bank's
+registered chip enable (doc/plan.rst, Macro clocks). It supersedes release 2.1 for the top. Its views are in
+``releases/2.2``. The function at the ports, the latencies, the pins and the clock period of 1,000 ps are
+those of release 2.1, and ``doc/interface.rst`` is unchanged. The top sees new Liberty models, a new SPEF, a
+new GDS and netlist, and a lower power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Against release 1.1
+     - Against release 2.1
+   * - LEF abstract
+     - Equal byte for byte
+     - Equal byte for byte
+   * - ``clk`` pin load
+     - 14.9 fF against 14.0 fF
+     - 14.9 fF against 13.5 fF: the pin also drives the small buffer of the macros' clock branch
+   * - Clock insertion delay (``max_clock_tree_path``)
+     - 237.8 to 247.8 ps at SS and 147.6 to 163.0 ps at FF, against 234.7 to 249.2 and 150.5 to 166.7 ps, at
+       clock slews of 0 to 50 ps: from 4.6 ps earlier to 3.2 ps later
+     - Up to 6.2 ps later at SS and up to 1.4 ps earlier at FF
+   * - ``min_clock_tree_path`` (the macros' gates)
+     - 17.5 to 35.2 ps earlier at SS and 30.0 to 35.0 ps at FF
+     - Earlier, since the macros' gates are clocked ahead of the macros
+   * - Power on the workload (TT)
+     - 70.1 mW against 71.9 mW
+     - 70.1 mW against 78.7 mW
+   * - Liberty models, SPEF, GDS, DEF, netlist
+     - New layout
+     - New layout, with eight clock gates beside the macros' clock pins
+
+The two models were timed in the same top with release 2.2's handed-off constraints (``make check_dropin``).
+Each figure is the worst port of its group at FF, in ps. The top needs no change of its clock tree or its hold
+margins to take release 2.2 in place of release 1.1: every input group keeps at least the hold of release 1.1
+less 3 ps. Single ports differ more than their group's worst: ``ls_wb_data[150]`` has 19.2 ps less hold than
+in release 1.1 and ``scan_in[1]`` 17.4 ps less, both above their group's worst port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port group, hold at FF
+     - Release 1.1
+     - Release 2.2
+   * - Issue inputs
+     - +24.7
+     - +25.1
+   * - Load/store write-back inputs
+     - +20.9
+     - +31.6
+   * - ALU write-back inputs
+     - +17.1
+     - +28.6
+   * - ``opr_ready``
+     - +29.2
+     - +37.5
+   * - Scan inputs
+     - +18.8
+     - +24.8
+   * - ``rst_n``
+     - +23.7
+     - +39.4
+
 Handed-off constraints
 ----------------------
 
@@ -463,10 +531,11 @@ at all of its M9 pin shapes. A top that joins the straps at a few points only mu
 straps from those points within its own share. Fed only under 16 um pads on a 50 um bump grid for each rail,
 the straps add 3.2 mV on ``VDD`` to the block's drop (runs/2026-12-20-ir-grid.rst).
 
-The 1 GHz grade draws more. Release 2.0 took 79.1 mW on the workload in sign-off's power check, 113 mA on
-each rail, and a top grid that just meets 10.5 mV at 103 mA reaches 11.5 mV (1.65%) with it. A top that
-takes the grade must therefore keep the straps within 10.5 mV at 113 mA on each rail, which is 9.6 mV at
-the 850 MHz block's 103 mA. Release 2.1's own load is given in its record (runs/2026-12-21-release-2.1.rst).
+The 1 GHz grade of releases 2.0 and 2.1 draws more. Release 2.0 took 79.1 mW on the workload in sign-off's
+power check, 113 mA on each rail, and a top grid that just meets 10.5 mV at 103 mA reaches 11.5 mV (1.65%)
+with it. Release 2.2 draws 70.1 mW, 100 mA on each rail, below release 1.1's 71.9 mW (103 mA). A top that takes
+either release 1.1 or release 2.2 must keep the straps within 10.5 mV at the larger of the two loads, release
+1.1's 103 mA on each rail. A top that may also take release 2.0 or 2.1 must keep them within 10.5 mV at 113 mA.
 
 The block's own drop, from the M9 pins to the cells, is 0.67% (4.7 mV) on ``VDD`` and 0.77% (5.4 mV) on
 ``VSS`` in runs/2026-12-20-ir-grid.rst and again in runs/2026-12-20-closure-signoff.rst. That run gives the
@@ -477,7 +546,7 @@ of each macro, so they are estimates.
 Clock
 -----
 
-``clk`` is the only clock. Its period is 1,176 ps in functional operation (1,000 ps in releases 2.0 and 2.1) and 10
+``clk`` is the only clock. Its period is 1,176 ps in functional operation (1,000 ps in releases 2.0 to 2.2) and 10
 ns in scan shift. The clock port drives the block's own tree, which reaches every register, clock gate and
 macro.
 
@@ -1119,7 +1188,7 @@ doc/plan.rst (Known limitations) lists the weaknesses of the design. Those that 
 - In releases 1.0 and 1.1 the spares are 504 gates, 0.77% of the placed cells, each with its own tie cell,
   and no flop (Spare cells). A fix of those releases that needs state therefore needs new base layers. The
   logic of release 1.1 did not meet the clock on these spares and is on new cells instead (Spare cells).
-  Releases 2.0 and 2.1 carry 964 spare gates in groups beside the control logic and 40 spare scan flops on
+  Releases 2.0 to 2.2 carry 964 spare gates in groups beside the control logic and 40 spare scan flops on
   chains of equal length.
 
 Not checked
@@ -1132,19 +1201,23 @@ Not checked
   straight guides and the routers kept off the rest of the die. A top that routes its own nets beside and
   over the block, or changes layer next to it, is not checked.
 - Releases 1.0, 1.1 and 2.0: flat timing with the handed-off constraints is not compared with sign-off's port
-  slack. Release 2.1 compares it (``make check_port_slack``), in the functional mode only, setup at SS and
-  hold at FF, not hold at SS.
-- Release 2.1: the drop-in comparison with release 1.1 (``make check_dropin``) judges each input group's worst
-  port and ``max_clock_tree_path``. Single ports and the earliest sink (``min_clock_tree_path``, 17 to 20 ps
-  earlier at SS) are printed, not judged.
+  slack. Releases 2.1 and 2.2 compare it (``make check_port_slack``), in the functional mode only, setup at SS
+  and hold at FF, not hold at SS.
+- Releases 2.1 and 2.2: the drop-in comparison with release 1.1 (``make check_dropin``) judges each input
+  group's worst port and ``max_clock_tree_path``. Single ports and the earliest sink (``min_clock_tree_path``,
+  17 to 20 ps earlier at SS in release 2.1, 17.5 to 35.2 ps in release 2.2, where it is a macro's gate) are
+  printed, not judged.
+- Release 2.2: the power on the workload rests on the testbench's macro model, which drives random read data
+  after a write. A real macro keeps its output, so the block's power is lower still, by about 0.6 mW (held
+  read data run in runs/2026-12-21-release-2.2.rst).
 - All releases: the GDS is not compared with the abstract. Its pins and outline come from the same database.
 - All releases: the static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
 - All releases: the top's share of the IR drop has not been checked with a grid of the top over the block.
 - All releases: the shift mode has no model.
 - Release 1.1: no functional change has been made with the spare cells. The repair path of the ECO stage has
   taken spares only in the ``make eco_repair`` case, not in a released layout, because nothing missed there.
-  Releases 2.0 and 2.1: the N7 change has been mapped in reverse onto the spares on a copy of the layout
+  Releases 2.0 to 2.2: the N7 change has been mapped in reverse onto the spares on a copy of the layout
   (``make spare_trial``), not in a released layout.
 - Release 1.1: the route and final stages read the constraints before extraction, so their port slacks in
-  the stage reports are up to 8 ps more than sign-off's. Releases 2.0 and 2.1 read them again after
+  the stage reports are up to 8 ps more than sign-off's. Releases 2.0 to 2.2 read them again after
   extraction.

@@ -102,7 +102,7 @@ Units
      - Choice of the next complete collector and the two-entry operand output buffer
    * - Wrappers
      - ``rf_sram``, ``rf_clock_gate``
-     - ``fakeram_256x128``, and the ASAP7 integrated clock gate
+     - ``fakeram_256x128`` with its clock gate, and the ASAP7 integrated clock gate
 
 A collector is held from allocation (AL) to dispatch (DS), four cycles at least, and a collector that dispatch
 frees at an edge can be allocated at the same edge. Four collectors sustain one component operation per cycle,
@@ -315,7 +315,76 @@ their arrivals adds to it, so such a link is padded in most cases.
 Each wide register group has its own ``rf_clock_gate``: a slot lane, an output buffer entry, a port register
 entry, a write stage and a scoreboard word. That makes about 230 gates at 4 collectors. The test enable of the
 gates is ``scan_en``. Each gate enable also includes ``rst_q``, so that the synchronous reset reaches gated
-flops. The macros take the ungated clock and are enabled by their chip enable.
+flops.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each of the eight macros is clocked through a gate of its own, ``u_clock_gate`` in its ``rf_sram`` wrapper.
+The gate is enabled by the chip enable of the bank input register, which also drives the macro's ``ce_in``, so
+a macro is clocked only at the edges at which it is read or written. The enable comes straight from a flop
+loaded at the edge before the access, so it is settled long before the gate's latch closes. At every other
+edge the gate is closed and the read data of the macro keeps its last value. The test enable is ``scan_en``,
+as for the other gates. The enable does not include ``rst_q``, because reset clears nothing in the macros.
+
+There is one gate for each macro and not one for each bank, because the two macros of a bank stand far apart.
+The low macro is in the west group and the high macro in the east group, and their pin edges are
+112 um (bank 3) to 261 um (bank 0) apart in the layout of release 2.1. A gate shared by a bank would stand
+beside one of its macros and reach the other over a gated net of up to 261 um across the centre column,
+which the tree does not balance.
+
+The clock stage places each gate beside the clock pin of its macro, in the channel that the pin faces, and
+uses the x2 gate there, which drives the clock pin in 86 ps at SS against 190 ps for the x1 gate of the
+wrapper. The gates of a group share a buffer (BUFx16f) in the group's middle channel. The tree's nets near the
+macros arrive too late for the gate's delay, so the two group buffers hang on a branch of their own, a BUFx6f
+beside the clock pin. That buffer is small because the top's clock driver sees its input: the pin's load is
+14.9 fF, against 13.5 fF in release 2.1 and 14.0 fF in release 1.1 (17.3 fF with a BUFx16f there). The routed
+layout clocks the macros 51 ps (SS) and 43 ps (FF) ahead of the registers' mean arrival. No cell of the layout
+is at regular Vt, since the implant layers of such a cell would enter the abstract.
+
+The macros' buffers of release 2.1 hung on the tree's leaves and loaded them. Without that load the tree came
+out 16 ps earlier at SS and 3 ps earlier at FF than release 2.1's, outside the window that the drop-in rules
+leave (Embrasure-RF architecture, Releases after 1.0). The tree's first buffer is therefore a BUFx6f in place
+of the BUFx16f that the tree builder chose. Its delay grows about three times as much at SS as at FF, which
+keeps the insertion delay within 5 ps of release 1.1's at both corners and the input hold at FF within the
+rule.
+
+In ``shift`` every macro gate is open, because ``scan_en`` is its test enable. The chip enable, write enable,
+address and write data of each bank are scan flops, so the macros see every edge of a shift with whatever the
+chains hold at that edge, and they read and write any row. The contents of the macros are not kept across a
+shift.
+
+``rst_q`` clears the chip enable of every bank. A write registered at the first edge of a reset is still made
+at the next edge, and from then on the gates stay closed until the first access after the reset. The macros
+therefore keep their contents through a reset, as Embrasure-RF interface (Reset) states, and their read data
+is unknown until their first read.
+
+Sign-off's power check on the sustained workload at TT gives these figures (runs/2026-12-21-release-2.2.rst).
+The macro figures include the 4 mW that sign-off adds to each macro whatever its clock, 32 mW in all, so the
+gates can lower only the rest of the macros' power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Power
+     - Release 2.1, macros on the ungated clock
+     - Release 2.2, macros on their gates
+   * - Block (``power_mw``)
+     - 78.7 mW
+     - 70.1 mW
+   * - Macros
+     - 57.8 mW
+     - 49.5 mW
+   * - Clock network
+     - 4.1 mW
+     - 4.1 mW
+
+The banks are idle in 33.5 to 34.1% of the workload's 22,056 cycles (``make bank_occupancy``), so the gates
+save 7.28 mW on the macros' clock pins at 2.69 pJ a cycle. Of the rest, 1.08 mW is read data that the
+testbench's model of the macro drives at random on edges without a read, which a gated macro no longer sees.
+A real macro keeps its output, so that part is the model's and not the design's. The cells draw 0.21 mW less,
+mostly in the clock tree and the hold cells.
 
 Floorplan
 ---------
@@ -944,6 +1013,18 @@ through each chain, and a short four-state simulation shows that no control outp
 Project scripts measure the starting utilization and aspect ratio, the share of SLVT cells (at most 25%), scan
 chain count and length, macro orientation, pin sides and the reserved M7 tracks.
 
+In the testbench's model of the macro, read data is unknown (random in two-state runs) after every edge
+without a read, so data taken at any other time shows as a wrong operand or a wrong merged lane. A gated
+macro keeps its read data instead, and a slot or write stage that took it a cycle late would still get the
+right row whenever the bank was idle in between. The RTL therefore asserts, outside synthesis, that the read
+data of a bank is taken only in the cycle after a read of that bank, by a slot's crossbar select or by the
+write stage's merge (``gen_read_check`` in ``embrasure_rf``). A late take after another read of the bank
+gets the data of that read, which the testbench finds by its value. The two-state runs stop at a failed
+assertion, and the four-state runs end with a failing exit, which ``make sim`` counts as a failed run.
+``make read_check_fails`` runs the testbench on two patched copies of the RTL, one whose slots take the data
+of bank 1 a cycle late and one whose write stages merge a cycle late, and each must fail on the read check
+of its bank. In the run of the second case the testbench itself passes, and only the read check fails it.
+
 Known limitations
 -----------------
 
@@ -970,8 +1051,9 @@ The following weaknesses are known and are not corrected in the frozen RTL.
    * - Hold buffers
      - Hold repair adds 4,652 cells in the layout of runs/2026-12-20-hold-padding.rst: 1,787 on scan inputs,
        1,184 on port inputs, 1,518 on macro inputs and 163 on other paths. The grade's layout has 4,914: 2,143,
-       1,243, 1,203 and 325 (runs/2026-12-20-release-2.0.rst). Each macro input needs about
-       41 ps (Timing budget). A port input's delay counts from the mean clock arrival of the registers with no
+       1,243, 1,203 and 325 (runs/2026-12-20-release-2.0.rst), and release 2.2, whose macros are clocked about
+       50 ps ahead of the registers, 3,799: 2,030, 1,336, 258 and 175 (runs/2026-12-21-release-2.2.rst). Each
+       macro input needs about 41 ps (Timing budget) where the macro is clocked with the registers. A port input's delay counts from the mean clock arrival of the registers with no
        common path, while the flop that captures it may be clocked 20 to 30 ps later behind its gate.
    * - Port anchoring in the later stages
      - In the 850 MHz releases, whose stages are held as released, the route and final stages read the
@@ -980,6 +1062,15 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        release 1.0 layout, the FF input port hold was 6.2 to 7.7 ps above sign-off's. The working flow's
        route, ECO and final stages read the constraints again after extraction, and their FF hold then lies
        within 1.4 ps of sign-off's on the grade (runs/2026-12-20-release-2.0.rst).
+   * - Read-data check
+     - ``gen_read_check`` finds read data taken late only where the bank was idle in between. Taken after
+       another read of the bank, the late data is that read's, and only the testbench's value checks find it.
+       Sign-off's mutant runs read the RTL without assertions, so the check kills no mutant there.
+   * - Power recovery in the cells
+     - The router's power recovery after timing closure (``repair_timing -recover_power``) was tried in the
+       clock stage at a setup margin of 40 ps and in the route stage at 20 and 0 ps, and the router took each
+       back as saving no area or costing slack. The flow has no recovery step. The goal is met by the macros'
+       gates alone.
    * - Macro views
      - The ``fakeram_256x128`` view is typical only and the kit has no layout of it, so macro timing, power and
        IR figures are estimates, and DRC and LVS take the macro as its LEF.

@@ -257,4 +257,4 @@ The DRC window union of the grade had not stopped growing after eleven draws, an
 drawn. The macro has no layout in the kit, so DRC and LVS take it as its LEF, and its timing, power and IR
 figures rest on a typical-only view.
 
-.. image:: pictures/layout.png
+.. image:: pictures/2026-12-21-release-2.1.png

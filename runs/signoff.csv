@@ -19,15 +19,15 @@ embrasure_rf-1000mhz,bench_ops_per_cycle,0.8658
 embrasure_rf-1000mhz,bench_peak_mixed_ops_per_cycle,1
 embrasure_rf-1000mhz,bench_peak_ops_per_cycle,1
 embrasure_rf-1000mhz,bench_peak_single_ops_per_cycle,1
-embrasure_rf-1000mhz,cell_area_um2,10186.8
+embrasure_rf-1000mhz,cell_area_um2,10120.9
 embrasure_rf-1000mhz,core_area_um2,43282.4
 embrasure_rf-1000mhz,die_area_um2,44240.3
 embrasure_rf-1000mhz,excepted_endpoints,0
 embrasure_rf-1000mhz,exceptions,2
-embrasure_rf-1000mhz,hold_slack_ns,0.004823
+embrasure_rf-1000mhz,hold_slack_ns,0.006475
 embrasure_rf-1000mhz,period_ns,1
-embrasure_rf-1000mhz,power_mw,78.7096
-embrasure_rf-1000mhz,setup_slack_ns,0.061473
-embrasure_rf-1000mhz,synth_cells,50841
-embrasure_rf-1000mhz,timed_endpoints,49638
-embrasure_rf-1000mhz,wire_length_um,747810
+embrasure_rf-1000mhz,power_mw,70.1356
+embrasure_rf-1000mhz,setup_slack_ns,0.050898
+embrasure_rf-1000mhz,synth_cells,50866
+embrasure_rf-1000mhz,timed_endpoints,49654
+embrasure_rf-1000mhz,wire_length_um,742602
