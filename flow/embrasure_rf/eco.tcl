@@ -174,141 +174,156 @@ if {[dict size $setup_misses] + [dict size $hold_misses] == 0} {
   puts "eco: nothing to fix, [eco_figures $before]"
 
 } elseif {$metal_only} {
-  # spares still unused: inputs on their own tie net, output open
-  set free {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match spare_* $name] || ![regexp {^(BUF|INV)x} [[$inst getMaster] getName] -> kind]} {
-      continue
+  # A second round takes the endpoints that the first round's rerouting brought under the margin.
+  set first_misses $hold_misses
+  foreach round {1 2} {
+    if {$round == 2} {
+      extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+      read_constraints
+      set hold_misses [eco_misses min $eco_hold_margin [list $slow $fast]]
+      if {[dict size $hold_misses] == 0} {
+        break
+      }
+      set file [open $record a]
+      puts $file "\nhold misses after the first round's routing:\n[join [miss_lines $hold_misses] \n]"
     }
-    set unused 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} {
+    # spares still unused: inputs on their own tie net, output open
+    set free {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match spare_* $name] || ![regexp {^(BUF|INV)x} [[$inst getMaster] getName] -> kind]} {
         continue
       }
-      set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
-      if {$net ne ([$iterm isOutputSignal] ? "" : "${name}_low")} {
-        set unused 0
-      }
-    }
-    if {$unused} {
-      set box [$inst getBBox]
-      dict set free $name [list $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-
-  # Each hold miss gets the nearest free buffer, or else the two nearest free inverters, near its load pin
-  # or near the cell that drives it. A macro's pins run 84 um up its edge, and the channels beside them
-  # hold no spares, so a macro pin may take a spare at twice the reach. Its inputs have over 250 ps of
-  # setup slack at SS for the longer wire.
-  set reach [expr {round($eco_spare_reach * $dbu)}]
-  set plans {}
-  set unrepaired [lmap line [miss_lines $setup_misses] {string cat $line ", setup, which no rewiring mends"}]
-  dict for {name entry} $hold_misses {
-    set slash [string last / $name]
-    set inst [expr {$slash < 0 ? "NULL" : [$block findInst [string range $name 0 $slash-1]]}]
-    if {$inst eq "NULL"} {
-      lappend unrepaired "[lindex [miss_lines [list $name $entry]] 0], hold at a port"
-      continue
-    }
-    set load [$inst findITerm [string range $name $slash+1 end]]
-    set places [list [lrange [$load getAvgXY] 1 2]]
-    set driver [[$load getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend places [lrange [$driver getAvgXY] 1 2]
-    }
-    set limit [expr {[[$inst getMaster] isBlock] ? 2 * $reach : $reach}]
-    set candidates {buffer {} inverter {}}
-    dict for {spare_name spare} $free {
-      lassign $spare kind spare_x spare_y
-      set distance [tcl::mathfunc::min {*}[lmap place $places {
-        expr {abs($spare_x - [lindex $place 0]) + abs($spare_y - [lindex $place 1])}
-      }]]
-      if {$distance <= $limit} {
-        dict lappend candidates [expr {$kind eq "BUF" ? "buffer" : "inverter"}] [list $distance $spare_name]
-      }
-    }
-    set buffers [lsort -integer -index 0 [lsort -index 1 [dict get $candidates buffer]]]
-    set inverters [lsort -integer -index 0 [lsort -index 1 [dict get $candidates inverter]]]
-    if {[llength $buffers] > 0} {
-      set taken [list [lindex $buffers 0 1]]
-    } elseif {[llength $inverters] > 1} {
-      set taken [list [lindex $inverters 1 1] [lindex $inverters 0 1]]
-    } else {
-      lappend unrepaired "[lindex [miss_lines [list $name $entry]] 0], hold with no free spare buffer or\
-        inverter pair within [expr {$limit / $dbu}] um of the pin or its driver"
-      continue
-    }
-    foreach spare_name $taken {
-      dict unset free $spare_name
-    }
-    lappend plans [list $name $entry $load $taken]
-  }
-
-  if {[llength $unrepaired] > 0} {
-    puts $file "\nnot repaired:\n[join $unrepaired \n]"
-    close $file
-    error "eco: [llength $unrepaired] misses can't be repaired by rewiring spares, see $record"
-  }
-  close $file
-
-  set cells [cell_places $block]
-  set taken_lines {}
-  set touched {}
-  global_route -start_incremental
-  foreach plan $plans {
-    lassign $plan pin entry load spares
-    set net [$load getNet]
-    dict set touched [$net getName] $net
-    foreach name $spares {
-      set spare [$block findInst $name]
-      unset_dont_touch [get_cells $name]
-      set output [odb::dbNet_create $block ${name}_out]
-      if {$output eq "NULL"} {
-        error "eco: a net ${name}_out is already there"
-      }
-      foreach iterm [$spare getITerms] {
+      set unused 1
+      foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL"} {
           continue
         }
-        if {[$iterm isOutputSignal]} {
-          $iterm connect $output
-        } else {
-          set tie [$iterm getNet]
-          dict set touched [$tie getName] $tie
-          $iterm disconnect
-          $iterm connect $net
+        set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        if {$net ne ([$iterm isOutputSignal] ? "" : "${name}_low")} {
+          set unused 0
         }
       }
-      dict set touched [$output getName] $output
-      set net $output
-      set box [$spare getBBox]
-      lappend taken_lines [format "  %s %s %s at %s um, for %s" $name [[$spare getMaster] getName] \
-        [expr {[string match *inv* $name] ? "inverter" : "buffer"}] [point_um [$box xMin] [$box yMin]] $pin]
+      if {$unused} {
+        set box [$inst getBBox]
+        dict set free $name [list $kind [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
     }
-    $load disconnect
-    $load connect $net
-  }
-  dict for {name net} $touched {
-    destroy_wire $net
-    lappend rerouted $name
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::flow_reports/4_eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-  set changed {}
-  dict for {name place} [cell_places $block] {
-    if {![dict exists $cells $name] || [dict get $cells $name] ne $place} {
-      lappend changed $name
+    # Each hold miss gets the nearest free buffer, or else the two nearest free inverters, near its load pin
+    # or near the cell that drives it. A macro's pins run 84 um up its edge, and the channels beside them
+    # hold no spares, so a macro pin may take a spare at twice the reach. Its inputs have over 250 ps of
+    # setup slack at SS for the longer wire.
+    set reach [expr {round($eco_spare_reach * $dbu)}]
+    set plans {}
+    set unrepaired [lmap line [miss_lines $setup_misses] {string cat $line ", setup, which no rewiring mends"}]
+    dict for {name entry} $hold_misses {
+      set slash [string last / $name]
+      set inst [expr {$slash < 0 ? "NULL" : [$block findInst [string range $name 0 $slash-1]]}]
+      if {$inst eq "NULL"} {
+        lappend unrepaired "[lindex [miss_lines [list $name $entry]] 0], hold at a port"
+        continue
+      }
+      set load [$inst findITerm [string range $name $slash+1 end]]
+      set places [list [lrange [$load getAvgXY] 1 2]]
+      set driver [[$load getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend places [lrange [$driver getAvgXY] 1 2]
+      }
+      set limit [expr {[[$inst getMaster] isBlock] ? 2 * $reach : $reach}]
+      set candidates {buffer {} inverter {}}
+      dict for {spare_name spare} $free {
+        lassign $spare kind spare_x spare_y
+        set distance [tcl::mathfunc::min {*}[lmap place $places {
+          expr {abs($spare_x - [lindex $place 0]) + abs($spare_y - [lindex $place 1])}
+        }]]
+        if {$distance <= $limit} {
+          dict lappend candidates [expr {$kind eq "BUF" ? "buffer" : "inverter"}] [list $distance $spare_name]
+        }
+      }
+      set buffers [lsort -integer -index 0 [lsort -index 1 [dict get $candidates buffer]]]
+      set inverters [lsort -integer -index 0 [lsort -index 1 [dict get $candidates inverter]]]
+      if {[llength $buffers] > 0} {
+        set taken [list [lindex $buffers 0 1]]
+      } elseif {[llength $inverters] > 1} {
+        set taken [list [lindex $inverters 1 1] [lindex $inverters 0 1]]
+      } else {
+        lappend unrepaired "[lindex [miss_lines [list $name $entry]] 0], hold with no free spare buffer or\
+          inverter pair within [expr {$limit / $dbu}] um of the pin or its driver"
+        continue
+      }
+      foreach spare_name $taken {
+        dict unset free $spare_name
+      }
+      lappend plans [list $name $entry $load $taken]
     }
-  }
-  if {[llength $changed] > 0 || [dict size $cells] != [llength [$block getInsts]]} {
-    error "eco: a metal-only change moved, sized, added or removed cells: [lrange $changed 0 9]"
-  }
 
-  set file [open $record a]
-  puts $file "\nspares taken ([llength $taken_lines]):\n[join $taken_lines \n]"
-  close $file
+    if {[llength $unrepaired] > 0} {
+      puts $file "\nnot repaired:\n[join $unrepaired \n]"
+      close $file
+      error "eco: [llength $unrepaired] misses can't be repaired by rewiring spares, see $record"
+    }
+    close $file
+
+    set cells [cell_places $block]
+    set taken_lines {}
+    set touched {}
+    global_route -start_incremental
+    foreach plan $plans {
+      lassign $plan pin entry load spares
+      set net [$load getNet]
+      dict set touched [$net getName] $net
+      foreach name $spares {
+        set spare [$block findInst $name]
+        unset_dont_touch [get_cells $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        if {$output eq "NULL"} {
+          error "eco: a net ${name}_out is already there"
+        }
+        foreach iterm [$spare getITerms] {
+          if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $output
+          } else {
+            set tie [$iterm getNet]
+            dict set touched [$tie getName] $tie
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        dict set touched [$output getName] $output
+        set net $output
+        set box [$spare getBBox]
+        lappend taken_lines [format "  %s %s %s at %s um, for %s" $name [[$spare getMaster] getName] \
+          [expr {[string match *inv* $name] ? "inverter" : "buffer"}] [point_um [$box xMin] [$box yMin]] $pin]
+      }
+      $load disconnect
+      $load connect $net
+    }
+    dict for {name net} $touched {
+      destroy_wire $net
+      lappend rerouted $name
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::flow_reports/4_eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+    set changed {}
+    dict for {name place} [cell_places $block] {
+      if {![dict exists $cells $name] || [dict get $cells $name] ne $place} {
+        lappend changed $name
+      }
+    }
+    if {[llength $changed] > 0 || [dict size $cells] != [llength [$block getInsts]]} {
+      error "eco: a metal-only change moved, sized, added or removed cells: [lrange $changed 0 9]"
+    }
+
+    set file [open $record a]
+    puts $file "\nspares taken ([llength $taken_lines]):\n[join $taken_lines \n]"
+    close $file
+  }
+  set hold_misses [dict merge $first_misses $hold_misses]
 
 } else {
   close $file

@@ -10,15 +10,16 @@ import sys
 
 
 def count_section(lines, title):
-    """Entries under a 'title (N):' heading, or None if the heading is absent."""
+    """Entries under every 'title (N):' heading, one for each round, or None if the heading is absent."""
+    total = None
     for index, line in enumerate(lines):
         match = re.fullmatch(re.escape(title) + r" \((\d+)\):", line)
         if match:
             entries = [entry for entry in lines[index + 1:index + 1 + int(match.group(1))] if entry.startswith("  ")]
             if len(entries) != int(match.group(1)):
                 raise ValueError(f"'{title}' announces {match.group(1)} entries and lists {len(entries)}")
-            return len(entries)
-    return None
+            total = (total or 0) + len(entries)
+    return total
 
 
 def main():
