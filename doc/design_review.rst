@@ -659,7 +659,9 @@ configurations had passed sign-off, and the findings concern the power, the DRC 
      - Low
      - None in the design. Release 2.2 is drawn with further seeds until three draws in a row add at most
        two windows each, and the record gives how often windows beside a macro are drawn.
-     - ``scripts/drc_windows`` on the reports of release 2.2 (runs/2026-12-21-release-2.2.rst)
+     - ``make drc_windows`` with ``DRC_WINDOWS_DEF`` on ten draws of release 2.2: 253 of 450 windows, no judged
+       marker; windows beside a macro drawn 0.78 times each against 3.17 elsewhere; the last three draws added
+       8, 6 and 5 windows, so the stop rule was not met (runs/2026-12-21-release-2.2.rst)
    * - Y3
      - Two run records quoted a clone's absolute path on the machine that ran them.
      - Low

@@ -1208,7 +1208,7 @@ Not checked
   17 to 20 ps earlier at SS in release 2.1, 17.5 to 35.2 ps in release 2.2, where it is a macro's gate) are
   printed, not judged.
 - Release 2.2: the power on the workload rests on the testbench's macro model, which drives random read data
-  after a write. A real macro keeps its output, so the block's power is lower still, by about 0.6 mW (held
+  after a write. A real macro keeps its output, so the block's power is lower still, by about 0.7 mW (held
   read data run in runs/2026-12-21-release-2.2.rst).
 - All releases: the GDS is not compared with the abstract. Its pins and outline come from the same database.
 - All releases: the static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.

@@ -179,3 +179,13 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 49.5% and 50.0%
+   * - `Release 2.2 <2026-12-21-release-2.2.rst>`_
+     - power breakdown of release 2.1 rebuilt from its commit, eight layouts of the gated macros' clock, both
+       configurations rebuilt to GDS, whole sign-off with --record, then with the release bars; DRC draws of
+       the grade
+     - +107.5 (1.1); +50.9 (grade)
+     - 0
+     - +7.6 (1.1); +6.5 (grade)
+     - 0
+     - 0
+     - 44,240 um2 die, 49.5% and 49.8%

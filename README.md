@@ -8,9 +8,9 @@ the eight execution lanes at its south edge. Results return on an ALU and a load
 and are forwarded to the operand collectors that wait for them. The block is one flat level on ASAP7
 with six operand collectors, about 50,000 cells after synthesis and eight macros. It is built at two
 speeds from the same RTL and outline: the 850 MHz block (1,176 ps), whose last release is 1.1, and the
-1 GHz speed grade `1000mhz` (1,000 ps) for the GPU's faster part, whose last release is 2.1. Release 2.1 has
-the pins and abstract of release 1.1, so one top floorplan takes either part, and it supersedes release 2.0
-for the top.
+1 GHz speed grade `1000mhz` (1,000 ps) for the GPU's faster part, whose last release is 2.2. Release 2.2 has
+the pins and abstract of release 1.1, so one top floorplan takes either part, and draws no more power than
+release 1.1, so one top supply serves both. It supersedes releases 2.0 and 2.1 for the top.
 
 ![Routed layout of the 1 GHz grade](runs/pictures/layout.png)
 
@@ -23,39 +23,41 @@ estimates.
 Targets and results
 -------------------
 
-Figures come from the record run of commit d2102e2 on a clean clone (`make signoff`, both configurations,
-`runs/2026-12-21-release-2.1.rst`), unless the last column names another run. The limits are those of the
-locked limits file, with the period of the grade's own configuration.
+Figures come from the record run of commit 71f83d9 on a clean clone (`make signoff`, both configurations,
+`runs/2026-12-21-release-2.2.rst`), unless the last column names another run. The limits are those of the
+locked limits file, with the period and the power goal of the grade's own configuration.
 
-| Target | Limit | 850 MHz, release 1.1 | 1 GHz grade, release 2.1 | Run |
+| Target | Limit | 850 MHz, release 1.1 | 1 GHz grade, release 2.2 | Run |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (1,000 ps for the grade), setup uncertainty 35 ps | setup slack +107.5 ps (TT +292.2, FF +364.8) | setup slack +61.5 ps (TT +168.1, FF +213.7) | record run |
-| Hold at SS and FF | 10 ps uncertainty | +17.8 ps at SS, +7.6 ps at FF, both modes | +23.7 ps at SS, +4.8 ps at FF, both modes | record run |
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (1,000 ps for the grade), setup uncertainty 35 ps | setup slack +107.5 ps (TT +292.2, FF +364.8) | setup slack +50.9 ps (TT +166.0, FF +215.6) | record run |
+| Hold at SS and FF | 10 ps uncertainty | +17.8 ps at SS, +7.6 ps at FF, both modes | +21.6 ps at SS, +6.5 ps at FF, both modes | record run |
 | Modes | func and shift (100 MHz) | both timed at SS, TT and FF | both timed at SS, TT and FF | record run |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes; port skew 18.2 ps | met in both modes; port skew 18.8 ps | record run |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 in; operands 470 out | met in both modes; port skew 18.2 ps | met in both modes; port skew 8.2 ps | record run |
 | Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | `+test=workload` |
 | Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | `+test=peak` |
 | Latency, no conflict | operands at the south edge within 6 cycles | asserted for every operation without a bank conflict or hazard wait | the same testbench | testbench |
 | Outline | about 2:1, frozen at RTL freeze | 296.298 x 149.310 um (44,240 um2), goal at most 44,241 | the same | record run |
 | Pins and macros | pin sides of the plan, eight macros | as planned | the abstract of release 1.1, byte for byte | record run (`rebuilt`) |
-| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 2.8 to 4.6 ps earlier; every input group's hold at or above the limit | `make check_dropin`, record run |
-| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 6.0% (4,078 of 67,950) | `make check_layout`, record run |
-| Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) | 0.82% (5.7 mV) | record run |
-| Power on the workload | not limited | 71.9 mW | 78.7 mW | record run |
+| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 3.9 ps earlier to 3.2 ps later; every input group's hold at or above the limit | `make check_dropin`, record run |
+| Power on the workload | not limited for release 1.1; at most 71.9 mW for the grade (goal) | 71.9 mW | 70.1 mW | record run |
+| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | `make check_layout`, record run |
+| Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | record run |
 | Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | the same | `make check_layout`, `make check_route_over` |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 264 of the die's 450 windows drawn in 11 draws, 186 never, union still growing | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-21-release-2.1.rst` |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 253 of the die's 450 windows drawn in 10 draws, 197 never (146 beside a macro), union still growing | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-21-release-2.2.rst` |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | `make scan_shift` |
-| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.42%) and 40 flops | `runs/2026-12-20-grade-spares.rst` |
-| Hand-off views against sign-off | no port more than 3 ps more slack in the views than in sign-off | not compared | largest +1.4 ps | `make check_port_slack`, record run |
+| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | `runs/2026-12-20-grade-spares.rst` |
+| Hand-off views against sign-off | no port more than 3 ps more slack in the views than in sign-off | not compared | largest +1.2 ps | `make check_port_slack`, record run |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | the same | record run |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | record run |
 
-What is closed and what is open: both configurations passed sign-off with the release bars in the release
-run of commit da8242d, and all the project's scripts passed beside it, so release 1.1 and release 2.1 are
-signed off. Nothing stands in signoff/pending. The grade's DRC window union had not stopped growing after
-eleven draws, and 186 of its 450 windows were never drawn, 137 of them over or beside a macro. The macro has no
-layout in the kit, so DRC and LVS take it as its LEF. The known weaknesses of the design are listed in doc/plan.rst (Known limitations), and
-what the hand-off views were not checked for in doc/integration.rst (Not checked).
+What is closed and what is open: the record run gave SIGNOFF PASS for both configurations, with the
+grade's power at 70.1 mW under its goal of 71.9 mW, and the release run of commit 2159645 gave SIGNOFF PASS for both configurations (31 and 30 checks) with the record's figures,
+so release 1.1 and release 2.2 are signed off. Nothing stands in signoff/pending or tb/pending. Of the grade's 34 scripts in the record run, `make
+eco_repair` failed on one endpoint that its own rerouting left at +10.0 ps against the case's 10 ps; the ECO
+stage now repairs in a second round (commit 842ffb6). The grade's DRC draws had not met their stop rule
+(ten draws, 253 of 450 windows, the last three adding 8, 6 and 5 windows; 146 of the 197 windows never drawn lie beside a macro, which is drawn a quarter as often as a window elsewhere). The macro has no layout in the kit, so DRC and LVS take it as its LEF. The known weaknesses of
+the design are listed in doc/plan.rst (Known limitations), and what the hand-off views were not checked for in
+doc/integration.rst (Not checked).
 
 Release 1.0
 -----------
@@ -161,13 +163,42 @@ da8242d (`make signoff SIGNOFF_ARGS=--release`) gave SIGNOFF PASS for both, 31 c
 for the grade, each with its figures equal to the record's; all 12 and 30 scripts passed, and
 `make check_port_slack` passed with its bad case after it.
 
+Release 2.2
+-----------
+
+Release 2.2 is the 1 GHz grade with each macro clocked through a gate of its own, enabled by its bank's
+registered chip enable, so that it draws no more than the 850 MHz block: 70.1 mW on the workload against
+release 2.1's 78.7 mW and release 1.1's 71.9 mW, which the grade's configuration sets as a goal on
+`power_mw`. The power was broken down first from sign-off's own table (`make power_kinds`, on release 2.1
+rebuilt from its commit), and each bank was found idle in a third of its cycles on the workload (`make
+bank_occupancy`). Of the 8.57 mW saved, 7.28 mW is the macros' clock pins, 0.21 mW the cells, and 1.08 mW,
+an eighth, is the random read data that the testbench's macro model drives on idle edges. That part is the
+model's and not the design's: a real macro keeps its output (`make held_read_power`,
+`runs/2026-12-21-release-2.2.rst`). The RTL asserts that read data is taken only in the cycle after a read,
+since a gated macro keeps it, and `make read_check_fails` shows the assertion failing on two copies that take
+it a cycle late. The clock stage places each gate beside its macro's clock pin and feeds the gates from a
+small buffer on the clock pin, and the tree's first buffer is weaker, so that the clock insertion delay and
+the input hold stay within the drop-in rules against release 1.1. The abstract still equals release 1.1's
+byte for byte. `releases/2.2` holds the views and manifest, and doc/integration.rst (Changes in release 2.2)
+tells the top what changes: the models, the parasitics, the power and the top's IR share.
+
+The record run on a clean clone of commit 71f83d9 (`make signoff SIGNOFF_ARGS=--record`) gave SIGNOFF PASS
+for release 1.1 (30 checks, 12 scripts passed) and for the grade (29 checks): setup +50.9 ps at SS, hold +6.5
+ps at FF, 70.1 mW, IR drop 0.78%, SLVT 5.9%. 33 of the grade's 34 scripts passed, and `make
+check_port_slack`, `make power_kinds`, `make bank_occupancy` and `make held_read_power` ran on its sign-off
+run after it (`runs/2026-12-21-release-2.2.rst`). The release run on a fresh clone of commit 2159645 (`make signoff SIGNOFF_ARGS=--release`) gave SIGNOFF PASS for both configurations, 31 checks for release 1.1 and 30 for the grade, with the record's figures; its 12 and 33 of 34 scripts passed, `make eco_repair` failing on the same endpoint as in the record run, before the ECO stage's second round.
+
+Release 2.1 stays as released, and release 2.2 supersedes it for the top. `make rebuild_release
+RELEASE=2.1` lays it out again from its commit in `build/release_2.1` and compares the result with
+`releases/2.1/manifest.sha256` (10 of 10 files equal, 238 s on 8 threads).
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit 47fd62b. Later RTL changes each name their failing test or review case in
 their message: 1d45b71 (the write-back hold entry, review case R12), ae6d8b8 (the ready registers see the
 valid inputs, H1), e9851b6 (the load/store turn at a write stage, H2), b2823dc (the report of lost error
-events, H3), d0e9bce (the drop of a duplicate write-back, N6) and 964e27e (the error sources in turn, N7). The outline is frozen with the RTL: the die
+events, H3), d0e9bce (the drop of a duplicate write-back, N6), 964e27e (the error sources in turn, N7) and da4e9b9 (a clock gate for each macro, Y1). The outline is frozen with the RTL: the die
 is 296.298 by 149.310 um (44,240 um2) and the core 294.138 by 147.150 um (43,282 um2), from a starting
 utilization of 46.0% at six collectors with scan flops (`runs/2026-12-19-trial-placement.rst`). After the
 freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit.
@@ -179,10 +210,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function check
 design, bench, coverage, mutants), synthesis and the flow through placement with its design checks, the
 equivalence proof of the placed netlist, the early sign-off on the placed DEF, the floorplan and abstract
 checks with their bad cases, and the hold cell count, handed-off constraints, patch finder, views, DRC
-window, pin map and drop-in checks on their bad cases. The flow that it builds through placement is the full one, on the
+window, pin map, drop-in, power breakdown, bank occupancy and held read data checks on their bad cases. The flow that it builds through placement is the full one, on the
 working RTL. The function and early checks read the grade's configuration, which `SIGNOFF_CONFIG` names.
-Nothing of the release 1.1 ECO is built in CI. `.ci/run` with an empty environment took 7 min 59 s on a
-clean clone of commit 7c8ed84, 15 steps passed, beside other runs on the machine.
+Nothing of the release 1.1 ECO is built in CI. `.ci/run` with an empty environment took 10 min 58 s on a
+clean clone of commit 2159645, 18 steps passed, beside other runs on the machine.
 
 | Command | Result |
 |---|---|
@@ -190,11 +221,11 @@ clean clone of commit 7c8ed84, 15 steps passed, beside other runs on the machine
 | `make layout` | every stage from the working netlist: floorplan, placement, clock tree, routing, ECO stage, final database, GDS and layout checks in `build/pnr` |
 | `make eco11`, `make eco11_check` | release 1.1 rebuilt by its ECO in `build/eco11` to GDS and views, and compared with `releases/1.1/manifest.sha256` |
 | `make start` | release 1.0 rebuilt from its commit in `build/start` and compared with its digests |
-| `make rebuild_release RELEASE=2.0` | release 2.0 (or 1.0) laid out again from its commit in `build/release_2.0` and compared with its digests |
+| `make rebuild_release RELEASE=2.1` | release 2.1 (or 1.0, 2.0) laid out again from its commit in `build/release_2.1` and compared with its digests |
 | `make equiv11`, `make equiv11_fails` | equivalence of the release 1.1 netlist with its RTL, with the register pairs of `eco/1.1/eco_registers.txt`, and its bad cases |
 | `make views` | hand-off views in `build/views`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make release_views RELEASE=N`, `make check_views RELEASE=N` | copy the small views of `build/views` and write their digests into `releases/N`, or compare that build with them |
-| `make drc_windows DRC_WINDOWS_REPORTS=...` | the DRC windows that sign-off runs drew, and those never drawn |
+| `make drc_windows DRC_WINDOWS_REPORTS=... [DRC_WINDOWS_DEF=...]` | the DRC windows that sign-off runs drew and those never drawn, counted beside the macros and elsewhere when a routed DEF is given |
 | `make sim` | the testbench's twelve runs in the simulator |
 | `make scan_shift`, `make xcheck` | scan shift through every chain, four-state reset check |
 | `make model` | the hazard protocol models (outside CI) |
@@ -206,7 +237,10 @@ clean clone of commit 7c8ed84, 15 steps passed, beside other runs on the machine
 | `make signoff-11` | release 1.1 rebuilt by its ECO, then its scripts beside the whole sign-off run of `signoff/embrasure_rf.toml` |
 | `make signoff-grade` | the grade rebuilt by the full flow, then its scripts beside the whole sign-off run of `signoff/embrasure_rf-1000mhz.toml` |
 | `make path_classes`, `make spare_trial` | setup endpoints of the routed layout at SS by path class; the N7 change mapped in reverse onto the grade's spares on a copy |
-| `make signoff` | `signoff-11`, then `signoff-grade`, then `check_port_slack` with its bad case on the grade's sign-off run |
+| `make power_kinds`, `make bank_occupancy` | sign-off's power of the grade's run grouped by kind of instance; each bank's accesses on the workload with the macro clock saving priced |
+| `make held_read_power` | sign-off's power check outside sign-off with a copy of the macro model that holds its read data |
+| `make read_check_fails` | the testbench on two copies of the RTL that take read data a cycle late, each failing on the read check |
+| `make signoff` | `signoff-11`, then `signoff-grade`, then `check_port_slack` with its bad case, `power_kinds`, `bank_occupancy` and `held_read_power` on the grade's sign-off run |
 
 Every stage is redone only when the content of its inputs changes, so `build/` may be kept between
 checkouts. `build/` is not committed.
