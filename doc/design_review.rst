@@ -659,9 +659,11 @@ configurations had passed sign-off, and the findings concern the power, the DRC 
      - Low
      - None in the design. Release 2.2 is drawn with further seeds until three draws in a row add at most
        two windows each, and the record gives how often windows beside a macro are drawn.
-     - ``make drc_windows`` with ``DRC_WINDOWS_DEF`` on ten draws of release 2.2: 253 of 450 windows, no judged
-       marker; windows beside a macro drawn 0.78 times each against 3.17 elsewhere; the last three draws added
-       8, 6 and 5 windows, so the stop rule was not met (runs/2026-12-21-release-2.2.rst)
+     - ``make drc_windows`` with ``DRC_WINDOWS_DEF`` on 25 draws of release 2.2, the default and seeds 1 to
+       24: 321 of 450 windows, no judged marker; windows beside a macro drawn 2.04 times each against 7.83
+       elsewhere, and 93 of the 129 windows never drawn beside a macro; seeds 22, 23 and 24 added 2, 1 and 2
+       windows, so the stop rule was met (runs/2026-12-21-drc-windows-2.2.rst). Ten draws with the release
+       gave 253 windows (runs/2026-12-21-release-2.2.rst)
    * - Y3
      - Two run records quoted a clone's absolute path on the machine that ran them.
      - Low

@@ -377,7 +377,8 @@ trial mapped the N7 change in reverse onto 69 spares (error 34, issue 15, sequen
      - +1.2 ps
    * - DRC
      - 0 judged markers, 264 of 450 windows in 11 draws
-     - 0 judged markers, 253 of 450 windows in 10 draws, 197 never
+     - 0 judged markers, 253 of 450 windows in 10 draws, 197 never; 321 in 25 draws, stop rule met (DRC
+       windows of release 2.2)
 
 .. list-table:: Worst setup slack at SS by path class, record runs (``make path_classes``, ps)
    :header-rows: 1
@@ -471,6 +472,12 @@ in a row adding at most two each) was not met, and the draws were stopped to lan
 beside a macro (within 10 um of one) is drawn a quarter as often as one elsewhere, so 146 of the 197 windows
 never drawn lie beside a macro, where the router's pin access is densest. Release 2.1's ten seed draws gave
 0.83 and 3.12 draws per window in the same classes.
+
+Later draws on the same layout, laid out again equal to the manifest, took seeds 10 to 24 after the default
+draw and seeds 1 to 9 drawn again (runs/2026-12-21-drc-windows-2.2.rst): seeds 22, 23 and 24 added 2, 1 and
+2 windows, so the stop rule was met with 321 of the 450 windows drawn, 129 never, and no judged marker in
+any of the 25 draws. A window beside a macro was drawn 2.04 times against 7.83 elsewhere, and 93 of the 129
+windows never drawn lie beside a macro.
 
 Not run or not met
 ------------------

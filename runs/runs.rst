@@ -189,3 +189,12 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 44,240 um2 die, 49.5% and 49.8%
+   * - `DRC windows of release 2.2 <2026-12-21-drc-windows-2.2.rst>`_
+     - further DRC draws on the grade's layout of release 2.2 until the stop rule was met: 25 draws, 321 of
+       450 windows
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 44,240 um2 die

@@ -43,7 +43,7 @@ locked limits file, with the period and the power goal of the grade's own config
 | SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | `make check_layout`, record run |
 | Static IR drop | at most 1.5% per rail from the M9 pins, half of the 3% shared with the GPU top; 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | record run |
 | Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks; a wire routed over the abstract on each | the same | `make check_layout`, `make check_route_over` |
-| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 253 of the die's 450 windows drawn in 10 draws, 197 never (146 beside a macro), union still growing | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-21-release-2.2.rst` |
+| DRC | no class of error beyond a stock block's | 0 judged markers; 314 of the die's 450 windows drawn in 21 draws | 0 judged markers; 321 of the die's 450 windows drawn in 25 draws, 129 never (93 beside a macro), stop rule met | record run, `runs/2026-12-20-drc-windows-1.1.rst`, `runs/2026-12-21-drc-windows-2.2.rst` |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | `make scan_shift` |
 | Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | `runs/2026-12-20-grade-spares.rst` |
 | Hand-off views against sign-off | no port more than 3 ps more slack in the views than in sign-off | not compared | largest +1.2 ps | `make check_port_slack`, record run |
@@ -54,8 +54,11 @@ What is closed and what is open: the record run gave SIGNOFF PASS for both confi
 grade's power at 70.1 mW under its goal of 71.9 mW, and the release run of commit 2159645 gave SIGNOFF PASS for both configurations (31 and 30 checks) with the record's figures,
 so release 1.1 and release 2.2 are signed off. Nothing stands in signoff/pending or tb/pending. Of the grade's 34 scripts in the record run, `make
 eco_repair` failed on one endpoint that its own rerouting left at +10.0 ps against the case's 10 ps; the ECO
-stage now repairs in a second round (commit 842ffb6). The grade's DRC draws had not met their stop rule
-(ten draws, 253 of 450 windows, the last three adding 8, 6 and 5 windows; 146 of the 197 windows never drawn lie beside a macro, which is drawn a quarter as often as a window elsewhere). The macro has no layout in the kit, so DRC and LVS take it as its LEF. The known weaknesses of
+stage now repairs in a second round (commit 842ffb6). The grade's DRC draws met their stop rule after 25
+draws on the layout of release 2.2, seeds 22 to 24 adding 2, 1 and 2 windows, with no judged marker; 129
+of the 450 windows were never drawn, 93 of them beside a macro, where a window is drawn about a quarter as
+often as elsewhere (`runs/2026-12-21-drc-windows-2.2.rst`). The macro has no layout in the kit, so DRC and
+LVS take it as its LEF. The known weaknesses of
 the design are listed in doc/plan.rst (Known limitations), and what the hand-off views were not checked for in
 doc/integration.rst (Not checked).
 
@@ -186,7 +189,8 @@ The record run on a clean clone of commit 71f83d9 (`make signoff SIGNOFF_ARGS=--
 for release 1.1 (30 checks, 12 scripts passed) and for the grade (29 checks): setup +50.9 ps at SS, hold +6.5
 ps at FF, 70.1 mW, IR drop 0.78%, SLVT 5.9%. 33 of the grade's 34 scripts passed, and `make
 check_port_slack`, `make power_kinds`, `make bank_occupancy` and `make held_read_power` ran on its sign-off
-run after it (`runs/2026-12-21-release-2.2.rst`). The release run on a fresh clone of commit 2159645 (`make signoff SIGNOFF_ARGS=--release`) gave SIGNOFF PASS for both configurations, 31 checks for release 1.1 and 30 for the grade, with the record's figures; its 12 and 33 of 34 scripts passed, `make eco_repair` failing on the same endpoint as in the record run, before the ECO stage's second round.
+run after it (`runs/2026-12-21-release-2.2.rst`). The release run on a fresh clone of commit 2159645 (`make signoff SIGNOFF_ARGS=--release`) gave SIGNOFF PASS for both configurations, 31 checks for release 1.1 and 30 for the grade, with the record's figures; its 12 and 33 of 34 scripts passed, `make eco_repair` failing on the same endpoint as in the record run, before the ECO stage's second round. Further DRC draws on the same layout, laid out again equal to the
+manifest, met the stop rule after 25 draws with no judged marker (`runs/2026-12-21-drc-windows-2.2.rst`).
 
 Release 2.1 stays as released, and release 2.2 supersedes it for the top. `make rebuild_release
 RELEASE=2.1` lays it out again from its commit in `build/release_2.1` and compares the result with
