@@ -395,8 +395,8 @@ Outline
 The core area is the cell area of a synthesis with scan flops at the chosen ``NUM_COLLECTORS`` plus the
 macro area, divided by the starting utilization of 46%. The core is twice as wide as it is tall, and the die
 adds a margin of 1.08 um on each side. The collector count is fixed before the outline, and the outline is
-frozen at RTL freeze and never grows. The RTL and the outline below are frozen; the README names the
-commit.
+frozen at RTL freeze and never grows. The RTL and the outline below are frozen, and doc/release_notes.rst
+(RTL freeze) names the commit.
 
 .. list-table::
    :header-rows: 1

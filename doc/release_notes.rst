@@ -1,0 +1,334 @@
+Embrasure-RF release notes
+==========================
+
+``embrasure_rf`` is released as two parts built from the same RTL and outline. Release 1.1 is the 850 MHz
+block (1,176 ps). Release 2.2 is the 1 GHz speed grade ``1000mhz`` (1,000 ps) for the GPU's faster part, and
+it is the grade for today's top. Release 2.2 has the pins and abstract of release 1.1, so one top floorplan
+takes either part, and it draws no more power than release 1.1 on the workload, so one top supply serves
+both. Releases 1.0, 2.0 and 2.1 stay as released and are superseded for the top.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - Release
+     - Commit
+     - Part
+     - State
+   * - 1.0
+     - fa099b2
+     - 850 MHz block, first release
+     - Signed off in its release run. Superseded by release 1.1.
+   * - 1.1
+     - cdaa955
+     - 850 MHz block with the error sources reported in turn (N7), made as a change on the release 1.0 layout
+     - Current 850 MHz part. Signed off in its release run and again beside every grade since.
+   * - 2.0
+     - 222e6b9
+     - 1 GHz grade on a new layout of all layers
+     - Signed off in its release run. Superseded by release 2.1.
+   * - 2.1
+     - da8242d
+     - 1 GHz grade laid out again on the pins of release 1.1
+     - Signed off in its release run. Superseded by release 2.2.
+   * - 2.2
+     - 2159645
+     - 1 GHz grade with a clock gate on each macro
+     - Current 1 GHz grade. SIGNOFF PASS for both configurations in its record and release runs, with
+       ``make eco_repair`` failed in both, so not yet signed off.
+
+Each release is backed by two whole runs of ``make signoff``, each from a clone with an empty build folder.
+The record run (``SIGNOFF_ARGS=--record``) is made on a clean clone and writes the figures into
+``runs/signoff.csv``, which the release commit holds. The release run (``SIGNOFF_ARGS=--release``) is made on
+a fresh clone of the release commit. Under the release bars every check runs, nothing may stand open, and
+the figures are compared with the record. The project's scripts run beside the sign-off command in both
+runs. A release is signed off when one run gives SIGNOFF PASS at every level and the project's scripts pass.
+Since release 2.0, ``make signoff`` rebuilds release 1.1 by its ECO and signs it off first, then the grade.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 47fd62b, and the outline is frozen with it. The die is 296.298 by 149.310 um
+(44,240 um2) and the core 294.138 by 147.150 um (43,282 um2), from a starting utilization of 46.0% at six
+collectors with scan flops (runs/2026-12-19-trial-placement.rst). After the freeze an RTL change needs a
+reason from a report, a review or a failing test, written in its commit. The later RTL changes each name
+their failing test or review case in their message.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Case
+   * - 1d45b71
+     - The write-back hold entry
+     - R12
+   * - ae6d8b8
+     - The ready registers see the valid inputs
+     - H1
+   * - e9851b6
+     - The load/store turn at a write stage
+     - H2
+   * - b2823dc
+     - The report of lost error events
+     - H3
+   * - d0e9bce
+     - The drop of a duplicate write-back
+     - N6
+   * - 964e27e
+     - The error sources reported in turn
+     - N7
+   * - da4e9b9
+     - A clock gate for each macro
+     - Y1
+
+Release 1.0
+-----------
+
+Release 1.0 is commit fa099b2, the 850 MHz block on the layout signed off in the closure run. ``make views``
+builds the hand-off views from it (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and plain-number
+SDC), which doc/integration.rst describes. ``make start`` rebuilds it from its commit and compares it with
+``releases/1.0/manifest.sha256``.
+
+.. list-table:: Runs of release 1.0
+   :header-rows: 1
+   :widths: 16 22 42 20
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - Record run (the closure run)
+     - fresh clone of b237485
+     - SIGNOFF PASS, 28 checks
+     - runs/2026-12-20-closure-signoff.rst
+   * - Release run
+     - fresh clone of fa099b2
+     - SIGNOFF PASS, 29 checks, nothing open, figures compared with the closure run's record. All 19 project
+       scripts passed.
+     - runs/2026-12-20-release-1.0.rst
+
+The sign-off command refuses ``--record`` in a release run, so the closure run wrote the record that commit
+fa099b2 holds. The release run's final DEF has the same digest as the closure run's. In the closure run the
+models check passed its bad model and was mended to compare every port (commit 0279e93), and the route-over
+checks and the hold cell count were stopped before they ended. The release run repeated every script.
+
+Release 1.0 left 216 of the die's 450 DRC windows undrawn in seven draws, and its macro figures are
+estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit cdaa955. Its RTL change (964e27e) reports the error sources in turn, so that a report
+waits for at most one report of each other source (doc/design_review.rst, finding N7). The test of the bound
+fails on the release 1.0 RTL (runs/2026-12-20-n7-errors.rst).
+
+The change is made on the release 1.0 layout. Release 1.0 is rebuilt from commit fa099b2 with its DEF, GDS
+and views equal to the released ones, the 33 registers whose next state changed are found, and the patch is
+put on 151 new cells on free sites. Every cell of release 1.0 stays in place, and M8, M9 and their vias are
+unchanged. No register is added. Release 1.1 is not a metal-only release. On the spare gates the patch
+missed the clock by 762 ps at SS, so the base layers change where the new cells stand
+(runs/2026-12-20-eco-1.1.rst). Sign-off's frozen check compares the layout with the rebuilt release 1.0, and
+its rebuilt check compares the views committed in ``releases/1.1`` with those just built.
+
+The repository holds release 1.1 as an ECO in ``eco/1.1``, apart from the working ``rtl/``, constraints and
+flow. ``change.patch`` holds the change of the RTL, the testbench and the interface document between commits
+fa099b2 and cdaa955, and ``make eco11`` applies it to a copy of the release 1.0 sources in ``build/eco11``.
+Every stage runs in that copy with the copy's flow, setup, constraints and synthesis script: synthesis, the
+patch logic against the rebuilt release 1.0 in ``build/start``, and the patch, metal-only ECO, final, GDS and
+views stages. The patch, ECO and views scripts of release 1.1 are held in ``eco/1.1``. The general scripts
+(``scripts/stage``, ``eco_patch``, ``check_views``, ``merge_gds``, ``release_views``, ``gds_digest`` and the
+patch mapping in ``tools/``) are shared with the working flow. ``make eco11_check`` compares the result with
+``releases/1.1/manifest.sha256``, and ``signoff/embrasure_rf.toml`` signs off the ECO build. A clean clone
+rebuilt release 1.1 equal to its manifest, and again after an edit of the working RTL without running a
+stage (runs/2026-12-20-eco-form-1.1.rst).
+
+.. list-table:: Runs of release 1.1
+   :header-rows: 1
+   :widths: 16 22 42 20
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - Record run
+     - clean clone of 95e20dd
+     - SIGNOFF PASS, 30 checks. All 25 project scripts passed.
+     - runs/2026-12-20-release-1.1.rst
+   * - Release run
+     - fresh clone of cdaa955
+     - SIGNOFF PASS, 31 checks, figures within the record's. All 25 project scripts passed.
+     - runs/2026-12-20-release-1.1.rst
+
+doc/integration.rst (Changes in release 1.1) tells the top what changed in the views. The LEF and the pins
+are unchanged, and of the timing arcs only those of ``err_code`` moved by more than a few ps.
+
+Closed in this release were the bound of finding N7, the views committed with their digests, the DRC window
+list in the repository (``scripts/drc_windows``), the removal of the IR layer split from the plan, and the ECO
+stage's metal-only mode with its repair path run on the release 1.0 database
+(runs/2026-12-20-eco-repair.rst).
+
+The 850 MHz block keeps its base layers, and these items are open in it:
+
+- The spares are too few and too far apart for a change of this depth (doc/integration.rst, Known
+  limitations).
+- 136 of the die's 450 DRC windows were never drawn in 21 draws, 94 of them over the macros
+  (runs/2026-12-20-drc-windows-1.1.rst).
+- Its route and final stages, held as released, read the constraints before extraction.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 222e6b9, the first 1 GHz speed grade. It is the RTL of release 1.1 at 1,000 ps on a new
+layout of all layers in the same outline, with the same port budgets, which the GPU top's own delays set.
+Timed at 1,000 ps, the release 1.1 layout missed by 68.5 ps in five classes of paths, led by the bank
+arbiter's compare and grant (runs/2026-12-20-grade-timing-classes.rst). Synthesis and every layout stage at
+the grade's period close them all with SLVT on 6.9% of the cells, and no RTL or floorplan change was needed.
+
+The grade's base layers carry 964 spare gates with the kinds of the N7 change, in groups beside the control
+logic, and 40 spare scan flops on the chains. The N7 change, mapped in reverse onto them, fits at 1 GHz with
++30.3 ps of setup (runs/2026-12-20-grade-spares.rst). The route, ECO and final stages read the constraints
+again after extraction, and their logs give setup and hold in the form of sign-off's items.
+``releases/2.0`` holds the views and manifest. doc/integration.rst (Release 2.0, the 1 GHz grade) tells the
+top what changes: the pins moved along their edges, every arc, the clock insertion delay and the power.
+
+.. list-table:: Runs of release 2.0
+   :header-rows: 1
+   :widths: 16 22 42 20
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - Record run
+     - clean clone of 0ed50de
+     - SIGNOFF PASS for release 1.1 (30 checks, 12 scripts passed) and the grade (29 checks). 24 of the
+       grade's 27 scripts passed.
+     - runs/2026-12-20-release-2.0.rst
+   * - Release run
+     - fresh clone of 222e6b9
+     - SIGNOFF PASS for release 1.1 (31 checks) and the grade (30 checks), figures within the record's. All 12
+       and 27 scripts passed.
+     - runs/2026-12-20-release-2.0.rst
+
+The three scripts that failed in the record run were mended after it. The ECO repair case and its bad case
+ran on the release 1.0 database with the grade's constraints, and now run on the grade's routed layout
+(commit fc2086f). The spare trial read an empty register list, and names its list itself since commit
+e4587c3.
+
+``make rebuild_release RELEASE=2.0`` lays release 2.0 out again from its commit in ``build/release_2.0`` and
+compares the result with ``releases/2.0/manifest.sha256`` (10 of 10 files equal, 3 min 12 s on 6 threads).
+
+Release 2.0 left 192 of the grade's 450 DRC windows undrawn in 10 draws, which ended before the stop rule
+was met. Release 2.0 stays as released, and release 2.1 supersedes it for the top.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit da8242d, the 1 GHz grade laid out again around the pins of release 1.1. The floorplan
+fixes every signal pin at the layer and rectangle that it has in ``releases/1.1/embrasure_rf.lef``, found by
+name. It stops on a port that the map lacks or a map pin that the design lacks (``make pin_map_fails``). The
+grade's abstract (outline, signal and supply pins and obstructions) equals release 1.1's byte for byte, which
+the grade's sign-off checks with a ``[[rebuilt]]`` entry against the committed release 1.1 abstract.
+
+Its clock insertion delay in the models lies within 5 ps of release 1.1's at SS and FF. With both models in
+one top, its input hold at FF is nowhere more than 3 ps below release 1.1's for a port group (``make
+check_dropin``). To get there, the repeater that the tree builder put on the clock pin's wire is taken out
+again, the tree is rooted in a BUFx24, and the input ports are repaired to 25 ps of hold with the delays
+behind the port buffers, where they no longer pad the long branches of a port
+(runs/2026-12-21-grade-pin-map.rst). The issue and sequencer spare groups stand in their registers' southern
+half, away from the north pins. The handed-off SPEF is extracted as sign-off extracts it, and the
+constraints count the port budgets from the clock arrival that sign-off measures. No port reads more than
+3 ps more slack with the views than in sign-off (``make check_port_slack``). ``releases/2.1`` holds the views
+and manifest, and doc/integration.rst (Changes in release 2.1) tells the top what changes against releases
+1.1 and 2.0.
+
+.. list-table:: Runs of release 2.1
+   :header-rows: 1
+   :widths: 16 22 42 20
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - Record run (97 min)
+     - clean clone of d2102e2
+     - SIGNOFF PASS for release 1.1 (30 checks, 12 scripts passed) and the grade (29 checks). 29 of the
+       grade's 30 scripts passed. ``make check_port_slack`` passed with its bad case.
+     - runs/2026-12-21-release-2.1.rst
+   * - Release run (104 min)
+     - fresh clone of da8242d
+     - SIGNOFF PASS for release 1.1 (31 checks) and the grade (30 checks), figures equal to the record's. All
+       12 and 30 scripts passed, and ``make check_port_slack`` passed with its bad case after them.
+     - runs/2026-12-21-release-2.1.rst
+
+In the record run the ECO repair case stopped on a hold miss at a macro pin beyond the reach of every
+spare. The ECO stage was mended (commit bfbf56a), and the case passed in the release run.
+
+``make rebuild_release RELEASE=2.1`` lays release 2.1 out again from its commit in ``build/release_2.1`` and
+compares the result with ``releases/2.1/manifest.sha256`` (10 of 10 files equal, 238 s on 8 threads).
+
+Release 2.1 left 186 of the grade's 450 DRC windows undrawn in eleven draws, and the union had not stopped
+growing. Release 2.1 stays as released, and release 2.2 supersedes it for the top.
+
+Release 2.2
+-----------
+
+Release 2.2 is commit 2159645, the 1 GHz grade with each macro clocked through a gate of its own, enabled by
+its bank's registered chip enable (RTL commit da4e9b9). It draws no more than the 850 MHz block, 70.1 mW on
+the workload against release 2.1's 78.7 mW and release 1.1's 71.9 mW. The grade's configuration sets the
+71.9 mW as a goal on ``power_mw``.
+
+The power was first broken down from sign-off's own table (``make power_kinds``, on release 2.1 rebuilt from
+its commit), and each bank was found idle in a third of its cycles on the workload (``make
+bank_occupancy``). Of the 8.57 mW saved, 7.28 mW is the macros' clock pins and 0.21 mW the cells. The other
+1.08 mW, an eighth, is the random read data that the testbench's macro model drives on idle edges. That part
+is the model's and not the design's, since a real macro keeps its output (``make held_read_power``).
+
+The RTL asserts that read data is taken only in the cycle after a read, since a gated macro keeps it, and
+``make read_check_fails`` shows the assertion failing on two copies that take it a cycle late. The clock
+stage places each gate beside its macro's clock pin and feeds the gates from a small buffer on the clock
+pin. The tree's first buffer is weaker, so that the clock insertion delay and the input hold stay within the
+drop-in rules against release 1.1. The abstract still equals release 1.1's byte for byte. ``releases/2.2``
+holds the views and manifest, and doc/integration.rst (Changes in release 2.2) tells the top what changes:
+the models, the parasitics, the power and the top's IR share.
+
+.. list-table:: Runs of release 2.2
+   :header-rows: 1
+   :widths: 16 22 42 20
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - Record run
+     - clean clone of 71f83d9
+     - SIGNOFF PASS for release 1.1 (30 checks, 12 scripts passed) and the grade (29 checks), with setup
+       +50.9 ps at SS, hold +6.5 ps at FF, 70.1 mW, IR drop 0.78% and SLVT 5.9%. 33 of the grade's 34
+       scripts passed, ``make eco_repair`` failing.
+     - runs/2026-12-21-release-2.2.rst
+   * - Release run
+     - fresh clone of 2159645
+     - SIGNOFF PASS for release 1.1 (31 checks) and the grade (30 checks), with the record's figures. 12 of 12
+       and 33 of 34 scripts passed, ``make eco_repair`` failing on the same endpoint as in the record run.
+     - runs/2026-12-21-release-2.2.rst
+
+After the grade's sign-off in the record run, ``make check_port_slack``, ``make power_kinds``, ``make
+bank_occupancy`` and ``make held_read_power`` ran on its sign-off run. In both runs ``make eco_repair`` left
+one endpoint that the stage's own rerouting brought under the margin, the scan input of
+``u_dispatch.gen_lane[4].entry1_q[19]`` at +10.0 ps of hold at FF against the case's 10 ps. The ECO stage
+now repairs in a second round (commit 842ffb6), which commit 2159645 does not hold.
+
+The record run's DRC draw and nine seeds reached 253 of the 450 windows. Further draws on the same layout,
+laid out again equal to the manifest, met the stop rule after 25 draws with no judged marker. Seeds 22 to 24
+added 2, 1 and 2 windows, and 321 windows were drawn, 129 never (runs/2026-12-21-drc-windows-2.2.rst).
+
+Open in release 2.2:
+
+- Release 2.2 has no run yet in which every project script passed, since ``make eco_repair`` failed in both
+  its record and release runs. It is therefore not yet signed off.
+- 129 of the die's 450 DRC windows were never drawn, 93 of them beside a macro, where a window is drawn
+  about a quarter as often as elsewhere.
+- The spare flops' clock and the clock tree's buffers were not changed for power. The goal is met by the
+  macros' gates alone, and the other levers of the plan were measured and not built
+  (runs/2026-12-21-release-2.2.rst, Power recovery in the cells).
