@@ -723,3 +723,25 @@ stage, the testbench's macro model and the drop-in rules. Five faults were found
      - Low
      - The share is given at the larger of the two parts' loads, release 1.1's. Document only.
      - doc/integration.rst (Supply pins)
+   * - Z1
+     - Release 2.2 had no run in which sign-off and every project script passed: ``make eco_repair`` failed
+       in its record and release runs on one endpoint that the stage's own rerouting left at +10.0 ps, and
+       the second repair round that mends it came after the release commit.
+     - High
+     - The release run made again on a fresh clone of commit 92da288, which holds the second round, with the
+       views still equal to ``releases/2.2``. That commit is release 2.2's in ``RELEASE_COMMITS``, the README
+       and doc/release_notes.rst.
+     - The release run of 92da288 (runs/2026-12-21-release-2.2.rst, Release run of 92da288)
+   * - Z2
+     - The README had grown to 23.5 KB, most of it the history of six releases.
+     - Medium
+     - The history moved into doc/release_notes.rst, a section a release. Document only.
+     - README and doc/release_notes.rst
+   * - Z3
+     - The supply claim compared release 2.2 with release 1.1 under the testbench's random read data, and
+       release 1.1 was never measured with the read data held.
+     - Low
+     - ``make held_read_power_11`` on release 1.1's ECO build, and both parts on both bases in
+       doc/integration.rst (Supply pins).
+     - ``make held_read_power_11``: 70.36 mW against 71.93 mW, so release 2.2 draws 0.89 mW less than release
+       1.1 with held read data (doc/integration.rst, Supply pins)

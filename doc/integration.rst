@@ -537,6 +537,36 @@ with it. Release 2.2 draws 70.1 mW, 100 mA on each rail, below release 1.1's 71.
 either release 1.1 or release 2.2 must keep the straps within 10.5 mV at the larger of the two loads, release
 1.1's 103 mA on each rail. A top that may also take release 2.0 or 2.1 must keep them within 10.5 mV at 113 mA.
 
+Both parts' figures rest on the testbench's macro model, which drives random read data on every edge after a
+write, where a real macro, and a gated one, keeps its output. ``make held_read_power`` and ``make
+held_read_power_11`` run sign-off's power check again with a copy of the model that holds its read data.
+
+.. list-table:: Power on the workload at TT, in mW
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Part
+     - Model's read data
+     - Read data held
+     - Difference
+   * - Release 1.1
+     - 71.93
+     - 70.36
+     - -1.57
+   * - Release 2.2
+     - 70.14
+     - 69.47
+     - -0.67
+   * - Release 2.2 less release 1.1
+     - -1.79
+     - -0.89
+     -
+
+Release 1.1's figures come from its sign-off in the release run of release 2.2 (commit 92da288) and the
+held read data run on the same ECO build, release 2.2's from its record run (runs/2026-12-21-release-2.2.rst).
+On a real macro's basis release 2.2 still draws less than release 1.1, by 0.89 mW rather than 1.79 mW, so
+the top's supply sized for release 1.1 serves both.
+
 The block's own drop, from the M9 pins to the cells, is 0.67% (4.7 mV) on ``VDD`` and 0.77% (5.4 mV) on
 ``VSS`` in runs/2026-12-20-ir-grid.rst and again in runs/2026-12-20-closure-signoff.rst. That run gives the
 block's power on the sustained workload as 71.9 mW at TT, of which 54.3 mW are the budgets of the eight
@@ -1207,9 +1237,9 @@ Not checked
   group's worst port and ``max_clock_tree_path``. Single ports and the earliest sink (``min_clock_tree_path``,
   17 to 20 ps earlier at SS in release 2.1, 17.5 to 35.2 ps in release 2.2, where it is a macro's gate) are
   printed, not judged.
-- Release 2.2: the power on the workload rests on the testbench's macro model, which drives random read data
-  after a write. A real macro keeps its output, so the block's power is lower still, by about 0.7 mW (held
-  read data run in runs/2026-12-21-release-2.2.rst).
+- Releases 1.1 and 2.2: the power on the workload rests on the testbench's macro model. With its read data
+  held, as a real macro holds it, both parts draw less (Supply pins), but no model of a real macro's read
+  data has been run.
 - All releases: the GDS is not compared with the abstract. Its pins and outline come from the same database.
 - All releases: the static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
 - All releases: the top's share of the IR drop has not been checked with a grid of the top over the block.

@@ -49,8 +49,9 @@ check_views_fails:
 
 # a release laid out again from its own commit, in build/release_RELEASE, against its digests; release 1.1
 # is rebuilt by its ECO (make eco11_check)
-RELEASE_COMMITS := 1.0:fa099b2 2.0:222e6b9 2.1:da8242d
-REBUILD_COMMIT = $(patsubst $(RELEASE):%,%,$(filter $(RELEASE):%,$(RELEASE_COMMITS)))
+RELEASE_COMMITS := 1.0:fa099b2 2.0:222e6b9 2.1:da8242d 2.2:92da288
+RELEASE_COMMIT = $(patsubst $(1):%,%,$(filter $(1):%,$(RELEASE_COMMITS)))
+REBUILD_COMMIT = $(call RELEASE_COMMIT,$(RELEASE))
 
 .PHONY: rebuild_release
 rebuild_release:

@@ -71,14 +71,21 @@ HELD_READ_DIR ?= build/power/held_read
 HELD_READ_PNR ?= $(PNR_DIR)
 HELD_READ_SYNTH ?= $(SYNTH_NETLIST)
 HELD_READ_BASE ?= $(POWER_KINDS_RUN)/report.json
+HELD_READ_MODEL ?= tb/fakeram_256x128.sv
 HELD_READ_CASE := tests/cases/held_read
 
-.PHONY: held_read_power held_read_fails
+.PHONY: held_read_power held_read_power_11 held_read_fails
 held_read_power:
-	scripts/held_read copies tb/fakeram_256x128.sv $(SIGNOFF_CONFIG) $(HELD_READ_PNR) $(HELD_READ_SYNTH) $(HELD_READ_DIR)
+	scripts/held_read copies $(HELD_READ_MODEL) $(SIGNOFF_CONFIG) $(HELD_READ_PNR) $(HELD_READ_SYNTH) $(HELD_READ_DIR)
 	signoff run $(HELD_READ_DIR)/$(notdir $(SIGNOFF_CONFIG)) --only power -j $(THREADS) --out $(HELD_READ_DIR)/signoff
 	set -o pipefail; scripts/held_read compare model=$(HELD_READ_BASE) held=$(HELD_READ_DIR)/signoff/report.json \
 	  | tee $(HELD_READ_DIR)/compare.txt
+
+# the same on release 1.1's ECO build, against its own sign-off run
+held_read_power_11: eco11
+	$(MAKE) --no-print-directory held_read_power SIGNOFF_CONFIG=$(SIGNOFF_CONFIG_11) HELD_READ_PNR=$(ECO11_DIR)/build/pnr \
+	  HELD_READ_SYNTH=$(ECO11_DIR)/build/syn/$(TOP).v HELD_READ_MODEL=$(ECO11_DIR)/tb/fakeram_256x128.sv \
+	  HELD_READ_BASE=build/signoff/$(TOP)/report.json HELD_READ_DIR=build/power/held_read_11
 
 # a model with one random branch and a configuration without a layout must each stop the copies
 held_read_fails:
