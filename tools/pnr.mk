@@ -14,17 +14,16 @@ export PNR_DIR PNR_NETLIST PNR_SDC
 
 EQUIV_NETLIST = $(PNR_DIR)/2_place.v
 
-.PHONY: floorplan place cts route eco final gds layout pnr_picture final_picture clock_report check_m7_tracks \
+.PHONY: floorplan place cts groute route eco final gds layout pnr_picture final_picture clock_report check_m7_tracks \
   check_layout check_floorplan check_floorplan_fails check_m7_tracks_fails clock_report_fails
 
 floorplan:
 	@mkdir -p $(PNR_DIR)
-	scripts/stage $(PNR_KEY)_floorplan $(PNR_DIR)/1_floorplan.odb -- $(PNR_NETLIST) $(call PNR_STAGE,floorplan.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pin_map.tcl \
-	  releases/1.1/$(TOP).lef -- \
+	scripts/stage $(PNR_KEY)_floorplan $(PNR_DIR)/1_floorplan.odb -- $(PNR_NETLIST) $(call PNR_STAGE,floorplan.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/pdn.tcl -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/1_floorplan.log flow/$(TOP)/floorplan.tcl
 
 place: floorplan
-	scripts/stage $(PNR_KEY)_place $(PNR_DIR)/2_place.odb -- $(PNR_DIR)/1_floorplan.odb $(call PNR_STAGE,place.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/spares.tcl -- \
+	scripts/stage $(PNR_KEY)_place $(PNR_DIR)/2_place.odb -- $(PNR_DIR)/1_floorplan.odb $(call PNR_STAGE,place.tcl) flow/$(TOP)/scan.tcl flow/$(TOP)/spares.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/gates.tcl -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/2_place.log flow/$(TOP)/place.tcl
 	$(MAKE) --no-print-directory pnr_picture
 
@@ -32,8 +31,12 @@ cts: place
 	scripts/stage $(PNR_KEY)_cts $(PNR_DIR)/3_cts.odb -- $(PNR_DIR)/2_place.odb $(call PNR_STAGE,clock.tcl) -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/3_cts.log flow/$(TOP)/clock.tcl
 
-route: cts
-	scripts/stage $(PNR_KEY)_route $(PNR_DIR)/4_route.odb -- $(PNR_DIR)/3_cts.odb $(call PNR_STAGE,route.tcl) -- \
+groute: cts
+	scripts/stage $(PNR_KEY)_groute $(PNR_DIR)/4_groute.odb -- $(PNR_DIR)/3_cts.odb $(call PNR_STAGE,global_route.tcl) -- \
+	  $(PNR_RUN) -log $(PNR_DIR)/4_groute.log flow/$(TOP)/global_route.tcl
+
+route: groute
+	scripts/stage $(PNR_KEY)_route $(PNR_DIR)/4_route.odb -- $(PNR_DIR)/4_groute.odb $(call PNR_STAGE,route.tcl) -- \
 	  $(PNR_RUN) -log $(PNR_DIR)/4_route.log flow/$(TOP)/route.tcl
 
 eco: route
