@@ -4,11 +4,11 @@ SHELL := /bin/bash
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# sign-off of release 1.1, built by its ECO in eco/1.1, and of the 1 GHz speed grade, which the working
+# sign-off of release 1.1, built by its ECO in eco/1.1, and of the compact 1 GHz part, which the working
 # RTL and flow build
 SIGNOFF_CONFIG_11 := signoff/$(TOP).toml
-GRADE_NAME := $(TOP)-1000mhz
-SIGNOFF_CONFIG ?= signoff/$(GRADE_NAME).toml
+COMPACT_NAME := $(TOP)-compact
+SIGNOFF_CONFIG ?= signoff/$(COMPACT_NAME).toml
 
 .PHONY: all ci model sim synth floorplan place signoff
 all: place
@@ -25,38 +25,12 @@ include tools/tools.mk
 -include model/model.mk
 -include scripts/drc_windows.mk
 -include scripts/power_kinds.mk
+-include scripts/region_budget.mk
 -include scripts/read_check.mk
 -include releases/release.mk
 
-# the layout starts from the synthesized netlist, with the signal pins of the 850 MHz block
+# the layout starts from the synthesized netlist
 floorplan: synth
-PIN_MAP := releases/1.1/$(TOP).lef
-
-# a pin map without one port of the design, and one with a pin that the design lacks, must each stop the
-# floorplan with the port named
-PIN_MAP_CASE := tests/cases/pin_map
-PIN_MAP_DIR := build/pin_map
-
-.PHONY: pin_map_fails
-pin_map_fails: synth
-	@mkdir -p $(PIN_MAP_DIR)
-	@while read -r case port expected; do \
-	  case $$case in \
-	    missing) awk -v pin="$$port" '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} skip && $$1 == "END" && $$2 == pin {skip = 0}' \
-	      $(PIN_MAP) > $(PIN_MAP_DIR)/$$case.lef ;; \
-	    extra) awk -v pin="$$port" '{print} $$1 == "END" && $$2 == "clk" {print "  PIN " pin; print "    DIRECTION INPUT ;"; \
-	      print "    USE SIGNAL ;"; print "    PORT"; print "      LAYER M5 ;"; print "        RECT  1.0 0 1.024 0.084 ;"; print "    END"; \
-	      print "  END " pin}' $(PIN_MAP) > $(PIN_MAP_DIR)/$$case.lef ;; \
-	    *) echo "pin_map: unknown case $$case"; exit 1 ;; \
-	  esac; \
-	  cmp -s $(PIN_MAP) $(PIN_MAP_DIR)/$$case.lef && { echo "pin_map: the case $$case left the map unchanged"; exit 1; }; \
-	  log=$(PIN_MAP_DIR)/$$case.log; \
-	  if PNR_DIR=$(PIN_MAP_DIR)/$$case PIN_MAP=$(PIN_MAP_DIR)/$$case.lef $(PNR_RUN) flow/$(TOP)/floorplan.tcl > $$log 2>&1; then \
-	    echo "pin_map: the floorplan took the bad case $$case"; exit 1; \
-	  fi; \
-	  grep -qF -- "$$expected" $$log || { echo "pin_map: the bad case $$case stopped without '$$expected'"; tail -n 3 $$log; exit 1; }; \
-	  echo "pin_map stops the floorplan on the bad case $$case as expected"; \
-	done < $(PIN_MAP_CASE)/expected_failures
 
 # placed design checks: complete and matching constraints, legal macros, connected supplies
 .PHONY: check_place check_place_fails
@@ -141,35 +115,13 @@ check_models_fails: check_models_netlist
 	  || { echo "check_models: failed groups differ from $(MODELS_CASE)/expected_failures"; exit 1; }; \
 	echo "check_models failed the slow arc in the listed group"
 
-# the grade's views as a drop-in for release 1.1 in the GPU top: clock insertion delay at SS and FF within
-# 5 ps, and input hold at FF no more than 3 ps below, with both models in the top of check_models
-DROPIN_DIR ?= build/check_dropin
-DROPIN_REFERENCE := releases/1.1
-DROPIN_CASE := tests/cases/check_dropin
-DROPIN = scripts/check_dropin $(MODELS_SETUP) $(DROPIN_REFERENCE) $(1) $(DROPIN_DIR)/$(2)
-
-.PHONY: check_dropin check_dropin_fails
-check_dropin: $(MODELS_VIEWS)
-	@mkdir -p $(DROPIN_DIR)
-	set -o pipefail; $(call DROPIN,$(VIEWS_DIR),grade) | tee $(DROPIN_DIR)/grade.txt
-
-# release 2.0, whose clock tree is slower than release 1.1's, must fail exactly the listed items
-check_dropin_fails:
-	@mkdir -p $(DROPIN_DIR)
-	@status=0; $(call DROPIN,releases/2.0,release_2.0) > $(DROPIN_DIR)/release_2.0.txt || status=$$?; \
-	cat $(DROPIN_DIR)/release_2.0.txt; \
-	[ $$status -eq 1 ] || { echo "check_dropin: exit $$status on release 2.0, 1 expected"; exit 1; }; \
-	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(DROPIN_DIR)/release_2.0.txt | diff - $(DROPIN_CASE)/expected_failures \
-	  || { echo "check_dropin: failed items differ from $(DROPIN_CASE)/expected_failures"; exit 1; }; \
-	echo "check_dropin failed release 2.0 on every listed item"
-
 # flat timing of the handed-off netlist, parasitics and constraints against sign-off's port slack, setup
 # at SS and hold at FF, with sign-off's port driver and load on both sides. Sign-off's side is the same
 # timing on its own parasitics and effective constraints, held to the port slacks of its slack table. A
 # port fails when the views read more than PORT_SLACK_LIMIT ps more slack than sign-off
 PORT_SLACK_DIR ?= build/check_port_slack
 PORT_SLACK_VIEWS ?= views_files
-PORT_SLACK_RUN ?= build/signoff/$(GRADE_NAME)
+PORT_SLACK_RUN ?= build/signoff/$(COMPACT_NAME)
 PORT_SLACK_LIMIT := 3
 PORT_SLACK_CASE := tests/cases/check_port_slack
 PORT_SLACK_PORT := alu_wb_data[17]
@@ -312,7 +264,7 @@ ci-early: place $(CI_SOURCES)
 
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
   check_abstract_fails hold_cells_fails views_sdc_fails eco_patch_fails check_views_fails drc_windows_fails \
-  pin_map_fails check_dropin_fails power_kinds_fails bank_occupancy_fails held_read_fails
+  power_kinds_fails bank_occupancy_fails held_read_fails region_budget_fails release22_fails
 
 ci:
 	@passed=0; \
@@ -352,48 +304,70 @@ endef
 SIGNOFF_SCRIPTS_11 := eco11_check eco11_check_layout eco11_hold_cells eco11_check_abstract eco11_check_models \
   eco11_scan_shift equiv11 equiv11_fails check_views_fails eco_patch_fails eco11_repair eco11_repair_fails
 
-.PHONY: signoff signoff-11 signoff-11-scripts signoff-grade signoff-grade-config signoff-scripts
+.PHONY: signoff signoff-11 signoff-11-scripts signoff-compact signoff-compact-config signoff-scripts
 signoff-11-scripts: eco11
 	$(call signoff_scripts,$(SIGNOFF_SCRIPTS_11))
 
 signoff-11: eco11
 	$(call signoff_run,$(SIGNOFF_CONFIG_11),signoff-11-scripts,build/signoff_scripts_11.log)
 
-# the working design: the full flow from its netlist, with the scripts on build/pnr. The views are built
-# first, since sign-off compares them with the committed ones
+# the working design, the compact part: the full flow from its netlist, with the scripts on build/pnr. The
+# views are built first, since sign-off compares them with the committed ones
 SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
   check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
   check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails eco_repair \
-  eco_repair_fails drc_windows_fails check_views_grade path_classes path_classes_fails spare_trial pin_map_fails \
-  check_dropin check_dropin_fails read_check_fails power_kinds_fails bank_occupancy_fails held_read_fails
+  eco_repair_fails drc_windows_fails check_views_compact path_classes path_classes_fails spare_trial \
+  read_check_fails power_kinds_fails bank_occupancy_fails held_read_fails region_budget region_budget_fails
 
-# the grade's views and layout against the digests of its release
-GRADE_RELEASE := 2.2
+# the compact's views and layout against the digests of its release
+COMPACT_RELEASE := 3.0
 
-.PHONY: check_views_grade
-check_views_grade:
-	$(MAKE) --no-print-directory check_views RELEASE=$(GRADE_RELEASE)
+.PHONY: check_views_compact
+check_views_compact:
+	$(MAKE) --no-print-directory check_views RELEASE=$(COMPACT_RELEASE)
 
 signoff-scripts: layout
 	$(call signoff_scripts,$(SIGNOFF_SCRIPTS))
 
-signoff-grade-config:
+signoff-compact-config:
 	@if [ "$(SIGNOFF_CONFIG)" = "$(SIGNOFF_CONFIG_11)" ]; then \
-	  echo "signoff-grade: SIGNOFF_CONFIG names release 1.1's configuration, and the working design has none"; exit 1; fi
+	  echo "signoff-compact: SIGNOFF_CONFIG names release 1.1's configuration, and the working design has none"; exit 1; fi
 
-signoff-grade: signoff-grade-config layout views_files
+signoff-compact: signoff-compact-config layout views_files
 	$(call signoff_run,$(SIGNOFF_CONFIG),signoff-scripts,build/signoff_scripts.log)
 
-# scripts that read the grade's finished sign-off run, which empties its folder when it starts
-SIGNOFF_AFTER_SCRIPTS := check_port_slack check_port_slack_fails power_kinds bank_occupancy held_read_power
+# scripts that read the compact's finished sign-off run, which empties its folder when it starts
+SIGNOFF_AFTER_SCRIPTS := check_port_slack check_port_slack_fails power_kinds bank_occupancy held_read_power held_read_power_11
 
-.PHONY: signoff-grade-after
-signoff-grade-after:
+.PHONY: signoff-compact-after
+signoff-compact-after:
 	$(call signoff_scripts,$(SIGNOFF_AFTER_SCRIPTS))
 
-# both, release 1.1 first; the second runs even when the first fails
+# Release 2.2, the part for today's top, laid out again from its commit against its manifest, with the
+# drop-in and pin map scripts of that commit on its build. Continuous integration runs the scripts' bad cases
+# on its sources alone.
+RELEASE22_DIR := build/release_2.2
+RELEASE22_SCRIPTS := check_dropin check_dropin_fails pin_map_fails
+RELEASE22_CI_DIR := build/release_2.2_sources
+RELEASE22_MAKE = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS -u PNR_DIR -u PNR_NETLIST -u PNR_SDC make -C $(1) THREADS=$(THREADS)
+
+.PHONY: signoff-22 release22_fails
+signoff-22:
+	$(MAKE) --no-print-directory rebuild_release RELEASE=2.2
+	$(call signoff_scripts,$(addprefix release22-,$(RELEASE22_SCRIPTS)))
+
+release22-%:
+	$(call RELEASE22_MAKE,$(RELEASE22_DIR)) $*
+
+release22_fails:
+	@rm -rf $(RELEASE22_CI_DIR) && mkdir -p $(RELEASE22_CI_DIR)
+	git archive $(call RELEASE_COMMIT,2.2) | tar -x -C $(RELEASE22_CI_DIR)
+	$(call RELEASE22_MAKE,$(RELEASE22_CI_DIR)) check_dropin_fails pin_map_fails
+
+# release 1.1, the compact and release 2.2 in turn; each runs even when one before it fails
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-11 || status=1; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
-	$(MAKE) --no-print-directory signoff-grade-after || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-compact-after || status=1; \
+	$(MAKE) --no-print-directory signoff-22 || status=1; \
 	exit $$status

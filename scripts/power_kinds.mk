@@ -1,5 +1,5 @@
 # sign-off's power of a finished run by kind of instance, against the netlist of its layout
-POWER_KINDS_RUN ?= build/signoff/$(GRADE_NAME)
+POWER_KINDS_RUN ?= build/signoff/$(COMPACT_NAME)
 POWER_KINDS_NETLIST ?= $(PNR_DIR)/final.v
 POWER_KINDS_CONFIG ?= $(SIGNOFF_CONFIG)
 POWER_KINDS_OUT ?= build/power/kinds.txt

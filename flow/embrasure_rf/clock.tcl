@@ -75,12 +75,6 @@ proc tree_nets {root} {
   return $found
 }
 
-# The tree's first buffer is slowed, so that the tree's insertion delay stays that of the 850 MHz block.
-# Without the load of the macros' buffers on its leaves, the tree came out 16 ps earlier at SS.
-set first_buffer [[lindex [$port_net getITerms] 0] getInst]
-$first_buffer swapMaster [[ord::get_db] findMaster $clock_first_buffer]
-puts "clock: first buffer [$first_buffer getName] of the tree as $clock_first_buffer"
-
 # the registers' mean arrival, ahead of which the macros are clocked by the lead
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -187,6 +181,27 @@ foreach pass {1 2 3} {
       $pass $group [$feed_net getName] $arrival $distance [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
   }
 }
+# The feeds' arrivals lie tens of ps apart, so each group's buffer then takes the size that clocks its
+# macros nearest the target.
+dict for {group entry} $buffers {
+  lassign $entry buffer macros
+  set best ""
+  foreach size $macro_clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set arrivals [lmap name $macros {get_property [get_pins [string map {\\ {}} $name]/$macro_clock_pin] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock: %s macros' buffer as %s clocks them at %.1f ps" $group $size $mean]
+    if {$best eq "" || abs($mean - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($mean - $target)}] $size $mean]
+    }
+  }
+  lassign $best miss size mean
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  puts [format "clock: %s macros' buffer as %s, clocked at %.1f ps for %.1f ps" $group $size $mean $target]
+}
+estimate_parasitics -placement
+
 if {[llength [$root_net getITerms]] < 2} {
   odb::dbInst_destroy $root_buffer
   odb::dbNet_destroy $root_net

@@ -155,7 +155,5 @@ while {$track_x + $half_width <= round($die_x1 * $dbu)} {
 }
 puts "floorplan: $reserved reserved $reserved_layer tracks blocked"
 
-source flow/embrasure_rf/pin_map.tcl
-
 save_stage 1_floorplan
 report_design_area

@@ -40,10 +40,10 @@ set upper_layer_rc {M8 8.4e-3 1.6e-1 M9 8.9e-3 1.6e-1}
 set clock_wire_layer M5
 
 # floorplan
-set start_utilization 0.46
+set start_utilization 0.54
 set aspect_ratio 0.5
-# outline frozen at RTL freeze: 46.0% of a 294.138 x 147.150 um core at six collectors with scan flops
-set die_area {0 0 296.298 149.310}
+# compact outline: 85% of the 296.298 x 149.310 um die of releases 1.0 to 2.2, on the row and site grid
+set die_area {0 0 274.158 137.16}
 set core_margin 1.08
 set macro_master fakeram_256x128
 set macro_west_pattern *u_sram_lo*
@@ -51,11 +51,23 @@ set macro_east_pattern *u_sram_hi*
 set macro_halo {1.08 1.08}
 set macro_channel 8.1
 set channel_mouth 6.0
-# signal pins of the 850 MHz block, so that either part fits the same top floorplan
-set pin_map [expr {[info exists ::env(PIN_MAP)] ? $::env(PIN_MAP) : "releases/1.1/embrasure_rf.lef"}]
 set reserved_layer M7
 set reserved_offset 0.016
 set reserved_pitch 0.192
+
+# signal pin regions: the north pins in thirds of the centre column, the south control pins within
+# pin_south_centre of the middle, lane buses in their lane half, scan pins on the sides below the macros
+set pin_groups {
+  north_centre {clk rst_n iss_* err_* ls_wb_valid ls_wb_ready ls_wb_warp* ls_wb_reg* ls_wb_comp*}
+  north_lanes {ls_wb_data* ls_wb_lane_mask*}
+  south_centre {opr_valid opr_ready opr_comp* opr_warp* opr_dst* opr_tag* opr_last
+    alu_wb_valid alu_wb_ready alu_wb_warp* alu_wb_reg* alu_wb_comp*}
+  south_lanes {opr_a* opr_b* opr_c* opr_lane_mask* alu_wb_data* alu_wb_lane_mask*}
+  sides {scan_*}
+}
+set pin_south_centre 12.0
+set pin_hor_layers {M4}
+set pin_ver_layers {M5}
 
 # power grid
 set rail_width 0.018
@@ -72,10 +84,16 @@ set m8_m9_cut_pitch 0.114
 # placement
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
-set place_density 0.55
+set place_density 0.52
 # a plain buffer, not the smallest cell that buffers, which is a delay cell
 set port_buffer BUFx2_ASAP7_75t_L
 set scan_chains 16
+# register clock gates: one size without the DC gates' full-width M2, at least this far apart (um) and
+# within reach of their registers' middle
+set register_gate_master ICGx5_ASAP7_75t_SL
+set clock_gate_apart_x 3.0
+set clock_gate_apart_y 2.7
+set clock_gate_reach 12.0
 
 # clock tree and repair
 set macro_clock_pin clk
@@ -90,23 +108,23 @@ set clock_macro_offset 60
 # layout is at regular Vt, whose implant layers would enter the abstract.
 set macro_clock_gate ICGx2_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # a small buffer on the clock port for the macros' branch, since the top's driver sees its input
 set macro_clock_root_buffer BUFx6f_ASAP7_75t_L
-# lead of the macros' clock pins, and a first guess of the delay from a tree net through the gate
-set macro_clock_lead 40
+# Lead of the macros' clock pins at the placement estimate, and a first guess of the delay from a tree net
+# through the gate. Sign-off reads the macros' branch about 18 ps faster at SS than the estimate (release 2.2
+# led by 33 ps at the clock stage and by 51 ps in sign-off), so 33 ps keeps release 2.2's lead.
+set macro_clock_lead 33
 set macro_clock_gate_delay 130
 set macro_clock_ps_per_um 0.5
-# a weaker first buffer of the tree, which keeps the insertion delay of the 850 MHz block
-set clock_first_buffer BUFx6f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_max_slew 50
 set setup_margin 10
 # On the endpoints that repair left within 5 ps of the margin, placement estimates read at most 3.6 ps
 # more hold slack at FF than sign-off, so 10 ps leaves them at least 6 ps. Input ports share no clock path
-# with their registers and read up to 15 ps more, so the clock stage repairs them to 20 ps, and to 25 ps
-# in the grade, whose issue inputs would otherwise keep 3.3 ps less hold in the top than release 1.1's.
+# with their registers and read up to 15 ps more, so the clock stage repairs them to 20 ps.
 set hold_margin 10
-set port_hold_margin 25
+set port_hold_margin 20
 set hold_buffer_percent 40
 # relinking behind the tree: columns (um) that cut the flops of a tree leaf into pieces, and stretches
 # (um) of a leg within which the later-clocked piece goes first

@@ -14,3 +14,13 @@ set reserved_offset 0.016
 set reserved_pitch 0.192
 set scan_chains 8
 set start_utilization 0.5
+set die_area {0 0 160.0 97.0}
+set pin_groups {
+  north_centre {clk rst_n iss_* err_* ls_wb_valid ls_wb_ready ls_wb_warp* ls_wb_reg* ls_wb_comp*}
+  north_lanes {ls_wb_data* ls_wb_lane_mask*}
+  south_centre {opr_valid opr_ready opr_comp* opr_warp* opr_dst* opr_tag* opr_last
+    alu_wb_valid alu_wb_ready alu_wb_warp* alu_wb_reg* alu_wb_comp*}
+  south_lanes {opr_a* opr_b* opr_c* opr_lane_mask* alu_wb_data* alu_wb_lane_mask*}
+  sides {scan_*}
+}
+set pin_south_centre 12.0

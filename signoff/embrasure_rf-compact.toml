@@ -1,5 +1,5 @@
 include = "signoff/embrasure_rf.limits.toml"
-name = "embrasure_rf-1000mhz"
+name = "embrasure_rf-compact"
 design = "design.json"
 
 [files]
@@ -26,12 +26,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop to a scan flop, stitches 16 chains by location after the first placement and relinks them along the clock tree before hold repair"
 
-# the speed grade: one clock of 1,000 ps, and the design file's clock with it
+# the 1 GHz grade: one clock of 1,000 ps, and the design file's clock with it
 [[goal]]
 figure = "period_ns"
 max = 1.0
 
-# release 1.1's draw on the workload, so that one supply, IR share and power budget of the top serve both parts
+# release 1.1's draw on the workload, so that the top's supply and power budget serve this part too
 [[goal]]
 figure = "power_mw"
 max = 71.9
@@ -41,29 +41,28 @@ max = 71.9
 figure = "ir_drop_pct"
 max = 1.5
 
-# the abstract of the 850 MHz block, which the grade must equal byte for byte (outline, signal and supply
-# pins, obstructions), so that one top floorplan takes either part
+# 85% of the outline of releases 1.0 to 2.2 (44,240 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 37604
+
+# views of release 3.0, committed by make release_views, against those just built
 [[rebuilt]]
-committed = "releases/1.1/embrasure_rf.lef"
+committed = "releases/3.0/embrasure_rf.lef"
 built = "build/views/embrasure_rf.lef"
 
-# views of release 2.2, committed by make release_views, against those just built
 [[rebuilt]]
-committed = "releases/2.2/embrasure_rf.lef"
-built = "build/views/embrasure_rf.lef"
-
-[[rebuilt]]
-committed = "releases/2.2/embrasure_rf_ss.lib"
+committed = "releases/3.0/embrasure_rf_ss.lib"
 built = "build/views/embrasure_rf_ss.lib"
 
 [[rebuilt]]
-committed = "releases/2.2/embrasure_rf_ff.lib"
+committed = "releases/3.0/embrasure_rf_ff.lib"
 built = "build/views/embrasure_rf_ff.lib"
 
 [[rebuilt]]
-committed = "releases/2.2/embrasure_rf.sdc"
+committed = "releases/3.0/embrasure_rf.sdc"
 built = "build/views/embrasure_rf.sdc"
 
 [[rebuilt]]
-committed = "releases/2.2/embrasure_rf_ff.sdc"
+committed = "releases/3.0/embrasure_rf_ff.sdc"
 built = "build/views/embrasure_rf_ff.sdc"
