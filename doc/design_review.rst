@@ -745,3 +745,47 @@ stage, the testbench's macro model and the drop-in rules. Five faults were found
        doc/integration.rst (Supply pins).
      - ``make held_read_power_11``: 70.36 mW against 71.93 mW, so release 2.2 draws 0.89 mW less than release
        1.1 with held read data (doc/integration.rst, Supply pins)
+   * - Z4
+     - The route stage accepted five to eight gcell edges over their adjusted capacity in one column beside
+       the east macros, with its tolerance raised to two tracks, and the cause was not traced.
+     - Medium
+     - Traced to the clock tree, which moved the 18 gates of a collector lane onto their registers' common
+       middle and sized them to DC gates with full-width M2. The place stage now puts the register clock
+       gates apart near their registers at one size and keeps them FIRM (``flow/embrasure_rf/gates.tcl``),
+       and detailed routing starts only with no edge over its adjusted capacity.
+     - Release 2.2's placement again with the change: no edge over in either global route. The compact's
+       global route and route stages: no edge over (runs/2026-12-21-compact-outline.rst)
+   * - S1
+     - The smaller outline was budgeted by average density, while most of the saving lands on the crossbar.
+     - High
+     - The outline budgeted by region from release 2.2's final DEF (``make region_budget``). The crossbar is
+       sliced by lane with the slot registers and spreads over the whole strip, not into the centre column
+       (doc/plan.rst, Compact outline).
+     - The region budget and trial placements c1 to c4 (runs/2026-12-21-compact-outline.rst)
+   * - S2
+     - Freezing the outline at placed timing within 5% of the period could freeze an outline that ends
+       with negative slack, since placed and final slack have differed by about 45 ps.
+     - Medium
+     - The outline is frozen only with no negative placed slack at SS under the stated conditions and no
+       global route edge over its adjusted capacity.
+     - Trial c4: placed +19.6 ps, no edge over (runs/2026-12-21-compact-outline.rst)
+   * - S3
+     - The project's checks encoded the frozen outline and the drop-in, so every landing of the compact
+       would fail CI and nothing would hold it to 37,604 um2.
+     - Medium
+     - ``signoff/embrasure_rf-compact.toml`` with the locked limits, the grade's goals, ``die_area_um2`` at
+       most 37,604 and no drop-in items. ``scripts/check_floorplan`` takes the starting utilization, the die,
+       the pin regions and the reserved tracks from the setup. The drop-in and pin map scripts run in release
+       2.2's build.
+     - CI (``make ci``) and the compact's sign-off runs
+   * - S4
+     - Once the working flow builds the compact, no run would check release 2.2 again.
+     - Medium
+     - Z1's release run first, then ``make signoff`` lays release 2.2 out again from commit 92da288 against its
+       manifest and runs its drop-in and pin map scripts there (``make signoff-22``).
+     - The release run of 92da288 and ``make signoff-22`` in later record and release runs
+   * - S5
+     - The compact would pay the 25 ps input hold margin that only the drop-in asked for.
+     - Low
+     - The compact repairs its input ports to 20 ps, and doc/integration.rst gives their hold.
+     - Hold cells by kind and input hold at FF in runs/2026-12-21-compact-outline.rst

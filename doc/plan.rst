@@ -430,6 +430,91 @@ The estimates below use the area budget (Budgets).
      - 273 by 137 um
      - 283 by 141 um
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 3.0, the compact part, lays the 1 GHz grade out in an outline 15% smaller for a top that floorplans
+the shader core anew. The die may take 85% of the frozen 44,240 um2, at most 37,604 um2, and stays twice as
+wide as it is tall. On the 0.27 um row and the 0.054 um site that is a die of 274.158 by 137.16 um and a core
+of 271.998 by 135.0 um (500 rows of 5,037 sites). The floorplan of the compact's netlist with scan flops starts
+at 54.5%. The macros with their halos and channels keep their fixed 198.72 um of the core's width, so the
+saving comes out of the centre column, which narrows from 95.44 to 73.30 um, and the strip south of the
+macros, which falls from 62.06 to 49.87 um high.
+
+The outline is budgeted by region from the cells of release 2.2's final DEF (``make region_budget`` with
+``REGION_DIE="274.158 137.16"``). The regions follow the macros. The pin band is the rows along the south
+edge up to the row that holds 90% of the registers at the ``opr_*`` and ``alu_wb_*`` ports. The crossbar
+region spans the strip above it between the points where 2% of the crossbar's cell area lies outside, and
+the lane halves are the rest. The crossbar's cells are those on the paths from the macros' read data and the
+write-back port registers to the data inputs of the 4,608 slot registers, with the buffers of their selects.
+In the compact the strip's regions keep their share of the strip's height, and the macro groups their place
+against the side edges.
+
+.. list-table:: Cell area of release 2.2 by region, in its own outline and in the compact's (um2)
+   :header-rows: 1
+   :widths: 22 14 14 14 14 14
+
+   * - Region
+     - Cells
+     - Release 2.2 area
+     - Density
+     - Compact area
+     - Density
+   * - Centre column
+     - 3,284
+     - 8,120
+     - 40.4%
+     - 6,240
+     - 52.6%
+   * - South pin band
+     - 1,442
+     - 4,924
+     - 29.3%
+     - 3,659
+     - 39.4%
+   * - Crossbar and slots
+     - 5,046
+     - 10,130
+     - 49.8%
+     - 7,334
+     - 68.8%
+   * - West lane half
+     - 139
+     - 1,606
+     - 8.7%
+     - 1,290
+     - 10.8%
+   * - East lane half
+     - 146
+     - 1,596
+     - 9.1%
+     - 1,282
+     - 11.4%
+   * - Channels, west and east
+     - 64
+     - 4,237
+     - 1.5%
+     - 4,239
+     - 1.5%
+   * - South strip
+     - 6,773
+     - 18,255
+     - 37.1%
+     - 13,565
+     - 49.9%
+
+The crossbar does not stand between the lane halves. Synthesis flattens it, and its multiplexers are sliced
+by lane with the slot registers that they feed, so in release 2.2 its cells stood in two blocks, x 34 to 130
+um for lanes 0 to 3 and x 170 to 263 um for lanes 4 to 7, with the collectors' control between them. The
+area of release 2.2 that held the crossbar and the slots would stand at 68.8% in the compact, 1,013 um2 over
+the placer's 55%, while the centre column keeps only 148 um2 of room at 55%. The crossbar's cells therefore
+do not move up into the centre column. They spread over the whole width of the strip, into the lane halves'
+ends and the pin band, which stood at 9 to 29%, and the strip as a whole takes 49.9%. The placement density
+target is 52%, three points above the strip's average, so that the placer spreads the strip evenly rather than
+packing the crossbar band to 55%. In the compact's placement the crossbar's cells span x 8.5 to 264.5 um and
+the strip stands at 51.1% after the global route with its hold cells, the centre column at 49.9%
+(runs/2026-12-21-compact-outline.rst).
+
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
 
@@ -579,7 +664,8 @@ offset 0.016 um). The flow puts a routing obstruction of the track width (32 nm)
 abstract leaves them free. A script on the routed database checks that no block shape on M7 comes closer than
 48 nm to the centre line of a reserved track, which is the half width of 16 nm plus the spacing of 32 nm. At a
 width of 273 um the block has 4,266 M7 tracks, of which 1,422 are reserved and 2,844 remain for the block
-before the power straps. M8 and M9 carry power only.
+before the power straps. The frozen outline of releases 1.0 to 2.2 has 1,544 reserved tracks and the compact's
+1,428. M8 and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~
@@ -958,10 +1044,12 @@ The north edge carries 394 pins, the south edge 1,082 and the sides 33. The 1,08
 are 4.0 pins per um, one pin per 5.2 M5 tracks on average.
 
 The regions were given to the placer's pin placement for release 1.0, which put each pin within its region
-from the cell placement. From release 2.1 on, the pins are an input of the layout: the floorplan fixes every
-signal pin at the layer and rectangle that it has in the release 1.1 abstract (``pin_map`` in
-``flow/embrasure_rf/setup.tcl``), so that both parts of the block fit the same top floorplan. The regions
-above remain the reason for the pin places.
+from the cell placement. Releases 2.1 and 2.2 fixed every signal pin at the layer and rectangle that it has
+in the release 1.1 abstract, so that both parts fit the same top floorplan. The compact is a new part, so its
+pins are placed again from its own first placement by wire length within these regions
+(``flow/embrasure_rf/pins.tcl``), which the setup's ``pin_groups`` and ``pin_south_centre`` define from the
+macro rows. In its outline the north thirds are 24.4 um wide and the south lane regions 124.0 um, and
+``scripts/check_floorplan`` checks each pin against its region.
 
 Verification
 ------------

@@ -198,3 +198,12 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - not run
      - 0
      - 44,240 um2 die
+   * - `Compact outline <2026-12-21-compact-outline.rst>`_
+     - release 2.2's global route traced; trial placements of the compact to global route; three layouts to
+       GDS
+     - +29.1 (flow)
+     - 0
+     - +9.6 (flow)
+     - 0
+     - not run
+     - 37,604 um2 die, 54.5% at the start

@@ -8,12 +8,14 @@ lanes at its south edge. Results return on an ALU and a load/store write-back po
 operand collectors that wait for them. The block is one flat level on ASAP7 with six operand collectors,
 eight macros and about 50,000 cells after synthesis.
 
-Two parts are built from the same RTL and outline. Release 1.1 is the 850 MHz block (1,176 ps), a change on
-the release 1.0 layout that `make eco11` rebuilds, signed off with `signoff/embrasure_rf.toml`. Release 2.2
-is the 1 GHz speed grade `1000mhz` (1,000 ps) for the GPU's faster part, built by the working RTL and flow
-and signed off with `signoff/embrasure_rf-1000mhz.toml`. It has release 1.1's pins and abstract and draws no
-more power, so one top floorplan and supply take either part. Macro timing, power and IR figures rest on the
-typical-only macro view and are estimates.
+Two parts serve today's top from the same RTL and outline. Release 1.1 is the 850 MHz block (1,176 ps), a
+change on the release 1.0 layout that `make eco11` rebuilds, signed off with `signoff/embrasure_rf.toml`.
+Release 2.2 is the 1 GHz speed grade `1000mhz` (1,000 ps) for the GPU's faster part, laid out from its commit
+92da288 by `make rebuild_release RELEASE=2.2`. It has release 1.1's pins and abstract and draws no more power,
+so one top floorplan and supply take either part. The working RTL and flow build release 3.0, the compact
+part: the same 1 GHz grade in a die of 274.158 by 137.16 um, 85% of the outline, with pins of its own for a top
+that floorplans the shader core anew, signed off with `signoff/embrasure_rf-compact.toml`. Macro timing, power
+and IR figures rest on the typical-only macro view and are estimates.
 
 ![Routed layout of the 1 GHz grade, release 2.2](runs/pictures/layout.png)
 
@@ -77,8 +79,9 @@ Using the repository
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's function checks (lock, design,
 bench, coverage, mutants), synthesis and the full flow through placement with its design checks, the
 equivalence proof and early sign-off of the placed design, the floorplan and abstract checks, and the
-bad cases of the other project checks. The function and early checks read the grade's configuration, which
-`SIGNOFF_CONFIG` names. CI builds nothing of the release 1.1 ECO. With an empty environment it took 10 min
+bad cases of the other project checks, among them release 2.2's drop-in and pin map checks on its own sources.
+The function and early checks read the compact's configuration, which `SIGNOFF_CONFIG` names. CI builds
+nothing of the release 1.1 ECO. With an empty environment it took 10 min
 58 s on a clean clone of 2159645 (18 steps passed).
 
 | `make` target | Result |
@@ -86,18 +89,19 @@ bad cases of the other project checks. The function and early checks read the gr
 | `synth`, `layout`, `views` | netlist in `build/syn`, layout to GDS with its checks in `build/pnr`, hand-off views in `build/views` |
 | `eco11`, `eco11_check` | release 1.1 rebuilt by its ECO in `build/eco11` and compared with its manifest |
 | `equiv11`, `equiv11_fails` | release 1.1's netlist against its RTL, and the bad cases |
-| `start`, `rebuild_release RELEASE=N` | release 1.0, or release N (1.0, 2.0, 2.1), laid out again from its commit and compared with its digests |
+| `start`, `rebuild_release RELEASE=N` | release 1.0, or release N (1.0, 2.0, 2.1, 2.2), laid out again from its commit and compared with its digests |
+| `groute`, `region_budget` | the layout to its repaired global route, and cell area by floorplan region of a layout (`REGION_DIE` lays the regions into another die) |
 | `release_views RELEASE=N`, `check_views RELEASE=N` | small views and digests written into `releases/N`, or the build compared with them |
 | `sim`, `scan_shift`, `xcheck`, `model` | twelve testbench runs, scan shift, four-state reset check, hazard models (outside CI) |
 | `check_models`, `check_route_over`, `hold_cells` | models against the netlist, wires over the reserved tracks, hold cells by the path they pad |
-| `check_dropin`, `check_dropin_fails` | the grade's models against release 1.1's in one top, release 2.0 the bad case |
+| `signoff-22`, `release22_fails` | release 2.2 laid out from its commit, with its drop-in check against release 1.1 and its pin map cases in that build; the bad cases alone on its sources |
 | `check_port_slack`, `check_port_slack_fails` | the views against the port slack of the grade's sign-off |
-| `pin_map_fails`, `read_check_fails` | floorplan on two bad pin maps, testbench on two RTL copies that take read data late |
+| `read_check_fails` | testbench on two RTL copies that take read data late |
 | `path_classes`, `spare_trial` | setup at SS by path class, the N7 change mapped onto the grade's spares |
 | `power_kinds`, `bank_occupancy`, `held_read_power` | power by kind of instance, bank accesses on the workload, power with held read data |
 | `drc_windows DRC_WINDOWS_REPORTS=... [DRC_WINDOWS_DEF=...]` | windows drawn by sign-off's DRC runs, by class when a DEF is given |
-| `signoff-11`, `signoff-grade` | each part rebuilt, then its scripts beside sign-off |
-| `signoff` | both, then `check_port_slack` with its bad case, `power_kinds`, `bank_occupancy` and `held_read_power` |
+| `signoff-11`, `signoff-compact` | each part rebuilt, then its scripts beside sign-off |
+| `signoff` | release 1.1 and the compact, then `check_port_slack` with its bad case, `power_kinds`, `bank_occupancy`, `held_read_power` and `held_read_power_11`, then `signoff-22` |
 
 A stage is redone only when the content of its inputs changes, so `build/` may be kept between checkouts.
 It is not committed.
