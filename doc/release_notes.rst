@@ -32,10 +32,10 @@ both. Releases 1.0, 2.0 and 2.1 stay as released and are superseded for the top.
      - 1 GHz grade laid out again on the pins of release 1.1
      - Signed off in its release run. Superseded by release 2.2.
    * - 2.2
-     - 2159645
+     - 92da288
      - 1 GHz grade with a clock gate on each macro
-     - Current 1 GHz grade. SIGNOFF PASS for both configurations in its record and release runs, with
-       ``make eco_repair`` failed in both, so not yet signed off.
+     - Current 1 GHz grade. Signed off in the release run of 92da288, after ``make eco_repair`` had failed in
+       the runs of 2159645.
 
 Each release is backed by two whole runs of ``make signoff``, each from a clone with an empty build folder.
 The record run (``SIGNOFF_ARGS=--record``) is made on a clean clone and writes the figures into
@@ -274,7 +274,7 @@ growing. Release 2.1 stays as released, and release 2.2 supersedes it for the to
 Release 2.2
 -----------
 
-Release 2.2 is commit 2159645, the 1 GHz grade with each macro clocked through a gate of its own, enabled by
+Release 2.2 is commit 92da288, the 1 GHz grade with each macro clocked through a gate of its own, enabled by
 its bank's registered chip enable (RTL commit da4e9b9). It draws no more than the 850 MHz block, 70.1 mW on
 the workload against release 2.1's 78.7 mW and release 1.1's 71.9 mW. The grade's configuration sets the
 71.9 mW as a goal on ``power_mw``.
@@ -312,12 +312,18 @@ the models, the parasitics, the power and the top's IR share.
      - SIGNOFF PASS for release 1.1 (31 checks) and the grade (30 checks), with the record's figures. 12 of 12
        and 33 of 34 scripts passed, ``make eco_repair`` failing on the same endpoint as in the record run.
      - runs/2026-12-21-release-2.2.rst
+   * - Release run
+     - fresh clone of 92da288
+     - SIGNOFF PASS for release 1.1 (31 checks) and the grade (30 checks), with the record's figures. 12 of 12
+       and 34 of 34 scripts passed, ``make eco_repair`` with 31 spares and no miss left.
+     - runs/2026-12-21-release-2.2.rst (Release run of 92da288)
 
 After the grade's sign-off in the record run, ``make check_port_slack``, ``make power_kinds``, ``make
 bank_occupancy`` and ``make held_read_power`` ran on its sign-off run. In both runs ``make eco_repair`` left
 one endpoint that the stage's own rerouting brought under the margin, the scan input of
 ``u_dispatch.gen_lane[4].entry1_q[19]`` at +10.0 ps of hold at FF against the case's 10 ps. The ECO stage
-now repairs in a second round (commit 842ffb6), which commit 2159645 does not hold.
+now repairs in a second round (commit 842ffb6), which commit 2159645 does not hold. Commit 92da288 holds it
+and the DRC record below, and its release run passed sign-off and every script, so it is release 2.2.
 
 The record run's DRC draw and nine seeds reached 253 of the 450 windows. Further draws on the same layout,
 laid out again equal to the manifest, met the stop rule after 25 draws with no judged marker. Seeds 22 to 24
@@ -325,8 +331,6 @@ added 2, 1 and 2 windows, and 321 windows were drawn, 129 never (runs/2026-12-21
 
 Open in release 2.2:
 
-- Release 2.2 has no run yet in which every project script passed, since ``make eco_repair`` failed in both
-  its record and release runs. It is therefore not yet signed off.
 - 129 of the die's 450 DRC windows were never drawn, 93 of them beside a macro, where a window is drawn
   about a quarter as often as elsewhere.
 - The spare flops' clock and the clock tree's buffers were not changed for power. The goal is met by the

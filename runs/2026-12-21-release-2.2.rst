@@ -441,6 +441,39 @@ same endpoint at +10.0 ps as in the record run, since commit 2159645 holds the E
 round. After it, ``make check_port_slack`` passed with the record's figures and its bad case failed as
 expected, and the breakdown, occupancy and held read data runs gave the record's figures.
 
+Release run of 92da288
+----------------------
+
+No run of commit 2159645 passed every script, so the release run was made again on a fresh clone of commit
+92da288, which holds the ECO stage's second repair round and the DRC record, before the working flow moved
+on to the compact part. Its grade's views still equal ``releases/2.2``. ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` ran with an empty build folder::
+
+    SIGNOFF PASS embrasure_rf: 31 passed; not applicable: antenna, levels, faults
+    scripts: 12 passed, 0 failed
+    PASS  rebuilt      6 of 6 items passed, 4 s
+    PASS  slack        36 of 36 items passed, 890 s
+    PASS  drc          3 of 3 items passed, 1036 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS embrasure_rf-1000mhz: 30 passed; not applicable: frozen, antenna, levels, faults
+    scripts: 34 passed, 0 failed
+
+Both configurations passed under the release bars with the record's figures (``record``, 18 items each):
+setup +50.9 ps at SS, hold +6.5 ps at FF and 70.136 mW for the grade, 71.93 mW for release 1.1. ``make
+eco_repair`` passed this time, the stage taking 31 spares and rerouting 93 nets with no miss left::
+
+    4_eco: hold/FF +10.0 ps
+    PASS: build/eco_repair/metal/reports/4_eco_changes.rpt shows 31 spares taken, 93 nets rerouted, no miss left and no violation
+
+After the grade's sign-off, the five scripts that read it passed (``scripts: 5 passed, 0 failed``): ``make
+check_port_slack`` with its bad case (no port more than 3.0 ps more slack in the views), ``make power_kinds``,
+``make bank_occupancy`` and ``make held_read_power``, which gave 69.466 mW with held read data against
+70.136 mW, as before. The whole run took 119 minutes on eight threads, beside the first layouts of the
+compact part on another checkout.
+
+Release 2.2 is therefore commit 92da288, in ``RELEASE_COMMITS`` and doc/release_notes.rst.
+
 DRC windows
 -----------
 

@@ -24,7 +24,7 @@ Targets and results
 
 The limits are those of the locked limits file, with the grade's own period and power goal. The record run
 of 71f83d9 is release 2.2's record run on a clean clone of that commit (`make signoff SIGNOFF_ARGS=--record`,
-`runs/2026-12-21-release-2.2.rst`), and the release run of 2159645 gave its figures again. Release 1.1's
+`runs/2026-12-21-release-2.2.rst`), and the release runs of 2159645 and 92da288 gave its figures again. Release 1.1's
 figures in it equal those that the record run of d2102e2 prints (`runs/2026-12-21-release-2.1.rst`).
 
 | Target | Limit | Release 1.1, 850 MHz | Release 2.2, 1 GHz | Run and commit |
@@ -53,12 +53,10 @@ Closed and open
 ---------------
 
 Release 1.1 is signed off. Its release run passed sign-off and all 25 project scripts, and every sign-off
-run since has passed it with its 12 scripts. Release 2.2 gave SIGNOFF
-PASS in its record run (71f83d9) and release run (2159645), at 70.1 mW under its 71.9 mW goal, but `make
-eco_repair` failed in both on one endpoint that the stage's own rerouting left at +10.0 ps against the case's
-10 ps. Release 2.2 thus has no run yet in which every project script passed, and it is not yet signed off.
-The ECO stage now repairs in a second round (commit 842ffb6). The grade's DRC draws met their stop rule with
-no judged marker. The kit has no layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in
+run since has passed it with its 12 scripts. Release 2.2 is signed off by the release run of commit 92da288,
+which gave SIGNOFF PASS for both configurations and passed all 12 and 34 scripts, `make eco_repair` among
+them. Its earlier runs of 71f83d9 and 2159645 had each failed that script on one endpoint, before the ECO
+stage's second repair round (842ffb6). The grade's DRC draws met their stop rule with no judged marker. The kit has no layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in
 signoff/pending or tb/pending. The design's known weaknesses are in doc/plan.rst (Known limitations), and
 what the views were not checked for in doc/integration.rst (Not checked).
 
@@ -71,7 +69,7 @@ Releases
 | 1.1 | cdaa955 | 850 MHz block with the error sources reported in turn, current | Release 1.1 |
 | 2.0 | 222e6b9 | first 1 GHz grade, superseded | Release 2.0 |
 | 2.1 | da8242d | 1 GHz grade on release 1.1's pins, superseded | Release 2.1 |
-| 2.2 | 2159645 | 1 GHz grade with gated macro clocks, current | Release 2.2 |
+| 2.2 | 92da288 | 1 GHz grade with gated macro clocks, current | Release 2.2 |
 
 Using the repository
 --------------------
@@ -81,8 +79,8 @@ bench, coverage, mutants), synthesis and the full flow through placement with it
 equivalence proof and early sign-off of the placed design, the floorplan and abstract checks, and the
 bad cases of the other project checks, among them release 2.2's drop-in and pin map checks on its own sources.
 The function and early checks read the compact's configuration, which `SIGNOFF_CONFIG` names. CI builds
-nothing of the release 1.1 ECO. With an empty environment it took 10 min
-58 s on a clean clone of 2159645 (18 steps passed).
+nothing of the release 1.1 ECO. With an empty environment it took 8 min 28 s on a clean clone of 7121e0a
+(18 steps passed).
 
 | `make` target | Result |
 |---|---|
