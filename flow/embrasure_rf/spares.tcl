@@ -39,7 +39,7 @@ set spare_flops_per_group 4
 
 # hold groups on a grid, for the ECO stage's metal-only hold repair
 set spare_hold_cells {INVx1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2}
-set spare_pitch 33.0
+set spare_pitch 24.0
 
 # each gate and flop gets a tie cell of its own beside it, so that taking it into use cuts one short net
 set spare_tie TIELOx1_ASAP7_75t_L
