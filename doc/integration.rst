@@ -421,6 +421,89 @@ in release 1.1 and ``scan_in[1]`` 17.4 ps less, both above their group's worst p
      - +23.7
      - +39.4
 
+Release 3.0, the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is a new part for a top that floorplans the shader core anew: the 1 GHz grade of release 2.2,
+with the same RTL, behaviour at the ports, latencies, clock of 1,000 ps and port budgets, laid out in an
+outline 15% smaller. It is not a drop-in for releases 1.1 and 2.2, whose outline and pins differ, and release
+2.2 stays the part for today's top. Its views are in ``releases/3.0``. The power and IR figures below come from
+the compact's sign-off in the record run of commit 175928e (runs/2026-12-21-release-3.0.rst), the clock and
+port figures from the models in ``releases/3.0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View or figure
+     - Release 3.0
+   * - Outline
+     - Die 274.158 by 137.16 um (37,604 um2), core 271.998 by 135.0 um, against 296.298 by 149.310 um. The
+       macros keep their rows against the side and north edges, and the centre column between the groups is
+       73.3 um wide
+   * - Pins
+     - Placed from the compact's own placement within the regions of the pin table (Pins): the north pins in
+       thirds of the centre column on M5, the south control pins within 12 um of the middle, the lane buses
+       in their lane half on M5, and the scan pins on M4 on the side edges below the macros. Every pin has a
+       new place
+   * - Reserved M7 tracks
+     - The top's tracks at x = 0.016 + 0.192k um from the die origin, 1,428 of them, free of block shapes
+   * - Clock insertion delay
+     - ``max_clock_tree_path`` 241.2 to 271.5 ps at SS and 159.9 to 177.6 ps at FF, ``min_clock_tree_path``
+       (the macros' gates) 152.2 to 178.1 ps and 85.7 to 95.8 ps, over the tables' clock slews of 0 to 50 ps.
+       The tree has no drop-in rule to keep, so its insertion delay is its own
+   * - Power on the workload (TT)
+     - 70.08 mW against release 2.2's 70.14 mW and the 71.9 mW goal, 100.1 mA on each rail at 0.7 V, or
+       1.86 W/mm2 over the smaller die. The macro figures rest on the typical-only view and are estimates
+   * - Static IR drop of the block
+     - 0.74% (5.15 mV) on the worse rail, within its 1.5% share
+
+The top's 1.5% share (10.5 mV) is to be met at the compact's load of 100.1 mA on each rail, from the bumps to
+the M9 pins, which keep the pitch and width of release 2.2's over the narrower die (Supply pins).
+
+Each port group was timed with the views in the top of ``make check_models``, against flat timing of the
+routed netlist. The input ports were repaired to 20 ps of hold at the estimate, not the 25 ps that release
+2.2 kept for the drop-in, so their hold at FF is smaller than release 2.2's.
+
+.. list-table:: Worst port of each group, models in the top (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port group
+     - Setup at SS
+     - Hold at FF
+   * - Issue inputs
+     - +43.3
+     - +27.5
+   * - Load/store write-back inputs
+     - +53.5
+     - +15.3
+   * - ALU write-back inputs
+     - +86.4
+     - +23.3
+   * - ``opr_ready``
+     - +47.3
+     - +38.1
+   * - Scan inputs and outputs
+     - +126.1
+     - +27.7
+   * - ``rst_n``
+     - +87.5
+     - +37.7
+   * - Operand outputs
+     - +209.4
+     - +39.3
+   * - Ready outputs
+     - +254.6
+     - +77.8
+   * - Error outputs
+     - +193.0
+     - +59.8
+
+The load/store write-back inputs keep the least hold, +15.3 ps at ``ls_wb_data[46]``. After the route stage
+the group's worst port had +6.4 ps of hold at FF in the block's own constraints, the least of the input
+groups, which the ECO stage left as it was since it met the stage's 5 ps margin.
+
 Handed-off constraints
 ----------------------
 
@@ -1240,6 +1323,9 @@ Not checked
 - Releases 1.1 and 2.2: the power on the workload rests on the testbench's macro model. With its read data
   held, as a real macro holds it, both parts draw less (Supply pins), but no model of a real macro's read
   data has been run.
+- Release 3.0: no top floorplan has been made with the compact, so its pin places, its clock insertion delay
+  and its IR share have been checked against the block's own rules only. Its input hold at FF is smaller
+  than release 2.2's (Release 3.0, the compact part) and has not been checked against a top's clock tree.
 - All releases: the GDS is not compared with the abstract. Its pins and outline come from the same database.
 - All releases: the static IR drop of the block, and the rest of its sign-off, are not part of ``make views``.
 - All releases: the top's share of the IR drop has not been checked with a grid of the top over the block.

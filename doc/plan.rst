@@ -349,6 +349,11 @@ of the BUFx16f that the tree builder chose. Its delay grows about three times as
 keeps the insertion delay within 5 ps of release 1.1's at both corners and the input hold at FF within the
 rule.
 
+The compact of release 3.0 has no drop-in rule to keep, so its tree keeps the first buffer that the tree
+builder chose. In its smaller die the feeds that the clock stage can choose for the macros' branch came 45 ps
+late or 24 ps early, so each group's buffer is then sized from BUFx16f down to BUFx6f to clock its macros
+nearest the target. The lead is 33 ps at the placement estimate, which gave release 2.2's 51 ps in sign-off.
+
 In ``shift`` every macro gate is open, because ``scan_en`` is its test enable. The chip enable, write enable,
 address and write data of each bank are scan flops, so the macros see every edge of a shift with whatever the
 chains hold at that edge, and they read and write any row. The contents of the macros are not kept across a
@@ -1142,7 +1147,15 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        1,243, 1,203 and 325 (runs/2026-12-20-release-2.0.rst), and release 2.2, whose macros are clocked about
        50 ps ahead of the registers, 3,799: 2,030, 1,336, 258 and 175 (runs/2026-12-21-release-2.2.rst). Each
        macro input needs about 41 ps (Timing budget) where the macro is clocked with the registers. A port input's delay counts from the mean clock arrival of the registers with no
-       common path, while the flop that captures it may be clocked 20 to 30 ps later behind its gate.
+       common path, while the flop that captures it may be clocked 20 to 30 ps later behind its gate. The
+       compact's layout has 5,326: 2,802, 1,180, 0 and 1,344 (runs/2026-12-21-compact-outline.rst). Its register
+       clock gates stay where the place stage puts them, so the tree cannot balance a gate's registers against
+       their neighbours, and the scan and other paths pay for the skew.
+   * - Macros' lead in the compact
+     - The compact's macros lead the registers' mean arrival by 56.9 ps at SS and 58.6 ps at FF in its clock
+       report, against the report's limit of 60 ps and release 2.2's 51 and 43 ps. The group buffers' sizes
+       give steps of 7 to 10 ps, and the lead is aimed at the placement estimate, which reads the branch
+       about 18 ps slower at SS than extraction and less at FF.
    * - Port anchoring in the later stages
      - In the 850 MHz releases, whose stages are held as released, the route and final stages read the
        constraints before they have parasitics, so the register pin at the mean clock arrival, from which the

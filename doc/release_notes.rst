@@ -36,6 +36,11 @@ both. Releases 1.0, 2.0 and 2.1 stay as released and are superseded for the top.
      - 1 GHz grade with a clock gate on each macro
      - Current 1 GHz grade. Signed off in the release run of 92da288, after ``make eco_repair`` had failed in
        the runs of 2159645.
+   * - 3.0
+     - not yet released
+     - The 1 GHz grade in an outline 15% smaller, with pins of its own, for a top that floorplans the shader
+       core anew
+     - Record run of 175928e passed. Release run not made and DRC stop rule not met.
 
 Each release is backed by two whole runs of ``make signoff``, each from a clone with an empty build folder.
 The record run (``SIGNOFF_ARGS=--record``) is made on a clean clone and writes the figures into
@@ -336,3 +341,48 @@ Open in release 2.2:
 - The spare flops' clock and the clock tree's buffers were not changed for power. The goal is met by the
   macros' gates alone, and the other levers of the plan were measured and not built
   (runs/2026-12-21-release-2.2.rst, Power recovery in the cells).
+
+Release 3.0
+-----------
+
+Release 3.0, the compact part, is the 1 GHz grade of release 2.2 in a die of 274.158 by 137.16 um, 85% of the
+frozen outline, for a top that floorplans the shader core anew. The RTL, function, latencies, clock, modes,
+port budgets and power goal are release 2.2's. The outline, the pins and the layout are new, so it is not a
+drop-in for releases 1.1 and 2.2, and its sign-off configuration ``signoff/embrasure_rf-compact.toml`` holds
+the grade's goals, ``die_area_um2`` at most 37,604 and none of the drop-in items. The drop-in and pin map
+scripts run in release 2.2's build, which ``make signoff`` lays out again from commit 92da288.
+
+The outline was budgeted by region from release 2.2's final DEF and frozen on its first trial placement, at
+a target density of 52% with no negative placed slack and no global route edge over its adjusted capacity
+(doc/plan.rst, Compact outline). The congested column of release 2.2 was traced to the clock tree's stack of
+a collector lane's gates, and the place stage now sets the register clock gates apart, so detailed routing
+starts with no edge over capacity (runs/2026-12-21-compact-outline.rst). The pins are placed from the
+compact's own placement, the input ports are repaired to 20 ps of hold, and the spare hold groups stand on a
+24 um grid. ``releases/3.0`` holds the views and manifest, and doc/integration.rst (Release 3.0, the compact
+part) describes the part for the top.
+
+.. list-table:: Runs of release 3.0
+   :header-rows: 1
+   :widths: 16 22 42 20
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - Record run
+     - clean clone of 7121e0a
+     - SIGNOFF PASS for release 1.1 and the compact. ``make eco11_check_layout`` failed on release 1.1's setup,
+       and ``make eco_repair`` with its bad cases on too few spare hold groups; both were mended.
+     - runs/2026-12-21-release-3.0.rst
+   * - Record run
+     - clean clone of 175928e
+     - SIGNOFF PASS for release 1.1 (30 checks) and the compact (29 checks), with setup +38.3 ps at SS, hold
+       +5.8 ps at FF, 70.1 mW, IR drop 0.74% and the die at 37,604 um2. 12 and 33 scripts passed.
+     - runs/2026-12-21-release-3.0.rst
+
+Open in release 3.0:
+
+- The release run has not been made.
+- The DRC draws have not met the stop rule.
+- The compact has 1,527 more hold cells than release 2.2, on scan inputs and other paths, since the tree may
+  no longer move or size the register clock gates.

@@ -152,7 +152,7 @@ which binds no compact part. The registers' mean arrival at the clock stage fell
 
 The second layout stopped at the route stage on an edge used to exactly its capacity (17 of 17), which the
 router's report lists but which is not over it. The route stage now counts only edges whose usage exceeds
-their capacity. The third layout, the one in ``releases/3.0``::
+their capacity. The third layout, whose views commit 7121e0a held in ``releases/3.0``::
 
     global route: 0 gcell edges over their adjusted capacity, 0 at it
     route: no gcell edge over its adjusted capacity
@@ -163,7 +163,7 @@ their capacity. The third layout, the one in ``releases/3.0``::
     FF     macros clocked -59.1 ps after the registers' mean
     PASS SLVT share: 4473 of 68604 cells (6.7%, at most 25%)
 
-.. list-table:: Release 2.2 against the compact's layout, the flow's own figures
+.. list-table:: Release 2.2 against the compact's third layout, the flow's own figures
    :header-rows: 1
 
    * - Figure
@@ -203,5 +203,22 @@ their capacity. The third layout, the one in ``releases/3.0``::
 The compact has 1,474 more hold cells than release 2.2. The port inputs, repaired to 20 ps instead of 25 ps,
 took 350 fewer, but the scan inputs took 1,065 more and other paths 1,017 more. The gates that the tree may no
 longer move or size leave a larger skew between a gate's registers and their neighbours, which the hold repair
-pays for. That cost was not reduced in this release. Sign-off's figures for the compact are in the record of
-release 3.0.
+pays for. That cost was not reduced in this release.
+
+The first record run of the third layout failed ``make eco_repair``, which found no free spare within 66 um
+for four scan inputs, and the spare hold groups moved from a 33 um to a 24 um grid
+(runs/2026-12-21-release-3.0.rst). The fifth layout, with 34 hold groups, is the one in ``releases/3.0``::
+
+    global route: 0 gcell edges over their adjusted capacity, 0 at it
+    route: no gcell edge over its adjusted capacity
+    5_final: setup/SS +22.1 ps
+    5_final: hold/SS +24.1 ps
+    5_final: hold/FF +6.4 ps
+    SS     macros clocked -56.9 ps after the registers' mean
+    FF     macros clocked -58.6 ps after the registers' mean
+    PASS SLVT share: 4230 of 67787 cells (6.2%, at most 25%)
+    hold cells: 5326 of 67787 placed cells in build/pnr/final.v
+    spares: 1092 gates and 40 flops with 1132 tie cells, 10 control groups, 34 hold groups on a 24.0 um grid
+
+Its hold cells are 2,802 on scan inputs, 1,180 on port inputs, none on macro inputs and 1,344 on other paths.
+Sign-off's figures for the compact are in the record of release 3.0.

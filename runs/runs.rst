@@ -207,3 +207,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - not run
      - 37,604 um2 die, 54.5% at the start
+   * - `Release 3.0 <2026-12-21-release-3.0.rst>`_
+     - two record runs of the compact, SIGNOFF PASS; the second with every script passing
+     - +38.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 37,604 um2 die, 58.6%

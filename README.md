@@ -22,32 +22,34 @@ and IR figures rest on the typical-only macro view and are estimates.
 Targets and results
 -------------------
 
-The limits are those of the locked limits file, with the grade's own period and power goal. The record run
+The limits are those of the locked limits file, with the grade's own period and power goal, and for release
+3.0 the compact's goal on the die area. Release 3.0's figures come from the record run of 175928e
+(`runs/2026-12-21-release-3.0.rst`), whose release run has not been made. The record run
 of 71f83d9 is release 2.2's record run on a clean clone of that commit (`make signoff SIGNOFF_ARGS=--record`,
 `runs/2026-12-21-release-2.2.rst`), and the release runs of 2159645 and 92da288 gave its figures again. Release 1.1's
 figures in it equal those that the record run of d2102e2 prints (`runs/2026-12-21-release-2.1.rst`).
 
-| Target | Limit | Release 1.1, 850 MHz | Release 2.2, 1 GHz | Run and commit |
-|---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (grade 1,000 ps), setup uncertainty 35 ps | setup +107.5 ps (TT +292.2, FF +364.8) | setup +50.9 ps (TT +166.0, FF +215.6) | record run of 71f83d9 |
-| Hold, func and shift (100 MHz) | 10 ps uncertainty, both modes at SS, TT and FF | +17.8 ps at SS, +7.6 ps at FF | +21.6 ps at SS, +6.5 ps at FF | record run of 71f83d9 |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 ps in, operands 470 ps out | met, port skew 18.2 ps | met, port skew 8.2 ps | record run of 71f83d9 |
-| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | record run of 71f83d9 (`+test=workload`) |
-| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | record run of 71f83d9 (`+test=peak`) |
-| Latency without conflict | operands at the south edge within 6 cycles | asserted for every operation without a bank conflict or hazard wait | the same | record run of 71f83d9 (testbench) |
-| Outline | about 2:1, frozen at RTL freeze, at most 44,241 um2 | 296.298 x 149.310 um (44,240 um2) | the same | record run of 71f83d9 |
-| Pins and macros | pin sides of the plan, eight macros | as planned | release 1.1's abstract, byte for byte | record run of 71f83d9 (`rebuilt`) |
-| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 3.9 ps earlier to 3.2 ps later, every input group's hold at or above the limit | record run of 71f83d9 (`check_dropin`) |
-| Power on the workload | at most 71.9 mW for the grade (goal), none for release 1.1 | 71.9 mW | 70.1 mW | record run of 71f83d9 |
-| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | record run of 71f83d9 (`check_layout`) |
-| Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | record run of 71f83d9 |
-| Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract) |
-| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd) |
-| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | record run of 71f83d9 (`scan_shift`) |
-| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2) |
-| Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | record run of 71f83d9 (`check_port_slack`) |
-| Coverage | 90% of lines and branches | 100% of lines and branches | the same | record run of 71f83d9 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | record run of 71f83d9 |
+| Target | Limit | Release 1.1, 850 MHz | Release 2.2, 1 GHz | Release 3.0, compact | Run and commit |
+|---|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (grade 1,000 ps), setup uncertainty 35 ps | setup +107.5 ps (TT +292.2, FF +364.8) | setup +50.9 ps (TT +166.0, FF +215.6) | setup +38.3 ps (TT +160.9, FF +209.6) | record run of 71f83d9; 3.0: record run of 175928e |
+| Hold, func and shift (100 MHz) | 10 ps uncertainty, both modes at SS, TT and FF | +17.8 ps at SS, +7.6 ps at FF | +21.6 ps at SS, +6.5 ps at FF | +21.9 ps at SS, +5.8 ps at FF | record run of 71f83d9; 3.0: record run of 175928e |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 ps in, operands 470 ps out | met, port skew 18.2 ps | met, port skew 8.2 ps | met, port skew 15.0 ps | record run of 71f83d9; 3.0: record run of 175928e |
+| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | 0.8658 | record run of 71f83d9 (`+test=workload`); 3.0: record run of 175928e |
+| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | the same | record run of 71f83d9 (`+test=peak`); 3.0: record run of 175928e |
+| Latency without conflict | operands at the south edge within 6 cycles | asserted for every operation without a bank conflict or hazard wait | the same | the same | record run of 71f83d9 (testbench); 3.0: record run of 175928e |
+| Outline | about 2:1, frozen at RTL freeze, at most 44,241 um2 | 296.298 x 149.310 um (44,240 um2) | the same | 274.158 x 137.16 um (37,604 um2), goal at most 37,604 um2 | record run of 71f83d9; 3.0: record run of 175928e |
+| Pins and macros | pin sides of the plan, eight macros | as planned | release 1.1's abstract, byte for byte | pins of its own, each in its region of the pin table | record run of 71f83d9 (`rebuilt`); 3.0: record run of 175928e |
+| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 3.9 ps earlier to 3.2 ps later, every input group's hold at or above the limit | not a drop-in part | record run of 71f83d9 (`check_dropin`); 3.0: record run of 175928e |
+| Power on the workload | at most 71.9 mW for the grade (goal), none for release 1.1 | 71.9 mW | 70.1 mW | 70.1 mW | record run of 71f83d9; 3.0: record run of 175928e |
+| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | 6.2% (4,230 of 67,787) | record run of 71f83d9 (`check_layout`); 3.0: record run of 175928e |
+| Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | 0.74% (5.2 mV) | record run of 71f83d9; 3.0: record run of 175928e |
+| Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | none on or within spacing of the 1,428 tracks, a wire routed over the abstract on each | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract); 3.0: record run of 175928e |
+| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers, 270 of 392 windows in 18 draws, stop rule not met | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: record run of 175928e and further seeds, `runs/2026-12-21-release-3.0.rst` |
+| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | 16 chains of 708, with 40 spare flops | record run of 71f83d9 (`scan_shift`); 3.0: record run of 175928e |
+| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | 1,092 gates (1.6%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2); 3.0: record run of 175928e |
+| Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | largest +0.3 ps | record run of 71f83d9 (`check_port_slack`); 3.0: record run of 175928e |
+| Coverage | 90% of lines and branches | 100% of lines and branches | the same | the same | record run of 71f83d9; 3.0: record run of 175928e |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | record run of 71f83d9; 3.0: record run of 175928e |
 
 Closed and open
 ---------------
@@ -56,7 +58,11 @@ Release 1.1 is signed off. Its release run passed sign-off and all 25 project sc
 run since has passed it with its 12 scripts. Release 2.2 is signed off by the release run of commit 92da288,
 which gave SIGNOFF PASS for both configurations and passed all 12 and 34 scripts, `make eco_repair` among
 them. Its earlier runs of 71f83d9 and 2159645 had each failed that script on one endpoint, before the ECO
-stage's second repair round (842ffb6). The grade's DRC draws met their stop rule with no judged marker. The kit has no layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in
+stage's second repair round (842ffb6). The grade's DRC draws met their stop rule with no judged marker.
+Release 3.0, the compact, is laid out and passed its record run (175928e): SIGNOFF PASS for release 1.1 and
+the compact with every project script passing, and release 2.2 laid out again equal to its manifest. Its
+release run has not been made, and its DRC draws have not met their stop rule, so release 3.0 is not signed
+off. The kit has no layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in
 signoff/pending or tb/pending. The design's known weaknesses are in doc/plan.rst (Known limitations), and
 what the views were not checked for in doc/integration.rst (Not checked).
 
@@ -64,12 +70,13 @@ Releases
 --------
 
 | Release | Commit | Part | Notes in doc/release_notes.rst |
-|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | fa099b2 | first 850 MHz block | Release 1.0 |
 | 1.1 | cdaa955 | 850 MHz block with the error sources reported in turn, current | Release 1.1 |
 | 2.0 | 222e6b9 | first 1 GHz grade, superseded | Release 2.0 |
 | 2.1 | da8242d | 1 GHz grade on release 1.1's pins, superseded | Release 2.1 |
 | 2.2 | 92da288 | 1 GHz grade with gated macro clocks, current | Release 2.2 |
+| 3.0 | not yet released | the 1 GHz grade in an outline 15% smaller, for a new top floorplan | Release 3.0 |
 
 Using the repository
 --------------------
@@ -83,7 +90,7 @@ nothing of the release 1.1 ECO. With an empty environment it took 8 min 28 s on 
 (18 steps passed).
 
 | `make` target | Result |
-|---|---|
+|---|---|---|---|---|---|
 | `synth`, `layout`, `views` | netlist in `build/syn`, layout to GDS with its checks in `build/pnr`, hand-off views in `build/views` |
 | `eco11`, `eco11_check` | release 1.1 rebuilt by its ECO in `build/eco11` and compared with its manifest |
 | `equiv11`, `equiv11_fails` | release 1.1's netlist against its RTL, and the bad cases |
