@@ -188,6 +188,8 @@ module embrasure_rf
   logic ls_leave;
 
   logic [1:0] hold_valid;
+  logic head_parked;
+  logic issue_hold;
   logic [1:0][3:0] hold_warp;
   logic [1:0][1:0] hold_bank;
   logic [1:0][7:0] hold_row;
@@ -257,6 +259,8 @@ module embrasure_rf
     .ls_warp(ls_checked_warp),
     .hold_valid(hold_valid),
     .hold_warp(hold_warp),
+    .head_parked(head_parked),
+    .issue_hold(issue_hold),
     .allocate_error(allocate_error),
     .allocate_error_code(allocate_error_code),
     .alu_error(alu_error),
@@ -327,7 +331,9 @@ module embrasure_rf
     .source_blocked(source_blocked),
     .pending_set(pending_set),
     .allocate_error(allocate_error),
-    .allocate_error_code(allocate_error_code)
+    .allocate_error_code(allocate_error_code),
+    .head_parked(head_parked),
+    .issue_hold(issue_hold)
   );
 
   // scoreboard
@@ -477,7 +483,19 @@ module embrasure_rf
 
 `ifndef SYNTHESIS
   // A gated macro keeps its read data on edges without chip enable, so data taken late would still look
-  // right. Read data is taken by a slot or the write stage's merge only in the cycle after a read.
+  // right. Read data is taken by a slot or the write stage's merge only in the cycle after a read. A shift
+  // leaves the slot selects and bank enables as the chains leave them, so the check is off from the shift
+  // until the reset that follows it has acted.
+  logic after_shift = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      after_shift <= 1'b1;
+    end else if (rst_q) begin
+      after_shift <= 1'b0;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : gen_read_check
     logic taken;
 
@@ -490,7 +508,7 @@ module embrasure_rf
       end
     end
 
-    read_data_after_read: assert property (@(posedge clk) disable iff (rst_q)
+    read_data_after_read: assert property (@(posedge clk) disable iff (rst_q | scan_en | after_shift)
       taken |-> $past(gen_bank[b].u_bank.chip_enable & ~gen_bank[b].u_bank.write_enable))
       else $error("bank %0d: read data taken in a cycle that follows no read", b);
   end
@@ -540,7 +558,7 @@ module embrasure_rf
     .head_data(alu_data),
     .head_index(alu_index),
     .head_pending(alu_pending),
-    .hold_valid(hold_valid[0]),
+    .hold_live(hold_valid[0]),
     .hold_warp(hold_warp[0]),
     .hold_bank(hold_bank[0]),
     .hold_row(hold_row[0]),
@@ -582,7 +600,7 @@ module embrasure_rf
     .head_data(ls_data),
     .head_index(ls_index),
     .head_pending(ls_pending & ~ls_duplicate),
-    .hold_valid(hold_valid[1]),
+    .hold_live(hold_valid[1]),
     .hold_warp(hold_warp[1]),
     .hold_bank(hold_bank[1]),
     .hold_row(hold_row[1]),

@@ -55,6 +55,8 @@ module rf_issue
   input  logic [3:0] ls_warp,
   input  logic [1:0] hold_valid,
   input  logic [1:0][3:0] hold_warp,
+  input  logic head_parked,
+  input  logic issue_hold,
 
   input  logic allocate_error,
   input  logic [2:0] allocate_error_code,
@@ -178,12 +180,14 @@ module rf_issue
   assign pop = sequence_pop | config_apply;
 
   // ready
-  // ready is high after an edge that leaves the buffer empty or with one entry that has one component operation
-  // to emit. the valid, configuration and write mask pins decide a transfer at that edge through a few gates only,
-  // to keep within the input budget.
-  assign next_single = next_config | ((next_write_mask & (next_write_mask - 4'd1)) == 4'd0);
-  assign head_single = head_config | ((head_remaining & (head_remaining - 4'd1)) == 4'd0);
-  assign input_single = iss_cfg | ((iss_wmask & (iss_wmask - 4'd1)) == 4'd0);
+  // ready is high after an edge that leaves the buffer empty, or with one operation that has one component
+  // operation to emit, or with one configuration packet that is applied at the next edge, and no component
+  // operation waiting for a hazard. an operation behind a packet that waits for its warp would wait too, so it
+  // is not accepted. the valid, configuration and write mask pins decide a transfer at that edge through a few
+  // gates only, to keep within the input budget.
+  assign next_single = ~next_config & ((next_write_mask & (next_write_mask - 4'd1)) == 4'd0);
+  assign head_single = head_config ? ~warp_busy : ((head_remaining & (head_remaining - 4'd1)) == 4'd0);
+  assign input_single = ~iss_cfg & ((iss_wmask & (iss_wmask - 4'd1)) == 4'd0);
   assign empty_after = pop ? ~entry_valid[1] : ~entry_valid[0];
   assign one_after = pop ? entry_valid[1] : entry_valid[0] & ~entry_valid[1];
   assign single_after = pop ? next_single : head_single;
@@ -191,7 +195,7 @@ module rf_issue
   assign ready_next = (iss_ready & iss_valid) ? direct_after & input_single : empty_after | (one_after & single_after);
 
   always_ff @(posedge clk) begin
-    iss_ready <= rst_n & ~rst_q & ready_next;
+    iss_ready <= rst_n & ~rst_q & ~issue_hold & ready_next;
   end
 
   // configuration table
@@ -247,7 +251,7 @@ module rf_issue
 
   // a write in a hold entry has retired from the count but not reached its bank yet
   assign warp_held = (hold_valid[0] & (hold_warp[0] == head_warp)) | (hold_valid[1] & (hold_warp[1] == head_warp));
-  assign warp_busy = (outstanding[head_warp] != '0) | (al_valid & (al_warp == head_warp)) | warp_in_collector | warp_held;
+  assign warp_busy = (outstanding[head_warp] != '0) | (al_valid & (al_warp == head_warp)) | head_parked | warp_in_collector | warp_held;
 
   // the checks are registered and used one cycle later. a waiting packet stays at the head, the table changes
   // only when a packet leaves it, and its warp can only become idle, so the registered checks stay true.

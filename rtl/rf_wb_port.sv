@@ -26,7 +26,7 @@ module rf_wb_port
   output logic [9:0] head_index,
   input  logic head_pending,
 
-  output logic hold_valid,
+  output logic hold_live,
   output logic [3:0] hold_warp,
   output logic [1:0] hold_bank,
   output logic [7:0] hold_row,
@@ -48,6 +48,7 @@ module rf_wb_port
   output logic [3:0] checked_warp
 );
 
+  logic hold_valid;
   logic [7:0] base;
   logic [8:0] count;
   logic [7:0] head_row;
@@ -95,8 +96,11 @@ module rf_wb_port
   assign head_to_stage = leave & writes & ~hold_valid & can_take[bank] & ~blocked[bank];
   assign head_to_hold = leave & writes & ~head_to_stage;
   assign hand_off = hold_go | head_to_stage;
-  assign claim = hold_valid ? (4'd1 << hold_bank) : ((head_valid & writes) ? (4'd1 << bank) : 4'd0);
+  assign claim = hold_valid ? (hold_drop ? 4'd0 : 4'd1 << hold_bank) : ((head_valid & writes) ? (4'd1 << bank) : 4'd0);
   assign clear = leave & in_range;
+
+  // a hold entry that is dropped at this edge holds no write for the hazard checks and the reads
+  assign hold_live = hold_valid & ~hold_drop;
 
   // port register
   // ready is high only if the port register is free or can move on at the next edge. wb_valid reaches the ready
