@@ -273,8 +273,8 @@ one with k enabled components accepted at edge t can be accepted at edge t + k (
 single-component operations can be accepted at every edge.
 
 An operation with an empty write mask holds the head of the buffer for one cycle, as a single-component
-operation does. A configuration packet whose warp has nothing in flight holds it for two cycles, because it is
-checked at the first edge after it reaches the head and applied at the second. In a stream of
+operation does. A configuration packet that does not wait for its warp holds it for two cycles, because it is
+applied at the second edge after it reaches the head (Configuration). In a stream of
 single-component operations, each empty-mask operation therefore delays the following ones by one cycle and
 each such packet by two.
 
@@ -289,28 +289,32 @@ only advances the two-entry output buffer.
 Write-back ports
 ~~~~~~~~~~~~~~~~
 
-The ALU port (``alu_wb_*``) and the load/store port (``ls_wb_*``) behave alike. A transfer takes place at an
-edge at which the port's valid and ready are both 1. Every transfer enters the port register, and a write
-that cannot enter its bank write stage moves on into a hold entry behind it. The ready is a register output.
-Outside reset it is 0 in a cycle exactly when, after the edge that starts the cycle, the port register and the
-hold entry are both occupied, so a hold entry that waits behind an empty port register leaves the ready at 1. A
-port whose write-backs find their bank write stages free takes one transfer per cycle. An idle block outside reset
-has both readies at 1. The order in which the two ports enter one write stage is given in Bank writes.
+The ALU port (``alu_wb_*``) and the load/store port (``ls_wb_*``) behave alike. A transfer takes place at an edge
+at which the port's valid and ready are both 1. The valid may fall without a transfer, and the fields may change
+in any cycle. Every transfer enters the port register, and a write that cannot enter its bank write stage moves on
+into a hold entry behind it. The ready is a register output. Outside reset it is 0 in a cycle exactly when, after
+the edge that starts the cycle, the port register and the hold entry are both occupied, so a hold entry that waits
+behind an empty port register leaves the ready at 1. A port whose write-backs find their bank write stages free
+takes one transfer per cycle. An idle block outside reset has both readies at 1. The order in which the two ports
+enter one write stage is given in Bank writes.
 
-A write-back leaves the port register at the first edge after its transfer at which the hold entry is empty or
-is left. This holds for every write-back, whatever its lane mask and whether its register component is pending,
-so a write-back with a lane mask of zero or one that will be dropped also waits behind a hold entry and keeps
-the ready at 0 while it does. At the edge at which it leaves, the pending bit of its register component clears.
-A lane mask of zero then completes it without a write. Any other lane mask takes it to its write stage or, when
-the stage cannot take it, into the hold entry. Whether it was pending is decided in the cycle after it leaves.
-A write-back that was not pending writes nothing, a hold entry that holds it is emptied at the next edge, and
-its event arises at that edge (Errors).
+A write-back leaves the port register at the first edge after its transfer at which the hold entry is empty or is
+left. This holds for every write-back, whatever its lane mask and whether its register component is pending, so a
+write-back with a lane mask of zero or one that will be dropped also waits behind a hold entry and keeps the ready
+at 0 while it does. At the edge at which it leaves, the pending bit of its register component clears. A lane mask
+of zero then completes it without a write. Any other lane mask takes it to its write stage or, when the stage
+cannot take it, into the hold entry. At an edge at which the hold entry is left or emptied, a write in the port
+register with a non-zero lane mask moves into the hold entry, even when its own write stage is free. A write-back
+of register r, component c, of warp w goes to the write stage of bank (base[w] + r + c) mod 4, also when r is out
+of range. Whether it was pending is decided in the cycle after it leaves. A write-back that was not pending writes
+nothing, a hold entry that holds it is emptied at the next edge, and its event arises at that edge (Errors).
 
 Error port
 ~~~~~~~~~~
 
 The error port has no handshake. Each cycle in which ``err_valid`` is 1 reports one event with
-``err_code`` and ``err_warp``. ``err_valid`` is 1 for one cycle per event.
+``err_code`` and ``err_warp``. ``err_valid`` is 1 for one cycle per event. Outside reset, ``err_code`` and
+``err_warp`` are 0 in every cycle in which ``err_valid`` is 0.
 
 Packets
 -------
@@ -469,12 +473,14 @@ count 0 is unconfigured, and all its accesses are out of range.
 A configuration packet for warp w waits at the head of the issue buffer, holding everything behind it,
 until warp w has nothing in flight. A component operation of w is in flight from the edge at which the
 sequencer emits it until it is dispatched into the output buffer, when ``opr_dst_en`` = 0, or until its
-write-back has left the port register and the hold entry, when ``opr_dst_en`` = 1. Operations of other
-warps ahead of the packet keep flowing. A packet whose warp is waiting for a write-back that never arrives
-blocks the issue port.
+write-back has left the port register and the hold entry, when ``opr_dst_en`` = 1. A write-back of w that is
+dropped also counts as in flight while it waits in a hold entry. Operations of other warps ahead of the packet
+keep flowing. A packet whose warp is waiting for a write-back that never arrives blocks the issue port.
 
-When the packet can proceed it is checked and applied at one edge. It is rejected, and the table is left
-unchanged, when either of these holds:
+A packet that reaches the head of the buffer at edge h is applied at edge h + 2 when its warp has nothing in
+flight from edge h − 1 on. A packet that waited for its warp is applied at the latest at the third edge after
+the warp has nothing in flight. The packet is checked at the edge before the one at which it is applied, and
+it is rejected, and the table left unchanged, when either of these holds:
 
 - ``iss_cfg_base`` + ``iss_cfg_count`` > 256.
 - ``iss_cfg_count`` > 0 and the range [base, base + count) overlaps [base[v], base[v] + count[v]) of another
@@ -543,12 +549,16 @@ The testbench checks the bank writes at the macros, and these rules are part of 
        and leaves it free at edge L + 1
    * - Load/store wait
      - A load/store write enters its write stage at the latest at the second edge at which that stage can take
-       a write, counted from the edge after which it is the oldest write of its port. Let a be the longest stage
-       time of the ALU writes to that bank and s its own. A load/store write transferred at edge T while its port
-       register and hold entry are empty is written at the macros by edge T + 2a + s (T + 6 for full lane masks
-       throughout). A load/store write transferred while an older one of its port still waits there is written
-       by edge W + a + s, where W is the macro write of that older one. The testbench asserts both bounds at the
-       macro writes
+       a write, counted from the edge after which it is the oldest write of its port. Let E be the edge after
+       which the write is the oldest of its port: its transfer when its port register and hold entry are empty,
+       and otherwise the edge at which the older write leaves for its write stage, or leaves the port without a
+       write. Let a be the longest stage time of the other writes to that bank, from the ALU port or earlier
+       from its own port (1 when there is none), and s its own. The write is made at the macros by edge
+       E + 2a + s (E + 6 for full lane masks throughout). The testbench asserts this bound at the macro writes
+       of load/store writes transferred into an empty port while ALU writes to their bank are transferred at
+       every cycle. For a load/store write transferred at the edge after an older one of its port to the same
+       bank, it asserts instead that the write is made by the macro write of the older one plus the stage time
+       of the ALU writes plus s, a bound at or before E + 2a + s
    * - Macro controls
      - From the end of the first reset, ``ce_in`` of each macro is 0 or 1, ``we_in`` and ``addr_in`` are
        known whenever ``ce_in`` is 1, and a write carries no unknown data bit
@@ -740,9 +750,9 @@ Where requests meet
      - An execution-side error. The first write-back of the register component to leave a port register is
        taken as the result of the component operation that made it pending, and every later one finds it not
        pending and is dropped and reported. Of two that leave both port registers at one edge, the ALU one is
-       taken. The value of that register component, and of operands read from it, is undefined until a later
-       write-back to it is taken normally. The component operation completes once, no other register
-       component changes and all ports keep working
+       taken. The value of that register component, and of operands read from it, is undefined, lane by lane,
+       until a later write-back that is taken normally writes that lane. The component operation completes
+       once, no other register component changes and all ports keep working
    * - A read and a write of one register component
      - The read delivers the value of Operand values. A reader issued after the writer waits for the
        write-back or for the bank write. A writer issued after a reader is held until the reader has its
@@ -809,5 +819,5 @@ Test
 ----
 
 With ``scan_en`` = 1 the block shifts its 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, at a
-10 ns period. Functional operation needs ``scan_en`` = 0. In the RTL ``scan_out`` is driven 0, and the chains
-are stitched in the layout.
+10 ns period. Functional operation needs ``scan_en`` = 0. After a shift, functional operation starts with a
+reset. In the RTL ``scan_out`` is driven 0, and the chains are stitched in the layout.
