@@ -104,10 +104,11 @@ Units
      - ``rf_sram``, ``rf_clock_gate``
      - ``fakeram_256x128`` with its clock gate, and the ASAP7 integrated clock gate
 
-A collector is held from allocation (AL) to dispatch (DS), four cycles at least, and a collector that dispatch
-frees at an edge can be allocated at the same edge. Four collectors sustain one component operation per cycle,
-and three cannot reach 0.6. ``NUM_COLLECTORS`` therefore lies between 4 and 6, inside the 3 to 6 that the
-Embrasure-RF requirements accept. The testbench does not override it.
+A collector is held from allocation (AL) to dispatch (DS), four cycles at least when it reads a bank and one
+cycle at least when it reads none, and a collector that dispatch frees at an edge can be allocated at the same
+edge. Four collectors sustain one component operation per cycle, and three cannot reach 0.6. ``NUM_COLLECTORS``
+therefore lies between 4 and 6, inside the 3 to 6 that the Embrasure-RF requirements accept. The testbench does
+not override it.
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +157,15 @@ The stages are counted in clock edges from the acceptance of an operation.
      - Dispatch loads a complete collector into the operand output buffer and ``opr_valid`` rises.
 
 An operation that waits in no stage has its first component operation on the operand port six edges after
-acceptance, and each further component operation follows one cycle after the one before. The acceptance rule
+acceptance, or three edges when it reads no bank, and each further component operation follows one cycle
+after the one before. The acceptance rule
 of the issue port keeps an accepted operation from waiting in the sequencer behind another. The issue port takes
 the next operation at the edge at which the sequencer emits the last component operation of the one before,
 because the ready register sees the valid pin and the write mask of a transfer. A stream of operations thus
 reaches one component operation per cycle whatever its write masks, as long as none is empty. An operation with
-an empty write mask holds the head of the issue buffer for one cycle, and a configuration packet holds it for
-two, one to check it and one to apply it. The conditions under which the six-edge bound is guaranteed and
+an empty write mask holds the head of the issue buffer for one cycle, and a configuration packet that does not
+wait for its warp holds it for two, one to check it and one to apply it. The conditions under which the six-edge
+bound is guaranteed and
 checked are given in doc/interface.rst (Latency). A component operation that waits for a hazard (a pending
 source, a pending destination or a write-after-read stall) waits in AL and is outside the bound, as one that
 meets a bank conflict waits in RQ. The bound is the latency of an operation that waits in no stage, which is
@@ -220,8 +223,9 @@ The model checking of these rules is described in doc/hazard_models.rst.
 Throughput
 ----------
 
-The peak is one component operation per cycle, four cycles for a full vec4 operation. At that rate three
-reads and one full write take all four bank accesses of a cycle.
+The peak is one component operation per cycle, four cycles for a full vec4 operation. The peak holds for
+streams that write nothing. Three reads and one full write need all four bank accesses of a cycle, so a stream
+that also writes reaches less.
 
 The sustained workload must reach 0.6 component operations per cycle. The testbench measures it in the run
 ``+test=workload`` and prints it as ``FIGURE ops_per_cycle``. The workload is the following.
@@ -236,7 +240,9 @@ The sustained workload must reach 0.6 component operations per cycle. The testbe
      - 8, configured with 32 registers each
    * - Issue order
      - Round robin over the warps whose next operation reads no register with an outstanding load, as the
-       scheduler of the shader core holds it
+       scheduler of the shader core holds it. A load is outstanding from its acceptance until each of its
+       write-backs has been transferred, and it holds every operation of its warp that has an enabled source
+       on its destination register, in any component
    * - Sources per operation
      - 1, 2 or 3 in 20%, 40% and 40% of operations
    * - Write mask
