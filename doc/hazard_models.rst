@@ -326,8 +326,8 @@ forward compare from the next cycle.
 Write-after-read stall (rule 4). Without it no counterexample exists. A write-back exists only for a delivered
 operation, and rule 6 delivers the operations of a warp in issue order, so a younger writer leaves its collector
 only after every older reader of its warp has filled all its slots. Warps never share a row. Removing the stall
-would take the slot tag compares off the allocation path and remove stalls that block every warp, but it makes
-the correctness of register reuse depend on rule 6. The models keep the rule as planned.
+would take the slot tag compares off the allocation path, but it makes the correctness of register reuse depend
+on rule 6. The models keep the rule as planned.
 
 Outstanding writes at a packet (``messages_config_no_write_wait``). If a packet does not wait for the outstanding
 writes of its warp, it can unconfigure warp 0 while a write of register 0 is on its way back from the execution
@@ -353,6 +353,7 @@ sequencer produces component operations directly), swizzle encoding, tags and ``
 the execution side does not owe, so the drop of an illegal write from a hold entry is not modelled. A legal write
 in a hold entry may hand off from the edge after it entered, which is when its legality is known. The models have
 at most two source slots, two lanes, two banks and two collectors, and cut the operations in flight to two or
-three. They do not check the six-cycle latency, throughput, or the bound on the load/store port's wait at a write
+three. Neither model has the sequencer's park entries, which change the order of allocation only between warps,
+whose rows never overlap, and keep it within a warp. They do not check the six-cycle latency, throughput, or the bound on the load/store port's wait at a write
 stage. That bound is asserted in the findings run of the testbench. The cover "load/store write goes first over an
 alu claim" shows that the pipeline model reaches the priority turn.

@@ -265,10 +265,12 @@ register output and does not depend on ``iss_valid`` in the same cycle. ``iss_va
 transfer, and the fields may change in any cycle.
 
 The issue buffer has two entries. Outside reset, ``iss_ready`` is 1 in a cycle exactly when, after the edge
-that starts the cycle, the buffer is empty or holds a single entry with at most one component operation left to
-emit. A configuration packet counts as an entry with one component operation. The ready register takes the
-transfer of that edge, with the write mask of the transferred operation, into account. An idle block outside
-reset therefore has ``iss_ready`` at 1 in every cycle. When the sequencer does not stall, the operation after
+that starts the cycle, the buffer is empty, holds a single operation with at most one component operation left
+to emit, or holds a single configuration packet that is applied at the next edge, and no component operation
+waits for a write-after-write or write-after-read hazard. A component operation that waits for such a hazard
+keeps ``iss_ready`` at 0 from the edge after the cycle in which it first waits at allocation to the edge after it
+is allocated. The ready register takes the transfer of that edge, with the write mask of the transferred
+operation, into account. An idle block outside reset therefore has ``iss_ready`` at 1 in every cycle. When the sequencer does not stall, the operation after
 one with k enabled components accepted at edge t can be accepted at edge t + k (t + 1 when k is 0), so
 single-component operations can be accepted at every edge.
 
@@ -541,7 +543,8 @@ The testbench checks the bank writes at the macros, and these rules are part of 
    * - Order of the ports
      - When both ports claim one write stage at an edge at which it can take a write, the ALU write goes
        first. When the load/store port has lost at such an edge and has not handed a write to a write stage
-       since, the load/store write goes first
+       since, the load/store write goes first. A hold entry that is emptied at an edge because its write-back
+       was not pending claims no write stage at that edge
    * - Write stage
      - A write that enters its write stage at edge L writes both macros at edge L + 2 when its lane mask is full
        and at edge L + 5 for a read-merge-write, and the stage can take the next write at that same edge. So a

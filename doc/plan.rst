@@ -77,7 +77,7 @@ Units
    * - Component sequencer
      - ``rf_sequencer``
      - One component operation per cycle with masked components skipped, physical rows, banks after
-       swizzle, range checks
+       swizzle, range checks, two park entries for component operations that wait for a hazard
    * - Scoreboard
      - ``rf_scoreboard``
      - 1,024 pending bits, one for each physical register component
@@ -159,16 +159,22 @@ The stages are counted in clock edges from the acceptance of an operation.
 An operation that waits in no stage has its first component operation on the operand port six edges after
 acceptance, or three edges when it reads no bank, and each further component operation follows one cycle
 after the one before. The acceptance rule
-of the issue port keeps an accepted operation from waiting in the sequencer behind another. The issue port takes
+of the issue port keeps an accepted operation from waiting in the sequencer behind another. A component operation
+that waits at AL for a write-after-write or write-after-read hazard moves into one of two park entries at the
+next edge, and AL takes the next component operation, so the operations of other warps pass it. The sequencer
+emits no further component operation of a warp with a parked one, and retries the parked ones through AL in
+the cycles in which it has nothing else to emit, in issue order within a warp. The issue port accepts nothing
+while a component operation waits for such a hazard, which leaves at most the operations of the two edges
+behind it to pass it. A component operation parks only into two free entries, so that the next component
+operation of its warp, which may already be in AL, finds the second. The issue port takes
 the next operation at the edge at which the sequencer emits the last component operation of the one before,
 because the ready register sees the valid pin and the write mask of a transfer. A stream of operations thus
 reaches one component operation per cycle whatever its write masks, as long as none is empty. An operation with
 an empty write mask holds the head of the issue buffer for one cycle, and a configuration packet that does not
 wait for its warp holds it for two, one to check it and one to apply it. The conditions under which the six-edge
 bound is guaranteed and
-checked are given in doc/interface.rst (Latency). A component operation that waits for a hazard (a pending
-source, a pending destination or a write-after-read stall) waits in AL and is outside the bound, as one that
-meets a bank conflict waits in RQ. The bound is the latency of an operation that waits in no stage, which is
+checked are given in doc/interface.rst (Latency). A component operation with a pending source waits in its
+collector, one with a destination hazard in a park entry, and one that meets a bank conflict in RQ. The bound is the latency of an operation that waits in no stage, which is
 what the requirement asks for. The RQ register gives the macro
 address a full cycle after arbitration. It can be removed if arbitration and the macro setup fit in one cycle,
 which shortens the pipeline by one edge.
@@ -204,11 +210,11 @@ issue order.
    or the hold entry, or without a bank write when its lane mask is zero.
    The source lookup at allocation sees the clears of the same cycle but not the set of the same cycle,
    which is the operation's own, so ``r1.x = r1.x + r2.x`` reads the old r1.x.
-3. Write after write. Allocation stalls while the destination is pending or waits in a hold entry. The
-   second condition keeps a younger write of the component from reaching the bank from the other port ahead
-   of the older one.
-4. Write after read. Allocation stalls while the destination matches a slot of another collector that is
-   not yet filled.
+3. Write after write. A component operation is not allocated while its destination is pending or waits in a
+   hold entry, and waits in a park entry. The second condition keeps a younger write of the component from
+   reaching the bank from the other port ahead of the older one.
+4. Write after read. A component operation is not allocated while its destination matches a slot of another
+   collector that is not yet filled, and waits in a park entry.
 5. Bank order. A read of a row waits while the write stage of its bank or a hold entry holds a write to that
    row, and a read allocated at the edge at which its write leaves the port register waits one cycle. The write
    stage has priority over reads, and reads are granted oldest collector first. One read serves all slots that
@@ -943,7 +949,7 @@ before hold buffers, repeaters and clock tree buffers.
    * - Issue, configuration and sequencer
      - 770
      - 2,300
-     - Buffer 2 × 103, table 16 × 17, sequencer register 110, in-flight counters 16 × 11
+     - Buffer 2 × 103, table 16 × 17, sequencer register 110, park entries 2 × 105, in-flight counters 16 × 11
    * - Scoreboard
      - 1,024
      - 6,500
