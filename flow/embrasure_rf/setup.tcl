@@ -101,20 +101,25 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cell_pattern BUF*
 set clock_gate_pattern ICG*
-# report limits: registers' spread, macros' mean against the registers' (5% of the period)
-set clock_register_spread 60
-set clock_macro_offset 60
-# The wrapper's gate (x1) takes 190 ps at SS to drive a macro's clock pin, the x2 gate 86 ps. No cell of the
-# layout is at regular Vt, whose implant layers would enter the abstract.
-set macro_clock_gate ICGx2_ASAP7_75t_L
+# Clock report limits on the registers' spread and on the macros' mean against the registers' mean, as a
+# share of the period. The report takes the period from the constraints that it reads.
+set clock_limit_share 0.05
+# The wrapper's gate (x1) takes 190 ps at SS to drive a macro's clock pin, the x2 gate 86 ps and the x4 gate
+# 57 ps. The x4 gate lets the macros' branch hang on tree nets near the macros. The x2 gate needed the buffer
+# at the clock port, and that branch led the registers by 51 to 62 ps at FF in extraction with every size
+# tried there (BUFx4 to BUFx6f) and at the group buffers (BUFx8 to BUFx16f). No cell of the layout is at
+# regular Vt, whose implant layers would enter the abstract.
+set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-# a small buffer on the clock port for the macros' branch, since the top's driver sees its input
+# A feed for the macros' branch on the clock port, small since the top's driver sees its input. The clock
+# stage removes it when the branch hangs on tree nets.
 set macro_clock_root_buffer BUFx6f_ASAP7_75t_L
 # Lead of the macros' clock pins at the placement estimate, and a first guess of the delay from a tree net
-# through the gate. Sign-off reads the macros' branch about 18 ps faster at SS than the estimate (release 2.2
-# led by 33 ps at the clock stage and by 51 ps in sign-off), so 33 ps keeps release 2.2's lead.
-set macro_clock_lead 33
+# through the gate. The estimate prices the branch's wires across the macros 17 to 35% above extraction, so
+# the clock report reads about 9 ps more lead at SS than this stage, and at FF about 11 ps less than at SS.
+# With 24 ps the report reads 32 ps at SS and 20 ps at FF.
+set macro_clock_lead 24
 set macro_clock_gate_delay 130
 set macro_clock_ps_per_um 0.5
 set clock_max_skew 40

@@ -1,5 +1,6 @@
 # clock insertion delay and skew of a stage (CLOCK_STAGE) or a netlist (CLOCK_NETLIST) at each corner,
-# over registers, clock gates and macros; exits 1 where the registers or macros break the limits
+# over registers, clock gates and macros; exits 1 where the registers or macros break the limits, which
+# are a share of the clock period
 source flow/lib/flow.tcl
 source flow/embrasure_rf/setup.tcl
 
@@ -21,6 +22,14 @@ if {[info exists ::env(CLOCK_NETLIST)]} {
   }
 }
 set_propagated_clock [all_clocks]
+
+# limits from the period of the one clock
+set clocks [all_clocks]
+if {[llength $clocks] != 1} {
+  error "clock report: [llength $clocks] clocks in the constraints, one expected"
+}
+set period [get_property [lindex $clocks 0] period]
+set limit [expr {$clock_limit_share * $period}]
 
 # late rising arrival at a clock pin, from report_arrival's "(clk ^) r early:late"
 proc late_arrival {pin corner} {
@@ -55,6 +64,7 @@ proc line {text} {
   puts $::report $text
   puts $text
 }
+line [format "limits: registers' spread and macros' offset %.1f ps, %g%% of the %g ps period" $limit [expr {100.0 * $clock_limit_share}] $period]
 line [format "%-6s %-10s %6s %9s %9s %9s %9s" corner sinks count min_ps mean_ps max_ps spread_ps]
 foreach corner [dict keys $liberty_files] {
   set means {}
@@ -77,8 +87,8 @@ foreach corner [dict keys $liberty_files] {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set means $class $mean
     line [format "%-6s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $corner $class [llength $times] $low $mean $high [expr {$high - $low}]]
-    if {$class eq "registers" && $high - $low > $clock_register_spread} {
-      lappend failures [format "%s: registers spread over %.1f ps (limit %s)" $corner [expr {$high - $low}] $clock_register_spread]
+    if {$class eq "registers" && $high - $low > $limit} {
+      lappend failures [format "%s: registers spread over %.1f ps (limit %.1f)" $corner [expr {$high - $low}] $limit]
     }
     if {$class eq "registers" && $low <= 0.0} {
       lappend failures "$corner: registers on the clock port itself, with no tree"
@@ -87,8 +97,8 @@ foreach corner [dict keys $liberty_files] {
   if {[dict exists $means macros] && [dict exists $means registers]} {
     set offset [expr {[dict get $means macros] - [dict get $means registers]}]
     line [format "%-6s macros clocked %.1f ps after the registers' mean" $corner $offset]
-    if {abs($offset) > $clock_macro_offset} {
-      lappend failures [format "%s: macros %.1f ps off the registers' mean (limit %s)" $corner $offset $clock_macro_offset]
+    if {abs($offset) > $limit} {
+      lappend failures [format "%s: macros %.1f ps off the registers' mean (limit %.1f)" $corner $offset $limit]
     }
   }
   foreach check {setup hold} {
