@@ -1164,13 +1164,13 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        clock gates stay where the place stage puts them, so the tree cannot balance a gate's registers against
        their neighbours, and the scan and other paths pay for the skew.
    * - Macros' lead in the compact
-     - The clock report allows 5% of the period, 50 ps at 1,000 ps. Release 3.0's macros lead the registers'
-       mean arrival by 56.9 ps at SS and 58.6 ps at FF, so its layout breaks that limit. With the x4 macro gate
-       and the group buffers on tree nets, a trial layout of the current RTL on 2026-12-22 (commit 650b16d,
-       not a release run) leads by 31.7 ps at SS and 20.3 ps at FF. The lead is aimed at the placement
-       estimate, which prices the branch's wires across the macros 17 to 35% above extraction. The group
-       buffers' sizes move the macros by 14 ps at most, and the east group's fastest size still came 7.5 ps
-       later than the aim.
+     - The clock report allows 5% of the period, 50 ps at 1,000 ps. The compact's macros lead the registers'
+       mean arrival by 40.7 ps at SS and 46.8 ps at FF in its clock report, against an aim of 33 ps. The lead
+       is aimed at the placement estimate, which prices the port branch's trunk across the macros above
+       extraction, so the report reads more lead than the aim, by an amount that varies from layout to
+       layout. The layout of release 3.0's record runs (175928e), with the same setting, led by 56.9 and 58.6 ps
+       and breaks the limit. A trial of the x4 macro gate with a 24 ps aim hung the branch on tree nets, and
+       on the current RTL it came 25 to 39 ps later than its aim, which left the macros no lead.
    * - Port anchoring in the later stages
      - In the 850 MHz releases, whose stages are held as released, the route and final stages read the
        constraints before they have parasitics, so the register pin at the mean clock arrival, from which the

@@ -104,22 +104,19 @@ set clock_gate_pattern ICG*
 # Clock report limits on the registers' spread and on the macros' mean against the registers' mean, as a
 # share of the period. The report takes the period from the constraints that it reads.
 set clock_limit_share 0.05
-# The wrapper's gate (x1) takes 190 ps at SS to drive a macro's clock pin, the x2 gate 86 ps and the x4 gate
-# 57 ps. The x4 gate lets the macros' branch hang on tree nets near the macros. The x2 gate needed the buffer
-# at the clock port, and that branch led the registers by 51 to 62 ps at FF in extraction with every size
-# tried there (BUFx4 to BUFx6f) and at the group buffers (BUFx8 to BUFx16f). No cell of the layout is at
-# regular Vt, whose implant layers would enter the abstract.
-set macro_clock_gate ICGx4_ASAP7_75t_L
+# The wrapper's gate (x1) takes 190 ps at SS to drive a macro's clock pin, the x2 gate 86 ps. No cell of the
+# layout is at regular Vt, whose implant layers would enter the abstract.
+set macro_clock_gate ICGx2_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-# A feed for the macros' branch on the clock port, small since the top's driver sees its input. The clock
-# stage removes it when the branch hangs on tree nets.
+# a small buffer on the clock port for the macros' branch, since the top's driver sees its input
 set macro_clock_root_buffer BUFx6f_ASAP7_75t_L
 # Lead of the macros' clock pins at the placement estimate, and a first guess of the delay from a tree net
-# through the gate. The estimate prices the branch's wires across the macros 17 to 35% above extraction, so
-# the clock report reads about 9 ps more lead at SS than this stage, and at FF about 11 ps less than at SS.
-# With 24 ps the report reads 32 ps at SS and 20 ps at FF.
-set macro_clock_lead 24
+# through the gate. The estimate prices the port branch's trunk across the macros above extraction, so the
+# clock report reads more lead than this, 41 ps at SS and 47 ps at FF in the layout of this setup. With the
+# x4 gate the branch hung on tree nets instead and came 25 to 39 ps later than its aim, which left the macros
+# no lead at all.
+set macro_clock_lead 33
 set macro_clock_gate_delay 130
 set macro_clock_ps_per_um 0.5
 set clock_max_skew 40
