@@ -158,6 +158,7 @@ module embrasure_rf_tb;
 
   // run state
   string test_name = "smoke";
+  string case_name = "";
   bit trace = 0;
   int seed = 1;
   longint cycle = 0;
@@ -183,7 +184,6 @@ module embrasure_rf_tb;
   bit issue_holding = 0;
   int issue_gap_percent = 0;
   longint last_issue_edge = -1000;
-  longint last_config_edge = -1000;
   longint accepted_requests = 0;
 
   // execution side
@@ -207,7 +207,6 @@ module embrasure_rf_tb;
   bit port_holding[2] = '{default: '0};
   int port_gap_percent = 0;
   longint last_wb_edge = -1000;
-  longint wb_edges[$];
   longint port_edges[2][$];
   bit hold_results = 0;
   int wb_delay_min = 0;
@@ -257,17 +256,54 @@ module embrasure_rf_tb;
   longint last_delivery_edge = -1;
   longint last_progress_cycle = 0;
 
-  // latency of operations that meet the six-cycle conditions
+  // six-cycle latency of each operation's first component operation
+  localparam int LATENCY_RULE = 0;
+  localparam int LATENCY_OUTSIDE = 1;
+  localparam int LATENCY_HELD_WRITE = 2;
+  localparam int LATENCY_ASSERTED = 3;
+  localparam longint NEVER = 64'sd1 << 40;
+  // collectors of the block (NUM_COLLECTORS)
+  localparam int COLLECTORS = 6;
+
   typedef struct {
-    int first_id;
+    component_t first;
     longint accepted;
-    bit eligible;
+    int kind;
   } latency_watch_t;
 
   latency_watch_t latency_watches[$];
-  bit stream_latency = 0;
-  longint last_ready_low_edge = -1000;
+  latency_watch_t latency_late[$];
+  bit latency_asserted[int];
+  longint ready_low_edges[$];
   int latency_checked = 0;
+  int latency_conflicts = 0;
+  int latency_held_writes = 0;
+  int latency_dispatches = 0;
+  int latency_full = 0;
+  int latency_outside = 0;
+  int presented_at[longint];
+
+  // component operations and write-backs that may meet a watched operation at its banks
+  typedef struct {
+    component_t item;
+    longint accepted;
+    int index;
+  } flight_t;
+
+  typedef struct {
+    int port;
+    int bank;
+    int row;
+    longint taken;
+    bit writes;
+    bit full;
+    longint landed;
+  } wb_record_t;
+
+  flight_t flights[$];
+  wb_record_t wb_records[$];
+  longint port_left_floor[2] = '{default: -1000};
+  longint written_at[longint];
 
   // errors by source: configuration, allocation, ALU write-back, load/store write-back
   typedef struct {
@@ -390,6 +426,7 @@ module embrasure_rf_tb;
           fail(problem);
           return;
         end
+        land_record(first.bank, first.address, first.cycle);
       end
     end
   endfunction
@@ -461,8 +498,10 @@ module embrasure_rf_tb;
         fail($sformatf("opr_valid for warp %0d, which has nothing to deliver", opr_warp));
       else if (!prev_opr_valid || prev_transfer || reset_last) begin
         int id = expected_delivery[opr_warp][0].id;
-        if (!presented_edge.exists(id))
+        if (!presented_edge.exists(id)) begin
           presented_edge[id] = cycle - 1;
+          presented_at[cycle - 1] = id;
+        end
       end
     end
 
@@ -563,24 +602,16 @@ module embrasure_rf_tb;
     previous_code = ever_reset && err_valid ? int'(err_code) : 0;
 
     // six-cycle latency
-    while (latency_watches.size() > 0 && latency_watches[0].accepted + 7 <= cycle) begin
-      latency_watch_t watch = latency_watches.pop_front();
-      bit quiet_window = 1;
-      foreach (wb_edges[i]) begin
-        if (wb_edges[i] >= watch.accepted - 3 && wb_edges[i] <= watch.accepted + 5)
-          quiet_window = 0;
-      end
-      if (last_reset_edge >= watch.accepted - 3 || last_ready_low_edge >= watch.accepted)
-        quiet_window = 0;
-      if ((watch.eligible && quiet_window) || stream_latency) begin
-        latency_checked++;
-        if (!presented_edge.exists(watch.first_id) || presented_edge[watch.first_id] > watch.accepted + 6)
-          fail($sformatf("operation accepted at edge %0d not on the operand port by edge %0d", watch.accepted,
-                         watch.accepted + 6));
+    while (latency_watches.size() > 0 && latency_watches[0].accepted + 8 <= cycle)
+      judge_latency(latency_watches.pop_front());
+    for (int i = 0; i < latency_late.size(); i++) begin
+      if (presented_edge.exists(latency_late[i].first.id)) begin
+        judge_late(latency_late[i]);
+        latency_late.delete(i);
+        i--;
       end
     end
-    while (wb_edges.size() > 0 && wb_edges[0] < cycle - 64)
-      void'(wb_edges.pop_front());
+    prune_latency();
 
     // every write-back reaches its bank
     if (model_live && owed_writes() > 0 && oldest_owed_write() < cycle - 200)
@@ -606,29 +637,288 @@ module embrasure_rf_tb;
       fail("watchdog: no operand delivered for 4000 cycles");
   endfunction
 
-  // conditions of the six-cycle bound, as far as they are known at acceptance
-  function automatic bit conditions_for_latency(request_t request, component_t first);
-    if (components_owed() != 0)
-      return 0;
-    if (last_config_edge >= cycle - 3 || last_wb_edge >= cycle - 3 || last_reset_edge >= cycle - 12)
-      return 0;
-    if (owed_writes() != 0 || port_holding[ALU] || port_holding[LS])
-      return 0;
-    // a destination that an older writer still owes stalls allocation (write after write)
-    if (!destination_free(first))
-      return 0;
+  // conditions of the six-cycle bound that are known at acceptance. A writer whose destination is still pending for
+  // an older, delivered write of its warp is the listed miss embrasure_rf:latency:writer_behind_held_write of
+  // tb/pending: write-backs carry no tag, so the writer waits for the older write-back however long the execution
+  // side holds it.
+  function automatic int latency_kind(request_t request, component_t first);
+    if (latency_asserted.exists(int'(request.tag))) begin
+      latency_asserted.delete(int'(request.tag));
+      return LATENCY_ASSERTED;
+    end
+    if (expected_delivery[request.warp].size() != 0)
+      return LATENCY_OUTSIDE;
     for (int source = 0; source < 3; source++) begin
       if (!source_ready(first, source))
-        return 0;
-      // two rows of one bank are a bank conflict, one row is a shared read
-      for (int other = 0; other < source; other++) begin
-        if (first.source_slot[source] >= 0 && first.source_slot[other] >= 0 &&
-            first.source_slot[source] != first.source_slot[other] &&
-            bank_of_slot(first.source_slot[source]) == bank_of_slot(first.source_slot[other]))
-          return 0;
+        return LATENCY_OUTSIDE;
+    end
+    if (!destination_free(first))
+      return LATENCY_HELD_WRITE;
+    return LATENCY_RULE;
+  endfunction
+
+  // a directed operation whose bound holds by construction
+  function automatic request_t asserted(request_t request);
+    latency_asserted[int'(request.tag)] = 1;
+    return request;
+  endfunction
+
+  function automatic longint version_key(int slot, int version);
+    return longint'(slot) * 64'd1048576 + longint'(version);
+  endfunction
+
+  function automatic void land_record(int bank, int row, longint at);
+    foreach (wb_records[i]) begin
+      if (wb_records[i].writes && wb_records[i].landed < 0 && wb_records[i].bank == bank && wb_records[i].row == row) begin
+        wb_records[i].landed = at;
+        return;
       end
     end
-    return 1;
+  endfunction
+
+  // edges by which each write-back has left its port register and hold entry, and has done with its bank. A
+  // write stage requests its bank at once, so a full write hands off two edges before the macros write, and a
+  // read-merge-write five. A write-back that writes nothing leaves one edge after the hold entry of its port is
+  // free, and a dropped hold entry empties one edge after it is loaded.
+  function automatic void record_edges(ref longint left[$], ref longint finished[$]);
+    longint port_left[2];
+    port_left[ALU] = port_left_floor[ALU];
+    port_left[LS] = port_left_floor[LS];
+    left.delete();
+    finished.delete();
+    foreach (wb_records[i]) begin
+      wb_record_t record = wb_records[i];
+      longint leaves;
+      if (record.writes) begin
+        leaves = record.landed < 0 ? NEVER : record.landed - (record.full ? 2 : 5);
+        finished.push_back(record.landed < 0 ? NEVER : record.landed);
+      end else begin
+        leaves = (record.taken + 1 > port_left[record.port] ? record.taken + 1 : port_left[record.port]) + 1;
+        finished.push_back(leaves);
+      end
+      left.push_back(leaves);
+      if (leaves > port_left[record.port])
+        port_left[record.port] = leaves;
+    end
+  endfunction
+
+  // To meet the bound the first component operation must read its banks in the cycle after edge t + 2. It may
+  // meet a conflict there from a write stage of one of those banks, from a write of one of its rows that has not
+  // reached its bank, from two rows of its own in one bank, or from an older collector that may still read
+  // another row of one of those banks. A writer also waits while an older write of its destination waits for its
+  // bank. A collector that reads no bank meets no conflict.
+  function automatic bit possible_bank_conflict(latency_watch_t watch);
+    component_t first = watch.first;
+    longint read = watch.accepted + 2;
+    int row_of_bank[4] = '{default: -1};
+    longint left[$];
+    longint finished[$];
+    for (int source = 0; source < 3; source++) begin
+      int slot = first.source_slot[source];
+      if (slot < 0)
+        continue;
+      if (row_of_bank[bank_of_slot(slot)] >= 0 && row_of_bank[bank_of_slot(slot)] != slot / 4)
+        return 1;
+      row_of_bank[bank_of_slot(slot)] = slot / 4;
+    end
+
+    // write-backs
+    record_edges(left, finished);
+    foreach (wb_records[i]) begin
+      wb_record_t record = wb_records[i];
+      if (record.taken >= read)
+        continue;
+      if (first.dst_en && record.bank == bank_of_slot(first.dst_slot) && record.row == first.dst_slot / 4 &&
+          left[i] >= read)
+        return 1;
+      if (row_of_bank[record.bank] < 0)
+        continue;
+      if (record.row == row_of_bank[record.bank]) begin
+        if (finished[i] >= read)
+          return 1;
+      end else if (record.writes && (record.landed == read + 2 || (!record.full && record.landed == read + 5))) begin
+        return 1;
+      end
+    end
+
+    // older collectors. One that requested before the cycle of the read still requests in it only if it was
+    // denied in the cycle before.
+    foreach (flights[i]) begin
+      flight_t other = flights[i];
+      if (other.item.id >= first.id)
+        break;
+      if (presented_edge.exists(other.item.id) && presented_edge[other.item.id] <= read + 3)
+        continue;
+      for (int source = 0; source < 3; source++) begin
+        int slot = other.item.source_slot[source];
+        longint request = first_request(other, source);
+        if (slot < 0 || row_of_bank[bank_of_slot(slot)] < 0 || row_of_bank[bank_of_slot(slot)] == slot / 4 ||
+            request > read)
+          continue;
+        if (request == read || bank_taken(bank_of_slot(slot), slot / 4, read - 1, first.id, finished))
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // the first cycle in which a source of an older component operation may request its bank: not before its
+  // allocation, nor before the cycle after the transfer of the write-back that it waited for
+  function automatic longint first_request(flight_t other, int source);
+    int slot = other.item.source_slot[source];
+    int version = other.item.source_version[source];
+    longint request = other.accepted + 2 + other.index;
+    if (slot < 0 || !versions[slot][version].written)
+      return NEVER;
+    if (written_at.exists(version_key(slot, version)) && written_at[version_key(slot, version)] + 1 > request)
+      request = written_at[version_key(slot, version)] + 1;
+    return request;
+  endfunction
+
+  // a read of the given row of a bank may be denied in the given cycle: the write stage takes the bank, a write
+  // of the row blocks it, or an older collector, the reader's own included, may read another row of the bank
+  function automatic bit bank_taken(int bank, int row, longint at, int first_id, ref longint finished[$]);
+    foreach (wb_records[i]) begin
+      wb_record_t record = wb_records[i];
+      if (record.bank != bank)
+        continue;
+      if (record.writes && (record.landed == at + 2 || (!record.full && record.landed == at + 5)))
+        return 1;
+      if (record.row == row && record.taken <= at && finished[i] >= at)
+        return 1;
+    end
+    foreach (flights[i]) begin
+      flight_t other = flights[i];
+      if (other.item.id >= first_id)
+        break;
+      if (presented_edge.exists(other.item.id) && presented_edge[other.item.id] <= at + 3)
+        continue;
+      for (int source = 0; source < 3; source++) begin
+        int slot = other.item.source_slot[source];
+        if (slot >= 0 && bank_of_slot(slot) == bank && slot / 4 != row && first_request(other, source) <= at)
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // opr_ready at 0 at an edge from acceptance to delivery, or to the given edge
+  function automatic bit ready_fell(latency_watch_t watch, longint last);
+    if (delivered_edge.exists(watch.first.id) && delivered_edge[watch.first.id] < last)
+      last = delivered_edge[watch.first.id];
+    foreach (ready_low_edges[i]) begin
+      if (ready_low_edges[i] >= watch.accepted && ready_low_edges[i] <= last)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void trace_latency(latency_watch_t watch, string verdict);
+    if (trace)
+      $display("trace latency: warp %0d tag %h accepted at edge %0d, presented at edge %0d, %s", watch.first.warp,
+               watch.first.tag, watch.accepted,
+               presented_edge.exists(watch.first.id) ? presented_edge[watch.first.id] : -1, verdict);
+  endfunction
+
+  // collectors that older component operations may hold against an allocation in the given cycle
+  function automatic int collectors_held(latency_watch_t watch, longint at);
+    int held = 0;
+    foreach (flights[i]) begin
+      flight_t other = flights[i];
+      if (other.item.id >= watch.first.id)
+        break;
+      if (other.accepted + 2 + other.index <= at &&
+          !(presented_edge.exists(other.item.id) && presented_edge[other.item.id] <= at + 1))
+        held++;
+    end
+    return held;
+  endfunction
+
+  // Two waits of the design are listed misses of tb/pending. Dispatch takes the oldest complete collector, so one
+  // that completes on time waits while older ones complete at the same edge
+  // (embrasure_rf:latency:dispatch_behind_older). It is taken as the cause where an older component operation
+  // came onto the port at every edge from t + 6 until this one came. Allocation needs a free collector, so with
+  // every collector held by older component operations that wait, the first component operation, or the one
+  // ahead of it in the sequencer, waits too (embrasure_rf:latency:full_collectors). It is taken as the cause where
+  // older component operations may have held every collector at an edge from t - 1 to t + 1.
+  function automatic void judge_late(latency_watch_t watch);
+    longint presented = presented_edge[watch.first.id];
+    bit listed = watch.kind != LATENCY_ASSERTED;
+    bit behind_older = 1;
+    bit full = 0;
+    if (listed && ready_fell(watch, presented - 1)) begin
+      latency_outside++;
+      trace_latency(watch, "outside the rule");
+      return;
+    end
+    for (longint at = watch.accepted + 6; at < presented && behind_older; at++)
+      behind_older = presented_at.exists(at) && presented_at[at] < watch.first.id;
+    if (listed && behind_older) begin
+      latency_dispatches++;
+      trace_latency(watch, "the listed miss dispatch_behind_older");
+      return;
+    end
+    for (longint at = watch.accepted - 1; at <= watch.accepted + 1; at++)
+      full = full || collectors_held(watch, at) >= COLLECTORS;
+    if (listed && full) begin
+      latency_full++;
+      trace_latency(watch, "the listed miss full_collectors");
+      return;
+    end
+    latency_checked++;
+    trace_latency(watch, "checked");
+    fail($sformatf("operation of warp %0d tag %h accepted at edge %0d is on the operand port from edge %0d, %0d edges after its acceptance, where the bound is 6",
+                   watch.first.warp, watch.first.tag, watch.accepted, presented, presented - watch.accepted));
+  endfunction
+
+  function automatic void judge_latency(latency_watch_t watch);
+    if (watch.kind == LATENCY_RULE && ready_fell(watch, watch.accepted + 6))
+      watch.kind = LATENCY_OUTSIDE;
+    if (watch.kind == LATENCY_RULE && possible_bank_conflict(watch)) begin
+      latency_conflicts++;
+      trace_latency(watch, "left out for a possible bank conflict");
+    end else if (watch.kind == LATENCY_OUTSIDE) begin
+      latency_outside++;
+      trace_latency(watch, "outside the rule");
+    end else if (watch.kind == LATENCY_HELD_WRITE) begin
+      latency_held_writes++;
+      trace_latency(watch, "the listed miss writer_behind_held_write");
+    end else if (!presented_edge.exists(watch.first.id)) begin
+      latency_late.push_back(watch);
+    end else if (presented_edge[watch.first.id] > watch.accepted + 6) begin
+      judge_late(watch);
+    end else begin
+      latency_checked++;
+      trace_latency(watch, "checked");
+    end
+  endfunction
+
+  // flights and write-backs that no watched or later operation can meet
+  function automatic void prune_latency();
+    longint horizon = latency_watches.size() > 0 ? latency_watches[0].accepted : cycle;
+    longint oldest;
+    longint left[$];
+    longint finished[$];
+    if (latency_late.size() > 0 && latency_late[0].accepted < horizon)
+      horizon = latency_late[0].accepted;
+    for (int i = 0; i < flights.size(); i++) begin
+      if (presented_edge.exists(flights[i].item.id) && presented_edge[flights[i].item.id] <= horizon) begin
+        flights.delete(i);
+        i--;
+      end
+    end
+    record_edges(left, finished);
+    while (wb_records.size() > 0 && finished[0] < horizon && left[0] < horizon) begin
+      if (left[0] > port_left_floor[wb_records[0].port])
+        port_left_floor[wb_records[0].port] = left[0];
+      void'(wb_records.pop_front());
+      void'(left.pop_front());
+      void'(finished.pop_front());
+    end
+    while (ready_low_edges.size() > 0 && ready_low_edges[0] < horizon)
+      void'(ready_low_edges.pop_front());
+    while (presented_at.size() > 0 && presented_at.first(oldest) && oldest < horizon)
+      presented_at.delete(oldest);
   endfunction
 
   function automatic void accept_request(request_t request);
@@ -641,7 +931,6 @@ module embrasure_rf_tb;
                request.lane_mask, request.tag, request.cfg_base, request.cfg_count);
     if (request.cfg) begin
       longint head = cycle > head_free_edge ? cycle : head_free_edge;
-      last_config_edge = cycle;
       head_free_edge = head + 2;
       if (!configure(request.warp, request.cfg_base, request.cfg_count)) begin
         expect_error(ERROR_CFG, request.warp, cycle + 1);
@@ -650,7 +939,7 @@ module embrasure_rf_tb;
       end
     end else begin
       component_t components[$];
-      bit eligible;
+      latency_watch_t watch;
       longint head = cycle > head_free_edge ? cycle : head_free_edge;
       expand(request, components);
       head_free_edge = head + (components.size() == 0 ? 1 : components.size());
@@ -662,15 +951,16 @@ module embrasure_rf_tb;
       end
       if (components.size() == 0)
         return;
-      eligible = conditions_for_latency(request, components[0]);
-      begin
-        latency_watch_t watch;
-        watch.first_id = components[0].id;
-        watch.accepted = cycle;
-        watch.eligible = eligible;
-        latency_watches.push_back(watch);
-      end
+      watch.first = components[0];
+      watch.accepted = cycle;
+      watch.kind = latency_kind(request, components[0]);
+      latency_watches.push_back(watch);
       foreach (components[i]) begin
+        flight_t flight;
+        flight.item = components[i];
+        flight.accepted = cycle;
+        flight.index = i;
+        flights.push_back(flight);
         if (components[i].error_code != 0)
           expect_error(components[i].error_code, request.warp, cycle + 2 + i);
         expected_delivery[request.warp].push_back(components[i]);
@@ -751,9 +1041,24 @@ module embrasure_rf_tb;
 
   function automatic void transfer_result(int port);
     write_back_t result = port_queue[port].pop_front();
+    wb_record_t record;
     last_wb_edge = cycle;
-    wb_edges.push_back(cycle);
     port_edges[port].push_back(cycle);
+    record.port = port;
+    record.taken = cycle;
+    record.landed = -1;
+    record.writes = 0;
+    record.full = 0;
+    record.bank = (base_of[result.warp] + result.register + result.comp) % 4;
+    record.row = (base_of[result.warp] + result.register) % 256;
+    if (result.legal && model_live) begin
+      record.bank = bank_of_slot(result.item.dst_slot);
+      record.row = result.item.dst_slot / 4;
+      record.writes = result.lane_mask != 0;
+      record.full = result.lane_mask == 8'hff;
+      written_at[version_key(result.item.dst_slot, result.item.dst_version)] = cycle;
+    end
+    wb_records.push_back(record);
     if (result.legal && model_live) begin
       write_back(result.item, result.lane_mask, result.data, cycle);
       if (result.item.kind == KIND_LOAD && load_outstanding[result.warp][result.register] > 0)
@@ -778,6 +1083,13 @@ module embrasure_rf_tb;
     end
     reset_losses();
     latency_watches.delete();
+    latency_late.delete();
+    presented_at.delete();
+    flights.delete();
+    wb_records.delete();
+    port_left_floor = '{default: -1000};
+    written_at.delete();
+    ready_low_edges.delete();
     presented_edge.delete();
     foreach (wb_pool[i]) begin
       wb_pool[i].legal = 0;
@@ -826,7 +1138,7 @@ module embrasure_rf_tb;
     prev_opr_valid = seen_opr_valid;
     prev_opr_ready = opr_ready;
     if (!opr_ready)
-      last_ready_low_edge = cycle;
+      ready_low_edges.push_back(cycle);
     prev_opr_a = seen_opr_a;
     prev_opr_b = seen_opr_b;
     prev_opr_c = seen_opr_c;
@@ -1299,8 +1611,9 @@ module embrasure_rf_tb;
     wait_quiet(6000);
     if (stale_reserve.size() > 0)
       fail($sformatf("%0d stale results were never sent", stale_reserve.size()));
-    $display("summary: test %s seed %0d cycles %0d delivered %0d errors %0d skipped %0d latency checks %0d",
-             test_name, seed, cycle, delivered_count, reported_errors, skipped_errors, latency_checked);
+    $display("summary: test %s seed %0d cycles %0d delivered %0d errors %0d skipped %0d latency checks %0d, left out %0d for a possible bank conflict, listed misses %0d writer_behind_held_write %0d full_collectors %0d dispatch_behind_older, %0d outside the rule",
+             test_name, seed, cycle, delivered_count, reported_errors, skipped_errors, latency_checked,
+             latency_conflicts, latency_held_writes, latency_full, latency_dispatches, latency_outside);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1628,10 +1941,10 @@ module embrasure_rf_tb;
     return wmask;
   endfunction
 
-  // back-to-back operations of the given width, or of 1 to 4 components when width is 0
+  // back-to-back operations of the given width, or of 1 to 4 components when width is 0. Each collector reads
+  // in a cycle of its own, so every operation is held to the six-cycle bound.
   task automatic peak_stream(int count, int width, output real rate);
     int components = 0;
-    stream_latency = 1;
     first_delivery_edge = -1;
     /*verilator unroll_disable*/
     for (int index = 0; index < count; index++) begin
@@ -1640,11 +1953,10 @@ module embrasure_rf_tb;
       if (width == 0)
         enabled = random_range(1, 4);
       wmask = random_write_mask(enabled);
-      send(peak_operation(index % 4, wmask));
+      send(asserted(peak_operation(index % 4, wmask)));
       components += $countones(wmask);
     end
     wait_quiet();
-    stream_latency = 0;
     rate = real'(components) / real'(last_delivery_edge - first_delivery_edge + 1);
   endtask
 
@@ -1653,18 +1965,19 @@ module embrasure_rf_tb;
   // and a packet for two, so the component operations leave gap cycles apart.
   task automatic spaced_stream(int count, bit packets, int gap);
     int first = next_component;
-    // an operation behind a configuration packet waits in the issue buffer, outside the six-cycle bound
-    stream_latency = !packets;
     /*verilator unroll_disable*/
     for (int index = 0; index < count; index++) begin
-      send(peak_operation(index % 4, 4'b0001 << (index % 4)));
+      request_t request;
+      request = peak_operation(index % 4, 4'b0001 << (index % 4));
+      if (!packets)
+        request = asserted(request);
+      send(request);
       if (packets)
         send(config_request(5, 0, 0));
       else
         send(operation(index % 4, 0, 0, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0000, 8'hff));
     end
     wait_quiet();
-    stream_latency = 0;
     /*verilator unroll_disable*/
     for (int index = 1; index < count; index++) begin
       if (delivered_edge[first + index] - delivered_edge[first + index - 1] != gap)
@@ -2759,7 +3072,7 @@ module embrasure_rf_tb;
     end
 
     // a writer whose destination waits for a write-back held far past six cycles, with no pending source and
-    // nothing else in the block. It stalls at allocation, which the six-cycle bound leaves out.
+    // nothing else in the block. It stalls at allocation, the listed miss of the six-cycle bound.
     begin
       request_t second;
       int id;
@@ -2950,6 +3263,109 @@ module embrasure_rf_tb;
     write_stage_pair(8'hff, 8'h3c);
   endtask
 
+  // the cases below use warp 0 at base 0 and warp 1 at base 16, both of count 16
+  task automatic directed_block();
+    start_block();
+    configure_warp(0, 0, 16);
+    configure_warp(1, 16, 16);
+    wait_quiet();
+    wb_delay_min = 0;
+    wb_delay_max = 0;
+    write_rows(0, 16);
+    write_rows(1, 16);
+  endtask
+
+  function automatic void write_rows(int warp, int count);
+    /*verilator unroll_disable*/
+    for (int register = 0; register < count; register++)
+      send(writer_of(warp, register, 4'hf));
+  endfunction
+
+  // the next action of the test takes effect at the given edge
+  task automatic until_edge(longint at);
+    steps(int'(at - cycle - 1));
+  endtask
+
+  // Warp 0 writes r1.x (A) and the execution side holds its result for 30 cycles. A second writer of r1.x (B)
+  // reads r2, r3 and r4 (banks 2, 3 and 0), so allocation holds it for write after write. With other set, an
+  // operation of warp 1 that reads r1, r2 and r3 (rows 17 to 19, banks 1 to 3) follows one edge behind B and is
+  // held to the bound, otherwise B is, which is the listed miss writer_behind_held_write.
+  task automatic held_write_case(bit other);
+    longint start;
+    request_t writer;
+    wait_quiet();
+    hold_results = 1;
+    send(writer_of(0, 1, 4'b0001));
+    wait_accepted();
+    start = last_issue_edge;
+    wait_held(1);
+    hold_results = 0;
+    until_edge(start + 7);
+    writer = operation(0, 1, 1, 2, 3, 4, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff);
+    if (!other)
+      writer = asserted(writer);
+    send(writer);
+    if (other) begin
+      until_edge(start + 8);
+      send(asserted(operation(1, 0, 0, 1, 2, 3, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff)));
+    end
+    until_edge(start + 37);
+    release_result(0, 1, 0, ALU, 8'hff);
+    wait_quiet();
+  endtask
+
+  // An older reader of warp 0 waits for r5.x, whose result returns four edges after an operation of warp 1 that
+  // reads r1, r2 and r3 is accepted. Both collectors complete at one edge and the older one goes first.
+  task automatic dispatch_case();
+    longint start;
+    wait_quiet();
+    hold_results = 1;
+    send(writer_of(0, 5, 4'b0001));
+    wait_held(1);
+    hold_results = 0;
+    send(reader_of(0, 0, 0, 5, IDENTITY, 4'b0001));
+    steps(4);
+    send(asserted(operation(1, 0, 0, 1, 2, 3, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff)));
+    wait_accepted();
+    start = last_issue_edge;
+    until_edge(start + 4);
+    release_result(0, 5, 0, ALU, 8'hff);
+    wait_quiet();
+  endtask
+
+  // Six readers of warp 0 wait for r1.x to r6.x, whose results the execution side holds for 30 cycles from the
+  // acceptance of an operation of warp 1 that reads r1, r2 and r3. The readers hold every collector.
+  task automatic full_collectors_case();
+    longint start;
+    wait_quiet();
+    hold_results = 1;
+    /*verilator unroll_disable*/
+    for (int register = 1; register <= COLLECTORS; register++)
+      send(writer_of(0, register, 4'b0001));
+    wait_held(COLLECTORS);
+    hold_results = 0;
+    /*verilator unroll_disable*/
+    for (int register = 1; register <= COLLECTORS; register++)
+      send(reader_of(0, 0, 0, register, IDENTITY, 4'b0001));
+    send(asserted(operation(1, 0, 0, 1, 2, 3, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff)));
+    wait_accepted();
+    start = last_issue_edge;
+    until_edge(start + 30);
+    release_all(ALU, 8'hff);
+    wait_quiet();
+  endtask
+
+  // the listed misses of tb/pending, each of which must fail as the misses target of tools/sim.mk expects
+  task automatic test_misses(string name);
+    directed_block();
+    case (name)
+      "held_write": held_write_case(0);
+      "full_collectors": full_collectors_case();
+      "dispatch": dispatch_case();
+      default: fail($sformatf("unknown listed miss %s", name));
+    endcase
+  endtask
+
   task automatic run_test();
     case (test_name)
       "smoke": test_smoke();
@@ -2962,6 +3378,7 @@ module embrasure_rf_tb;
       "peak": test_peak();
       "workload": test_workload();
       "findings": test_findings();
+      "misses": test_misses(case_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2970,6 +3387,7 @@ module embrasure_rf_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", case_name));
     trace = $test$plusargs("trace");
     random_state = random_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
     repeat (4) void'(random32());
