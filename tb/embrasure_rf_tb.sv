@@ -171,6 +171,7 @@ module embrasure_rf_tb;
   bit reconcile_pending = 0;
   longint last_reset_edge = -1000;
   int idle_without_issue_room = 0;
+  bit shift_state = 0;
 
   function automatic void fail(string reason);
     $display("BENCH FAIL cycle %0d test %s seed %0d: %s", cycle, test_name, seed, reason);
@@ -455,6 +456,8 @@ module embrasure_rf_tb;
     if (rf_sram_log_pkg::failures > 0)
       fail(rf_sram_log_pkg::first_failure);
     check_macro_writes();
+    if (shift_state)
+      return;
 
     if (ever_reset) begin
       if ($isunknown({iss_ready, alu_wb_ready, ls_wb_ready, opr_valid, err_valid}))
@@ -1070,9 +1073,18 @@ module embrasure_rf_tb;
     end
   endfunction
 
+  // scan shift leaves the block's state undefined until the next reset, which flushes what the testbench expects
+  function automatic void enter_shift();
+    scan_en = 1'b1;
+    shift_state = 1;
+    model_live = 0;
+    rf_sram_log_pkg::checking = 0;
+  endfunction
+
   // a reset flushes everything in flight; results still owed become stale
   function automatic void enter_reset();
     last_reset_edge = cycle;
+    shift_state = 0;
     if (!reset_history[0])
       return;
     for (int warp = 0; warp < 16; warp++)
@@ -1115,7 +1127,7 @@ module embrasure_rf_tb;
 
   // transfers at the edge just passed, from the outputs seen before it and the inputs held since
   function automatic void commit();
-    bit live = rst_n && reset_history[0];
+    bit live = rst_n && reset_history[0] && !shift_state;
     if (!rst_n) begin
       enter_reset();
       if (!ever_reset)
@@ -3261,6 +3273,18 @@ module embrasure_rf_tb;
     write_stage_pair(8'hff, 8'hff);
     write_stage_pair(8'h0f, 8'hff);
     write_stage_pair(8'hff, 8'h3c);
+
+    // waits of one warp or of a packet that must not hold another warp's operation, a dropped hold entry beside
+    // a pending write of its stage, and scan shift with an operation in flight
+    configure_warp(1, 16, 16);
+    wait_quiet();
+    write_rows(0, 16);
+    write_rows(1, 16);
+    held_write_case(1);
+    packet_case(0);
+    packet_case(1);
+    dropped_hold_claim();
+    read_check_in_shift();
   endtask
 
   // the cases below use warp 0 at base 0 and warp 1 at base 16, both of count 16
@@ -3312,6 +3336,110 @@ module embrasure_rf_tb;
     until_edge(start + 37);
     release_result(0, 1, 0, ALU, 8'hff);
     wait_quiet();
+  endtask
+
+  // An operation of warp 1 that reads r1, r2 and r3 is offered one edge behind a configuration packet. With busy
+  // set the packet moves warp 0 to base 32 and waits for warp 0's write of r3.x, which the execution side holds
+  // for 30 cycles, otherwise it is a packet of the idle warp 2.
+  task automatic packet_case(bit busy);
+    longint start;
+    request_t reader = operation(1, 0, 0, 1, 2, 3, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff);
+    wait_quiet();
+    if (busy) begin
+      hold_results = 1;
+      send(writer_of(0, 3, 4'b0001));
+      wait_accepted();
+      start = last_issue_edge;
+      wait_held(1);
+      hold_results = 0;
+      until_edge(start + 7);
+      configure_warp(0, 32, 16);
+      until_edge(start + 8);
+      send(asserted(reader));
+      until_edge(start + 37);
+      release_result(0, 3, 0, ALU, 8'hff);
+      wait_quiet();
+      configure_warp(0, 0, 16);
+    end else begin
+      configure_warp(2, 192, 64);
+      send(asserted(reader));
+    end
+    wait_quiet();
+  endtask
+
+  // Warp 6 is unconfigured at base 0. The ALU port takes r2.x and the load/store port r6.x of warp 6 at one edge,
+  // neither pending and both of write stage 2. At the next edge the ALU port takes the pending r2.x of warp 0
+  // while the load/store one waits in its hold entry to be dropped, and at the edge after that r9.x of warp 6.
+  // The dropped entry must not take stage 2 from r2.x, so the ALU port's ready stays high.
+  task automatic dropped_hold_claim();
+    longint start;
+    wait_quiet();
+    hold_results = 1;
+    send(writer_of(0, 2, 4'b0001));
+    wait_held(1);
+    hold_results = 0;
+    error_deadline = 30;
+    start = cycle + 1;
+    bogus_result(ALU, 6, 2, 0, 8'h0f);
+    bogus_result(LS, 6, 6, 0, 8'h0f);
+    until_edge(start + 1);
+    release_result(0, 2, 0, ALU, 8'hff);
+    until_edge(start + 2);
+    bogus_result(ALU, 6, 9, 0, 8'h0f);
+    until_edge(start + 4);
+    if (port_edges[ALU].size() < 3 || port_edges[ALU][$ - 2] != start || port_edges[ALU][$ - 1] != start + 1 ||
+        port_edges[ALU][$] != start + 2 || port_edges[LS].size() < 1 || port_edges[LS][$] != start)
+      fail($sformatf("the write-backs of the dropped hold entry case were not taken at edges %0d to %0d", start,
+                     start + 2));
+    else if (!seen_wb_ready[ALU])
+      fail($sformatf("alu_wb_ready low after edge %0d, at which the load/store hold entry dropped r6.x of warp 6 and r2.x of warp 0 was due in write stage 2",
+                     start + 2));
+    until_edge(start + 6);
+    if (write_owed(0, 2, 0))
+      fail($sformatf("r2.x of warp 0, taken at edge %0d on the ALU port, not written by edge %0d", start + 1,
+                     start + 4));
+    wait_quiet();
+    error_deadline = 4;
+    read_register(0, 2);
+    wait_quiet();
+  endtask
+
+  // An operation of warp 0 that reads r0, r4 and r8 in all four components is accepted, and from the second edge
+  // after it scan_en is 1 for 40 cycles, then rst_n is 0 for two. The block's state is undefined from the first
+  // edge of shift until the reset has acted, so the testbench checks no port over that time, and the RTL's
+  // assertions must hold throughout. The block then works again from its reset state.
+  task automatic read_check_in_shift();
+    longint start;
+    wait_quiet();
+    send(operation(0, 0, 0, 0, 4, 8, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'hf, 8'hff));
+    wait_accepted();
+    start = last_issue_edge;
+    until_edge(start + 2);
+    enter_shift();
+    steps(40);
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    steps(2);
+    rst_n = 1'b1;
+    steps(2);
+    configure_warp(0, 0, 16);
+    wait_quiet();
+    read_register(0, 0);
+    read_register(0, 4);
+    read_register(0, 8);
+    wait_quiet();
+  endtask
+
+  task automatic test_directed(string name);
+    directed_block();
+    case (name)
+      "held_write": held_write_case(1);
+      "packet": packet_case(1);
+      "idle_packet": packet_case(0);
+      "dropped_claim": dropped_hold_claim();
+      "shift": read_check_in_shift();
+      default: fail($sformatf("unknown directed case %s", name));
+    endcase
   endtask
 
   // An older reader of warp 0 waits for r5.x, whose result returns four edges after an operation of warp 1 that
@@ -3378,6 +3506,7 @@ module embrasure_rf_tb;
       "peak": test_peak();
       "workload": test_workload();
       "findings": test_findings();
+      "directed": test_directed(case_name);
       "misses": test_misses(case_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
