@@ -33,11 +33,43 @@ sim:
 	$(call bench_runs,$(SIM_RUN) -f $(BENCH_DIR)/sim/files.f --top $(BENCH_TOP) --threads 4 --error-exit 1 --cache $(BENCH_DIR)/sim/cache,$(BENCH_DIR)/sim)
 
 # two-state runs as sign-off builds them
-.PHONY: sim-verilator
-sim-verilator:
+.PHONY: sim-verilator bench-verilator
+bench-verilator:
 	@mkdir -p $(BENCH_DIR)/verilator
-	@rm -f $(BENCH_DIR)/verilator/failed
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator/obj $(RTL) $(BENCH_FILES) -v $(KIT_SEQ_CELLS) \
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || { grep %Error $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+sim-verilator: bench-verilator
+	@rm -f $(BENCH_DIR)/verilator/failed
 	$(call bench_runs,$(BENCH_DIR)/verilator/obj/V$(BENCH_TOP),$(BENCH_DIR)/verilator)
+
+# The listed misses of tb/pending, each a case of +test=misses outside design.json's runs. Each must fail
+# with exactly its latency failure and no other error, so a case that passes, or fails otherwise, fails the
+# target and its row is due for removal or review.
+BENCH_MISSES ?= tests/cases/bench_misses/expected_failures
+BENCH_MISSES_SEED ?= 12
+
+.PHONY: bench_misses
+bench_misses: bench-verilator
+	@mkdir -p $(BENCH_DIR)/misses
+	@test -s $(BENCH_MISSES) || { echo "bench_misses: no cases in $(BENCH_MISSES)"; exit 1; }
+	@failed=0; \
+	while read -r case expected; do \
+	  log=$(BENCH_DIR)/misses/$$case.log; \
+	  status=0; $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP) +test=misses +case=$$case +seed=$(BENCH_MISSES_SEED) \
+	    +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
+	  verdicts=$$(grep -cE '^BENCH (PASS|FAIL)' $$log); \
+	  verdict=$$(grep -E '^BENCH FAIL' $$log | head -n 1); \
+	  asserts=$$(grep -c 'Assertion failed' $$log); \
+	  own=$$(grep -c 'Assertion failed in $(BENCH_TOP)\.fail:' $$log); \
+	  if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $$log; then \
+	    echo "$$case: passed (exit $$status), so its row of tb/pending is due for removal"; failed=1; \
+	  elif [ $$verdicts -ne 1 ] || [ $$asserts -ne 1 ] || [ $$own -ne 1 ] || [ "$${verdict#*: }" != "$$expected" ]; then \
+	    echo "$$case: failed otherwise than listed (exit $$status, $$verdicts verdicts, $$asserts failed assertions): $${verdict:-no verdict}"; \
+	    echo "$$case: expected: $$expected"; failed=1; \
+	  else \
+	    echo "$$case: fails as listed: $${verdict#*: }"; \
+	  fi; \
+	done < $(BENCH_MISSES); \
+	[ $$failed -eq 0 ] || { echo "bench_misses: logs in $(BENCH_DIR)/misses"; exit 1; }
