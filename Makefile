@@ -264,7 +264,8 @@ ci-early: place $(CI_SOURCES)
 
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
   check_abstract_fails hold_cells_fails views_sdc_fails eco_patch_fails check_views_fails drc_windows_fails \
-  power_kinds_fails bank_occupancy_fails held_read_fails region_budget_fails release22_fails clock_report_fails
+  power_kinds_fails bank_occupancy_fails held_read_fails region_budget_fails release22_fails clock_report_fails \
+  bench_misses
 
 ci:
 	@passed=0; \
@@ -318,7 +319,7 @@ SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout 
   check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails eco_repair \
   eco_repair_fails drc_windows_fails check_views_compact path_classes path_classes_fails spare_trial \
   read_check_fails power_kinds_fails bank_occupancy_fails held_read_fails region_budget region_budget_fails \
-  clock_report_fails
+  clock_report_fails bench_misses
 
 # the compact's views and layout against the digests of its release
 COMPACT_RELEASE := 3.0
