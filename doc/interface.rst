@@ -699,21 +699,44 @@ Latency
 -------
 
 An operation transferred at edge t has its first component operation on the operand port from edge t + 6 at
-the latest when all of the following hold:
+the latest when all of the following hold, whatever else the block holds:
 
+- That component operation meets no bank conflict. It meets one when two of its sources read different rows of
+  one bank, or when a write stage or another collector takes one of its banks in the cycle in which it requests
+  them.
 - No source of that component operation is pending.
-- Its destination, when it writes one, is not pending and waits in no hold entry, so that allocation does not
-  stall for an older write of it (write after write).
-- The sources of that component operation that read a bank (enabled and in range) lie in different banks or
-  share one row, so that it meets no bank conflict.
-- The block holds no other component operation, no configuration packet and no write-back, in a port buffer
-  or a bank write stage.
-- ``opr_ready`` is 1.
+- No older component operation of its warp is undelivered.
+- ``opr_ready`` is 1 from edge t until the component operation is delivered.
 
-A component operation that waits for a hazard or a bank conflict is outside the bound. The testbench asserts
-the bound in every run for each operation that meets these conditions at edge t and for which, in addition, no
-write-back is transferred from edge t − 3 to t + 5, no configuration packet is accepted from edge t − 3 to t,
-no edge from t − 12 to t samples ``rst_n`` at 0, and ``opr_ready`` is 1 at every edge from t to t + 6.
+The design does not meet the bound in the three cases below, which stand in tb/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Case
+     - Figure
+     - Cause
+   * - The operation writes a register component that an older, delivered component operation of its warp
+       still owes a write-back
+     - 36 edges, with that write-back held for 30 cycles
+     - Write-backs carry no tag, so the operation is allocated only after the older write-back has left its
+       port register (write after write)
+   * - Older component operations of other warps hold every collector while they wait
+     - 38 edges, with six readers waiting for results held for 30 cycles
+     - Allocation needs a free collector, and the issue port accepts the operation without one
+   * - An older collector of another warp completes at the same edge
+     - 7 edges, one more for each such collector
+     - Dispatch takes the oldest complete collector
+
+The testbench asserts the bound in every run for each operation that meets the conditions, except where it
+cannot rule out a bank conflict from what it sees at the ports: a write stage's access to one of the banks, a
+write to one of the rows that has not reached its bank, or an older collector that may still read another row
+of one of the banks. An operation that reads no bank meets no conflict. Each run's summary line counts the
+operations checked, those left out for a possible bank conflict and those under each of the three cases. Each
+case has a directed test in ``+test=misses`` that fails with its figure (``make bench_misses``), and
+``+test=findings`` holds an operation of another warp to the bound behind a write-after-write wait, behind a
+packet that waits for its warp and behind a packet of an idle warp.
 
 In a stream of operations whose component operations each read three different banks and write nothing,
 one component operation is delivered per cycle whatever the write masks, as long as none is empty, and each

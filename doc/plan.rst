@@ -171,11 +171,12 @@ the next operation at the edge at which the sequencer emits the last component o
 because the ready register sees the valid pin and the write mask of a transfer. A stream of operations thus
 reaches one component operation per cycle whatever its write masks, as long as none is empty. An operation with
 an empty write mask holds the head of the issue buffer for one cycle, and a configuration packet that does not
-wait for its warp holds it for two, one to check it and one to apply it. The conditions under which the six-edge
+wait for its warp holds it for two, one to check it and one to apply it. No operation is accepted behind a packet
+before the cycle ahead of the edge at which the packet is applied. The conditions under which the six-edge
 bound is guaranteed and
 checked are given in doc/interface.rst (Latency). A component operation with a pending source waits in its
-collector, one with a destination hazard in a park entry, and one that meets a bank conflict in RQ. The bound is the latency of an operation that waits in no stage, which is
-what the requirement asks for. The RQ register gives the macro
+collector, one with a destination hazard in a park entry, and one that meets a bank conflict in RQ. What other warps, packets and write-backs do in the block holds an operation
+back only in the three cases that the interface lists there. The RQ register gives the macro
 address a full cycle after arbitration. It can be removed if arbitration and the macro setup fit in one cycle,
 which shortens the pipeline by one edge.
 
@@ -1108,10 +1109,21 @@ package of the testbench.
      - The counterexamples of the hazard models as directed timing sweeps (doc/hazard_models.rst), the
        write-back port cases of review finding R12 (forward behind a held write, rate of each port), a
        write-after-write stall past the latency bound, the ready of a port whose hold entry waits behind an
-       empty port register or behind a full, zero-mask or dropped write-back, and the load/store wait behind
-       ALU writes to its bank at every cycle, alone and behind an older write of its port
+       empty port register or behind a full, zero-mask or dropped write-back, the load/store wait behind
+       ALU writes to its bank at every cycle, alone and behind an older write of its port, and the directed
+       cases of ``+test=directed``
+   * - ``+test=directed +case=NAME``
+     - An operation of another warp behind a write-after-write wait (``held_write``), behind a packet that
+       waits for its warp (``packet``) or behind a packet of an idle warp (``idle_packet``), each held to the
+       latency bound, a dropped hold entry beside the other port's write to its write stage
+       (``dropped_claim``), and a shift with a read in flight followed by a reset (``shift``). Not a run of
+       design.json
+   * - ``+test=misses +case=NAME``
+     - The three cases that the design does not meet (doc/interface.rst, Latency), each failing with its
+       figure, run by ``make bench_misses``. Not a run of design.json
 
-The latency bound of doc/interface.rst is asserted in all runs, and the forwarding bound in the directed
+The latency bound of doc/interface.rst is asserted in all runs wherever the testbench can rule out a bank
+conflict, and the forwarding bound in the directed
 forwarding cases of ``+test=hazards`` and ``+test=findings``. Runs that allow lost error events accept a
 gap in a source's events only for an event that arose while an older event of that source waited. A scan shift simulation runs
 through each chain, and a short four-state simulation shows that no control output is unknown after reset.
@@ -1122,7 +1134,7 @@ In the testbench's model of the macro, read data is unknown (random in two-state
 without a read, so data taken at any other time shows as a wrong operand or a wrong merged lane. A gated
 macro keeps its read data instead, and a slot or write stage that took it a cycle late would still get the
 right row whenever the bank was idle in between. The RTL therefore asserts, outside synthesis, that the read
-data of a bank is taken only in the cycle after a read of that bank, by a slot's crossbar select or by the
+data of a bank is taken only in the cycle after a read of that bank, except from a shift until the reset after it, by a slot's crossbar select or by the
 write stage's merge (``gen_read_check`` in ``embrasure_rf``). A late take after another read of the bank
 gets the data of that read, which the testbench finds by its value. The two-state runs stop at a failed
 assertion, and the four-state runs end with a failing exit, which ``make sim`` counts as a failed run.
@@ -1150,6 +1162,15 @@ The following weaknesses are known and are not corrected in the frozen RTL.
    * - Write-after-read stall
      - The hazard models find no counterexample without rule 4, so the stall is redundant while rule 6 holds.
        Its stuck-at mutant in ``rf_collector`` survives every testbench run.
+   * - Collectors held by waiting operations
+     - The issue port accepts an operation while older component operations of other warps that wait for
+       pending sources hold every collector, and the operation then misses the latency bound (38 edges in
+       ``+test=misses +case=full_collectors``). An acceptance rule that counts the collectors which cannot be
+       freed in time would remove the case.
+   * - Dispatch of the oldest complete collector
+     - An operation whose collector completes on time waits one cycle for each older collector of another warp
+       that completes at the same edge (7 edges in ``+test=misses +case=dispatch``). Dispatch that takes a
+       collector completing on time ahead of late ones would remove the case.
    * - Stale write-backs
      - A write-back from before a reset that arrives once its register component is pending again is taken as
        the pending write. The execution side must not return it (doc/interface.rst, Reset).
