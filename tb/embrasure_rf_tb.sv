@@ -641,7 +641,7 @@ module embrasure_rf_tb;
   endfunction
 
   // conditions of the six-cycle bound that are known at acceptance. A writer whose destination is still pending for
-  // an older, delivered write of its warp is the listed miss embrasure_rf:latency:writer_behind_held_write of
+  // an older, delivered write of its warp is the listed miss latency:writer_behind_held_write of
   // tb/pending: write-backs carry no tag, so the writer waits for the older write-back however long the execution
   // side holds it.
   function automatic int latency_kind(request_t request, component_t first);
@@ -839,10 +839,10 @@ module embrasure_rf_tb;
 
   // Two waits of the design are listed misses of tb/pending. Dispatch takes the oldest complete collector, so one
   // that completes on time waits while older ones complete at the same edge
-  // (embrasure_rf:latency:dispatch_behind_older). It is taken as the cause where an older component operation
+  // (latency:dispatch_behind_older). It is taken as the cause where an older component operation
   // came onto the port at every edge from t + 6 until this one came. Allocation needs a free collector, so with
   // every collector held by older component operations that wait, the first component operation, or the one
-  // ahead of it in the sequencer, waits too (embrasure_rf:latency:full_collectors). It is taken as the cause where
+  // ahead of it in the sequencer, waits too (latency:full_collectors). It is taken as the cause where
   // older component operations may have held every collector at an edge from t - 1 to t + 1.
   function automatic void judge_late(latency_watch_t watch);
     longint presented = presented_edge[watch.first.id];
