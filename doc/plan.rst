@@ -1171,6 +1171,12 @@ The following weaknesses are known and are not corrected in the frozen RTL.
      - An operation whose collector completes on time waits one cycle for each older collector of another warp
        that completes at the same edge (7 edges in ``+test=misses +case=dispatch``). Dispatch that takes a
        collector completing on time ahead of late ones would remove the case.
+   * - Second park entry
+     - A component operation parks for a hazard only into two free entries, so the second entry only ever
+       holds the next component operation of the first entry's warp. The turn between the entries of two warps
+       and the second entry's warp compare at the head of the issue buffer therefore never act. Coverage leaves
+       the second entry's leave branch in ``rf_sequencer`` unreached, and a stuck-at mutant of that compare
+       survives every testbench run.
    * - Stale write-backs
      - A write-back from before a reset that arrives once its register component is pending again is taken as
        the pending write. The execution side must not return it (doc/interface.rst, Reset).
