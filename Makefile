@@ -313,11 +313,12 @@ signoff-11: eco11
 	$(call signoff_run,$(SIGNOFF_CONFIG_11),signoff-11-scripts,build/signoff_scripts_11.log)
 
 # the working design, the compact part: the full flow from its netlist, with the scripts on build/pnr. The
-# views are built first, since sign-off compares them with the committed ones
+# views are built first, since sign-off compares them with the committed ones. The spare trial stays out: its
+# patch is release 1.0's rf_issue, whose ports the mended RTL no longer has, and it runs at commit 175928e.
 SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout check_floorplan check_floorplan_fails \
   check_place check_place_fails views check_abstract check_abstract_fails views_sdc_fails check_models \
   check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails eco_repair \
-  eco_repair_fails drc_windows_fails check_views_compact path_classes path_classes_fails spare_trial \
+  eco_repair_fails drc_windows_fails check_views_compact path_classes path_classes_fails \
   read_check_fails power_kinds_fails bank_occupancy_fails held_read_fails region_budget region_budget_fails \
   clock_report_fails bench_misses
 
