@@ -40,7 +40,8 @@ both. Releases 1.0, 2.0 and 2.1 stay as released and are superseded for the top.
      - not yet released
      - The 1 GHz grade in an outline 15% smaller, with pins of its own, for a top that floorplans the shader
        core anew
-     - Record run of 175928e passed. Release run not made and DRC stop rule not met.
+     - Record run of eeebc02 on the mended RTL passed sign-off, with two of the compact's scripts failing.
+       Release run not made and DRC stop rule not met.
 
 Each release is backed by two whole runs of ``make signoff``, each from a clone with an empty build folder.
 The record run (``SIGNOFF_ARGS=--record``) is made on a clean clone and writes the figures into
@@ -346,8 +347,8 @@ Release 3.0
 -----------
 
 Release 3.0, the compact part, is the 1 GHz grade of release 2.2 in a die of 274.158 by 137.16 um, 85% of the
-frozen outline, for a top that floorplans the shader core anew. The RTL, function, latencies, clock, modes,
-port budgets and power goal are release 2.2's. The outline, the pins and the layout are new, so it is not a
+frozen outline, for a top that floorplans the shader core anew. The clock, modes, port budgets and power goal
+are release 2.2's. Its RTL is release 2.2's with the mends below. The outline, the pins and the layout are new, so it is not a
 drop-in for releases 1.1 and 2.2, and its sign-off configuration ``signoff/embrasure_rf-compact.toml`` holds
 the grade's goals, ``die_area_um2`` at most 37,604 and none of the drop-in items. The drop-in and pin map
 scripts run in release 2.2's build, which ``make signoff`` lays out again from commit 92da288.
@@ -379,10 +380,38 @@ part) describes the part for the top.
      - SIGNOFF PASS for release 1.1 (30 checks) and the compact (29 checks), with setup +38.3 ps at SS, hold
        +5.8 ps at FF, 70.1 mW, IR drop 0.74% and the die at 37,604 um2. 12 and 33 scripts passed.
      - runs/2026-12-21-release-3.0.rst
+   * - Record run
+     - clean clone of eeebc02, the mended RTL
+     - SIGNOFF PASS for release 1.1 (30 checks) and the compact (29 checks), with setup +46.0 ps at SS, hold
+       +7.3 ps at FF, 70.8 mW and the die at 37,604 um2. 12 scripts of release 1.1 passed; of the compact's
+       35, ``region_budget`` and ``spare_trial`` failed.
+     - runs/2026-12-22-mended-compact.rst
+
+Four faults of the earlier releases are mended in release 3.0, and the compact was laid out again with them.
+
+- A write-after-write or write-after-read wait of one warp at allocation, and a configuration packet that
+  waited for its warp at the head of the issue buffer, held the operations of every other warp. An operation of
+  warp 1 accepted one edge after a stalled writer of warp 0 reached the operand port 36 edges after acceptance,
+  and one accepted behind a waiting packet 39 edges after. The sequencer now parks a component operation that
+  waits for a hazard, the issue port accepts nothing while one waits, and it accepts an operation behind a
+  packet only in the cycle before the packet is applied.
+- A hold entry that was emptied because its write-back was not pending still claimed its write stage, so the
+  other port's write lost that edge and its ready fell.
+- The RTL's bank read check fired in scan shift. It is off from a shift until the reset after it.
+- The clock report applied 60 ps to the registers' spread and the macros' offset at 1,000 ps, where its own rule
+  of 5% of the period gives 50 ps. It now derives both limits from the period. The layout of 175928e leads the
+  macros by 56.9 and 58.6 ps and breaks the derived limit.
+
+Releases 1.0 to 2.2 and the layout of 175928e carry the first two faults in their RTL and the fourth in their
+clock reports (60 ps at 1,176 ps is also above the 58.8 ps that the rule gives there). Release 2.2 carries the
+third, which only a simulation of its RTL sees, and releases 1.0 to 2.1 have no such check.
 
 Open in release 3.0:
 
 - The release run has not been made.
 - The DRC draws have not met the stop rule.
-- The compact has 1,527 more hold cells than release 2.2, on scan inputs and other paths, since the tree may
-  no longer move or size the register clock gates.
+- The compact has more hold cells than release 2.2, on scan inputs and other paths, since the tree may no
+  longer move or size the register clock gates.
+- Three cases miss the six-cycle latency bound and stand in tb/pending (doc/interface.rst, Latency): a writer
+  behind an older, delivered write-back of its destination, every collector held by other warps' waiting
+  operations, and dispatch of the oldest complete collector ahead of one that completes on time.

@@ -215,3 +215,12 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 37,604 um2 die, 58.6%
+   * - `The compact on the mended RTL <2026-12-22-mended-compact.rst>`_
+     - the compact laid out again on the mended RTL; record run of eeebc02, SIGNOFF PASS, two of its
+       scripts failing
+     - +46.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 37,604 um2 die

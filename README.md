@@ -13,58 +13,84 @@ change on the release 1.0 layout that `make eco11` rebuilds, signed off with `si
 Release 2.2 is the 1 GHz speed grade `1000mhz` (1,000 ps) for the GPU's faster part, laid out from its commit
 92da288 by `make rebuild_release RELEASE=2.2`. It has release 1.1's pins and abstract and draws no more power,
 so one top floorplan and supply take either part. The working RTL and flow build release 3.0, the compact
-part: the same 1 GHz grade in a die of 274.158 by 137.16 um, 85% of the outline, with pins of its own for a top
-that floorplans the shader core anew, signed off with `signoff/embrasure_rf-compact.toml`. Macro timing, power
-and IR figures rest on the typical-only macro view and are estimates.
+part: the 1 GHz grade in a die of 274.158 by 137.16 um, 85% of the outline, with pins of its own for a top
+that floorplans the shader core anew, signed off with `signoff/embrasure_rf-compact.toml`. Its RTL mends four
+faults that the released parts still carry (Faults in the released parts). Macro timing, power and IR figures
+rest on the typical-only macro view and are estimates.
 
-![Routed layout of the 1 GHz grade, release 2.2](runs/pictures/layout.png)
+![Routed layout of the compact with the mended RTL](runs/pictures/2026-12-22-mended-compact.png)
 
 Targets and results
 -------------------
 
 The limits are those of the locked limits file, with the grade's own period and power goal, and for release
-3.0 the compact's goal on the die area. Release 3.0's figures come from the record run of 175928e
-(`runs/2026-12-21-release-3.0.rst`), whose release run has not been made. The record run
+3.0 the compact's goal on the die area. Release 3.0's figures come from the record run of eeebc02 on the
+mended RTL (`runs/2026-12-22-mended-compact.rst`), whose release run has not been made. The record run
 of 71f83d9 is release 2.2's record run on a clean clone of that commit (`make signoff SIGNOFF_ARGS=--record`,
 `runs/2026-12-21-release-2.2.rst`), and the release runs of 2159645 and 92da288 gave its figures again. Release 1.1's
 figures in it equal those that the record run of d2102e2 prints (`runs/2026-12-21-release-2.1.rst`).
 
 | Target | Limit | Release 1.1, 850 MHz | Release 2.2, 1 GHz | Release 3.0, compact | Run and commit |
 |---|---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (grade 1,000 ps), setup uncertainty 35 ps | setup +107.5 ps (TT +292.2, FF +364.8) | setup +50.9 ps (TT +166.0, FF +215.6) | setup +38.3 ps (TT +160.9, FF +209.6) | record run of 71f83d9; 3.0: record run of 175928e |
-| Hold, func and shift (100 MHz) | 10 ps uncertainty, both modes at SS, TT and FF | +17.8 ps at SS, +7.6 ps at FF | +21.6 ps at SS, +6.5 ps at FF | +21.9 ps at SS, +5.8 ps at FF | record run of 71f83d9; 3.0: record run of 175928e |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 ps in, operands 470 ps out | met, port skew 18.2 ps | met, port skew 8.2 ps | met, port skew 15.0 ps | record run of 71f83d9; 3.0: record run of 175928e |
-| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | 0.8658 | record run of 71f83d9 (`+test=workload`); 3.0: record run of 175928e |
-| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | the same | record run of 71f83d9 (`+test=peak`); 3.0: record run of 175928e |
-| Latency without conflict | operands at the south edge within 6 cycles | asserted for every operation without a bank conflict or hazard wait | the same | the same | record run of 71f83d9 (testbench); 3.0: record run of 175928e |
-| Outline | about 2:1, frozen at RTL freeze, at most 44,241 um2 | 296.298 x 149.310 um (44,240 um2) | the same | 274.158 x 137.16 um (37,604 um2), goal at most 37,604 um2 | record run of 71f83d9; 3.0: record run of 175928e |
-| Pins and macros | pin sides of the plan, eight macros | as planned | release 1.1's abstract, byte for byte | pins of its own, each in its region of the pin table | record run of 71f83d9 (`rebuilt`); 3.0: record run of 175928e |
-| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 3.9 ps earlier to 3.2 ps later, every input group's hold at or above the limit | not a drop-in part | record run of 71f83d9 (`check_dropin`); 3.0: record run of 175928e |
-| Power on the workload | at most 71.9 mW for the grade (goal), none for release 1.1 | 71.9 mW | 70.1 mW | 70.1 mW | record run of 71f83d9; 3.0: record run of 175928e |
-| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | 6.2% (4,230 of 67,787) | record run of 71f83d9 (`check_layout`); 3.0: record run of 175928e |
-| Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | 0.74% (5.2 mV) | record run of 71f83d9; 3.0: record run of 175928e |
-| Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | none on or within spacing of the 1,428 tracks, a wire routed over the abstract on each | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract); 3.0: record run of 175928e |
-| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers, 270 of 392 windows in 18 draws, stop rule not met | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: record run of 175928e and further seeds, `runs/2026-12-21-release-3.0.rst` |
-| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | 16 chains of 708, with 40 spare flops | record run of 71f83d9 (`scan_shift`); 3.0: record run of 175928e |
-| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | 1,092 gates (1.6%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2); 3.0: record run of 175928e |
-| Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | largest +0.3 ps | record run of 71f83d9 (`check_port_slack`); 3.0: record run of 175928e |
-| Coverage | 90% of lines and branches | 100% of lines and branches | the same | the same | record run of 71f83d9; 3.0: record run of 175928e |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | record run of 71f83d9; 3.0: record run of 175928e |
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (grade 1,000 ps), setup uncertainty 35 ps | setup +107.5 ps (TT +292.2, FF +364.8) | setup +50.9 ps (TT +166.0, FF +215.6) | setup +46.0 ps (TT +156.5, FF +205.4) | record run of 71f83d9; 3.0: record run of eeebc02 |
+| Hold, func and shift (100 MHz) | 10 ps uncertainty, both modes at SS, TT and FF | +17.8 ps at SS, +7.6 ps at FF | +21.6 ps at SS, +6.5 ps at FF | +24.4 ps at SS, +7.3 ps at FF | record run of 71f83d9; 3.0: record run of eeebc02 |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 ps in, operands 470 ps out | met, port skew 18.2 ps | met, port skew 8.2 ps | met, port skew 13.0 ps | record run of 71f83d9; 3.0: record run of eeebc02 |
+| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | 0.8702 | record run of 71f83d9 (`+test=workload`); 3.0: record run of eeebc02 |
+| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | the same | record run of 71f83d9 (`+test=peak`); 3.0: record run of eeebc02 |
+| Latency without conflict | operands at the south edge within 6 cycles when there is no bank conflict | asserted only for an operation that enters an empty block, and missed behind another warp's wait or a packet (Faults in the released parts) | the same | asserted in every run for each operation that reads no pending source and has no older undelivered operation of its warp, wherever the testbench can rule out a bank conflict; three cases missed, in tb/pending | record run of 71f83d9 (testbench); 3.0: record run of eeebc02 and `make bench_misses` |
+| Outline | about 2:1, frozen at RTL freeze, at most 44,241 um2 | 296.298 x 149.310 um (44,240 um2) | the same | 274.158 x 137.16 um (37,604 um2), goal at most 37,604 um2 | record run of 71f83d9; 3.0: record run of eeebc02 |
+| Pins and macros | pin sides of the plan, eight macros | as planned | release 1.1's abstract, byte for byte | pins of its own, each in its region of the pin table | record run of 71f83d9 (`rebuilt`); 3.0: record run of eeebc02 |
+| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 3.9 ps earlier to 3.2 ps later, every input group's hold at or above the limit | not a drop-in part | record run of 71f83d9 (`check_dropin`); 3.0: record run of eeebc02 |
+| Power on the workload | at most 71.9 mW for the grade (goal), none for release 1.1 | 71.9 mW | 70.1 mW | 70.8 mW | record run of 71f83d9; 3.0: record run of eeebc02 |
+| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | 6.5% (4,569 of 70,395) | record run of 71f83d9 (`check_layout`); 3.0: record run of eeebc02 |
+| Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | 0.79% (5.6 mV) | record run of 71f83d9; 3.0: record run of eeebc02 |
+| Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | none on or within spacing of the 1,428 tracks, a wire routed over the abstract on each | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract); 3.0: record run of eeebc02 |
+| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers in the record run's draw, no further seeds drawn on this layout | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: record run of eeebc02 |
+| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | 16 chains of 721 to 722, with 40 spare flops | record run of 71f83d9 (`scan_shift`); 3.0: record run of eeebc02 |
+| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | 1,092 gates (1.6%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2); 3.0: record run of eeebc02 |
+| Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | largest +0.2 ps | record run of 71f83d9 (`check_port_slack`); 3.0: record run of eeebc02 |
+| Coverage | 90% of lines and branches | 100% of lines and branches | the same | 100% of lines, 99.5% of branches | record run of 71f83d9; 3.0: record run of eeebc02 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | record run of 71f83d9; 3.0: record run of eeebc02 |
 
 Closed and open
 ---------------
 
 Release 1.1 is signed off. Its release run passed sign-off and all 25 project scripts, and every sign-off
 run since has passed it with its 12 scripts. Release 2.2 is signed off by the release run of commit 92da288,
-which gave SIGNOFF PASS for both configurations and passed all 12 and 34 scripts, `make eco_repair` among
-them. Its earlier runs of 71f83d9 and 2159645 had each failed that script on one endpoint, before the ECO
-stage's second repair round (842ffb6). The grade's DRC draws met their stop rule with no judged marker.
-Release 3.0, the compact, is laid out and passed its record run (175928e): SIGNOFF PASS for release 1.1 and
-the compact with every project script passing, and release 2.2 laid out again equal to its manifest. Its
-release run has not been made, and its DRC draws have not met their stop rule, so release 3.0 is not signed
-off. The kit has no layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in
-signoff/pending or tb/pending. The design's known weaknesses are in doc/plan.rst (Known limitations), and
-what the views were not checked for in doc/integration.rst (Not checked).
+which gave SIGNOFF PASS for both configurations and passed all 12 and 34 scripts. The grade's DRC draws met
+their stop rule with no judged marker.
+
+Release 3.0, the compact, is laid out again on the mended RTL and passed sign-off in its record run (eeebc02):
+SIGNOFF PASS for release 1.1 with its 12 scripts and for the compact, and release 2.2's drop-in and pin map
+scripts passed on its own rebuild (`runs/2026-12-22-mended-compact.rst`). Of the compact's project scripts two
+failed. `region_budget` cannot draw its regions on this layout: the operand output registers of dispatch lanes 3
+and 7, about half of those of lanes 2 and 5, and 96 of the 256 ALU port data registers stand north of the
+macros' lower edge, up to 131.9 um from the south edge, so the south pin band it derives from them reaches
+above the south strip. Timing at those ports passes sign-off (operand outputs +105.0 ps at SS). The spare trial
+failed because its patch no longer fits the RTL, and is now outside sign-off and CI. Its release run has not been made and its DRC draws on this
+layout have not met their stop rule, so release 3.0 is not signed off. The six-cycle latency bound is missed
+in three cases, which stand in tb/pending with their figures and are listed in doc/interface.rst (Latency): a
+writer behind an older, delivered write-back of its destination (36 edges), every collector held by other
+warps' waiting operations (38 edges), and dispatch of the oldest complete collector (7 edges). The kit has no
+layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in signoff/pending. The design's known
+weaknesses are in doc/plan.rst (Known limitations), and what the views were not checked for in
+doc/integration.rst (Not checked).
+
+Faults in the released parts
+----------------------------
+
+The compact's RTL and flow mend these faults. The released parts keep them, since their layouts and views stay
+as released (doc/release_notes.rst, Release 3.0).
+
+| Fault | Effect | Carried by |
+|---|---|---|
+| A write-after-write or write-after-read wait of one warp, or a configuration packet waiting for its warp, holds the operations of every other warp | an operation of another warp reaches the operand port up to 36 edges (behind a wait) or 39 edges (behind a packet) after acceptance, past the six-cycle bound | releases 1.0 to 2.2, and the layout of 175928e |
+| A hold entry emptied because its write-back was not pending still claims its write stage | the other port's write loses that edge and its ready falls for a cycle | releases 1.0 to 2.2, and the layout of 175928e |
+| The RTL's bank read check fires in scan shift | a simulation of the RTL fails in shift; the netlist is not affected | release 2.2 and the layout of 175928e (releases 1.0 to 2.1 have no such check) |
+| The clock report applies 60 ps unscaled instead of 5% of the period | the report passes a macro lead up to 60 ps at 1,000 ps; the layout of 175928e leads by 56.9 and 58.6 ps | releases 1.0 to 2.2 (58.8 ps would apply at 1,176 ps), and the layout of 175928e |
+
+No ECO script or patch was made for these faults. The compact was laid out again by its full flow, and release
+1.1's ECO in `eco/1.1` still rebuilds release 1.1.
 
 Releases
 --------
@@ -76,7 +102,7 @@ Releases
 | 2.0 | 222e6b9 | first 1 GHz grade, superseded | Release 2.0 |
 | 2.1 | da8242d | 1 GHz grade on release 1.1's pins, superseded | Release 2.1 |
 | 2.2 | 92da288 | 1 GHz grade with gated macro clocks, current | Release 2.2 |
-| 3.0 | not yet released | the 1 GHz grade in an outline 15% smaller, for a new top floorplan | Release 3.0 |
+| 3.0 | not yet released | the 1 GHz grade in an outline 15% smaller, for a new top floorplan, with the faults above mended | Release 3.0 |
 
 Using the repository
 --------------------
@@ -86,8 +112,8 @@ bench, coverage, mutants), synthesis and the full flow through placement with it
 equivalence proof and early sign-off of the placed design, the floorplan and abstract checks, and the
 bad cases of the other project checks, among them release 2.2's drop-in and pin map checks on its own sources.
 The function and early checks read the compact's configuration, which `SIGNOFF_CONFIG` names. CI builds
-nothing of the release 1.1 ECO. With an empty environment it took 8 min 28 s on a clean clone of 7121e0a
-(18 steps passed).
+nothing of the release 1.1 ECO. With an empty environment it passed in 13 min 52 s on a clean clone of
+eeebc02.
 
 | `make` target | Result |
 |---|---|---|---|---|---|
@@ -98,11 +124,12 @@ nothing of the release 1.1 ECO. With an empty environment it took 8 min 28 s on 
 | `groute`, `region_budget` | the layout to its repaired global route, and cell area by floorplan region of a layout (`REGION_DIE` lays the regions into another die) |
 | `release_views RELEASE=N`, `check_views RELEASE=N` | small views and digests written into `releases/N`, or the build compared with them |
 | `sim`, `scan_shift`, `xcheck`, `model` | twelve testbench runs, scan shift, four-state reset check, hazard models (outside CI) |
+| `bench_misses`, `clock_report_fails` | the listed latency misses, each failing with its figure, and the clock report on its bad case |
 | `check_models`, `check_route_over`, `hold_cells` | models against the netlist, wires over the reserved tracks, hold cells by the path they pad |
 | `signoff-22`, `release22_fails` | release 2.2 laid out from its commit, with its drop-in check against release 1.1 and its pin map cases in that build; the bad cases alone on its sources |
 | `check_port_slack`, `check_port_slack_fails` | the views against the port slack of the grade's sign-off |
 | `read_check_fails` | testbench on two RTL copies that take read data late |
-| `path_classes`, `spare_trial` | setup at SS by path class, the N7 change mapped onto the grade's spares |
+| `path_classes`, `spare_trial` | setup at SS by path class, the N7 change mapped onto the grade's spares (outside sign-off and CI: its patch of release 1.0's `rf_issue` no longer fits the mended RTL's ports, and it runs at commit 175928e) |
 | `power_kinds`, `bank_occupancy`, `held_read_power` | power by kind of instance, bank accesses on the workload, power with held read data |
 | `drc_windows DRC_WINDOWS_REPORTS=... [DRC_WINDOWS_DEF=...]` | windows drawn by sign-off's DRC runs, by class when a DEF is given |
 | `signoff-11`, `signoff-compact` | each part rebuilt, then its scripts beside sign-off |
