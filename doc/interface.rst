@@ -269,7 +269,8 @@ that starts the cycle, the buffer is empty, holds a single operation with at mos
 to emit, or holds a single configuration packet that is applied at the next edge, and no component operation
 waits for a write-after-write or write-after-read hazard. A component operation that waits for such a hazard
 keeps ``iss_ready`` at 0 from the edge after the cycle in which it first waits at allocation to the edge after it
-is allocated. The ready register takes the transfer of that edge, with the write mask of the transferred
+is allocated. The operations accepted before ``iss_ready`` falls pass every component operation that waits for
+such a hazard, of one warp or of several, so that such a wait holds no operation of another warp. The ready register takes the transfer of that edge, with the write mask of the transferred
 operation, into account. An idle block outside reset therefore has ``iss_ready`` at 1 in every cycle. When the sequencer does not stall, the operation after
 one with k enabled components accepted at edge t can be accepted at edge t + k (t + 1 when k is 0), so
 single-component operations can be accepted at every edge.
@@ -735,8 +736,9 @@ write to one of the rows that has not reached its bank, or an older collector th
 of one of the banks. An operation that reads no bank meets no conflict. Each run's summary line counts the
 operations checked, those left out for a possible bank conflict and those under each of the three cases. Each
 case has a directed test in ``+test=misses`` that fails with its figure (``make bench_misses``), and
-``+test=findings`` holds an operation of another warp to the bound behind a write-after-write wait, behind a
-packet that waits for its warp and behind a packet of an idle warp.
+``+test=findings`` holds an operation of another warp to the bound behind a write-after-write wait, behind
+write-after-write waits of two other warps that start at consecutive edges, behind a packet that waits for its
+warp and behind a packet of an idle warp.
 
 In a stream of operations whose component operations each read three different banks and write nothing,
 one component operation is delivered per cycle whatever the write masks, as long as none is empty, and each

@@ -165,8 +165,13 @@ next edge, and AL takes the next component operation, so the operations of other
 emits no further component operation of a warp with a parked one, and retries the parked ones through AL in
 the cycles in which it has nothing else to emit, in issue order within a warp. The issue port accepts nothing
 while a component operation waits for such a hazard, which leaves at most the operations of the two edges
-behind it to pass it. A component operation parks only into two free entries, so that the next component
-operation of its warp, which may already be in AL, finds the second. The issue port takes
+behind it to pass it, and the first of these has a single component operation. A component operation that waits
+for a hazard parks into the first free entry. One that takes the first entry leaves the second for the next
+component operation of its warp, which may enter AL at the same edge. One that takes the second entry closes
+the sequencer to its warp at that edge, so that no component operation of a parked warp enters AL while both
+entries are taken. If the operation one edge behind a waiting one waits too, whatever its warp, it therefore
+takes the second entry and the operation behind it passes both. A component operation that finds both entries
+taken waits in AL, where no accepted operation of another warp is behind it. The issue port takes
 the next operation at the edge at which the sequencer emits the last component operation of the one before,
 because the ready register sees the valid pin and the write mask of a transfer. A stream of operations thus
 reaches one component operation per cycle whatever its write masks, as long as none is empty. An operation with
@@ -1171,12 +1176,6 @@ The following weaknesses are known and are not corrected in the frozen RTL.
      - An operation whose collector completes on time waits one cycle for each older collector of another warp
        that completes at the same edge (7 edges in ``+test=misses +case=dispatch``). Dispatch that takes a
        collector completing on time ahead of late ones would remove the case.
-   * - Second park entry
-     - A component operation parks for a hazard only into two free entries, so the second entry only ever
-       holds the next component operation of the first entry's warp. The turn between the entries of two warps
-       and the second entry's warp compare at the head of the issue buffer therefore never act. Coverage leaves
-       the second entry's leave branch in ``rf_sequencer`` unreached, and a stuck-at mutant of that compare
-       survives every testbench run.
    * - Stale write-backs
      - A write-back from before a reset that arrives once its register component is pending again is taken as
        the pending write. The execution side must not return it (doc/interface.rst, Reset).

@@ -512,6 +512,11 @@ module embrasure_rf
       taken |-> $past(gen_bank[b].u_bank.chip_enable & ~gen_bank[b].u_bank.write_enable))
       else $error("bank %0d: read data taken in a cycle that follows no read", b);
   end
+
+  // a component operation parks only into a free entry, so that no parked one is overwritten
+  park_into_free_entry: assert property (@(posedge clk) disable iff (rst_q | scan_en | after_shift)
+    u_sequencer.park_add |-> ~u_sequencer.park_valid[1])
+    else $error("a component operation parked while both park entries were taken");
 `endif
 
   // write stage order

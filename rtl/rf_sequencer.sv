@@ -117,6 +117,7 @@ module rf_sequencer
   entry_t [1:0] park_entry;
   logic [1:0] park_load;
   logic park_add;
+  logic park_close;
   logic park_leave;
   logic retry_second;
   logic retry_slot;
@@ -150,7 +151,7 @@ module rf_sequencer
   // parked entries are retried only when the sequencer has nothing to emit.
   assign head_parked = (park_valid[0] & (park_entry[0].warp == head_warp)) | (park_valid[1] & (park_entry[1].warp == head_warp));
   assign sequence_want = head_valid & ~head_config & (remaining != 4'd0) & ~head_parked;
-  assign emit = sequence_want & al_open;
+  assign emit = sequence_want & al_open & ~park_close;
   assign inject = ~sequence_want & park_valid[0] & ~park_leave & al_open;
   assign empty_operation = head_valid & ~head_config & (head_write_mask == 4'd0);
   assign sequence_pop = (emit & (rest == 4'd0)) | empty_operation;
@@ -289,11 +290,14 @@ module rf_sequencer
   assign allocate_error_code = al_entry.dst_error ? ERROR_DESTINATION : ERROR_SOURCE;
 
   // park entries
-  // a component operation that waits for a hazard, or behind a parked one of its warp, moves aside so that
-  // other warps pass it. one of a hazard parks only into two free entries, so that the next component
-  // operation of its warp, which may already be in the AL register, finds the second. a retried entry leaves
-  // the AL register at the next edge whether it is allocated or not.
-  assign park_add = al_valid & ~al_retry & (order_block | (hazard & ~park_valid[0]));
+  // a component operation that waits for a hazard, or behind a parked one of its warp, moves aside into a free
+  // entry so that other warps pass it. one that takes the first entry leaves the second for the next component
+  // operation of its warp, which may enter the AL register at the same edge. one that takes the second entry
+  // closes the sequencer to its warp at that edge, so that no component operation of a parked warp enters the
+  // AL register while both entries are taken. a retried entry leaves the AL register at the next edge whether
+  // it is allocated or not.
+  assign park_add = al_valid & ~al_retry & (order_block | (hazard & ~park_valid[1]));
+  assign park_close = park_add & park_valid[0] & (head_warp == al_warp);
   assign park_leave = al_valid & al_retry & allocate;
   assign al_open = ~al_valid | al_retry | allocate | park_add;
 

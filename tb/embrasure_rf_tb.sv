@@ -313,6 +313,7 @@ module embrasure_rf_tb;
     longint arose;
     longint deadline;
     longint earliest;
+    int id;
   } error_t;
 
   error_t expected_errors[4][$];
@@ -363,14 +364,26 @@ module embrasure_rf_tb;
     endcase
   endfunction
 
-  function automatic void expect_error(int code, bit [3:0] warp, longint arose);
+  // id names the component operation of an allocation error, and is -1 for the other sources. Outside the
+  // strict cases an allocation error is due 200 edges after its component operation is delivered, since
+  // allocation comes before delivery but may wait for a collector for any number of cycles.
+  function automatic void expect_error(int code, bit [3:0] warp, longint arose, int id = -1);
     error_t entry;
     entry.code = code;
     entry.warp = warp;
     entry.arose = arose;
     entry.earliest = arose;
     entry.deadline = strict_errors ? arose + error_deadline : arose + 200;
+    entry.id = id;
     expected_errors[error_source(code)].push_back(entry);
+  endfunction
+
+  function automatic longint error_due(error_t entry);
+    if (strict_errors || entry.id < 0)
+      return entry.deadline;
+    if (!presented_edge.exists(entry.id))
+      return NEVER;
+    return presented_edge[entry.id] + 200 > entry.deadline ? presented_edge[entry.id] + 200 : entry.deadline;
   endfunction
 
   function automatic int errors_owed();
@@ -559,7 +572,7 @@ module embrasure_rf_tb;
       source_report_edge[source] = cycle - 1;
     end
     for (int source = 0; source < 4; source++) begin
-      while (expected_errors[source].size() > 0 && expected_errors[source][0].deadline < cycle - 1) begin
+      while (expected_errors[source].size() > 0 && error_due(expected_errors[source][0]) < cycle - 1) begin
         if (strict_errors)
           fail($sformatf("error code %0d warp %0d not reported by edge %0d", expected_errors[source][0].code,
                          expected_errors[source][0].warp, expected_errors[source][0].deadline));
@@ -965,7 +978,7 @@ module embrasure_rf_tb;
         flight.index = i;
         flights.push_back(flight);
         if (components[i].error_code != 0)
-          expect_error(components[i].error_code, request.warp, cycle + 2 + i);
+          expect_error(components[i].error_code, request.warp, cycle + 2 + i, components[i].id);
         expected_delivery[request.warp].push_back(components[i]);
         if (request.kind == KIND_LOAD && components[i].dst_en) begin
           load_outstanding[request.warp][request.dst]++;
@@ -3275,7 +3288,8 @@ module embrasure_rf_tb;
     write_stage_pair(8'hff, 8'h3c);
 
     // waits of one warp or of a packet that must not hold another warp's operation, a dropped hold entry beside
-    // a pending write of its stage, and scan shift with an operation in flight
+    // a pending write of its stage, scan shift with an operation in flight, and waits of two warps that must not
+    // hold a third warp's operation
     configure_warp(1, 16, 16);
     wait_quiet();
     write_rows(0, 16);
@@ -3285,6 +3299,10 @@ module embrasure_rf_tb;
     packet_case(1);
     dropped_hold_claim();
     read_check_in_shift();
+    configure_warp(1, 16, 16);
+    two_writers_case(0);
+    two_writers_case(1);
+    two_writers_case(2);
   endtask
 
   // the cases below use warp 0 at base 0 and warp 1 at base 16, both of count 16
@@ -3430,6 +3448,45 @@ module embrasure_rf_tb;
     wait_quiet();
   endtask
 
+  // Warps 0 and 1 each write r1.x and the execution side holds both results. A second writer of r1.x of each,
+  // reading r2, r3 and r4 (banks 2, 3 and 0), is offered at two consecutive edges, so both wait for write after
+  // write at allocation. An operation of warp 2 that reads r1, r2 and r3 (rows 33 to 35, banks 1 to 3) is offered
+  // at the next edge (variant 0) or between the two writers (variant 1) and held to the bound. In variant 2 warp
+  // 1's second writer writes r1.x and r1.y, so that its second component operation follows it into the AL
+  // register while both park entries are taken, and no operation follows. Warp 1's held result returns on the
+  // ALU port 30 edges after the second writers, warp 0's on the load/store port ten edges later.
+  task automatic two_writers_case(int variant);
+    longint start;
+    request_t reader = operation(2, 0, 0, 1, 2, 3, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff);
+    request_t second = operation(1, 1, 1, 2, 3, 4, 3'b111, IDENTITY, IDENTITY, IDENTITY,
+                                 variant == 2 ? 4'b0011 : 4'b0001, 8'hff);
+    wait_quiet();
+    configure_warp(2, 32, 16);
+    write_rows(2, 16);
+    wait_quiet();
+    hold_results = 1;
+    send(writer_of(0, 1, 4'b0001));
+    wait_accepted();
+    start = last_issue_edge;
+    send(writer_of(1, 1, 4'b0001));
+    wait_held(2);
+    hold_results = 0;
+    until_edge(start + 8);
+    send(operation(0, 1, 1, 2, 3, 4, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+    until_edge(start + 9);
+    send(variant == 1 ? asserted(reader) : second);
+    until_edge(start + 10);
+    if (variant == 0)
+      send(asserted(reader));
+    else if (variant == 1)
+      send(second);
+    until_edge(start + 38);
+    release_result(1, 1, 0, ALU, 8'hff);
+    until_edge(start + 48);
+    release_result(0, 1, 0, LS, 8'hff);
+    wait_quiet();
+  endtask
+
   task automatic test_directed(string name);
     directed_block();
     case (name)
@@ -3438,6 +3495,9 @@ module embrasure_rf_tb;
       "idle_packet": packet_case(0);
       "dropped_claim": dropped_hold_claim();
       "shift": read_check_in_shift();
+      "two_writers": two_writers_case(0);
+      "two_writers_between": two_writers_case(1);
+      "two_writers_pair": two_writers_case(2);
       default: fail($sformatf("unknown directed case %s", name));
     endcase
   endtask
