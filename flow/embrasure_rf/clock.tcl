@@ -53,28 +53,6 @@ while {[llength [$port_net getITerms]] == 1} {
 }
 puts "clock: $repeaters repeaters taken off the clock pin's wire"
 
-# ungated tree nets: from the clock port through the tree's buffers only
-proc tree_nets {root} {
-  set found [dict create [$root getName] $root]
-  set pending [list $root]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![string match $::clock_cell_pattern [[$inst getMaster] getName]]} {
-        continue
-      }
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL" && ![dict exists $found [$out getName]]} {
-        dict set found [$out getName] $out
-        lappend pending $out
-      }
-    }
-  }
-  return $found
-}
-
 # the registers' mean arrival, ahead of which the macros are clocked by the lead
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -82,8 +60,10 @@ estimate_parasitics -placement
 set clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 set register_mean [expr {[tcl::mathop::+ {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]] / [llength $clock_pins]}]
 
-# feeds: the tree's nets and a buffer of the macros' own at the clock port, with the location and arrival
-# of their drivers. The buffer is small, since the top's driver sees its load on the pin.
+# The macros are fed from a buffer of their own at the clock port, and not from the register tree. With tree
+# nets as feeds too, the passes below took a tree net for a group whose delay on to the macros was 27 ps less
+# than the buffer's, so that aims above 255 ps hung one group on the tree and left the two groups 80 ps apart.
+# The buffer is small, since the top's driver sees its load on the pin.
 set port_box [[lindex [[$block_db findBTerm clk] getBPins] 0] getBBox]
 set root_buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $macro_clock_root_buffer] clock_macro_buffer_root]
 set root_net [odb::dbNet_create $block_db clock_macro_root]
@@ -93,15 +73,8 @@ $root_net setSigType CLOCK
 $root_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$port_box yMin] - round(2.0 * [$block_db getDbUnitsPerMicron])}]
 $root_buffer setPlacementStatus PLACED
 
-set feeds {}
-dict for {name net} [tree_nets $port_net] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    lassign [[$driver getInst] getLocation] x y
-    lappend feeds [list $net $x $y [get_property $pin arrival_max_rise]]
-  }
-}
+lassign [$root_buffer getLocation] root_x root_y
+set feeds [list [list $root_net $root_x $root_y [get_property [get_pins [$root_buffer getName]/Y] arrival_max_rise]]]
 
 # gates beside the pins, in the channel that they face
 set dbu [$block_db getDbUnitsPerMicron]
@@ -115,9 +88,8 @@ dict for {name gate_name} $macro_gates {
   $gate setPlacementStatus PLACED
 }
 
-# The gates of each macro group share a buffer in the group's middle channel. A tree net near the macros
-# comes too late for the gate's delay, so the buffer is fed from the net whose arrival, with the delay on to
-# the macros measured in the pass before, meets the lead.
+# The gates of each macro group share a buffer in the group's middle channel, fed from the macros' buffer at
+# the clock port. The passes measure the delay on to the macros of each group.
 set groups [dict create west $macro_west_pattern east $macro_east_pattern]
 set buffers {}
 dict for {group pattern} $groups {
@@ -181,8 +153,7 @@ foreach pass {1 2 3} {
       $pass $group [$feed_net getName] $arrival $distance [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
   }
 }
-# The feeds' arrivals lie tens of ps apart, so each group's buffer then takes the size that clocks its
-# macros nearest the target.
+# Each group's buffer then takes the size that clocks its macros nearest the target.
 dict for {group entry} $buffers {
   lassign $entry buffer macros
   set best ""

@@ -108,15 +108,16 @@ set clock_limit_share 0.05
 # layout is at regular Vt, whose implant layers would enter the abstract.
 set macro_clock_gate ICGx2_ASAP7_75t_L
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
-set macro_clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set macro_clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 # a small buffer on the clock port for the macros' branch, since the top's driver sees its input
 set macro_clock_root_buffer BUFx6f_ASAP7_75t_L
-# Lead of the macros' clock pins at the placement estimate, and a first guess of the delay from a tree net
-# through the gate. The estimate prices the port branch's trunk across the macros above extraction, so the
-# clock report reads more lead than this, 41 ps at SS and 47 ps at FF in the layout of this setup. With the
-# x4 gate the branch hung on tree nets instead and came 25 to 39 ps later than its aim, which left the macros
-# no lead at all.
-set macro_clock_lead 33
+# Lead of the macros' clock pins at the placement estimate, and a first guess of the delay from the macros'
+# buffer at the clock port through the gate. The estimate prices that branch about 22 ps above extraction at
+# SS, and a change of the branch's delay at SS moves it by about 0.4 of that at FF, so the clock report reads
+# more lead than the aim, and more at FF than at SS. An aim of 33 ps read 51.0 ps (SS) and 53.9 ps (FF), and one
+# of 20 ps read 42.6 and 50.7 ps, against the report's limit of 50 ps. An aim of 3 ps reads 28.1 and 45.2 ps,
+# with the smaller buffer sizes.
+set macro_clock_lead 3
 set macro_clock_gate_delay 130
 set macro_clock_ps_per_um 0.5
 set clock_max_skew 40
