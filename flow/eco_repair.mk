@@ -26,11 +26,11 @@ eco_repair_normal: $(ECO_REPAIR_NEEDS)
 	$(call ECO_REPAIR,normal,0,0,$(ECO_REPAIR_HOLD_MARGIN))
 	$(ECO_REPAIR_CHECK) normal $(ECO_REPAIR_DIR)/normal/reports/4_eco_changes.rpt
 
-# At the default margins the layout has nothing to repair: the stage passes, and the record
-# check must fail on its record. The metal-only stage must stop on setup misses, which no rewiring mends,
-# and name them.
+# At no setup and no hold margin the routed layout has nothing to repair: the stage passes, and the record
+# check must fail on its record. The routed compact of 06b0c75 holds +3.6 ps at FF, so the 5 ps used before
+# found a miss there. The metal-only stage must stop on setup misses, which no rewiring mends, and name them.
 eco_repair_fails: $(ECO_REPAIR_NEEDS)
-	$(call ECO_REPAIR,unchanged,1,0,5)
+	$(call ECO_REPAIR,unchanged,1,0,0)
 	@status=0; $(ECO_REPAIR_CHECK) metal $(ECO_REPAIR_DIR)/unchanged/reports/4_eco_changes.rpt > $(ECO_REPAIR_DIR)/unchanged.txt \
 	  || status=$$?; \
 	cat $(ECO_REPAIR_DIR)/unchanged.txt; \
