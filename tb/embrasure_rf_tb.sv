@@ -2992,6 +2992,21 @@ module embrasure_rf_tb;
       end
     end
 
+    // read during read-merge-write of every bank, on a row with each address bit set: warp 2's register r
+    // has row 192 + r, and its component comp reads bank (r + comp) mod 4
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < 4; bank++) begin
+      /*verilator unroll_disable*/
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        int register = bit_index < 6 ? 1 << bit_index : 3;
+        bit [3:0] wmask = 4'b0001 << ((bank - register) & 3);
+        /*verilator unroll_disable*/
+        for (int offset = -2; offset <= 4; offset++)
+          race(writer_of(2, register, wmask), 1, reader_of(2, 0, 0, register, IDENTITY, wmask), offset & 1, 8'h0f,
+               offset);
+      end
+    end
+
     // reader allocated at the clear edge
     /*verilator unroll_disable*/
     for (int port = 0; port < 2; port++) begin
