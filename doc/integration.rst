@@ -431,7 +431,7 @@ of release 2.2 (doc/release_notes.rst, Release 3.0), and one mend changes the is
 configuration packet until the cycle before the packet is applied (doc/interface.rst, Issue port). A write-back port's ready no longer falls behind a dropped write-back of the
 other port. The other ports behave as in release 2.2. It is not a drop-in for releases 1.1 and 2.2, whose outline and pins differ, and release
 2.2 stays the part for today's top. Its views are in ``releases/3.0``. The power and IR figures below come from
-the compact's sign-off in the record run of commit eeebc02 (runs/2026-12-22-mended-compact.rst), the clock and
+the compact's sign-off in the record run of commit 06b0c75 (runs/2026-12-22-two-warp-waits.rst), the clock and
 port figures from the models in ``releases/3.0``.
 
 .. list-table::
@@ -452,20 +452,20 @@ port figures from the models in ``releases/3.0``.
    * - Reserved M7 tracks
      - The top's tracks at x = 0.016 + 0.192k um from the die origin, 1,428 of them, free of block shapes
    * - Clock insertion delay
-     - ``max_clock_tree_path`` 221.1 to 243.8 ps at SS and 148.8 to 167.6 ps at FF, ``min_clock_tree_path``
-       (the macros' gates) 148.6 to 175.4 ps and 86.1 to 96.1 ps, over the tables' clock slews of 0 to 50 ps.
+     - ``max_clock_tree_path`` 231.4 to 248.0 ps at SS and 152.7 to 168.5 ps at FF, ``min_clock_tree_path``
+       (the macros' gates) 163.2 to 190.9 ps and 91.2 to 101.3 ps, over the tables' clock slews of 0 to 50 ps.
        The tree has no drop-in rule to keep, so its insertion delay is its own
    * - Power on the workload (TT)
-     - 70.77 mW against release 2.2's 70.14 mW and the 71.9 mW goal, 101.1 mA on each rail at 0.7 V, or
-       1.88 W/mm2 over the smaller die. The macro figures rest on the typical-only view and are estimates
+     - 70.26 mW against release 2.2's 70.14 mW and the 71.9 mW goal, 100.4 mA on each rail at 0.7 V, or
+       1.87 W/mm2 over the smaller die. The macro figures rest on the typical-only view and are estimates
    * - Static IR drop of the block
-     - 0.79% (5.55 mV) on the worse rail, within its 1.5% share
+     - 0.74% (5.15 mV) on the worse rail, within its 1.5% share
 
-The top's 1.5% share (10.5 mV) is to be met at the compact's load of 101.1 mA on each rail, from the bumps to
+The top's 1.5% share (10.5 mV) is to be met at the compact's load of 100.4 mA on each rail, from the bumps to
 the M9 pins, which keep the pitch and width of release 2.2's over the narrower die (Supply pins).
 
 Each port group was timed with the views in the top of ``make check_models``, against flat timing of the
-routed netlist, in the record run of commit eeebc02. The input ports were repaired to 20 ps of hold at the estimate, not the 25 ps that release
+routed netlist, in the record run of commit 06b0c75. The input ports were repaired to 20 ps of hold at the estimate, not the 25 ps that release
 2.2 kept for the drop-in, so their hold at FF is smaller than release 2.2's.
 
 .. list-table:: Worst port of each group, models in the top (ps)
@@ -476,36 +476,36 @@ routed netlist, in the record run of commit eeebc02. The input ports were repair
      - Setup at SS
      - Hold at FF
    * - Issue inputs
-     - +24.6
-     - +17.3
+     - +66.1
+     - +26.7
    * - Load/store write-back inputs
-     - +51.5
-     - +20.2
-   * - ALU write-back inputs
-     - +52.3
-     - +29.6
-   * - ``opr_ready``
-     - +58.7
      - +33.0
+     - +21.0
+   * - ALU write-back inputs
+     - +91.3
+     - +27.1
+   * - ``opr_ready``
+     - +58.9
+     - +32.1
    * - Scan inputs and outputs
-     - +147.9
-     - +29.4
+     - +172.3
+     - +27.9
    * - ``rst_n``
-     - +57.8
-     - +42.0
+     - +96.1
+     - +34.3
    * - Operand outputs
-     - +125.5
-     - +51.4
+     - +211.2
+     - +42.9
    * - Ready outputs
-     - +193.3
-     - +90.4
+     - +198.4
+     - +75.2
    * - Error outputs
-     - +143.4
-     - +101.6
+     - +264.3
+     - +63.7
 
-The issue inputs keep the least hold, +17.3 ps at ``iss_cfg_count[3]``, and the least setup, +24.6 ps at
-``iss_wmask[2]`` against the netlist's +28.3 ps, since the mended ready rule adds logic behind them (the
-models and the netlist agree within the check's 18 ps and 13 ps in every group).
+The load/store inputs keep the least setup, +33.0 ps at ``ls_wb_data[48]``, where the netlist's least in
+that group is +29.3 ps, and the least hold, +21.0 ps at ``ls_wb_data[9]``. The models and the netlist agree within the
+check's 18 ps and 13 ps in every group.
 
 Handed-off constraints
 ----------------------

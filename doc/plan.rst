@@ -368,9 +368,10 @@ keeps the insertion delay within 5 ps of release 1.1's at both corners and the i
 rule.
 
 The compact of release 3.0 has no drop-in rule to keep, so its tree keeps the first buffer that the tree
-builder chose. In its smaller die the feeds that the clock stage can choose for the macros' branch came 45 ps
-late or 24 ps early, so each group's buffer is then sized from BUFx16f down to BUFx6f to clock its macros
-nearest the target. The lead is 33 ps at the placement estimate, which gave release 2.2's 51 ps in sign-off.
+builder chose. Both macro groups are fed from the macros' own buffer at the clock port, not from the register
+tree, whose nets as feeds hung one group up to 80 ps apart from the other, and each group's buffer is sized
+from BUFx16f down to BUFx3 to clock its macros nearest the target. The lead is 3 ps at the placement estimate,
+which reads 28.1 ps (SS) and 45.2 ps (FF) in the clock report of the layout of 06b0c75.
 
 In ``shift`` every macro gate is open, because ``scan_en`` is its test enable. The chip enable, write enable,
 address and write data of each bank are scan flops, so the macros see every edge of a shift with whatever the
@@ -1191,12 +1192,11 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        their neighbours, and the scan and other paths pay for the skew.
    * - Macros' lead in the compact
      - The clock report allows 5% of the period, 50 ps at 1,000 ps. The compact's macros lead the registers'
-       mean arrival by 40.7 ps at SS and 46.8 ps at FF in its clock report, against an aim of 33 ps. The lead
-       is aimed at the placement estimate, which prices the port branch's trunk across the macros above
-       extraction, so the report reads more lead than the aim, by an amount that varies from layout to
-       layout. The layout of release 3.0's record runs (175928e), with the same setting, led by 56.9 and 58.6 ps
-       and breaks the limit. A trial of the x4 macro gate with a 24 ps aim hung the branch on tree nets, and
-       on the current RTL it came 25 to 39 ps later than its aim, which left the macros no lead.
+       mean arrival by 28.1 ps at SS and 45.2 ps at FF in the clock report of the layout of 06b0c75, against an
+       aim of 3 ps. The aim is set at the placement estimate, which prices the macros' branch about 22 ps above
+       extraction at SS, and the branch moves at FF by about 0.4 of a change at SS, so the lead at FF stays
+       within 5 ps of the limit. The layouts of 175928e (56.9 and 58.6 ps) and of the RTL of f70062d with the
+       earlier aim of 33 ps (51.0 and 53.9 ps) broke the limit.
    * - Port anchoring in the later stages
      - In the 850 MHz releases, whose stages are held as released, the route and final stages read the
        constraints before they have parasitics, so the register pin at the mean clock arrival, from which the

@@ -40,8 +40,8 @@ both. Releases 1.0, 2.0 and 2.1 stay as released and are superseded for the top.
      - not yet released
      - The 1 GHz grade in an outline 15% smaller, with pins of its own, for a top that floorplans the shader
        core anew
-     - Record run of eeebc02 on the mended RTL passed sign-off, with two of the compact's scripts failing.
-       Release run not made and DRC stop rule not met.
+     - Record run of 06b0c75 on the mended RTL passed sign-off, with one bad case of the compact's scripts
+       failing and mended after it. Release run not made and DRC stop rule not met.
 
 Each release is backed by two whole runs of ``make signoff``, each from a clone with an empty build folder.
 The record run (``SIGNOFF_ARGS=--record``) is made on a clean clone and writes the figures into
@@ -386,8 +386,15 @@ part) describes the part for the top.
        +7.3 ps at FF, 70.8 mW and the die at 37,604 um2. 12 scripts of release 1.1 passed; of the compact's
        35, ``region_budget`` and ``spare_trial`` failed.
      - runs/2026-12-22-mended-compact.rst
+   * - Record run
+     - clean clone of 06b0c75, the mended RTL with the park change and the macros' clock from their port
+       buffer
+     - SIGNOFF PASS for release 1.1 (30 checks) and the compact (29 checks), with setup +53.9 ps at SS, hold
+       +9.5 ps at FF, 70.3 mW, IR drop 0.74% and the die at 37,604 um2. 12 scripts of release 1.1 passed; of
+       the compact's 34, ``eco_repair_fails`` failed on its premise and passed after 266846c.
+     - runs/2026-12-22-two-warp-waits.rst
 
-Four faults of the earlier releases are mended in release 3.0, and the compact was laid out again with them.
+Five faults of the earlier releases are mended in release 3.0, and the compact was laid out again with them.
 
 - A write-after-write or write-after-read wait of one warp at allocation, and a configuration packet that
   waited for its warp at the head of the issue buffer, held the operations of every other warp. An operation of
@@ -395,6 +402,10 @@ Four faults of the earlier releases are mended in release 3.0, and the compact w
   and one accepted behind a waiting packet 39 edges after. The sequencer now parks a component operation that
   waits for a hazard, the issue port accepts nothing while one waits, and it accepts an operation behind a
   packet only in the cycle before the packet is applied.
+- In the layout of eeebc02 a component operation parked for a hazard only into two free park entries, so a
+  second warp's wait that started one edge after the first's stayed in AL and held a third warp's operation,
+  which reached the operand port 35 edges after acceptance. A waiting component operation now parks into any
+  free entry, and one that takes the last closes the sequencer to its warp at that edge.
 - A hold entry that was emptied because its write-back was not pending still claimed its write stage, so the
   other port's write lost that edge and its ready fell.
 - The RTL's bank read check fired in scan shift. It is off from a shift until the reset after it.
@@ -402,9 +413,15 @@ Four faults of the earlier releases are mended in release 3.0, and the compact w
   of 5% of the period gives 50 ps. It now derives both limits from the period. The layout of 175928e leads the
   macros by 56.9 and 58.6 ps and breaks the derived limit.
 
-Releases 1.0 to 2.2 and the layout of 175928e carry the first two faults in their RTL and the fourth in their
-clock reports (60 ps at 1,176 ps is also above the 58.8 ps that the rule gives there). Release 2.2 carries the
-third, which only a simulation of its RTL sees, and releases 1.0 to 2.1 have no such check.
+Releases 1.0 to 2.2 and the layout of 175928e carry the first and the third fault in their RTL (the first takes in
+the second) and the fifth in their clock reports (60 ps at 1,176 ps is also above the 58.8 ps that the rule
+gives there). Release 2.2 carries the fourth, which only a simulation of its RTL sees, and releases 1.0 to 2.1
+have no such check. The layout of eeebc02 carries the second.
+
+The macros' clock of the compact is now fed from the macros' own buffer at the clock port alone and aimed 3 ps
+ahead of the registers' mean at the placement estimate, since the layout of the mended RTL read 51.0 ps (SS)
+and 53.9 ps (FF) of lead against the derived 50 ps with the earlier aim of 33 ps
+(runs/2026-12-22-two-warp-waits.rst).
 
 Open in release 3.0:
 

@@ -224,3 +224,12 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 37,604 um2 die
+   * - `A third warp behind two hazard waits <2026-12-22-two-warp-waits.rst>`_
+     - the park change and the macros' clock from their port buffer; trial layouts of the clock aim; record run
+       of 06b0c75, SIGNOFF PASS
+     - +53.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 37,604 um2 die
