@@ -114,8 +114,8 @@ bench, coverage, mutants), synthesis and the full flow through placement with it
 equivalence proof and early sign-off of the placed design, the floorplan and abstract checks, and the
 bad cases of the other project checks, among them release 2.2's drop-in and pin map checks on its own sources.
 The function and early checks read the compact's configuration, which `SIGNOFF_CONFIG` names. CI builds
-nothing of the release 1.1 ECO. With an empty environment it passed in 13 min 52 s on a clean clone of
-eeebc02.
+nothing of the release 1.1 ECO. With an empty environment it took 16 min 30 s on a clean clone of 3b5f9bb
+(20 steps passed).
 
 | `make` target | Result |
 |---|---|---|---|---|---|
