@@ -82,6 +82,9 @@ module embrasure_rf
   logic [7:0] head_tag;
   logic sequence_pop;
   logic [3:0] head_remaining;
+  logic [3:0] head_left;
+  logic [3:0] room_held;
+  logic [3:0] room_open;
   logic [WARPS-1:0][7:0] table_base;
   logic [WARPS-1:0][8:0] table_count;
 
@@ -119,6 +122,9 @@ module embrasure_rf
   logic [N-1:0] collector_busy;
   logic [N-1:0] collector_free;
   logic [N-1:0] collector_complete;
+  logic [N-1:0] collector_on_schedule;
+  logic [N-1:0] collector_complete_next;
+  logic [N-1:0] collector_complete_later;
   logic [N-1:0][3:0] collector_warp;
   logic [N-1:0][1:0] collector_comp;
   logic [N-1:0][7:0] collector_lane_mask;
@@ -190,6 +196,8 @@ module embrasure_rf
   logic [1:0] hold_valid;
   logic head_parked;
   logic issue_hold;
+  logic sequence_hold;
+  logic dispatch_hold;
   logic [1:0][3:0] hold_warp;
   logic [1:0][1:0] hold_bank;
   logic [1:0][7:0] hold_row;
@@ -246,6 +254,9 @@ module embrasure_rf
     .head_tag(head_tag),
     .sequence_pop(sequence_pop),
     .head_remaining(head_remaining),
+    .head_left(head_left),
+    .room_held(room_held),
+    .room_open(room_open),
     .table_base(table_base),
     .table_count(table_count),
     .al_valid(al_valid),
@@ -290,6 +301,7 @@ module embrasure_rf
     .head_tag(head_tag),
     .sequence_pop(sequence_pop),
     .head_remaining(head_remaining),
+    .head_left(head_left),
     .table_base(table_base),
     .table_count(table_count),
     .al_valid(al_valid),
@@ -333,8 +345,12 @@ module embrasure_rf
     .allocate_error(allocate_error),
     .allocate_error_code(allocate_error_code),
     .head_parked(head_parked),
-    .issue_hold(issue_hold)
+    .issue_hold(sequence_hold)
   );
+
+  // the issue port takes nothing while a component operation waits for a hazard, or while dispatch has passed a
+  // collector over twice
+  assign issue_hold = sequence_hold | dispatch_hold;
 
   // scoreboard
   assign pending_word[2:0] = al_source_word;
@@ -387,6 +403,9 @@ module embrasure_rf
       .dispatch(dispatch_select[k]),
       .busy(collector_busy[k]),
       .complete(collector_complete[k]),
+      .on_schedule(collector_on_schedule[k]),
+      .complete_next(collector_complete_next[k]),
+      .complete_later(collector_complete_later[k]),
       .warp(collector_warp[k]),
       .comp(collector_comp[k]),
       .lane_mask(collector_lane_mask[k]),
@@ -513,6 +532,24 @@ module embrasure_rf
       else $error("bank %0d: read data taken in a cycle that follows no read", b);
   end
 
+  // The issue port accepts an operation only with room for it: no component operation waits for a collector
+  // at the two edges after an operation's acceptance, while opr_ready keeps dispatch going. One collector at
+  // most is on schedule.
+  logic accepted;
+  logic collector_short;
+
+  assign accepted = iss_valid & iss_ready & ~iss_cfg & (iss_wmask != 4'd0);
+  assign collector_short = al_valid & ~u_sequencer.hazard & ~u_sequencer.order_block & (collector_free == '0);
+
+  room_for_accepted: assert property (@(posedge clk) disable iff (rst_q | scan_en | after_shift)
+    ($past(accepted) | $past(accepted, 2)) & $past(opr_ready) & $past(opr_ready, 2) & $past(opr_ready, 3)
+      |-> ~collector_short)
+    else $error("a component operation waits for a collector within two edges of an acceptance");
+
+  one_on_schedule: assert property (@(posedge clk) disable iff (rst_q | scan_en | after_shift)
+    $onehot0(collector_on_schedule))
+    else $error("more than one collector on schedule");
+
   // a component operation parks only into a free entry, so that no parked one is overwritten
   park_into_free_entry: assert property (@(posedge clk) disable iff (rst_q | scan_en | after_shift)
     u_sequencer.park_add |-> ~u_sequencer.park_valid[1])
@@ -636,6 +673,9 @@ module embrasure_rf
     .allocate_select(allocate_select),
     .collector_busy(collector_busy),
     .collector_complete(collector_complete),
+    .collector_on_schedule(collector_on_schedule),
+    .collector_complete_next(collector_complete_next),
+    .collector_complete_later(collector_complete_later),
     .collector_warp(collector_warp),
     .collector_comp(collector_comp),
     .collector_lane_mask(collector_lane_mask),
@@ -647,6 +687,9 @@ module embrasure_rf
     .collector_data(collector_data),
     .dispatch_select(dispatch_select),
     .older(older),
+    .dispatch_hold(dispatch_hold),
+    .room_held(room_held),
+    .room_open(room_open),
     .opr_valid(opr_valid),
     .opr_ready(opr_ready),
     .opr_a(opr_a),

@@ -26,6 +26,9 @@ module rf_collector
   input  logic dispatch,
   output logic busy,
   output logic complete,
+  output logic on_schedule,
+  output logic complete_next,
+  output logic complete_later,
   output logic [3:0] warp,
   output logic [1:0] comp,
   output logic [7:0] lane_mask,
@@ -72,6 +75,7 @@ module rf_collector
   logic [SOURCES-1:0][LANES-1:0] forward_mask;
   logic [SOURCES-1:0] slot_war;
   logic [SOURCES-1:0] slot_held;
+  logic [3:0] schedule;
 
   // operation and slot tags
   rf_clock_gate u_meta_gate (
@@ -180,6 +184,34 @@ module rf_collector
   end
 
   assign complete = busy & (state[0] == SLOT_FILLED) & (state[1] == SLOT_FILLED) & (state[2] == SLOT_FILLED);
+
+  // A collector that reads its banks at once requests them in the cycle after its allocation, is granted there,
+  // and completes three edges after its allocation, to be dispatched at the next edge. It is on schedule in
+  // that cycle. Allocations come one an edge, so one collector at most is on schedule in a cycle.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      schedule <= '0;
+    end else begin
+      schedule <= allocate ? 4'b0001 : {schedule[2:0], 1'b0};
+    end
+  end
+
+  assign on_schedule = busy & schedule[3];
+
+  // a collector whose slots all have their data in flight from the banks, or are filled, completes at the next
+  // edge, and one whose slots all have been granted, at the edge after it
+  always_comb begin
+    logic reading;
+    logic granted;
+    reading = 1'b1;
+    granted = 1'b1;
+    for (int i = 0; i < SOURCES; i++) begin
+      reading = reading & ((state[i] == SLOT_DATA) | (state[i] == SLOT_FILLED));
+      granted = granted & ((state[i] == SLOT_ADDRESS) | (state[i] == SLOT_DATA) | (state[i] == SLOT_FILLED));
+    end
+    complete_next = busy & reading;
+    complete_later = busy & granted;
+  end
 
   // slot data, one clock gate per lane
   for (genvar i = 0; i < SOURCES; i++) begin : gen_slot

@@ -11,6 +11,9 @@ module rf_dispatch
   input  logic [NUM_COLLECTORS-1:0] allocate_select,
   input  logic [NUM_COLLECTORS-1:0] collector_busy,
   input  logic [NUM_COLLECTORS-1:0] collector_complete,
+  input  logic [NUM_COLLECTORS-1:0] collector_on_schedule,
+  input  logic [NUM_COLLECTORS-1:0] collector_complete_next,
+  input  logic [NUM_COLLECTORS-1:0] collector_complete_later,
   input  logic [NUM_COLLECTORS-1:0][3:0] collector_warp,
   input  logic [NUM_COLLECTORS-1:0][1:0] collector_comp,
   input  logic [NUM_COLLECTORS-1:0][7:0] collector_lane_mask,
@@ -22,6 +25,9 @@ module rf_dispatch
   input  logic [NUM_COLLECTORS-1:0][SOURCES-1:0][ROW_WIDTH-1:0] collector_data,
   output logic [NUM_COLLECTORS-1:0] dispatch_select,
   output logic [NUM_COLLECTORS-1:0][NUM_COLLECTORS-1:0] older,
+  output logic dispatch_hold,
+  output logic [3:0] room_held,
+  output logic [3:0] room_open,
 
   output logic opr_valid,
   input  logic opr_ready,
@@ -42,6 +48,15 @@ module rf_dispatch
   logic [NUM_COLLECTORS-1:0] same_warp_older;
   logic [NUM_COLLECTORS-1:0] candidate;
   logic [NUM_COLLECTORS-1:0] older_candidate;
+  logic [NUM_COLLECTORS-1:0] prompt;
+  logic [2:0][NUM_COLLECTORS-1:0] done_by;
+  logic [2:0][NUM_COLLECTORS-1:0] pool;
+  logic [$clog2(NUM_COLLECTORS+1)-1:0] free_count;
+  logic [2:0][$clog2(NUM_COLLECTORS+1)-1:0] pool_count;
+  logic [7:0] room_flowing;
+  logic [7:0] room_stopped;
+  logic [NUM_COLLECTORS-1:0] passed;
+  logic [NUM_COLLECTORS-1:0][1:0] passed_count;
   logic dispatch;
   logic entry1_valid;
   logic load0;
@@ -72,7 +87,7 @@ module rf_dispatch
     end
   end
 
-  // choice: the oldest complete collector with no older busy collector of its warp
+  // candidates: complete collectors with no older busy collector of their warp
   always_comb begin
     for (int k = 0; k < NUM_COLLECTORS; k++) begin
       same_warp_older[k] = 1'b0;
@@ -85,6 +100,10 @@ module rf_dispatch
     end
   end
 
+  // a candidate on schedule goes first, since its operation may need this edge to meet the six-cycle bound. one
+  // collector at most is on schedule in a cycle.
+  assign prompt = candidate & collector_on_schedule;
+
   always_comb begin
     for (int k = 0; k < NUM_COLLECTORS; k++) begin
       older_candidate[k] = 1'b0;
@@ -93,11 +112,107 @@ module rf_dispatch
           older_candidate[k] = older_candidate[k] | (candidate[j] & older[j][k]);
         end
       end
-      dispatch_select[k] = candidate[k] & ~older_candidate[k] & ~entry1_valid;
+      dispatch_select[k] = candidate[k] & ~entry1_valid & ((prompt != '0) ? prompt[k] : ~older_candidate[k]);
+    end
+  end
+
+  // a candidate passed over for one on schedule at two edges holds the issue port until it has gone, so that a
+  // steady stream of operations on schedule cannot keep it waiting
+  assign passed = candidate & ~dispatch_select & ~entry1_valid & (prompt != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      passed_count <= '0;
+    end else begin
+      for (int k = 0; k < NUM_COLLECTORS; k++) begin
+        if (allocate_select[k] | dispatch_select[k]) begin
+          passed_count[k] <= 2'd0;
+        end else if (passed[k] & (passed_count[k] != 2'd2)) begin
+          passed_count[k] <= passed_count[k] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    dispatch_hold = 1'b0;
+    for (int k = 0; k < NUM_COLLECTORS; k++) begin
+      dispatch_hold = dispatch_hold | (passed_count[k] == 2'd2);
     end
   end
 
   assign dispatch = dispatch_select != '0;
+
+  // Room for an operation accepted at the next edge. Its first component operation is allocated two edges
+  // after its acceptance, behind at most three component operations that are allocated one an edge: the one in
+  // the AL register from the next edge on, then those in the issue buffer or accepted at the next edge. Each
+  // allocation needs a collector that is free now or sure to have been dispatched by then.
+  //
+  // pool[d] holds the collectors that are complete within d edges, together with every older collector of their
+  // warp. While the output buffer does not hold dispatch, an edge in whose cycle the pool has a collector left
+  // dispatches one, since the oldest of each warp there is a candidate: dispatches by the 1st to 4th edge from
+  // now count up from the pools of this cycle, of the next and of the two after it (as no collector is sure to
+  // complete within three edges, that is pool 2 again). room_held[a] is set where the allocations with the AL
+  // register taken and a component operations ahead all find a collector, room_open[a] the same with the AL
+  // register empty.
+  assign done_by[0] = collector_complete;
+  assign done_by[1] = collector_complete | collector_complete_next;
+  assign done_by[2] = collector_complete | collector_complete_next | collector_complete_later;
+
+  always_comb begin
+    for (int d = 0; d < 3; d++) begin
+      for (int k = 0; k < NUM_COLLECTORS; k++) begin
+        pool[d][k] = done_by[d][k] & ~entry1_valid;
+        for (int j = 0; j < NUM_COLLECTORS; j++) begin
+          if (j != k) begin
+            pool[d][k] = pool[d][k] & ~(collector_busy[j] & older[j][k] & (collector_warp[j] == collector_warp[k]) & ~done_by[d][j]);
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    free_count = '0;
+    pool_count = '0;
+    for (int k = 0; k < NUM_COLLECTORS; k++) begin
+      free_count = free_count + $bits(free_count)'(!collector_busy[k]);
+      for (int d = 0; d < 3; d++) begin
+        pool_count[d] = pool_count[d] + $bits(free_count)'(pool[d][k]);
+      end
+    end
+  end
+
+  // Collectors free by the 1st to 4th edge from now. A dispatch at this edge while opr_ready is low fills output
+  // entry 1, and dispatch then waits at the next edge whatever opr_ready does after the acceptance, so that edge
+  // is counted without a dispatch.
+  function automatic logic [7:0] room_of(logic [$clog2(NUM_COLLECTORS+1)-1:0] free,
+                                         logic [2:0][$clog2(NUM_COLLECTORS+1)-1:0] pools, logic second_held);
+    int sent;
+    int by[4];
+    logic [3:0] held;
+    logic [3:0] open;
+    sent = 0;
+    for (int e = 0; e < 4; e++) begin
+      if (int'(pools[e < 2 ? e : 2]) > sent && !(e == 1 && second_held)) begin
+        sent = sent + 1;
+      end
+      by[e] = int'(free) + sent;
+    end
+    held[0] = by[3] >= 1;
+    held[1] = (by[0] >= 1) & (by[3] >= 2);
+    held[2] = (by[0] >= 1) & (by[1] >= 2) & (by[3] >= 3);
+    held[3] = (by[0] >= 1) & (by[1] >= 2) & (by[2] >= 3) & (by[3] >= 4);
+    open[0] = by[3] >= 1;
+    open[1] = (by[1] >= 1) & (by[3] >= 2);
+    open[2] = (by[1] >= 1) & (by[2] >= 2) & (by[3] >= 3);
+    open[3] = 1'b0;
+    return {open, held};
+  endfunction
+
+  assign room_flowing = room_of(free_count, pool_count, 1'b0);
+  assign room_stopped = room_of(free_count, pool_count, 1'b1);
+  assign {room_open, room_held} = (opr_valid & ~opr_ready) ? room_stopped : room_flowing;
 
   // selected collector
   always_comb begin

@@ -40,6 +40,9 @@ module rf_issue
   output logic [7:0] head_tag,
   input  logic sequence_pop,
   input  logic [3:0] head_remaining,
+  input  logic [3:0] head_left,
+  input  logic [3:0] room_held,
+  input  logic [3:0] room_open,
 
   output logic [WARPS-1:0][7:0] table_base,
   output logic [WARPS-1:0][8:0] table_count,
@@ -94,6 +97,10 @@ module rf_issue
   logic input_single;
   logic direct_after;
   logic ready_next;
+  logic [2:0] ahead;
+  logic [3:0] room;
+  logic room_idle;
+  logic room_taken;
 
   logic [WARPS-1:0][OUTSTANDING_WIDTH-1:0] outstanding;
   logic count_allocate;
@@ -183,8 +190,9 @@ module rf_issue
   // ready is high after an edge that leaves the buffer empty, or with one operation that has one component
   // operation to emit, or with one configuration packet that is applied at the next edge, and no component
   // operation waiting for a hazard. an operation behind a packet that waits for its warp would wait too, so it
-  // is not accepted. the valid, configuration and write mask pins decide a transfer at that edge through a few
-  // gates only, to keep within the input budget.
+  // is not accepted. nor is one that might find no collector free two edges after its acceptance (room). the
+  // valid, configuration and write mask pins decide a transfer at that edge through a few gates only, to keep
+  // within the input budget.
   assign next_single = ~next_config & ((next_write_mask & (next_write_mask - 4'd1)) == 4'd0);
   assign head_single = head_config ? ~warp_busy : ((head_remaining & (head_remaining - 4'd1)) == 4'd0);
   assign input_single = ~iss_cfg & ((iss_wmask & (iss_wmask - 4'd1)) == 4'd0);
@@ -192,7 +200,22 @@ module rf_issue
   assign one_after = pop ? entry_valid[1] : entry_valid[0] & ~entry_valid[1];
   assign single_after = pop ? next_single : head_single;
   assign direct_after = head_open & ~entry_valid[1];
-  assign ready_next = (iss_ready & iss_valid) ? direct_after & input_single : empty_after | (one_after & single_after);
+
+  // component operations that are allocated ahead of an operation accepted at the next edge: the one in the AL
+  // register, those in the buffer, and with a transfer at this edge one more. the buffer rules above leave three
+  // at most. room (rf_dispatch) tells for each count whether collectors are sure to be free for them and for
+  // the accepted operation's first component operation in time.
+  always_comb begin
+    ahead = {2'b00, al_valid};
+    for (int c = 0; c < 4; c++) begin
+      ahead = ahead + {2'b00, head_valid & ~head_config & head_left[c]} + {2'b00, entry_valid[1] & ~next_config & next_write_mask[c]};
+    end
+  end
+
+  assign room = al_valid ? room_held : room_open;
+  assign room_idle = (ahead <= 3'd3) & room[ahead[1:0]];
+  assign room_taken = (ahead <= 3'd2) & room[ahead[1:0] + 2'd1];
+  assign ready_next = (iss_ready & iss_valid) ? direct_after & input_single & room_taken : (empty_after | (one_after & single_after)) & room_idle;
 
   always_ff @(posedge clk) begin
     iss_ready <= rst_n & ~rst_q & ~issue_hold & ready_next;

@@ -20,6 +20,7 @@ module rf_sequencer
   input  logic [7:0] head_tag,
   output logic sequence_pop,
   output logic [3:0] head_remaining,
+  output logic [3:0] head_left,
   input  logic [WARPS-1:0][7:0] table_base,
   input  logic [WARPS-1:0][8:0] table_count,
 
@@ -156,6 +157,7 @@ module rf_sequencer
   assign empty_operation = head_valid & ~head_config & (head_write_mask == 4'd0);
   assign sequence_pop = (emit & (rest == 4'd0)) | empty_operation;
   assign head_remaining = emit ? rest : remaining;
+  assign head_left = remaining;
 
   always_ff @(posedge clk) begin
     if (rst_q | sequence_pop) begin

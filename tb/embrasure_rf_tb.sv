@@ -279,10 +279,7 @@ module embrasure_rf_tb;
   int latency_checked = 0;
   int latency_conflicts = 0;
   int latency_held_writes = 0;
-  int latency_dispatches = 0;
-  int latency_full = 0;
   int latency_outside = 0;
-  int presented_at[longint];
 
   // component operations and write-backs that may meet a watched operation at its banks
   typedef struct {
@@ -516,7 +513,6 @@ module embrasure_rf_tb;
         int id = expected_delivery[opr_warp][0].id;
         if (!presented_edge.exists(id)) begin
           presented_edge[id] = cycle - 1;
-          presented_at[cycle - 1] = id;
         end
       end
     end
@@ -836,49 +832,12 @@ module embrasure_rf_tb;
                presented_edge.exists(watch.first.id) ? presented_edge[watch.first.id] : -1, verdict);
   endfunction
 
-  // collectors that older component operations may hold against an allocation in the given cycle
-  function automatic int collectors_held(latency_watch_t watch, longint at);
-    int held = 0;
-    foreach (flights[i]) begin
-      flight_t other = flights[i];
-      if (other.item.id >= watch.first.id)
-        break;
-      if (other.accepted + 2 + other.index <= at &&
-          !(presented_edge.exists(other.item.id) && presented_edge[other.item.id] <= at + 1))
-        held++;
-    end
-    return held;
-  endfunction
-
-  // Two waits of the design are listed misses of tb/pending. Dispatch takes the oldest complete collector, so one
-  // that completes on time waits while older ones complete at the same edge
-  // (latency:dispatch_behind_older). It is taken as the cause where an older component operation
-  // came onto the port at every edge from t + 6 until this one came. Allocation needs a free collector, so with
-  // every collector held by older component operations that wait, the first component operation, or the one
-  // ahead of it in the sequencer, waits too (latency:full_collectors). It is taken as the cause where
-  // older component operations may have held every collector at an edge from t - 1 to t + 1.
+  // an operation on the port after its bound, unless opr_ready fell on the way
   function automatic void judge_late(latency_watch_t watch);
     longint presented = presented_edge[watch.first.id];
-    bit listed = watch.kind != LATENCY_ASSERTED;
-    bit behind_older = 1;
-    bit full = 0;
-    if (listed && ready_fell(watch, presented - 1)) begin
+    if (watch.kind != LATENCY_ASSERTED && ready_fell(watch, presented - 1)) begin
       latency_outside++;
       trace_latency(watch, "outside the rule");
-      return;
-    end
-    for (longint at = watch.accepted + 6; at < presented && behind_older; at++)
-      behind_older = presented_at.exists(at) && presented_at[at] < watch.first.id;
-    if (listed && behind_older) begin
-      latency_dispatches++;
-      trace_latency(watch, "the listed miss dispatch_behind_older");
-      return;
-    end
-    for (longint at = watch.accepted - 1; at <= watch.accepted + 1; at++)
-      full = full || collectors_held(watch, at) >= COLLECTORS;
-    if (listed && full) begin
-      latency_full++;
-      trace_latency(watch, "the listed miss full_collectors");
       return;
     end
     latency_checked++;
@@ -912,7 +871,6 @@ module embrasure_rf_tb;
   // flights and write-backs that no watched or later operation can meet
   function automatic void prune_latency();
     longint horizon = latency_watches.size() > 0 ? latency_watches[0].accepted : cycle;
-    longint oldest;
     longint left[$];
     longint finished[$];
     if (latency_late.size() > 0 && latency_late[0].accepted < horizon)
@@ -933,8 +891,6 @@ module embrasure_rf_tb;
     end
     while (ready_low_edges.size() > 0 && ready_low_edges[0] < horizon)
       void'(ready_low_edges.pop_front());
-    while (presented_at.size() > 0 && presented_at.first(oldest) && oldest < horizon)
-      presented_at.delete(oldest);
   endfunction
 
   function automatic void accept_request(request_t request);
@@ -1109,7 +1065,6 @@ module embrasure_rf_tb;
     reset_losses();
     latency_watches.delete();
     latency_late.delete();
-    presented_at.delete();
     flights.delete();
     wb_records.delete();
     port_left_floor = '{default: -1000};
@@ -1636,9 +1591,9 @@ module embrasure_rf_tb;
     wait_quiet(6000);
     if (stale_reserve.size() > 0)
       fail($sformatf("%0d stale results were never sent", stale_reserve.size()));
-    $display("summary: test %s seed %0d cycles %0d delivered %0d errors %0d skipped %0d latency checks %0d, left out %0d for a possible bank conflict, listed misses %0d writer_behind_held_write %0d full_collectors %0d dispatch_behind_older, %0d outside the rule",
+    $display("summary: test %s seed %0d cycles %0d delivered %0d errors %0d skipped %0d latency checks %0d, left out %0d for a possible bank conflict, listed misses %0d writer_behind_held_write, %0d outside the rule",
              test_name, seed, cycle, delivered_count, reported_errors, skipped_errors, latency_checked,
-             latency_conflicts, latency_held_writes, latency_full, latency_dispatches, latency_outside);
+             latency_conflicts, latency_held_writes, latency_outside);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -3303,8 +3258,9 @@ module embrasure_rf_tb;
     write_stage_pair(8'hff, 8'h3c);
 
     // waits of one warp or of a packet that must not hold another warp's operation, a dropped hold entry beside
-    // a pending write of its stage, scan shift with an operation in flight, and waits of two warps that must not
-    // hold a third warp's operation
+    // a pending write of its stage, scan shift with an operation in flight, waits of two warps that must not
+    // hold a third warp's operation, readers of one warp that wait in every collector or complete at the edge
+    // of another warp's operation, and bursts behind readers that wait in some of the collectors
     configure_warp(1, 16, 16);
     wait_quiet();
     write_rows(0, 16);
@@ -3318,6 +3274,9 @@ module embrasure_rf_tb;
     two_writers_case(0);
     two_writers_case(1);
     two_writers_case(2);
+    full_collectors_case();
+    dispatch_case();
+    room_stress(60);
   endtask
 
   // the cases below use warp 0 at base 0 and warp 1 at base 16, both of count 16
@@ -3513,12 +3472,16 @@ module embrasure_rf_tb;
       "two_writers": two_writers_case(0);
       "two_writers_between": two_writers_case(1);
       "two_writers_pair": two_writers_case(2);
+      "full_collectors": full_collectors_case();
+      "dispatch": dispatch_case();
+      "room": room_stress(200);
       default: fail($sformatf("unknown directed case %s", name));
     endcase
   endtask
 
   // An older reader of warp 0 waits for r5.x, whose result returns four edges after an operation of warp 1 that
-  // reads r1, r2 and r3 is accepted. Both collectors complete at one edge and the older one goes first.
+  // reads r1, r2 and r3 is accepted. Both collectors complete at one edge, and the one of warp 1 is held to the
+  // bound.
   task automatic dispatch_case();
     longint start;
     wait_quiet();
@@ -3536,26 +3499,64 @@ module embrasure_rf_tb;
     wait_quiet();
   endtask
 
-  // Six readers of warp 0 wait for r1.x to r6.x, whose results the execution side holds for 30 cycles from the
-  // acceptance of an operation of warp 1 that reads r1, r2 and r3. The readers hold every collector.
+  // Six readers of warp 0 wait for r1.x, whose result the execution side holds for 30 cycles from the acceptance
+  // of the first reader, and an operation of warp 1 that reads r2, r3 and r4 (rows 18 to 20, banks 2, 3 and 0,
+  // away from the write of r1.x to bank 1) is offered right behind them. The readers hold every collector, and
+  // the operation is held to the bound from whatever edge the issue port takes it at.
   task automatic full_collectors_case();
     longint start;
     wait_quiet();
     hold_results = 1;
-    /*verilator unroll_disable*/
-    for (int register = 1; register <= COLLECTORS; register++)
-      send(writer_of(0, register, 4'b0001));
-    wait_held(COLLECTORS);
+    send(writer_of(0, 1, 4'b0001));
+    wait_held(1);
     hold_results = 0;
-    /*verilator unroll_disable*/
-    for (int register = 1; register <= COLLECTORS; register++)
-      send(reader_of(0, 0, 0, register, IDENTITY, 4'b0001));
-    send(asserted(operation(1, 0, 0, 1, 2, 3, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff)));
+    send(reader_of(0, 0, 0, 1, IDENTITY, 4'b0001));
     wait_accepted();
     start = last_issue_edge;
+    /*verilator unroll_disable*/
+    for (int reader = 1; reader < COLLECTORS; reader++)
+      send(reader_of(0, 0, 0, 1, IDENTITY, 4'b0001));
+    send(asserted(operation(1, 0, 0, 2, 3, 4, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff)));
     until_edge(start + 30);
     release_all(ALU, 8'hff);
     wait_quiet();
+  endtask
+
+  // Readers of warp 0 that wait for a held result take some of the collectors, a burst of operations of warps 1
+  // to 3 follows, and opr_ready may be low in one cycle on the way. The rule of the six-cycle bound applies to
+  // each operation as in the random runs, and the RTL's assertion room_for_accepted watches each acceptance.
+  task automatic room_stress(int rounds);
+    configure_warp(2, 32, 16);
+    configure_warp(3, 48, 16);
+    wait_quiet();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < rounds; round++) begin
+      int readers = random_range(0, COLLECTORS - 1);
+      int burst = random_range(2, 6);
+      int pulse = chance(50) ? random_range(0, 8) : -1;
+      wait_quiet();
+      hold_results = 1;
+      send(writer_of(0, 1, 4'b0001));
+      wait_held(1);
+      hold_results = 0;
+      /*verilator unroll_disable*/
+      for (int reader = 0; reader < readers; reader++)
+        send(reader_of(0, 0, 0, 1, IDENTITY, 4'b0001));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < burst; k++)
+        send(operation(random_range(1, 3), 0, 0, random_range(2, 15), random_range(2, 15), random_range(2, 15),
+                       3'(random_range(0, 7)), random_swizzle(50), random_swizzle(50), random_swizzle(50),
+                       4'(random_range(1, 15)), 8'hff));
+      if (pulse >= 0) begin
+        steps(pulse);
+        ready_percent = 0;
+        steps(1);
+        ready_percent = 100;
+      end
+      steps(30);
+      release_all(ALU, 8'hff);
+      wait_quiet();
+    end
   endtask
 
   // the listed misses of tb/pending, each of which must fail as the misses target of tools/sim.mk expects
@@ -3563,8 +3564,6 @@ module embrasure_rf_tb;
     directed_block();
     case (name)
       "held_write": held_write_case(0);
-      "full_collectors": full_collectors_case();
-      "dispatch": dispatch_case();
       default: fail($sformatf("unknown listed miss %s", name));
     endcase
   endtask
