@@ -33,7 +33,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
       error "pins: port $name has no region"
     }
     north_lanes - south_lanes {
-      set group [string map {_lanes ""} $group]_[expr {[port_lane $name] < 4 ? "west" : "east"}]
+      set lane [port_lane $name]
+      set group [string map {_lanes ""} $group]_[expr {$lane < 4 ? "west" : "east"}]
+      # the south data bits of a lane keep to the lane's band, so that the lanes' registers and crossbar
+      # columns stay side by side whatever the first placement does
+      if {$group in {south_west south_east} && ![string match *_lane_mask* $name]} {
+        append group _lane$lane
+      }
     }
     sides {
       regexp {\[(\d+)\]} $name -> bit
@@ -77,6 +83,16 @@ set regions [dict create \
   south_east [format "bottom:%.3f-%.3f" [expr {$die_xc + $pin_south_centre}] $core_x1] \
   west [format "left:%.3f-%.3f" $core_y0 $macro_bottom] \
   east [format "right:%.3f-%.3f" $core_y0 $macro_bottom]]
+# South lane bands: four to each half of the south lane regions, lane 0 and lane 4 at the die's edges and
+# lanes 3 and 7 next to the centre
+set west_band [expr {($die_xc - $pin_south_centre - $core_x0) / 4}]
+set east_band [expr {($core_x1 - $die_xc - $pin_south_centre) / 4}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  dict set regions south_west_lane$lane [format "bottom:%.3f-%.3f" [expr {$core_x0 + $lane * $west_band}] \
+    [expr {$core_x0 + ($lane + 1) * $west_band}]]
+  dict set regions south_east_lane[expr {$lane + 4}] [format "bottom:%.3f-%.3f" \
+    [expr {$core_x1 - ($lane + 1) * $east_band}] [expr {$core_x1 - $lane * $east_band}]]
+}
 dict for {group names} $pin_lists {
   puts "pins: [llength $names] in $group ([dict get $regions $group])"
   set_io_pin_constraint -pin_names $names -region [dict get $regions $group]
