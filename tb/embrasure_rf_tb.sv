@@ -2619,8 +2619,9 @@ module embrasure_rf_tb;
   endfunction
 
   // a few short reads of warp 1 ahead of a reader, so that the reader lands in another collector
-  function automatic void send_fillers();
-    int fillers = random_range(0, 3);
+  // with count below zero, a random number of fillers from 0 to 3
+  function automatic void send_fillers(int count = -1);
+    int fillers = count < 0 ? random_range(0, 3) : count;
     /*verilator unroll_disable*/
     for (int filler = 0; filler < fillers; filler++) begin
       int register = random_range(0, 15);
@@ -2629,8 +2630,10 @@ module embrasure_rf_tb;
     end
   endfunction
 
-  // the writer's result is held, then released; the reader is issued offset cycles after the release
-  task automatic race(request_t writer, int results, request_t reader, int port, bit [7:0] lane_mask, int offset);
+  // the writer's result is held, then released; the reader is issued offset cycles after the release, behind
+  // the given number of fillers (random with -1)
+  task automatic race(request_t writer, int results, request_t reader, int port, bit [7:0] lane_mask, int offset,
+                      int fillers = -1);
     hold_results = 1;
     send(writer);
     wait_held(results);
@@ -2638,10 +2641,10 @@ module embrasure_rf_tb;
     if (offset >= 0) begin
       release_all(port, lane_mask);
       steps(offset);
-      send_fillers();
+      send_fillers(fillers);
       send(reader);
     end else begin
-      send_fillers();
+      send_fillers(fillers);
       send(reader);
       steps(-offset);
       release_all(port, lane_mask);
@@ -2948,7 +2951,8 @@ module embrasure_rf_tb;
     end
 
     // read during read-merge-write of every bank, on a row with each address bit set: warp 2's register r
-    // has row 192 + r, and its component comp reads bank (r + comp) mod 4
+    // has row 192 + r, and its component comp reads bank (r + comp) mod 4. The reader comes behind 0 to 3
+    // fillers, which hold the collectors below the one that it takes.
     /*verilator unroll_disable*/
     for (int bank = 0; bank < 4; bank++) begin
       /*verilator unroll_disable*/
@@ -2956,9 +2960,12 @@ module embrasure_rf_tb;
         int register = bit_index < 6 ? 1 << bit_index : 3;
         bit [3:0] wmask = 4'b0001 << ((bank - register) & 3);
         /*verilator unroll_disable*/
-        for (int offset = -2; offset <= 4; offset++)
-          race(writer_of(2, register, wmask), 1, reader_of(2, 0, 0, register, IDENTITY, wmask), offset & 1, 8'h0f,
-               offset);
+        for (int fillers = 0; fillers < 4; fillers++) begin
+          /*verilator unroll_disable*/
+          for (int offset = -2; offset <= 4; offset++)
+            race(writer_of(2, register, wmask), 1, reader_of(2, 0, 0, register, IDENTITY, wmask), offset & 1,
+                 8'h0f, offset, fillers);
+        end
       end
     end
 
