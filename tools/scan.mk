@@ -5,7 +5,7 @@ SCAN_DIR ?= build/scan
 SCAN_CASE := tests/cases/scan
 SCAN_CASES := skip cross functional
 SCAN_MACROS := tb/rf_sram_log_pkg.sv tb/fakeram_256x128.sv
-SCAN_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
 
 # traces and shifts the netlist $(1) in the folder $(2) with the cell models $(3); the log ends in a verdict
 define scan_shift_run
