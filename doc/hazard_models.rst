@@ -347,7 +347,9 @@ Left out
 The pipeline model leaves out configuration packets. The message model has them only in its configuration runs,
 with two warps, two register components and two packets, without operations out of range and without the
 sequencer register, so a packet's wait for a component operation of its warp in that register is not modelled.
-There, dispatch takes the oldest collector of either warp, which is one of the orders that rule 6 allows. The
+There, dispatch takes the oldest collector of either warp, which is one of the orders that rule 6 allows.
+Neither model gives the collector on schedule the first turn at dispatch, which changes the order of dispatch
+only between warps, nor has the issue port's room for the collectors, which only delays acceptance. The
 models also leave out reset, range errors and their reports, the issue buffer and the split of vec4 operations (the
 sequencer produces component operations directly), swizzle encoding, tags and ``opr_last``, and write-backs that
 the execution side does not owe, so the drop of an illegal write from a hold entry is not modelled. A legal write

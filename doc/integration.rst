@@ -427,8 +427,10 @@ Release 3.0, the compact part
 Release 3.0 is a new part for a top that floorplans the shader core anew: the 1 GHz grade of release 2.2,
 with the same clock of 1,000 ps and port budgets, laid out in an outline 15% smaller. Its RTL mends faults
 of release 2.2 (doc/release_notes.rst, Release 3.0), and one mend changes the issue port: ``iss_ready`` stays
-0 while a component operation waits for a write-after-write or write-after-read hazard, and behind a
-configuration packet until the cycle before the packet is applied (doc/interface.rst, Issue port). A write-back port's ready no longer falls behind a dropped write-back of the
+0 while a component operation waits for a write-after-write or write-after-read hazard, behind a
+configuration packet until the cycle before the packet is applied, where collectors are not sure to be free
+in time for an accepted operation, and while dispatch has passed a complete collector over twice
+(doc/interface.rst, Issue port). A write-back port's ready no longer falls behind a dropped write-back of the
 other port. The other ports behave as in release 2.2. It is not a drop-in for releases 1.1 and 2.2, whose outline and pins differ, and release
 2.2 stays the part for today's top. Its views are in ``releases/3.0``. The power and IR figures below come from
 the compact's sign-off in the record run of commit 06b0c75 (runs/2026-12-22-two-warp-waits.rst), the clock and
@@ -447,7 +449,8 @@ port figures from the models in ``releases/3.0``.
    * - Pins
      - Placed from the compact's own placement within the regions of the pin table (Pins): the north pins in
        thirds of the centre column on M5, the south control pins within 12 um of the middle, the lane buses
-       in their lane half on M5, and the scan pins on M4 on the side edges below the macros. Every pin has a
+       in their lane half on M5, the south data pins of each lane within a quarter of it (lanes 0 and 4 at the
+       die's edges), and the scan pins on M4 on the side edges below the macros. Every pin has a
        new place
    * - Reserved M7 tracks
      - The top's tracks at x = 0.016 + 0.192k um from the die origin, 1,428 of them, free of block shapes

@@ -266,8 +266,14 @@ transfer, and the fields may change in any cycle.
 
 The issue buffer has two entries. Outside reset, ``iss_ready`` is 1 in a cycle exactly when, after the edge
 that starts the cycle, the buffer is empty, holds a single operation with at most one component operation left
-to emit, or holds a single configuration packet that is applied at the next edge, and no component operation
-waits for a write-after-write or write-after-read hazard. A component operation that waits for such a hazard
+to emit, or holds a single configuration packet that is applied at the next edge, no component operation
+waits for a write-after-write or write-after-read hazard, the collectors have room for one more operation, and
+dispatch has not passed a complete collector over twice. The collectors have room when each component operation
+that is allocated ahead of an operation accepted at the next edge, and that operation's first component
+operation two edges after its acceptance, is sure to find a collector free: counted are the collectors free now
+and one dispatch at each edge while a collector is left that is complete by then together with every older
+collector of its warp. Dispatch takes a collector that completes on time ahead of the others (Latency), and one
+that it has passed over at two edges keeps ``iss_ready`` at 0 until it is dispatched. A component operation that waits for such a hazard
 keeps ``iss_ready`` at 0 from the edge after the cycle in which it first waits at allocation to the edge after it
 is allocated. The operations accepted before ``iss_ready`` falls pass every component operation that waits for
 such a hazard, of one warp or of several, so that such a wait holds no operation of another warp. The ready register takes the transfer of that edge, with the write mask of the transferred
@@ -709,7 +715,12 @@ the latest when all of the following hold, whatever else the block holds:
 - No older component operation of its warp is undelivered.
 - ``opr_ready`` is 1 from edge t until the component operation is delivered.
 
-The design does not meet the bound in the three cases below, which stand in tb/pending.
+The issue port takes an operation only where collectors are sure to be free for it (Issue port), so waits of
+other warps' component operations in collectors do not hold it. A collector that has read its banks at once
+completes three edges after its allocation, and dispatch takes it at the next edge ahead of collectors that
+complete late, of other warps.
+
+The design does not meet the bound in the case below, which stands in tb/pending.
 
 .. list-table::
    :header-rows: 1
@@ -723,22 +734,18 @@ The design does not meet the bound in the three cases below, which stand in tb/p
      - 36 edges, with that write-back held for 30 cycles
      - Write-backs carry no tag, so the operation is allocated only after the older write-back has left its
        port register (write after write)
-   * - Older component operations of other warps hold every collector while they wait
-     - 38 edges, with six readers waiting for results held for 30 cycles
-     - Allocation needs a free collector, and the issue port accepts the operation without one
-   * - An older collector of another warp completes at the same edge
-     - 7 edges, one more for each such collector
-     - Dispatch takes the oldest complete collector
 
 The testbench asserts the bound in every run for each operation that meets the conditions, except where it
 cannot rule out a bank conflict from what it sees at the ports: a write stage's access to one of the banks, a
 write to one of the rows that has not reached its bank, or an older collector that may still read another row
 of one of the banks. An operation that reads no bank meets no conflict. Each run's summary line counts the
-operations checked, those left out for a possible bank conflict and those under each of the three cases. Each
-case has a directed test in ``+test=misses`` that fails with its figure (``make bench_misses``), and
-``+test=findings`` holds an operation of another warp to the bound behind a write-after-write wait, behind
-write-after-write waits of two other warps that start at consecutive edges, behind a packet that waits for its
-warp and behind a packet of an idle warp.
+operations checked, those left out for a possible bank conflict and those under the case above. The case has a
+directed test in ``+test=misses`` that fails with its figure (``make bench_misses``). ``+test=findings`` holds an
+operation of another warp to the bound behind a write-after-write wait, behind write-after-write waits of two
+other warps that start at consecutive edges, behind a packet that waits for its warp, behind a packet of an idle
+warp, behind six readers of another warp that wait in every collector, and where an older reader of another
+warp completes at the same edge. Its room rounds send bursts of operations behind readers that wait in up to
+five collectors, with ``opr_ready`` low in one cycle in half of them.
 
 In a stream of operations whose component operations each read three different banks and write nothing,
 one component operation is delivered per cycle whatever the write masks, as long as none is empty, and each
@@ -748,8 +755,8 @@ between each two.
 
 A write-back transferred at edge T fills the sources that wait for it at edge T + 1, whatever waits in the
 hold entry of its port. If that completes a component operation that is the oldest undelivered one of its
-warp, and an entry of the output buffer is free, that component operation is on the operand port from edge
-T + 2.
+warp, an entry of the output buffer is free and no collector on time takes dispatch at edge T + 1, that
+component operation is on the operand port from edge T + 2.
 
 Ordering
 --------

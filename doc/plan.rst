@@ -177,11 +177,22 @@ because the ready register sees the valid pin and the write mask of a transfer. 
 reaches one component operation per cycle whatever its write masks, as long as none is empty. An operation with
 an empty write mask holds the head of the issue buffer for one cycle, and a configuration packet that does not
 wait for its warp holds it for two, one to check it and one to apply it. No operation is accepted behind a packet
-before the cycle ahead of the edge at which the packet is applied. The conditions under which the six-edge
-bound is guaranteed and
-checked are given in doc/interface.rst (Latency). A component operation with a pending source waits in its
-collector, one with a destination hazard in a park entry, and one that meets a bank conflict in RQ. What other warps, packets and write-backs do in the block holds an operation
-back only in the three cases that the interface lists there. The RQ register gives the macro
+before the cycle ahead of the edge at which the packet is applied.
+
+An accepted operation's first component operation is allocated two edges after its acceptance, behind at most
+three component operations, one an edge. The issue port accepts it only where collectors are sure to be free
+for all of them in time (``rf_dispatch``, room): those free now, and one more at each edge while a collector is
+left that completes by then together with every older collector of its warp, since the oldest of each warp
+among them is a candidate for dispatch. A collector whose slots have their data in flight completes at the next
+edge, and one whose slots are all granted at the edge after it. A dispatch at an edge at which ``opr_ready``
+is 0 fills output entry 1, which holds dispatch at the next edge, and is counted so. Collectors held by waiting
+component operations of other warps therefore stop the issue port, not an accepted operation. The
+assertion ``room_for_accepted`` of the RTL checks that no component operation waits for a collector at the two
+edges after an acceptance while ``opr_ready`` is 1. The conditions under which the six-edge bound is guaranteed
+and checked are given in doc/interface.rst (Latency). A component operation with a pending source waits in its
+collector, one with a destination hazard in a park entry, and one that meets a bank conflict in RQ. What other
+warps, packets and write-backs do in the block holds an operation back only in the case that the interface lists
+there. The RQ register gives the macro
 address a full cycle after arbitration. It can be removed if arbitration and the macro setup fit in one cycle,
 which shortens the pipeline by one edge.
 
@@ -225,9 +236,12 @@ issue order.
    row, and a read allocated at the edge at which its write leaves the port register waits one cycle. The write
    stage has priority over reads, and reads are granted oldest collector first. One read serves all slots that
    request that row in that cycle.
-6. Dispatch order. Dispatch takes the oldest complete collector whose warp has no older collector. The
-   component operations of one warp thus leave in issue order, while those of different warps may pass each
-   other. Dispatch fills the output buffer from a registered count of free entries, and ``opr_ready`` only
+6. Dispatch order. The candidates are the complete collectors whose warp has no older collector. Dispatch
+   takes the candidate on schedule, which was allocated three edges before and read its banks at once, else
+   the oldest candidate. Allocations come one an edge, so one collector at most is on schedule (assertion
+   ``one_on_schedule``). A candidate passed over at two edges for one on schedule stops the issue port until it
+   is dispatched, so that a stream of operations on schedule cannot keep it waiting. The component operations
+   of one warp thus leave in issue order, while those of different warps may pass each other. Dispatch fills the output buffer from a registered count of free entries, and ``opr_ready`` only
    advances the buffer, so each component operation leaves once.
 
 The model checking of these rules is described in doc/hazard_models.rst.
@@ -1073,7 +1087,9 @@ in the release 1.1 abstract, so that both parts fit the same top floorplan. The 
 pins are placed again from its own first placement by wire length within these regions
 (``flow/embrasure_rf/pins.tcl``), which the setup's ``pin_groups`` and ``pin_south_centre`` define from the
 macro rows. In its outline the north thirds are 24.4 um wide and the south lane regions 124.0 um, and
-``scripts/check_floorplan`` checks each pin against its region.
+``scripts/check_floorplan`` checks each pin against its region. Within each south lane region the data pins of
+each lane keep to a band of a quarter of its width, lanes 0 and 4 at the die's edges and lanes 3 and 7 next to
+the south centre, since a first placement may otherwise crowd the lanes' pins together.
 
 Verification
 ------------
@@ -1168,15 +1184,12 @@ The following weaknesses are known and are not corrected in the frozen RTL.
    * - Write-after-read stall
      - The hazard models find no counterexample without rule 4, so the stall is redundant while rule 6 holds.
        Its stuck-at mutant in ``rf_collector`` survives every testbench run.
-   * - Collectors held by waiting operations
-     - The issue port accepts an operation while older component operations of other warps that wait for
-       pending sources hold every collector, and the operation then misses the latency bound (38 edges in
-       ``+test=misses +case=full_collectors``). An acceptance rule that counts the collectors which cannot be
-       freed in time would remove the case.
-   * - Dispatch of the oldest complete collector
-     - An operation whose collector completes on time waits one cycle for each older collector of another warp
-       that completes at the same edge (7 edges in ``+test=misses +case=dispatch``). Dispatch that takes a
-       collector completing on time ahead of late ones would remove the case.
+   * - Room at the issue port
+     - The issue port counts only the collectors sure to be free in time, and leaves out the one allocated at
+       the edge before, whose bank grant is not known until the cycle in which ``iss_ready`` is set. With the
+       workload's bank conflicts and waiting readers this stops the issue port in cycles where the operation
+       would have found a collector: the workload run gives 0.8231 component operations a cycle, against
+       0.8713 before the room rule (runs/2026-12-23-collector-room.rst).
    * - Stale write-backs
      - A write-back from before a reset that arrives once its register component is pending again is taken as
        the pending write. The execution side must not return it (doc/interface.rst, Reset).
@@ -1192,8 +1205,9 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        their neighbours, and the scan and other paths pay for the skew.
    * - Macros' lead in the compact
      - The clock report allows 5% of the period, 50 ps at 1,000 ps. The compact's macros lead the registers'
-       mean arrival by 28.1 ps at SS and 45.2 ps at FF in the clock report of the layout of 06b0c75, against an
-       aim of 3 ps. The aim is set at the placement estimate, which prices the macros' branch about 22 ps above
+       mean arrival by 22.0 ps at SS and 41.2 ps at FF in the clock report of the layout of the collector room
+       RTL (runs/2026-12-23-collector-room.rst), and by 28.1 and 45.2 ps in that of 06b0c75, against an aim of
+       3 ps. The aim is set at the placement estimate, which prices the macros' branch about 22 ps above
        extraction at SS, and the branch moves at FF by about 0.4 of a change at SS, so the lead at FF stays
        within 5 ps of the limit. The layouts of 175928e (56.9 and 58.6 ps) and of the RTL of f70062d with the
        earlier aim of 33 ps (51.0 and 53.9 ps) broke the limit.

@@ -394,7 +394,7 @@ part) describes the part for the top.
        the compact's 34, ``eco_repair_fails`` failed on its premise and passed after 266846c.
      - runs/2026-12-22-two-warp-waits.rst
 
-Five faults of the earlier releases are mended in release 3.0, and the compact was laid out again with them.
+Six faults of the earlier releases are mended in release 3.0, and the compact was laid out again with them.
 
 - A write-after-write or write-after-read wait of one warp at allocation, and a configuration packet that
   waited for its warp at the head of the issue buffer, held the operations of every other warp. An operation of
@@ -409,14 +409,26 @@ Five faults of the earlier releases are mended in release 3.0, and the compact w
 - A hold entry that was emptied because its write-back was not pending still claimed its write stage, so the
   other port's write lost that edge and its ready fell.
 - The RTL's bank read check fired in scan shift. It is off from a shift until the reset after it.
+- The issue port accepted an operation while component operations of other warps that waited for pending
+  sources held every collector, and dispatch took the oldest complete collector ahead of one that completed on
+  time. An operation of warp 1 behind six waiting readers of warp 0 reached the operand port 31 edges after
+  acceptance, and one whose collector completed at the edge of an older reader of warp 0 took 7 edges. The
+  issue port now accepts an operation only where collectors are sure to be free for it and for the component
+  operations ahead of it, and dispatch takes the collector on schedule first.
 - The clock report applied 60 ps to the registers' spread and the macros' offset at 1,000 ps, where its own rule
   of 5% of the period gives 50 ps. It now derives both limits from the period. The layout of 175928e leads the
   macros by 56.9 and 58.6 ps and breaks the derived limit.
 
 Releases 1.0 to 2.2 and the layout of 175928e carry the first and the third fault in their RTL (the first takes in
-the second) and the fifth in their clock reports (60 ps at 1,176 ps is also above the 58.8 ps that the rule
+the second) and the sixth in their clock reports (60 ps at 1,176 ps is also above the 58.8 ps that the rule
 gives there). Release 2.2 carries the fourth, which only a simulation of its RTL sees, and releases 1.0 to 2.1
-have no such check. The layout of eeebc02 carries the second.
+have no such check. The layout of eeebc02 carries the second. Releases 1.0 to 2.2 and the layouts of 175928e,
+eeebc02 and 06b0c75 carry the fifth.
+
+The south data pins of each lane of the compact now keep to a band of a quarter of their half of the south
+lane regions, lane 0 and lane 4 at the die's edges, since the layout of the collector room RTL placed the pins
+from its first placement with lanes 0 to 3 crowded into 40 um and its global route left 3 edges over their
+adjusted capacity there (runs/2026-12-23-collector-room.rst).
 
 The macros' clock of the compact is now fed from the macros' own buffer at the clock port alone and aimed 3 ps
 ahead of the registers' mean at the placement estimate, since the layout of the mended RTL read 51.0 ps (SS)
@@ -429,6 +441,5 @@ Open in release 3.0:
 - The DRC draws have not met the stop rule.
 - The compact has more hold cells than release 2.2, on scan inputs and other paths, since the tree may no
   longer move or size the register clock gates.
-- Three cases miss the six-cycle latency bound and stand in tb/pending (doc/interface.rst, Latency): a writer
-  behind an older, delivered write-back of its destination, every collector held by other warps' waiting
-  operations, and dispatch of the oldest complete collector ahead of one that completes on time.
+- One case misses the six-cycle latency bound and stands in tb/pending (doc/interface.rst, Latency): a writer
+  behind an older, delivered write-back of its destination.

@@ -2952,7 +2952,8 @@ module embrasure_rf_tb;
 
     // read during read-merge-write of every bank, on a row with each address bit set: warp 2's register r
     // has row 192 + r, and its component comp reads bank (r + comp) mod 4. The reader comes behind 0 to 3
-    // fillers, which hold the collectors below the one that it takes.
+    // fillers, which hold the collectors below the one that it takes, and reads the row through each of its
+    // three source slots in turn.
     /*verilator unroll_disable*/
     for (int bank = 0; bank < 4; bank++) begin
       /*verilator unroll_disable*/
@@ -2960,11 +2961,16 @@ module embrasure_rf_tb;
         int register = bit_index < 6 ? 1 << bit_index : 3;
         bit [3:0] wmask = 4'b0001 << ((bank - register) & 3);
         /*verilator unroll_disable*/
-        for (int fillers = 0; fillers < 4; fillers++) begin
+        for (int slot = 0; slot < 3; slot++) begin
           /*verilator unroll_disable*/
-          for (int offset = -2; offset <= 4; offset++)
-            race(writer_of(2, register, wmask), 1, reader_of(2, 0, 0, register, IDENTITY, wmask), offset & 1,
-                 8'h0f, offset, fillers);
+          for (int fillers = 0; fillers < 4; fillers++) begin
+            /*verilator unroll_disable*/
+            for (int offset = -2; offset <= 4; offset++)
+              race(writer_of(2, register, wmask), 1,
+                   operation(2, 0, 0, slot == 0 ? register : 0, slot == 1 ? register : 0, slot == 2 ? register : 0,
+                             3'(1 << slot), IDENTITY, IDENTITY, IDENTITY, wmask, 8'hff),
+                   offset & 1, 8'h0f, offset, fillers);
+          end
         end
       end
     end
@@ -3284,6 +3290,7 @@ module embrasure_rf_tb;
     full_collectors_case();
     dispatch_case();
     room_stress(60);
+    room_ready_stress(100);
   endtask
 
   // the cases below use warp 0 at base 0 and warp 1 at base 16, both of count 16
@@ -3455,7 +3462,12 @@ module embrasure_rf_tb;
     until_edge(start + 8);
     send(operation(0, 1, 1, 2, 3, 4, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
     until_edge(start + 9);
-    send(variant == 1 ? asserted(reader) : second);
+    // asserted() is called only for the operation that is sent, since a simulator may evaluate both operands of
+    // a conditional, and an asserted tag that is never sent would hold a later operation with that tag to the bound
+    if (variant == 1)
+      send(asserted(reader));
+    else
+      send(second);
     until_edge(start + 10);
     if (variant == 0)
       send(asserted(reader));
@@ -3482,6 +3494,7 @@ module embrasure_rf_tb;
       "full_collectors": full_collectors_case();
       "dispatch": dispatch_case();
       "room": room_stress(200);
+      "room_ready": room_ready_stress(400);
       default: fail($sformatf("unknown directed case %s", name));
     endcase
   endtask
@@ -3560,6 +3573,42 @@ module embrasure_rf_tb;
         steps(1);
         ready_percent = 100;
       end
+      steps(30);
+      release_all(ALU, 8'hff);
+      wait_quiet();
+    end
+  endtask
+
+  // As room_stress, with longer bursts, mostly of vec4 operations, and opr_ready low at random in 5 to 30% of
+  // the cycles for 4 to 20 cycles on the way, so that the issue port decides on room while the output buffer
+  // is stopped. The rule of the six-cycle bound and room_for_accepted judge each operation that sees opr_ready
+  // high from its acceptance on.
+  task automatic room_ready_stress(int rounds);
+    configure_warp(2, 32, 16);
+    configure_warp(3, 48, 16);
+    wait_quiet();
+    /*verilator unroll_disable*/
+    for (int round = 0; round < rounds; round++) begin
+      int readers = random_range(0, COLLECTORS - 1);
+      int burst = random_range(3, 12);
+      int level = random_range(70, 95);
+      wait_quiet();
+      hold_results = 1;
+      send(writer_of(0, 1, 4'b0001));
+      wait_held(1);
+      hold_results = 0;
+      /*verilator unroll_disable*/
+      for (int reader = 0; reader < readers; reader++)
+        send(reader_of(0, 0, 0, 1, IDENTITY, 4'b0001));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < burst; k++)
+        send(operation(random_range(1, 3), 0, 0, random_range(2, 15), random_range(2, 15), random_range(2, 15),
+                       3'(random_range(0, 7)), random_swizzle(50), random_swizzle(50), random_swizzle(50),
+                       chance(60) ? 4'hf : 4'(random_range(1, 15)), 8'hff));
+      steps(random_range(0, 6));
+      ready_percent = level;
+      steps(random_range(4, 20));
+      ready_percent = 100;
       steps(30);
       release_all(ALU, 8'hff);
       wait_quiet();

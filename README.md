@@ -14,7 +14,7 @@ Release 2.2 is the 1 GHz speed grade `1000mhz` (1,000 ps) for the GPU's faster p
 92da288 by `make rebuild_release RELEASE=2.2`. It has release 1.1's pins and abstract and draws no more power,
 so one top floorplan and supply take either part. The working RTL and flow build release 3.0, the compact
 part: the 1 GHz grade in a die of 274.158 by 137.16 um, 85% of the outline, with pins of its own for a top
-that floorplans the shader core anew, signed off with `signoff/embrasure_rf-compact.toml`. Its RTL mends five
+that floorplans the shader core anew, signed off with `signoff/embrasure_rf-compact.toml`. Its RTL mends six
 faults that the released parts still carry (Faults in the released parts). Macro timing, power and IR figures
 rest on the typical-only macro view and are estimates.
 
@@ -87,6 +87,7 @@ as released (doc/release_notes.rst, Release 3.0).
 |---|---|---|
 | A write-after-write or write-after-read wait of one warp, or a configuration packet waiting for its warp, holds the operations of every other warp | an operation of another warp reaches the operand port up to 36 edges (behind a wait) or 39 edges (behind a packet) after acceptance, past the six-cycle bound | releases 1.0 to 2.2, and the layout of 175928e |
 | Such a wait of a second warp that starts one edge after the first warp's holds the operations of a third warp | an operation of the third warp reaches the operand port 35 edges after acceptance | the layout of eeebc02 (releases 1.0 to 2.2 and the layout of 175928e carry the fault above, which holds every other warp) |
+| The issue port accepts an operation while other warps' waiting component operations hold every collector, and dispatch takes the oldest complete collector ahead of one that completes on time | an operation reaches the operand port 31 edges after acceptance behind six waiting readers of another warp, or 7 edges after it where an older reader of another warp completes at the same edge | releases 1.0 to 2.2, and the layouts of 175928e, eeebc02 and 06b0c75 |
 | A hold entry emptied because its write-back was not pending still claims its write stage | the other port's write loses that edge and its ready falls for a cycle | releases 1.0 to 2.2, and the layout of 175928e |
 | The RTL's bank read check fires in scan shift | a simulation of the RTL fails in shift; the netlist is not affected | release 2.2 and the layout of 175928e (releases 1.0 to 2.1 have no such check) |
 | The clock report applies 60 ps unscaled instead of 5% of the period | the report passes a macro lead up to 60 ps at 1,000 ps; the layout of 175928e leads by 56.9 and 58.6 ps | releases 1.0 to 2.2 (58.8 ps would apply at 1,176 ps), and the layout of 175928e |
