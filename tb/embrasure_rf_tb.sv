@@ -3291,6 +3291,7 @@ module embrasure_rf_tb;
     dispatch_case();
     room_stress(60);
     room_ready_stress(100);
+    room_stopped_case();
   endtask
 
   // the cases below use warp 0 at base 0 and warp 1 at base 16, both of count 16
@@ -3495,6 +3496,7 @@ module embrasure_rf_tb;
       "dispatch": dispatch_case();
       "room": room_stress(200);
       "room_ready": room_ready_stress(400);
+      "room_stopped": room_stopped_case();
       default: fail($sformatf("unknown directed case %s", name));
     endcase
   endtask
@@ -3540,6 +3542,42 @@ module embrasure_rf_tb;
     until_edge(start + 30);
     release_all(ALU, 8'hff);
     wait_quiet();
+  endtask
+
+  // Five readers of warp 0 wait for a held result, an operation of warp 1 follows them, then a sixth reader,
+  // which takes the collector that warp 1's operation leaves, and an operation of warp 2. opr_ready is low in
+  // one cycle, at each offset from 0 to 14 edges after the first reader in turn, so that in one of the rounds
+  // warp 1's operation waits in the output buffer while the readers hold every collector. The issue port must
+  // not take warp 2's operation in that cycle, since no collector frees before the held result returns, and the
+  // six-cycle rule judges it once opr_ready stays high.
+  task automatic room_stopped_case();
+    configure_warp(2, 32, 16);
+    wait_quiet();
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset < 15; offset++) begin
+      longint start;
+      wait_quiet();
+      hold_results = 1;
+      send(writer_of(0, 1, 4'b0001));
+      wait_held(1);
+      hold_results = 0;
+      send(reader_of(0, 0, 0, 1, IDENTITY, 4'b0001));
+      wait_accepted();
+      start = last_issue_edge;
+      /*verilator unroll_disable*/
+      for (int reader = 1; reader < COLLECTORS - 1; reader++)
+        send(reader_of(0, 0, 0, 1, IDENTITY, 4'b0001));
+      send(operation(1, 0, 0, 2, 3, 4, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      send(reader_of(0, 0, 0, 1, IDENTITY, 4'b0001));
+      send(operation(2, 0, 0, 5, 6, 7, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0001, 8'hff));
+      until_edge(start + offset);
+      ready_percent = 0;
+      steps(1);
+      ready_percent = 100;
+      until_edge(start + 40);
+      release_all(ALU, 8'hff);
+      wait_quiet();
+    end
   endtask
 
   // Readers of warp 0 that wait for a held result take some of the collectors, a burst of operations of warps 1
