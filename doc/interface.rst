@@ -745,7 +745,8 @@ operation of another warp to the bound behind a write-after-write wait, behind w
 other warps that start at consecutive edges, behind a packet that waits for its warp, behind a packet of an idle
 warp, behind six readers of another warp that wait in every collector, and where an older reader of another
 warp completes at the same edge. Its room rounds send bursts of operations behind readers that wait in up to
-five collectors, with ``opr_ready`` low in one cycle in half of them.
+five collectors, with ``opr_ready`` low in one cycle in half of them, or low at random for 4 to 20 cycles, and
+one case drops ``opr_ready`` for a cycle at each edge while readers hold every collector.
 
 In a stream of operations whose component operations each read three different banks and write nothing,
 one component operation is delivered per cycle whatever the write masks, as long as none is empty, and each

@@ -385,7 +385,7 @@ The compact of release 3.0 has no drop-in rule to keep, so its tree keeps the fi
 builder chose. Both macro groups are fed from the macros' own buffer at the clock port, not from the register
 tree, whose nets as feeds hung one group up to 80 ps apart from the other, and each group's buffer is sized
 from BUFx16f down to BUFx3 to clock its macros nearest the target. The lead is 3 ps at the placement estimate,
-which reads 28.1 ps (SS) and 45.2 ps (FF) in the clock report of the layout of 06b0c75.
+which reads 22.0 ps (SS) and 41.2 ps (FF) in the clock report of the record run of 9e7a6ce.
 
 In ``shift`` every macro gate is open, because ``scan_en`` is its test enable. The chip enable, write enable,
 address and write data of each bank are scan flops, so the macros see every edge of a shift with whatever the
@@ -1189,7 +1189,18 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        the edge before, whose bank grant is not known until the cycle in which ``iss_ready`` is set. With the
        workload's bank conflicts and waiting readers this stops the issue port in cycles where the operation
        would have found a collector: the workload run gives 0.8231 component operations a cycle, against
-       0.8713 before the room rule (runs/2026-12-23-collector-room.rst).
+       0.8713 before the room rule (runs/2026-12-23-collector-room.rst). The earlier figure came with
+       operations past the six-cycle bound: in the workload run of the RTL of 8f5cd1d, 618 operations that met
+       the bound's conditions came onto the operand port later than six edges after acceptance, 16 of them
+       behind full collectors and 602 behind older collectors at dispatch.
+   * - Second issue entry in the room count
+     - The room count takes in the component operations of an operation in the issue buffer's second entry.
+       That entry is loaded only where the AL register does not take the head's last component operation at an
+       acceptance, which no run of the design file reaches: the load is the one branch that coverage misses
+       (``rf_issue.sv``, ``next_load``). A probe of the RTL in the two room stress cases, random seed 2 and the
+       workload found no cycle in which the term changes ``iss_ready``. The term's stuck-at mutant in
+       ``rf_issue`` (``ahead``) survives every testbench run. No proof was made that the second entry is never
+       loaded or that the term is redundant.
    * - Stale write-backs
      - A write-back from before a reset that arrives once its register component is pending again is taken as
        the pending write. The execution side must not return it (doc/interface.rst, Reset).
@@ -1205,8 +1216,8 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        their neighbours, and the scan and other paths pay for the skew.
    * - Macros' lead in the compact
      - The clock report allows 5% of the period, 50 ps at 1,000 ps. The compact's macros lead the registers'
-       mean arrival by 22.0 ps at SS and 41.2 ps at FF in the clock report of the layout of the collector room
-       RTL (runs/2026-12-23-collector-room.rst), and by 28.1 and 45.2 ps in that of 06b0c75, against an aim of
+       mean arrival by 22.0 ps at SS and 41.2 ps at FF in the clock report of the record run of 9e7a6ce
+       (runs/2026-12-23-collector-room.rst), and by 28.1 and 45.2 ps in that of 06b0c75, against an aim of
        3 ps. The aim is set at the placement estimate, which prices the macros' branch about 22 ps above
        extraction at SS, and the branch moves at FF by about 0.4 of a change at SS, so the lead at FF stays
        within 5 ps of the limit. The layouts of 175928e (56.9 and 58.6 ps) and of the RTL of f70062d with the

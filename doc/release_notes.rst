@@ -393,6 +393,17 @@ part) describes the part for the top.
        +9.5 ps at FF, 70.3 mW, IR drop 0.74% and the die at 37,604 um2. 12 scripts of release 1.1 passed; of
        the compact's 34, ``eco_repair_fails`` failed on its premise and passed after 266846c.
      - runs/2026-12-22-two-warp-waits.rst
+   * - Record run
+     - clean clone of aa7594c, the RTL with room in the collectors at the issue port
+     - SIGNOFF PASS for release 1.1 (30 checks) and the compact (29 checks), with setup +54.9 ps at SS, hold
+       +9.5 ps at FF, 69.7 mW, IR drop 0.72% and the die at 37,604 um2. 12 scripts of release 1.1 passed; of
+       the compact's 34, ``read_check_fails`` failed on a patch that no longer applied and passed after 9e7a6ce.
+     - runs/2026-12-23-collector-room.rst
+   * - Record run
+     - clean clone of 9e7a6ce, with the testbench against two mutants that the run of aa7594c left alive
+     - SIGNOFF PASS for release 1.1 (30 checks) and the compact (29 checks) on the same layout and figures.
+       All 12, 34 and 6 scripts passed, and release 2.2's drop-in and pin map scripts on its rebuild.
+     - runs/2026-12-23-collector-room.rst
 
 Six faults of the earlier releases are mended in release 3.0, and the compact was laid out again with them.
 

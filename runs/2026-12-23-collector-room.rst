@@ -57,7 +57,13 @@ state. In the cycles where it stopped the issue port, 4,460 of 4,986 had no coll
 source: the collectors were held by component operations that bank conflicts had put off their schedule, or
 were complete and waiting for dispatch. Counting one dispatch an edge from the collectors that complete by then
 brought the workload to 0.8231. A limit of two collectors for waiting readers on top of it gave 0.7429 on the
-earlier version and was not kept.
+earlier version and was not kept. Without the hold of a passed-over candidate the workload gives 0.8256.
+
+The workload's 0.8713 on the RTL of 8f5cd1d came with operations past the bound: its summary line counts 618
+operations that met the bound's conditions and came onto the port later than six edges after acceptance, 16
+under ``full_collectors`` and 602 under ``dispatch_behind_older``, against 95 held to the bound. On the mended
+RTL the same run holds 1,087 operations to the bound, leaves 4,464 out for a possible bank conflict, and lists
+9 under ``writer_behind_held_write``, with no other listed case.
 
 Testbench
 ---------
@@ -130,7 +136,89 @@ lane 4 at the die's edges (commit e5f65ee). The layout then routed with no edge 
      - 6.6% (4,553 of 68,672)
      - 7.5% (5,352 of 70,918)
 
-Sign-off
---------
+Record runs
+-----------
 
-SIGNOFF_SECTION
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran on a clean clone of commit aa7594c from an empty build
+folder, from 00:19 to 01:57 UTC. Sign-off of release 1.1 (rebuilt by its ECO) and of the compact passed, and
+the compact's layout equalled the digests in ``releases/3.0`` (``rebuilt``)::
+
+    SIGNOFF PASS embrasure_rf: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS embrasure_rf-compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  mutants      2 of 2 items passed, 406 s
+            note: survivor 1 (all): rtl/rf_collector.sv:121: 'slot_row[i] == al_dst_row' stuck at 0 [...]
+            note: survivor 8 (all): rtl/rf_dispatch.sv:200: bit 16 of a constant inverted in
+                  'int'(free) + sent', in the logic of u_dispatch.room_stopped [...]
+            note: survivor 18 (all): rtl/rf_collector.sv:182: gen_bank[1].u_bank.write_row[1] stuck at 0 in
+                  'write_row[slot_bank[i]]', in the logic of gen_collector[1].u_collector.slot_blocked [...]
+            note: survivor 20 (all): rtl/rf_issue.sv:211: 'entry_valid[1] & ~next_config &
+                  next_write_mask[c]' stuck at 0 [...], in the logic of u_issue.ahead
+
+Release 1.1's 12 scripts passed. Of the compact's 34 scripts, 33 passed and ``read_check_fails`` failed: its
+``collector_late`` patch no longer applied to ``rf_collector``, whose declarations gained the schedule register
+in 5ffa104 ("1 out of 3 hunks FAILED"). Coverage was 100% of lines and 227 of 228 branches; the branch left is
+the load of the issue buffer's second entry (``rf_issue.sv:177``).
+
+Testbench after the first record run (commit 9e7a6ce):
+
+- Survivor 18 changes only slot 2 of collector 1, while the every-bank race read its row through slot 0. The
+  race now reads it through each of the three slots in turn. On an RTL copy with that change alone, findings
+  seeds 12 and 13 fail at edges 24859 and 24868 on stale read data.
+- Survivor 8 adds 65536 to one of the room count's sums in a cycle in which the output buffer is stopped. A
+  second room stress (``room_ready_stress``, 100 rounds in findings, 400 in ``+test=directed
+  +case=room_ready``) sends bursts of 3 to 12 operations, mostly vec4, behind 0 to 5 waiting readers and holds
+  ``opr_ready`` low at random in 5 to 30% of the cycles for 4 to 20 cycles. On RTL copies with
+  ``room_stopped`` forced to all ones, findings seeds 12 and 13 fail on the six-cycle bound (14 and 11 edges),
+  and with the stopped edge counted as a dispatch the directed case fails on seeds 1 and 3 of three. Which of
+  the four sums the mutant changes was not known before the next run (below).
+- Survivor 20 was not killed. A probe in an RTL copy compared ``iss_ready`` with and without the term in the
+  two room stress cases, random seed 2 and the workload and found no cycle where they differ; it is listed in
+  doc/plan.rst (Known limitations).
+- ``two_writers_case`` called ``asserted()`` inside a conditional whose other operand was sent. The two-state
+  simulator evaluated both, so variant 2 left a reader's tag asserted without sending it, and with the new
+  stress a later reader of a pending source with the same tag was held to the bound (findings seed 12 failed
+  at edge 84947). The call is now made only for the operation that is sent.
+- The ``collector_late`` patch is rebased; ``make read_check_fails`` then failed both cases on their banks as
+  expected, on the record run's build.
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran again on a clean clone of commit 9e7a6ce from an empty
+build folder, from 01:39 to 03:12 UTC, beside the first run for its first 18 minutes and beside the CI run of
+that commit. The layout and its figures equal those of the first run, and ``runs/signoff.csv`` was written with
+the same figures::
+
+    SIGNOFF PASS embrasure_rf: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS embrasure_rf-compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS  coverage     3 of 3 items passed, 128 s
+    PASS  mutants      2 of 2 items passed, 326 s
+            note: survivor 1 (all): rtl/rf_collector.sv:121: 'slot_row[i] == al_dst_row' stuck at 0 [...]
+            note: survivor 8 (all): rtl/rf_dispatch.sv:200: bit 16 of a constant inverted in
+                  'int'(free) + sent', in the logic of u_dispatch.room_stopped [...]
+            note: survivor 20 (all): rtl/rf_issue.sv:211: 'entry_valid[1] & ~next_config &
+                  next_write_mask[c]' stuck at 0 [...], in the logic of u_issue.ahead
+    figures: bench_ops_per_cycle=0.8231 synth_cells=51794 die_area_um2=37604 cell_area_um2=10451
+      wire_length_um=8.1428e+05 power_mw=69.69 setup_slack_ns=0.054902 hold_slack_ns=0.009547
+
+Setup is +54.9 ps at SS (TT +154.4, FF +206.5), hold +23.8 ps at SS and +9.5 ps at FF, port skew 16.1 ps,
+power 69.69 mW, static IR drop 0.72% (5.07 mV), 0 judged DRC markers in the draw of 79 of 392 windows, and the
+clock report reads the macros 22.0 ps (SS) and 41.2 ps (FF) ahead of the registers' mean, within the derived
+50 ps. The slot-2 write-row mutant is caught; mutants 27 of 30, 20 of 20 in control. Coverage is 100% of lines
+and 227 of 228 branches, the same branch left as in the first run. Release 1.1's 12 scripts and all 34 of the
+compact's passed, ``read_check_fails`` and ``region_budget`` among them (south strip 52.8% full).
+The scripts after sign-off passed (6 of 6). ``check_port_slack`` found no port with more than +1.5 ps more
+slack in the views than in sign-off, and ``check_models`` found the models within 4.6 ps (setup, limit 18) and
+3.6 ps (hold, limit 13) of the netlist; the worst port of each group is in doc/integration.rst (Release 3.0).
+Power with held read data is 69.05 mW against 69.69 mW on the macro model's data. Release 2.2's drop-in and pin
+map scripts passed on its rebuild (3 passed).
+
+The mutated netlist of the run shows that survivor 8 adds 65536 to the fourth edge's sum, ``by[3]``, which
+drops the count's last condition while the output buffer is stopped; the stress's random drops of
+``opr_ready`` did not reach such a cycle with every collector held. ``room_stopped_case`` (commit 5e906e5)
+drops ``opr_ready`` for one cycle at each offset from 0 to 14 edges behind five waiting readers, an operation of
+warp 1, a sixth reader and an operation of warp 2. On an RTL copy with that mutant the directed case fails at
+edge 1114 and findings seed 12 at edge 94952, warp 2's operation 32 edges after acceptance; the unmutated RTL
+passes the twelve runs in the two-state simulator and findings in the four-state one. No full sign-off run was
+made on that commit.
+
+Not run or not met: the release run; DRC draws beyond the record runs' windows, so the stop rule of the draws
+is not met on this layout.

@@ -233,3 +233,12 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 37,604 um2 die
+   * - `Room in the collectors at the issue port <2026-12-23-collector-room.rst>`_
+     - the issue port's room rule and dispatch on schedule; the south lane pins in bands; record runs of
+       aa7594c and 9e7a6ce, SIGNOFF PASS
+     - +54.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 37,604 um2 die

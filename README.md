@@ -18,39 +18,39 @@ that floorplans the shader core anew, signed off with `signoff/embrasure_rf-comp
 faults that the released parts still carry (Faults in the released parts). Macro timing, power and IR figures
 rest on the typical-only macro view and are estimates.
 
-![Routed layout of the compact with the mended RTL](runs/pictures/2026-12-22-two-warp-waits.png)
+![Routed layout of the compact with the collector room RTL](runs/pictures/2026-12-23-collector-room.png)
 
 Targets and results
 -------------------
 
 The limits are those of the locked limits file, with the grade's own period and power goal, and for release
-3.0 the compact's goal on the die area. Release 3.0's figures come from the record run of 06b0c75 on the
-mended RTL (`runs/2026-12-22-two-warp-waits.rst`), whose release run has not been made. The record run
+3.0 the compact's goal on the die area. Release 3.0's figures come from the record run of 9e7a6ce on the
+collector room RTL (`runs/2026-12-23-collector-room.rst`), whose release run has not been made. The record run
 of 71f83d9 is release 2.2's record run on a clean clone of that commit (`make signoff SIGNOFF_ARGS=--record`,
 `runs/2026-12-21-release-2.2.rst`), and the release runs of 2159645 and 92da288 gave its figures again. Release 1.1's
 figures in it equal those that the record run of d2102e2 prints (`runs/2026-12-21-release-2.1.rst`).
 
 | Target | Limit | Release 1.1, 850 MHz | Release 2.2, 1 GHz | Release 3.0, compact | Run and commit |
 |---|---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (grade 1,000 ps), setup uncertainty 35 ps | setup +107.5 ps (TT +292.2, FF +364.8) | setup +50.9 ps (TT +166.0, FF +215.6) | setup +53.9 ps (TT +152.8, FF +207.5) | record run of 71f83d9; 3.0: record run of 06b0c75 |
-| Hold, func and shift (100 MHz) | 10 ps uncertainty, both modes at SS, TT and FF | +17.8 ps at SS, +7.6 ps at FF | +21.6 ps at SS, +6.5 ps at FF | +26.1 ps at SS, +9.5 ps at FF | record run of 71f83d9; 3.0: record run of 06b0c75 |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 ps in, operands 470 ps out | met, port skew 18.2 ps | met, port skew 8.2 ps | met, port skew 14.3 ps | record run of 71f83d9; 3.0: record run of 06b0c75 |
-| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | 0.8713 | record run of 71f83d9 (`+test=workload`); 3.0: record run of 06b0c75 |
-| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | the same | record run of 71f83d9 (`+test=peak`); 3.0: record run of 06b0c75 |
-| Latency without conflict | operands at the south edge within 6 cycles when there is no bank conflict | asserted only for an operation that enters an empty block, and missed behind another warp's wait or a packet (Faults in the released parts) | the same | asserted in every run for each operation that reads no pending source and has no older undelivered operation of its warp, wherever the testbench can rule out a bank conflict; three cases missed, in tb/pending | record run of 71f83d9 (testbench); 3.0: record run of 06b0c75 and `make bench_misses` |
-| Outline | about 2:1, frozen at RTL freeze, at most 44,241 um2 | 296.298 x 149.310 um (44,240 um2) | the same | 274.158 x 137.16 um (37,604 um2), goal at most 37,604 um2 | record run of 71f83d9; 3.0: record run of 06b0c75 |
-| Pins and macros | pin sides of the plan, eight macros | as planned | release 1.1's abstract, byte for byte | pins of its own, each in its region of the pin table | record run of 71f83d9 (`rebuilt`); 3.0: record run of 06b0c75 |
-| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 3.9 ps earlier to 3.2 ps later, every input group's hold at or above the limit | not a drop-in part | record run of 71f83d9 (`check_dropin`); 3.0: record run of 06b0c75 |
-| Power on the workload | at most 71.9 mW for the grade (goal), none for release 1.1 | 71.9 mW | 70.1 mW | 70.3 mW | record run of 71f83d9; 3.0: record run of 06b0c75 |
-| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | 6.6% (4,553 of 68,672) | record run of 71f83d9 (`check_layout`); 3.0: record run of 06b0c75 |
-| Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | 0.74% (5.1 mV) | record run of 71f83d9; 3.0: record run of 06b0c75 |
-| Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | none on or within spacing of the 1,428 tracks, a wire routed over the abstract on each | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract); 3.0: record run of 06b0c75 |
-| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers in the record run's draw, no further seeds drawn on this layout | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: record run of 06b0c75 |
-| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | 16 chains of 721 to 722, with 40 spare flops | record run of 71f83d9 (`scan_shift`); 3.0: record run of 06b0c75 |
-| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | 1,092 gates (1.6%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2); 3.0: record run of 06b0c75 |
-| Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | largest +0.2 ps | record run of 71f83d9 (`check_port_slack`); 3.0: record run of 06b0c75 |
-| Coverage | 90% of lines and branches | 100% of lines and branches | the same | 100% of lines and branches | record run of 71f83d9; 3.0: record run of 06b0c75 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | record run of 71f83d9; 3.0: record run of 06b0c75 |
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (grade 1,000 ps), setup uncertainty 35 ps | setup +107.5 ps (TT +292.2, FF +364.8) | setup +50.9 ps (TT +166.0, FF +215.6) | setup +54.9 ps (TT +154.4, FF +206.5) | record run of 71f83d9; 3.0: record run of 9e7a6ce |
+| Hold, func and shift (100 MHz) | 10 ps uncertainty, both modes at SS, TT and FF | +17.8 ps at SS, +7.6 ps at FF | +21.6 ps at SS, +6.5 ps at FF | +23.8 ps at SS, +9.5 ps at FF | record run of 71f83d9; 3.0: record run of 9e7a6ce |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 ps in, operands 470 ps out | met, port skew 18.2 ps | met, port skew 8.2 ps | met, port skew 16.1 ps | record run of 71f83d9; 3.0: record run of 9e7a6ce |
+| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | 0.8231 | record run of 71f83d9 (`+test=workload`); 3.0: record run of 9e7a6ce |
+| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | the same | record run of 71f83d9 (`+test=peak`); 3.0: record run of 9e7a6ce |
+| Latency without conflict | operands at the south edge within 6 cycles when there is no bank conflict | asserted only for an operation that enters an empty block, and missed behind another warp's wait or a packet (Faults in the released parts) | the same | asserted in every run for each operation that reads no pending source and has no older undelivered operation of its warp, wherever the testbench can rule out a bank conflict; one case missed, in tb/pending | record run of 71f83d9 (testbench); 3.0: record run of 9e7a6ce and `make bench_misses` |
+| Outline | about 2:1, frozen at RTL freeze, at most 44,241 um2 | 296.298 x 149.310 um (44,240 um2) | the same | 274.158 x 137.16 um (37,604 um2), goal at most 37,604 um2 | record run of 71f83d9; 3.0: record run of 9e7a6ce |
+| Pins and macros | pin sides of the plan, eight macros | as planned | release 1.1's abstract, byte for byte | pins of its own, each in its region of the pin table | record run of 71f83d9 (`rebuilt`); 3.0: record run of 9e7a6ce |
+| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 3.9 ps earlier to 3.2 ps later, every input group's hold at or above the limit | not a drop-in part | record run of 71f83d9 (`check_dropin`); 3.0: record run of 9e7a6ce |
+| Power on the workload | at most 71.9 mW for the grade (goal), none for release 1.1 | 71.9 mW | 70.1 mW | 69.7 mW | record run of 71f83d9; 3.0: record run of 9e7a6ce |
+| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | 7.5% (5,352 of 70,918) | record run of 71f83d9 (`check_layout`); 3.0: record run of 9e7a6ce |
+| Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | 0.72% (5.1 mV) | record run of 71f83d9; 3.0: record run of 9e7a6ce |
+| Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | none on or within spacing of the 1,428 tracks, a wire routed over the abstract on each | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract); 3.0: record run of 9e7a6ce |
+| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers in the record run's draw, no further seeds drawn on this layout | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: record run of 9e7a6ce |
+| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | 16 chains of 723 to 724, with 40 spare flops | record run of 71f83d9 (`scan_shift`); 3.0: record run of 9e7a6ce |
+| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | 1,092 gates (1.5%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2); 3.0: record run of 9e7a6ce |
+| Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | largest +1.5 ps | record run of 71f83d9 (`check_port_slack`); 3.0: record run of 9e7a6ce |
+| Coverage | 90% of lines and branches | 100% of lines and branches | the same | 100% of lines, 227 of 228 branches | record run of 71f83d9; 3.0: record run of 9e7a6ce |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | record run of 71f83d9; 3.0: record run of 9e7a6ce |
 
 Closed and open
 ---------------
@@ -60,19 +60,20 @@ run since has passed it with its 12 scripts. Release 2.2 is signed off by the re
 which gave SIGNOFF PASS for both configurations and passed all 12 and 34 scripts. The grade's DRC draws met
 their stop rule with no judged marker.
 
-Release 3.0, the compact, is laid out again on the mended RTL and passed sign-off in its record run (06b0c75):
-SIGNOFF PASS for release 1.1 with its 12 scripts and for the compact, and release 2.2's drop-in and pin map
-scripts passed on its own rebuild (`runs/2026-12-22-two-warp-waits.rst`). Of the compact's 34 project scripts,
-`eco_repair_fails` failed: its unchanged record was taken at 5 ps of hold margin, where this layout's routed
-database (+3.6 ps at FF) has a miss to repair. The case now takes no margin (266846c) and passed on the same
-layout afterwards; the other 33 passed, `region_budget` among them. The testbench gained a race after that run
-(8f5cd1d), which catches one of the two mutants that the run left alive (bit 1 of bank 1's write row in a
-waiting slot's block check); the other is the write-after-read compare of doc/plan.rst (Known limitations). The
-twelve runs pass with it, and no sign-off run has been made on that commit. Its release run has not been made
-and its DRC draws on this layout have not met their stop rule, so release 3.0 is not signed off. The six-cycle latency bound is missed
-in three cases, which stand in tb/pending with their figures and are listed in doc/interface.rst (Latency): a
-writer behind an older, delivered write-back of its destination (36 edges), every collector held by other
-warps' waiting operations (38 edges), and dispatch of the oldest complete collector (7 edges). The kit has no
+Release 3.0, the compact, is laid out again on the RTL that gives the issue port room in the collectors
+(5ffa104) and passed sign-off in its record run (9e7a6ce): SIGNOFF PASS for release 1.1 with its 12 scripts and
+for the compact with its 34 scripts, and release 2.2's drop-in and pin map scripts passed on its own rebuild
+(`runs/2026-12-23-collector-room.rst`). The record run of aa7594c before it, on the same RTL and layout, failed
+only `read_check_fails`, whose patch no longer applied to the collector; 9e7a6ce rebases it. The draw of
+mutants in the record run of 9e7a6ce caught 27 of 30, and 20 of 20 in control. Its survivors are the write-after-read compare of doc/plan.rst
+(Known limitations), the second issue entry's term in the room count, listed there too, and one sum of the room
+count while the output buffer is stopped, which a directed case added after the run (5e906e5) catches on an RTL
+copy; no full sign-off run has been made on that commit. Release 3.0's release run has not been made and its DRC
+draws on this layout have not met their stop rule, so release 3.0 is not signed off. The six-cycle latency
+bound is missed in one case, which stands in tb/pending with its figure and is listed in doc/interface.rst
+(Latency): a writer behind an older, delivered write-back of its destination (36 edges). The room rule brought
+the sustained workload from 0.8713 to 0.8231 component operations a cycle, where the earlier figure came with
+operations past the bound (doc/plan.rst, Known limitations). The kit has no
 layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in signoff/pending. The design's known
 weaknesses are in doc/plan.rst (Known limitations), and what the views were not checked for in
 doc/integration.rst (Not checked).
