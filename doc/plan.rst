@@ -1189,7 +1189,8 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        the edge before, whose bank grant is not known until the cycle in which ``iss_ready`` is set. With the
        workload's bank conflicts and waiting readers this stops the issue port in cycles where the operation
        would have found a collector: the workload run gives 0.8231 component operations a cycle, against
-       0.8713 before the room rule (runs/2026-12-23-collector-room.rst). The earlier figure came with
+       0.8713 before the room rule (runs/2026-12-23-collector-room.rst). An RTL copy that also counts that
+       collector, from the grants of its slots in the cycle of the decision, gave 0.8276. The earlier figure came with
        operations past the six-cycle bound: in the workload run of the RTL of 8f5cd1d, 618 operations that met
        the bound's conditions came onto the operand port later than six edges after acceptance, 16 of them
        behind full collectors and 602 behind older collectors at dispatch.

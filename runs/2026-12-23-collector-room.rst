@@ -57,7 +57,9 @@ state. In the cycles where it stopped the issue port, 4,460 of 4,986 had no coll
 source: the collectors were held by component operations that bank conflicts had put off their schedule, or
 were complete and waiting for dispatch. Counting one dispatch an edge from the collectors that complete by then
 brought the workload to 0.8231. A limit of two collectors for waiting readers on top of it gave 0.7429 on the
-earlier version and was not kept. Without the hold of a passed-over candidate the workload gives 0.8256.
+earlier version and was not kept. Without the hold of a passed-over candidate the workload gives 0.8256. An RTL
+copy whose count also takes in a collector whose slots are all granted in the cycle of the decision, as complete
+three edges later, gave 0.8276; it was not kept, since it adds the bank arbiter to the ready path for 0.0045.
 
 The workload's 0.8713 on the RTL of 8f5cd1d came with operations past the bound: its summary line counts 618
 operations that met the bound's conditions and came onto the port later than six edges after acceptance, 16
@@ -218,7 +220,9 @@ drops ``opr_ready`` for one cycle at each offset from 0 to 14 edges behind five 
 warp 1, a sixth reader and an operation of warp 2. On an RTL copy with that mutant the directed case fails at
 edge 1114 and findings seed 12 at edge 94952, warp 2's operation 32 edges after acceptance; the unmutated RTL
 passes the twelve runs in the two-state simulator and findings in the four-state one. No full sign-off run was
-made on that commit.
+made on that commit. CI on a clean clone of 7d2b04d, with the same RTL and testbench, passed its 20 steps in
+9 min 0 s with an empty environment, and its function checks caught 28 of 30 mutants; survivors 1 and 20
+remain.
 
 Not run or not met: the release run; DRC draws beyond the record runs' windows, so the stop rule of the draws
 is not met on this layout.

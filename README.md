@@ -68,7 +68,8 @@ only `read_check_fails`, whose patch no longer applied to the collector; 9e7a6ce
 mutants in the record run of 9e7a6ce caught 27 of 30, and 20 of 20 in control. Its survivors are the write-after-read compare of doc/plan.rst
 (Known limitations), the second issue entry's term in the room count, listed there too, and one sum of the room
 count while the output buffer is stopped, which a directed case added after the run (5e906e5) catches on an RTL
-copy; no full sign-off run has been made on that commit. Release 3.0's release run has not been made and its DRC
+copy. No full sign-off run has been made on that commit; CI's function checks on 7d2b04d, which has the same
+RTL and testbench, caught 28 of 30 mutants, the one of survivor 8 among them. Release 3.0's release run has not been made and its DRC
 draws on this layout have not met their stop rule, so release 3.0 is not signed off. The six-cycle latency
 bound is missed in one case, which stands in tb/pending with its figure and is listed in doc/interface.rst
 (Latency): a writer behind an older, delivered write-back of its destination (36 edges). The room rule brought
@@ -116,8 +117,7 @@ bench, coverage, mutants), synthesis and the full flow through placement with it
 equivalence proof and early sign-off of the placed design, the floorplan and abstract checks, and the
 bad cases of the other project checks, among them release 2.2's drop-in and pin map checks on its own sources.
 The function and early checks read the compact's configuration, which `SIGNOFF_CONFIG` names. CI builds
-nothing of the release 1.1 ECO. With an empty environment it took 16 min 30 s on a clean clone of 3b5f9bb
-(20 steps passed).
+nothing of the release 1.1 ECO. With an empty environment it took 9 min 0 s on a clean clone of 7d2b04d (20 steps passed).
 
 | `make` target | Result |
 |---|---|---|---|---|---|
