@@ -94,6 +94,7 @@ module embrasure_rf
   logic [7:0] al_lane_mask;
   logic [7:0] al_tag;
   logic al_last;
+  logic al_lead;
   logic [7:0] al_dst;
   logic [7:0] al_dst_row;
   logic al_dst_write;
@@ -310,6 +311,7 @@ module embrasure_rf
     .al_lane_mask(al_lane_mask),
     .al_tag(al_tag),
     .al_last(al_last),
+    .al_lead(al_lead),
     .al_dst(al_dst),
     .al_dst_row(al_dst_row),
     .al_dst_write(al_dst_write),
@@ -389,6 +391,7 @@ module embrasure_rf
       .al_lane_mask(al_lane_mask),
       .al_tag(al_tag),
       .al_last(al_last),
+    .al_lead(al_lead),
       .al_dst(al_dst),
       .al_dst_row(al_dst_row),
       .al_dst_write(al_dst_write),
