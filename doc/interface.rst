@@ -272,8 +272,8 @@ dispatch has not passed a complete collector over twice. The collectors have roo
 that is allocated ahead of an operation accepted at the next edge, and that operation's first component
 operation two edges after its acceptance, is sure to find a collector free: counted are the collectors free now
 and one dispatch at each edge while a collector is left that is complete by then together with every older
-collector of its warp. Dispatch takes the collector of an operation's first component operation that completes
-on time ahead of the others (Latency), and one that it has passed over at two edges keeps ``iss_ready`` at 0 until it is dispatched. A component operation that waits for such a hazard
+collector of its warp. Dispatch takes a collector that completes on time ahead of the others (Latency), and one
+that it has passed over at two edges keeps ``iss_ready`` at 0 until it is dispatched. A component operation that waits for such a hazard
 keeps ``iss_ready`` at 0 from the edge after the cycle in which it first waits at allocation to the edge after it
 is allocated. The operations accepted before ``iss_ready`` falls pass every component operation that waits for
 such a hazard, of one warp or of several, so that such a wait holds no operation of another warp. The ready register takes the transfer of that edge, with the write mask of the transferred
@@ -717,9 +717,8 @@ the latest when all of the following hold, whatever else the block holds:
 
 The issue port takes an operation only where collectors are sure to be free for it (Issue port), so waits of
 other warps' component operations in collectors do not hold it. A collector that has read its banks at once
-completes three edges after its allocation. Where it holds the first component operation of its operation,
-dispatch takes it at the next edge ahead of older collectors of other warps, and otherwise in the order of the
-others.
+completes three edges after its allocation, and dispatch takes it at the next edge ahead of collectors that
+complete late, of other warps.
 
 The design does not meet the bound in the case below, which stands in tb/pending.
 

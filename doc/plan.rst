@@ -237,10 +237,8 @@ issue order.
    stage has priority over reads, and reads are granted oldest collector first. One read serves all slots that
    request that row in that cycle.
 6. Dispatch order. The candidates are the complete collectors whose warp has no older collector. Dispatch
-   takes the candidate on schedule, which holds the first component operation of its operation, was allocated
-   three edges before and read its banks at once, else the oldest candidate. The six-cycle bound holds only the
-   first component operation, so the later ones of an operation leave in age order with the rest. Allocations
-   come one an edge, so one collector at most is on schedule (assertion
+   takes the candidate on schedule, which was allocated three edges before and read its banks at once, else
+   the oldest candidate. Allocations come one an edge, so one collector at most is on schedule (assertion
    ``one_on_schedule``). A candidate passed over at two edges for one on schedule stops the issue port until it
    is dispatched, so that a stream of operations on schedule cannot keep it waiting. The component operations
    of one warp thus leave in issue order, while those of different warps may pass each other. Dispatch fills the output buffer from a registered count of free entries, and ``opr_ready`` only
@@ -1138,17 +1136,12 @@ package of the testbench.
        cases of ``+test=directed``
    * - ``+test=directed +case=NAME``
      - An operation of another warp behind a write-after-write wait (``held_write``), behind a packet that
-       waits for its warp (``packet``) or behind a packet of an idle warp (``idle_packet``), behind waits of two
-       warps (``two_writers``, ``two_writers_between``, ``two_writers_pair``), behind readers of another warp
-       in every collector (``full_collectors``) or beside an older reader that completes at its edge
-       (``dispatch``), each held to the latency bound; an older reader of another warp that completes at the
-       edge of an operation's first component operation and must leave ahead of its second
-       (``lead_dispatch``); bursts behind waiting readers, with ``opr_ready`` low in one cycle (``room``), at
-       random (``room_ready``) or at each offset while the readers hold every collector (``room_stopped``); a
-       dropped hold entry beside the other port's write to its write stage (``dropped_claim``); and a shift
-       with a read in flight followed by a reset (``shift``). Not a run of design.json
+       waits for its warp (``packet``) or behind a packet of an idle warp (``idle_packet``), each held to the
+       latency bound, a dropped hold entry beside the other port's write to its write stage
+       (``dropped_claim``), and a shift with a read in flight followed by a reset (``shift``). Not a run of
+       design.json
    * - ``+test=misses +case=NAME``
-     - The case that the design does not meet (doc/interface.rst, Latency), failing with its
+     - The three cases that the design does not meet (doc/interface.rst, Latency), each failing with its
        figure, run by ``make bench_misses``. Not a run of design.json
 
 The latency bound of doc/interface.rst is asserted in all runs wherever the testbench can rule out a bank

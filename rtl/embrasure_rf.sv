@@ -94,7 +94,6 @@ module embrasure_rf
   logic [7:0] al_lane_mask;
   logic [7:0] al_tag;
   logic al_last;
-  logic al_lead;
   logic [7:0] al_dst;
   logic [7:0] al_dst_row;
   logic al_dst_write;
@@ -311,7 +310,6 @@ module embrasure_rf
     .al_lane_mask(al_lane_mask),
     .al_tag(al_tag),
     .al_last(al_last),
-    .al_lead(al_lead),
     .al_dst(al_dst),
     .al_dst_row(al_dst_row),
     .al_dst_write(al_dst_write),
@@ -391,7 +389,6 @@ module embrasure_rf
       .al_lane_mask(al_lane_mask),
       .al_tag(al_tag),
       .al_last(al_last),
-    .al_lead(al_lead),
       .al_dst(al_dst),
       .al_dst_row(al_dst_row),
       .al_dst_write(al_dst_write),

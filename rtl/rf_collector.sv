@@ -11,7 +11,6 @@ module rf_collector
   input  logic [7:0] al_lane_mask,
   input  logic [7:0] al_tag,
   input  logic al_last,
-  input  logic al_lead,
   input  logic [7:0] al_dst,
   input  logic [7:0] al_dst_row,
   input  logic al_dst_write,
@@ -187,14 +186,13 @@ module rf_collector
   assign complete = busy & (state[0] == SLOT_FILLED) & (state[1] == SLOT_FILLED) & (state[2] == SLOT_FILLED);
 
   // A collector that reads its banks at once requests them in the cycle after its allocation, is granted there,
-  // and completes three edges after its allocation, to be dispatched at the next edge. The collector of an
-  // operation's first component operation, the one that the six-cycle bound holds, is on schedule in that
-  // cycle. Allocations come one an edge, so one collector at most is on schedule in a cycle.
+  // and completes three edges after its allocation, to be dispatched at the next edge. It is on schedule in
+  // that cycle. Allocations come one an edge, so one collector at most is on schedule in a cycle.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       schedule <= '0;
     end else begin
-      schedule <= allocate ? {3'b000, al_lead} : {schedule[2:0], 1'b0};
+      schedule <= allocate ? 4'b0001 : {schedule[2:0], 1'b0};
     end
   end
 

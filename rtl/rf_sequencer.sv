@@ -30,7 +30,6 @@ module rf_sequencer
   output logic [7:0] al_lane_mask,
   output logic [7:0] al_tag,
   output logic al_last,
-  output logic al_lead,
   output logic [7:0] al_dst,
   output logic [7:0] al_dst_row,
   output logic al_dst_write,
@@ -77,7 +76,6 @@ module rf_sequencer
     logic [7:0] lane_mask;
     logic [7:0] tag;
     logic last;
-    logic lead;
     logic [7:0] dst;
     logic [7:0] dst_row;
     logic dst_write;
@@ -192,7 +190,6 @@ module rf_sequencer
     emitted.lane_mask = head_lane_mask;
     emitted.tag = head_tag;
     emitted.last = rest == 4'd0;
-    emitted.lead = done == 4'd0;
     emitted.dst = head_dst;
     emitted.dst_row = dst_row;
     emitted.dst_write = head_dst_en & dst_in_range;
@@ -239,7 +236,6 @@ module rf_sequencer
   assign al_lane_mask = al_entry.lane_mask;
   assign al_tag = al_entry.tag;
   assign al_last = al_entry.last;
-  assign al_lead = al_entry.lead;
   assign al_dst = al_entry.dst;
   assign al_dst_row = al_entry.dst_row;
   assign al_dst_write = al_entry.dst_write;

@@ -3273,8 +3273,7 @@ module embrasure_rf_tb;
     // waits of one warp or of a packet that must not hold another warp's operation, a dropped hold entry beside
     // a pending write of its stage, scan shift with an operation in flight, waits of two warps that must not
     // hold a third warp's operation, readers of one warp that wait in every collector or complete at the edge
-    // of another warp's first or second component operation, and bursts behind readers that wait in some of the
-    // collectors
+    // of another warp's operation, and bursts behind readers that wait in some of the collectors
     configure_warp(1, 16, 16);
     wait_quiet();
     write_rows(0, 16);
@@ -3290,7 +3289,6 @@ module embrasure_rf_tb;
     two_writers_case(2);
     full_collectors_case();
     dispatch_case();
-    lead_dispatch_case();
     room_stress(60);
     room_ready_stress(100);
     room_stopped_case();
@@ -3496,7 +3494,6 @@ module embrasure_rf_tb;
       "two_writers_pair": two_writers_case(2);
       "full_collectors": full_collectors_case();
       "dispatch": dispatch_case();
-      "lead_dispatch": lead_dispatch_case();
       "room": room_stress(200);
       "room_ready": room_ready_stress(400);
       "room_stopped": room_stopped_case();
@@ -3522,37 +3519,6 @@ module embrasure_rf_tb;
     until_edge(start + 4);
     release_result(0, 5, 0, ALU, 8'hff);
     wait_quiet();
-  endtask
-
-  // As dispatch_case, with an operation of warp 1 that writes x and y. Its x component operation is held to the
-  // bound and goes first at its edge; the reader of warp 0 completes at that edge too. At the next edge the
-  // reader is the oldest complete collector and y is on schedule but not the first component operation of its
-  // operation, so the reader must reach the operand port ahead of y.
-  task automatic lead_dispatch_case();
-    longint start;
-    int reader_id;
-    int second_id;
-    wait_quiet();
-    hold_results = 1;
-    send(writer_of(0, 5, 4'b0001));
-    wait_held(1);
-    hold_results = 0;
-    send(reader_of(0, 0, 0, 5, IDENTITY, 4'b0001));
-    wait_accepted();
-    reader_id = expected_delivery[0][$].id;
-    steps(3);
-    send(asserted(operation(1, 0, 0, 1, 2, 3, 3'b111, IDENTITY, IDENTITY, IDENTITY, 4'b0011, 8'hff)));
-    wait_accepted();
-    start = last_issue_edge;
-    second_id = expected_delivery[1][$].id;
-    until_edge(start + 4);
-    release_result(0, 5, 0, ALU, 8'hff);
-    wait_quiet();
-    if (!delivered_edge.exists(reader_id) || !delivered_edge.exists(second_id))
-      fail("lead dispatch: the reader of warp 0 or the second component operation of warp 1 was not delivered");
-    else if (delivered_edge[second_id] < delivered_edge[reader_id])
-      fail($sformatf("lead dispatch: the second component operation of warp 1 was delivered at edge %0d, ahead of the older reader of warp 0 at edge %0d",
-                     delivered_edge[second_id], delivered_edge[reader_id]));
   endtask
 
   // Six readers of warp 0 wait for r1.x, whose result the execution side holds for 30 cycles from the acceptance
