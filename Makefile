@@ -27,6 +27,7 @@ include tools/tools.mk
 -include scripts/power_kinds.mk
 -include scripts/region_budget.mk
 -include scripts/read_check.mk
+-include scripts/workload_copies.mk
 -include releases/release.mk
 
 # the layout starts from the synthesized netlist
@@ -265,7 +266,7 @@ ci-early: place $(CI_SOURCES)
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
   check_abstract_fails hold_cells_fails views_sdc_fails eco_patch_fails check_views_fails drc_windows_fails \
   power_kinds_fails bank_occupancy_fails held_read_fails region_budget_fails release22_fails clock_report_fails \
-  bench_misses
+  bench_misses workload_copies_fails
 
 ci:
 	@passed=0; \

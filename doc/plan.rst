@@ -1136,12 +1136,16 @@ package of the testbench.
        cases of ``+test=directed``
    * - ``+test=directed +case=NAME``
      - An operation of another warp behind a write-after-write wait (``held_write``), behind a packet that
-       waits for its warp (``packet``) or behind a packet of an idle warp (``idle_packet``), each held to the
-       latency bound, a dropped hold entry beside the other port's write to its write stage
-       (``dropped_claim``), and a shift with a read in flight followed by a reset (``shift``). Not a run of
+       waits for its warp (``packet``) or behind a packet of an idle warp (``idle_packet``), behind waits of two
+       warps (``two_writers``, ``two_writers_between``, ``two_writers_pair``), behind readers of another warp
+       in every collector (``full_collectors``) or beside an older reader that completes at its edge
+       (``dispatch``), each held to the latency bound; bursts behind waiting readers, with ``opr_ready`` low
+       in one cycle (``room``), at random (``room_ready``) or at each offset while the readers hold every
+       collector (``room_stopped``); a dropped hold entry beside the other port's write to its write stage
+       (``dropped_claim``); and a shift with a read in flight followed by a reset (``shift``). Not a run of
        design.json
    * - ``+test=misses +case=NAME``
-     - The three cases that the design does not meet (doc/interface.rst, Latency), each failing with its
+     - The case that the design does not meet (doc/interface.rst, Latency), failing with its
        figure, run by ``make bench_misses``. Not a run of design.json
 
 The latency bound of doc/interface.rst is asserted in all runs wherever the testbench can rule out a bank
@@ -1188,12 +1192,30 @@ The following weaknesses are known and are not corrected in the frozen RTL.
      - The issue port counts only the collectors sure to be free in time, and leaves out the one allocated at
        the edge before, whose bank grant is not known until the cycle in which ``iss_ready`` is set. With the
        workload's bank conflicts and waiting readers this stops the issue port in cycles where the operation
-       would have found a collector: the workload run gives 0.8231 component operations a cycle, against
-       0.8713 before the room rule (runs/2026-12-23-collector-room.rst). An RTL copy that also counts that
-       collector, from the grants of its slots in the cycle of the decision, gave 0.8276. The earlier figure came with
-       operations past the six-cycle bound: in the workload run of the RTL of 8f5cd1d, 618 operations that met
-       the bound's conditions came onto the operand port later than six edges after acceptance, 16 of them
-       behind full collectors and 602 behind older collectors at dispatch.
+       would have found a collector. The workload run (seed 11) gives 0.8231 component operations a cycle
+       (runs/2026-12-23-collector-room.rst), against 0.8713 on the RTL of 8f5cd1d, whose figure came with
+       operations past the six-cycle bound: 618 operations that met the bound's conditions came onto the
+       operand port later than six edges after acceptance, 16 of them behind full collectors and 602 behind
+       older collectors at dispatch. Workload runs of RTL copies of be86960 split the loss
+       (runs/2026-12-23-workload-copies.rst). Without the room rule and the dispatch change a copy gives 0.8713
+       with 618 late. Dispatch of every collector on schedule first gives 0.8458 (73 late), and with the hold
+       of a passed-over candidate 0.8396 (57 late). The room rule with oldest-first dispatch gives 0.8358 (884
+       late), and both together, the RTL, 0.8231 with none late. A copy that puts only the first component
+       operation of an operation on schedule, the one that the bound holds, gives 0.8337 with none late; its
+       layout did not route in the compact (commit 1c4bc49, reverted). A copy that also counts the collector
+       allocated at the edge before, from the grants of its slots in the cycle of the decision, gave 0.8276.
+       With seven and eight collectors, above the six that the requirements allow, the first-component copy
+       gave 0.8523 and 0.8594. No copy that keeps the bound reached 0.8713.
+   * - Order of allocation errors in the testbench
+     - The testbench expects the allocation errors (codes 2 and 3) of different warps in the order of
+       acceptance, but a component operation that waits in a park entry is allocated after younger ones of
+       other warps, so its error arises after theirs. Where the error port then reports the younger warp's
+       event first, the testbench takes the older one as lost and fails on the turn of the lost bits. On the
+       RTL, random seeds 20 to 600 pass. On the first-component copy above, seeds 218, 253 and 515 of them fail
+       so, each traced to a parked component operation with an out-of-range source that another warp's passed,
+       and seeds 68, 87 and 88 failed so on an earlier RTL (runs/2026-12-22-two-warp-waits.rst). No run of the
+       design file meets the case. The check is left as it is, so the testbench does not judge the order of
+       allocation errors between warps where one is parked.
    * - Second issue entry in the room count
      - The room count takes in the component operations of an operation in the issue buffer's second entry.
        That entry is loaded only where the AL register does not take the head's last component operation at an

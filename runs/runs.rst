@@ -242,3 +242,12 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 0
      - 0
      - 37,604 um2 die
+   * - `Workload of RTL copies, and dispatch on schedule for first component operations <2026-12-23-workload-copies.rst>`_
+     - the workload run on eight RTL copies; layouts of 1c4bc49 to the route stage, each one or more edges over,
+       and the change reverted
+     - +27.2 (global route, best fenced layout)
+     - not read
+     - not read
+     - 1 (best fenced layout)
+     - not run
+     - 37,604 um2 die

@@ -74,7 +74,11 @@ draws on this layout have not met their stop rule, so release 3.0 is not signed 
 bound is missed in one case, which stands in tb/pending with its figure and is listed in doc/interface.rst
 (Latency): a writer behind an older, delivered write-back of its destination (36 edges). The room rule brought
 the sustained workload from 0.8713 to 0.8231 component operations a cycle, where the earlier figure came with
-operations past the bound (doc/plan.rst, Known limitations). The kit has no
+operations past the bound (doc/plan.rst, Known limitations). RTL copies split that loss (`make workload_copies`,
+`runs/2026-12-23-workload-copies.rst`), and none with at most the six collectors that the requirements allow
+reaches 0.8713 and keeps the bound. One that puts only an operation's first component operation on schedule
+gives 0.8337 with the bound kept, but its layout left one global-route edge over capacity in the compact, so it
+was reverted. The kit has no
 layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in signoff/pending. The design's known
 weaknesses are in doc/plan.rst (Known limitations), and what the views were not checked for in
 doc/integration.rst (Not checked).
@@ -133,6 +137,7 @@ nothing of the release 1.1 ECO. With an empty environment it took 9 min 0 s on a
 | `signoff-22`, `release22_fails` | release 2.2 laid out from its commit, with its drop-in check against release 1.1 and its pin map cases in that build; the bad cases alone on its sources |
 | `check_port_slack`, `check_port_slack_fails` | the views against the port slack of the grade's sign-off |
 | `read_check_fails` | testbench on two RTL copies that take read data late |
+| `workload_copies`, `workload_copies_fails` | the workload run on the RTL copies of `tests/cases/workload_copies` at four seeds (outside sign-off), and its bad case |
 | `path_classes`, `spare_trial` | setup at SS by path class, the N7 change mapped onto the grade's spares (outside sign-off and CI: its patch of release 1.0's `rf_issue` no longer fits the mended RTL's ports, and it runs at commit 175928e) |
 | `power_kinds`, `bank_occupancy`, `held_read_power` | power by kind of instance, bank accesses on the workload, power with held read data |
 | `drc_windows DRC_WINDOWS_REPORTS=... [DRC_WINDOWS_DEF=...]` | windows drawn by sign-off's DRC runs, by class when a DEF is given |
