@@ -101,7 +101,8 @@ started its schedule only for it, since the six-cycle bound holds only that one.
 operation of warp 1: on the RTL of be86960 the y component operation was delivered at edge 177 and the reader
 at 178, and the case failed; on the changed RTL it passed. All twelve runs of the design file passed in the
 two-state simulator and ``+test=findings`` in the four-state one, the directed cases at seeds 1 to 3, and
-``hazards``, ``errors``, ``config``, ``reset`` and ``findings`` at seeds 20 to 90, and ``peak`` at 20 to 50. Of ``random`` at seeds 20 to
+``hazards``, ``errors``, ``config``, ``reset`` and ``findings`` at seeds 20 to 90, and ``peak`` at 20 to 50.
+Of ``random`` at seeds 20 to
 600, seeds 218, 253 and 515 failed on the error port's lost bits; each was traced with a probe in the RTL to a
 component operation with an out-of-range source that waited in a park entry while another warp's was
 allocated, which the testbench's order of allocation errors does not allow for (doc/plan.rst, Known
