@@ -40,8 +40,8 @@ both. Releases 1.0, 2.0 and 2.1 stay as released and are superseded for the top.
      - not yet released
      - The 1 GHz grade in an outline 15% smaller, with pins of its own, for a top that floorplans the shader
        core anew
-     - Record run of 06b0c75 on the mended RTL passed sign-off, with one bad case of the compact's scripts
-       failing and mended after it. Release run not made and DRC stop rule not met.
+     - Record runs of aa7594c and 9e7a6ce on the collector room RTL passed sign-off. DRC stop rule met in 32
+       draws. Release run not made.
 
 Each release is backed by two whole runs of ``make signoff``, each from a clone with an empty build folder.
 The record run (``SIGNOFF_ARGS=--record``) is made on a clean clone and writes the figures into
@@ -404,6 +404,11 @@ part) describes the part for the top.
      - SIGNOFF PASS for release 1.1 (30 checks) and the compact (29 checks) on the same layout and figures.
        All 12, 34 and 6 scripts passed, and release 2.2's drop-in and pin map scripts on its rebuild.
      - runs/2026-12-23-collector-room.rst
+   * - DRC draws
+     - the layout of 9e7a6ce, laid out again at be86960 and bec42a7 equal to the digests
+     - The record draw and seeds 1 to 31 drew 306 of the 392 windows with no judged marker, and seeds 29 to 31
+       added 1, 1 and 0, which meets the stop rule. The 86 windows never drawn all lie beside a macro.
+     - runs/2026-12-23-drc-windows-3.0.rst
 
 Six faults of the earlier releases are mended in release 3.0, and the compact was laid out again with them.
 
@@ -449,7 +454,6 @@ and 53.9 ps (FF) of lead against the derived 50 ps with the earlier aim of 33 ps
 Open in release 3.0:
 
 - The release run has not been made.
-- The DRC draws have not met the stop rule.
 - The compact has more hold cells than release 2.2, on scan inputs and other paths, since the tree may no
   longer move or size the register clock gates.
 - One case misses the six-cycle latency bound and stands in tb/pending (doc/interface.rst, Latency): a writer

@@ -251,3 +251,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 1 (best fenced layout)
      - not run
      - 37,604 um2 die
+   * - `DRC windows of the compact (release 3.0) <2026-12-23-drc-windows-3.0.rst>`_
+     - 32 DRC draws of the compact's layout of 9e7a6ce, stop rule met
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 judged in 306 of 392 windows
+     - 37,604 um2 die

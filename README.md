@@ -45,7 +45,7 @@ figures in it equal those that the record run of d2102e2 prints (`runs/2026-12-2
 | SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | 7.5% (5,352 of 70,918) | record run of 71f83d9 (`check_layout`); 3.0: record run of 9e7a6ce |
 | Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | 0.72% (5.1 mV) | record run of 71f83d9; 3.0: record run of 9e7a6ce |
 | Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | none on or within spacing of the 1,428 tracks, a wire routed over the abstract on each | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract); 3.0: record run of 9e7a6ce |
-| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers in the record run's draw, no further seeds drawn on this layout | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: record run of 9e7a6ce |
+| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers, 306 of 392 windows in 32 draws, stop rule met | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: `runs/2026-12-23-drc-windows-3.0.rst` (at be86960 and bec42a7) |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | 16 chains of 723 to 724, with 40 spare flops | record run of 71f83d9 (`scan_shift`); 3.0: record run of 9e7a6ce |
 | Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | 1,092 gates (1.5%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2); 3.0: record run of 9e7a6ce |
 | Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | largest +1.5 ps | record run of 71f83d9 (`check_port_slack`); 3.0: record run of 9e7a6ce |
@@ -69,8 +69,9 @@ mutants in the record run of 9e7a6ce caught 27 of 30, and 20 of 20 in control. I
 (Known limitations), the second issue entry's term in the room count, listed there too, and one sum of the room
 count while the output buffer is stopped, which a directed case added after the run (5e906e5) catches on an RTL
 copy. No full sign-off run has been made on that commit; CI's function checks on 7d2b04d, which has the same
-RTL and testbench, caught 28 of 30 mutants, the one of survivor 8 among them. Release 3.0's release run has not been made and its DRC
-draws on this layout have not met their stop rule, so release 3.0 is not signed off. The six-cycle latency
+RTL and testbench, caught 28 of 30 mutants, the one of survivor 8 among them. Release 3.0's DRC draws met their stop rule with no judged
+marker, 306 of the 392 windows in 32 draws and the 86 left all beside a macro
+(`runs/2026-12-23-drc-windows-3.0.rst`). Its release run has not been made, so release 3.0 is not signed off. The six-cycle latency
 bound is missed in one case, which stands in tb/pending with its figure and is listed in doc/interface.rst
 (Latency): a writer behind an older, delivered write-back of its destination (36 edges). The room rule brought
 the sustained workload from 0.8713 to 0.8231 component operations a cycle, where the earlier figure came with
