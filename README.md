@@ -61,27 +61,30 @@ which gave SIGNOFF PASS for both configurations and passed all 12 and 34 scripts
 their stop rule with no judged marker.
 
 Release 3.0, the compact, is laid out again on the RTL that gives the issue port room in the collectors
-(5ffa104) and passed sign-off in its record run (9e7a6ce): SIGNOFF PASS for release 1.1 with its 12 scripts and
-for the compact with its 34 scripts, and release 2.2's drop-in and pin map scripts passed on its own rebuild
-(`runs/2026-12-23-collector-room.rst`). The record run of aa7594c before it, on the same RTL and layout, failed
-only `read_check_fails`, whose patch no longer applied to the collector; 9e7a6ce rebases it. The draw of
-mutants in the record run of 9e7a6ce caught 27 of 30, and 20 of 20 in control. Its survivors are the write-after-read compare of doc/plan.rst
-(Known limitations), the second issue entry's term in the room count, listed there too, and one sum of the room
-count while the output buffer is stopped, which a directed case added after the run (5e906e5) catches on an RTL
-copy. No full sign-off run has been made on that commit; CI's function checks on 7d2b04d, which has the same
-RTL and testbench, caught 28 of 30 mutants, the one of survivor 8 among them. Release 3.0's DRC draws met their stop rule with no judged
-marker, 306 of the 392 windows in 32 draws and the 86 left all beside a macro
-(`runs/2026-12-23-drc-windows-3.0.rst`). Its release run has not been made, so release 3.0 is not signed off. The six-cycle latency
-bound is missed in one case, which stands in tb/pending with its figure and is listed in doc/interface.rst
-(Latency): a writer behind an older, delivered write-back of its destination (36 edges). The room rule brought
-the sustained workload from 0.8713 to 0.8231 component operations a cycle, where the earlier figure came with
-operations past the bound (doc/plan.rst, Known limitations). RTL copies split that loss (`make workload_copies`,
-`runs/2026-12-23-workload-copies.rst`), and none with at most the six collectors that the requirements allow
-reaches 0.8713 and keeps the bound. One that puts only an operation's first component operation on schedule
-gives 0.8337 with the bound kept, but its layout left one global-route edge over capacity in the compact, so it
-was reverted. The kit has no
-layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in signoff/pending. The design's known
-weaknesses are in doc/plan.rst (Known limitations), and what the views were not checked for in
+(5ffa104) and passed sign-off in its record run (9e7a6ce): SIGNOFF PASS for release 1.1 with its 12 scripts
+and for the compact with its 34 scripts, and release 2.2's drop-in and pin map scripts passed on its own
+rebuild (`runs/2026-12-23-collector-room.rst`). The record run of aa7594c before it, on the same RTL and
+layout, failed only `read_check_fails`, whose patch no longer applied to the collector; 9e7a6ce rebases it.
+The draw of mutants in the record run of 9e7a6ce caught 27 of 30, and 20 of 20 in control. Its survivors are
+the write-after-read compare of doc/plan.rst (Known limitations), the second issue entry's term in the room
+count, listed there too, and one sum of the room count while the output buffer is stopped, which a directed
+case added after the run (5e906e5) catches on an RTL copy. No full sign-off run has been made since; the RTL
+and testbench are those of 5e906e5, and CI's function checks on 0f66478 caught 28 of 30 mutants, the one of
+survivor 8 among them. Release 3.0's DRC draws met their stop rule with no judged marker, 306 of the 392
+windows in 32 draws, the 86 left all beside a macro (`runs/2026-12-23-drc-windows-3.0.rst`). Its release run
+has not been made, so release 3.0 is not signed off. The six-cycle latency bound is missed in one case, which
+stands in tb/pending with its figure and is listed in doc/interface.rst (Latency): a writer behind an older,
+delivered write-back of its destination (36 edges).
+
+The room rule brought the sustained workload from 0.8713 to 0.8231 component operations a cycle, where the
+earlier figure came with operations past the bound (doc/plan.rst, Known limitations). RTL copies split that
+loss (`make workload_copies`, `runs/2026-12-23-workload-copies.rst`), and none with at most the six collectors
+that the requirements allow reaches 0.8713 and keeps the bound. One that puts only an operation's first
+component operation on schedule gives 0.8337 with the bound kept, but its layout left one global-route edge
+over capacity in the compact, so it was reverted.
+
+The kit has no layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in signoff/pending. The
+design's known weaknesses are in doc/plan.rst (Known limitations), and what the views were not checked for in
 doc/integration.rst (Not checked).
 
 Faults in the released parts
