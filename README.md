@@ -125,7 +125,8 @@ bench, coverage, mutants), synthesis and the full flow through placement with it
 equivalence proof and early sign-off of the placed design, the floorplan and abstract checks, and the
 bad cases of the other project checks, among them release 2.2's drop-in and pin map checks on its own sources.
 The function and early checks read the compact's configuration, which `SIGNOFF_CONFIG` names. CI builds
-nothing of the release 1.1 ECO. With an empty environment it took 9 min 0 s on a clean clone of 7d2b04d (20 steps passed).
+nothing of the release 1.1 ECO. With an empty environment it took 8 min 8 s on a clean clone of 5466494 (21 steps
+passed).
 
 | `make` target | Result |
 |---|---|---|---|---|---|
