@@ -168,6 +168,13 @@ global route before detailed routing and stops on any edge over capacity:
      - 1,973 (3,068 at the clock tree)
      - 3 (5 at capacity)
      - 6 edges over
+   * - that fence, with a global-route region adjustment of 0 on every layer in the die's margin below the
+       core (3 threads, after the revert)
+     - +25.0 ps
+     - 1,218
+     - 315 (1 at capacity)
+     - 311 edges over; the margin's gcells came out with 3 tracks of horizontal capacity, so the setting did
+       not do what was meant, and it was not pursued
 
 With the flow unchanged, global placement put the scoreboard in the south strip (median y 19 um, against 110 um
 in the layout of be86960): it is set at allocation and cleared from both write-back ports, and the ALU port's
