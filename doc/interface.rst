@@ -270,9 +270,10 @@ to emit, or holds a single configuration packet that is applied at the next edge
 waits for a write-after-write or write-after-read hazard, the collectors have room for one more operation, and
 dispatch has not passed a complete collector over twice. The collectors have room when each component operation
 that is allocated ahead of an operation accepted at the next edge, and that operation's first component
-operation two edges after its acceptance, is sure to find a collector free: counted are the collectors free now
-and one dispatch at each edge while a collector is left that is complete by then together with every older
-collector of its warp. Dispatch takes a collector that completes on time ahead of the others (Latency), and one
+operation two edges after its acceptance, is sure to find a collector free. An operation transferred at the edge
+that starts the cycle counts as one component operation, also one with an empty write mask. Counted are the
+collectors free now and one dispatch at each edge while a collector is left that is complete by then together
+with every older collector of its warp. Dispatch takes a collector that completes on time ahead of the others (Latency), and one
 that it has passed over at two edges keeps ``iss_ready`` at 0 until it is dispatched. A component operation that waits for such a hazard
 keeps ``iss_ready`` at 0 from the edge after the cycle in which it first waits at allocation to the edge after it
 is allocated. The operations accepted before ``iss_ready`` falls pass every component operation that waits for
@@ -756,7 +757,7 @@ between each two.
 
 A write-back transferred at edge T fills the sources that wait for it at edge T + 1, whatever waits in the
 hold entry of its port. If that completes a component operation that is the oldest undelivered one of its
-warp, an entry of the output buffer is free and no collector on time takes dispatch at edge T + 1, that
+warp, an entry of the output buffer is free and no collector on time takes dispatch at edge T + 2, that
 component operation is on the operand port from edge T + 2.
 
 Ordering

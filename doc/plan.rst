@@ -1192,20 +1192,8 @@ The following weaknesses are known and are not corrected in the frozen RTL.
      - The issue port counts only the collectors sure to be free in time, and leaves out the one allocated at
        the edge before, whose bank grant is not known until the cycle in which ``iss_ready`` is set. With the
        workload's bank conflicts and waiting readers this stops the issue port in cycles where the operation
-       would have found a collector. The workload run (seed 11) gives 0.8231 component operations a cycle
-       (runs/2026-12-23-collector-room.rst), against 0.8713 on the RTL of 8f5cd1d, whose figure came with
-       operations past the six-cycle bound: 618 operations that met the bound's conditions came onto the
-       operand port later than six edges after acceptance, 16 of them behind full collectors and 602 behind
-       older collectors at dispatch. Workload runs of RTL copies of be86960 split the loss
-       (runs/2026-12-23-workload-copies.rst). Without the room rule and the dispatch change a copy gives 0.8713
-       with 618 late. Dispatch of every collector on schedule first gives 0.8458 (73 late), and with the hold
-       of a passed-over candidate 0.8396 (57 late). The room rule with oldest-first dispatch gives 0.8358 (884
-       late), and both together, the RTL, 0.8231 with none late. A copy that puts only the first component
-       operation of an operation on schedule, the one that the bound holds, gives 0.8337 with none late; its
-       layout did not route in the compact (commit 1c4bc49, reverted). A copy that also counts the collector
-       allocated at the edge before, from the grants of its slots in the cycle of the decision, gave 0.8276.
-       With seven and eight collectors, above the six that the requirements allow, the first-component copy
-       gave 0.8523 and 0.8594. No copy that keeps the bound reached 0.8713.
+       would have found a collector. The workload run (seed 11) gives 0.8231 component operations a cycle in
+       the record run of 9e7a6ce (runs/2026-12-23-collector-room.rst).
    * - Order of allocation errors in the testbench
      - The testbench expects the allocation errors (codes 2 and 3) of different warps in the order of
        acceptance, but a component operation that waits in a park entry is allocated after younger ones of
@@ -1240,11 +1228,10 @@ The following weaknesses are known and are not corrected in the frozen RTL.
    * - Macros' lead in the compact
      - The clock report allows 5% of the period, 50 ps at 1,000 ps. The compact's macros lead the registers'
        mean arrival by 22.0 ps at SS and 41.2 ps at FF in the clock report of the record run of 9e7a6ce
-       (runs/2026-12-23-collector-room.rst), and by 28.1 and 45.2 ps in that of 06b0c75, against an aim of
-       3 ps. The aim is set at the placement estimate, which prices the macros' branch about 22 ps above
-       extraction at SS, and the branch moves at FF by about 0.4 of a change at SS, so the lead at FF stays
-       within 5 ps of the limit. The layouts of 175928e (56.9 and 58.6 ps) and of the RTL of f70062d with the
-       earlier aim of 33 ps (51.0 and 53.9 ps) broke the limit.
+       (runs/2026-12-23-collector-room.rst), against an aim of 3 ps at the placement estimate
+       (``macro_clock_lead``). The estimate prices the macros' branch above extraction at SS, and a change of
+       the branch's delay at SS moves it at FF by a fraction of that change, so the report reads more lead
+       than the aim, and more at FF than at SS: the lead at FF lies nearest the limit.
    * - Port anchoring in the later stages
      - In the 850 MHz releases, whose stages are held as released, the route and final stages read the
        constraints before they have parasitics, so the register pin at the mean clock arrival, from which the
