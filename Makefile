@@ -28,6 +28,7 @@ include tools/tools.mk
 -include scripts/region_budget.mk
 -include scripts/read_check.mk
 -include scripts/workload_copies.mk
+-include scripts/bench_collectors.mk
 -include releases/release.mk
 
 # the layout starts from the synthesized netlist
@@ -266,7 +267,7 @@ ci-early: place $(CI_SOURCES)
 CI_STEPS := ci-function check_place check_place_fails equiv ci-early check_floorplan check_floorplan_fails \
   check_abstract_fails hold_cells_fails views_sdc_fails eco_patch_fails check_views_fails drc_windows_fails \
   power_kinds_fails bank_occupancy_fails held_read_fails region_budget_fails release22_fails clock_report_fails \
-  bench_misses workload_copies_fails
+  bench_misses workload_copies_fails bench_collectors bench_collectors_fails
 
 ci:
 	@passed=0; \
@@ -321,7 +322,7 @@ SIGNOFF_SCRIPTS := scan_shift scan_shift_fails xcheck xcheck_fails check_layout 
   check_models_fails check_route_over check_route_over_fails hold_cells hold_cells_fails check_views_fails eco_repair \
   eco_repair_fails drc_windows_fails check_views_compact path_classes path_classes_fails \
   read_check_fails power_kinds_fails bank_occupancy_fails held_read_fails region_budget region_budget_fails \
-  clock_report_fails bench_misses
+  clock_report_fails bench_misses bench_collectors bench_collectors_fails
 
 # the compact's views and layout against the digests of its release
 COMPACT_RELEASE := 3.0

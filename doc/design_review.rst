@@ -76,7 +76,8 @@ fix is part of doc/plan.rst and doc/interface.rst. Runs are named by the testben
      - High
      - ``NUM_COLLECTORS`` is 4 to 6, a collector freed by dispatch can be allocated at the same edge, and
        the count is chosen nearest 50,000 cells among those that reach 0.6.
-     - ``+test=workload`` (``FIGURE ops_per_cycle`` at the chosen count) and ``+test=peak``
+     - ``+test=workload`` (``FIGURE ops_per_cycle`` at the chosen count) and ``+test=peak``, and both at four
+       and five collectors in ``make bench_collectors``
    * - R9
      - The outline was sized from a synthesis at 4 collectors, the sizing rule then picks 6, and on the same
        outline the start is 49 to 51% instead of 46%.

@@ -272,9 +272,13 @@ dispatch has not passed a complete collector over twice. The collectors have roo
 that is allocated ahead of an operation accepted at the next edge, and that operation's first component
 operation two edges after its acceptance, is sure to find a collector free. An operation transferred at the edge
 that starts the cycle counts as one component operation, also one with an empty write mask. Counted are the
-collectors free now and one dispatch at each edge while a collector is left that is complete by then together
-with every older collector of its warp. Dispatch takes a collector that completes on time ahead of the others (Latency), and one
-that it has passed over at two edges keeps ``iss_ready`` at 0 until it is dispatched. A component operation that waits for such a hazard
+collectors free now and one dispatch at each edge while a collector is left that is sure to be complete by then
+together with every older collector of its warp: by the next edge one whose slots are filled or have their data in
+flight, by the second one whose slots have all been granted, and by the third one whose slots have all been
+granted or are granted in the cycle before, in which ``iss_ready`` is set. In a stream of operations whose
+component operations each read three different banks and write nothing, the count thus finds a collector for
+each, with four collectors or more. Dispatch takes a collector that completes on time ahead of the others
+(Latency), and one that it has passed over at two edges keeps ``iss_ready`` at 0 until it is dispatched. A component operation that waits for such a hazard
 keeps ``iss_ready`` at 0 from the edge after the cycle in which it first waits at allocation to the edge after it
 is allocated. The operations accepted before ``iss_ready`` falls pass every component operation that waits for
 such a hazard, of one warp or of several, so that such a wait holds no operation of another warp. The ready register takes the transfer of that edge, with the write mask of the transferred

@@ -107,8 +107,9 @@ Units
 A collector is held from allocation (AL) to dispatch (DS), four cycles at least when it reads a bank and one
 cycle at least when it reads none, and a collector that dispatch frees at an edge can be allocated at the same
 edge. Four collectors sustain one component operation per cycle, and three cannot reach 0.6. ``NUM_COLLECTORS``
-therefore lies between 4 and 6, inside the 3 to 6 that the Embrasure-RF requirements accept. The testbench does
-not override it.
+therefore lies between 4 and 6, inside the 3 to 6 that the Embrasure-RF requirements accept. The runs of
+design.json take the default; ``make bench_collectors`` runs ``+test=peak`` and ``+test=workload`` on a copy of the
+testbench whose instance sets 4 and 5 (Verification).
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +185,12 @@ three component operations, one an edge. The issue port accepts it only where co
 for all of them in time (``rf_dispatch``, room): those free now, and one more at each edge while a collector is
 left that completes by then together with every older collector of its warp, since the oldest of each warp
 among them is a candidate for dispatch. A collector whose slots have their data in flight completes at the next
-edge, and one whose slots are all granted at the edge after it. A dispatch at an edge at which ``opr_ready``
-is 0 fills output entry 1, which holds dispatch at the next edge, and is counted so. Collectors held by waiting
-component operations of other warps therefore stop the issue port, not an accepted operation. The
-assertion ``room_for_accepted`` of the RTL checks that no component operation waits for a collector at the two
+edge, one whose slots are all granted at the edge after it, and one whose slots are all granted or are granted in
+the cycle of the decision by the third edge, so the collector allocated at the edge before counts from the
+grants of its slots. In a conflict-free stream every collector is then counted in time and four collectors keep
+the issue port open at every edge. A dispatch at an edge at which ``opr_ready`` is 0 fills output entry 1,
+which holds dispatch at the next edge, and is counted so. Collectors held by waiting component operations of
+other warps therefore stop the issue port, not an accepted operation. The assertion ``room_for_accepted`` of the RTL checks that no component operation waits for a collector at the two
 edges after an acceptance while ``opr_ready`` is 1. The conditions under which the six-edge bound is guaranteed
 and checked are given in doc/interface.rst (Latency). A component operation with a pending source waits in its
 collector, one with a destination hazard in a park entry, and one that meets a bank conflict in RQ. What other
@@ -475,9 +478,9 @@ Release 3.0, the compact part, lays the 1 GHz grade out in an outline 15% smalle
 the shader core anew. The die may take 85% of the frozen 44,240 um2, at most 37,604 um2, and stays twice as
 wide as it is tall. On the 0.27 um row and the 0.054 um site that is a die of 274.158 by 137.16 um and a core
 of 271.998 by 135.0 um (500 rows of 5,037 sites). The floorplan of the compact's netlist with scan flops starts
-at 54.5%. The macros with their halos and channels keep their fixed 198.72 um of the core's width, so the
-saving comes out of the centre column, which narrows from 95.44 to 73.30 um, and the strip south of the
-macros, which falls from 62.06 to 49.87 um high.
+at 55.1% (runs/2026-12-23-four-collectors.rst). The macros with their halos and channels keep their fixed
+198.72 um of the core's width, so the saving comes out of the centre column, which narrows from 95.44 to
+73.30 um, and the strip south of the macros, which falls from 62.06 to 49.87 um high.
 
 The outline is budgeted by region from the cells of release 2.2's final DEF (``make region_budget`` with
 ``REGION_DIE="274.158 137.16"``). The regions follow the macros. The pin band is the rows along the south
@@ -1124,7 +1127,11 @@ package of the testbench.
      - Back-to-back conflict-free operations at one component operation per cycle, in three phases of vec4,
        single-component and mixed operations of 1 to 4 components, ``FIGURE peak_ops_per_cycle``,
        ``peak_single_ops_per_cycle`` and ``peak_mixed_ops_per_cycle``, then single-component operations
-       with an empty-mask operation or a configuration packet between each two, two and three cycles apart
+       with an empty-mask operation or a configuration packet between each two, two and three cycles apart,
+       vec4 operations with an empty-mask operation between each two, and single-component operations with a
+       packet after every seventh. ``make bench_collectors`` runs it and ``+test=workload`` at four and five
+       collectors, and ``make bench_collectors_fails`` on an RTL copy whose room count leaves out the collectors
+       granted in the cycle of the decision, where the peak run must fail on its rate
    * - ``+test=workload``
      - The sustained workload of Throughput, ``FIGURE ops_per_cycle``
    * - ``+test=findings``
@@ -1189,11 +1196,12 @@ The following weaknesses are known and are not corrected in the frozen RTL.
      - The hazard models find no counterexample without rule 4, so the stall is redundant while rule 6 holds.
        Its stuck-at mutant in ``rf_collector`` survives every testbench run.
    * - Room at the issue port
-     - The issue port counts only the collectors sure to be free in time, and leaves out the one allocated at
-       the edge before, whose bank grant is not known until the cycle in which ``iss_ready`` is set. With the
-       workload's bank conflicts and waiting readers this stops the issue port in cycles where the operation
-       would have found a collector. The workload run (seed 11) gives 0.8231 component operations a cycle in
-       the record run of 9e7a6ce (runs/2026-12-23-collector-room.rst).
+     - The issue port counts only the collectors sure to be free in time. It leaves out a collector with a
+       slot that waits for a write-back or is not granted in the cycle of the decision, even where the
+       collector would be dispatched in time, and it counts one dispatch an edge. With the workload's bank
+       conflicts and waiting readers this stops the issue port in cycles where the operation would have found
+       a collector. The workload run (seed 11) gives 0.8276 component operations a cycle with six collectors,
+       and 0.6966 and 0.7832 with four and five (``make bench_collectors``).
    * - Order of allocation errors in the testbench
      - The testbench expects the allocation errors (codes 2 and 3) of different warps in the order of
        acceptance, but a component operation that waits in a park entry is allocated after younger ones of

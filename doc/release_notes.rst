@@ -451,6 +451,14 @@ ahead of the registers' mean at the placement estimate, since the layout of the 
 and 53.9 ps (FF) of lead against the derived 50 ps with the earlier aim of 33 ps
 (runs/2026-12-22-two-warp-waits.rst).
 
+The room count that the fifth mend brought left out the collector allocated at the edge before, whose bank
+grants are only known in the cycle in which ``iss_ready`` is set. At four collectors, which the architecture
+allows but no layout uses, a conflict-free stream then stopped the issue port in one cycle of five (0.80
+component operations a cycle). The count now takes that collector in from the grants of its slots, and the
+peak streams run at four and five collectors (``make bench_collectors``). The compact, with six collectors, was
+laid out again on this RTL (runs/2026-12-23-four-collectors.rst); the layouts of 5ffa104's RTL
+(the record runs of aa7594c and 9e7a6ce) carry the count at six collectors, where it keeps the peak rate.
+
 Open in release 3.0:
 
 - The release run has not been made.

@@ -125,6 +125,7 @@ module embrasure_rf
   logic [N-1:0] collector_on_schedule;
   logic [N-1:0] collector_complete_next;
   logic [N-1:0] collector_complete_later;
+  logic [N-1:0] collector_complete_third;
   logic [N-1:0][3:0] collector_warp;
   logic [N-1:0][1:0] collector_comp;
   logic [N-1:0][7:0] collector_lane_mask;
@@ -406,6 +407,7 @@ module embrasure_rf
       .on_schedule(collector_on_schedule[k]),
       .complete_next(collector_complete_next[k]),
       .complete_later(collector_complete_later[k]),
+      .complete_third(collector_complete_third[k]),
       .warp(collector_warp[k]),
       .comp(collector_comp[k]),
       .lane_mask(collector_lane_mask[k]),
@@ -676,6 +678,7 @@ module embrasure_rf
     .collector_on_schedule(collector_on_schedule),
     .collector_complete_next(collector_complete_next),
     .collector_complete_later(collector_complete_later),
+    .collector_complete_third(collector_complete_third),
     .collector_warp(collector_warp),
     .collector_comp(collector_comp),
     .collector_lane_mask(collector_lane_mask),

@@ -29,6 +29,7 @@ module rf_collector
   output logic on_schedule,
   output logic complete_next,
   output logic complete_later,
+  output logic complete_third,
   output logic [3:0] warp,
   output logic [1:0] comp,
   output logic [7:0] lane_mask,
@@ -199,18 +200,24 @@ module rf_collector
   assign on_schedule = busy & schedule[3];
 
   // a collector whose slots all have their data in flight from the banks, or are filled, completes at the next
-  // edge, and one whose slots all have been granted, at the edge after it
+  // edge, one whose slots all have been granted, at the edge after it, and one whose slots all have been granted
+  // or are granted in this cycle, by the third edge
   always_comb begin
     logic reading;
     logic granted;
+    logic granting;
     reading = 1'b1;
     granted = 1'b1;
+    granting = 1'b1;
     for (int i = 0; i < SOURCES; i++) begin
       reading = reading & ((state[i] == SLOT_DATA) | (state[i] == SLOT_FILLED));
       granted = granted & ((state[i] == SLOT_ADDRESS) | (state[i] == SLOT_DATA) | (state[i] == SLOT_FILLED));
+      granting = granting & ((state[i] == SLOT_ADDRESS) | (state[i] == SLOT_DATA) | (state[i] == SLOT_FILLED)
+                             | ((state[i] == SLOT_REQUEST) & slot_grant[i]));
     end
     complete_next = busy & reading;
     complete_later = busy & granted;
+    complete_third = busy & granting;
   end
 
   // slot data, one clock gate per lane

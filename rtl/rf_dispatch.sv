@@ -14,6 +14,7 @@ module rf_dispatch
   input  logic [NUM_COLLECTORS-1:0] collector_on_schedule,
   input  logic [NUM_COLLECTORS-1:0] collector_complete_next,
   input  logic [NUM_COLLECTORS-1:0] collector_complete_later,
+  input  logic [NUM_COLLECTORS-1:0] collector_complete_third,
   input  logic [NUM_COLLECTORS-1:0][3:0] collector_warp,
   input  logic [NUM_COLLECTORS-1:0][1:0] collector_comp,
   input  logic [NUM_COLLECTORS-1:0][7:0] collector_lane_mask,
@@ -51,6 +52,9 @@ module rf_dispatch
   logic [NUM_COLLECTORS-1:0] prompt;
   logic [2:0][NUM_COLLECTORS-1:0] done_by;
   logic [2:0][NUM_COLLECTORS-1:0] pool;
+  logic [NUM_COLLECTORS-1:0] done_third;
+  logic [NUM_COLLECTORS-1:0] pool_third;
+  logic third_more;
   logic [$clog2(NUM_COLLECTORS+1)-1:0] free_count;
   logic [2:0][$clog2(NUM_COLLECTORS+1)-1:0] pool_count;
   logic [7:0] room_flowing;
@@ -151,13 +155,17 @@ module rf_dispatch
   // pool[d] holds the collectors that are complete within d edges, together with every older collector of their
   // warp. While the output buffer does not hold dispatch, an edge in whose cycle the pool has a collector left
   // dispatches one, since the oldest of each warp there is a candidate: dispatches by the 1st to 4th edge from
-  // now count up from the pools of this cycle, of the next and of the two after it (as no collector is sure to
-  // complete within three edges, that is pool 2 again). room_held[a] is set where the allocations with the AL
-  // register taken and a component operations ahead all find a collector, room_open[a] the same with the AL
-  // register empty.
+  // now count up from the pools of this cycle and of the three after it. A collector is sure to complete within
+  // three edges only where each of its slots has been granted or is granted in this cycle, so the collector
+  // allocated at the last edge counts from its grants (pool_third). The pools only grow from one edge to the
+  // next and no more dispatches are counted than pool 2 holds, so the 4th edge adds one where pool 2 has one
+  // left or pool_third has a collector beyond pool 2 (third_more), which keeps the grants off a count.
+  // room_held[a] is set where the allocations with the AL register taken and a component operations ahead all
+  // find a collector, room_open[a] the same with the AL register empty.
   assign done_by[0] = collector_complete;
   assign done_by[1] = collector_complete | collector_complete_next;
   assign done_by[2] = collector_complete | collector_complete_next | collector_complete_later;
+  assign done_third = done_by[2] | collector_complete_third;
 
   always_comb begin
     for (int d = 0; d < 3; d++) begin
@@ -171,6 +179,19 @@ module rf_dispatch
       end
     end
   end
+
+  always_comb begin
+    for (int k = 0; k < NUM_COLLECTORS; k++) begin
+      pool_third[k] = done_third[k] & ~entry1_valid;
+      for (int j = 0; j < NUM_COLLECTORS; j++) begin
+        if (j != k) begin
+          pool_third[k] = pool_third[k] & ~(collector_busy[j] & older[j][k] & (collector_warp[j] == collector_warp[k]) & ~done_third[j]);
+        end
+      end
+    end
+  end
+
+  assign third_more = (pool_third & ~pool[2]) != '0;
 
   always_comb begin
     free_count = '0;
@@ -187,14 +208,15 @@ module rf_dispatch
   // entry 1, and dispatch then waits at the next edge whatever opr_ready does after the acceptance, so that edge
   // is counted without a dispatch.
   function automatic logic [7:0] room_of(logic [$clog2(NUM_COLLECTORS+1)-1:0] free,
-                                         logic [2:0][$clog2(NUM_COLLECTORS+1)-1:0] pools, logic second_held);
+                                         logic [2:0][$clog2(NUM_COLLECTORS+1)-1:0] pools, logic third,
+                                         logic second_held);
     int sent;
     int by[4];
     logic [3:0] held;
     logic [3:0] open;
     sent = 0;
     for (int e = 0; e < 4; e++) begin
-      if (int'(pools[e < 2 ? e : 2]) > sent && !(e == 1 && second_held)) begin
+      if ((int'(pools[e < 2 ? e : 2]) > sent || (e == 3 && third)) && !(e == 1 && second_held)) begin
         sent = sent + 1;
       end
       by[e] = int'(free) + sent;
@@ -210,8 +232,8 @@ module rf_dispatch
     return {open, held};
   endfunction
 
-  assign room_flowing = room_of(free_count, pool_count, 1'b0);
-  assign room_stopped = room_of(free_count, pool_count, 1'b1);
+  assign room_flowing = room_of(free_count, pool_count, third_more, 1'b0);
+  assign room_stopped = room_of(free_count, pool_count, third_more, 1'b1);
   assign {room_open, room_held} = (opr_valid & ~opr_ready) ? room_stopped : room_flowing;
 
   // selected collector

@@ -1940,31 +1940,37 @@ module embrasure_rf_tb;
     rate = real'(components) / real'(last_delivery_edge - first_delivery_edge + 1);
   endtask
 
-  // single-component operations with an empty-mask operation (packets 0) or a configuration packet of an idle
-  // warp (packets 1) between each two. An empty-mask operation holds the head of the issue buffer for one cycle
-  // and a packet for two, so the component operations leave gap cycles apart.
-  task automatic spaced_stream(int count, bit packets, int gap);
+  // operations of width components (1 or 4) with an empty-mask operation (packets 0) or a configuration packet
+  // of an idle warp (packets 1) after every every-th one. An empty-mask operation holds the head of the issue
+  // buffer for one cycle and a packet for two, so the component operations on either side of one leave gap
+  // cycles apart, and all others leave one cycle apart.
+  task automatic spaced_stream(int count, int width, int every, bit packets);
     int first = next_component;
+    int gap = packets ? 3 : 2;
+    int components = count * width;
     /*verilator unroll_disable*/
     for (int index = 0; index < count; index++) begin
       request_t request;
-      request = peak_operation(index % 4, 4'b0001 << (index % 4));
+      request = peak_operation(index % 4, (width == 4) ? 4'b1111 : 4'b0001 << (index % 4));
       if (!packets)
         request = asserted(request);
       send(request);
-      if (packets)
-        send(config_request(5, 0, 0));
-      else
-        send(operation(index % 4, 0, 0, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0000, 8'hff));
+      if ((index + 1) % every == 0) begin
+        if (packets)
+          send(config_request(5, 0, 0));
+        else
+          send(operation(index % 4, 0, 0, 0, 0, 0, 3'b000, IDENTITY, IDENTITY, IDENTITY, 4'b0000, 8'hff));
+      end
     end
     wait_quiet();
     /*verilator unroll_disable*/
-    for (int index = 1; index < count; index++) begin
-      if (delivered_edge[first + index] - delivered_edge[first + index - 1] != gap)
-        fail($sformatf("component operations %0d and %0d delivered at edges %0d and %0d, %0d apart with %s between them, expected %0d",
-                       index - 1, index, delivered_edge[first + index - 1], delivered_edge[first + index],
-                       delivered_edge[first + index] - delivered_edge[first + index - 1],
-                       packets ? "a configuration packet" : "an empty-mask operation", gap));
+    for (int index = 1; index < components; index++) begin
+      int expected = ((index % width == 0) && ((index / width) % every == 0)) ? gap : 1;
+      if (delivered_edge[first + index] - delivered_edge[first + index - 1] != expected)
+        fail($sformatf("component operations %0d and %0d of a stream of %0d-component operations with %s after every %0d delivered at edges %0d and %0d, %0d apart, expected %0d",
+                       index - 1, index, width, packets ? "a configuration packet" : "an empty-mask operation", every,
+                       delivered_edge[first + index - 1], delivered_edge[first + index],
+                       delivered_edge[first + index] - delivered_edge[first + index - 1], expected));
     end
   endtask
 
@@ -1985,12 +1991,14 @@ module embrasure_rf_tb;
     peak_stream(64, 0, mixed_rate);
     $display("FIGURE peak_mixed_ops_per_cycle %0.4f", mixed_rate);
 
-    spaced_stream(16, 0, 2);
-    spaced_stream(16, 1, 3);
-
     if (vec4_rate < 0.999 || single_rate < 0.999 || mixed_rate < 0.999)
       fail($sformatf("peak run below one component operation per cycle: vec4 %0.4f, single %0.4f, mixed %0.4f",
                      vec4_rate, single_rate, mixed_rate));
+
+    spaced_stream(16, 1, 1, 0);
+    spaced_stream(16, 1, 1, 1);
+    spaced_stream(16, 4, 1, 0);
+    spaced_stream(24, 1, 7, 1);
   endtask
 
   task automatic test_workload();

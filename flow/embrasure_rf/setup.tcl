@@ -40,7 +40,9 @@ set upper_layer_rc {M8 8.4e-3 1.6e-1 M9 8.9e-3 1.6e-1}
 set clock_wire_layer M5
 
 # floorplan
-set start_utilization 0.54
+# the starting utilization that the floorplan check expects within 1%: in the compact's fixed die, that of its
+# netlist with scan flops
+set start_utilization 0.55
 set aspect_ratio 0.5
 # compact outline: 85% of the 296.298 x 149.310 um die of releases 1.0 to 2.2, on the row and site grid
 set die_area {0 0 274.158 137.16}

@@ -143,6 +143,7 @@ passed).
 | `check_port_slack`, `check_port_slack_fails` | the views against the port slack of the grade's sign-off |
 | `read_check_fails` | testbench on two RTL copies that take read data late |
 | `workload_copies`, `workload_copies_fails` | the workload run on the RTL copies of `tests/cases/workload_copies` at four seeds (outside sign-off), and its bad case |
+| `bench_collectors`, `bench_collectors_fails` | the peak and workload runs on a copy of the testbench at four and five collectors, and the peak run at four on an RTL copy without the mend of the room count, which must fail on its rate |
 | `path_classes`, `spare_trial` | setup at SS by path class, the N7 change mapped onto the grade's spares (outside sign-off and CI: its patch of release 1.0's `rf_issue` no longer fits the mended RTL's ports, and it runs at commit 175928e) |
 | `power_kinds`, `bank_occupancy`, `held_read_power` | power by kind of instance, bank accesses on the workload, power with held read data |
 | `drc_windows DRC_WINDOWS_REPORTS=... [DRC_WINDOWS_DEF=...]` | windows drawn by sign-off's DRC runs, by class when a DEF is given |
