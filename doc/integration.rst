@@ -433,7 +433,7 @@ in time for an accepted operation, and while dispatch has passed a complete coll
 (doc/interface.rst, Issue port). A write-back port's ready no longer falls behind a dropped write-back of the
 other port. The other ports behave as in release 2.2. It is not a drop-in for releases 1.1 and 2.2, whose outline and pins differ, and release
 2.2 stays the part for today's top. Its views are in ``releases/3.0``. The power and IR figures below come from
-the compact's sign-off in the record run of commit 9e7a6ce (runs/2026-12-23-collector-room.rst), the clock and
+the compact's sign-off in the record run of commit 1e52a3f (runs/2026-12-23-four-collectors.rst), the clock and
 port figures from the models in ``releases/3.0``.
 
 .. list-table::
@@ -455,20 +455,20 @@ port figures from the models in ``releases/3.0``.
    * - Reserved M7 tracks
      - The top's tracks at x = 0.016 + 0.192k um from the die origin, 1,428 of them, free of block shapes
    * - Clock insertion delay
-     - ``max_clock_tree_path`` 234.5 to 255.6 ps at SS and 155.9 to 173.8 ps at FF, ``min_clock_tree_path``
-       (the macros' gates) 166.2 to 195.9 ps and 91.9 to 102.0 ps, over the tables' clock slews of 0 to 50 ps.
+     - ``max_clock_tree_path`` 230.8 to 252.4 ps at SS and 153.3 to 169.6 ps at FF, ``min_clock_tree_path``
+       (the macros' gates) 162.0 to 190.0 ps and 90.0 to 100.1 ps, over the tables' clock slews of 0 to 50 ps.
        The tree has no drop-in rule to keep, so its insertion delay is its own
    * - Power on the workload (TT)
-     - 69.69 mW against release 2.2's 70.14 mW and the 71.9 mW goal, 99.6 mA on each rail at 0.7 V, or
-       1.85 W/mm2 over the smaller die. The macro figures rest on the typical-only view and are estimates
+     - 69.32 mW against release 2.2's 70.14 mW and the 71.9 mW goal, 99.0 mA on each rail at 0.7 V, or
+       1.84 W/mm2 over the smaller die. The macro figures rest on the typical-only view and are estimates
    * - Static IR drop of the block
-     - 0.72% (5.07 mV) on the worse rail, within its 1.5% share
+     - 0.72% (5.06 mV) on the worse rail, within its 1.5% share
 
-The top's 1.5% share (10.5 mV) is to be met at the compact's load of 99.6 mA on each rail, from the bumps to
+The top's 1.5% share (10.5 mV) is to be met at the compact's load of 99.0 mA on each rail, from the bumps to
 the M9 pins, which keep the pitch and width of release 2.2's over the narrower die (Supply pins).
 
 Each port group was timed with the views in the top of ``make check_models``, against flat timing of the
-routed netlist, in the record run of commit 9e7a6ce. The input ports were repaired to 20 ps of hold at the estimate, not the 25 ps that release
+routed netlist, in the record run of commit 1e52a3f. The input ports were repaired to 20 ps of hold at the estimate, not the 25 ps that release
 2.2 kept for the drop-in, so their hold at FF is smaller than release 2.2's.
 
 .. list-table:: Worst port of each group, models in the top (ps)
@@ -479,36 +479,43 @@ routed netlist, in the record run of commit 9e7a6ce. The input ports were repair
      - Setup at SS
      - Hold at FF
    * - Issue inputs
-     - +50.6
-     - +27.9
+     - +66.0
+     - +26.6
    * - Load/store write-back inputs
-     - +31.8
-     - +26.3
+     - +31.0
+     - +25.2
    * - ALU write-back inputs
-     - +79.2
-     - +27.8
+     - +75.9
+     - +26.7
    * - ``opr_ready``
-     - +43.2
-     - +28.5
+     - -7.9
+     - +32.4
    * - Scan inputs and outputs
-     - +155.8
-     - +35.4
+     - +158.9
+     - +30.4
    * - ``rst_n``
-     - +122.4
-     - +27.7
+     - +99.2
+     - +28.2
    * - Operand outputs
-     - +187.5
-     - +42.7
+     - +199.4
+     - +40.6
    * - Ready outputs
-     - +267.6
-     - +82.3
+     - +258.1
+     - +86.7
    * - Error outputs
-     - +201.1
-     - +68.5
+     - +239.4
+     - +63.0
 
-The load/store inputs keep the least setup, +31.8 ps at ``ls_wb_data[31]``, where the netlist's least in
-that group is +32.3 ps, and the least hold, +26.3 ps at ``ls_wb_data[232]``. The models and the netlist agree within the
-check's 18 ps and 13 ps in every group.
+``opr_ready`` keeps the least setup, -7.9 ps with the model and -2.4 ps with the netlist in this top, on its path
+to the ``iss_ready`` register through the room count. The check's top drives ``clk`` with a BUFx12f, where the
+views' constraints count the input budgets from a clock arrival measured with a BUFx4 driver on ``clk``, as
+sign-off's surroundings have it, so every input group reads 20 to 30 ps less setup there than in sign-off. With
+a BUFx4 on ``clk`` in the same top (the check's SS netlist script run once by hand on the record run's build),
+the netlist reads +22.3 ps at ``opr_ready`` and every group's figure of the views in ``check_port_slack``. In
+sign-off the path has +21.9 ps, the compact's least setup. A top whose clock reaches the block's registers
+earlier than the views' constraints assume takes the difference off the input budgets, and ``opr_ready`` has
+the least to give. The least hold is +25.2 ps at ``ls_wb_data[148]``.
+The models and the netlist agree within the check's 18 ps and 13 ps in every group.
 
 Handed-off constraints
 ----------------------

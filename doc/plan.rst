@@ -388,7 +388,7 @@ The compact of release 3.0 has no drop-in rule to keep, so its tree keeps the fi
 builder chose. Both macro groups are fed from the macros' own buffer at the clock port, not from the register
 tree, whose nets as feeds hung one group up to 80 ps apart from the other, and each group's buffer is sized
 from BUFx16f down to BUFx3 to clock its macros nearest the target. The lead is 3 ps at the placement estimate,
-which reads 22.0 ps (SS) and 41.2 ps (FF) in the clock report of the record run of 9e7a6ce.
+which reads 29.8 ps (SS) and 45.7 ps (FF) in the clock report of the record run of 1e52a3f.
 
 In ``shift`` every macro gate is open, because ``scan_en`` is its test enable. The chip enable, write enable,
 address and write data of each bank are scan flops, so the macros see every edge of a shift with whatever the
@@ -1200,8 +1200,8 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        slot that waits for a write-back or is not granted in the cycle of the decision, even where the
        collector would be dispatched in time, and it counts one dispatch an edge. With the workload's bank
        conflicts and waiting readers this stops the issue port in cycles where the operation would have found
-       a collector. The workload run (seed 11) gives 0.8276 component operations a cycle with six collectors,
-       and 0.6966 and 0.7832 with four and five (``make bench_collectors``).
+       a collector. In the record run of 1e52a3f the workload run (seed 11) gives 0.8276 component operations a
+       cycle with six collectors, and 0.6966 and 0.7832 with four and five (``make bench_collectors``).
    * - Order of allocation errors in the testbench
      - The testbench expects the allocation errors (codes 2 and 3) of different warps in the order of
        acceptance, but a component operation that waits in a park entry is allocated after younger ones of
@@ -1235,8 +1235,8 @@ The following weaknesses are known and are not corrected in the frozen RTL.
        their neighbours, and the scan and other paths pay for the skew.
    * - Macros' lead in the compact
      - The clock report allows 5% of the period, 50 ps at 1,000 ps. The compact's macros lead the registers'
-       mean arrival by 22.0 ps at SS and 41.2 ps at FF in the clock report of the record run of 9e7a6ce
-       (runs/2026-12-23-collector-room.rst), against an aim of 3 ps at the placement estimate
+       mean arrival by 29.8 ps at SS and 45.7 ps at FF in the clock report of the record run of 1e52a3f
+       (runs/2026-12-23-four-collectors.rst), against an aim of 3 ps at the placement estimate
        (``macro_clock_lead``). The estimate prices the macros' branch above extraction at SS, and a change of
        the branch's delay at SS moves it at FF by a fraction of that change, so the report reads more lead
        than the aim, and more at FF than at SS: the lead at FF lies nearest the limit.

@@ -40,8 +40,8 @@ both. Releases 1.0, 2.0 and 2.1 stay as released and are superseded for the top.
      - not yet released
      - The 1 GHz grade in an outline 15% smaller, with pins of its own, for a top that floorplans the shader
        core anew
-     - Record runs of aa7594c and 9e7a6ce on the collector room RTL passed sign-off. DRC stop rule met in 32
-       draws. Release run not made.
+     - Record run of 1e52a3f on the RTL with the mended room count passed sign-off. DRC draws of its layout
+       short of their stop rule. Release run not made.
 
 Each release is backed by two whole runs of ``make signoff``, each from a clone with an empty build folder.
 The record run (``SIGNOFF_ARGS=--record``) is made on a clean clone and writes the figures into
@@ -409,6 +409,17 @@ part) describes the part for the top.
      - The record draw and seeds 1 to 31 drew 306 of the 392 windows with no judged marker, and seeds 29 to 31
        added 1, 1 and 0, which meets the stop rule. The 86 windows never drawn all lie beside a macro.
      - runs/2026-12-23-drc-windows-3.0.rst
+   * - Record run
+     - clean clone of 1e52a3f, the room count mended for four collectors
+     - SIGNOFF PASS for release 1.1 (30 checks) and the compact (29 checks), with setup +21.9 ps at SS, hold
+       +9.5 ps at FF, 69.3 mW, IR drop 0.72% and the die at 37,604 um2. All 12, 36 and 6 scripts passed, and
+       release 2.2's drop-in and pin map scripts on its rebuild.
+     - runs/2026-12-23-four-collectors.rst
+   * - DRC draws
+     - the layout of 1e52a3f, on the record run's build
+     - The record draw and seeds 1 to 4 drew 203 of the 392 windows with no judged marker; the stop rule is
+       not met.
+     - runs/2026-12-23-four-collectors.rst
 
 Six faults of the earlier releases are mended in release 3.0, and the compact was laid out again with them.
 
@@ -466,3 +477,6 @@ Open in release 3.0:
   longer move or size the register clock gates.
 - One case misses the six-cycle latency bound and stands in tb/pending (doc/interface.rst, Latency): a writer
   behind an older, delivered write-back of its destination.
+- The compact's least setup is +21.9 ps at SS, on the path from ``opr_ready`` to the ``iss_ready`` register
+  through the room count, and its macros lead the registers' mean by 45.7 ps at FF against the clock report's
+  50 ps (record run of 1e52a3f).

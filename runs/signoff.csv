@@ -31,19 +31,19 @@ embrasure_rf-1000mhz,setup_slack_ns,0.050898
 embrasure_rf-1000mhz,synth_cells,50866
 embrasure_rf-1000mhz,timed_endpoints,49654
 embrasure_rf-1000mhz,wire_length_um,742602
-embrasure_rf-compact,bench_ops_per_cycle,0.8231
+embrasure_rf-compact,bench_ops_per_cycle,0.8276
 embrasure_rf-compact,bench_peak_mixed_ops_per_cycle,1
 embrasure_rf-compact,bench_peak_ops_per_cycle,1
 embrasure_rf-compact,bench_peak_single_ops_per_cycle,1
-embrasure_rf-compact,cell_area_um2,10450.6
+embrasure_rf-compact,cell_area_um2,10310.8
 embrasure_rf-compact,core_area_um2,36719.7
 embrasure_rf-compact,die_area_um2,37603.5
 embrasure_rf-compact,excepted_endpoints,0
 embrasure_rf-compact,exceptions,2
-embrasure_rf-compact,hold_slack_ns,0.009547
+embrasure_rf-compact,hold_slack_ns,0.009537
 embrasure_rf-compact,period_ns,1
-embrasure_rf-compact,power_mw,69.6896
-embrasure_rf-compact,setup_slack_ns,0.054902
-embrasure_rf-compact,synth_cells,51794
+embrasure_rf-compact,power_mw,69.3209
+embrasure_rf-compact,setup_slack_ns,0.021898
+embrasure_rf-compact,synth_cells,52214
 embrasure_rf-compact,timed_endpoints,50662
-embrasure_rf-compact,wire_length_um,814281
+embrasure_rf-compact,wire_length_um,802386

@@ -18,39 +18,39 @@ that floorplans the shader core anew, signed off with `signoff/embrasure_rf-comp
 faults that the released parts still carry (Faults in the released parts). Macro timing, power and IR figures
 rest on the typical-only macro view and are estimates.
 
-![Routed layout of the compact with the collector room RTL](runs/pictures/2026-12-23-collector-room.png)
+![Routed layout of the compact with the mended room count](runs/pictures/2026-12-23-four-collectors.png)
 
 Targets and results
 -------------------
 
 The limits are those of the locked limits file, with the grade's own period and power goal, and for release
-3.0 the compact's goal on the die area. Release 3.0's figures come from the record run of 9e7a6ce on the
-collector room RTL (`runs/2026-12-23-collector-room.rst`), whose release run has not been made. The record run
+3.0 the compact's goal on the die area. Release 3.0's figures come from the record run of 1e52a3f on the
+RTL with the mended room count (`runs/2026-12-23-four-collectors.rst`), whose release run has not been made. The record run
 of 71f83d9 is release 2.2's record run on a clean clone of that commit (`make signoff SIGNOFF_ARGS=--record`,
 `runs/2026-12-21-release-2.2.rst`), and the release runs of 2159645 and 92da288 gave its figures again. Release 1.1's
 figures in it equal those that the record run of d2102e2 prints (`runs/2026-12-21-release-2.1.rst`).
 
 | Target | Limit | Release 1.1, 850 MHz | Release 2.2, 1 GHz | Release 3.0, compact | Run and commit |
 |---|---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (grade 1,000 ps), setup uncertainty 35 ps | setup +107.5 ps (TT +292.2, FF +364.8) | setup +50.9 ps (TT +166.0, FF +215.6) | setup +54.9 ps (TT +154.4, FF +206.5) | record run of 71f83d9; 3.0: record run of 9e7a6ce |
-| Hold, func and shift (100 MHz) | 10 ps uncertainty, both modes at SS, TT and FF | +17.8 ps at SS, +7.6 ps at FF | +21.6 ps at SS, +6.5 ps at FF | +23.8 ps at SS, +9.5 ps at FF | record run of 71f83d9; 3.0: record run of 9e7a6ce |
-| Port budgets | issue 530, ALU write-back 590, load/store 610 ps in, operands 470 ps out | met, port skew 18.2 ps | met, port skew 8.2 ps | met, port skew 16.1 ps | record run of 71f83d9; 3.0: record run of 9e7a6ce |
-| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | 0.8231 | record run of 71f83d9 (`+test=workload`); 3.0: record run of 9e7a6ce |
-| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | the same | record run of 71f83d9 (`+test=peak`); 3.0: record run of 9e7a6ce |
-| Latency without conflict | operands at the south edge within 6 cycles when there is no bank conflict | asserted only for an operation that enters an empty block, and missed behind another warp's wait or a packet (Faults in the released parts) | the same | asserted in every run for each operation that reads no pending source and has no older undelivered operation of its warp, wherever the testbench can rule out a bank conflict; one case missed, in tb/pending | record run of 71f83d9 (testbench); 3.0: record run of 9e7a6ce and `make bench_misses` |
-| Outline | about 2:1, frozen at RTL freeze, at most 44,241 um2 | 296.298 x 149.310 um (44,240 um2) | the same | 274.158 x 137.16 um (37,604 um2), goal at most 37,604 um2 | record run of 71f83d9; 3.0: record run of 9e7a6ce |
-| Pins and macros | pin sides of the plan, eight macros | as planned | release 1.1's abstract, byte for byte | pins of its own, each in its region of the pin table | record run of 71f83d9 (`rebuilt`); 3.0: record run of 9e7a6ce |
-| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 3.9 ps earlier to 3.2 ps later, every input group's hold at or above the limit | not a drop-in part | record run of 71f83d9 (`check_dropin`); 3.0: record run of 9e7a6ce |
-| Power on the workload | at most 71.9 mW for the grade (goal), none for release 1.1 | 71.9 mW | 70.1 mW | 69.7 mW | record run of 71f83d9; 3.0: record run of 9e7a6ce |
-| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | 7.5% (5,352 of 70,918) | record run of 71f83d9 (`check_layout`); 3.0: record run of 9e7a6ce |
-| Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | 0.72% (5.1 mV) | record run of 71f83d9; 3.0: record run of 9e7a6ce |
-| Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | none on or within spacing of the 1,428 tracks, a wire routed over the abstract on each | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract); 3.0: record run of 9e7a6ce |
-| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers, 306 of 392 windows in 32 draws, stop rule met | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: `runs/2026-12-23-drc-windows-3.0.rst` (at be86960 and bec42a7) |
-| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | 16 chains of 723 to 724, with 40 spare flops | record run of 71f83d9 (`scan_shift`); 3.0: record run of 9e7a6ce |
-| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | 1,092 gates (1.5%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2); 3.0: record run of 9e7a6ce |
-| Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | largest +1.5 ps | record run of 71f83d9 (`check_port_slack`); 3.0: record run of 9e7a6ce |
-| Coverage | 90% of lines and branches | 100% of lines and branches | the same | 100% of lines, 227 of 228 branches | record run of 71f83d9; 3.0: record run of 9e7a6ce |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 27 of 30, 20 of 20 | record run of 71f83d9; 3.0: record run of 9e7a6ce |
+| Clock, SS 0.63 V 100 C, 5% OCV | 1,176 ps (grade 1,000 ps), setup uncertainty 35 ps | setup +107.5 ps (TT +292.2, FF +364.8) | setup +50.9 ps (TT +166.0, FF +215.6) | setup +21.9 ps (TT +140.2, FF +203.0) | record run of 71f83d9; 3.0: record run of 1e52a3f |
+| Hold, func and shift (100 MHz) | 10 ps uncertainty, both modes at SS, TT and FF | +17.8 ps at SS, +7.6 ps at FF | +21.6 ps at SS, +6.5 ps at FF | +28.5 ps at SS, +9.5 ps at FF | record run of 71f83d9; 3.0: record run of 1e52a3f |
+| Port budgets | issue 530, ALU write-back 590, load/store 610 ps in, operands 470 ps out | met, port skew 18.2 ps | met, port skew 8.2 ps | met, port skew 12.1 ps | record run of 71f83d9; 3.0: record run of 1e52a3f |
+| Sustained workload | at least 0.6 component operations per cycle | 0.8658 | 0.8658 | 0.8276 (0.6966 and 0.7832 at four and five collectors, `make bench_collectors`) | record run of 71f83d9 (`+test=workload`); 3.0: record run of 1e52a3f |
+| Peak rate | one component operation per cycle | 1.0 for vec4, single-component and mixed-width streams | the same | the same, also at four and five collectors | record run of 71f83d9 (`+test=peak`); 3.0: record run of 1e52a3f |
+| Latency without conflict | operands at the south edge within 6 cycles when there is no bank conflict | asserted only for an operation that enters an empty block, and missed behind another warp's wait or a packet (Faults in the released parts) | the same | asserted in every run for each operation that reads no pending source and has no older undelivered operation of its warp, wherever the testbench can rule out a bank conflict; one case missed, in tb/pending | record run of 71f83d9 (testbench); 3.0: record run of 1e52a3f and `make bench_misses` |
+| Outline | about 2:1, frozen at RTL freeze, at most 44,241 um2 | 296.298 x 149.310 um (44,240 um2) | the same | 274.158 x 137.16 um (37,604 um2), goal at most 37,604 um2 | record run of 71f83d9; 3.0: record run of 1e52a3f |
+| Pins and macros | pin sides of the plan, eight macros | as planned | release 1.1's abstract, byte for byte | pins of its own, each in its region of the pin table | record run of 71f83d9 (`rebuilt`); 3.0: record run of 1e52a3f |
+| Drop-in for release 1.1 | clock insertion within 5 ps, input hold at FF at most 3 ps below (Embrasure-RF architecture, Releases after 1.0) | reference | insertion 3.9 ps earlier to 3.2 ps later, every input group's hold at or above the limit | not a drop-in part | record run of 71f83d9 (`check_dropin`); 3.0: record run of 1e52a3f |
+| Power on the workload | at most 71.9 mW for the grade (goal), none for release 1.1 | 71.9 mW | 70.1 mW | 69.3 mW | record run of 71f83d9; 3.0: record run of 1e52a3f |
+| SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | 7.2% (5,005 of 69,256) | record run of 71f83d9 (`check_layout`); 3.0: record run of 1e52a3f |
+| Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | 0.72% (5.1 mV) | record run of 71f83d9; 3.0: record run of 1e52a3f |
+| Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | none on or within spacing of the 1,428 tracks, a wire routed over the abstract on each | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract); 3.0: record run of 1e52a3f |
+| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers, 203 of 392 windows in 5 draws, stop rule not met | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: `runs/2026-12-23-four-collectors.rst` (record run of 1e52a3f and draws on its build) |
+| Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | 16 chains of 723 to 724, with 40 spare flops | record run of 71f83d9 (`scan_shift`); 3.0: record run of 1e52a3f |
+| Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | 1,092 gates (1.6%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2); 3.0: record run of 1e52a3f |
+| Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | largest +0.4 ps | record run of 71f83d9 (`check_port_slack`); 3.0: record run of 1e52a3f |
+| Coverage | 90% of lines and branches | 100% of lines and branches | the same | 100% of lines, 229 of 230 branches | record run of 71f83d9; 3.0: record run of 1e52a3f |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | record run of 71f83d9; 3.0: record run of 1e52a3f |
 
 Closed and open
 ---------------
@@ -60,28 +60,23 @@ run since has passed it with its 12 scripts. Release 2.2 is signed off by the re
 which gave SIGNOFF PASS for both configurations and passed all 12 and 34 scripts. The grade's DRC draws met
 their stop rule with no judged marker.
 
-Release 3.0, the compact, is laid out again on the RTL that gives the issue port room in the collectors
-(5ffa104) and passed sign-off in its record run (9e7a6ce): SIGNOFF PASS for release 1.1 with its 12 scripts
-and for the compact with its 34 scripts, and release 2.2's drop-in and pin map scripts passed on its own
-rebuild (`runs/2026-12-23-collector-room.rst`). The record run of aa7594c before it, on the same RTL and
-layout, failed only `read_check_fails`, whose patch no longer applied to the collector; 9e7a6ce rebases it.
-The draw of mutants in the record run of 9e7a6ce caught 27 of 30, and 20 of 20 in control. Its survivors are
-the write-after-read compare of doc/plan.rst (Known limitations), the second issue entry's term in the room
-count, listed there too, and one sum of the room count while the output buffer is stopped, which a directed
-case added after the run (5e906e5) catches on an RTL copy. No full sign-off run has been made since; the RTL
-and testbench are those of 5e906e5, and CI's function checks on 0f66478 caught 28 of 30 mutants, the one of
-survivor 8 among them. Release 3.0's DRC draws met their stop rule with no judged marker, 306 of the 392
-windows in 32 draws, the 86 left all beside a macro (`runs/2026-12-23-drc-windows-3.0.rst`). Its release run
-has not been made, so release 3.0 is not signed off. The six-cycle latency bound is missed in one case, which
-stands in tb/pending with its figure and is listed in doc/interface.rst (Latency): a writer behind an older,
-delivered write-back of its destination (36 edges).
+Release 3.0, the compact, is laid out again on the RTL whose room count keeps the peak rate at four
+collectors (15f8e2a) and passed sign-off in the record run of 1e52a3f: SIGNOFF PASS for release 1.1 with its
+12 scripts and for the compact with its 36 scripts, and release 2.2's drop-in and pin map scripts passed on its
+own rebuild (`runs/2026-12-23-four-collectors.rst`). Setup at SS fell from +54.9 ps on the layout of 9e7a6ce to
++21.9 ps, on the path from `opr_ready` to `iss_ready`, which the mend lengthened through the bank grants. The
+draw of mutants caught 28 of 30, and 20 of 20 in control; the survivors are the write-after-read compare and
+the second issue entry's term in the room count, both in doc/plan.rst (Known limitations). DRC draws of this layout had judged no marker in 203 of the 392 windows after five draws, short of their stop rule (`runs/2026-12-23-four-collectors.rst`). Its
+release run has not been made, so release 3.0 is not signed off. The six-cycle latency bound is missed in one
+case, which stands in tb/pending with its figure and is listed in doc/interface.rst (Latency): a writer behind
+an older, delivered write-back of its destination (36 edges).
 
-The room rule brought the sustained workload from 0.8713 to 0.8231 component operations a cycle, where the
-earlier figure came with operations past the bound (doc/plan.rst, Known limitations). RTL copies split that
-loss (`make workload_copies`, `runs/2026-12-23-workload-copies.rst`), and none with at most the six collectors
-that the requirements allow reaches 0.8713 and keeps the bound. One that puts only an operation's first
-component operation on schedule gives 0.8337 with the bound kept, but its layout left one global-route edge
-over capacity in the compact, so it was reverted.
+The room rule brought the sustained workload from 0.8713 to 0.8276 component operations a cycle at six
+collectors, where the earlier figure came with operations past the bound (doc/plan.rst, Known limitations). RTL
+copies of be86960 split that loss (`make workload_copies`, `runs/2026-12-23-workload-copies.rst`), and none
+with at most the six collectors that the requirements allow reaches 0.8713 and keeps the bound. One that puts
+only an operation's first component operation on schedule gives 0.8337 with the bound kept, but its layout left
+one global-route edge over capacity in the compact, so it was reverted.
 
 The kit has no layout of the macro, so DRC and LVS take it as its LEF. Nothing stands in signoff/pending. The
 design's known weaknesses are in doc/plan.rst (Known limitations), and what the views were not checked for in
@@ -102,8 +97,16 @@ as released (doc/release_notes.rst, Release 3.0).
 | The RTL's bank read check fires in scan shift | a simulation of the RTL fails in shift; the netlist is not affected | release 2.2 and the layout of 175928e (releases 1.0 to 2.1 have no such check) |
 | The clock report applies 60 ps unscaled instead of 5% of the period | the report passes a macro lead up to 60 ps at 1,000 ps; the layout of 175928e leads by 56.9 and 58.6 ps | releases 1.0 to 2.2 (58.8 ps would apply at 1,176 ps), and the layout of 175928e |
 
-No ECO script or patch was made for these faults. The compact was laid out again by its full flow, and release
-1.1's ECO in `eco/1.1` still rebuilds release 1.1.
+The compact's own RTL had one more fault, which no released part has, since the room count came with the
+fifth mend above: from 5ffa104 to 5108e93 the count left out the collector allocated at the edge before, so at
+`NUM_COLLECTORS` = 4 a conflict-free stream ran at 0.80 component operations a cycle (0.8025 for vec4), below
+the peak rate. Commit 15f8e2a mends it (`runs/2026-12-23-four-collectors.rst`). No layout shows it: every
+layout has six collectors, at which that count keeps the peak rate. The layouts of 5ffa104's RTL (the record
+runs of aa7594c and 9e7a6ce) hold the unmended count at six collectors; releases 1.0 to 2.2 have no room
+count.
+
+No ECO script, patch or metal change was made for any of these faults. The compact was laid out again by its
+full flow each time, and release 1.1's ECO in `eco/1.1` still rebuilds release 1.1.
 
 Releases
 --------
@@ -123,10 +126,11 @@ Using the repository
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's function checks (lock, design,
 bench, coverage, mutants), synthesis and the full flow through placement with its design checks, the
 equivalence proof and early sign-off of the placed design, the floorplan and abstract checks, and the
-bad cases of the other project checks, among them release 2.2's drop-in and pin map checks on its own sources.
+bad cases of the other project checks, among them release 2.2's drop-in and pin map checks on its own sources,
+and the peak and workload runs at four and five collectors with their bad case.
 The function and early checks read the compact's configuration, which `SIGNOFF_CONFIG` names. CI builds
-nothing of the release 1.1 ECO. With an empty environment it took 8 min 8 s on a clean clone of 5466494 (21 steps
-passed).
+nothing of the release 1.1 ECO. With an empty environment it took 17 min 16 s on a clean clone of 1e52a3f (23 steps
+passed), beside a sign-off run on the same machine.
 
 | `make` target | Result |
 |---|---|---|---|---|---|
@@ -142,7 +146,7 @@ passed).
 | `signoff-22`, `release22_fails` | release 2.2 laid out from its commit, with its drop-in check against release 1.1 and its pin map cases in that build; the bad cases alone on its sources |
 | `check_port_slack`, `check_port_slack_fails` | the views against the port slack of the grade's sign-off |
 | `read_check_fails` | testbench on two RTL copies that take read data late |
-| `workload_copies`, `workload_copies_fails` | the workload run on the RTL copies of `tests/cases/workload_copies` at four seeds (outside sign-off), and its bad case |
+| `workload_copies`, `workload_copies_fails` | the workload run on the RTL copies of `tests/cases/workload_copies` at four seeds (outside sign-off and CI; the figures of its record are of the RTL of be86960, and on later RTL each copy also carries the later room count), and its bad case |
 | `bench_collectors`, `bench_collectors_fails` | the peak and workload runs on a copy of the testbench at four and five collectors, and the peak run at four on an RTL copy without the mend of the room count, which must fail on its rate |
 | `path_classes`, `spare_trial` | setup at SS by path class, the N7 change mapped onto the grade's spares (outside sign-off and CI: its patch of release 1.0's `rf_issue` no longer fits the mended RTL's ports, and it runs at commit 175928e) |
 | `power_kinds`, `bank_occupancy`, `held_read_power` | power by kind of instance, bank accesses on the workload, power with held read data |
