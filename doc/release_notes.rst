@@ -40,8 +40,8 @@ both. Releases 1.0, 2.0 and 2.1 stay as released and are superseded for the top.
      - not yet released
      - The 1 GHz grade in an outline 15% smaller, with pins of its own, for a top that floorplans the shader
        core anew
-     - Record run of 1e52a3f on the RTL with the mended room count passed sign-off. DRC draws of its layout
-       short of their stop rule. Release run not made.
+     - Record run of 1e52a3f on the RTL with the mended room count passed sign-off. DRC stop rule met in 32
+       draws. Release run not made.
 
 Each release is backed by two whole runs of ``make signoff``, each from a clone with an empty build folder.
 The record run (``SIGNOFF_ARGS=--record``) is made on a clean clone and writes the figures into
@@ -417,8 +417,8 @@ part) describes the part for the top.
      - runs/2026-12-23-four-collectors.rst
    * - DRC draws
      - the layout of 1e52a3f, on the record run's build
-     - The record draw and seeds 1 to 4 drew 203 of the 392 windows with no judged marker; the stop rule is
-       not met.
+     - The record draw and seeds 1 to 31 drew 307 of the 392 windows with no judged marker, and seeds 29 to 31
+       added 1, 2 and 0, which meets the stop rule. The 85 windows never drawn all lie beside a macro.
      - runs/2026-12-23-four-collectors.rst
 
 Six faults of the earlier releases are mended in release 3.0, and the compact was laid out again with them.

@@ -173,6 +173,53 @@ rebuild (3 of 3). From the compact's scripts:
   driver makes the whole difference.
 - Power with held read data is 68.67 mW against 69.32 mW on the macro model's data.
 
+DRC draws
+---------
+
+The draws of the layout of 9e7a6ce (runs/2026-12-23-drc-windows-3.0.rst) do not apply to this layout. Each
+draw ran on the record run's build as ``signoff run signoff/embrasure_rf-compact.toml --only drc --seed N -j 3
+--out build/drc_N``, four at a time from 14:31 UTC, and took 898 to 1,079 s; the record run's own draw counts as
+the first. Seeds 29, 30 and 31 added 1, 2 and 0 windows, which met the stop rule (each of the last three draws
+adds at most two windows) at 32 draws. Seed 32 had been started beside them and added 1 (308 windows in 33
+draws); seeds 33 to 36 were stopped. The counts below are of the 32 draws to the rule::
+
+    make drc_windows DRC_WINDOWS_DEF=build/pnr/final.def \
+      DRC_WINDOWS_REPORTS="build/signoff/embrasure_rf-compact/report.json build/drc_1/report.json ... build/drc_31/report.json"
+
+    32 runs drew 307 of the die's 392 windows, 85 never
+    0 of 32 runs have judged markers
+    stop rule (each of the last 3 runs adds at most 2 windows): met, the last 3 added 1, 2, 0
+
+    windows          die  drawn  never  draws per window
+    beside a macro   220    135     85              2.35
+    elsewhere        172    172      0             11.70
+
+The draws of each window, row 13 at the top and column 0 at the left (. never, 1 to 9, + ten or more; the
+macros fill rows 4 to 13 of columns 0 to 10 and 17 to 27)::
+
+      13  ..111..2111758++++2.....11..
+      12  .1112.12..3++++++9.1..11....
+      11  .......1129++9++9+.1.1121...
+      10  .4....12123+8++++7.21..1..1.
+       9  1.1.1..1..8++++++72.22.111..
+       8  ..1...12.44++9+++73.222..11.
+       7  .1.12234.2+38++7624111.31...
+       6  ...1.1.2..97++++582..111..11
+       5  1111332.116+++++797213121.11
+       4  ++9+9++8++9+++++++7+8++66+++
+       3  ++++++8+++8++++++++++++8+++8
+       2  ++++++++++++++++++++++++++75
+       1  ++++++9++++++++++++++++++896
+       0  38+7+9665367+625+788889++777
+          0123456789012345678901234567
+
+Every draw passed with no judged marker. Each found 47,161 to 51,462 markers that the command does not judge, in
+12 rules in 10 draws and 13 in 22; the thirteenth, ``GATE.ACTIVE.S.4``, is in the record draw and 21 of the
+seeds. All 85 windows never drawn lie beside a macro, within 10 um of one of the eight ``fakeram_256x128``.
+
+New windows by draw: record 79, then seeds 1 to 31: 47, 33, 26, 18, 13, 6, 7, 7, 4, 5, 4, 3, 3, 2, 9, 4, 5, 1,
+5, 1, 4, 2, 2, 3, 3, 2, 1, 5, 1, 2, 0.
+
 CI (``.ci/run``) on a clean clone of 1e52a3f with an empty environment passed its 23 steps in 17 min 16 s,
 beside the record run; its function checks caught 28 of 30 mutants, with the same two survivors.
 

@@ -261,10 +261,11 @@ pictures are made by ``flow/lib/picture.tcl`` and reduced to 800 pixels wide wit
      - 37,604 um2 die
    * - `Peak rate at four collectors <2026-12-23-four-collectors.rst>`_
      - the room count takes in the collector allocated at the edge before; the peak and workload runs at four
-       and five collectors; the compact laid out again; record run of 1e52a3f, SIGNOFF PASS
+       and five collectors; the compact laid out again; record run of 1e52a3f, SIGNOFF PASS; 32 DRC draws,
+       stop rule met
      - +21.9
      - 0
      - +9.5
      - 0
-     - 0
+     - 0 judged in 307 of 392 windows
      - 37,604 um2 die

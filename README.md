@@ -45,7 +45,7 @@ figures in it equal those that the record run of d2102e2 prints (`runs/2026-12-2
 | SLVT share | at most 25% of cells | 0.3% (192 of 65,340) | 5.9% (3,985 of 67,188) | 7.2% (5,005 of 69,256) | record run of 71f83d9 (`check_layout`); 3.0: record run of 1e52a3f |
 | Static IR drop | at most 1.5% per rail from the M9 pins (half of the 3% shared with the top), 4 mW a macro | 0.77% (5.4 mV) | 0.78% (5.5 mV) | 0.72% (5.1 mV) | record run of 71f83d9; 3.0: record run of 1e52a3f |
 | Reserved M7 tracks | no block shape on every third M7 track | none on or within spacing of the 1,544 tracks, a wire routed over the abstract on each | the same | none on or within spacing of the 1,428 tracks, a wire routed over the abstract on each | record run of 71f83d9 (`check_layout`, `check_route_over` on the common abstract); 3.0: record run of 1e52a3f |
-| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers, 203 of 392 windows in 5 draws, stop rule not met | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: `runs/2026-12-23-four-collectors.rst` (record run of 1e52a3f and draws on its build) |
+| DRC | no class of error beyond a stock block's | 0 judged markers, 314 of 450 windows drawn in 21 draws | 0 judged markers, 321 of 450 windows in 25 draws, stop rule met | 0 judged markers, 307 of 392 windows in 32 draws, stop rule met | `runs/2026-12-20-drc-windows-1.1.rst` (at 3657575), `runs/2026-12-21-drc-windows-2.2.rst` (at 3f67bbd); 3.0: `runs/2026-12-23-four-collectors.rst` (record run of 1e52a3f and draws on its build) |
 | Scan | 16 equal chains, every flop | 16 chains of 705 to 706 | 16 chains of 708, with 40 spare flops | 16 chains of 723 to 724, with 40 spare flops | record run of 71f83d9 (`scan_shift`); 3.0: record run of 1e52a3f |
 | Spare cells | 1 to 2% of the cells (plan) | 504 gates, 0.77% | 964 gates (1.43%) and 40 flops | 1,092 gates (1.6%) and 40 flops | record runs of 0ed50de (1.1) and 71f83d9 (2.2); 3.0: record run of 1e52a3f |
 | Views against sign-off | no port more than 3 ps more slack in the views | not compared | largest +1.2 ps | largest +0.4 ps | record run of 71f83d9 (`check_port_slack`); 3.0: record run of 1e52a3f |
@@ -66,7 +66,7 @@ collectors (15f8e2a) and passed sign-off in the record run of 1e52a3f: SIGNOFF P
 own rebuild (`runs/2026-12-23-four-collectors.rst`). Setup at SS fell from +54.9 ps on the layout of 9e7a6ce to
 +21.9 ps, on the path from `opr_ready` to `iss_ready`, which the mend lengthened through the bank grants. The
 draw of mutants caught 28 of 30, and 20 of 20 in control; the survivors are the write-after-read compare and
-the second issue entry's term in the room count, both in doc/plan.rst (Known limitations). DRC draws of this layout had judged no marker in 203 of the 392 windows after five draws, short of their stop rule (`runs/2026-12-23-four-collectors.rst`). Its
+the second issue entry's term in the room count, both in doc/plan.rst (Known limitations). DRC draws of this layout met their stop rule with no judged marker, 307 of the 392 windows in 32 draws, the 85 left all beside a macro (`runs/2026-12-23-four-collectors.rst`). Its
 release run has not been made, so release 3.0 is not signed off. The six-cycle latency bound is missed in one
 case, which stands in tb/pending with its figure and is listed in doc/interface.rst (Latency): a writer behind
 an older, delivered write-back of its destination (36 edges).
