@@ -64,10 +64,11 @@ Release 3.0, the compact, is laid out again on the RTL whose room count keeps th
 collectors (15f8e2a) and passed sign-off in the record run of 1e52a3f: SIGNOFF PASS for release 1.1 with its
 12 scripts and for the compact with its 36 scripts, and release 2.2's drop-in and pin map scripts passed on its
 own rebuild (`runs/2026-12-23-four-collectors.rst`). Setup at SS fell from +54.9 ps on the layout of 9e7a6ce to
-+21.9 ps, on the path from `opr_ready` to `iss_ready`, which the mend lengthened through the bank grants. The
-draw of mutants caught 28 of 30, and 20 of 20 in control; the survivors are the write-after-read compare and
-the second issue entry's term in the room count, both in doc/plan.rst (Known limitations). DRC draws of this layout met their stop rule with no judged marker, 307 of the 392 windows in 32 draws, the 85 left all beside a macro (`runs/2026-12-23-four-collectors.rst`). Its
-release run has not been made, so release 3.0 is not signed off. The six-cycle latency bound is missed in one
++21.9 ps, on the path from `opr_ready` through the room count to `iss_ready`; the mend added the third-edge
+term to that count. The draw of mutants caught 28 of 30, and 20 of 20 in control; the survivors are the
+write-after-read compare and the second issue entry's term in the room count, both in doc/plan.rst (Known
+limitations). DRC draws of this layout met their stop rule with no judged marker, 307 of the 392 windows in 32
+draws, the 85 left all beside a macro. Its release run has not been made, so release 3.0 is not signed off. The six-cycle latency bound is missed in one
 case, which stands in tb/pending with its figure and is listed in doc/interface.rst (Latency): a writer behind
 an older, delivered write-back of its destination (36 edges).
 
