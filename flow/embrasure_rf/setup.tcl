@@ -114,12 +114,12 @@ set macro_clock_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75
 # a small buffer on the clock port for the macros' branch, since the top's driver sees its input
 set macro_clock_root_buffer BUFx6f_ASAP7_75t_L
 # Lead of the macros' clock pins at the placement estimate, and a first guess of the delay from the macros'
-# buffer at the clock port through the gate. The clock tree stage feeds each macros' buffer from the point of
-# the register tree whose arrival, with the gate's delay, comes nearest this many ps ahead of the registers'
-# mean arrival, at a cost per um of wire. The placement estimate prices that branch above extraction at SS, and
-# a change of the branch's delay at SS moves it at FF by a fraction of that change, so the clock report reads
-# more lead than the aim, and more at FF than at SS. The aim is therefore set low, so that the lead at FF stays
-# within the report's limit.
+# buffer at the clock port through the gate. The clock stage feeds each group's buffer from the macros' buffer
+# at the clock port and sizes it to clock the macros nearest this many ps ahead of the registers' mean arrival;
+# with that one feed, the cost per um of wire (macro_clock_ps_per_um) chooses nothing. The placement estimate
+# prices that branch above extraction at SS, and a change of the branch's delay at SS moves it at FF by a
+# fraction of that change, so the clock report reads more lead than the aim, and more at FF than at SS. The
+# aim is therefore set low, so that the lead at FF stays within the report's limit.
 set macro_clock_lead 3
 set macro_clock_gate_delay 130
 set macro_clock_ps_per_um 0.5
